@@ -1,0 +1,262 @@
+Peacock-RoE interface
+=====================
+
+Peacock-RoE connects four CPRI option 2 PHYs on its west edge to a 10GbE MAC on its east edge. Each received link is cut into 256-byte payloads, which leave on the Ethernet transmit stream as Radio-over-Ethernet packets. Packets from the Ethernet receive stream are held in a jitter buffer and sent to the PHY transmit ports at their presentation time. A PTP time count and a register port enter on the north edge.
+
+The block has three mutually asynchronous clock domains. Every port belongs to one of them and is registered at the block edge.
+
+Ports
+-----
+
+Budgets are the external input or output delay against the port's clock. Each input is driven by ``sky130_fd_sc_hd__buf_4`` (clocks by ``sky130_fd_sc_hd__clkbuf_8``) and each output drives 20 fF.
+
+=================== ===== ====== ======= ===== =======
+port                width dir    clock   edge  budget
+=================== ===== ====== ======= ===== =======
+``clk_core``        1     in     \       west  \
+``rst_core_n``      1     in     async   west  \
+``phy_rx_data``     80    in     core    west  5.2 ns
+``phy_rx_valid``    4     in     core    west  5.2 ns
+``phy_tx_data``     80    out    core    west  5.2 ns
+``phy_tx_valid``    4     out    core    west  5.2 ns
+``phy_tx_trim``     64    out    core    west  5.2 ns
+``clk_eth``         1     in     \       east  \
+``rst_eth_n``       1     in     async   east  \
+``eth_tx_data``     128   out    eth     east  6.4 ns
+``eth_tx_valid``    1     out    eth     east  6.4 ns
+``eth_tx_sop``      1     out    eth     east  6.4 ns
+``eth_tx_eop``      1     out    eth     east  6.4 ns
+``eth_tx_ready``    1     in     eth     east  6.4 ns
+``eth_rx_data``     128   in     eth     east  6.4 ns
+``eth_rx_valid``    1     in     eth     east  6.4 ns
+``eth_rx_sop``      1     in     eth     east  6.4 ns
+``eth_rx_eop``      1     in     eth     east  6.4 ns
+``eth_rx_empty``    4     in     eth     east  6.4 ns
+``eth_rx_error``    1     in     eth     east  6.4 ns
+``eth_rx_ready``    1     out    eth     east  6.4 ns
+``ptp_time``        64    in     eth     north 5.9 ns
+``clk_reg``         1     in     \       north \
+``rst_reg_n``       1     in     async   north \
+``reg_req``         1     in     reg     north 18 ns
+``reg_write``       1     in     reg     north 18 ns
+``reg_addr``        12    in     reg     north 18 ns
+``reg_wdata``       32    in     reg     north 18 ns
+``reg_rdata``       32    out    reg     north 18 ns
+``reg_ack``         1     out    reg     north 18 ns
+``scan_en``         1     in     shift   south 10 ns
+``scan_mode``       1     in     static  south \
+``scan_in``         8     in     shift   south 10 ns
+``scan_out``        8     out    shift   south 10 ns
+=================== ===== ====== ======= ===== =======
+
+The clocks run at 76.8 MHz (``clk_core``), 78.125 MHz (``clk_eth``) and 25 MHz (``clk_reg``). The scan ports are timed in the shift mode only, where all three clock ports run at 25 MHz. ``scan_mode`` is held constant in each mode. Scan chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+``eth_tx_ready`` is the one input that is used before it is registered. It enables the output register of the transmit stream in the same cycle, which leaves about 6 ns of the 12.8 ns period for that path.
+
+Clocks and resets
+-----------------
+
+=========== ================ ============================================
+domain      reset port       logic behind the ports
+=========== ================ ============================================
+core        ``rst_core_n``   PHY ports, payload assembly, release and DPLL
+eth         ``rst_eth_n``    Ethernet ports, ``ptp_time``, packet parser
+reg         ``rst_reg_n``    register port, ``ID`` and ``SCRATCH``
+=========== ================ ============================================
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so the domain leaves reset at the second rising edge of its clock after the port rises. Any domain can be reset alone while the others run. While a domain is in reset, no port behind it accepts or offers a transfer. The table gives the port behaviour and the effect on the other domains.
+
+=========== ============================================== =============================================================
+reset       ports of the domain while in reset             effect on the running domains
+=========== ============================================== =============================================================
+core        ``phy_tx_valid`` low, ``phy_tx_data`` and      The transmit stream finishes a packet whose sop has been sent
+            ``phy_tx_trim`` zero, ``phy_rx_*`` ignored     and sends no further packet. Received packets are dropped and
+                                                           counted in ``DROP_SLOT``. Core registers read 0.
+eth         ``eth_tx_valid`` low, ``eth_rx_ready`` low,    Payloads are discarded while their sequence numbers advance.
+            ``ptp_time`` ignored                           Every release stops, counts a restart and acquires again once
+                                                           the Ethernet domain is back. Ethernet registers read 0.
+reg         ``reg_ack`` low, ``reg_rdata`` zero            Traffic continues unchanged. An access in progress is lost,
+                                                           though a write that reached its domain has taken effect.
+=========== ============================================== =============================================================
+
+A reset clears the registers and counters of its own domain. After a core reset, ``LINK_ENABLE`` is 0, so every link is disabled until it is written again. A core reset restarts every link's sequence numbers at 0.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``clk_reg``.
+
+1. The master sets ``reg_addr``, ``reg_write`` and, for a write, ``reg_wdata``, then raises ``reg_req``. These inputs must stay stable while ``reg_req`` is high.
+2. The block raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it is 0.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack`` and sets ``reg_rdata`` to 0. The next request may be raised after ``reg_ack`` is seen low.
+
+An access to a register of the reg domain completes within 4 ``clk_reg`` cycles. An access to the core or Ethernet domain is carried across by a handshake and completes within 16 ``clk_reg`` cycles while the target domain is out of reset. Every access is acknowledged, including an unmapped one.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses. Address bits 1:0 are ignored. An unmapped address reads 0 and ignores a write. Bits not listed read 0 and ignore writes, and a write to a read-only register is ignored. Counters are 32 bits wide, count up by one per event, wrap at 2^32 and are cleared only by the reset of their domain.
+
+=========== =================== ====== ====== =========== ===============================================
+address     name                domain access reset       fields
+=========== =================== ====== ====== =========== ===============================================
+0x000       ``ID``              reg    RO     0x5052_4F45 31:0 block identifier
+0x004       ``SCRATCH``         reg    RW     0           31:0 free for software
+0x008       ``LINK_ENABLE``     core   RW     0           3:0 link n enabled when bit n is 1
+0x00C       ``STATUS``          core   RO     0           3:0 hyperframe sync per link, 7:4 release
+                                                          running per link, 8 core time valid
+0x010       ``DST_MAC_HI``      eth    RW     0           15:0 destination MAC bytes 0 and 1
+0x014       ``DST_MAC_LO``      eth    RW     0           31:0 destination MAC bytes 2 to 5
+0x018       ``SRC_MAC_HI``      eth    RW     0           15:0 source MAC bytes 0 and 1
+0x01C       ``SRC_MAC_LO``      eth    RW     0           31:0 source MAC bytes 2 to 5
+0x020       ``ROE_SUBTYPE``     eth    RW     0x02        7:0 RoE subtype sent and expected
+0x024       ``ETH_TX_PACKETS``  eth    RO     0           counter of packets whose eop was accepted
+0x028       ``ETH_RX_PACKETS``  eth    RO     0           counter of received packets that end with eop
+0x02C       ``ETH_DROP_HEADER`` eth    RO     0           counter of packets dropped for their header,
+                                                          length, framing or error flag
+0x030       ``TIME_LOADS``      core   RO     0           counter of hard loads of the core time
+=========== =================== ====== ====== =========== ===============================================
+
+In the MAC registers byte 0 is the first byte on the wire. ``DST_MAC_HI`` holds byte 0 in bits 15:8 and byte 1 in bits 7:0. ``DST_MAC_LO`` holds bytes 2 to 5 from bits 31:24 down to bits 7:0. The source address registers are arranged the same way.
+
+Each link n (0 to 3) has a block of registers at 0x100 + 0x40 x n. The offsets below are relative to that base.
+
+====== =================== ====== ====== =========== ===================================================
+offset name                domain access reset       fields
+====== =================== ====== ====== =========== ===================================================
+0x00   ``OFFSET_LO``       core   RW     0           31:0 low half of the presentation offset, staged
+0x04   ``OFFSET_HI``       core   RW     0           31:0 high half, a write commits both halves
+0x08   ``DPLL_CONTROL``    core   RW     see below   4:0 proportional shift, 12:8 integral shift,
+                                                     16 loop enable
+0x0C   ``DPLL_STATUS``     core   RO     0           15:0 trim word, 31:16 last phase error in ns
+0x10   ``RX_CODE_ERRORS``  core   RO     0           counter of received pairs with a line error
+0x14   ``RX_SYNC_LOSSES``  core   RO     0           counter of losses of hyperframe sync
+0x18   ``TX_PAYLOADS``     core   RO     0           counter of payloads written to the egress buffer
+0x1C   ``FILL_PAYLOADS``   core   RO     0           counter of fill payloads played
+0x20   ``LATE_PAYLOADS``   core   RO     0           counter of payloads returned as late
+0x24   ``RESTARTS``        core   RO     0           counter of release stops followed by acquisition
+0x28   ``RX_PAYLOADS``     eth    RO     0           counter of packets accepted into the jitter buffer
+0x2C   ``DROP_WINDOW``     eth    RO     0           counter of packets outside the acceptance window
+0x30   ``DROP_SLOT``       eth    RO     0           counter of packets for a busy slot or a disabled link
+====== =================== ====== ====== =========== ===================================================
+
+The presentation offset is a 64-bit unsigned count of nanoseconds. A write to ``OFFSET_LO`` only loads a staging register of the link. A write to ``OFFSET_HI`` loads the offset with the written high half and the staged low half in one core cycle. Both addresses read the committed offset, and the staging register can't be read. The staging register is cleared by the core reset.
+
+The loop enable of ``DPLL_CONTROL`` resets to 0. The reset values of the two shift fields are set by the implementation and given in the RTL package. ``DPLL_STATUS`` and the last phase error are signed two's complement.
+
+Transmit stream
+---------------
+
+The transmit stream (``eth_tx_*``) carries one 128-bit word per transfer. A word is transferred at a rising edge of ``clk_eth`` at which ``eth_tx_valid`` and ``eth_tx_ready`` are both high. The rules are those of a normal valid/ready stream with no ready latency:
+
+- Once ``eth_tx_valid`` is high, it stays high and ``eth_tx_data``, ``eth_tx_sop`` and ``eth_tx_eop`` stay unchanged until the word is transferred.
+- The block does not wait for ``eth_tx_ready`` before raising valid. The MAC may change ready in any cycle, and a low ready at an edge means the word was not taken.
+- ``eth_tx_sop`` marks word 0 and ``eth_tx_eop`` marks word 17 of a packet. Every packet has 18 words.
+- Valid may be low between packets. Inside a packet it may be low for a few cycles after the MAC has held ready low, so the MAC must accept gaps inside a frame.
+
+Packets of one link leave in sequence number order. The order between packets of different links is free. When no slot is free at the end of a payload, that payload is discarded and its sequence number is still consumed, so the far end fills it. A single period of ready low of up to 3.0 us, starting from full four-link traffic, loses no payload.
+
+Receive stream
+--------------
+
+A word of the receive stream (``eth_rx_*``) is transferred at a rising edge of ``clk_eth`` at which ``eth_rx_valid`` and ``eth_rx_ready`` are both high. ``eth_rx_ready`` is high in every cycle outside the Ethernet reset, so the block takes a word in every cycle in which the MAC offers one. ``eth_rx_sop`` marks the first word of a packet and ``eth_rx_eop`` the last. ``eth_rx_empty`` (the number of unused bytes at the end of the last word) and ``eth_rx_error`` are read with ``eth_rx_eop``. Valid may be low inside a packet.
+
+Each packet that ends with eop is counted in ``ETH_RX_PACKETS``. A word that arrives outside a packet (no sop seen since the last eop) is ignored. A sop inside an open packet ends the open packet, which is dropped and counted in ``ETH_DROP_HEADER``, and starts a new one.
+
+A received packet is checked in the order below. It is counted by the first rule that it meets, and it is counted exactly once.
+
+===== ================================================================= ====================================
+order rule                                                              outcome
+===== ================================================================= ====================================
+1     EtherType other than 0xFC3D, subtype other than ``ROE_SUBTYPE``,  dropped, ``ETH_DROP_HEADER``
+      flow ID of 4 or above, or length field other than 256
+2     link n (the flow ID) disabled, or its core domain in reset        dropped, ``DROP_SLOT`` of link n
+3     link running and (sequence - position) mod 2^32 >=                dropped, ``DROP_WINDOW`` of link n
+      ``QUEUE_DEPTH``
+4     slot (sequence mod ``QUEUE_DEPTH``) not free                      dropped, ``DROP_SLOT`` of link n
+5     eop not on word 17, ``eth_rx_empty`` not 0 on word 17, or         dropped, ``ETH_DROP_HEADER``
+      ``eth_rx_error`` with eop
+6     otherwise                                                         accepted, ``RX_PAYLOADS`` of link n
+===== ================================================================= ====================================
+
+The MAC addresses of a received packet are not checked. The position is the sequence number that the link's release will play next. While the link acquires, the window is taken from the first packet that passes rules 1, 2, 4 and 5, and the window check of rule 3 uses that packet's sequence number until the release reports its own position. A duplicate of a packet that is still held fails rule 4, and a duplicate of a packet already played fails rule 3.
+
+While a link runs, four consecutive packets of that link that fail rule 3, with sequence numbers that each follow the one before by 1, make its release stop and acquire again. That stop is counted in ``RESTARTS``.
+
+Packet format
+-------------
+
+A packet is 18 words of 128 bits, 32 header bytes in words 0 and 1 followed by 256 payload bytes in words 2 to 17. Byte 0 of a word is in bits 127:120 and byte 15 in bits 7:0. Multi-byte fields are sent most significant byte first.
+
+====== ============ ================================================================
+bytes  field        value on the transmit stream
+====== ============ ================================================================
+0-5    destination  ``DST_MAC_HI`` and ``DST_MAC_LO``
+6-11   source       ``SRC_MAC_HI`` and ``SRC_MAC_LO``
+12-13  EtherType    0xFC3D
+14     subtype      ``ROE_SUBTYPE``
+15     flow ID      link number, 0 to 3
+16-17  length       256
+18-21  sequence     32-bit sequence number of the payload
+22-29  time         64-bit presentation time in integer ns
+30     index        payload index within the hyperframe, 0 to 31
+31     flags        bit 0 fill, bit 1 first payload after sync was acquired, others 0
+32-287 payload      payload bytes 0 to 255
+====== ============ ================================================================
+
+Payload byte 2k is the first byte of the k-th pair received on the link and byte 2k+1 its second. Payload index 0 starts with the byte of the hyperframe's K28.5 (0xBC). The fill flag is always 0 on the transmit stream. On the receive stream the flags are carried with the payload and do not change how it is played.
+
+The sequence number of a link starts at 0 after a core reset and after the link is enabled. It advances by one for each payload time of 160 core cycles, whether or not a packet is sent for it. No packets are sent while the link is out of hyperframe sync, while the Ethernet domain is in reset, or for a payload that finds no free egress slot.
+
+The presentation time is the core time (integer ns) captured with the payload's first pair plus the link's presentation offset, modulo 2^64. A payload whose first pair arrives while the core time is not yet valid is not sent.
+
+PHY ports
+---------
+
+Link n uses bits 20n+19:20n of ``phy_rx_data`` and ``phy_tx_data``, bit n of ``phy_rx_valid`` and ``phy_tx_valid``, and bits 16n+15:16n of ``phy_tx_trim``. A 20-bit field holds two 8b/10b symbols. The first symbol in line order is in the low 10 bits, and bit 0 of each symbol is the first bit on the line. The bit stream of a link is the concatenation of its valid fields in order, so a comma may start at any of the 20 bit positions and span two fields.
+
+The PHY raises ``phy_rx_valid`` in about four of five cycles (1228.8 Mb/s at 76.8 MHz). The block does not depend on where the idle cycle falls. The first symbol of a field decodes to the first byte of a pair.
+
+``phy_tx_valid`` is the word strobe of the link's NCO. It is high in four of five cycles at nominal rate and is low while the link's release is stopped or the link is disabled. ``phy_tx_trim`` is the frequency correction for the link's PHY synthesizer as a signed two's complement word. One step is 2^18 / (0.8 x 2^48), about 1.16 ppb of the nominal rate, so the full range is about ±38 ppm.
+
+When a link starts, the K28.5 of its first payload leaves ``phy_tx_data`` 4 core cycles after the core time reaches the payload's presentation time, to within one core cycle. For a link looped back through the Ethernet streams, it therefore leaves 6 core cycles plus the presentation offset after it entered ``phy_rx_data``. While the link runs, the difference from that time is the phase error reported in ``DPLL_STATUS``.
+
+PTP time
+--------
+
+``ptp_time`` is a 64-bit count of integer nanoseconds from the MAC, sampled at every rising edge of ``clk_eth``. The core time (80 bits, 64.16 fixed point) follows it. After the first load, the integer part of the core time stays within 30 ns of ``ptp_time`` while the count advances at its nominal rate. A step of more than 100 ns in ``ptp_time`` is followed within 128 core cycles by a hard load, which is counted in ``TIME_LOADS``. ``STATUS`` bit 8 is low from a core reset until the first load.
+
+Concurrent requests
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource.
+
+================================== ===========================================================================
+case                               outcome
+================================== ===========================================================================
+offset written in halves while     Every payload uses either the whole old or the whole new 64-bit offset,
+traffic runs                       never a mix. Payloads whose first pair entered ``phy_rx_data`` at least
+                                   8 core cycles before ``reg_req`` of the ``OFFSET_HI`` write rose use the
+                                   old value. Payloads whose first pair entered after its ``reg_ack`` rose
+                                   use the new one. Between the two, either value may be used.
+counter read while it counts       The read returns the count at one core or Ethernet cycle between the rise
+                                   of ``reg_req`` and the rise of ``reg_ack``. No event is lost or counted
+                                   twice. An event in the snapshot cycle appears in the next read.
+two links finish a payload in one  Both payloads are written and both packets are sent. The order between
+cycle                              them on the transmit stream is free.
+register access in the first       The reg domain serves a request raised in any cycle after ``rst_reg_n``
+cycle after each reset             rises, once it has left reset. A request to the core or Ethernet domain
+                                   that is first sampled at the first or second rising ``clk_reg`` edge
+                                   after that domain's reset port rises is either executed or completed with
+                                   rdata 0 and no write. From the third edge on it is executed.
+access to a domain in reset        The access completes with ``reg_rdata`` 0 and the write is discarded. If
+                                   the target enters reset during the access, the access completes the same
+                                   way, though a write that already reached the target may have been
+                                   executed before the reset cleared it.
+reads and writes racing in the     A slot is owned by the writing or the reading side, never both. A slot
+slot flags                         that is returned is seen free only after its flag has crossed, so a
+                                   packet that arrives meanwhile for that slot is dropped (``DROP_SLOT``).
+                                   A packet finished after its turn has passed is returned at once and
+                                   counted in ``LATE_PAYLOADS``.
+================================== ===========================================================================

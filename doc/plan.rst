@@ -1,0 +1,407 @@
+Peacock-RoE specification
+=========================
+
+Peacock-RoE maps four CPRI option 2 links onto Radio-over-Ethernet packets and back. Each received link is aligned, decoded and cut into 256-byte payloads, which are stamped with a presentation time and sent to the 10GbE MAC as 18-word packets. Packets from the MAC are checked, held in a jitter buffer and released to the transmit links at their presentation time, at a rate steered by a digital PLL per link. The ports, registers and packet format are specified in the Peacock-RoE interface.
+
+The block is implemented flat as one level, ``peacock``, on sky130_fd_sc_hd with eight sky130 SRAM macros. Every pipeline advances in every cycle and carries a valid bit. Latencies are counted from the cycle in which the last bit of a K28.5 is in the input register, so neither its bit offset nor the PHY's idle cycle changes them.
+
+Units
+-----
+
+======================= =============================== ====== ========= ===============
+unit                    modules                         count  clock     planned cells
+======================= =============================== ====== ========= ===============
+receive front end       ``rx_front``                    4      core      4 x 1,000
+mapper                  ``mapper``                      1      core      6,000
+egress stream           ``egress_stream`` (in mapper)   1      eth       3,000
+demapper                ``demapper``                    1      eth       9,000
+release and DPLL        ``release``, ``jitter_reader``  4, 1   core      4 x 2,300
+transmit back end       ``tx_back``                     4      core      4 x 500
+register port and file  ``reg_port``,                   1 each reg, core 3,500
+                        ``core_registers``,                    and eth
+                        ``eth_registers``
+time base and crossings ``time_base``,                          mixed     1,300
+                        ``link_control``,
+                        ``reset_sync``, ``cdc_*``
+======================= =============================== ====== ========= ===============
+
+The receive front end aligns each link to its commas, decodes 8b/10b and keeps hyperframe sync. The mapper cuts each link's pairs into payloads, stamps them and writes them to the egress buffer, from which the egress stream sends them as packets. The demapper checks received packets and writes them into the jitter buffer by sequence number. The release of each link plays the jitter buffer's payloads at their presentation time, and its DPLL steers the link's transmit rate. The transmit back end encodes the pairs. The register port reaches the configuration and counters of all three domains.
+
+Receive pipeline
+----------------
+
+A K28.5 is captured as a time stamp 2 cycles after it is in the input register. The limit is 6 cycles.
+
+===== ===========================================================================
+stage function
+===== ===========================================================================
+C0    ``phy_rx_data`` input register
+C1    comma search over the current and previous valid 20 bits, stamp trigger in
+      the cycle the comma is complete, alignment registered
+C2    ``core_time`` captured into the pending stamp on the trigger
+C3    two aligned 10-bit symbols
+C4    8b/10b decode, running disparity checked across the pair
+C5    hyperframe position check, the pending stamp kept or discarded
+===== ===========================================================================
+
+The trigger goes from the comma detector to the stamp register through no other logic. Every payload is stamped at C2 of its first pair, so payloads 1 to 31 of a hyperframe carry the core time at the same stage as payload 0.
+
+Hyperframe sync is declared on the second of two K28.5 that are at the same alignment and 4096 pairs apart. That K28.5 becomes byte 0 of payload index 0 and is marked as the first payload after sync (``rx_resync``). Sync is lost after four consecutive hyperframes without a K28.5 at the expected place. The implementation may also declare loss on a burst of code errors, with its threshold as an RTL parameter. After a loss, the comma search takes the next comma at any offset.
+
+While in sync the alignment is held. A comma at another bit offset is treated as a line error. It does not realign the link or trigger a stamp, and the pair it touches is counted as a code error. A pair is counted at most once in ``RX_CODE_ERRORS``, whether its fault is a code, disparity or comma error. Pairs are passed to the mapper only while the link is in sync.
+
+Mapper and egress stream
+------------------------
+
+A payload is 128 pairs, 16 words of the egress buffer. The cut restarts at the first payload after each (re)acquisition, and a hyperframe holds 32 payloads. The presentation time is the stamp plus the link's offset, using the offset in force in the cycle of ``rx_first``. A partial payload at a loss of sync is discarded.
+
+The sequence number of a link is 32 bits. It starts at 0 after a core reset and when the link is enabled, and advances once per payload. While the link is out of sync, it still advances once per 160 core cycles, so the far end sees lost payloads and fills them. A payload that is discarded (no free egress slot, Ethernet domain in reset, no valid core time) consumes its number in the same way.
+
+The four links take turns on the egress buffer's write port. A word of each link is held until the port takes it, so a link waits at most three cycles for its turn. The mapper uses egress slots 0 to 3 of each link in turn. It writes a payload only into a free slot and discards the payload when the next slot is still owned by the egress stream.
+
+The egress stream reads a full slot, prefixes the two header words and sends 18 words. Packets of one link are sent in sequence order, and the order between links is free. The output register and a two-entry skid buffer are enabled directly by the unregistered ``eth_tx_ready``, so a word is neither lost nor repeated when ready changes. Reads from the egress buffer are started only when the registered skid occupancy leaves room for every word that can still be in flight. The header fields of a packet are captured in Ethernet flops at its sop.
+
+Memories and slot rules
+-----------------------
+
+=========== ============================================ ====================================== ================ ================
+buffer      macros                                       row                                    write port       read port
+=========== ============================================ ====================================== ================ ================
+egress      4 x ``sky130_sram_1kbyte_1rw1r_32x256_8``    {link[1:0], slot[1:0], word[3:0]}      core, mapper     eth, egress
+jitter      4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    {link[1:0], slot[2:0], word[3:0]}      eth, demapper    core, release
+=========== ============================================ ====================================== ================ ================
+
+Macro i of a buffer holds bits 32i+31:32i of the 128-bit word. Port 0 only writes and port 1 only reads. Each buffer crosses its clock domains inside the macros, so no 128-bit word passes a flop FIFO.
+
+A slot belongs to one side at a time. The writer hands a slot over after its last word is written by toggling the slot's filled flag. The reader reads it only after the synchronized flag arrives and returns it by toggling the slot's freed flag. The slot metadata (sequence number, presentation time, payload index, flags) is held stable by the writer while the reader owns the slot and is qualified by the synchronized flag. The egress side keeps the metadata of its 16 slots in core flops.
+
+In the jitter buffer the slot of sequence number s is s mod ``QUEUE_DEPTH``, and each link uses ``QUEUE_DEPTH`` of its eight slots. The release's position is the sequence number it will play next. While the link runs, the demapper accepts a packet when (s - position) mod 2^32 < ``QUEUE_DEPTH`` and its slot is free. Reordered packets inside that window are thus put back in order. The slot of position - 1 is being played, so the buffer absorbs (``QUEUE_DEPTH`` - 1) payload times of delay variation. The order of the checks and the counters are given in the Peacock-RoE interface, section Receive stream.
+
+While a release acquires, the demapper accepts the first valid packet into a free slot and takes that sequence number as its own base for the window until the release reports a position. While a link runs, four consecutive packets outside the window whose sequence numbers each follow the one before by 1 toggle the link's reacquire flag. The release then stops and acquires again, so a far end that has restarted its numbering is followed.
+
+Release pipeline
+----------------
+
+The release keeps the next two words of its head payload prefetched, so a match never waits for the buffer. The match leads to the first word at the output register in 4 cycles. The limit is 7 cycles.
+
+===== ===========================================================================
+stage function
+===== ===========================================================================
+T0    ``core_time`` compared with the head presentation time, result registered
+T1    start, NCO phase reset so that the first strobe falls on a fixed cycle
+T2    pair select from the prefetch register, K flag on byte 0 of payload index 0
+T3    8b/10b encode in ``tx_back``, disparity chained through both symbols
+T4    ``phy_tx_data`` output register in ``tx_back``
+===== ===========================================================================
+
+The encoder emits K28.5 for the flagged byte inside its own disparity chain, so no later stage replaces a symbol. The four releases take the jitter buffer's read port in fixed turns, with cycle n serving link n mod 4 and data returning 3 cycles later.
+
+A release is stopped, acquiring or running. While stopped or acquiring, ``phy_tx_valid`` is low. To start, it discards and returns every head payload whose presentation time has already passed. A match is made only in the cycle in which the core time crosses the head's presentation time (previous cycle below it, this cycle at or above it). A residual above one core cycle, which a hard load of the core time can cause, is rejected and the payload is discarded. Discarded payloads are counted in ``LATE_PAYLOADS``.
+
+Once running, the release walks the sequence numbers in order at the NCO's rate, one payload per 128 strobes (160 core cycles at nominal rate). A payload whose slot is empty at its turn is replaced by a fill payload of the same length, in which every pair is 0x00 0x00 except the K28.5 on byte 0 of payload index 0. Neither the time nor the hyperframe position moves. When a slot's filled flag arrives and its sequence number is behind the position, the slot is returned at once and counted as late. This keeps a packet that was finished after its turn from holding the slot of a later one.
+
+The release stops and acquires again when a phase error exceeds 1,042 ns (half a payload) in either sign, when the reacquire flag toggles, when the link is re-enabled and after an Ethernet reset. Each such stop is counted in ``RESTARTS``.
+
+DPLL
+----
+
+The phase error of a payload is the core time in the cycle its first word enters the output register, minus its presentation time, minus the release latency (4 x 13.0208 ns), minus the reference. At a start the residual of the match (0 to 13 ns) becomes the reference, so a start causes no step of the trim word. The error is an integer of nanoseconds saturated to 16 bits signed.
+
+The loop filter updates the 48-bit frequency word once per payload in a pipeline of registered stages. With e the phase error, P = e x 2^kp and the integral I is increased by e x 2^ki, where kp and ki are the shift fields of ``DPLL_CONTROL``. The word is ``NCO_NOMINAL`` (0.8 x 2^48) plus P plus I, limited to within 2^33 of nominal. With the loop disabled, I is held at 0 and the word is nominal. The per-cycle loop is only the 48-bit NCO accumulator, the held word and the phase-reset mux. The NCO's carry is the transmit strobe. The trim word is (word - ``NCO_NOMINAL``) shifted right by 18, which uses the full 16 bits at the limit.
+
+A proportional shift of 31 gives a loop gain near 1/50 per payload (2^31 x 2,083 ns / (0.8 x 2^48)), which settles in about 100 us. The reset gains are chosen by the implementation in that region.
+
+Core time base
+--------------
+
+``ptp_time`` is registered in every ``clk_eth`` cycle. Every 64 core cycles a toggle handshake carries a held snapshot into the core domain. ``core_time`` is 80 bits in 64.16 fixed point and advances by ``CORE_PERIOD_FIXED`` (13.0208 ns) per core cycle. It is loaded from the snapshot plus the known handshake delay after a core or Ethernet reset and whenever the error against a snapshot exceeds 100 ns. Smaller errors are slewed by adjusting the increment until the next snapshot. Until the first load, ``time_valid`` is low, no stamp is taken and no match is made. Snapshots are ignored while the Ethernet domain is in reset and for the synchronizer latency after it. The error bound is given in the Peacock-RoE interface, section PTP time.
+
+Crossings
+---------
+
+=============================== =============== ============ ======================================================
+crossing                        from, to        scheme       rule
+=============================== =============== ============ ======================================================
+egress slot filled, freed       core, eth       synchronizer one toggle per slot, metadata held by the owner
+jitter slot filled, freed       eth, core       synchronizer one toggle per slot, metadata held by the owner
+egress and jitter metadata      core, eth       qualified    stable while the reader owns the slot
+release position                core, eth       qualified    handshake of {mode[1:0], position[31:0]}, the newest
+                                                             value sent when the handshake is free
+reacquire                       eth, core       synchronizer one toggle per link
+time snapshot                   eth, core       qualified    handshake every 64 core cycles
+register request, response      reg, core/eth   qualified    handshake of {write, address[11:2], wdata}, 32-bit
+                                                             response back
+reset views                     any             reset        ``reset_sync`` in the viewing domain, reset by the
+                                                             other domain's raw port reset
+=============================== =============== ============ ======================================================
+
+The six peer views are ``core_eth_up`` and ``core_reg_up`` in the core domain, ``eth_core_up`` and ``eth_reg_up`` in the Ethernet domain, and ``reg_core_up`` and ``reg_eth_up`` in the register domain. A crossing side whose peer view is low returns to idle, with its toggles at 0 and nothing in flight, and accepts nothing. Mode 0 of the position is disabled, 1 acquiring and 2 running.
+
+Reset of one domain
+-------------------
+
+Each domain can be reset alone. The port behaviour is given in the Peacock-RoE interface, section Clocks and resets.
+
+A core reset clears the receive front ends, the mapper, the releases, the transmit back ends, the core time and the core registers. A packet whose sop has been sent on the egress stream is finished from the egress buffer and the header fields held in Ethernet flops. The mapper does not write that slot until the packet's eop is accepted. Packets not yet started are dropped. The demapper treats every link as disabled while its core view is low and returns all jitter slots to free.
+
+An Ethernet reset clears the demapper, the egress stream and the Ethernet registers, and cuts any packet in progress on either stream. The mapper sees its peer in reset, frees every egress slot and discards payloads while their sequence numbers advance. Each release stops, because the slots it holds are no longer owned by a running writer, and acquires again once the Ethernet domain is back. The core time keeps counting and is loaded again after the reset.
+
+A register reset clears ``ID`` and ``SCRATCH`` logic and the register port. The core and Ethernet sides of the register crossings return to idle, and the traffic continues unchanged.
+
+Link enable
+-----------
+
+``link_control`` drives a synchronous hold (``link_run``) and a clock enable per link from ``LINK_ENABLE``.
+
+=========== ===============================================================================
+change      sequence
+=========== ===============================================================================
+disable     ``link_run`` falls at once. The clock enable falls 16 cycles later.
+enable      The clock enable rises. ``link_run`` rises 4 cycles later.
+=========== ===============================================================================
+
+During the 16 clocked cycles of a disable, the link's units return their slots and clear their state, and ``phy_tx_valid`` goes low. Packets already handed to the egress stream are still sent. The demapper drops packets of a disabled link. After an enable, the sequence number starts at 0 and the release starts with acquisition and a match.
+
+Floorplan and clocking
+----------------------
+
+The outline is 1.6 times as wide as tall at 46 % utilization of cells, taps and macros over the core. The macros stand in two rows between three logic bands, with a logic column at each side.
+
+=============== ==================================================================================
+region          content
+=============== ==================================================================================
+west column     ``rx_front`` and ``tx_back`` of each link beside its pins, link 0 northernmost
+row A (N)       jitter macros 0 and 1 in the west half, egress macros 0 and 1 in the east half
+row B (FS)      jitter macros 2 and 3 above jitter 0 and 1, egress 2 and 3 above egress 0 and 1
+middle band     the eight read ports, releases and DPLLs in the west half, egress stream in the east
+south band      write ports of row A, 64 bits of mapper data east and 64 of demapper data west
+north band      write ports of row B, PTP capture, core time base and register file
+east column     Ethernet edge registers and the demapper's parser
+=============== ==================================================================================
+
+Each macro has its write port (data on the bottom edge, address and control on the left) and its read port (data on the top edge, address and control on the right) on opposite sides. Flipping row B turns every read port toward the middle band. The jitter buffer sits west because its read side feeds the latency-bound release and the PHY pins, and the egress buffer sits east because its read side feeds the MAC. Only write traffic, which has a whole cycle and no latency bound, crosses the die.
+
+Every macro input pin is driven straight from a register of its wrapper, with one register copy per macro, placed beside the pin. The read address registers stand in the channel beside each macro's right edge. ``dout1`` is registered at the next rising edge with no logic between. The macro address and mask pins have a 0.04 ns transition limit that no cell meets, so they are listed as a timing exception with that reason and are timed against a run-time copy of the Liberty without the limit.
+
+Signals route on met1 to met4. Pins are placed by side: PHY west in link order, Ethernet east, PTP and register north, scan south. ``clk_core`` and ``rst_core_n`` enter west, ``clk_eth`` and ``rst_eth_n`` east, ``clk_reg`` and ``rst_reg_n`` north. Each clock has its own tree, balanced to its mean arrival, and the port registers sit near that mean. The SRAM clock pins are leaves of the tree of the domain of each port. The per-link gated clocks are branches of the ``clk_core`` tree behind their clock gates.
+
+Power grid
+----------
+
+Power is a met1 rail grid, vertical met4 straps and horizontal met5 straps. The met5 straps cross every macro and are joined to its met4 supply pins (``vccd1``, ``vssd1``). The block's supply pins are its met5 straps, fed at their ends on the west and east edges. Static drop is held to 2 % of 1.8 V (36 mV) per rail.
+
+The load is estimated at 6 mW for each of the eight macros and about 30 mW of logic, about 80 mW or 45 mA per rail. With met5 straps of 3.2 um at a pitch of 120 um, each net has about 14 straps of 2,860 um. A strap fed from both ends and loaded evenly drops I x R / 8, with R = 2,860 / 3.2 x 0.0358 ohm = 32 ohm and I = 3.2 mA, so about 13 mV. The remaining 23 mV is left for met4, the rails and the vias. The activity and the logic power are replaced by the workload run's figures once it exists.
+
+Scan and clock gating
+---------------------
+
+Full scan uses eight chains, each within one clock domain, balanced by flop count and stitched by placement. The planned split is five chains in the core domain, two in the Ethernet domain and one in the register domain, and it is set from the flop counts at scan insertion. No chain ends on a synchronizer's first stage, so lockup latches are not needed. ``scan_en`` has its own buffer tree. In ``scan_mode`` each reset synchronizer passes its reset port straight through.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate each link's units when the link is disabled and every wide register bank that loads rarely (slot metadata, queues, register file).
+
+Sizes and margins
+-----------------
+
+The outline follows from the macros and the cells.
+
+=================================== ================================================
+item                                value
+=================================== ================================================
+egress macro, LEF                   479.78 x 397.5 um = 0.1907 mm2
+jitter macro, LEF                   683.1 x 416.54 um = 0.2845 mm2
+eight macros                        1.90 mm2
+cells and taps (38,000 at ~12 um2)  0.45 mm2
+core at 46 %                        (1.90 + 0.45) / 0.46 = 5.11 mm2
+core at 1.6:1                       2,860 x 1,790 um
+=================================== ================================================
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um) and three channels of 60 um take 2,656 um, which leaves about 200 um for the east column. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
+
+A channel between two macros holds the read address and control pins of the west macro (10 or 11), the write address and control pins of the east macro (15 or 16), and the register copies that drive them. The vertical tracks on met2 (0.46 um pitch) and met4 (0.92 um) give about 3.2 tracks per micrometre. A 60 um channel thus has about 190 tracks, or 95 at a planned 50 % use, which is three times what its pins need. The rest carries the signals between the middle band and the outer bands. Wide buses between the north band and the middle band (the core time, per-link configuration) use the west column and the channel between the jitter and egress halves.
+
+================================= =========================================================
+item                              value
+================================= =========================================================
+payload time                      128 pairs at 4 of 5 cycles = 160 core cycles = 2.083 us
+hyperframe                        32 payloads = 4096 pairs = 66.7 us
+jitter buffer rows                4 links x 8 slots x 16 words = 512
+egress buffer rows                4 links x 4 slots x 16 words = 256
+delay variation absorbed          (``QUEUE_DEPTH`` - 1) x 2.083 us, 14.6 us at depth 8
+packet rate                       4 links / 2.083 us = 1.92 million packets per second
+egress stream load                1.92 M x 18 words x 128 bits = 4.42 Gb/s, 44 % of 10 Gb/s
+================================= =========================================================
+
+Each egress slot is written in one payload time and sent in 18 Ethernet cycles. With one slot being written and three full, a link can wait three payload times for the stream. Four links finishing together wait at most 72 cycles (0.92 us) for the last of their packets, and the rest covers the ready-low period given in the Peacock-RoE interface.
+
+The SRAM read path gets half a cycle, because the macros give ``dout1`` after the falling edge of their clock. The Liberty is typical only (1.8 V, 25 C) and gives 0.38 to 0.53 ns from the falling edge, derated by 10 % to 0.58 ns. On ``clk_core`` that leaves 6.51 - 0.58 - 0.40 (uncertainty) - 0.3 (setup) - 0.1 (wire) = 5.1 ns, and on ``clk_eth`` 5.0 ns. The macros at the slow corner may be two to three times slower than the typical figure, which would still leave about 4 ns. This figure is an estimate because it rests on the typical-only model.
+
+Stage margins are the slack that an endpoint must show at each stage so that it meets timing at sign-off. The first values below are estimates, to be replaced from the correlation record. The synthesis margin covers unplaced wires (placement delay within 15 % of extracted), the scan muxes inserted after the floorplan and the clock skew. The placement margin covers the clock tree (skew about 0.3 ns) and the difference of placement to extracted delay. The clock tree margin covers global route to extracted delay (within 10 %).
+
+========================== =================== ================= =================
+path group                 synthesis           placement         clock tree
+========================== =================== ================= =================
+register to register       15 % of the period  8 %               3 %
+SRAM read (half cycle)     20 % of the period  10 %              3 %
+ports                      15 % of the period  8 %               3 %
+========================== =================== ================= =================
+
+On ``clk_core`` 15 % is 1.95 ns. The known long paths are the 64-bit presentation-time add and compare, the 48-bit NCO accumulator, the paired 8b/10b encoders, the comma barrel shift and the egress header mux. Each is planned to fit one cycle at the slow corner with scan muxes, clock gates, 5 % OCV and uncertainty.
+
+Unit boundaries
+---------------
+
+Names in these tables are the contract between the units. A stage that is not listed as combinational is registered.
+
+``rx_front`` (one per link, ``link_clk[n]``, ``core_rst_n``, hold ``link_run[n]``)
+
+======================== ===== ===== ==================================================================
+port                     dir   width meaning
+======================== ===== ===== ==================================================================
+``phy_rx_data``          in    20    the link's port slice, C0 register inside
+``phy_rx_valid``         in    1     the link's valid bit
+``core_time``            in    80    64.16 ns
+``time_valid``           in    1     core time loaded
+``rx_valid``             out   1     one pair this cycle
+``rx_pair``              out   16    decoded bytes, first byte in 15:8
+``rx_first``             out   1     pair holds bytes 0 and 1 of a payload
+``rx_index``             out   5     payload index in the hyperframe, with ``rx_first``
+``rx_stamp``             out   64    integer ns captured at C2, with ``rx_first``
+``rx_stamp_valid``       out   1     ``time_valid`` at the capture
+``rx_resync``            out   1     with ``rx_first``, first payload after acquisition
+``rx_sync``              out   1     level, in hyperframe sync
+``code_error``           out   1     pulse per pair with a line error
+``sync_loss``            out   1     pulse per loss of sync
+======================== ===== ===== ==================================================================
+
+``mapper`` (``clk_core``, ``core_rst_n``, with ``egress_stream`` on ``clk_eth``, ``eth_rst_n``)
+
+======================== ===== ========= ==============================================================
+port                     dir   width     meaning
+======================== ===== ========= ==============================================================
+``rx_*`` x 4             in    as above  the four receive outputs
+``link_run``             in    4         hold per link
+``offset``               in    4 x 64    presentation offsets, committed whole
+``core_eth_up``          in    1         Ethernet view in the core domain
+``eth_core_up``          in    1         core view in the Ethernet domain
+``dst_mac``, ``src_mac`` in    48 each   Ethernet configuration
+``subtype``              in    8         Ethernet configuration
+``eth_tx_ready``         in    1         port, used unregistered
+``eth_tx_data``          out   128       port, registered
+``eth_tx_valid``         out   1         port, registered
+``eth_tx_sop``           out   1         port, registered
+``eth_tx_eop``           out   1         port, registered
+``tx_payload``           out   4         core pulse per payload written
+``tx_packet``            out   1         Ethernet pulse per packet whose eop was accepted
+======================== ===== ========= ==============================================================
+
+``egress_buffer`` and ``jitter_buffer`` (wrappers, ROW is 8 and 9)
+
+======================== ===== ===== ==================================================================
+port                     dir   width meaning
+======================== ===== ===== ==================================================================
+``clk_write``            in    1     write clock
+``write_enable``         in    1     registered at edge k+1, written during k+1 to k+2
+``write_row``            in    ROW   row, as in the memories table
+``write_data``           in    128   word, macro i holds bits 32i+31:32i
+``clk_read``             in    1     read clock
+``read_enable``          in    1     read request
+``read_row``             in    ROW   row presented in cycle k
+``read_data``            out   128   registered, valid after edge k+3
+======================== ===== ===== ==================================================================
+
+``demapper`` (``clk_eth``, ``eth_rst_n``)
+
+======================== ===== ========= ==============================================================
+port                     dir   width     meaning
+======================== ===== ========= ==============================================================
+``eth_rx_*``             in    as ports  input registers inside
+``eth_core_up``          in    1         core view
+``slot_freed_toggle``    in    4 x 8     from the releases, synchronized inside
+``position``             in    4 x 34    {mode, position} per link through a handshake
+``eth_rx_ready``         out   1         register, high outside reset
+jitter write port        out             ``write_enable``, ``write_row``, ``write_data``
+``slot_filled_toggle``   out   4 x 8     per slot
+``slot_meta``            out   4 x 8     ``slot_meta_t``, stable while the release owns the slot
+``reacquire``            out   4         toggle per link
+counter pulses           out             ``rx_packet``, ``drop_header``, ``rx_payload[4]``,
+                                         ``drop_window[4]``, ``drop_slot[4]``
+======================== ===== ========= ==============================================================
+
+``release`` (one per link, ``link_clk[n]``, ``core_rst_n``, hold ``link_run[n]``) and ``jitter_reader`` (``clk_core``)
+
+======================== ===== ===== ==================================================================
+port                     dir   width meaning
+======================== ===== ===== ==================================================================
+``core_time``            in    80    core time
+``time_valid``           in    1     core time loaded
+``slot_filled_toggle``   in    8     synchronized inside with ``cdc_sync``
+``slot_meta``            in    8     qualified by the synchronized flag
+``core_eth_up``          in    1     Ethernet view
+``reacquire``            in    1     toggle, synchronized inside
+``kp_shift``             in    5     proportional shift
+``ki_shift``             in    5     integral shift
+``loop_enable``          in    1     DPLL loop on
+``slot_freed_toggle``    out   8     per slot
+``position``             out   34    {mode, position}, handshake source
+``read_request``         out   1     to ``jitter_reader``
+``read_row``             out   7     {slot, word}, data 3 cycles later with the link id
+``tx_strobe``            out   1     NCO carry
+``tx_pair``              out   16    pair selected at T2
+``tx_k``                 out   1     byte 0 of the pair is K28.5
+``trim``                 out   16    trim word
+counter pulses           out         fill, late, restart
+``running``              out   1     status
+``phase_error``          out   16    status, last phase error
+======================== ===== ===== ==================================================================
+
+``tx_back`` (one per link, ``link_clk[n]``)
+
+======================== ===== ===== ==================================================================
+port                     dir   width meaning
+======================== ===== ===== ==================================================================
+``tx_strobe``            in    1     word strobe
+``tx_pair``              in    16    pair to encode
+``tx_k``                 in    1     emit K28.5 for byte 0
+``trim``                 in    16    trim word
+``phy_tx_data``          out   20    T4 output register
+``phy_tx_valid``         out   1     T4 output register
+``phy_tx_trim``          out   16    output register
+======================== ===== ===== ==================================================================
+
+``time_base`` (``clk_eth`` and ``clk_core``)
+
+======================== ===== ===== ==================================================================
+port                     dir   width meaning
+======================== ===== ===== ==================================================================
+``ptp_time``             in    64    port, registered every Ethernet cycle
+``core_eth_up``          in    1     Ethernet view
+``core_time``            out   80    64.16 ns
+``time_valid``           out   1     low until the first load
+``time_load``            out   1     pulse per hard load
+======================== ===== ===== ==================================================================
+
+``reg_port`` (``clk_reg``), ``core_registers`` (``clk_core``) and ``eth_registers`` (``clk_eth``)
+
+======================== ===== ===== ==================================================================
+port                     dir   width meaning
+======================== ===== ===== ==================================================================
+``reg_*``                both  ports four-phase handshake, inputs registered
+request                  out   43    {write, address[11:2], wdata} to the core or Ethernet block
+response                 in    32    rdata back through a handshake
+``reg_core_up``          in    1     core view, an access completes with 0 when low
+``reg_eth_up``           in    1     Ethernet view, same rule
+configuration            out         ``link_enable``, ``offset``, DPLL fields, MACs, subtype
+counter pulses           in          from the units of the register's domain
+======================== ===== ===== ==================================================================
+
+``link_control`` (``clk_core``, not gated)
+
+======================== ===== ===== ==================================================================
+port                     dir   width meaning
+======================== ===== ===== ==================================================================
+``link_enable``          in    4     from ``LINK_ENABLE``
+``link_clock_enable``    out   4     to ``clock_gate`` per link
+``link_run``             out   4     synchronous hold, 1 runs
+======================== ===== ===== ==================================================================
