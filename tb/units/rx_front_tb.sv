@@ -1,0 +1,330 @@
+module rx_front_tb;
+  import peacock_pkg::*;
+  import line_code_reference::*;
+
+  localparam longint HYPERFRAME = longint'(PAYLOAD_PAIRS * PAYLOADS_PER_HYPERFRAME);
+  localparam longint PAYLOAD = longint'(PAYLOAD_PAIRS);
+  localparam longint NONE = -1;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic run = 1'b0;
+  logic [19:0] phy_rx_data = '0;
+  logic phy_rx_valid = 1'b0;
+  logic [TIME_BITS-1:0] core_time;
+  logic time_valid = 1'b1;
+  logic rx_valid;
+  logic [15:0] rx_pair;
+  logic rx_first;
+  logic [4:0] rx_index;
+  logic [63:0] rx_stamp;
+  logic rx_stamp_valid;
+  logic rx_resync;
+  logic rx_sync;
+  logic code_error;
+  logic sync_loss;
+
+  rx_front u_dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .run(run),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_valid(phy_rx_valid),
+    .core_time(core_time),
+    .time_valid(time_valid),
+    .rx_valid(rx_valid),
+    .rx_pair(rx_pair),
+    .rx_first(rx_first),
+    .rx_index(rx_index),
+    .rx_stamp(rx_stamp),
+    .rx_stamp_valid(rx_stamp_valid),
+    .rx_resync(rx_resync),
+    .rx_sync(rx_sync),
+    .code_error(code_error),
+    .sync_loss(sync_loss)
+  );
+
+  always #5 clk = ~clk;
+
+  // the integer nanoseconds of core_time count cycles
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  assign core_time = {cycle, 16'h0000};
+
+  int failures = 0;
+
+  task automatic check(input logic condition, input string message);
+    if (!condition) begin
+      failures++;
+      if (failures <= 20) begin
+        $error("cycle %0d: %s", cycle, message);
+      end
+    end
+  endtask
+
+  // line stream
+  logic line [$];
+  longint bits_pushed;
+  longint bits_driven;
+  longint next_push;
+  logic disparity;
+  logic [15:0] sent [longint];
+  longint start_pair [$];
+  longint start_last_bit [$];
+  longint start_cycle [longint];
+  longint gap_phase;
+  longint case_start;
+  logic streaming = 1'b0;
+
+  // damage injected into the stream
+  longint misplace_at;
+  longint misplaced_pair;
+  longint slip_at;
+  longint missing_from;
+  longint missing_to;
+
+  task automatic push_pair();
+    longint number;
+    logic head;
+    logic [7:0] first_byte;
+    logic [7:0] second_byte;
+    logic [10:0] first;
+    logic [10:0] second;
+    logic [19:0] bits;
+    logic corrupt;
+    number = next_push;
+    head = (number % HYPERFRAME == 0);
+    first_byte = head ? 8'hBC : 8'($urandom);
+    second_byte = 8'($urandom);
+
+    // D3.3 then D12.0 at negative disparity, where one bit error forms a K28.5 six bits in
+    corrupt = (misplace_at != NONE) && (number >= misplace_at) && !head && !disparity && (misplaced_pair == NONE);
+    if (corrupt) begin
+      first_byte = 8'h63;
+      second_byte = 8'h0C;
+      misplaced_pair = number;
+    end
+    first = encode(first_byte, head && !(number >= missing_from && number <= missing_to), disparity);
+    second = encode(second_byte, 1'b0, first[10]);
+    disparity = second[10];
+    bits = {second[9:0], first[9:0]};
+    if (corrupt) begin
+      bits[12] = !bits[12];
+    end
+    if (number % PAYLOAD == 0) begin
+      start_pair.push_back(number);
+      start_last_bit.push_back(bits_pushed + 9);
+    end
+    sent[number] = {first_byte, second_byte};
+    for (int position = 0; position < 20; position++) begin
+      line.push_back(bits[position]);
+    end
+    bits_pushed += 20;
+    if (number == slip_at) begin
+      line.push_back(1'b0);
+      bits_pushed += 1;
+    end
+    next_push++;
+  endtask
+
+  // drive on the falling edge, four valid cycles in five
+  always @(negedge clk) begin
+    logic valid;
+    logic [19:0] word;
+    valid = streaming && ((cycle - case_start) % 5 != gap_phase);
+    word = 20'($urandom);
+    if (valid) begin
+      while (line.size() < 20) begin
+        push_pair();
+      end
+      for (int position = 0; position < 20; position++) begin
+        word[position] = line.pop_front();
+      end
+      while (start_last_bit.size() > 0 && start_last_bit[0] < bits_driven + 20) begin
+        start_cycle[start_pair[0]] = cycle + 1;
+        void'(start_pair.pop_front());
+        void'(start_last_bit.pop_front());
+      end
+      bits_driven += 20;
+    end
+    phy_rx_data <= word;
+    phy_rx_valid <= valid;
+  end
+
+  // output checker
+  logic in_stream;
+  longint next_pair;
+  longint expect_resync;
+  longint damaged_from;
+  longint damaged_to;
+  longint loss_before;
+  int resyncs;
+  int losses;
+  int errors;
+  int firsts;
+  longint latency = NONE;
+  longint last_loss_pair;
+
+  function automatic logic damaged(input longint number);
+    return number >= damaged_from && number <= damaged_to;
+  endfunction
+
+  always @(negedge clk) begin
+    longint number;
+    longint measured;
+    if (run) begin
+      check(!(code_error && !rx_valid), "code error without a pair");
+      if (rx_valid) begin
+        if (rx_resync) begin
+          check(rx_first && rx_index == 0, "resync away from payload 0");
+          check(expect_resync != NONE, "resync not expected");
+          in_stream = 1'b1;
+          next_pair = expect_resync;
+          expect_resync = NONE;
+          resyncs++;
+        end
+        check(in_stream, "pair before resync");
+        check(rx_sync, "pair while rx_sync low");
+        number = next_pair;
+        next_pair++;
+        if (!damaged(number)) begin
+          check(rx_pair == sent[number], $sformatf("pair %0d: got %04x, sent %04x", number, rx_pair, sent[number]));
+          check(!code_error, $sformatf("code error on clean pair %0d", number));
+        end
+        check(rx_first == (number % PAYLOAD == 0), $sformatf("rx_first %0d on pair %0d", rx_first, number));
+        if (rx_first) begin
+          firsts++;
+          check(rx_index == 5'((number / PAYLOAD) % PAYLOADS_PER_HYPERFRAME), $sformatf("index %0d on pair %0d", rx_index, number));
+          check(rx_stamp_valid, "stamp without time");
+          check(start_cycle.exists(number), $sformatf("no input cycle for pair %0d", number));
+          // capture edge counted from the cycle the last comma bit is in the input register
+          measured = longint'(rx_stamp) - start_cycle[number] + 1;
+          if (latency == NONE) begin
+            latency = measured;
+          end
+          check(measured == latency, $sformatf("stamp latency %0d on pair %0d, earlier %0d", measured, number, latency));
+          start_cycle.delete(number);
+        end
+        if (code_error) begin
+          errors++;
+        end
+        sent.delete(number);
+      end
+      if (sync_loss) begin
+        losses++;
+        last_loss_pair = next_pair;
+        check(!rx_sync, "rx_sync high with sync_loss");
+        check(loss_before != NONE && next_pair < loss_before, $sformatf("sync lost at pair %0d", next_pair));
+        in_stream = 1'b0;
+      end
+    end
+  end
+
+  task automatic start_case(input int offset, input int phase, input logic start_disparity);
+    streaming = 1'b0;
+    run = 1'b0;
+    repeat (3) @(posedge clk);
+    line.delete();
+    sent.delete();
+    start_pair.delete();
+    start_last_bit.delete();
+    start_cycle.delete();
+    bits_pushed = 0;
+    bits_driven = 0;
+    next_push = 0;
+    disparity = start_disparity;
+    misplace_at = NONE;
+    misplaced_pair = NONE;
+    slip_at = NONE;
+    missing_from = NONE;
+    missing_to = NONE;
+    for (int position = 0; position < offset; position++) begin
+      line.push_back(1'(position % 2));
+      bits_pushed++;
+    end
+    in_stream = 1'b0;
+    next_pair = 0;
+    expect_resync = HYPERFRAME;
+    damaged_from = NONE;
+    damaged_to = NONE;
+    loss_before = NONE;
+    resyncs = 0;
+    losses = 0;
+    errors = 0;
+    firsts = 0;
+    gap_phase = longint'(phase);
+    @(posedge clk);
+    case_start = cycle;
+    run = 1'b1;
+    streaming = 1'b1;
+  endtask
+
+  task automatic wait_for_pair(input longint number);
+    while (!(in_stream && next_pair > number)) begin
+      @(posedge clk);
+      if (cycle - case_start > 2 * (number + HYPERFRAME)) begin
+        $fatal(1, "timeout waiting for pair %0d, next %0d", number, next_pair);
+      end
+    end
+  endtask
+
+  initial begin
+    repeat (2) @(posedge clk);
+    rst_n = 1'b1;
+
+    // every comma offset and gap phase: acquire and stamp four payloads
+    for (int offset = 0; offset < 20; offset++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        start_case(offset, phase, 1'((offset + phase) % 2));
+        wait_for_pair(HYPERFRAME + 3 * PAYLOAD);
+        check(resyncs == 1 && losses == 0 && errors == 0 && firsts == 4,
+              $sformatf("offset %0d phase %0d: %0d resyncs %0d losses %0d errors %0d firsts", offset, phase, resyncs, losses, errors, firsts));
+      end
+    end
+    check(latency == 2, $sformatf("stamp latency %0d cycles, the capture is at 2", latency));
+    $display("sweep: 20 offsets x 5 gap phases, stamp latency %0d cycles", latency);
+
+    // a comma at another offset while in sync is a line error and keeps the alignment
+    start_case(13, 3, 1'b0);
+    misplace_at = HYPERFRAME + 1000;
+    damaged_from = misplace_at - 1;
+    damaged_to = misplace_at + 40;
+    wait_for_pair(HYPERFRAME + 1200);
+    check(misplaced_pair != NONE && misplaced_pair < misplace_at + 20, "no pair at negative disparity for the bit error");
+    check(errors > 0 && losses == 0 && rx_sync, $sformatf("misplaced comma: %0d errors %0d losses", errors, losses));
+    $display("misplaced comma at pair %0d: %0d code errors, still in sync", misplaced_pair, errors);
+
+    // three missing commas keep sync, the fourth loses it, two more reacquire
+    missing_from = 2 * HYPERFRAME;
+    missing_to = 5 * HYPERFRAME;
+    loss_before = 5 * HYPERFRAME + 1;
+    expect_resync = 7 * HYPERFRAME;
+    wait_for_pair(7 * HYPERFRAME + 10);
+    check(losses == 1 && last_loss_pair == 5 * HYPERFRAME && resyncs == 2 && firsts == 129,
+          $sformatf("missing commas: %0d losses at pair %0d, %0d resyncs, %0d firsts", losses, last_loss_pair, resyncs, firsts));
+    $display("missing commas: sync lost at pair %0d, reacquired at pair %0d", last_loss_pair, 7 * HYPERFRAME);
+
+    // a bit slip in sync: code errors lose sync, the new offset is acquired
+    slip_at = 7 * HYPERFRAME + 2000;
+    damaged_from = slip_at;
+    damaged_to = 8 * HYPERFRAME;
+    loss_before = 8 * HYPERFRAME;
+    expect_resync = 9 * HYPERFRAME;
+    wait_for_pair(9 * HYPERFRAME + PAYLOAD);
+    check(losses == 2 && last_loss_pair > slip_at && last_loss_pair < slip_at + 40 && resyncs == 3,
+          $sformatf("slip: %0d losses, last at pair %0d, %0d resyncs", losses, last_loss_pair, resyncs));
+    $display("bit slip: sync lost at pair %0d, reacquired at pair %0d", last_loss_pair, 9 * HYPERFRAME);
+
+    if (failures == 0) begin
+      $display("rx_front: pass after %0d cycles, stamp latency %0d cycles", cycle, latency);
+    end else begin
+      $fatal(1, "rx_front: %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
