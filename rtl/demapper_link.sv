@@ -1,0 +1,174 @@
+module demapper_link
+  import peacock_pkg::*;
+#(
+  parameter int DEPTH = QUEUE_DEPTH
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic core_up,
+  input  logic scan_en,
+
+  input  logic clk_core,
+  input  logic core_rst_n,
+  input  logic core_eth_up,
+  input  logic position_send,
+  input  logic [33:0] position_data,
+  output logic position_busy,
+
+  input  logic [JITTER_SLOTS-1:0] slot_freed_toggle,
+  output logic [JITTER_SLOTS-1:0] slot_filled_toggle,
+  output slot_meta_t [JITTER_SLOTS-1:0] slot_meta,
+
+  input  logic [2:0] header_slot,
+  input  slot_meta_t header_meta,
+  input  logic [31:0] sequence_next,
+  input  logic load,
+  input  logic fill,
+  input  logic window_miss,
+  input  logic window_hit,
+
+  output logic [1:0] mode,
+  output logic [31:0] window_start,
+  output logic base_valid,
+  output logic [JITTER_SLOTS-1:0] slot_free,
+  output logic reacquire_toggle
+);
+
+  localparam logic [1:0] MODE_ACQUIRE = 2'd1;
+  localparam logic [1:0] MODE_RUNNING = 2'd2;
+  localparam int REACQUIRE_COUNT = 4;
+
+  // position from the release
+  logic update_valid;
+  logic [33:0] update_data;
+
+  cdc_handshake #(
+    .WIDTH(34)
+  ) u_position (
+    .src_clk(clk_core),
+    .src_rst_n(core_rst_n),
+    .src_peer_up(core_eth_up),
+    .src_send(position_send),
+    .src_data(position_data),
+    .src_busy(position_busy),
+    .dst_clk(clk),
+    .dst_rst_n(rst_n),
+    .dst_peer_up(core_up),
+    .dst_data(update_data),
+    .dst_valid(update_valid)
+  );
+
+  // mode, window and reacquire
+  logic [2:0] miss_count;
+  logic [2:0] miss_next;
+  logic [31:0] miss_expected;
+  logic reacquire_pending;
+
+  always_comb begin
+    miss_next = 3'd1;
+    if (miss_count != 3'd0 && header_meta.sequence_number == miss_expected) begin
+      miss_next = miss_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= '0;
+      window_start <= '0;
+      base_valid <= 1'b0;
+      miss_count <= '0;
+      miss_expected <= '0;
+      reacquire_pending <= 1'b0;
+      reacquire_toggle <= 1'b0;
+    end else if (!core_up) begin
+      mode <= '0;
+      base_valid <= 1'b0;
+      miss_count <= '0;
+      reacquire_pending <= 1'b0;
+      reacquire_toggle <= 1'b0;
+    end else begin
+      if (update_valid) begin
+        mode <= update_data[33:32];
+        window_start <= update_data[31:0];
+        // an acquiring release reports a real position only after it has taken a payload, so a report before the first is ignored
+        base_valid <= update_data[33:32] == MODE_ACQUIRE && mode == MODE_ACQUIRE && base_valid;
+        miss_count <= '0;
+        reacquire_pending <= 1'b0;
+      end else begin
+        // the first payload written while acquiring sets the window until the release reports its position
+        if (fill && mode == MODE_ACQUIRE && !base_valid) begin
+          window_start <= header_meta.sequence_number;
+          base_valid <= 1'b1;
+        end
+        if (window_hit) begin
+          miss_count <= '0;
+        end
+        if (window_miss && mode == MODE_RUNNING && !reacquire_pending) begin
+          miss_expected <= sequence_next;
+          if (miss_next == 3'(REACQUIRE_COUNT)) begin
+            miss_count <= '0;
+            reacquire_pending <= 1'b1;
+            reacquire_toggle <= !reacquire_toggle;
+          end else begin
+            miss_count <= miss_next;
+          end
+        end
+      end
+    end
+  end
+
+  // slot ownership
+  logic [DEPTH-1:0] freed_sync;
+
+  cdc_sync #(
+    .WIDTH(DEPTH)
+  ) u_freed_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(slot_freed_toggle[DEPTH-1:0]),
+    .q(freed_sync)
+  );
+
+  for (genvar slot = 0; slot < JITTER_SLOTS; slot++) begin : g_slot
+    if (slot < DEPTH) begin : g_used
+      logic meta_clk;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_filled_toggle[slot] <= 1'b0;
+        end else if (!core_up) begin
+          slot_filled_toggle[slot] <= 1'b0;
+        end else if (fill && header_slot == 3'(slot)) begin
+          slot_filled_toggle[slot] <= !slot_filled_toggle[slot];
+        end
+      end
+
+      assign slot_free[slot] = slot_filled_toggle[slot] == freed_sync[slot];
+
+      // metadata loads once per payload, so its bank runs on a gated clock
+      clock_gate u_meta_gate (
+        .clk(clk),
+        .enable(load && header_slot == 3'(slot)),
+        .scan_en(scan_en),
+        .gated_clk(meta_clk)
+      );
+
+      slot_meta_t meta_bank;
+
+      always_ff @(posedge meta_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          meta_bank <= '0;
+        end else begin
+          meta_bank <= header_meta;
+        end
+      end
+
+      assign slot_meta[slot] = meta_bank;
+    end else begin : g_unused
+      assign slot_filled_toggle[slot] = 1'b0;
+      assign slot_free[slot] = 1'b0;
+      assign slot_meta[slot] = '0;
+    end
+  end
+
+endmodule
