@@ -1,0 +1,19 @@
+module sky130_fd_sc_hd__sdlclkp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  // behavioural integrated clock gate: enable latched while the clock is low
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule

@@ -1,0 +1,493 @@
+`timescale 1ns / 1ps
+
+module demapper_tb
+  import peacock_pkg::*;
+#(
+  parameter int DEPTH = QUEUE_DEPTH
+);
+
+  localparam logic [1:0] MODE_DISABLED = 2'd0;
+  localparam logic [1:0] MODE_ACQUIRE = 2'd1;
+  localparam logic [1:0] MODE_RUNNING = 2'd2;
+  localparam logic [7:0] SUBTYPE = 8'h02;
+
+  // clocks and resets
+  logic clk_eth = 1'b0;
+  logic clk_core = 1'b0;
+  logic eth_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic eth_core_up = 1'b0;
+  logic core_eth_up = 1'b0;
+
+  always #6.4 clk_eth = !clk_eth;
+  always #6.51 clk_core = !clk_core;
+
+  // device under test
+  logic [127:0] eth_rx_data = '0;
+  logic eth_rx_valid = 1'b0;
+  logic eth_rx_sop = 1'b0;
+  logic eth_rx_eop = 1'b0;
+  logic [3:0] eth_rx_empty = '0;
+  logic eth_rx_error = 1'b0;
+  logic eth_rx_ready;
+  logic write_enable;
+  logic [JITTER_ROW_BITS-1:0] write_row;
+  logic [127:0] write_data;
+  logic [LINKS-1:0] position_send = '0;
+  logic [LINKS-1:0][33:0] position_data = '0;
+  logic [LINKS-1:0] position_busy;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_freed_toggle = '0;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_filled_toggle;
+  slot_meta_t [LINKS-1:0][JITTER_SLOTS-1:0] slot_meta;
+  logic [LINKS-1:0] reacquire_toggle;
+  logic rx_packet;
+  logic drop_header;
+  logic [LINKS-1:0] rx_payload;
+  logic [LINKS-1:0] drop_window;
+  logic [LINKS-1:0] drop_slot;
+
+  demapper #(
+    .DEPTH(DEPTH)
+  ) dut (
+    .clk_eth(clk_eth),
+    .eth_rst_n(eth_rst_n),
+    .eth_core_up(eth_core_up),
+    .scan_en(1'b0),
+    .subtype(SUBTYPE),
+    .eth_rx_data(eth_rx_data),
+    .eth_rx_valid(eth_rx_valid),
+    .eth_rx_sop(eth_rx_sop),
+    .eth_rx_eop(eth_rx_eop),
+    .eth_rx_empty(eth_rx_empty),
+    .eth_rx_error(eth_rx_error),
+    .eth_rx_ready(eth_rx_ready),
+    .write_enable(write_enable),
+    .write_row(write_row),
+    .write_data(write_data),
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .core_eth_up(core_eth_up),
+    .position_send(position_send),
+    .position_data(position_data),
+    .position_busy(position_busy),
+    .slot_freed_toggle(slot_freed_toggle),
+    .slot_filled_toggle(slot_filled_toggle),
+    .slot_meta(slot_meta),
+    .reacquire_toggle(reacquire_toggle),
+    .rx_packet(rx_packet),
+    .drop_header(drop_header),
+    .rx_payload(rx_payload),
+    .drop_window(drop_window),
+    .drop_slot(drop_slot)
+  );
+
+  // results
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("FAIL %s", what);
+    end
+  endtask
+
+  // event counters and jitter buffer image
+  int count_packet = 0;
+  int count_header = 0;
+  int count_payload [LINKS];
+  int count_window [LINKS];
+  int count_slot [LINKS];
+  int writes = 0;
+  int writes_outside = 0;
+  int writes_owned = 0;
+  logic [127:0] buffer [512];
+  logic [JITTER_ROW_BITS-1:0] expected_row_base = '0;
+  bit row_check = 1'b1;
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) begin
+      count_payload[link] = 0;
+      count_window[link] = 0;
+      count_slot[link] = 0;
+    end
+  end
+
+  always @(posedge clk_eth) begin
+    if (rx_packet) count_packet++;
+    if (drop_header) count_header++;
+    for (int link = 0; link < LINKS; link++) begin
+      if (rx_payload[link]) count_payload[link]++;
+      if (drop_window[link]) count_window[link]++;
+      if (drop_slot[link]) count_slot[link]++;
+    end
+    if (write_enable) begin
+      writes++;
+      buffer[write_row] = write_data;
+      if (row_check && write_row[JITTER_ROW_BITS-1:4] != expected_row_base[JITTER_ROW_BITS-1:4]) writes_outside++;
+      if (slot_filled_toggle[write_row[8:7]][write_row[6:4]] != slot_freed_toggle[write_row[8:7]][write_row[6:4]]) writes_owned++;
+    end
+  end
+
+  // release side stand-in, core clock
+  task automatic send_position(input int link, input logic [1:0] mode, input logic [31:0] position);
+    @(posedge clk_core);
+    while (position_busy[link]) @(posedge clk_core);
+    position_send[link] <= 1'b1;
+    position_data[link] <= {mode, position};
+    @(posedge clk_core);
+    position_send[link] <= 1'b0;
+    repeat (12) @(posedge clk_core);
+  endtask
+
+  task automatic free_slot(input int link, input int slot);
+    @(posedge clk_core);
+    slot_freed_toggle[link][slot] <= !slot_freed_toggle[link][slot];
+    repeat (6) @(posedge clk_eth);
+  endtask
+
+  // packet source
+  typedef struct {
+    logic [15:0] ethertype;
+    logic [7:0] subtype;
+    logic [7:0] flow;
+    logic [15:0] length;
+    logic [7:0] index;
+    logic [7:0] flags;
+    int words;
+    int error_word;
+    int sop_word;
+    logic [3:0] empty;
+    int gap_percent;
+    bit ends;
+  } shape_t;
+
+  function automatic shape_t good_shape(input int link);
+    shape_t shape;
+    shape.ethertype = ETHERTYPE;
+    shape.subtype = SUBTYPE;
+    shape.flow = 8'(link);
+    shape.length = 16'(PAYLOAD_BYTES);
+    shape.index = 8'd7;
+    shape.flags = 8'h02;
+    shape.words = PACKET_WORDS;
+    shape.error_word = -1;
+    shape.sop_word = -1;
+    shape.empty = 4'd0;
+    shape.gap_percent = 0;
+    shape.ends = 1'b1;
+    return shape;
+  endfunction
+
+  function automatic logic [127:0] payload_word(input logic [31:0] sequence_number, input int word);
+    return {sequence_number, 8'(word), 24'hC0FFEE, ~sequence_number, 32'(word * 32'h01010101) ^ 32'h5A5A_A5A5};
+  endfunction
+
+  function automatic logic [63:0] time_of(input logic [31:0] sequence_number);
+    return 64'h0000_0123_0000_0000 + 64'(sequence_number) * 64'd2083;
+  endfunction
+
+  task automatic send_packet(input shape_t shape, input logic [31:0] sequence_number, input bit back_to_back = 1'b0);
+    logic [127:0] word0;
+    logic [127:0] word1;
+    word0 = {48'h0200_0000_0001, 48'h0200_0000_0002, shape.ethertype, shape.subtype, shape.flow};
+    word1 = {shape.length, sequence_number, time_of(sequence_number), shape.index, shape.flags};
+    for (int word = 0; word < shape.words; word++) begin
+      while ($urandom_range(99) < shape.gap_percent) begin
+        @(posedge clk_eth);
+        eth_rx_valid <= 1'b0;
+      end
+      @(posedge clk_eth);
+      eth_rx_valid <= 1'b1;
+      eth_rx_sop <= word == 0 || word == shape.sop_word;
+      eth_rx_eop <= shape.ends && word == shape.words - 1;
+      eth_rx_empty <= word == shape.words - 1 ? shape.empty : 4'd0;
+      eth_rx_error <= word == shape.error_word;
+      eth_rx_data <= word == 0 ? word0 : word == 1 ? word1 : payload_word(sequence_number, word - 2);
+    end
+    @(posedge clk_eth);
+    eth_rx_valid <= 1'b0;
+    eth_rx_sop <= 1'b0;
+    eth_rx_eop <= 1'b0;
+    eth_rx_error <= 1'b0;
+    eth_rx_empty <= 4'd0;
+    if (!back_to_back) begin
+      repeat (6) @(posedge clk_eth);
+    end
+  endtask
+
+  function automatic int slot_of(input logic [31:0] sequence_number);
+    return int'(sequence_number % 32'(DEPTH));
+  endfunction
+
+  // send one well-formed packet and check its outcome: 0 accepted, 1 window, 2 slot
+  typedef enum int {ACCEPT, WINDOW, SLOT, HEADER} outcome_t;
+
+  task automatic expect_packet(input int link, input logic [31:0] sequence_number, input outcome_t outcome, input string what,
+                               input int gap_percent = 0);
+    shape_t shape;
+    int slot;
+    int writes_before;
+    int payload_before;
+    int window_before;
+    int slot_before;
+    int header_before;
+    logic filled_before;
+    shape = good_shape(link);
+    shape.gap_percent = gap_percent;
+    slot = slot_of(sequence_number);
+    writes_before = writes;
+    payload_before = count_payload[link];
+    window_before = count_window[link];
+    slot_before = count_slot[link];
+    header_before = count_header;
+    filled_before = slot_filled_toggle[link][slot];
+    expected_row_base = JITTER_ROW_BITS'({2'(link), 3'(slot), 4'd0});
+    send_packet(shape, sequence_number);
+    check(count_payload[link] - payload_before == (outcome == ACCEPT ? 1 : 0), {what, ": payload count"});
+    check(count_window[link] - window_before == (outcome == WINDOW ? 1 : 0), {what, ": window count"});
+    check(count_slot[link] - slot_before == (outcome == SLOT ? 1 : 0), {what, ": slot count"});
+    check(count_header == header_before, {what, ": header count"});
+    if (outcome == ACCEPT) begin
+      check(writes - writes_before == PAYLOAD_WORDS, {what, ": sixteen writes"});
+      check(slot_filled_toggle[link][slot] != filled_before, {what, ": filled toggled"});
+      check(slot_meta[link][slot].sequence_number == sequence_number, {what, ": sequence in metadata"});
+      check(slot_meta[link][slot].presentation_time == time_of(sequence_number), {what, ": time in metadata"});
+      check(slot_meta[link][slot].payload_index == 5'd7 && slot_meta[link][slot].resync && !slot_meta[link][slot].fill,
+            {what, ": index and flags in metadata"});
+      for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+        check(buffer[{2'(link), 3'(slot), 4'(word)}] == payload_word(sequence_number, word), {what, ": payload data"});
+      end
+    end else begin
+      check(writes == writes_before, {what, ": no write"});
+      check(slot_filled_toggle[link][slot] == filled_before, {what, ": filled unchanged"});
+    end
+  endtask
+
+  // malformed packet: counted as a header drop and never handed over
+  task automatic expect_header_drop(input shape_t shape, input logic [31:0] sequence_number, input int packets, input string what);
+    int header_before;
+    int packet_before;
+    logic [LINKS-1:0][JITTER_SLOTS-1:0] filled_before;
+    int payload_total;
+    header_before = count_header;
+    packet_before = count_packet;
+    filled_before = slot_filled_toggle;
+    payload_total = count_payload[0] + count_payload[1] + count_payload[2] + count_payload[3];
+    expected_row_base = JITTER_ROW_BITS'({shape.flow[1:0], 3'(slot_of(sequence_number)), 4'd0});
+    send_packet(shape, sequence_number);
+    check(count_header - header_before == 1, {what, ": header drop counted"});
+    check(count_packet - packet_before == packets, {what, ": packet count"});
+    check(slot_filled_toggle == filled_before, {what, ": nothing handed over"});
+    check(count_payload[0] + count_payload[1] + count_payload[2] + count_payload[3] == payload_total, {what, ": no payload counted"});
+  endtask
+
+  task automatic core_down();
+    @(posedge clk_eth);
+    eth_core_up <= 1'b0;
+    core_eth_up <= 1'b0;
+    core_rst_n <= 1'b0;
+    slot_freed_toggle <= '0;
+    repeat (8) @(posedge clk_eth);
+  endtask
+
+  task automatic core_up();
+    @(posedge clk_core);
+    core_rst_n <= 1'b1;
+    repeat (2) @(posedge clk_core);
+    core_eth_up <= 1'b1;
+    @(posedge clk_eth);
+    eth_core_up <= 1'b1;
+    repeat (4) @(posedge clk_eth);
+  endtask
+
+  // watchdog
+  initial begin
+    #2ms;
+    $error("FAIL watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] filled_snapshot;
+  slot_meta_t held_meta;
+  logic reacquire_before;
+  int packet_before;
+  int header_before;
+  shape_t shape;
+
+  initial begin
+    $display("queue depth %0d", DEPTH);
+
+    // reset
+    repeat (4) @(posedge clk_eth);
+    check(!eth_rx_ready, "ready low in reset");
+    eth_rst_n <= 1'b1;
+    core_up();
+    check(eth_rx_ready, "ready high after reset");
+
+    // disabled link drops
+    expect_packet(0, 32'd5, SLOT, "disabled link");
+
+    // acquire takes the first packet as its base
+    send_position(0, MODE_ACQUIRE, 32'd0);
+    expect_packet(0, 32'd100, ACCEPT, "acquire first");
+    expect_packet(0, 32'(100 + DEPTH), WINDOW, "acquire outside base window");
+    expect_packet(0, 32'd101, ACCEPT, "acquire second");
+    expect_packet(0, 32'd101, SLOT, "duplicate");
+    expect_packet(0, 32'd99, WINDOW, "behind base");
+
+    // metadata held while the slot is owned
+    held_meta = slot_meta[0][slot_of(32'd100)];
+    expect_packet(0, 32'd100, SLOT, "duplicate of owned slot");
+    check(slot_meta[0][slot_of(32'd100)] == held_meta, "metadata held while owned");
+
+    // running window follows the release position
+    send_position(0, MODE_RUNNING, 32'd100);
+    expect_packet(0, 32'(100 + DEPTH), WINDOW, "running, one past the window");
+    free_slot(0, slot_of(32'd100));
+    send_position(0, MODE_RUNNING, 32'd101);
+    expect_packet(0, 32'(100 + DEPTH), ACCEPT, "running, freed slot reused");
+    expect_packet(0, 32'd102, ACCEPT, "running, inside window", 40);
+
+    // a payload returned late frees its slot for the next turn
+    free_slot(0, slot_of(32'd101));
+    free_slot(0, slot_of(32'd102));
+    send_position(0, MODE_RUNNING, 32'd103);
+    expect_packet(0, 32'(102 + DEPTH), ACCEPT, "slot returned late, reused");
+
+    // malformed packets on link 1
+    send_position(1, MODE_ACQUIRE, 32'd0);
+    shape = good_shape(1);
+    shape.ethertype = 16'h0800;
+    expect_header_drop(shape, 32'd40, 1, "ethertype");
+    shape = good_shape(1);
+    shape.subtype = 8'h03;
+    expect_header_drop(shape, 32'd40, 1, "subtype");
+    shape = good_shape(1);
+    shape.flow = 8'd4;
+    expect_header_drop(shape, 32'd40, 1, "flow");
+    shape = good_shape(1);
+    shape.length = 16'd255;
+    expect_header_drop(shape, 32'd40, 1, "length");
+    shape = good_shape(1);
+    shape.index = 8'd32;
+    expect_header_drop(shape, 32'd40, 1, "payload index");
+    shape = good_shape(1);
+    shape.error_word = 17;
+    expect_header_drop(shape, 32'd40, 1, "error on last word");
+    shape = good_shape(1);
+    shape.empty = 4'd1;
+    expect_header_drop(shape, 32'd40, 1, "empty on last word");
+    shape = good_shape(1);
+    shape.words = 10;
+    expect_header_drop(shape, 32'd40, 1, "short");
+    shape = good_shape(1);
+    shape.words = 19;
+    expect_header_drop(shape, 32'd40, 1, "long");
+    // a packet cut by the next sop ends without eop
+    shape = good_shape(1);
+    shape.words = 8;
+    shape.ends = 1'b0;
+    packet_before = count_packet;
+    header_before = count_header;
+    filled_snapshot = slot_filled_toggle;
+    row_check = 1'b0;
+    send_packet(shape, 32'd43, 1'b1);
+    send_packet(good_shape(1), 32'd40);
+    row_check = 1'b1;
+    check(count_header - header_before == 1, "cut packet counted as a header drop");
+    check(count_packet - packet_before == 1, "cut packet not counted as received");
+    check(slot_filled_toggle[1][slot_of(32'd40)] != filled_snapshot[1][slot_of(32'd40)], "slot still free after malformed packets");
+    check(slot_filled_toggle[1][slot_of(32'd43)] == filled_snapshot[1][slot_of(32'd43)], "cut packet not handed over");
+    for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+      check(buffer[{2'd1, 3'(slot_of(32'd40)), 4'(word)}] == payload_word(32'd40, word), "packet after a cut: data");
+    end
+    expect_packet(1, 32'd41, ACCEPT, "second packet after a cut");
+    expect_packet(1, 32'd43, ACCEPT, "cut sequence number sent again");
+
+    // back to back packets on two links
+    send_position(3, MODE_ACQUIRE, 32'd0);
+    filled_snapshot = slot_filled_toggle;
+    row_check = 1'b0;
+    packet_before = count_packet;
+    send_packet(good_shape(3), 32'd7, 1'b1);
+    send_packet(good_shape(0), 32'(103 + DEPTH), 1'b1);
+    send_packet(good_shape(3), 32'd8, 1'b1);
+    repeat (6) @(posedge clk_eth);
+    row_check = 1'b1;
+    check(count_packet - packet_before == 3, "back to back: three packets");
+    check(slot_filled_toggle[3][slot_of(32'd7)] != filled_snapshot[3][slot_of(32'd7)], "back to back: link 3 first");
+    check(slot_filled_toggle[3][slot_of(32'd8)] != filled_snapshot[3][slot_of(32'd8)], "back to back: link 3 second");
+    check(slot_filled_toggle[0] == filled_snapshot[0], "back to back: link 0 outside window");
+    for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+      check(buffer[{2'd3, 3'(slot_of(32'd8)), 4'(word)}] == payload_word(32'd8, word), "back to back: data");
+    end
+
+    // an acquiring release that reports a position moves the window
+    send_position(3, MODE_ACQUIRE, 32'd10);
+    expect_packet(3, 32'(10 + DEPTH), WINDOW, "acquire, past the window of the release");
+    expect_packet(3, 32'(9 + DEPTH), ACCEPT, "acquire, window from the release");
+    expect_packet(3, 32'd9, WINDOW, "acquire, behind the release");
+
+    // reacquire after four sequential packets outside the window
+    send_position(2, MODE_RUNNING, 32'd1000000);
+    reacquire_before = reacquire_toggle[2];
+    expect_packet(2, 32'd5, WINDOW, "far end restarted, 5");
+    expect_packet(2, 32'd6, WINDOW, "far end restarted, 6");
+    expect_packet(2, 32'd7, WINDOW, "far end restarted, 7");
+    expect_packet(2, 32'd20, WINDOW, "far end restarted, 20");
+    check(reacquire_toggle[2] == reacquire_before, "no reacquire on a broken run");
+    expect_packet(2, 32'd21, WINDOW, "far end restarted, 21");
+    expect_packet(2, 32'd22, WINDOW, "far end restarted, 22");
+    check(reacquire_toggle[2] == reacquire_before, "no reacquire after three");
+    expect_packet(2, 32'd23, WINDOW, "far end restarted, 23");
+    check(reacquire_toggle[2] != reacquire_before, "reacquire after four");
+    expect_packet(2, 32'd24, WINDOW, "far end restarted, 24");
+    expect_packet(2, 32'd25, WINDOW, "far end restarted, 25");
+    expect_packet(2, 32'd26, WINDOW, "far end restarted, 26");
+    expect_packet(2, 32'd27, WINDOW, "far end restarted, 27");
+    check(reacquire_toggle[2] != reacquire_before, "one reacquire until the release answers");
+    send_position(2, MODE_ACQUIRE, 32'd0);
+    send_position(2, MODE_ACQUIRE, 32'd0);
+    expect_packet(2, 32'd28, ACCEPT, "reacquired, first packet");
+    expect_packet(2, 32'd29, ACCEPT, "reacquired, second packet");
+    send_position(2, MODE_RUNNING, 32'd28);
+    expect_packet(2, 32'd30, ACCEPT, "running after reacquire");
+
+    // core reset returns the crossing to idle
+    core_down();
+    check(slot_filled_toggle == '0, "core down: toggles clear");
+    check(reacquire_toggle == '0, "core down: reacquire clear");
+    expect_packet(0, 32'd110, SLOT, "core down: nothing accepted");
+    core_up();
+    expect_packet(0, 32'd110, SLOT, "core up: link disabled until the release reports");
+    send_position(0, MODE_ACQUIRE, 32'd0);
+    expect_packet(0, 32'd110, ACCEPT, "core up: acquire");
+
+    // core reset in mid-packet stops the writes
+    expected_row_base = JITTER_ROW_BITS'({2'd0, 3'(slot_of(32'd111)), 4'd0});
+    fork
+      send_packet(good_shape(0), 32'd111);
+      begin
+        repeat (10) @(posedge clk_eth);
+        core_down();
+      end
+    join
+    check(slot_filled_toggle == '0, "core down mid-packet: nothing handed over");
+    core_up();
+
+    check(writes_outside == 0, "every write inside the slot chosen");
+    check(writes_owned == 0, "no write into a slot owned by the release");
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("DEMAPPER PASS");
+    end else begin
+      $error("DEMAPPER FAIL");
+    end
+    $finish;
+  end
+
+endmodule
