@@ -1,0 +1,219 @@
+module release_dpll
+  import peacock_pkg::*;
+#(
+  // time kept in the measurement, wider steps alias after 2^44 ns (4.9 hours)
+  parameter int TARGET_BITS = 44,
+  parameter int ERROR_BITS = TARGET_BITS + 16
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic run,
+
+  input  logic [ERROR_BITS-1:0] core_time,
+
+  input  logic active,
+  input  logic start,
+  input  logic target_load,
+  input  logic [TARGET_BITS-1:0] target_time,
+  input  logic measure,
+
+  input  logic [4:0] kp_shift,
+  input  logic [4:0] ki_shift,
+  input  logic loop_enable,
+
+  output logic strobe,
+  output logic [15:0] phase_error,
+  output logic limit_exceeded,
+  output logic [15:0] trim
+);
+
+  // offset from nominal in units of 2^12 of the word, which trim bits 23:8 carry
+  localparam int OFFSET_BITS = 24;
+  localparam int TERM_BITS = 36;
+  localparam int ERROR_SHIFT = 12;
+
+  // release latency in 64.16, split into whole and fractional nanoseconds
+  localparam logic [31:0] LATENCY_FIXED = RELEASE_LATENCY * CORE_PERIOD_FIXED;
+  localparam logic [TARGET_BITS-1:0] LATENCY_WHOLE = TARGET_BITS'(LATENCY_FIXED[31:16]);
+  localparam logic [15:0] LATENCY_FRACTION = LATENCY_FIXED[15:0];
+
+  // resync limit in phase error units of 1/16 ns
+  localparam logic signed [15:0] LIMIT = 16'(RESYNC_LIMIT_NS * 16);
+
+  // clamp to the offset range, which the trim word covers
+  function automatic logic signed [OFFSET_BITS-1:0] saturate_offset(input logic signed [TERM_BITS-1:0] value);
+    logic [TERM_BITS-OFFSET_BITS:0] upper;
+    upper = value[TERM_BITS-1:OFFSET_BITS-1];
+    if (&upper || ~|upper) begin
+      return value[OFFSET_BITS-1:0];
+    end else if (value[TERM_BITS-1]) begin
+      return {1'b1, {(OFFSET_BITS - 1){1'b0}}};
+    end else begin
+      return {1'b0, {(OFFSET_BITS - 1){1'b1}}};
+    end
+  endfunction
+
+  function automatic logic signed [TERM_BITS-1:0] widen(input logic signed [OFFSET_BITS-1:0] value);
+    return {{(TERM_BITS - OFFSET_BITS){value[OFFSET_BITS-1]}}, value};
+  endfunction
+
+  logic [NCO_BITS-1:0] accumulator;
+  logic [NCO_BITS-1:0] frequency;
+  logic [TARGET_BITS-1:0] target;
+
+  // nco, the only per-cycle loop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+      strobe <= 1'b0;
+    end else if (!run) begin
+      accumulator <= '0;
+      strobe <= 1'b0;
+    end else if (start) begin
+      accumulator <= '0;
+      strobe <= 1'b1;
+    end else if (active) begin
+      {strobe, accumulator} <= {1'b0, accumulator} + {1'b0, frequency};
+    end else begin
+      accumulator <= '0;
+      strobe <= 1'b0;
+    end
+  end
+
+  // measurement target, presentation time plus the release latency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+    end else if (target_load) begin
+      target <= target_time + LATENCY_WHOLE;
+    end
+  end
+
+  // phase error in units of 1/16 ns, saturated to 16 bits
+  logic [ERROR_BITS-1:0] error_fixed;
+  logic error_in_range;
+  logic measured;
+
+  assign error_fixed = core_time - {target, LATENCY_FRACTION};
+  assign error_in_range = &error_fixed[ERROR_BITS-1:ERROR_SHIFT+15] || ~|error_fixed[ERROR_BITS-1:ERROR_SHIFT+15];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_error <= '0;
+      measured <= 1'b0;
+    end else if (!run) begin
+      phase_error <= '0;
+      measured <= 1'b0;
+    end else begin
+      measured <= measure;
+      if (measure) begin
+        if (error_in_range) begin
+          phase_error <= error_fixed[ERROR_SHIFT+15:ERROR_SHIFT];
+        end else begin
+          phase_error <= {error_fixed[ERROR_BITS-1], {15{!error_fixed[ERROR_BITS-1]}}};
+        end
+      end
+    end
+  end
+
+  // loop error against the reference taken at a start
+  logic reference_pending;
+  logic signed [15:0] reference;
+  logic signed [16:0] error_difference;
+  logic signed [15:0] loop_error;
+  logic beyond_limit;
+  logic [4:0] update_step;
+
+  assign error_difference = $signed(phase_error) - reference;
+  assign beyond_limit = $signed(phase_error) > LIMIT || $signed(phase_error) < -LIMIT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_pending <= 1'b0;
+      limit_exceeded <= 1'b0;
+      update_step <= '0;
+    end else if (!run) begin
+      reference_pending <= 1'b0;
+      limit_exceeded <= 1'b0;
+      update_step <= '0;
+    end else begin
+      limit_exceeded <= measured && beyond_limit;
+      update_step <= {update_step[3:0], measured && !beyond_limit};
+      if (start) begin
+        reference_pending <= 1'b1;
+      end else if (measured) begin
+        reference_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= '0;
+      loop_error <= '0;
+    end else if (measured) begin
+      if (reference_pending) begin
+        reference <= phase_error;
+        loop_error <= '0;
+      end else if (error_difference > 17'sd32767) begin
+        loop_error <= 16'sh7FFF;
+      end else if (error_difference < -17'sd32768) begin
+        loop_error <= 16'sh8000;
+      end else begin
+        loop_error <= error_difference[15:0];
+      end
+    end
+  end
+
+  // pi update, one registered step per cycle, once per payload
+  logic [4:0] shift;
+  logic signed [TERM_BITS-1:0] shifted;
+  logic signed [OFFSET_BITS-1:0] proportional;
+  logic signed [OFFSET_BITS-1:0] integral_term;
+  logic signed [OFFSET_BITS-1:0] integral;
+  logic signed [OFFSET_BITS-1:0] offset;
+
+  // one shifter serves both gains, the error weighs 2^(32 - shift) units of the word
+  assign shift = update_step[0] ? kp_shift : ki_shift;
+  assign shifted = $signed({loop_error, 20'd0}) >>> shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      proportional <= '0;
+      integral_term <= '0;
+    end else begin
+      if (update_step[0]) begin
+        proportional <= saturate_offset(shifted);
+      end
+      if (update_step[1]) begin
+        integral_term <= saturate_offset(shifted);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+      offset <= '0;
+      frequency <= NCO_NOMINAL;
+      trim <= '0;
+    end else if (!run || !loop_enable) begin
+      integral <= '0;
+      offset <= '0;
+      frequency <= NCO_NOMINAL;
+      trim <= '0;
+    end else begin
+      if (update_step[2]) begin
+        integral <= saturate_offset(widen(integral) + widen(integral_term));
+      end
+      if (update_step[3]) begin
+        offset <= saturate_offset(widen(integral) + widen(proportional));
+      end
+      if (update_step[4]) begin
+        frequency <= NCO_NOMINAL + {{(NCO_BITS - OFFSET_BITS - 12){offset[OFFSET_BITS-1]}}, offset, 12'd0};
+        trim <= offset[OFFSET_BITS-1:OFFSET_BITS-16];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,620 @@
+module release_link
+  import peacock_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic run,
+
+  input  logic [TIME_BITS-1:0] core_time,
+  input  logic time_valid,
+
+  input  logic core_eth_up,
+  input  logic [JITTER_SLOTS-1:0] slot_filled_toggle,
+  input  slot_meta_t [JITTER_SLOTS-1:0] slot_meta,
+  output logic [JITTER_SLOTS-1:0] slot_freed_toggle,
+  input  logic reacquire_toggle,
+
+  output logic position_send,
+  output logic [1:0] position_mode,
+  output logic [31:0] position,
+  input  logic position_busy,
+
+  output logic read_request,
+  output logic [6:0] read_row,
+  input  logic read_turn,
+  input  logic read_valid,
+  input  logic [127:0] read_data,
+
+  input  logic [4:0] kp_shift,
+  input  logic [4:0] ki_shift,
+  input  logic loop_enable,
+
+  output logic tx_strobe,
+  output logic [15:0] tx_pair,
+  output logic tx_k,
+  output logic [15:0] trim,
+
+  output logic fill_pulse,
+  output logic late_pulse,
+  output logic restart_pulse,
+  output logic running,
+  output logic [15:0] phase_error
+);
+
+  typedef enum logic [1:0] {
+    SEARCH,
+    ARMED,
+    PLAYING,
+    DRAIN
+  } state_t;
+
+  localparam logic [1:0] MODE_DISABLED = 2'd0;
+  localparam logic [1:0] MODE_ACQUIRE = 2'd1;
+  localparam logic [1:0] MODE_RUNNING = 2'd2;
+  localparam logic [2:0] LAST_SLOT = 3'(QUEUE_DEPTH - 1);
+
+  // one core period in whole and fractional nanoseconds
+  localparam logic [15:0] PERIOD_WHOLE = CORE_PERIOD_FIXED[31:16];
+  localparam logic [15:0] PERIOD_FRACTION = CORE_PERIOD_FIXED[15:0];
+
+  state_t state;
+
+  // slot flags from the demapper
+  logic [JITTER_SLOTS-1:0] filled;
+  logic reacquire_sync;
+  logic reacquire_seen;
+  logic reacquire_event;
+  logic [JITTER_SLOTS-1:0] owned;
+
+  cdc_sync #(
+    .WIDTH(JITTER_SLOTS)
+  ) u_filled_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(slot_filled_toggle),
+    .q(filled)
+  );
+
+  cdc_sync u_reacquire_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(reacquire_toggle),
+    .q(reacquire_sync)
+  );
+
+  always_comb begin
+    for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
+      owned[slot] = core_eth_up && slot < QUEUE_DEPTH && (filled[slot] != slot_freed_toggle[slot]);
+    end
+  end
+
+  assign reacquire_event = reacquire_sync != reacquire_seen;
+
+  // head of the queue, registered from the slot metadata
+  logic position_valid;
+  logic [2:0] head_slot;
+  logic [2:0] head_slot_next;
+  logic head_check;
+  logic head_present;
+  logic [63:0] head_time;
+  logic [4:0] head_index;
+  logic position_change;
+
+  assign head_slot_next = head_slot == LAST_SLOT ? 3'd0 : head_slot + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_check <= 1'b0;
+      head_present <= 1'b0;
+    end else if (!run) begin
+      head_check <= 1'b0;
+      head_present <= 1'b0;
+    end else begin
+      head_check <= !position_change;
+      head_present <= position_valid && owned[head_slot] && slot_meta[head_slot].sequence_number == position;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_time <= '0;
+      head_index <= '0;
+    end else begin
+      head_time <= slot_meta[head_slot].presentation_time;
+      head_index <= slot_meta[head_slot].payload_index;
+    end
+  end
+
+  // t0, time match split in halves: a match when 0 <= core_time - pt < one period
+  logic [31:0] high_difference;
+  logic [32:0] low_difference;
+  logic low_borrow;
+  logic high_zero;
+  logic not_before;
+  logic within_period;
+  logic match_check;
+  logic match_hit;
+  logic match_passed;
+
+  assign high_difference = core_time[TIME_BITS-1:TIME_BITS-32] - head_time[63:32];
+  assign low_difference = {1'b0, core_time[TIME_BITS-33:16]} - {1'b0, head_time[31:0]};
+  assign low_borrow = low_difference[32];
+  assign high_zero = high_difference == {31'd0, low_borrow};
+  assign not_before = !high_difference[31] && !(high_difference == 32'd0 && low_borrow);
+  assign within_period = high_zero && low_difference[31:16] == 16'd0
+      && (low_difference[15:0] < PERIOD_WHOLE || (low_difference[15:0] == PERIOD_WHOLE && core_time[15:0] < PERIOD_FRACTION));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_check <= 1'b0;
+      match_hit <= 1'b0;
+      match_passed <= 1'b0;
+    end else if (!run) begin
+      match_check <= 1'b0;
+      match_hit <= 1'b0;
+      match_passed <= 1'b0;
+    end else begin
+      match_check <= head_check && head_present && time_valid && !position_change;
+      match_hit <= not_before && within_period;
+      match_passed <= not_before && !within_period;
+    end
+  end
+
+  // slot sweep, one slot a cycle: take a position, or return what lies outside the window
+  logic [2:0] sweep_slot;
+  logic [31:0] sweep_sequence;
+  logic [31:0] sweep_distance;
+  logic sweep_candidate;
+  logic sweep_take;
+  logic sweep_return;
+  logic sweep_late;
+  logic fetch_held;
+  logic [2:0] fetch_slot;
+
+  assign sweep_sequence = slot_meta[sweep_slot].sequence_number;
+  assign sweep_distance = sweep_sequence - position;
+  assign sweep_candidate = owned[sweep_slot] && !(fetch_held && fetch_slot == sweep_slot) && state != DRAIN;
+  assign sweep_take = sweep_candidate && state == SEARCH && (!position_valid || (head_check && !head_present));
+  assign sweep_return = sweep_candidate && !sweep_take && position_valid && sweep_distance >= 32'(QUEUE_DEPTH);
+  assign sweep_late = sweep_return && sweep_distance[31];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_slot <= '0;
+    end else if (!run) begin
+      sweep_slot <= '0;
+    end else begin
+      sweep_slot <= sweep_slot == LAST_SLOT ? 3'd0 : sweep_slot + 3'd1;
+    end
+  end
+
+  // prefetch queue of two words, current then next
+  logic current_valid;
+  logic [127:0] current_word;
+  logic current_k;
+  logic current_first;
+  logic current_fill;
+  logic next_valid;
+  logic [127:0] next_word;
+  logic next_k;
+  logic next_first;
+  logic next_fill;
+  logic [2:0] pair_count;
+  logic strobe;
+  logic pop;
+  logic push;
+  logic push_k;
+  logic push_first;
+  logic flush;
+
+  // fetch of the payload being read
+  logic fetch_active;
+  logic [3:0] fetch_word;
+  logic fetch_fill;
+  logic fetch_index_zero;
+  logic read_in_flight;
+  logic read_first;
+  logic read_k;
+  logic read_last;
+  logic read_taken;
+  logic read_issue;
+  logic fill_push;
+  logic fetch_step;
+
+  assign read_taken = read_request && read_turn;
+  assign read_issue = fetch_active && !fetch_fill && !read_request && !read_in_flight && !next_valid && !flush;
+  assign fill_push = fetch_active && fetch_fill && !read_request && !read_in_flight && !next_valid && !flush;
+  assign fetch_step = read_issue || fill_push;
+
+  assign pop = state == PLAYING && strobe && pair_count == 3'd7;
+  assign push = (read_valid && read_in_flight && state != DRAIN) || fill_push;
+  assign push_k = fill_push ? fetch_index_zero && fetch_word == 4'd0 : read_k;
+  assign push_first = fill_push ? fetch_word == 4'd0 : read_first;
+
+  // decisions
+  logic discard;
+  logic start;
+  logic commit;
+  logic stop;
+  logic held_return;
+  logic [1:0] mode;
+  logic limit_exceeded;
+  logic [4:0] payload_index;
+  logic measure_pending;
+  logic drain_all;
+
+  assign discard = (state == SEARCH || state == ARMED) && match_check && match_passed && !read_in_flight && !sweep_return;
+  assign start = state == ARMED && match_check && match_hit;
+  assign commit = state == PLAYING && !fetch_active && !fetch_held && !read_in_flight && !read_request && head_check;
+  assign stop = state != DRAIN && (reacquire_event || (state == PLAYING && limit_exceeded));
+  assign flush = stop || discard || state == DRAIN;
+  assign held_return = fetch_held && ((read_valid && read_in_flight && read_last && state == PLAYING)
+      || (state == DRAIN && !read_in_flight));
+  assign position_change = sweep_take || discard || start || commit;
+  assign mode = !run ? MODE_DISABLED : state == PLAYING ? MODE_RUNNING : MODE_ACQUIRE;
+
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEARCH;
+      position <= '0;
+      position_valid <= 1'b0;
+      head_slot <= '0;
+      reacquire_seen <= 1'b0;
+      drain_all <= 1'b0;
+    end else if (!run) begin
+      state <= SEARCH;
+      position <= '0;
+      position_valid <= 1'b0;
+      head_slot <= '0;
+      reacquire_seen <= reacquire_sync;
+      drain_all <= 1'b0;
+    end else begin
+      reacquire_seen <= reacquire_sync;
+      if (stop) begin
+        drain_all <= reacquire_event;
+      end
+      case (state)
+        SEARCH: begin
+          if (stop) begin
+            state <= DRAIN;
+          end else if (fetch_active && !fetch_held && current_valid && next_valid) begin
+            state <= ARMED;
+          end
+        end
+        ARMED: begin
+          if (stop) begin
+            state <= DRAIN;
+          end else if (discard) begin
+            state <= SEARCH;
+          end else if (start) begin
+            state <= PLAYING;
+          end
+        end
+        PLAYING: begin
+          if (stop) begin
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          if (!read_in_flight) begin
+            state <= SEARCH;
+          end
+        end
+      endcase
+      if (reacquire_event) begin
+        position_valid <= 1'b0;
+      end else if (sweep_take) begin
+        position <= sweep_sequence;
+        position_valid <= 1'b1;
+        head_slot <= sweep_slot;
+      end else if (discard || start || commit) begin
+        position <= position + 32'd1;
+        head_slot <= head_slot_next;
+      end
+    end
+  end
+
+  // fetch pointer and reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
+      fetch_slot <= '0;
+      fetch_word <= '0;
+      fetch_fill <= 1'b0;
+      fetch_index_zero <= 1'b0;
+      fetch_held <= 1'b0;
+      read_request <= 1'b0;
+      read_row <= '0;
+      read_in_flight <= 1'b0;
+      read_first <= 1'b0;
+      read_k <= 1'b0;
+      read_last <= 1'b0;
+    end else if (!run) begin
+      fetch_active <= 1'b0;
+      fetch_slot <= '0;
+      fetch_word <= '0;
+      fetch_fill <= 1'b0;
+      fetch_index_zero <= 1'b0;
+      fetch_held <= 1'b0;
+      read_request <= 1'b0;
+      read_row <= '0;
+      read_in_flight <= 1'b0;
+      read_first <= 1'b0;
+      read_k <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      if (read_taken) begin
+        read_in_flight <= 1'b1;
+      end else if (read_valid) begin
+        read_in_flight <= 1'b0;
+      end
+
+      if (flush) begin
+        read_request <= 1'b0;
+      end else if (read_issue) begin
+        read_request <= 1'b1;
+        read_row <= {fetch_slot, fetch_word};
+        read_first <= fetch_word == 4'd0;
+        read_k <= fetch_index_zero && fetch_word == 4'd0;
+        read_last <= fetch_word == 4'd15;
+      end else if (read_taken) begin
+        read_request <= 1'b0;
+      end
+
+      if (held_return) begin
+        fetch_held <= 1'b0;
+      end else if (start) begin
+        fetch_held <= 1'b1;
+      end else if (commit) begin
+        fetch_held <= head_present;
+      end
+
+      if (stop || discard) begin
+        fetch_active <= 1'b0;
+      end else if (state == SEARCH && !fetch_active && !current_valid && !read_in_flight && head_check && head_present) begin
+        fetch_active <= 1'b1;
+        fetch_slot <= head_slot;
+        fetch_word <= '0;
+        fetch_fill <= 1'b0;
+        fetch_index_zero <= head_index == 5'd0;
+      end else if (commit) begin
+        fetch_active <= 1'b1;
+        fetch_slot <= head_slot;
+        fetch_word <= '0;
+        fetch_fill <= !head_present;
+        fetch_index_zero <= head_present ? head_index == 5'd0 : payload_index == 5'd31;
+      end else if (fetch_step) begin
+        fetch_word <= fetch_word + 4'd1;
+        if (fetch_word == 4'd15) begin
+          fetch_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // payload index, predicted for fill payloads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_index <= '0;
+    end else if (!run) begin
+      payload_index <= '0;
+    end else if (start || (commit && head_present)) begin
+      payload_index <= head_index;
+    end else if (commit) begin
+      payload_index <= payload_index + 5'd1;
+    end
+  end
+
+  // slot returns: all of them while the link is held
+  logic [JITTER_SLOTS-1:0] return_mask;
+
+  always_comb begin
+    return_mask = '0;
+    if (sweep_return) begin
+      return_mask[sweep_slot] = 1'b1;
+    end
+    if (discard) begin
+      return_mask[head_slot] = 1'b1;
+    end
+    if (held_return) begin
+      return_mask[fetch_slot] = 1'b1;
+    end
+    // a reacquire hands back every slot, because the far end has restarted its numbering
+    if (state == DRAIN && drain_all && !read_in_flight) begin
+      return_mask = return_mask | owned;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_freed_toggle <= '0;
+    end else if (!core_eth_up) begin
+      slot_freed_toggle <= '0;
+    end else if (!run) begin
+      slot_freed_toggle <= filled;
+    end else begin
+      slot_freed_toggle <= slot_freed_toggle ^ return_mask;
+    end
+  end
+
+  // queue control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_k <= 1'b0;
+      current_first <= 1'b0;
+      current_fill <= 1'b0;
+      next_valid <= 1'b0;
+      next_k <= 1'b0;
+      next_first <= 1'b0;
+      next_fill <= 1'b0;
+      pair_count <= '0;
+    end else if (!run || flush) begin
+      current_valid <= 1'b0;
+      current_k <= 1'b0;
+      current_first <= 1'b0;
+      current_fill <= 1'b0;
+      next_valid <= 1'b0;
+      next_k <= 1'b0;
+      next_first <= 1'b0;
+      next_fill <= 1'b0;
+      pair_count <= '0;
+    end else begin
+      if (state == PLAYING && strobe) begin
+        pair_count <= pair_count + 3'd1;
+      end
+      if (pop) begin
+        if (next_valid) begin
+          current_k <= next_k;
+          current_first <= next_first;
+          current_fill <= next_fill;
+          next_valid <= push;
+          next_k <= push_k;
+          next_first <= push_first;
+          next_fill <= fill_push;
+        end else begin
+          current_valid <= push;
+          current_k <= push_k;
+          current_first <= push_first;
+          current_fill <= fill_push;
+        end
+      end else if (push) begin
+        if (current_valid) begin
+          next_valid <= 1'b1;
+          next_k <= push_k;
+          next_first <= push_first;
+          next_fill <= fill_push;
+        end else begin
+          current_valid <= 1'b1;
+          current_k <= push_k;
+          current_first <= push_first;
+          current_fill <= fill_push;
+        end
+      end
+    end
+  end
+
+  // queue data, no reset; a fill word keeps whatever it loads and is zeroed at the select
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (next_valid) begin
+        current_word <= next_word;
+        next_word <= read_data;
+      end else begin
+        current_word <= read_data;
+      end
+    end else if (push) begin
+      if (current_valid) begin
+        next_word <= read_data;
+      end else begin
+        current_word <= read_data;
+      end
+    end
+  end
+
+  // t2, pair select on the strobe
+  logic [15:0] selected_pair;
+  logic first_pair;
+  logic measure_t2;
+  logic measure_t3;
+
+  assign selected_pair = current_fill ? 16'd0 : current_word[127 - 16 * pair_count -: 16];
+  assign first_pair = state == PLAYING && strobe && current_first && pair_count == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_strobe <= 1'b0;
+      tx_pair <= '0;
+      tx_k <= 1'b0;
+      measure_t2 <= 1'b0;
+      measure_t3 <= 1'b0;
+    end else if (!run) begin
+      tx_strobe <= 1'b0;
+      tx_pair <= '0;
+      tx_k <= 1'b0;
+      measure_t2 <= 1'b0;
+      measure_t3 <= 1'b0;
+    end else begin
+      tx_strobe <= state == PLAYING && strobe;
+      tx_k <= first_pair && current_k;
+      measure_t2 <= first_pair && measure_pending;
+      measure_t3 <= measure_t2;
+      if (state == PLAYING && strobe) begin
+        tx_pair <= first_pair && current_k ? {8'hBC, selected_pair[7:0]} : selected_pair;
+      end
+    end
+  end
+
+  // one measurement per payload read from the buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_pending <= 1'b0;
+    end else if (!run || stop) begin
+      measure_pending <= 1'b0;
+    end else if (start || (commit && head_present)) begin
+      measure_pending <= 1'b1;
+    end else if (commit || first_pair) begin
+      measure_pending <= 1'b0;
+    end
+  end
+
+  // loop filter and nco
+  release_dpll u_dpll (
+    .clk(clk),
+    .rst_n(rst_n),
+    .run(run),
+    .core_time(core_time[59:0]),
+    .active(state == PLAYING),
+    .start(start),
+    .target_load(start || (commit && head_present)),
+    .target_time(head_time[43:0]),
+    .measure(measure_t3),
+    .kp_shift(kp_shift),
+    .ki_shift(ki_shift),
+    .loop_enable(loop_enable),
+    .strobe(strobe),
+    .phase_error(phase_error),
+    .limit_exceeded(limit_exceeded),
+    .trim(trim)
+  );
+
+  // position updates to the demapper, the latest value is sent once the crossing is free
+  logic position_pending;
+
+  assign position_send = position_pending && !position_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_mode <= MODE_DISABLED;
+      position_pending <= 1'b1;
+    end else begin
+      position_mode <= mode;
+      if (!core_eth_up || position_change || mode != position_mode) begin
+        position_pending <= 1'b1;
+      end else if (position_send) begin
+        position_pending <= 1'b0;
+      end
+    end
+  end
+
+  // counters and status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_pulse <= 1'b0;
+      late_pulse <= 1'b0;
+      restart_pulse <= 1'b0;
+    end else if (!run) begin
+      fill_pulse <= 1'b0;
+      late_pulse <= 1'b0;
+      restart_pulse <= 1'b0;
+    end else begin
+      fill_pulse <= commit && !head_present;
+      late_pulse <= sweep_late || discard;
+      restart_pulse <= stop && state == PLAYING;
+    end
+  end
+
+  assign running = state == PLAYING;
+
+endmodule
