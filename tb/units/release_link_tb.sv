@@ -1,0 +1,443 @@
+`timescale 1ns / 1ps
+
+module release_link_tb;
+  import peacock_pkg::*;
+
+  localparam real PAYLOAD_NS = 2083.3333333;
+  localparam int LEAD_PAYLOADS = 5;
+  localparam int HISTORY = 64;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic run = 1'b0;
+
+  always #6.5104167 clk = ~clk;
+
+  // core time with an optional step
+  logic [TIME_BITS-1:0] core_time = {64'd1_000_000, 16'd0};
+  logic time_valid = 1'b0;
+  logic [TIME_BITS-1:0] time_step = '0;
+  int steps_asked = 0;
+  int steps_done = 0;
+
+  // each step asked for is added once, whichever edge sees it first
+  always @(posedge clk) begin
+    if (steps_done != steps_asked) begin
+      core_time <= core_time + TIME_BITS'(CORE_PERIOD_FIXED) + time_step;
+      steps_done <= steps_asked;
+    end else begin
+      core_time <= core_time + TIME_BITS'(CORE_PERIOD_FIXED);
+    end
+  end
+
+  function automatic longint unsigned now_ns();
+    return core_time[TIME_BITS-1:16];
+  endfunction
+
+  // far end stream: presentation time of each number number
+  longint unsigned stream_first;
+  real stream_time;
+  real stream_payload_ns = PAYLOAD_NS;
+
+  function automatic longint unsigned presentation(input longint unsigned number);
+    return longint'(stream_time + real'(number - stream_first) * stream_payload_ns);
+  endfunction
+
+  function automatic logic [15:0] pattern(input longint unsigned number, input int pair);
+    return {number[7:0], pair[6:0], 1'b1};
+  endfunction
+
+  // design under test
+  logic [JITTER_SLOTS-1:0] slot_filled_toggle = '0;
+  slot_meta_t [JITTER_SLOTS-1:0] slot_meta = '0;
+  logic [JITTER_SLOTS-1:0] slot_freed_toggle;
+  logic reacquire_toggle = 1'b0;
+  logic position_send;
+  logic [1:0] position_mode;
+  logic [31:0] position;
+  logic position_busy = 1'b0;
+  logic [LINKS-1:0] read_request;
+  logic [LINKS-1:0][6:0] read_row;
+  logic [LINKS-1:0] read_turn;
+  logic [LINKS-1:0] read_valid;
+  logic [127:0] read_data;
+  logic buffer_read_enable;
+  logic [JITTER_ROW_BITS-1:0] buffer_read_row;
+  logic write_enable = 1'b0;
+  logic [JITTER_ROW_BITS-1:0] write_row = '0;
+  logic [127:0] write_data = '0;
+  logic [4:0] kp_shift = 5'd8;
+  logic [4:0] ki_shift = 5'd18;
+  logic loop_enable = 1'b0;
+  logic tx_strobe;
+  logic [15:0] tx_pair;
+  logic tx_k;
+  logic [15:0] trim;
+  logic fill_pulse;
+  logic late_pulse;
+  logic restart_pulse;
+  logic running;
+  logic [15:0] phase_error;
+
+  release_link u_release (
+    .clk(clk),
+    .rst_n(rst_n),
+    .run(run),
+    .core_time(core_time),
+    .time_valid(time_valid),
+    .core_eth_up(1'b1),
+    .slot_filled_toggle(slot_filled_toggle),
+    .slot_meta(slot_meta),
+    .slot_freed_toggle(slot_freed_toggle),
+    .reacquire_toggle(reacquire_toggle),
+    .position_send(position_send),
+    .position_mode(position_mode),
+    .position(position),
+    .position_busy(position_busy),
+    .read_request(read_request[0]),
+    .read_row(read_row[0]),
+    .read_turn(read_turn[0]),
+    .read_valid(read_valid[0]),
+    .read_data(read_data),
+    .kp_shift(kp_shift),
+    .ki_shift(ki_shift),
+    .loop_enable(loop_enable),
+    .tx_strobe(tx_strobe),
+    .tx_pair(tx_pair),
+    .tx_k(tx_k),
+    .trim(trim),
+    .fill_pulse(fill_pulse),
+    .late_pulse(late_pulse),
+    .restart_pulse(restart_pulse),
+    .running(running),
+    .phase_error(phase_error)
+  );
+
+  // the other links read all the time, so that link 0 keeps to its own turn
+  assign read_request[3:1] = 3'b111;
+  assign read_row[1] = 7'h11;
+  assign read_row[2] = 7'h22;
+  assign read_row[3] = 7'h33;
+
+  jitter_reader u_reader (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read_request(read_request),
+    .read_row(read_row),
+    .read_turn(read_turn),
+    .read_valid(read_valid),
+    .buffer_read_enable(buffer_read_enable),
+    .buffer_read_row(buffer_read_row)
+  );
+
+  jitter_buffer u_buffer (
+    .clk_write(clk),
+    .write_enable(write_enable),
+    .write_row(write_row),
+    .write_data(write_data),
+    .clk_read(clk),
+    .read_enable(buffer_read_enable),
+    .read_row(buffer_read_row),
+    .read_data(read_data)
+  );
+
+  // position crossing, busy for a few cycles after each send
+  logic [1:0] last_mode;
+  logic [31:0] last_position;
+  int busy_count = 0;
+
+  always @(posedge clk) begin
+    if (position_send) begin
+      last_mode <= position_mode;
+      last_position <= position;
+      busy_count <= 6;
+    end else if (busy_count > 0) begin
+      busy_count <= busy_count - 1;
+    end
+    position_busy <= position_send || busy_count > 1;
+  end
+
+  // far end writer, one payload at a time into slot number % depth
+  longint unsigned next_sequence;
+  longint unsigned late_sequence = '1;
+  longint unsigned held_back = '1;
+  int producing = 0;
+  int delivered = 0;
+
+  task automatic deliver(input longint unsigned number);
+    int slot = int'(number % QUEUE_DEPTH);
+    while (slot_filled_toggle[slot] != slot_freed_toggle[slot]) begin
+      @(posedge clk);
+    end
+    for (int word = 0; word < 16; word++) begin
+      logic [127:0] data;
+      for (int pair = 0; pair < 8; pair++) begin
+        data[127 - 16 * pair -: 16] = pattern(number, 8 * word + pair);
+      end
+      write_enable <= 1'b1;
+      write_row <= {2'd0, 3'(slot), 4'(word)};
+      write_data <= data;
+      @(posedge clk);
+    end
+    write_enable <= 1'b0;
+    slot_meta[slot].sequence_number <= 32'(number);
+    slot_meta[slot].presentation_time <= presentation(number);
+    slot_meta[slot].payload_index <= 5'(number % 32);
+    repeat (3) @(posedge clk);
+    slot_filled_toggle[slot] <= ~slot_filled_toggle[slot];
+    delivered++;
+    @(posedge clk);
+  endtask
+
+  initial begin
+    @(posedge rst_n);
+    forever begin
+      if (producing != 0 && presentation(next_sequence) < now_ns() + longint'(LEAD_PAYLOADS * PAYLOAD_NS)) begin
+        if (next_sequence == held_back) begin
+          late_sequence = next_sequence;
+        end else begin
+          deliver(next_sequence);
+        end
+        next_sequence++;
+      end else if (late_sequence != '1 && position > 32'(late_sequence + 1)) begin
+        deliver(late_sequence);
+        late_sequence = '1;
+      end else begin
+        @(posedge clk);
+      end
+    end
+  end
+
+  // transmit monitor, every value sampled at the same edge
+  int errors = 0;
+  int cycle = 0;
+  logic [TIME_BITS-1:0] time_history [HISTORY];
+  int pair_number = 0;
+  logic [15:0] first_pair;
+  logic first_k;
+  longint unsigned expected = 0;
+  logic expected_known = 1'b0;
+  logic was_running = 1'b0;
+  int start_cycle = -1;
+  int strobe_cycle = -1;
+  int played = 0;
+  int fills_seen = 0;
+  int lates_seen = 0;
+  int restarts_seen = 0;
+  int starts = 0;
+  int residual_due = -1;
+  logic averaging = 1'b0;
+  longint signed trim_sum = 0;
+  longint signed error_sum = 0;
+  int averaged = 0;
+  longint signed residual_expected;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    time_history[cycle % HISTORY] = core_time;
+    if (late_pulse) begin
+      lates_seen++;
+    end
+    if (restart_pulse) begin
+      restarts_seen++;
+    end
+    if (running && !was_running) begin
+      start_cycle = cycle;
+      pair_number = 0;
+      expected_known = 1'b0;
+      strobe_cycle = -1;
+    end
+    was_running <= running;
+    if (tx_strobe) begin
+      if (strobe_cycle < 0) begin
+        strobe_cycle = cycle;
+      end
+      if (pair_number == 0) begin
+        first_pair = tx_pair;
+        first_k = tx_k;
+      end else begin
+        if (tx_k) begin
+          $error("K flag on pair %0d", pair_number);
+          errors++;
+        end
+        if (pair_number == 1) begin
+          check_payload_start();
+        end else if (tx_pair[7:0] != 8'd0 && tx_pair != pattern(expected - 1, pair_number)) begin
+          $error("pair %0d of payload %0d is %h", pair_number, expected - 1, tx_pair);
+          errors++;
+        end
+      end
+      pair_number = (pair_number + 1) % PAYLOAD_PAIRS;
+    end
+    if (residual_due == cycle) begin
+      if ($signed(phase_error) != residual_expected) begin
+        $error("start residual %0d, expected %0d", $signed(phase_error), residual_expected);
+        errors++;
+      end
+    end
+  end
+
+  // seen at the second pair of a payload, which holds its number number
+  task automatic check_payload_start();
+    logic fill;
+    longint unsigned number;
+    fill = tx_pair[7:0] == 8'd0;
+    if (fill) begin
+      number = expected;
+      fills_seen++;
+      if (tx_pair != 16'd0 || first_pair[7:0] != 8'd0) begin
+        $error("fill payload %0d carries data", number);
+        errors++;
+      end
+    end else begin
+      number = expected_known ? expected : {position[31:8], tx_pair[15:8]};
+      if (number > position) begin
+        number -= 256;
+      end
+      if (tx_pair[15:8] != number[7:0]) begin
+        $error("payload %0d played where %0d was due", tx_pair[15:8], number[7:0]);
+        errors++;
+      end
+    end
+    if (!expected_known) begin
+      check_start(number);
+    end
+    if (first_k != (number % 32 == 0)) begin
+      $error("K flag %0b on payload %0d", first_k, number);
+      errors++;
+    end
+    if (number % 32 == 0 ? first_pair != {8'hBC, pattern(number, 0)[7:0]} && !fill : !fill && first_pair != pattern(number, 0)) begin
+      $error("first pair %h of payload %0d", first_pair, number);
+      errors++;
+    end
+    expected = number + 1;
+    expected_known = 1'b1;
+    played++;
+    if (averaging) begin
+      trim_sum += $signed(trim);
+      error_sum += $signed(phase_error);
+      averaged++;
+    end
+  endtask
+
+  // match: the first pair is at t2 three cycles after core time crosses the presentation time
+  task automatic check_start(input longint unsigned number);
+    longint unsigned target;
+    logic [TIME_BITS-1:0] crossed;
+    logic [TIME_BITS-1:0] earlier;
+    target = presentation(number);
+    crossed = time_history[(strobe_cycle - 3) % HISTORY];
+    earlier = time_history[(strobe_cycle - 4) % HISTORY];
+    starts++;
+    if (!(crossed[TIME_BITS-1:16] >= target && earlier[TIME_BITS-1:16] < target)) begin
+      $error("start of %0d at the wrong cycle: target %0d, %0d then %0d", number, target, earlier[TIME_BITS-1:16], crossed[TIME_BITS-1:16]);
+      errors++;
+    end
+    if (strobe_cycle - start_cycle != 1) begin
+      $error("first strobe %0d cycles after the start", strobe_cycle - start_cycle);
+      errors++;
+    end
+    residual_expected = longint'((crossed - {target, 16'd0}) >> 12);
+    residual_due = strobe_cycle + 3;
+    $display("start %0d on payload %0d, first pair at t2 three cycles after the crossing", starts, number);
+  endtask
+
+  // scenario
+  int slot_count;
+
+  initial begin
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+    time_valid <= 1'b1;
+    stream_first = 100;
+    stream_time = real'(now_ns()) + 12_345.0;
+    next_sequence = 100;
+    held_back = 130;
+    producing = 1;
+    repeat (10) @(posedge clk);
+    run <= 1'b1;
+
+    // normal start and running
+    wait (played >= 40);
+    if (starts != 1 || fills_seen != 1 || lates_seen != 1) begin
+      $error("after 40 payloads: starts %0d fills %0d lates %0d, expected 1 1 1", starts, fills_seen, lates_seen);
+      errors++;
+    end
+    if (last_mode != 2'd2 || last_position != position) begin
+      $error("position crossing shows mode %0d position %0d", last_mode, last_position);
+      errors++;
+    end
+    $display("running: %0d payloads, %0d fill, %0d late", played, fills_seen, lates_seen);
+
+    // time steps forward by 3000 ns: restart on the next future payload
+    @(posedge clk);
+    time_step = {64'd3000, 16'd0};
+    steps_asked++;
+    wait (starts == 2);
+    if (restarts_seen != 1 || lates_seen < 2) begin
+      $error("after the time step: restarts %0d lates %0d", restarts_seen, lates_seen);
+      errors++;
+    end
+    wait (played >= 50);
+    $display("time step: restarts %0d, lates %0d", restarts_seen, lates_seen);
+
+    // far end restarts its number, slower by 100 ppm, with the loop on
+    producing = 0;
+    repeat (200) @(posedge clk);
+    kp_shift <= 5'd5;
+    ki_shift <= 5'd12;
+    loop_enable <= 1'b1;
+    stream_first = 7;
+    stream_payload_ns = PAYLOAD_NS / (1.0 - 100.0e-6);
+    stream_time = real'(now_ns()) + 20_000.0;
+    next_sequence = 7;
+    held_back = '1;
+    reacquire_toggle <= 1'b1;
+    repeat (100) @(posedge clk);
+    producing = 1;
+    wait (starts == 3);
+    wait (played >= 400);
+    averaging = 1'b1;
+    wait (played >= 528);
+    averaging = 1'b0;
+    if (restarts_seen != 2) begin
+      $error("restarts %0d after the reacquire, expected 2", restarts_seen);
+      errors++;
+    end
+    // -100 ppm of the nominal word is -21475 in trim units
+    if (trim_sum / averaged > -19000 || trim_sum / averaged < -24000) begin
+      $error("mean trim %0d after lock, about -21475 expected", trim_sum / averaged);
+      errors++;
+    end
+    if (error_sum / averaged > 208 || error_sum / averaged < -208) begin
+      $error("mean phase error %0d after lock", error_sum / averaged);
+      errors++;
+    end
+    $display("locked: mean trim %0d, mean phase error %0d over %0d payloads", trim_sum / averaged, error_sum / averaged, averaged);
+
+    // link disable returns every slot and sends mode 0
+    producing = 0;
+    repeat (50) @(posedge clk);
+    run <= 1'b0;
+    repeat (20) @(posedge clk);
+    if (slot_freed_toggle != slot_filled_toggle || last_mode != 2'd0 || tx_strobe || running) begin
+      $error("disable: slots %b/%b mode %0d", slot_freed_toggle, slot_filled_toggle, last_mode);
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("release_link_tb PASS, %0d payloads, %0d starts", played, starts);
+    end else begin
+      $error("release_link_tb FAIL, %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $error("release_link_tb timeout");
+    $finish;
+  end
+
+endmodule
