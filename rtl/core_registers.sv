@@ -32,8 +32,8 @@ module core_registers
   input  logic [LINKS-1:0] restart
 );
 
-  localparam logic [4:0] PROPORTIONAL_RESET = 5'd4;
-  localparam logic [4:0] INTEGRAL_RESET = 5'd10;
+  localparam logic [4:0] PROPORTIONAL_RESET = 5'd8;
+  localparam logic [4:0] INTEGRAL_RESET = 5'd18;
 
   // request decode
   logic is_link;
