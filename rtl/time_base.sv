@@ -122,72 +122,52 @@ module time_base
 
   assign snapshot_usable = snapshot_valid && (settle_count == '0);
 
-  // stage 1: expected time and the time it is compared with
-  logic stage1_valid;
-  logic [TIME_BITS-1:0] stage1_expected;
-  logic [TIME_BITS-1:0] stage1_time;
+  // expected time, loaded from a snapshot and then advanced with the count
+  logic [TIME_BITS-1:0] expected;
+  logic [TIME_BITS-1:0] expected_next;
+  logic compare;
+
+  assign expected_next = expected + TIME_BITS'(CORE_PERIOD_FIXED);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_expected <= '0;
-      stage1_time <= '0;
+      expected <= '0;
+      compare <= 1'b0;
     end else begin
-      stage1_valid <= snapshot_usable;
+      compare <= snapshot_usable;
       if (snapshot_usable) begin
-        stage1_expected <= {snapshot, {TIME_FRACTION_BITS{1'b0}}} + HANDOFF_DELAY;
-        stage1_time <= core_time;
+        expected <= {snapshot, {TIME_FRACTION_BITS{1'b0}}} + HANDOFF_DELAY + TIME_BITS'(CORE_PERIOD_FIXED);
+      end else begin
+        expected <= expected_next;
       end
     end
   end
 
-  // stage 2: error and the value a load would take two cycles on
-  logic stage2_valid;
-  logic [TIME_BITS-1:0] stage2_error;
-  logic [TIME_BITS-1:0] stage2_load_value;
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      stage2_valid <= 1'b0;
-      stage2_error <= '0;
-      stage2_load_value <= '0;
-    end else begin
-      stage2_valid <= stage1_valid;
-      if (stage1_valid) begin
-        stage2_error <= stage1_expected - stage1_time;
-        stage2_load_value <= stage1_expected + TIME_BITS'(3 * CORE_PERIOD_FIXED);
-      end
-    end
-  end
-
-  // stage 3: load or slew decision
-  logic stage3_valid;
-  logic stage3_large;
-  logic [31:0] stage3_step;
-  logic [TIME_BITS-1:0] stage3_load_value;
-  logic error_negative;
+  // error against the running count, then load or slew
+  logic [TIME_BITS-1:0] difference;
+  logic difference_large;
+  logic decide;
   logic error_large;
+  logic [31:0] error_step;
 
-  assign error_negative = stage2_error[TIME_BITS-1];
-  assign error_large = error_negative ? (stage2_error < (~LOAD_LIMIT + 1'b1)) : (stage2_error > LOAD_LIMIT);
+  assign difference = expected - core_time;
+  assign difference_large = difference[TIME_BITS-1] ? (difference < (~LOAD_LIMIT + 1'b1)) : (difference > LOAD_LIMIT);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      stage3_valid <= 1'b0;
-      stage3_large <= 1'b0;
-      stage3_step <= '0;
-      stage3_load_value <= '0;
+      decide <= 1'b0;
+      error_large <= 1'b0;
+      error_step <= '0;
     end else begin
-      stage3_valid <= stage2_valid;
-      if (stage2_valid) begin
-        stage3_large <= error_large;
-        stage3_step <= 32'($signed(stage2_error) >>> 8);
-        stage3_load_value <= stage2_load_value + TIME_BITS'(CORE_PERIOD_FIXED);
+      decide <= compare;
+      if (compare) begin
+        error_large <= difference_large;
+        error_step <= 32'($signed(difference) >>> 8);
       end
     end
   end
 
-  assign time_load = stage3_valid && (force_load || stage3_large);
+  assign time_load = decide && (force_load || error_large);
 
   // a small error is removed a quarter at a time, spread over the next snapshot interval
   logic [31:0] slew_step;
@@ -197,8 +177,8 @@ module time_base
       slew_step <= '0;
     end else if (time_load || !time_valid) begin
       slew_step <= '0;
-    end else if (stage3_valid) begin
-      slew_step <= stage3_step;
+    end else if (decide) begin
+      slew_step <= error_step;
     end
   end
 
@@ -212,7 +192,7 @@ module time_base
       core_time <= '0;
       time_valid <= 1'b0;
     end else if (time_load) begin
-      core_time <= stage3_load_value;
+      core_time <= expected_next;
       time_valid <= 1'b1;
     end else begin
       core_time <= core_time + next_increment;
