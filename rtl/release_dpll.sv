@@ -58,7 +58,8 @@ module release_dpll
   endfunction
 
   logic [NCO_BITS-1:0] accumulator;
-  logic [NCO_BITS-1:0] frequency;
+  // the low 12 bits of the word are those of the nominal word
+  logic [NCO_BITS-13:0] frequency;
   logic [TARGET_BITS-1:0] target;
 
   // nco, the only per-cycle loop
@@ -73,7 +74,7 @@ module release_dpll
       accumulator <= '0;
       strobe <= 1'b1;
     end else if (active) begin
-      {strobe, accumulator} <= {1'b0, accumulator} + {1'b0, frequency};
+      {strobe, accumulator} <= {1'b0, accumulator} + {1'b0, frequency, NCO_NOMINAL[11:0]};
     end else begin
       accumulator <= '0;
       strobe <= 1'b0;
@@ -122,7 +123,7 @@ module release_dpll
   logic signed [16:0] error_difference;
   logic signed [15:0] loop_error;
   logic beyond_limit;
-  logic [4:0] update_step;
+  logic [3:0] update_step;
 
   assign error_difference = $signed(phase_error) - reference;
   assign beyond_limit = $signed(phase_error) > LIMIT || $signed(phase_error) < -LIMIT;
@@ -138,7 +139,7 @@ module release_dpll
       update_step <= '0;
     end else begin
       limit_exceeded <= measured && beyond_limit;
-      update_step <= {update_step[3:0], measured && !beyond_limit};
+      update_step <= {update_step[2:0], measured && !beyond_limit};
       if (start) begin
         reference_pending <= 1'b1;
       end else if (measured) begin
@@ -168,26 +169,23 @@ module release_dpll
   // pi update, one registered step per cycle, once per payload
   logic [4:0] shift;
   logic signed [TERM_BITS-1:0] shifted;
-  logic signed [OFFSET_BITS-1:0] proportional;
-  logic signed [OFFSET_BITS-1:0] integral_term;
+  logic signed [OFFSET_BITS-1:0] term;
   logic signed [OFFSET_BITS-1:0] integral;
   logic signed [OFFSET_BITS-1:0] offset;
+  logic signed [OFFSET_BITS-1:0] sum;
 
   // one shifter serves both gains, the error weighs 2^(32 - shift) units of the word
-  assign shift = update_step[0] ? kp_shift : ki_shift;
+  assign shift = update_step[1] ? kp_shift : ki_shift;
   assign shifted = $signed({loop_error, 20'd0}) >>> shift;
+
+  // one adder serves both sums, the integral term first and the proportional term next
+  assign sum = saturate_offset(widen(integral) + widen(term));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      proportional <= '0;
-      integral_term <= '0;
-    end else begin
-      if (update_step[0]) begin
-        proportional <= saturate_offset(shifted);
-      end
-      if (update_step[1]) begin
-        integral_term <= saturate_offset(shifted);
-      end
+      term <= '0;
+    end else if (update_step[0] || update_step[1]) begin
+      term <= saturate_offset(shifted);
     end
   end
 
@@ -195,25 +193,24 @@ module release_dpll
     if (!rst_n) begin
       integral <= '0;
       offset <= '0;
-      frequency <= NCO_NOMINAL;
-      trim <= '0;
+      frequency <= NCO_NOMINAL[NCO_BITS-1:12];
     end else if (!run || !loop_enable) begin
       integral <= '0;
       offset <= '0;
-      frequency <= NCO_NOMINAL;
-      trim <= '0;
+      frequency <= NCO_NOMINAL[NCO_BITS-1:12];
     end else begin
+      if (update_step[1]) begin
+        integral <= sum;
+      end
       if (update_step[2]) begin
-        integral <= saturate_offset(widen(integral) + widen(integral_term));
+        offset <= sum;
       end
       if (update_step[3]) begin
-        offset <= saturate_offset(widen(integral) + widen(proportional));
-      end
-      if (update_step[4]) begin
-        frequency <= NCO_NOMINAL + {{(NCO_BITS - OFFSET_BITS - 12){offset[OFFSET_BITS-1]}}, offset, 12'd0};
-        trim <= offset[OFFSET_BITS-1:OFFSET_BITS-16];
+        frequency <= NCO_NOMINAL[NCO_BITS-1:12] + {{(NCO_BITS - OFFSET_BITS - 12){offset[OFFSET_BITS-1]}}, offset};
       end
     end
   end
+
+  assign trim = offset[OFFSET_BITS-1:OFFSET_BITS-16];
 
 endmodule
