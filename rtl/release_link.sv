@@ -90,10 +90,34 @@ module release_link
 
   assign reacquire_event = reacquire_sync != reacquire_seen;
 
+  // one metadata mux, head and sweep take alternate cycles
+  logic meta_phase;
+  logic [2:0] meta_slot;
+  logic [31:0] meta_sequence;
+  logic [63:0] meta_time;
+  logic [4:0] meta_index;
+  logic [2:0] sweep_slot;
+
+  assign meta_slot = meta_phase ? head_slot : sweep_slot;
+  assign meta_sequence = slot_meta[meta_slot].sequence_number;
+  assign meta_time = slot_meta[meta_slot].presentation_time;
+  assign meta_index = slot_meta[meta_slot].payload_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_phase <= 1'b0;
+    end else if (!run) begin
+      meta_phase <= 1'b0;
+    end else begin
+      meta_phase <= !meta_phase;
+    end
+  end
+
   // head of the queue, registered from the slot metadata
   logic position_valid;
   logic [2:0] head_slot;
   logic [2:0] head_slot_next;
+  logic head_owned;
   logic head_check;
   logic head_present;
   logic [63:0] head_time;
@@ -101,6 +125,7 @@ module release_link
   logic position_change;
 
   assign head_slot_next = head_slot == LAST_SLOT ? 3'd0 : head_slot + 3'd1;
+  assign head_owned = owned[head_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,9 +134,14 @@ module release_link
     end else if (!run) begin
       head_check <= 1'b0;
       head_present <= 1'b0;
+    end else if (position_change) begin
+      head_check <= 1'b0;
+      head_present <= 1'b0;
+    end else if (meta_phase) begin
+      head_check <= 1'b1;
+      head_present <= position_valid && head_owned && meta_sequence == position;
     end else begin
-      head_check <= !position_change;
-      head_present <= position_valid && owned[head_slot] && slot_meta[head_slot].sequence_number == position;
+      head_present <= head_present && position_valid && head_owned;
     end
   end
 
@@ -119,9 +149,9 @@ module release_link
     if (!rst_n) begin
       head_time <= '0;
       head_index <= '0;
-    end else begin
-      head_time <= slot_meta[head_slot].presentation_time;
-      head_index <= slot_meta[head_slot].payload_index;
+    end else if (meta_phase) begin
+      head_time <= meta_time;
+      head_index <= meta_index;
     end
   end
 
@@ -160,8 +190,7 @@ module release_link
     end
   end
 
-  // slot sweep, one slot a cycle: take a position, or return what lies outside the window
-  logic [2:0] sweep_slot;
+  // slot sweep, one slot every other cycle: take a position, or return what lies outside the window
   logic [31:0] sweep_sequence;
   logic [31:0] sweep_distance;
   logic sweep_candidate;
@@ -171,9 +200,9 @@ module release_link
   logic fetch_held;
   logic [2:0] fetch_slot;
 
-  assign sweep_sequence = slot_meta[sweep_slot].sequence_number;
+  assign sweep_sequence = meta_sequence;
   assign sweep_distance = sweep_sequence - position;
-  assign sweep_candidate = owned[sweep_slot] && !(fetch_held && fetch_slot == sweep_slot) && state != DRAIN;
+  assign sweep_candidate = !meta_phase && owned[sweep_slot] && !(fetch_held && fetch_slot == sweep_slot) && state != DRAIN;
   assign sweep_take = sweep_candidate && state == SEARCH && (!position_valid || (head_check && !head_present));
   assign sweep_return = sweep_candidate && !sweep_take && position_valid && sweep_distance >= 32'(QUEUE_DEPTH);
   assign sweep_late = sweep_return && sweep_distance[31];
@@ -183,7 +212,7 @@ module release_link
       sweep_slot <= '0;
     end else if (!run) begin
       sweep_slot <= '0;
-    end else begin
+    end else if (!meta_phase) begin
       sweep_slot <= sweep_slot == LAST_SLOT ? 3'd0 : sweep_slot + 3'd1;
     end
   end
