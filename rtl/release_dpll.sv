@@ -1,21 +1,18 @@
 module release_dpll
   import peacock_pkg::*;
 #(
-  // time kept in the measurement, wider steps alias after 2^44 ns (4.9 hours)
-  parameter int TARGET_BITS = 44,
-  parameter int ERROR_BITS = TARGET_BITS + 16
+  // time error in 64.16 ns, of which the bits from 1/16 ns up are taken
+  parameter int ERROR_BITS = 60,
+  parameter int ERROR_SHIFT = 12
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic run,
 
-  input  logic [ERROR_BITS-1:0] core_time,
-
   input  logic active,
   input  logic start,
-  input  logic target_load,
-  input  logic [TARGET_BITS-1:0] target_time,
   input  logic measure,
+  input  logic [ERROR_BITS-1:ERROR_SHIFT] time_error,
 
   input  logic [4:0] kp_shift,
   input  logic [4:0] ki_shift,
@@ -30,12 +27,6 @@ module release_dpll
   // offset from nominal in units of 2^12 of the word, which trim bits 23:8 carry
   localparam int OFFSET_BITS = 24;
   localparam int TERM_BITS = 36;
-  localparam int ERROR_SHIFT = 12;
-
-  // release latency in 64.16, split into whole and fractional nanoseconds
-  localparam logic [31:0] LATENCY_FIXED = RELEASE_LATENCY * CORE_PERIOD_FIXED;
-  localparam logic [TARGET_BITS-1:0] LATENCY_WHOLE = TARGET_BITS'(LATENCY_FIXED[31:16]);
-  localparam logic [15:0] LATENCY_FRACTION = LATENCY_FIXED[15:0];
 
   // resync limit in phase error units of 1/16 ns
   localparam logic signed [15:0] LIMIT = 16'(RESYNC_LIMIT_NS * 16);
@@ -60,7 +51,6 @@ module release_dpll
   logic [NCO_BITS-1:0] accumulator;
   // the low 12 bits of the word are those of the nominal word
   logic [NCO_BITS-13:0] frequency;
-  logic [TARGET_BITS-1:0] target;
 
   // nco, the only per-cycle loop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,22 +71,11 @@ module release_dpll
     end
   end
 
-  // measurement target, presentation time plus the release latency
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      target <= '0;
-    end else if (target_load) begin
-      target <= target_time + LATENCY_WHOLE;
-    end
-  end
-
   // phase error in units of 1/16 ns, saturated to 16 bits
-  logic [ERROR_BITS-1:0] error_fixed;
   logic error_in_range;
   logic measured;
 
-  assign error_fixed = core_time - {target, LATENCY_FRACTION};
-  assign error_in_range = &error_fixed[ERROR_BITS-1:ERROR_SHIFT+15] || ~|error_fixed[ERROR_BITS-1:ERROR_SHIFT+15];
+  assign error_in_range = &time_error[ERROR_BITS-1:ERROR_SHIFT+15] || ~|time_error[ERROR_BITS-1:ERROR_SHIFT+15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,9 +88,9 @@ module release_dpll
       measured <= measure;
       if (measure) begin
         if (error_in_range) begin
-          phase_error <= error_fixed[ERROR_SHIFT+15:ERROR_SHIFT];
+          phase_error <= time_error[ERROR_SHIFT+15:ERROR_SHIFT];
         end else begin
-          phase_error <= {error_fixed[ERROR_BITS-1], {15{!error_fixed[ERROR_BITS-1]}}};
+          phase_error <= {time_error[ERROR_BITS-1], {15{!time_error[ERROR_BITS-1]}}};
         end
       end
     end

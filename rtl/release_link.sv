@@ -53,9 +53,13 @@ module release_link
   localparam logic [1:0] MODE_RUNNING = 2'd2;
   localparam logic [2:0] LAST_SLOT = 3'(QUEUE_DEPTH - 1);
 
-  // one core period in whole and fractional nanoseconds
-  localparam logic [15:0] PERIOD_WHOLE = CORE_PERIOD_FIXED[31:16];
-  localparam logic [15:0] PERIOD_FRACTION = CORE_PERIOD_FIXED[15:0];
+  // time kept in the measurement target, wider steps alias after 2^44 ns (4.9 hours)
+  localparam int TARGET_BITS = 44;
+
+  // release latency in 64.16, split into whole and fractional nanoseconds
+  localparam logic [31:0] LATENCY_FIXED = RELEASE_LATENCY * CORE_PERIOD_FIXED;
+  localparam logic [TARGET_BITS-1:0] LATENCY_WHOLE = TARGET_BITS'(LATENCY_FIXED[31:16]);
+  localparam logic [15:0] LATENCY_FRACTION = LATENCY_FIXED[15:0];
 
   state_t state;
 
@@ -155,24 +159,36 @@ module release_link
     end
   end
 
-  // t0, time match split in halves: a match when 0 <= core_time - pt < one period
-  logic [31:0] high_difference;
-  logic [32:0] low_difference;
-  logic low_borrow;
-  logic high_zero;
+  // t0 subtractor, the match while acquiring and the phase detector while playing
+  logic [TARGET_BITS-1:0] target;
+  logic [63:0] compare_time;
+  logic [15:0] compare_fraction;
+  logic [TIME_BITS-1:0] time_difference;
+  logic measure_t2;
+  logic measure_t3;
+  logic phase_measure;
   logic not_before;
   logic within_period;
   logic match_check;
   logic match_hit;
   logic match_passed;
 
-  assign high_difference = core_time[TIME_BITS-1:TIME_BITS-32] - head_time[63:32];
-  assign low_difference = {1'b0, core_time[TIME_BITS-33:16]} - {1'b0, head_time[31:0]};
-  assign low_borrow = low_difference[32];
-  assign high_zero = high_difference == {31'd0, low_borrow};
-  assign not_before = !high_difference[31] && !(high_difference == 32'd0 && low_borrow);
-  assign within_period = high_zero && low_difference[31:16] == 16'd0
-      && (low_difference[15:0] < PERIOD_WHOLE || (low_difference[15:0] == PERIOD_WHOLE && core_time[15:0] < PERIOD_FRACTION));
+  // a measurement can fall just after a stop, so it keeps the subtractor for its cycle
+  assign phase_measure = state == PLAYING || measure_t3;
+  assign compare_time = phase_measure ? 64'(target) : head_time;
+  assign compare_fraction = phase_measure ? LATENCY_FRACTION : 16'd0;
+  assign time_difference = core_time - {compare_time, compare_fraction};
+  assign not_before = !time_difference[TIME_BITS-1];
+  assign within_period = time_difference[TIME_BITS-1:32] == '0 && time_difference[31:0] < CORE_PERIOD_FIXED;
+
+  // measurement target, presentation time plus the release latency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+    end else if (start || (commit && head_present)) begin
+      target <= head_time[TARGET_BITS-1:0] + LATENCY_WHOLE;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,7 +200,7 @@ module release_link
       match_hit <= 1'b0;
       match_passed <= 1'b0;
     end else begin
-      match_check <= head_check && head_present && time_valid && !position_change;
+      match_check <= head_check && head_present && time_valid && !position_change && !phase_measure;
       match_hit <= not_before && within_period;
       match_passed <= not_before && !within_period;
     end
@@ -217,17 +233,20 @@ module release_link
     end
   end
 
-  // prefetch queue of two words, current then next
+  // prefetch of two words, filled and played alternately
+  logic [1:0] entry_valid;
+  logic [1:0][127:0] entry_word;
+  logic [1:0] entry_k;
+  logic [1:0] entry_first;
+  logic [1:0] entry_fill;
+  logic play_pointer;
+  logic load_pointer;
   logic current_valid;
-  logic [127:0] current_word;
+  logic next_valid;
   logic current_k;
   logic current_first;
   logic current_fill;
-  logic next_valid;
-  logic [127:0] next_word;
-  logic next_k;
-  logic next_first;
-  logic next_fill;
+  logic [127:0] current_word;
   logic [2:0] pair_count;
   logic strobe;
   logic pop;
@@ -467,86 +486,59 @@ module release_link
     end
   end
 
-  // queue control
+  // queue control, a pop only moves on from a word that is there
+  assign current_valid = entry_valid[play_pointer];
+  assign next_valid = &entry_valid;
+  assign current_k = entry_k[play_pointer];
+  assign current_first = entry_first[play_pointer];
+  assign current_fill = entry_fill[play_pointer];
+  assign current_word = entry_word[play_pointer];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_valid <= 1'b0;
-      current_k <= 1'b0;
-      current_first <= 1'b0;
-      current_fill <= 1'b0;
-      next_valid <= 1'b0;
-      next_k <= 1'b0;
-      next_first <= 1'b0;
-      next_fill <= 1'b0;
+      entry_valid <= '0;
+      entry_k <= '0;
+      entry_first <= '0;
+      entry_fill <= '0;
+      play_pointer <= 1'b0;
+      load_pointer <= 1'b0;
       pair_count <= '0;
     end else if (!run || flush) begin
-      current_valid <= 1'b0;
-      current_k <= 1'b0;
-      current_first <= 1'b0;
-      current_fill <= 1'b0;
-      next_valid <= 1'b0;
-      next_k <= 1'b0;
-      next_first <= 1'b0;
-      next_fill <= 1'b0;
+      entry_valid <= '0;
+      entry_k <= '0;
+      entry_first <= '0;
+      entry_fill <= '0;
+      play_pointer <= 1'b0;
+      load_pointer <= 1'b0;
       pair_count <= '0;
     end else begin
       if (state == PLAYING && strobe) begin
         pair_count <= pair_count + 3'd1;
       end
-      if (pop) begin
-        if (next_valid) begin
-          current_k <= next_k;
-          current_first <= next_first;
-          current_fill <= next_fill;
-          next_valid <= push;
-          next_k <= push_k;
-          next_first <= push_first;
-          next_fill <= fill_push;
-        end else begin
-          current_valid <= push;
-          current_k <= push_k;
-          current_first <= push_first;
-          current_fill <= fill_push;
-        end
-      end else if (push) begin
-        if (current_valid) begin
-          next_valid <= 1'b1;
-          next_k <= push_k;
-          next_first <= push_first;
-          next_fill <= fill_push;
-        end else begin
-          current_valid <= 1'b1;
-          current_k <= push_k;
-          current_first <= push_first;
-          current_fill <= fill_push;
-        end
+      if (pop && current_valid) begin
+        entry_valid[play_pointer] <= 1'b0;
+        play_pointer <= !play_pointer;
+      end
+      if (push) begin
+        entry_valid[load_pointer] <= 1'b1;
+        entry_k[load_pointer] <= push_k;
+        entry_first[load_pointer] <= push_first;
+        entry_fill[load_pointer] <= fill_push;
+        load_pointer <= !load_pointer;
       end
     end
   end
 
   // queue data, no reset; a fill word keeps whatever it loads and is zeroed at the select
   always_ff @(posedge clk) begin
-    if (pop) begin
-      if (next_valid) begin
-        current_word <= next_word;
-        next_word <= read_data;
-      end else begin
-        current_word <= read_data;
-      end
-    end else if (push) begin
-      if (current_valid) begin
-        next_word <= read_data;
-      end else begin
-        current_word <= read_data;
-      end
+    if (push) begin
+      entry_word[load_pointer] <= read_data;
     end
   end
 
   // t2, pair select on the strobe
   logic [15:0] selected_pair;
   logic first_pair;
-  logic measure_t2;
-  logic measure_t3;
 
   assign selected_pair = current_fill ? 16'd0 : current_word[127 - 16 * pair_count -: 16];
   assign first_pair = state == PLAYING && strobe && current_first && pair_count == 3'd0;
@@ -593,12 +585,10 @@ module release_link
     .clk(clk),
     .rst_n(rst_n),
     .run(run),
-    .core_time(core_time[59:0]),
     .active(state == PLAYING),
     .start(start),
-    .target_load(start || (commit && head_present)),
-    .target_time(head_time[43:0]),
     .measure(measure_t3),
+    .time_error(time_difference[59:12]),
     .kp_shift(kp_shift),
     .ki_shift(ki_shift),
     .loop_enable(loop_enable),
