@@ -264,6 +264,12 @@ module release_link
   logic read_first;
   logic read_k;
   logic read_last;
+
+  // the fetch pointer holds still until its word returns, so it names the word in flight
+  assign read_row = {fetch_slot, fetch_word};
+  assign read_first = fetch_word == 4'd0;
+  assign read_k = fetch_index_zero && read_first;
+  assign read_last = fetch_word == 4'd15;
   logic read_taken;
   logic read_issue;
   logic fill_push;
@@ -272,12 +278,12 @@ module release_link
   assign read_taken = read_request && read_turn;
   assign read_issue = fetch_active && !fetch_fill && !read_request && !read_in_flight && !next_valid && !flush;
   assign fill_push = fetch_active && fetch_fill && !read_request && !read_in_flight && !next_valid && !flush;
-  assign fetch_step = read_issue || fill_push;
+  assign fetch_step = push;
 
   assign pop = state == PLAYING && strobe && pair_count == 3'd7;
   assign push = (read_valid && read_in_flight && state != DRAIN) || fill_push;
-  assign push_k = fill_push ? fetch_index_zero && fetch_word == 4'd0 : read_k;
-  assign push_first = fill_push ? fetch_word == 4'd0 : read_first;
+  assign push_k = read_k;
+  assign push_first = read_first;
 
   // decisions
   logic discard;
@@ -373,11 +379,7 @@ module release_link
       fetch_index_zero <= 1'b0;
       fetch_held <= 1'b0;
       read_request <= 1'b0;
-      read_row <= '0;
       read_in_flight <= 1'b0;
-      read_first <= 1'b0;
-      read_k <= 1'b0;
-      read_last <= 1'b0;
     end else if (!run) begin
       fetch_active <= 1'b0;
       fetch_slot <= '0;
@@ -386,11 +388,7 @@ module release_link
       fetch_index_zero <= 1'b0;
       fetch_held <= 1'b0;
       read_request <= 1'b0;
-      read_row <= '0;
       read_in_flight <= 1'b0;
-      read_first <= 1'b0;
-      read_k <= 1'b0;
-      read_last <= 1'b0;
     end else begin
       if (read_taken) begin
         read_in_flight <= 1'b1;
@@ -402,10 +400,6 @@ module release_link
         read_request <= 1'b0;
       end else if (read_issue) begin
         read_request <= 1'b1;
-        read_row <= {fetch_slot, fetch_word};
-        read_first <= fetch_word == 4'd0;
-        read_k <= fetch_index_zero && fetch_word == 4'd0;
-        read_last <= fetch_word == 4'd15;
       end else if (read_taken) begin
         read_request <= 1'b0;
       end
