@@ -101,6 +101,7 @@ module release_link
   logic [63:0] meta_time;
   logic [4:0] meta_index;
   logic [2:0] sweep_slot;
+  logic [2:0] head_slot;
 
   assign meta_slot = meta_phase ? head_slot : sweep_slot;
   assign meta_sequence = slot_meta[meta_slot].sequence_number;
@@ -119,7 +120,6 @@ module release_link
 
   // head of the queue, registered from the slot metadata
   logic position_valid;
-  logic [2:0] head_slot;
   logic [2:0] head_slot_next;
   logic head_owned;
   logic head_check;
@@ -180,15 +180,6 @@ module release_link
   assign time_difference = core_time - {compare_time, compare_fraction};
   assign not_before = !time_difference[TIME_BITS-1];
   assign within_period = time_difference[TIME_BITS-1:32] == '0 && time_difference[31:0] < CORE_PERIOD_FIXED;
-
-  // measurement target, presentation time plus the release latency
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      target <= '0;
-    end else if (start || (commit && head_present)) begin
-      target <= head_time[TARGET_BITS-1:0] + LATENCY_WHOLE;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,6 +297,15 @@ module release_link
       || (state == DRAIN && !read_in_flight));
   assign position_change = sweep_take || discard || start || commit;
   assign mode = !run ? MODE_DISABLED : state == PLAYING ? MODE_RUNNING : MODE_ACQUIRE;
+
+  // measurement target, presentation time plus the release latency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+    end else if (start || (commit && head_present)) begin
+      target <= head_time[TARGET_BITS-1:0] + LATENCY_WHOLE;
+    end
+  end
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
