@@ -1,0 +1,92 @@
+include tools/tools.mk
+
+DESIGN := peacock
+BUILD ?= build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TECH_DIR := build/tech
+export OUT_DIR := $(BUILD)
+export SDC := constraints/peacock.sdc
+export FLOW_MODE ?= func
+export NETLIST ?= $(BUILD)/synth.v
+export RTL_FILES := $(shell python3 flow/design_files.py rtl)
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+KIT_FILES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_FILES += $(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef) $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
+TECH_OUT := $(TECH_DIR)/tech.tcl $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
+STAMP := python3 flow/stamp.py
+
+.PHONY: all tech synth floorplan place early check-floorplan power-sources lint bench model picture FORCE
+all: place
+
+# technology set-up
+tech: $(TECH_DIR)/tech.tcl
+$(STAMPS)/tech: FORCE
+	@$(STAMP) $@ flow/tech_setup.py $(KIT_FILES)
+$(TECH_DIR)/tech.tcl: $(STAMPS)/tech
+	python3 flow/tech_setup.py --out $(TECH_DIR)
+
+# synthesis
+synth: $(BUILD)/synth.v
+$(STAMPS)/synth: $(TECH_DIR)/tech.tcl FORCE
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(SDC) $(TECH_OUT)
+$(BUILD)/synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	$(SYNTH) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	python3 flow/cell_counts.py $@ > $(BUILD)/reports/synth_units.txt
+	@tail -1 $(BUILD)/reports/synth_units.txt
+
+# floorplan, power grid and taps
+floorplan: $(BUILD)/floorplan.odb
+$(STAMPS)/floorplan: $(NETLIST) $(TECH_DIR)/tech.tcl FORCE
+	@$(STAMP) $@ $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	$(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+	@grep "^floorplan:" $(LOGS)/floorplan.log
+
+# scan, placement and repair
+place: $(BUILD)/place.odb
+$(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+$(BUILD)/place.odb: $(STAMPS)/place
+	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+	@cat $(BUILD)/reports/place_slack.txt
+
+# checks on the placed design
+early: $(BUILD)/place.odb
+	signoff run signoff/peacock.toml --early $(BUILD)/place.def
+
+check-floorplan: $(BUILD)/place.odb
+	python3 flow/check_floorplan.py --def $(BUILD)/place.def --floorplan $(BUILD)/floorplan.def \
+	  --chains $(BUILD)/scan_chains.txt --sdc $(SDC) --tech $(TECH_DIR)/tech.tcl \
+	  --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef)
+
+power-sources: $(BUILD)/floorplan.odb
+	python3 flow/power_sources.py $(BUILD)/floorplan.def --out signoff/peacock_power.toml
+
+picture: $(BUILD)/place.odb
+	PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# rtl and testbench
+lint:
+	$(LINT) $(DESIGN) $(RTL_FILES)
+
+bench:
+	@mkdir -p $(LOGS)
+	@set -e; python3 flow/design_files.py plusargs | while read -r run; do \
+	  echo "bench $$run"; \
+	  $(SIM) peacock_tb $(RTL_FILES) $(shell python3 flow/design_files.py bench) $$run > $(LOGS)/bench_$${run#+test=}.log 2>&1 || { tail -20 $(LOGS)/bench_$${run#+test=}.log; exit 1; }; \
+	  tail -1 $(LOGS)/bench_$${run#+test=}.log; \
+	done
+
+-include model/Makefile.model

@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the block's floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.02
+ASPECT = 1.6
+CHANNEL_UM = 60.0
+LEAST_ROW_UM = 14.0
+SRAM_GRID_UM = 6.9
+SRAM_GRID_OFFSET_UM = 0.8
+HALO_UM = 4.0
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+POWER_LAYERS = {"met1", "met4", "met5"}
+CHAINS = 8
+JITTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+EGRESS = "sky130_sram_1kbyte_1rw1r_32x256_8"
+SIDES = {
+    "west": [r"phy_.*", r"clk_core", r"rst_core_n"],
+    "east": [r"eth_.*", r"clk_eth", r"rst_eth_n"],
+    "north": [r"ptp_.*", r"reg_.*", r"clk_reg", r"rst_reg_n"],
+    "south": [r"scan_.*"],
+}
+
+
+class Def:
+    def __init__(self, text):
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        self.die = [self.um(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.components = {}
+        for match in re.finditer(r"^\s*- (\S+) (\S+)((?:\s+\+ [^;]*?)?) ;", section(text, "COMPONENTS"), re.M):
+            name, master, attributes = match.groups()
+            name = name.replace("\\", "")
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", attributes)
+            self.components[name] = {
+                "master": master,
+                "x": self.um(place.group(2)) if place else None,
+                "y": self.um(place.group(3)) if place else None,
+                "orient": place.group(4) if place else None,
+            }
+        self.pins = {}
+        for block in re.split(r"\n\s*- ", section(text, "PINS"))[1:]:
+            name = block.split()[0].replace("\\", "")
+            layer = re.search(r"\+ LAYER (\w+)", block)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            special = "+ SPECIAL" in block
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "x": self.um(place.group(1)) if place else None,
+                "y": self.um(place.group(2)) if place else None,
+                "special": special,
+            }
+        self.blockages = []
+        for match in re.finditer(r"- PLACEMENT( \+ SOFT)? RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                 section(text, "BLOCKAGES")):
+            self.blockages.append((bool(match.group(1)), [self.um(v) for v in match.groups()[1:]]))
+        self.nets = {}
+        for block in re.split(r"\n\s*- ", section(text, "NETS"))[1:]:
+            name = block.split()[0]
+            self.nets[name] = {
+                "pins": [(instance.replace("\\", ""), pin.replace("\\", ""))
+                         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])],
+                "layers": set(re.findall(r"(?:ROUTED|NEW) (\w+)", block)),
+            }
+        self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) \d+ \+ SHAPE (?:STRIPE|FOLLOWPIN|RING) \([^)]*\) \(",
+                                             section(text, "SPECIALNETS")))
+
+    def um(self, value):
+        return int(value) / self.units
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for match in re.finditer(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", Path(path).read_text(), re.M | re.S):
+            sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    return sizes
+
+
+def box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlap(low1, high1, low2, high2):
+    return min(high1, high2) - max(low1, low2)
+
+
+def inside(outer, inner, tolerance=0.01):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
+            and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
+
+
+def macro_index(name):
+    match = re.search(r"(\d+)\D*$", name)
+    return int(match.group(1)) if match else None
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+        self.passed = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failures.append(message)
+
+
+def check_outline(check, design, floorplan, sizes, core):
+    width, height = core[2] - core[0], core[3] - core[1]
+    check.expect(abs(width / height - ASPECT) < 0.01, f"outline: core {width:.1f} x {height:.1f} um is not {ASPECT}:1")
+    used = 0.0
+    for component in floorplan.components.values():
+        if component["master"] in sizes:
+            used += sizes[component["master"]][0] * sizes[component["master"]][1]
+    utilization = used / (width * height)
+    print(f"outline: core {width:.1f} x {height:.1f} um, starting utilization {100 * utilization:.1f} %")
+    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"outline: starting utilization {100 * utilization:.1f} % is not {100 * UTILIZATION:.0f} % "
+                 f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
+
+
+def check_macros(check, design, sizes, core):
+    macros = {}
+    for name, component in design.components.items():
+        if component["master"] in (JITTER, EGRESS):
+            kind = "jitter" if component["master"] == JITTER else "egress"
+            macros[(kind, macro_index(name))] = (name, component, box(component, sizes))
+    expected = {(kind, index) for kind in ("jitter", "egress") for index in range(4)}
+    check.expect(set(macros) == expected, f"macros: expected jitter and egress 0 to 3, found {sorted(macros)}")
+    if set(macros) != expected:
+        return macros
+    for (kind, index), (name, component, edges) in macros.items():
+        orientation = "N" if index < 2 else "FS"
+        check.expect(component["orient"] == orientation, f"macros: {name} is {component['orient']}, not {orientation}")
+        read_edge = edges[3] if orientation == "N" else edges[1]
+        offset = (read_edge - SRAM_GRID_OFFSET_UM) % SRAM_GRID_UM
+        check.expect(min(offset, SRAM_GRID_UM - offset) < 0.05,
+                     f"macros: {name} read edge at {read_edge:.2f} um is off the {SRAM_GRID_UM} um grid")
+        for side, gap in (("west", edges[0] - core[0]), ("south", edges[1] - core[1]),
+                          ("east", core[2] - edges[2]), ("north", core[3] - edges[3])):
+            check.expect(gap > -0.01 and (gap < 0.01 or gap >= LEAST_ROW_UM),
+                         f"macros: {name} leaves {gap:.1f} um to the {side} core edge")
+    for index in (0, 1):
+        check.expect(macros[("jitter", index + 2)][2][1] > macros[("jitter", index)][2][3],
+                     f"macros: jitter {index + 2} is not above jitter {index}")
+        check.expect(macros[("egress", index + 2)][2][1] > macros[("egress", index)][2][3],
+                     f"macros: egress {index + 2} is not above egress {index}")
+    check.expect(max(macros[("jitter", i)][2][2] for i in range(4)) < min(macros[("egress", i)][2][0] for i in range(4)),
+                 "macros: the jitter buffer is not west of the egress buffer")
+    items = list(macros.values())
+    for first in range(len(items)):
+        for second in range(first + 1, len(items)):
+            a, b = items[first][2], items[second][2]
+            dx = max(b[0] - a[2], a[0] - b[2])
+            dy = max(b[1] - a[3], a[1] - b[3])
+            check.expect(max(dx, dy) >= CHANNEL_UM - 0.01,
+                         f"macros: {items[first][0]} and {items[second][0]} are {max(dx, dy):.1f} um apart")
+    return macros
+
+
+def check_keepouts(check, design, sizes, macros):
+    hard = [rect for soft, rect in design.blockages if not soft]
+    soft = [rect for soft, rect in design.blockages if soft]
+    halos = []
+    for name, component, edges in macros.values():
+        halo = [edges[0] - HALO_UM, edges[1] - HALO_UM, edges[2] + HALO_UM, edges[3] + HALO_UM]
+        halos.append(halo)
+        check.expect(any(inside(rect, halo) for rect in hard), f"keep-outs: {name} has no {HALO_UM} um hard halo")
+    for row in ((0, 1), (2, 3)):
+        edges = sorted((macros[(kind, index)][2] for kind in ("jitter", "egress") for index in row), key=lambda e: e[0])
+        for west, east in zip(edges, edges[1:]):
+            channel = [west[2], max(west[1], east[1]), east[0], min(west[3], east[3])]
+            check.expect(any(inside(rect, channel) for rect in soft),
+                         f"keep-outs: the channel at x {channel[0]:.1f} to {channel[2]:.1f} um has no soft blockage")
+    intruders = []
+    for name, component in design.components.items():
+        if component["master"] in (JITTER, EGRESS) or component["x"] is None or component["master"] not in sizes:
+            continue
+        cell = box(component, sizes)
+        if any(overlap(h[0], h[2], cell[0], cell[2]) > 0.01 and overlap(h[1], h[3], cell[1], cell[3]) > 0.01 for h in halos):
+            intruders.append(name)
+    check.expect(not intruders, f"keep-outs: {len(intruders)} cells inside macro halos, such as {intruders[:3]}")
+
+
+def check_pins(check, design):
+    die = design.die
+    for name, pin in design.pins.items():
+        if pin["special"]:
+            continue
+        side = None
+        for candidate, patterns in SIDES.items():
+            if any(re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name)) for pattern in patterns):
+                side = candidate
+        if side is None:
+            check.expect(False, f"pins: {name} has no side in the plan")
+            continue
+        distance = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1],
+                    "north": die[3] - pin["y"]}[side]
+        check.expect(pin["x"] is not None and distance < 2.0, f"pins: {name} is not on the {side} edge")
+        check.expect(pin["layer"] in SIGNAL_LAYERS, f"pins: {name} is on {pin['layer']}, outside the signal layers")
+    links = []
+    for link in range(4):
+        heights = [pin["y"] for name, pin in design.pins.items()
+                   if re.fullmatch(rf"phy_(rx|tx)_valid\[{link}\]", name)
+                   or any(re.fullmatch(rf"{bus}\[(\d+)\]", name) and int(re.fullmatch(rf"{bus}\[(\d+)\]", name).group(1)) // width == link
+                          for bus, width in (("phy_rx_data", 20), ("phy_tx_data", 20), ("phy_tx_trim", 16)))]
+        links.append((min(heights), max(heights)))
+    check.expect(all(links[n][0] > links[n + 1][1] for n in range(3)),
+                 "pins: the PHY links are not in order from link 0 in the north")
+
+
+def check_layers(check, design, tech_text):
+    layers = re.search(r"set tech\(signal_layers\) \{([^}]*)\}", tech_text)
+    check.expect(layers and layers.group(1).split() == SIGNAL_LAYERS,
+                 f"layers: the flow routes signals on {layers.group(1) if layers else 'nothing'}, not met1 to met4")
+    used = set().union(*(net["layers"] for net in design.nets.values())) if design.nets else set()
+    check.expect(used <= set(SIGNAL_LAYERS), f"layers: signal wires on {sorted(used - set(SIGNAL_LAYERS))}")
+    check.expect(design.special_layers <= POWER_LAYERS and "met5" in design.special_layers,
+                 f"layers: the grid is on {sorted(design.special_layers)}")
+
+
+def check_chains(check, design, chains_text, sdc_text):
+    clocks = re.search(r"set ::scan_chain_clocks \{([^}]*)\}", sdc_text)
+    clocks = clocks.group(1).split() if clocks else []
+    check.expect(len(clocks) == CHAINS, f"chains: the constraints give {len(clocks)} chain clocks, not {CHAINS}")
+    members = defaultdict(list)
+    for line in chains_text.splitlines():
+        chain, clock, name = line.split(maxsplit=2)
+        members[int(chain)].append((clock, name.replace("\\", "")))
+    check.expect(sorted(members) == list(range(CHAINS)), f"chains: found chains {sorted(members)}")
+    scan_cells = {name for name, component in design.components.items()
+                  if re.match(r"sky130_fd_sc_hd__s(e)?df", component["master"])}
+    listed = Counter(name for chain in members.values() for _, name in chain)
+    check.expect(set(listed) == scan_cells and max(listed.values(), default=1) == 1,
+                 f"chains: {len(scan_cells - set(listed))} scan flip-flops are in no chain, "
+                 f"{sum(1 for count in listed.values() if count > 1)} in several")
+    sizes = defaultdict(list)
+    for chain, items in members.items():
+        domains = {clock for clock, _ in items}
+        check.expect(len(domains) == 1, f"chains: chain {chain} spans the domains {sorted(domains)}")
+        if chain < len(clocks):
+            check.expect(domains == {clocks[chain]}, f"chains: chain {chain} is on {sorted(domains)}, the constraints say {clocks[chain]}")
+        sizes[items[0][0]].append(len(items))
+    for clock, lengths in sizes.items():
+        check.expect(max(lengths) - min(lengths) <= 1, f"chains: the {clock} chains are unbalanced, {lengths}")
+    # repair and port buffers and inverter pairs sit on chain links, so each net is traced back to its source
+    pin_of = {}
+    stages = {}
+    for net, data in design.nets.items():
+        for instance, pin in data["pins"]:
+            pin_of[(instance, pin)] = net
+            master = design.components.get(instance, {}).get("master", "")
+            if re.search(r"__(buf|bufbuf|bufinv|clkbuf|dlygate\w*|inv|clkinv|clkinvlp)_\d+$", master) and pin in ("X", "Y"):
+                stages[net] = (instance, pin == "Y")
+
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            if net not in stages:
+                break
+            instance, inverting = stages[net]
+            inverted ^= inverting
+            net = pin_of.get((instance, "A"))
+        return (net, inverted)
+
+    pin_of = {key: source(net) for key, net in pin_of.items()}
+    for chain, items in members.items():
+        names = [name for _, name in items]
+        previous = pin_of.get(("PIN", f"scan_in[{chain}]"))
+        broken = []
+        for name in names:
+            if pin_of.get((name, "SCD")) != previous:
+                broken.append(name)
+            previous = pin_of.get((name, "Q")) or pin_of.get((name, "Q_N"))
+        if pin_of.get(("PIN", f"scan_out[{chain}]")) != previous:
+            broken.append(f"scan_out[{chain}]")
+        check.expect(not broken, f"chains: chain {chain} has {len(broken)} links that the netlist does not show, "
+                                 f"first into {broken[:1]}")
+        last = names[-1] if names else ""
+        check.expect(not re.search(r"(^|[./])stage1\b", last.replace("\\", "")),
+                     f"chains: chain {chain} ends on the synchronizer stage {last}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
+    parser.add_argument("--floorplan", required=True, help="the floorplan DEF, for the starting utilization")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--tech", required=True, help="the generated tech.tcl")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    for path in [args.def_file, args.floorplan, args.chains, args.sdc, args.tech] + args.lef:
+        if not Path(path).is_file():
+            print(f"check_floorplan: missing input {path}", file=sys.stderr)
+            return 1
+    design = Def(Path(args.def_file).read_text())
+    floorplan = Def(Path(args.floorplan).read_text())
+    sizes = lef_sizes(args.lef)
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+)", Path(args.floorplan).read_text(), re.M)
+    core = [min(int(x) for x, _ in rows) / design.units, min(int(y) for _, y in rows) / design.units]
+    core += [design.die[2] - core[0], design.die[3] - core[1]]
+
+    check = Checker()
+    check_outline(check, design, floorplan, sizes, core)
+    macros = check_macros(check, design, sizes, core)
+    if len(macros) == 8:
+        check_keepouts(check, design, sizes, macros)
+    check_pins(check, design)
+    check_layers(check, design, Path(args.tech).read_text())
+    check_chains(check, design, Path(args.chains).read_text(), Path(args.sdc).read_text())
+
+    for failure in check.failures:
+        print(f"FAIL {failure}")
+    print(f"check_floorplan: {check.passed} passed, {len(check.failures)} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,176 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set resets {rst_core_n rst_eth_n rst_reg_n}
+
+# driver of a net: {port NAME}, {inst INSTANCE PIN} or {}
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return {}
+}
+
+proc signal_inputs {inst} {
+  lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }
+}
+
+# clock port of a pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    lassign [net_driver [$iterm getNet]] kind source
+    if {$kind eq "port"} {
+      return $source
+    }
+    if {$kind ne "inst"} {
+      return ""
+    }
+    if {[$source findITerm GCLK] ne "NULL"} {
+      set iterm [$source findITerm CLK]
+    } elseif {[llength [signal_inputs $source]] == 1} {
+      set iterm [lindex [signal_inputs $source] 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc output_pin {inst} {
+  foreach name {Q Q_N} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "scan stitch: [$inst getName] has no output"
+}
+
+# scan flip-flops by domain
+set domain {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tech(scan_cells)} continue
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock ni {clk_core clk_eth clk_reg}} {
+    error "scan stitch: [$inst getName] is clocked from no clock port"
+  }
+  dict set domain $inst $clock
+}
+
+# A synchronizer's first stage takes its data from another domain, or a constant under an asynchronous reset from a
+# port. No chain may end on one, since its output would then reach a port through no second stage.
+proc first_stage {inst domain resets} {
+  lassign [net_driver [[$inst findITerm D] getNet]] kind source
+  if {$kind ne "inst"} {
+    return 0
+  }
+  if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
+    return 1
+  }
+  if {[llength [signal_inputs $source]] == 0} {
+    foreach pin {RESET_B SET_B} {
+      set reset [$inst findITerm $pin]
+      if {$reset ne "NULL" && [lindex [net_driver [$reset getNet]] 1] in $resets} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# tie cells left with no load
+proc remove_idle_ties {net} {
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    if {[llength [signal_inputs $tie]] != 0} continue
+    set loads 0
+    foreach output [$tie getITerms] {
+      set tied [$output getNet]
+      if {![$output isOutputSignal] || $tied eq "NULL"} continue
+      incr loads [llength [$tied getBTerms]]
+      foreach pin [$tied getITerms] {
+        incr loads [$pin isInputSignal]
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# chains by location
+# Each domain's flip-flops are walked in a serpentine over bands 40 um tall and cut into equal runs, one for each
+# chain of that domain, so that a chain covers a compact stretch of the die.
+set band [expr {40 * $dbu}]
+set chains_of {}
+for {set chain 0} {$chain < [llength $::scan_chain_clocks]} {incr chain} {
+  dict lappend chains_of [lindex $::scan_chain_clocks $chain] $chain
+}
+set chain_file [open $out_dir/scan_chains.txt w]
+dict for {clock chains} $chains_of {
+  set ordered {}
+  dict for {inst inst_clock} $domain {
+    if {$inst_clock ne $clock} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $item 2 }]
+  set count [llength $ordered]
+  set runs [llength $chains]
+  for {set run 0} {$run < $runs} {incr run} {
+    set chain [lindex $chains $run]
+    set members [lrange $ordered [expr {$run * $count / $runs}] [expr {($run + 1) * $count / $runs - 1}]]
+
+    set end [expr {[llength $members] - 1}]
+    while {$end >= 0 && [first_stage [lindex $members $end] $domain $resets]} {
+      incr end -1
+    }
+    if {$end < 0} {
+      error "scan stitch: chain $chain holds only synchronizer first stages"
+    }
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_net_$chain"]
+      $scan_in connect $net
+    }
+    foreach inst $members {
+      [$inst findITerm SCD] connect $net
+      set output [output_pin $inst]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_net_[$inst getName]"]
+        $output connect $net
+      }
+      puts $chain_file "$chain $clock [$inst getName]"
+    }
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$old ne "NULL"} {
+      remove_idle_ties $old
+    }
+    puts "scan stitch: chain $chain on $clock, [llength $members] flip-flops"
+  }
+}
+close $chain_file

@@ -1,0 +1,33 @@
+source $::env(TECH_DIR)/tech.tcl
+
+# technology and cells
+read_lef $tech(tech_lef)
+read_lef $tech(cell_lef)
+foreach lef $tech(sram_lef) {
+  read_lef $lef
+}
+read_liberty $tech(lib_slow)
+foreach lib $tech(sram_lib) {
+  read_liberty $lib
+}
+
+# design
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design peacock
+}
+set ::SIGNOFF_MODE $::env(FLOW_MODE)
+read_sdc $::env(SDC)
+
+# wires and cells
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use $tech(dont_use)
+set signal_layers [lindex $tech(signal_layers) 0]-[lindex $tech(signal_layers) end]
+if {[info exists ::env(INPUT_DB)]} {
+  set_routing_layers -signal $signal_layers
+}
+
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Generate the run-time technology set-up of the block from the installed sky130A kit."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+LIBRARY = "sky130_fd_sc_hd"
+PREFIX = LIBRARY + "__"
+SRAMS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+CORNERS = {"slow": "ss_100C_1v60", "typical": "tt_025C_1v80", "fast": "ff_n40C_1v95"}
+SRAM_CORNER = "TT_1p8V_25C"
+STANDARD_SUPPLIES = {"VPWR", "VGND", "VPB", "VNB"}
+
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+POWER_LAYERS = ["met1", "met4", "met5"]
+
+# pins whose 0.04 ns transition limit no cell meets; the SDC bounds them instead
+SRAM_FAST_PINS = ("addr0", "addr1", "wmask0")
+SRAM_INPUT_ANTENNA = "ANTENNAGATEAREA 0.06 ;"
+
+
+class SetupError(Exception):
+    pass
+
+
+def need(path):
+    if not path.is_file():
+        raise SetupError(f"missing kit file: {path}")
+    return path
+
+
+def liberty_cells(text):
+    starts = [(m.start(), m.group(1)) for m in re.finditer(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)', text, re.M)]
+    if not starts:
+        raise SetupError("no cells found in the Liberty file")
+    cells = {}
+    for index, (position, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        cells[name] = text[position:end]
+    return cells
+
+
+def lef_macros(text):
+    macros = {}
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+        kind = re.search(r"CLASS ([^;]+);", match.group(2))
+        macros[match.group(1)] = kind.group(1).split() if kind else []
+    if not macros:
+        raise SetupError("no macros found in the cell LEF")
+    return macros
+
+
+def pin_functions(body):
+    return dict(re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]*)"', body))
+
+
+def classify(cells, macros):
+    dont_use = {}
+    for name, body in cells.items():
+        short = name[len(PREFIX):]
+        supplies = set(re.findall(r'pg_pin\s*\(\s*"?(\w+)"?\s*\)', body))
+        if supplies - STANDARD_SUPPLIES:
+            dont_use[name] = "needs a second supply"
+        elif name not in macros:
+            dont_use[name] = "no layout view"
+        elif short.startswith("probe"):
+            dont_use[name] = "probe point for test structures"
+        elif "three_state" in body:
+            dont_use[name] = "three-state output"
+        elif re.search(r"^\s*latch\s*\(", body, re.M) and "clock_gating_integrated_cell" not in body:
+            dont_use[name] = "latch, escapes scan"
+        elif re.search(r"^\s*ff\s*\(", body, re.M) and not short.startswith(("sdf", "sedf")):
+            if PREFIX + "s" + short not in cells:
+                dont_use[name] = "flip-flop without a scan twin"
+    return dont_use
+
+
+def strength(name):
+    return int(name.rsplit("_", 1)[1])
+
+
+def usable(cells, dont_use, pattern):
+    found = [name for name in cells if name not in dont_use and re.fullmatch(PREFIX + pattern, name)]
+    return sorted(found, key=lambda name: (name.rsplit("_", 1)[0], strength(name)))
+
+
+def strip_sram_limits(text, name):
+    removed = 0
+
+    def drop(match):
+        nonlocal removed
+        removed += 1
+        return match.group(1)
+
+    for pin in SRAM_FAST_PINS:
+        pattern = r"(bus\s*\(\s*" + pin + r"\s*\)\s*\{[^{}]*?)^\s*max_transition\s*:\s*0\.04\s*;\s*\n"
+        text = re.sub(pattern, drop, text, flags=re.M)
+    if removed != len(SRAM_FAST_PINS):
+        raise SetupError(f"{name}: expected {len(SRAM_FAST_PINS)} pin limits of 0.04 ns, found {removed}")
+    return text
+
+
+def add_sram_antenna(text, name):
+    count = 0
+
+    def add(match):
+        nonlocal count
+        count += 1
+        return match.group(0) + "\n      " + SRAM_INPUT_ANTENNA
+
+    if "ANTENNAGATEAREA" in text:
+        raise SetupError(f"{name}: LEF already has antenna values")
+    text = re.sub(r"^(\s*)DIRECTION INPUT ;", add, text, flags=re.M)
+    if count == 0:
+        raise SetupError(f"{name}: no input pins in the LEF")
+    return text
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="build/tech")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT"))
+    args = parser.parse_args()
+    if not args.pdk_root:
+        raise SetupError("PDK_ROOT is not set")
+
+    kit = Path(args.pdk_root) / "sky130A" / "libs.ref"
+    cell_dir = kit / LIBRARY
+    sram_dir = kit / "sky130_sram_macros"
+    out = Path(args.out)
+    (out / "sram").mkdir(parents=True, exist_ok=True)
+
+    tech_lef = need(cell_dir / "techlef" / f"{LIBRARY}__nom.tlef")
+    cell_lef = need(cell_dir / "lef" / f"{LIBRARY}.lef")
+    libs = {role: need(cell_dir / "lib" / f"{LIBRARY}__{corner}.lib") for role, corner in CORNERS.items()}
+
+    cells = liberty_cells(libs["slow"].read_text())
+    macros = lef_macros(cell_lef.read_text())
+    dont_use = classify(cells, macros)
+
+    taps = [m for m, kind in macros.items() if kind[1:] == ["WELLTAP"] and m.endswith("tapvpwrvgnd_1")]
+    fills = sorted((m for m, kind in macros.items() if kind[1:] == ["SPACER"] and "__fill_" in m),
+                   key=strength)
+    decaps = sorted((m for m, kind in macros.items() if kind[1:] == ["SPACER"] and "__decap_" in m),
+                    key=strength)
+    diodes = [m for m, kind in macros.items() if kind[1:] == ["ANTENNACELL"]]
+    ties = [c for c in usable(cells, dont_use, r"conb_\d+")
+            if set(pin_functions(cells[c]).values()) == {"0", "1"}]
+    clock_buffers = usable(cells, dont_use, r"clkbuf_(4|8|16)")
+    hold_cells = usable(cells, dont_use, r"dlygate4sd\d_1")
+    scan_pairs = []
+    for name in sorted(cells):
+        short = name[len(PREFIX):]
+        if name in dont_use or not re.search(r"^\s*ff\s*\(", cells[name], re.M):
+            continue
+        if short.startswith(("sdf", "sedf")):
+            continue
+        twin = PREFIX + "s" + short
+        if twin in cells and twin not in dont_use:
+            scan_pairs.append((name, twin))
+    scan_cells = sorted(twin for _, twin in scan_pairs)
+
+    for kind, found in [("tap", taps), ("fill", fills), ("tie", ties), ("clock buffer", clock_buffers),
+                        ("hold", hold_cells), ("scan flip-flop", scan_pairs), ("antenna diode", diodes)]:
+        if not found:
+            raise SetupError(f"no {kind} cell found in the kit")
+
+    sram_libs, sram_lefs = [], []
+    for sram in SRAMS:
+        lib_in = need(sram_dir / "lib" / f"{sram}_{SRAM_CORNER}.lib")
+        lef_in = need(sram_dir / "lef" / f"{sram}.lef")
+        lib_out = out / "sram" / lib_in.name
+        lef_out = out / "sram" / lef_in.name
+        lib_out.write_text(strip_sram_limits(lib_in.read_text(), lib_in.name))
+        lef_out.write_text(add_sram_antenna(lef_in.read_text(), lef_in.name))
+        sram_libs.append(str(lib_out.resolve()))
+        sram_lefs.append(str(lef_out.resolve()))
+
+    with open(out / "dont_use.txt", "w") as handle:
+        for name in sorted(dont_use):
+            handle.write(f"{name}  # {dont_use[name]}\n")
+
+    lines = [
+        f"set tech(site) unithd",
+        f"set tech(tech_lef) {tech_lef}",
+        f"set tech(cell_lef) {cell_lef}",
+        f"set tech(sram_lef) {tcl_list(sram_lefs)}",
+        f"set tech(sram_lib) {tcl_list(sram_libs)}",
+    ]
+    lines += [f"set tech(lib_{role}) {path}" for role, path in libs.items()]
+    lines += [
+        f"set tech(dont_use) {tcl_list(sorted(dont_use))}",
+        f"set tech(scan_cells) {tcl_list(scan_cells)}",
+        f"set tech(scan_pairs) {tcl_list(f'{{{a} {b}}}' for a, b in scan_pairs)}",
+        f"set tech(clock_buffers) {tcl_list(clock_buffers)}",
+        f"set tech(clock_root) {clock_buffers[-1]}",
+        f"set tech(hold_cells) {tcl_list(hold_cells)}",
+        f"set tech(tie_cell) {ties[0]}",
+        f"set tech(tie_high) HI",
+        f"set tech(tie_low) LO",
+        f"set tech(tap_cell) {taps[0]}",
+        f"set tech(fill_cells) {tcl_list(fills)}",
+        f"set tech(decap_cells) {tcl_list(decaps)}",
+        f"set tech(diode_cell) {diodes[0]}",
+        f"set tech(signal_layers) {tcl_list(SIGNAL_LAYERS)}",
+        f"set tech(power_layers) {tcl_list(POWER_LAYERS)}",
+    ]
+    (out / "tech.tcl").write_text("\n".join(lines) + "\n")
+    print(f"tech set-up in {out}: {len(dont_use)} cells barred, {len(scan_pairs)} scan pairs, "
+          f"{len(sram_libs)} SRAM views")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (SetupError, OSError) as error:
+        print(f"tech_setup: error: {error}", file=sys.stderr)
+        sys.exit(1)
