@@ -89,15 +89,17 @@ set_output_delay {*}$outside -max 18.0 $reg_outputs
 set_output_delay {*}$outside -min 0.0 $reg_outputs
 
 # scan chains
-# Each chain stays in one clock domain: four on clk_core, three on clk_eth, one on clk_reg. The tester gets a quarter of
-# the 40 ns shift period on each side, and holds scan_in for 1 ns after the edge.
+# Each chain stays in one clock domain: four on clk_core, three on clk_eth, one on clk_reg. In shift mode the tester
+# gets a quarter of the 40 ns period on each side and holds scan_in for 1 ns after the edge. In functional mode the
+# scan ports are not sampled, and get 4 ns so that the ends of the chains stay near their pins.
 set ::scan_chain_clocks {clk_core clk_core clk_core clk_core clk_eth clk_eth clk_eth clk_reg}
+set scan_budget [expr {$mode eq "shift" ? 10.0 : 4.0}]
 set chain 0
 foreach clock $::scan_chain_clocks {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 10.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 1.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max 10.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
   incr chain
 }

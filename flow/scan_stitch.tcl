@@ -115,7 +115,8 @@ proc remove_idle_ties {net} {
 
 # chains by location
 # Each domain's flip-flops are walked in a serpentine over bands 40 um tall and cut into equal runs, one for each
-# chain of that domain, so that a chain covers a compact stretch of the die.
+# chain of that domain, so that a chain covers a compact stretch of the die. Each run is stitched from its north end,
+# so that the chain ends nearer the scan pins on the south edge.
 set band [expr {40 * $dbu}]
 set chains_of {}
 for {set chain 0} {$chain < [llength $::scan_chain_clocks]} {incr chain} {
@@ -135,7 +136,7 @@ dict for {clock chains} $chains_of {
   set runs [llength $chains]
   for {set run 0} {$run < $runs} {incr run} {
     set chain [lindex $chains $run]
-    set members [lrange $ordered [expr {$run * $count / $runs}] [expr {($run + 1) * $count / $runs - 1}]]
+    set members [lreverse [lrange $ordered [expr {$run * $count / $runs}] [expr {($run + 1) * $count / $runs - 1}]]]
 
     set end [expr {[llength $members] - 1}]
     while {$end >= 0 && [first_stage [lindex $members $end] $domain $resets]} {

@@ -28,9 +28,16 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 # the tester's share of the 40 ns shift period, with 1 ns of hold on scan_in
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [1.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# not sampled in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
