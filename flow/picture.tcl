@@ -7,7 +7,7 @@ foreach lef $tech(sram_lef) {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins, with the grid and rows left out
-save_image -width 1600 \
+save_image -width 1200 \
   -display_option {Layers/met4 false} -display_option {Layers/met5 false} -display_option {Layers/via4 false} \
   -display_option {Layers/met1 false} \
   $::env(PICTURE)

@@ -43,6 +43,11 @@ output_ns = [0.0, 4.0]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM views limit the address and mask pins to 0.04 ns, which no cell meets; each pin is driven by a register or buffer beside it and held to the SDC's transition limit"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are word aligned, and bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
