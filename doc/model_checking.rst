@@ -1,0 +1,217 @@
+Model checking
+==============
+
+The ownership of jitter buffer slots between the demapper (``clk_eth``) and
+each release (``clk_core``) is checked with two Murphi models in
+``model/murphi``. ``make model`` generates each verifier with rumur, compiles
+it with ``gcc -O2 -mcx16`` and runs it with four threads, and fails on any
+error trace. The target is not part of CI. ``make model-breaks`` turns off one
+rule at a time and fails unless every such run gives an error trace, which
+shows that each check can fail.
+
+Both models hold one link at the smallest size at which requests collide: two
+slots, so that a packet, its successor and a late packet compete for one slot.
+Idle fields (an empty channel, the metadata of a free slot, an unused pipeline
+register) are undefined, so that they do not multiply the states.
+
+Message model
+-------------
+
+``slot_messages.m`` models the far end, the network, the demapper and the
+release as messages. A tick is one payload time, in which the far end sends
+the next sequence number and a running release plays one payload. The network
+loses, duplicates and reorders packets and holds each for up to two ticks, so
+packets also arrive late. The far end may restart its sequence numbers once at
+any value, and the release may stop once on a phase error.
+
+The model contains:
+
+* the demapper's acceptance rule, its window of ``QUEUE_DEPTH`` sequence
+  numbers from the release's position, the slot ``seq % QUEUE_DEPTH`` and the
+  slot-free check;
+* acquisition, in which the first valid packet sets the position;
+* the release's walk in sequence order with a fill payload for an empty slot,
+  and the return of a late slot as soon as its flag arrives;
+* reacquisition after ``REACQUIRE_COUNT`` consecutive, mutually sequential
+  packets outside the window;
+* the filled, freed and reacquire toggles and the position handshake as
+  messages, each with a latency below one payload time.
+
+A message that a state does not expect is an error: a freed toggle for a slot
+that was not given, a filled toggle for a slot that the release owns, or a
+flag outside the window that is not late. The model leaves out the slot writes
+and reads, the synchronizer cycles, the time match, resets, link disable and
+the other three links. Sequence numbers wrap at 6 instead of 2^32.
+
+Pipeline model
+--------------
+
+``slot_pipeline.m`` steps ``clk_eth`` and ``clk_core`` edges in any order.
+The demapper presents one word per cycle to the jitter buffer wrapper, which
+registers it and writes the macro at the next edge. The release asks for its
+words in its read turn (one cycle in four), and the word is registered at the
+macro, read at the next edge and registered again, as the wrapper does. The
+filled and freed toggles pass two-flop synchronizers, the metadata of a slot is
+written at acceptance, and each domain may be reset once, with the peer view
+falling at once and rising through two flops. No stall is modelled beyond the
+shared read turn, because the plan states no other.
+
+The model leaves out the position handshake (the demapper reads the position
+directly), the header words, the time match and the other three links. A
+payload has four words instead of 16. The hazards sit at the first and the last
+word, and the run with 16 words had not finished after 20 minutes.
+
+Properties
+----------
+
+Both models check the same four properties.
+
+* Ownership: a slot is never written while the release owns it or reads it,
+  and never read in the cycle in which the demapper writes it.
+* Data: the release plays exactly the payload of the sequence number it plays,
+  or a fill payload.
+* Order: the sequence numbers on the output increase by one per payload
+  between two starts.
+* Deadlock: from every reachable state the link can again play a received
+  payload (message model) and every slot can return to the demapper (pipeline
+  model). Both are checked as liveness properties.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - rules fired
+     - run time
+     - result
+   * - messages
+     - 2 slots, sequence modulo 6, 2 packets in the network
+     - 11,738,580
+     - 70,613,508
+     - 171 s
+     - no error
+   * - messages
+     - as above, sequence modulo 8
+     - 35,253,248
+     - 216,692,512
+     - 586 s
+     - no error, too slow for ``make model``
+   * - pipeline
+     - 2 slots, 4 words, sequence modulo 4
+     - 1,491,637
+     - 9,403,179
+     - 19 s
+     - no error
+   * - pipeline
+     - 2 slots, 16 words
+     - not finished
+     -
+     - over 20 min
+     - stopped
+
+Run times are wall time with four threads, liveness included.
+
+Counterexamples and rules
+-------------------------
+
+Each counterexample below was seen while the models were written or with one
+rule turned off by ``make model-breaks``. Each gives a rule that the demapper
+or the release must follow, and a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - counterexample
+     - rule
+     - testbench case
+   * - The release sent its position while still acquiring. The demapper
+       dropped the base that it had taken from the first packet and took a
+       second one from a later packet.
+     - While acquiring, the release sends only its mode and generation, once
+       at the stop. The demapper keeps the base of its first accepted packet
+       until the release's running position arrives.
+     - Reacquire with the first two packets of the new stream swapped.
+   * - A phase-error stop between two turns let a filled flag stay in flight
+       across two stops, so a one-bit generation matched again and an old
+       sequence number became the position.
+     - The phase error is taken only at a payload turn. Every filled, freed
+       and reacquire toggle and every position update must arrive within one
+       payload time (160 cycles), which the synchronizers give by a wide
+       margin.
+     - Phase error forced on the first payload after a start.
+   * - A reacquire toggle that was sent before a phase-error stop arrived after
+       the next start and stopped the link again with a flag in flight.
+     - The reacquire toggle also arrives within one payload time. The
+       demapper sends one reacquire toggle and no other until it has seen the
+       release's acquire mode, and the release ignores a reacquire toggle
+       while it acquires.
+     - Far-end restart coinciding with a phase error.
+   * - With reacquisition off, a far end that restarted its sequence numbers
+       was never played again, because every packet fell outside the window.
+     - While running, ``REACQUIRE_COUNT`` consecutive packets outside the
+       window whose sequence numbers follow one another toggle ``reacquire``.
+       The model uses two, the design uses four.
+     - Far end restarts from 0 while the receiver is at 1,000,000.
+   * - With late return off, a packet whose flag arrived after its turn kept
+       its slot, and a later turn found the slot holding another sequence
+       number.
+     - When a flag arrives for a sequence number behind the position, the
+       release returns the slot at once and counts it as late. At its turn the
+       release also compares the slot's sequence number with its position.
+     - A packet delayed so that its last word is written at its turn.
+   * - With the generation check off, a flag for a packet accepted just before
+       a stop arrived while acquiring and set the position from the old
+       stream, and the new stream's flags then fell outside the window.
+     - The release toggles a generation bit at every stop and sends it with
+       its mode. The demapper writes its current generation into the slot
+       metadata, and the release returns every flag of another generation at
+       once. ``slot_meta_t`` needs this bit.
+     - Link stop while a packet is being written.
+   * - With the slot counted free as soon as its last word was presented, a
+       duplicate packet was accepted into the slot whose last word was still
+       in the wrapper register.
+     - A slot is busy from acceptance until its filled toggle flips.
+     - Back-to-back duplicate packets.
+   * - With the filled toggle flipped when the last word was presented, the
+       release owned the slot while the word was still in the wrapper
+       register.
+     - The filled toggle flips no earlier than the edge at which the macro
+       writes the last word.
+     - Release starting on a packet that completes in the same cycle.
+   * - With the freed toggle flipped when the last read was requested, the
+       demapper wrote the slot in the cycle in which the macro read it.
+     - The freed toggle flips only after the read data of the last word is
+       registered (three cycles after the request).
+     - Packet into a slot that was just played, with no gap on the stream.
+   * - With a core reset shorter than one ``clk_eth`` cycle, the release
+       synchronized the demapper's old filled toggle after its reset and owned
+       a slot whose metadata had been cleared.
+     - Every port reset must be held low for at least one cycle of each other
+       clock, so that the far side has gone idle before the near side leaves
+       reset. The specification should give a minimum width of two
+       ``clk_reg`` cycles (80 ns).
+     - Core reset of minimum width in mid-traffic.
+
+Decisions
+---------
+
+* ``QUEUE_DEPTH`` must be 4 or 8. With 5, 6 or 7 the slot ``seq %
+  QUEUE_DEPTH`` repeats across the wrap of the 32-bit sequence number (seq
+  2^32-1 and seq 0 both use slot 0 at depth 5). This follows from the
+  arithmetic and was not run in the models.
+* The position update carries ``{mode, generation, position}``. Mode 1
+  (acquire) is sent once per stop. Mode 2 (running) is sent at the start and
+  after each turn.
+* In acquisition the release takes its position from the first flag of its
+  own generation. Flags behind that position are returned as late.
+* A late flag is one whose sequence number is up to ``QUEUE_DEPTH`` behind the
+  position. No other flag outside the window can arrive when the rules above
+  hold, so the RTL should carry a simulation assertion for it.
+* The demapper's window uses the last position that it received. The release
+  is at most one payload ahead of it, so a packet can become late after
+  acceptance but can never land beyond the release's window.
