@@ -215,3 +215,22 @@ Decisions
 * The demapper's window uses the last position that it received. The release
   is at most one payload ahead of it, so a packet can become late after
   acceptance but can never land beyond the release's window.
+
+Reference model
+---------------
+
+``model/peacock_model.py`` (standard library only) holds the 8b/10b code
+tables with running disparity and K28.5, the comma search, the packet header,
+the payload cut, the acceptance and release rules above and the DPLL
+arithmetic. ``tests/test_model.py`` checks it against code groups of the 8b/10b
+standard (D0.0, D10.2, D17.7, D11.7, D21.5, D28.7 and K28.5 at both
+disparities) and for consistency. A wrong table entry was seen to make the
+tests fail. The model takes these decisions:
+
+* Multi-byte header fields are sent most significant byte first.
+* The DPLL scales the phase error (ns) by 2^32, shifts it right by the
+  proportional and integral shift fields, and adds both terms to the nominal
+  word. The trim word is the offset from nominal shifted right by 16 and
+  saturated to 16 bits.
+* The phase error subtracts a release latency of 52 ns (4 cycles, rounded).
+* A fill payload is 256 zero bytes, with K28.5 on byte 0 when its index is 0.
