@@ -29,7 +29,7 @@ link_design peacock
 set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -effort medium
+synthesize -effort medium -stages $::env(OUT_DIR)/stages
 write_netlist -flat -paths $::env(OUT_DIR)/synth.v
 
 # reports

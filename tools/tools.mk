@@ -8,8 +8,10 @@ PNR = laypnr -exit -no_init -threads 4
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v --top
 
-# lint
-LINT = gatesyn lint --top
+# lint, with the kit's cells and the macros' models read as trusted declarations
+LINT = gatesyn lint --rules chip --ours $(KIT_VERILOG)/sky130_fd_sc_hd__blackbox.v --empty-blackboxes \
+  $(foreach model,$(MACRO_MODELS),--ours $(model)) --top
 
-# equivalence
-EQUIV = eqcheck --config
+# equivalence with the RTL, in functional mode
+EQUIV = python3 tools/equiv.py --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib)) --stages $(BUILD)/stages \
+  --rtl $(RTL_FILES) --work
