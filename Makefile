@@ -13,6 +13,7 @@ export SDC := constraints/peacock.sdc
 export FLOW_MODE ?= func
 export NETLIST ?= $(BUILD)/synth.v
 export RTL_FILES := $(shell python3 flow/design_files.py rtl)
+MACRO_MODELS := $(shell python3 flow/design_files.py models)
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 KIT_FILES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
@@ -23,9 +24,10 @@ KIT_FILES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_FILES += $(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef) $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
 TECH_OUT := $(TECH_DIR)/tech.tcl $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
+LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 STAMP := python3 flow/stamp.py
 
-.PHONY: all tech synth floorplan place early check-floorplan power-sources lint bench model picture FORCE
+.PHONY: all tech synth floorplan place early check-floorplan equiv power-sources lint bench model picture FORCE
 all: place
 
 # technology set-up
@@ -73,6 +75,10 @@ check-floorplan: $(BUILD)/place.odb
 
 power-sources: $(BUILD)/floorplan.odb
 	python3 flow/power_sources.py $(BUILD)/floorplan.def --out signoff/peacock_power.toml
+
+equiv: $(BUILD)/place.odb
+	$(EQUIV) $(BUILD)/equiv_place --scan $(BUILD)/place.v > $(LOGS)/equiv_place.log 2>&1 || (tail -5 $(LOGS)/equiv_place.log; exit 1)
+	@grep "Verdict" $(LOGS)/equiv_place.log
 
 picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
