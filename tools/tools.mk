@@ -15,3 +15,6 @@ LINT = gatesyn lint --rules chip --ours $(KIT_VERILOG)/sky130_fd_sc_hd__blackbox
 # equivalence with the RTL, in functional mode
 EQUIV = python3 tools/equiv.py --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib)) --stages $(BUILD)/stages \
   --rtl $(RTL_FILES) --work
+
+# a layout log that shows a constraint matching nothing
+UNMATCHED = grep -H "STA-0366"
