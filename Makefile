@@ -54,6 +54,7 @@ $(STAMPS)/floorplan: $(NETLIST) $(TECH_DIR)/tech.tcl FORCE
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(LOGS)
 	$(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+	@! $(UNMATCHED) $(LOGS)/floorplan.log || (rm -f $@; exit 1)
 	@grep "^floorplan:" $(LOGS)/floorplan.log
 
 # scan, placement and repair
@@ -62,6 +63,7 @@ $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+	@! $(UNMATCHED) $(LOGS)/place.log || (rm -f $@; exit 1)
 	@cat $(BUILD)/reports/place_slack.txt
 
 # checks on the placed design

@@ -28,3 +28,7 @@ define_pdn_grid -name sram -macro -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky1
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# every supply shape joined
+check_power_grid -net VPWR -floorplanning
+check_power_grid -net VGND -floorplanning

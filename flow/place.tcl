@@ -20,6 +20,8 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
+check_power_grid -net VPWR
+check_power_grid -net VGND
 
 write_db $out_dir/place.odb
 write_def $out_dir/place.def
@@ -32,6 +34,10 @@ file mkdir $report_dir
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/place_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $report_dir/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+check_setup -unconstrained_endpoints -no_clock -loops > $report_dir/place_unconstrained.txt
+if {[file size $report_dir/place_unconstrained.txt] > 0} {
+  error "place: [exec cat $report_dir/place_unconstrained.txt]"
+}
 set summary [open $report_dir/place_slack.txt w]
 foreach clock {clk_core clk_eth clk_reg} {
   set worst 1e9
