@@ -27,7 +27,7 @@ TECH_OUT := $(TECH_DIR)/tech.tcl $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(T
 LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 STAMP := python3 flow/stamp.py
 
-.PHONY: all tech synth floorplan place early check-floorplan equiv power-sources lint bench model picture FORCE
+.PHONY: all tech synth floorplan place timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
 all: place
 
 # technology set-up
@@ -60,11 +60,16 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 # scan, placement and repair
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/place.log || (rm -f $@; exit 1)
-	@cat $(BUILD)/reports/place_slack.txt
+	@cat $(BUILD)/reports/place_$(FLOW_MODE)_slack.txt
+
+# the placed design timed in scan shift
+timing-shift: $(BUILD)/place.odb
+	INPUT_DB=$(BUILD)/place.odb FLOW_MODE=shift $(PNR) flow/timing.tcl > $(LOGS)/timing_shift.log 2>&1 || (tail -20 $(LOGS)/timing_shift.log; exit 1)
+	@cat $(BUILD)/reports/place_shift_slack.txt
 
 # checks on the placed design
 early: $(BUILD)/place.odb
