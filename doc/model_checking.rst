@@ -53,8 +53,9 @@ words in its read turn (one cycle in four), and the word is registered at the
 macro, read at the next edge and registered again, as the wrapper does. The
 filled and freed toggles pass two-flop synchronizers, the metadata of a slot is
 written at acceptance, and each domain may be reset once, with the peer view
-falling at once and rising through two flops. No stall is modelled beyond the
-shared read turn, because the plan states no other.
+falling at once and rising through two flops. The shared read turn is the
+only stall, because ``eth_rx_ready`` is never low outside reset and the
+release has no other wait on this path.
 
 The model leaves out the position handshake (the demapper reads the position
 directly), the header words, the time match and the other three links. A
@@ -76,6 +77,12 @@ Both models check the same four properties.
   payload (message model) and every slot can return to the demapper (pipeline
   model). Both are checked as liveness properties.
 
+Cover properties make sure that the checks are not vacuous. A run fails unless
+it plays a received payload, returns a late slot, and (message model) sends a
+reacquire toggle and plays again after a far-end restart, or (pipeline model)
+has a write and a read in flight together and owns a slot after a reset of
+each domain.
+
 Results
 -------
 
@@ -92,7 +99,7 @@ Results
      - 2 slots, sequence modulo 6, 2 packets in the network
      - 11,738,580
      - 70,613,508
-     - 171 s
+     - 189 s
      - no error
    * - messages
      - as above, sequence modulo 8
@@ -104,7 +111,7 @@ Results
      - 2 slots, 4 words, sequence modulo 4
      - 1,491,637
      - 9,403,179
-     - 19 s
+     - 23 s
      - no error
    * - pipeline
      - 2 slots, 16 words
@@ -113,7 +120,8 @@ Results
      - over 20 min
      - stopped
 
-Run times are wall time with four threads, liveness included.
+Run times are wall time with four threads, liveness and cover properties
+included. ``make model`` takes about 220 s in all.
 
 Counterexamples and rules
 -------------------------

@@ -408,3 +408,11 @@ invariant "a given slot is owned or on its way"
 
 liveness "link plays received payloads"
   release_mode = running & played_real;
+
+-- the runs must reach these
+cover "a received payload is played" played_real;
+cover "a reacquire toggle is sent" reacquire_flight | !RULE_REACQUIRE;
+cover "played again after a far end restart" played_real & far_restarts = 0;
+cover "a late flag is in flight" exists d: slot_t do
+  filled_flight[d] & release_mode = running & distance(release_position, meta_seq[d]) > 0 &
+  distance(release_position, meta_seq[d]) <= LATE_SPAN end;

@@ -406,5 +406,20 @@ invariant "metadata is written only into a slot the release does not own"
     (write_active & write_slot = d) -> !release_owns(d)
   end;
 
+invariant "an owned slot has metadata"
+  forall d: slot_t do release_owns(d) -> !isundefined(meta_seq[d]) end;
+
 liveness "every slot returns to the demapper"
   forall d: slot_t do eth_free(d) end & !write_active & !read_active;
+
+-- the runs must reach these
+cover "a payload is played from the buffer"
+  read_data.valid & read_data.word = WORDS-1;
+cover "a write and a read in flight together"
+  write_register.valid & read_address.valid;
+cover "a late slot is returned"
+  exists d: slot_t do release_owns(d) & !(read_active & read_slot = d) &
+    distance(position, meta_seq[d]) > 0 & distance(position, meta_seq[d]) <= DEPTH end;
+cover "a slot owned after a reset of each domain"
+  eth_resets_left = 0 & core_resets_left = 0 & !eth_reset & !core_reset &
+  exists d: slot_t do release_owns(d) end;
