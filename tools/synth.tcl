@@ -12,12 +12,12 @@ foreach lef $tech(sram_lef) {
   read_lef -library $lef
 }
 
-# Scan twins are kept out here, because the flow swaps every plain flip-flop for its twin after the floorplan.
+# scan twins are kept out here, because the flow swaps every plain flip-flop for its twin after the floorplan.
 set_dont_use [concat $tech(dont_use) $tech(scan_cells)]
 set_tie_cells -high [list $tech(tie_cell) $tech(tie_high)] -low [list $tech(tie_cell) $tech(tie_low)]
 
 # registers and hierarchy
-# Registers keep the RTL's names and polarity, so that the equivalence and sign-off checks pair them. Modules stay as
+# registers keep the RTL's names and polarity, so that the equivalence and sign-off checks pair them. modules stay as
 # groups for the per-unit counts, while logic is optimised across their borders, which costs no timing.
 set_design_rules -same_polarity
 set_register_policy keep
