@@ -55,7 +55,7 @@ foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_
 }
 
 # transition limit
-# The run-time SRAM views carry no limit on the address and mask pins, whose 0.04 ns no cell meets, so those pins are
+# the run-time SRAM views carry no limit on the address and mask pins, whose 0.04 ns no cell meets, so those pins are
 # held to this design-wide limit, which is also tighter than the library's 1.5 ns.
 set_max_transition 1.0 [current_design]
 
@@ -89,8 +89,8 @@ set_output_delay {*}$outside -max 18.0 $reg_outputs
 set_output_delay {*}$outside -min 0.0 $reg_outputs
 
 # scan chains
-# Each chain stays in one clock domain: four on clk_core, three on clk_eth, one on clk_reg. In shift mode the tester
-# gets a quarter of the 40 ns period on each side and holds scan_in for 1 ns after the edge. In functional mode the
+# each chain stays in one clock domain: four on clk_core, three on clk_eth, one on clk_reg. in shift mode the tester
+# gets a quarter of the 40 ns period on each side and holds scan_in for 1 ns after the edge. in functional mode the
 # scan ports are not sampled, and get 4 ns so that the ends of the chains stay near their pins.
 set ::scan_chain_clocks {clk_core clk_core clk_core clk_core clk_eth clk_eth clk_eth clk_reg}
 set scan_budget [expr {$mode eq "shift" ? 10.0 : 4.0}]
@@ -106,15 +106,15 @@ foreach clock $::scan_chain_clocks {
 
 # resets
 set resets [get_ports {rst_core_n rst_eth_n rst_reg_n}]
-# Resets are asserted asynchronously and released through synchronizers in each domain, so they are bounded, not timed
-# against a clock. The bound is the shortest period, which holds the reset tree of the shift mode as well.
+# resets are asserted asynchronously and released through synchronizers in each domain, so they are bounded, not timed
+# against a clock. the bound is the shortest period, which holds the reset tree of the shift mode as well.
 set_max_delay -ignore_clock_latency -from $resets 12.8
 # hold at the synchronizers has no meaning for an asynchronous assertion
 set_false_path -hold -from $resets
 
 # crossings
-# Slot flags, peer views and handshake toggles cross by two-flop synchronizers and the data they qualify is held until
-# they settle. Each direction is bounded by the shorter of its two periods, so that a toggle and its data arrive within
+# slot flags, peer views and handshake toggles cross by two-flop synchronizers and the data they qualify is held until
+# they settle. each direction is bounded by the shorter of its two periods, so that a toggle and its data arrive within
 # one cycle of either side.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_eth] [expr {min($period(clk_core), $period(clk_eth))}]
 # no hold relation between asynchronous clocks

@@ -17,8 +17,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Taps take one site in every 28 um of each row. The outline holds cells, taps and macros at the starting
-# utilization, at 1.6 times as wide as tall. Until the netlist has its logic the plan's estimate stands in.
+# taps take one site in every 28 um of each row. the outline holds cells, taps and macros at the starting
+# utilization, at 1.6 times as wide as tall. until the netlist has its logic the plan's estimate stands in.
 set utilization 0.46
 set aspect 1.6
 set row_height 2.72
@@ -76,8 +76,8 @@ proc macros_by_index {block master_name} {
 set jitter [macros_by_index $block $jitter_master]
 set egress [macros_by_index $block $egress_master]
 
-# Each macro's read side lies 0.8 um above a multiple of 6.9 um from the die origin, where the router reaches the
-# pins beside sky130 SRAMs cleanly. Macros nearer than 14 um to the core edge go flush, since shorter rows get no taps.
+# each macro's read side lies 0.8 um above a multiple of 6.9 um from the die origin, where the router reaches the
+# pins beside sky130 SRAMs cleanly. macros nearer than 14 um to the core edge go flush, since shorter rows get no taps.
 proc on_sram_grid {edge} {
   expr {round(($edge - 0.8) / 6.9) * 6.9 + 0.8}
 }
@@ -125,7 +125,7 @@ foreach {buffer macros} [list jitter $jitter egress $egress] {
 }
 
 # keep-outs
-# A hard ring of 4 um round each macro leaves its pins reachable. Soft blockages over the channels between macros stop
+# a hard ring of 4 um round each macro leaves its pins reachable. soft blockages over the channels between macros stop
 # the placer from filling them, which chokes the channel mouths in global routing.
 proc add_blockage {block dbu box soft} {
   lassign $box x1 y1 x2 y2
@@ -148,7 +148,7 @@ foreach {west east} {jitter,0 jitter,1 jitter,1 egress,0 egress,0 egress,1 jitte
 }
 
 # pins
-# Pins are spread evenly over a stretch of one edge, in the order given, first at the north or west end.
+# pins are spread evenly over a stretch of one edge, in the order given, first at the north or west end.
 proc place_edge_pins {side names from to} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDefUnits]

@@ -12,7 +12,7 @@ tapcell -distance 14 -tapcell_master $tech(tap_cell) -halo_width_x 4 -halo_width
 global_connect
 
 # core grid
-# The met5 straps run the whole width of the die, over the macros, and their ends on the west and east edges are
+# the met5 straps run the whole width of the die, over the macros, and their ends on the west and east edges are
 # the block's supply pins and feed points.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # macro grid
-# The macros' vccd1 and vssd1 pins run upright on met4 and are joined to every met5 strap that crosses them.
+# the macros' vccd1 and vssd1 pins run upright on met4 and are joined to every met5 strap that crosses them.
 define_pdn_grid -name sram -macro -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} \
   -voltage_domains CORE -halo {4 4}
 add_pdn_connect -grid sram -layers {met4 met5}

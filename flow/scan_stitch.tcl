@@ -69,8 +69,8 @@ foreach inst [$block getInsts] {
   dict set domain $inst $clock
 }
 
-# A synchronizer's first stage takes its data from another domain, or a constant under an asynchronous reset from a
-# port. No chain may end on one, since its output would then reach a port through no second stage.
+# a synchronizer's first stage takes its data from another domain, or a constant under an asynchronous reset from a
+# port. no chain may end on one, since its output would then reach a port through no second stage.
 proc first_stage {inst domain resets} {
   lassign [net_driver [[$inst findITerm D] getNet]] kind source
   if {$kind ne "inst"} {
@@ -114,8 +114,8 @@ proc remove_idle_ties {net} {
 }
 
 # chains by location
-# Each domain's flip-flops are walked in a serpentine over bands 40 um tall and cut into equal runs, one for each
-# chain of that domain, so that a chain covers a compact stretch of the die. Each run is stitched from its north end,
+# each domain's flip-flops are walked in a serpentine over bands 40 um tall and cut into equal runs, one for each
+# chain of that domain, so that a chain covers a compact stretch of the die. each run is stitched from its north end,
 # so that the chain ends nearer the scan pins on the south edge.
 set band [expr {40 * $dbu}]
 set chains_of {}

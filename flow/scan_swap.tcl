@@ -11,7 +11,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # flip-flops to their scan twins
-# A twin has the same pins plus SCD and SCE, so each flip-flop is rebuilt under its own name and reconnected pin by
+# a twin has the same pins plus SCD and SCE, so each flip-flop is rebuilt under its own name and reconnected pin by
 # pin. SCE goes to scan_en now, and SCD waits for the stitch after the first placement.
 set swapped 0
 foreach inst [$block getInsts] {
