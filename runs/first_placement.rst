@@ -60,7 +60,7 @@ seed, so the timing differences are within what a seed moves.
 Placed timing
 -------------
 
-From ``build/peacock/reports/place_slack.txt``::
+From ``build/peacock/reports/place_func_slack.txt``::
 
    clk_core wns 0.329 tns 0.000 endpoints 27805
    clk_eth wns 2.375 tns 0.000 endpoints 18062
@@ -85,6 +85,15 @@ to spare.
 With the RTL of an hour earlier, the time base's error compare (``u_time_base.expected`` to
 ``u_time_base.error_large``) was the worst path at -0.455 ns. It has since moved off the top of the list.
 
+In scan shift (``make timing-shift``, all clocks at 40 ns) every clock is met. The worst path is the 12.8 ns bound
+on the reset ports, which reach every register through the bypassed synchronizers in that mode, with 1.1 ns to
+spare::
+
+   clk_core wns 1.131 tns 0.000 endpoints 28605
+   clk_eth wns 4.098 tns 0.000 endpoints 18541
+   clk_reg wns 4.835 tns 0.000 endpoints 1064
+   hold worst 0.303
+
 Scan
 ----
 
@@ -99,6 +108,13 @@ Checks
 - ``make check-floorplan``: 1,477 passed, 0 failed. With jitter macro 2 turned to N in a copy of the DEF it
   reported ``FAIL macros: u_jitter_buffer.g_macro[2].u_sram is N, not FS`` and exited 1.
 - ``make early``: lock, sdc, constrained, exceptions and placement (taps) pass, SIGNOFF PARTIAL.
+- ``make equiv`` proved the placed netlist, with its scan chains and repair buffers, equal to the RTL in
+  functional mode with ``scan_en`` held at 0, in 17 s. A copy with one NAND gate changed to a NOR was not proved
+  (exit 2), which fails the target.
+- The floorplan stops on a supply shape that is not joined, and placement stops on an unconstrained endpoint.
+  Both stop on a constraint that matches nothing. A copy of the SDC with a misspelt port stopped the floorplan,
+  and one without the PHY output budgets stopped placement on 148 unconstrained endpoints.
+- From a fresh clone, ``make place check-floorplan equiv`` took 59 s and gave the same figures.
 - A sign-off run on the placed DEF with ``--only grid,macros,placement,crossings,size,structure`` passes each
   check. Its first run asked for ``reg_addr[1:0]``, which the register map ignores, to be listed as unread inputs,
   and the configuration now lists them.
@@ -106,8 +122,8 @@ Checks
 Not run or not met
 ------------------
 
-- Shift-mode timing and hold are not reported at placement, and the clock trees, routing and sign-off timing with
-  extracted parasitics are not run yet.
+- Hold is checked with ideal clocks only. The clock trees, routing and sign-off timing with extracted parasitics
+  are not run yet, nor is the fast corner.
 - The supply feed points in ``signoff/peacock_power.toml`` follow this outline. They must be written again with
   ``make power-sources`` whenever the outline changes.
 - The placement stage margin of 8 % of the period (1.04 ns on clk_core) is not met on clk_core.
