@@ -55,7 +55,9 @@ density  WNS clk_core    WNS clk_eth    routing est. top 1 %  wire (est.)
 
 The flow now places at 0.4. It meets clk_core and spreads the write-port logic into the outer bands as the plan
 intends, for 19 % more estimated wire and slightly more crowding than 0.6. Each figure is from a single placement
-seed, so the timing differences are within what a seed moves.
+seed, so the timing differences are within what a seed moves: at density 0.4 the seeds 1, 2 and 3 gave +0.329,
++0.973 and +1.420 ns on clk_core, and +2.375, +2.400 and +2.353 ns on clk_eth. The flow keeps the placer's default
+seed.
 
 Placed timing
 -------------
@@ -100,7 +102,9 @@ Scan
 The 15,513 flip-flops were swapped for their scan twins and stitched by location into eight chains, four on
 clk_core (2,307 or 2,308 flip-flops), three on clk_eth (2,000 or 2,001) and one on clk_reg (281). The split
 follows the flop counts of the domains: five core chains and two Ethernet chains would have made the Ethernet
-chains 3,000 long. No chain ends on a synchronizer's first stage.
+chains 3,000 long. No chain ends on a synchronizer's first stage. ``scan_en`` reaches its 15,567 pins through a tree of 1,272 buffers
+with a fanout of 31 at most, which the timing-driven placement built. Its depth of 18 levels is not timed, since
+``scan_en`` is constant in both modes.
 
 Checks
 ------
