@@ -34,9 +34,11 @@ if {$cell_area > 0.0} {
 # macro rows and logic bands
 set jitter_master sky130_sram_2kbyte_1rw1r_32x512_8
 set egress_master sky130_sram_1kbyte_1rw1r_32x256_8
-set jitter_width 683.1
-set jitter_height 416.54
-set egress_width 479.78
+set jitter [[ord::get_db] findMaster $jitter_master]
+set egress [[ord::get_db] findMaster $egress_master]
+set jitter_width [expr {double([$jitter getWidth]) / $dbu}]
+set jitter_height [expr {double([$jitter getHeight]) / $dbu}]
+set egress_width [expr {double([$egress getWidth]) / $dbu}]
 set column 150.0
 set channel 60.0
 set least_band 150.0
