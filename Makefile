@@ -60,7 +60,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 # scan, placement and repair
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macro_registers.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/place.log || (rm -f $@; exit 1)

@@ -107,8 +107,9 @@ foreach clock $::scan_chain_clocks {
 # resets
 set resets [get_ports {rst_core_n rst_eth_n rst_reg_n}]
 # resets are asserted asynchronously and released through synchronizers in each domain, so they are bounded, not timed
-# against a clock. the bound is the shortest period, which holds the reset tree of the shift mode as well.
-set_max_delay -ignore_clock_latency -from $resets 12.8
+# against a clock. the bound is the mode's shortest period: in shift mode the ports reach every register through the
+# bypassed synchronizers, and the tester holds them for a whole shift cycle.
+set_max_delay -ignore_clock_latency -from $resets [expr {min($period(clk_core), $period(clk_eth), $period(clk_reg))}]
 # hold at the synchronizers has no meaning for an asynchronous assertion
 set_false_path -hold -from $resets
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # first placement, for the stitch
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
 global_placement -density 0.4 -skip_routability
+source [file join [file dirname [info script]] macro_registers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # timing-driven placement
@@ -14,6 +15,9 @@ write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 
 # repair and legalize
+foreach inst $macro_registers {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10

@@ -37,13 +37,13 @@ Floorplan and placement
 
 The measured cell area of 0.587 mm2 and the 1.90 mm2 of macros give a core of 2,976.7 x 1,860.5 um at 46.0 %
 starting utilization. Placement and repair add port buffers, slew repair and timing buffers, which bring the
-cells to 59,377 (0.765 mm2) and the utilization to 49.4 %. Most of the added cells are buffers of the timing-driven
-placement (12,431). About 4,600 of them follow from the design-wide transition limit of 1.0 ns that also bounds the
-SRAM address and mask pins: with 1.5 ns the placement needed 7,841.
+cells to 59,584 (0.764 mm2) and the utilization to 49.4 %. Most of the added cells are buffers of the
+timing-driven placement (about 12,400). About 4,600 of them follow from the design-wide transition limit of 1.0 ns,
+which also bounds the SRAM address and mask pins: with a limit of 1.5 ns the same placement added about 7,800.
 
 The first placement used a target density of 0.6. It packed the logic into the middle band and left the south and
 north bands, which carry the write ports, almost empty. Three densities were compared on the same netlist and
-floorplan:
+floorplan, before the macro registers below were placed:
 
 ======== =============== ============== ===================== ==============
 density  WNS clk_core    WNS clk_eth    routing est. top 1 %  wire (est.)
@@ -53,57 +53,72 @@ density  WNS clk_core    WNS clk_eth    routing est. top 1 %  wire (est.)
 0.3      +0.533          +2.065         1.162                 5.47 m
 ======== =============== ============== ===================== ==============
 
-The flow now places at 0.4. It meets clk_core and spreads the write-port logic into the outer bands as the plan
-intends, for 19 % more estimated wire and slightly more crowding than 0.6. Each figure is from a single placement
-seed, so the timing differences are within what a seed moves: at density 0.4 the seeds 1, 2 and 3 gave +0.329,
-+0.973 and +1.420 ns on clk_core, and +2.375, +2.400 and +2.353 ns on clk_eth. The flow keeps the placer's default
-seed.
+The flow places at 0.4, which spreads the write-port logic into the outer bands as the plan intends, for 19 % more
+estimated wire than 0.6. Each figure is from a single placement seed, and the timing differences are within what a
+seed moves: at 0.4 the seeds 1, 2 and 3 gave +0.329, +0.973 and +1.420 ns on clk_core.
+
+Macro registers
+---------------
+
+At 0.4 the placer left many registers that drive SRAM pins beside the logic that feeds them, up to 157 um from the
+pin (``u_mapper.u_buffer.g_macro[1].write_address[3]``, 0.83 ns of transition at the pin). The flow now moves each
+register that drives a macro input straight (408 of them) to just outside the macro's halo, across from its pin,
+after the first placement, and holds it there through the scan stitch and the timing-driven placement. Transition
+at the 168 address and mask pins, at the slow corner with estimated wires:
+
+======================= ========== =========== =========== =========== ===========
+placement               below 0.2  0.2 to 0.4  0.4 to 0.6  above 0.6   worst (ns)
+======================= ========== =========== =========== =========== ===========
+registers where placed  48         68          33          19          0.83
+registers at the pins   34         118         11          5           0.76
+======================= ========== =========== =========== =========== ===========
+
+The worst pins that remain are loaded by the scan wire to the next flip-flop of their chain, up to 120 um away,
+or by an inverter pair that the timing repair put on the net. Holding the registers costs clk_core time: the seeds
+1, 2 and 3 gave -0.578, +0.716 and +0.659 ns, against +0.329, +0.973 and +1.420 ns without. The worst paths are
+the release's T0 compare in both cases.
 
 Placed timing
 -------------
 
-From ``build/peacock/reports/place_func_slack.txt``::
+From ``build/peacock/reports/place_func_slack.txt`` (seed 1)::
 
-   clk_core wns 0.329 tns 0.000 endpoints 27805
-   clk_eth wns 2.375 tns 0.000 endpoints 18062
-   clk_reg wns 10.678 tns 0.000 endpoints 938
-   hold worst 0.303
+   clk_core wns -0.578 tns -0.973 endpoints 27805
+   clk_eth wns 2.461 tns 0.000 endpoints 18062
+   clk_reg wns 10.167 tns 0.000 endpoints 938
+   hold worst 0.302
 
-The worst clk_core path runs from the release's presentation-time target to its match flag (the T0 compare), 33
-cells deep, through a scan flip-flop whose setup time is 0.67 ns::
+The worst clk_core paths run from the release's state register to its match flags (the T0 compare of
+``core_time`` with the head's presentation time), about 40 cells deep, into a scan flip-flop whose setup time is
+0.67 ns::
 
-   g_link[3].u_release.target[3]$_DFFE_PP0P_/Q (sky130_fd_sc_hd__sdfrtp_1)          0.575
+   g_link[3].u_release.state[1]$_DFFE_PP0P_/Q (sky130_fd_sc_hd__sdfrtp_1)      0.637
    ...
-   g_link[3].u_release.match_passed$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_2)         11.618
-   clock uncertainty                                                                 -0.400
-   library setup time                                                                -0.673
-   slack (MET)                                                                        0.329
+   g_link[3].u_release.match_passed$_DFF_PP0_/D                                12.527   data arrival time
+   clock uncertainty                                                           -0.400
+   library setup time                                                          -0.671
+   slack (VIOLATED)                                                            -0.578
 
-The worst clk_eth paths start at ``eth_tx_ready`` and end at the egress stream's output register, which the
-unregistered ready enables (2.375 ns to spare after the 6.4 ns input delay). The crossings are bounded by the shorter
-period of their two clocks, and the worst (the demapper's slot metadata into the release's late check) has 3.1 ns
-to spare.
+Three links' compare paths miss or nearly miss (-0.578, -0.311, -0.084 ns). The worst clk_eth paths start at
+``eth_tx_ready`` and end at the egress stream's output register, which the unregistered ready enables, with
+2.46 ns to spare after the 6.4 ns input delay. The crossings are bounded by the shorter period of their two
+clocks, and the worst (the demapper's slot metadata into the release's late check) has 2.5 ns to spare.
 
 With the RTL of an hour earlier, the time base's error compare (``u_time_base.expected`` to
 ``u_time_base.error_large``) was the worst path at -0.455 ns. It has since moved off the top of the list.
 
-In scan shift (``make timing-shift``, all clocks at 40 ns) every clock is met. The worst path is the 12.8 ns bound
-on the reset ports, which reach every register through the bypassed synchronizers in that mode, with 1.1 ns to
-spare::
-
-   clk_core wns 1.131 tns 0.000 endpoints 28605
-   clk_eth wns 4.098 tns 0.000 endpoints 18541
-   clk_reg wns 4.835 tns 0.000 endpoints 1064
-   hold worst 0.303
+In scan shift (``make timing-shift``, all clocks at 40 ns) every path meets with more than 17 ns to spare. The first
+run bounded the reset ports by 12.8 ns in both modes and missed by 0.352 ns in shift, where the ports reach every
+register through the bypassed synchronizers. The bound is now the mode's shortest period (40 ns in shift).
 
 Scan
 ----
 
-The 15,513 flip-flops were swapped for their scan twins and stitched by location into eight chains, four on
-clk_core (2,307 or 2,308 flip-flops), three on clk_eth (2,000 or 2,001) and one on clk_reg (281). The split
-follows the flop counts of the domains: five core chains and two Ethernet chains would have made the Ethernet
-chains 3,000 long. No chain ends on a synchronizer's first stage. ``scan_en`` reaches its 15,567 pins through a tree of 1,272 buffers
-with a fanout of 31 at most, which the timing-driven placement built. Its depth of 18 levels is not timed, since
+The 15,513 flip-flops were swapped for their scan twins and stitched by location into eight chains, four on clk_core
+(2,307 or 2,308 flip-flops), three on clk_eth (2,000 or 2,001) and one on clk_reg (281). The split follows the flop
+counts of the domains: five core chains and two Ethernet chains would have made the Ethernet chains 3,000 long. No
+chain ends on a synchronizer's first stage. ``scan_en`` reaches its 15,567 pins through a tree of 1,246 buffers with
+a fanout of 42 at most, which the timing-driven placement built. Its depth of 21 levels is not timed, since
 ``scan_en`` is constant in both modes.
 
 Checks
@@ -113,7 +128,7 @@ Checks
   reported ``FAIL macros: u_jitter_buffer.g_macro[2].u_sram is N, not FS`` and exited 1.
 - ``make early``: lock, sdc, constrained, exceptions and placement (taps) pass, SIGNOFF PARTIAL.
 - ``make equiv`` proved the placed netlist, with its scan chains and repair buffers, equal to the RTL in
-  functional mode with ``scan_en`` held at 0, in 17 s. A copy with one NAND gate changed to a NOR was not proved
+  functional mode with ``scan_en`` held at 0, in about 17 s. A copy with one NAND gate changed to a NOR was not proved
   (exit 2), which fails the target.
 - The floorplan stops on a supply shape that is not joined, and placement stops on an unconstrained endpoint.
   Both stop on a constraint that matches nothing. A copy of the SDC with a misspelt port stopped the floorplan,
@@ -130,4 +145,5 @@ Not run or not met
   are not run yet, nor is the fast corner.
 - The supply feed points in ``signoff/peacock_power.toml`` follow this outline. They must be written again with
   ``make power-sources`` whenever the outline changes.
-- The placement stage margin of 8 % of the period (1.04 ns on clk_core) is not met on clk_core.
+- clk_core misses by 0.578 ns at seed 1. That is within 5 % of the period (0.65 ns), but short of the plan's
+  placement margin of 8 % of the period (1.04 ns). The release's T0 compare is the path to shorten.
