@@ -113,10 +113,39 @@ proc remove_idle_ties {net} {
   }
 }
 
+# order within a run: from its first flip-flop, always on to the nearest one left
+proc nearest_walk {members} {
+  set left {}
+  foreach inst $members {
+    dict set left $inst [$inst getLocation]
+  }
+  set current [lindex $members 0]
+  set walk [list $current]
+  dict unset left $current
+  while {[dict size $left]} {
+    lassign [$current getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {inst location} $left {
+      lassign $location other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    lappend walk $best
+    dict unset left $best
+    set current $best
+  }
+  return $walk
+}
+
 # chains by location
 # each domain's flip-flops are walked in a serpentine over bands 40 um tall and cut into equal runs, one for each
-# chain of that domain, so that a chain covers a compact stretch of the die. each run is stitched from its north end,
-# so that the chain ends nearer the scan pins on the south edge.
+# chain of that domain, so that a chain covers a compact stretch of the die. each run starts at its north end and
+# goes on to the nearest flip-flop left, so that chain wires stay short and the chain ends nearer the scan pins on
+# the south edge.
 set band [expr {40 * $dbu}]
 set chains_of {}
 for {set chain 0} {$chain < [llength $::scan_chain_clocks]} {incr chain} {
@@ -136,7 +165,7 @@ dict for {clock chains} $chains_of {
   set runs [llength $chains]
   for {set run 0} {$run < $runs} {incr run} {
     set chain [lindex $chains $run]
-    set members [lreverse [lrange $ordered [expr {$run * $count / $runs}] [expr {($run + 1) * $count / $runs - 1}]]]
+    set members [nearest_walk [lreverse [lrange $ordered [expr {$run * $count / $runs}] [expr {($run + 1) * $count / $runs - 1}]]]]
 
     set end [expr {[llength $members] - 1}]
     while {$end >= 0 && [first_stage [lindex $members $end] $domain $resets]} {

@@ -37,7 +37,7 @@ Floorplan and placement
 
 The measured cell area of 0.587 mm2 and the 1.90 mm2 of macros give a core of 2,976.7 x 1,860.5 um at 46.0 %
 starting utilization. Placement and repair add port buffers, slew repair and timing buffers, which bring the
-cells to 59,584 (0.764 mm2) and the utilization to 49.4 %. Most of the added cells are buffers of the
+cells to 59,403 (0.764 mm2) and the utilization to 49.4 %. Most of the added cells are buffers of the
 timing-driven placement (about 12,400). About 4,600 of them follow from the design-wide transition limit of 1.0 ns,
 which also bounds the SRAM address and mask pins: with a limit of 1.5 ns the same placement added about 7,800.
 
@@ -66,43 +66,47 @@ register that drives a macro input straight (408 of them) to just outside the ma
 after the first placement, and holds it there through the scan stitch and the timing-driven placement. Transition
 at the 168 address and mask pins, at the slow corner with estimated wires:
 
-======================= ========== =========== =========== =========== ===========
-placement               below 0.2  0.2 to 0.4  0.4 to 0.6  above 0.6   worst (ns)
-======================= ========== =========== =========== =========== ===========
-registers where placed  48         68          33          19          0.83
-registers at the pins   34         118         11          5           0.76
-======================= ========== =========== =========== =========== ===========
+======================== ========= ========== ========== ========= ==========
+placement                below 0.2 0.2 to 0.4 0.4 to 0.6 above 0.6 worst (ns)
+======================== ========= ========== ========== ========= ==========
+registers where placed   48        68         33         19        0.83
+registers at the pins    34        118        11         5         0.76
+nearest-neighbour chains 32        122        10         4         0.71
+======================== ========= ========== ========== ========= ==========
 
-The worst pins that remain are loaded by the scan wire to the next flip-flop of their chain, up to 120 um away,
-or by an inverter pair that the timing repair put on the net. Holding the registers costs clk_core time: the seeds
-1, 2 and 3 gave -0.578, +0.716 and +0.659 ns, against +0.329, +0.973 and +1.420 ns without. The worst paths are
-the release's T0 compare in both cases.
+The worst pins that remain were loaded by the scan wire to the next flip-flop of their chain, up to 120 um away
+in the serpentine order, or by an inverter pair that the timing repair put on the net. Each chain's run is now
+walked from its north end to the nearest flip-flop left, which shortened the scan wires from 0.40 m to 0.33 m
+(Manhattan, between placed flip-flops) and the longest hop from 2.8 mm to 1.8 mm. Holding the registers cost
+clk_core time at first: with the serpentine order the seeds 1, 2 and 3 gave -0.578, +0.716 and +0.659 ns,
+against +0.329, +0.973 and +1.420 ns without. The worst paths are the release's T0 compare in every case.
 
 Placed timing
 -------------
 
 From ``build/peacock/reports/place_func_slack.txt`` (seed 1)::
 
-   clk_core wns -0.578 tns -0.973 endpoints 27805
-   clk_eth wns 2.461 tns 0.000 endpoints 18062
-   clk_reg wns 10.167 tns 0.000 endpoints 938
-   hold worst 0.302
+   clk_core wns -0.420 tns -0.842 endpoints 27805
+   clk_eth wns 2.416 tns 0.000 endpoints 18062
+   clk_reg wns 10.268 tns 0.000 endpoints 938
+   hold worst 0.291
 
 The worst clk_core paths run from the release's state register to its match flags (the T0 compare of
 ``core_time`` with the head's presentation time), about 40 cells deep, into a scan flip-flop whose setup time is
 0.67 ns::
 
-   g_link[3].u_release.state[1]$_DFFE_PP0P_/Q (sky130_fd_sc_hd__sdfrtp_1)      0.637
+   g_link[2].u_release.state[1]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
    ...
-   g_link[3].u_release.match_passed$_DFF_PP0_/D                                12.527   data arrival time
+   g_link[2].u_release.match_passed$_DFF_PP0_/D                                12.357   data arrival time
    clock uncertainty                                                           -0.400
-   library setup time                                                          -0.671
-   slack (VIOLATED)                                                            -0.578
+   library setup time                                                          -0.683
+   slack (VIOLATED)                                                            -0.420
 
-Three links' compare paths miss or nearly miss (-0.578, -0.311, -0.084 ns). The worst clk_eth paths start at
+The other misses are the mapper's 32-bit sequence number increment (``u_mapper.g_link[1].u_link.next_sequence``,
+-0.229 ns) and two more links' compares (-0.063 and -0.035 ns). The worst clk_eth paths start at
 ``eth_tx_ready`` and end at the egress stream's output register, which the unregistered ready enables, with
-2.46 ns to spare after the 6.4 ns input delay. The crossings are bounded by the shorter period of their two
-clocks, and the worst (the demapper's slot metadata into the release's late check) has 2.5 ns to spare.
+2.42 ns to spare after the 6.4 ns input delay. The crossings are bounded by the shorter period of their two
+clocks, and the worst (the demapper's slot metadata into the release's late check) has 2.4 ns to spare.
 
 With the RTL of an hour earlier, the time base's error compare (``u_time_base.expected`` to
 ``u_time_base.error_large``) was the worst path at -0.455 ns. It has since moved off the top of the list.
@@ -118,7 +122,7 @@ The 15,513 flip-flops were swapped for their scan twins and stitched by location
 (2,307 or 2,308 flip-flops), three on clk_eth (2,000 or 2,001) and one on clk_reg (281). The split follows the flop
 counts of the domains: five core chains and two Ethernet chains would have made the Ethernet chains 3,000 long. No
 chain ends on a synchronizer's first stage. ``scan_en`` reaches its 15,567 pins through a tree of 1,246 buffers with
-a fanout of 42 at most, which the timing-driven placement built. Its depth of 21 levels is not timed, since
+a fanout of 31 at most, which the timing-driven placement built. Its depth of 22 levels is not timed, since
 ``scan_en`` is constant in both modes.
 
 Checks
@@ -145,5 +149,6 @@ Not run or not met
   are not run yet, nor is the fast corner.
 - The supply feed points in ``signoff/peacock_power.toml`` follow this outline. They must be written again with
   ``make power-sources`` whenever the outline changes.
-- clk_core misses by 0.578 ns at seed 1. That is within 5 % of the period (0.65 ns), but short of the plan's
-  placement margin of 8 % of the period (1.04 ns). The release's T0 compare is the path to shorten.
+- clk_core misses by 0.420 ns at seed 1. That is within 5 % of the period (0.65 ns), but short of the plan's
+  placement margin of 8 % of the period (1.04 ns). The release's T0 compare and the mapper's sequence increment
+  are the paths to shorten.

@@ -8,7 +8,7 @@ from placement. The SRAM figures rest on typical-only models and are estimates.
 =================== ========== ================ ================ ========== ============= ===== ================
 run                 stage      WNS core / eth   TNS core / eth   hold WNS   routing est.  DRC   cell area
 =================== ========== ================ ================ ========== ============= ===== ================
-first_placement     placement  -0.578 / +2.461  -0.973 / 0.000   +0.302     1.137 top 1 % n/a   0.764 mm2
+first_placement     placement  -0.420 / +2.416  -0.842 / 0.000   +0.291     1.128 top 1 % n/a   0.764 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 The routing estimate is the placer's ratio of routing demand to capacity in the most crowded 1 % of the die. No run
