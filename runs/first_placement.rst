@@ -137,7 +137,7 @@ Checks
 - The floorplan stops on a supply shape that is not joined, and placement stops on an unconstrained endpoint.
   Both stop on a constraint that matches nothing. A copy of the SDC with a misspelt port stopped the floorplan,
   and one without the PHY output budgets stopped placement on 148 unconstrained endpoints.
-- From a fresh clone, ``make place check-floorplan equiv timing-shift`` took 57 s and gave the same figures.
+- From a fresh clone, ``make place check-floorplan equiv timing-shift`` took 60 s and gave the same figures.
 - A sign-off run on the placed DEF with ``--only grid,macros,placement,crossings,size,structure`` passes each
   check. Its first run asked for ``reg_addr[1:0]``, which the register map ignores, to be listed as unread inputs,
   and the configuration now lists them.
