@@ -164,6 +164,7 @@ module reg_port (
           reg_ack <= request;
           if (!request) begin
             state <= IDLE;
+            reg_rdata <= '0;
           end
         end
       endcase
