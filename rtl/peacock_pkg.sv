@@ -1,7 +1,7 @@
 package peacock_pkg;
 
   // sizing
-  parameter int QUEUE_DEPTH = 8;
+  parameter int QUEUE_DEPTH = 4;
   parameter int LINKS = 4;
 
   // jitter buffer: eight slots per link, 16 words of 128 bits per slot
