@@ -1,16 +1,33 @@
-# slow corner timing of the placed design
+# timing of the stage, at the slow corner and at the fast one where loaded
 set mode $::env(FLOW_MODE)
-estimate_parasitics -placement
+if {![info exists stage]} {
+  set stage place
+  estimate_parasitics -placement
+}
 set report_dir $out_dir/reports
 file mkdir $report_dir
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/place_${mode}_paths.txt
-report_checks -path_delay min -group_path_count 3 -digits 3 > $report_dir/place_${mode}_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_${mode}_electrical.txt
-check_setup -unconstrained_endpoints -no_clock -loops > $report_dir/place_${mode}_unconstrained.txt
-if {[file size $report_dir/place_${mode}_unconstrained.txt] > 0} {
-  error "place: [exec cat $report_dir/place_${mode}_unconstrained.txt]"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_${mode}_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $report_dir/${stage}_${mode}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_${mode}_electrical.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report_dir/${stage}_${mode}_unconstrained.txt
+
+# inputs that nothing reads, such as the ignored address bits, have no path to constrain once repair has taken
+# their port buffers off
+set unconstrained {}
+foreach line [split [exec cat $report_dir/${stage}_${mode}_unconstrained.txt] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
+    if {[llength $loads] == 0} continue
+  }
+  lappend unconstrained $line
 }
-set summary [open $report_dir/place_${mode}_slack.txt w]
+if {[llength $unconstrained]} {
+  error "$stage: [exec cat $report_dir/${stage}_${mode}_unconstrained.txt]"
+}
+set summary [open $report_dir/${stage}_${mode}_slack.txt w]
 foreach clock {clk_core clk_eth clk_reg} {
   set worst 1e9
   set total 0.0
@@ -25,6 +42,13 @@ foreach clock {clk_core clk_eth clk_reg} {
   }
   puts $summary [format "%s wns %.3f tns %.3f endpoints %d" $clock $worst $total $endpoints]
 }
-puts $summary [format "hold worst %.3f" [sta::worst_slack -min]]
+if {[info exists corners]} {
+  foreach corner $corners {
+    set path [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+    puts $summary [format "hold worst %s %.3f" $corner [get_property [lindex $path 0] slack]]
+  }
+} else {
+  puts $summary [format "hold worst %.3f" [sta::worst_slack -min]]
+}
 close $summary
-puts [exec cat $report_dir/place_${mode}_slack.txt]
+puts [exec cat $report_dir/${stage}_${mode}_slack.txt]

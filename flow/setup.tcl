@@ -6,9 +6,21 @@ read_lef $tech(cell_lef)
 foreach lef $tech(sram_lef) {
   read_lef $lef
 }
-read_liberty $tech(lib_slow)
-foreach lib $tech(sram_lib) {
-  read_liberty $lib
+# the stages after placement time the slow and the fast corner together. the macros have a typical view only,
+# which serves both corners under the constraints' derates.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $tech(lib_$corner)
+    foreach lib $tech(sram_lib) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_liberty $tech(lib_slow)
+  foreach lib $tech(sram_lib) {
+    read_liberty $lib
+  }
 }
 
 # design
