@@ -29,6 +29,10 @@ link_design peacock
 set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# synthesis margin, on a copy of the constraints in this session only
+source flow/margins.tcl
+apply_stage_margin synthesis
+
 synthesize -effort medium -stages $::env(OUT_DIR)/stages
 write_netlist -flat -paths $::env(OUT_DIR)/synth.v
 
