@@ -1,0 +1,155 @@
+Own checks
+==========
+
+Four short checks of the project stand beside sign-off and cover what it does not measure. Each runs from make, and
+each fails when an input is missing, when the simulator or the layout tool stops with an error, when a line of its
+input cannot be read, or when it runs past its time limit.
+
+================== ================================================================ ==============================
+target             what it checks                                                   input
+================== ================================================================ ==============================
+check-scan         a pattern shifted through every chain arrives intact at          ``CHECK_NETLIST``, chain file
+                   ``scan_out`` after exactly the chain length
+check-xprop        no one-bit control output is unknown after reset                 ``CHECK_NETLIST``
+check-correlation  net delays estimated at placement and at global route against    ``CORRELATION_DB``,
+                   extracted ones, for nets over 100 um                             ``ROUTED_DB``, ``ROUTED_SPEF``
+check-outline      aspect ratio and starting utilization of the floorplan           ``OUTLINE_DB``
+================== ================================================================ ==============================
+
+``CHECK_NETLIST`` defaults to ``build/peacock/final.v``, so the two simulations fail until the routed netlist exists.
+The runs below give ``CHECK_NETLIST=build/peacock/place.v``.
+
+Scan shift
+----------
+
+The testbench ``tests/scan/scan_shift_tb.sv`` drives all three clock ports at 25 MHz with ``scan_en`` and
+``scan_mode`` high and the resets held off, which the reset synchronizers pass straight through in scan mode. It reads
+the length of each chain from the chain file of the stitch, shifts a 16-bit LFSR sequence into every ``scan_in`` and
+compares 320 bits at each ``scan_out``, each taken exactly the chain length of clock edges after it was shifted in. A
+chain one flip-flop too short or too long, a broken link or an inverted link therefore fails. The kit's cell models are
+used with one time unit of clock-to-output delay on every flip-flop, because with zero delay a flip-flop behind a clock
+gate or a deeper clock branch can see its neighbour's new value and skip a bit.
+
+::
+
+  chain 0: 2307 flip-flops, 320 bits intact after exactly 2307 shifts
+  ...
+  chain 7: 281 flip-flops, 320 bits intact after exactly 281 shifts
+  scan shift: PASS, 8 chains
+
+The placed netlist also passes with zero-delay flip-flops, but it has no clock tree yet.
+
+Unknown outputs after reset
+---------------------------
+
+The testbench ``tests/xprop/xprop_tb.sv`` runs the netlist in four states from unknown flip-flops, with the clocks at
+76.8, 78.125 and 25 MHz and every data input at 0. All three resets are asserted together and released, the register
+port reads ``ID`` and writes ``LINK_ENABLE`` = 0xF so that the gated link clocks run, and then each domain is reset
+alone while the others run. Every run phase lasts 300 cycles. From the second register cycle of the first reset on,
+``phy_tx_valid[3:0]``, ``eth_tx_valid``, ``eth_tx_sop``, ``eth_tx_eop``, ``eth_rx_ready`` and ``reg_ack`` are sampled at
+each falling edge of their own clock, and any X or Z fails. Both ``ID`` reads must return 0x5052_4F45.
+
+::
+
+  xprop: PASS, 13354 samples of 9 control outputs, none unknown
+
+``scan_out`` is not sampled. In functional mode ``scan_out[1]`` shows a data flip-flop without reset at the end of chain
+1 and stays unknown, which is expected of a shift-mode output (seen in a trial run with ``scan_out`` added).
+
+Correlation
+-----------
+
+``tests/correlation/net_delays.tcl`` takes, for every signal net whose pins span more than 100 um (half-perimeter of
+their bounding box), the largest wire delay from the driver to a load, as the difference of the pins' rise and fall
+arrivals. Clock nets are left out, because their arrivals are ideal before the tree is built. Delays are written for
+three kinds of parasitics.
+
+=============== ==================================================================================================
+stage           parasitics
+=============== ==================================================================================================
+placement       estimated from placement, on ``CORRELATION_DB``
+global_route    estimated from a global route of ``CORRELATION_DB`` with the route stage's own layer adjustments,
+                which the script reads from ``flow/route.tcl``
+extracted       read from ``ROUTED_SPEF`` on ``ROUTED_DB`` (``build/peacock/final.spef`` and ``final.odb``)
+=============== ==================================================================================================
+
+``CORRELATION_DB`` is ``build/peacock/global_route.odb`` where it exists and the placed database until then.
+``tests/correlation/check_correlation.py`` then requires 95 % of the nets common to both sets to lie within 10 % of the
+extracted delay at global route and within 15 % at placement. Without extracted delays it reports placement against
+global route, which it does not judge, and fails.
+
+::
+
+  comparison                               nets   median     95th   within bound
+                                                 % err    % err   % nets     %
+  placement against global route           9390     27.8    158.1     28.6    15 (not judged)
+  check_correlation: FAIL, no extracted delays (build/peacock/correlation/extracted.tsv is missing),
+  so neither bound can be measured
+
+The final stage does not write ``build/peacock/final.spef`` yet, so the check stops there. The extracted path was run
+once on a SPEF that the layout tool wrote from its own global-route estimate of the placed database. It gave 0.0 % error
+on all 9,390 nets against the global-route stage, which shows that the SPEF is read and that the delays agree when the
+parasitics do.
+
+The placement estimate already differs widely from the global-route estimate. At placement the wires are priced at one
+average resistance and capacitance per micrometre, while the global route assigns layers. The spread has not been
+diagnosed further, and it suggests that the 15 % bound will be missed at placement.
+
+=============== ====== ===================== ======================= ============================
+length          nets   median delay (ps)     placement / global      within 15 % of global route
+=============== ====== ===================== ======================= ============================
+100 to 200 um   4,077  2.3                   1.08                    28.6 %
+200 to 500 um   3,738  7.7                   1.21                    28.1 %
+500 to 1000 um  1,411  33.8                  1.18                    30.7 %
+over 1000 um    164    85.7                  1.33                    24.4 %
+=============== ====== ===================== ======================= ============================
+
+Outline
+-------
+
+``tests/outline/outline.tcl`` reads the floorplan database and writes the die, the core and the summed areas of macros,
+taps and cells. ``tests/outline/check_outline.py`` holds the core to 1.6:1 and the starting utilization to 46 %, each
+within 1 %.
+
+::
+
+  core                   2976.66 x 1860.48 um
+  macros                 8, 1901004 um2
+  taps                   47533, 59473 um2
+  cells                  45831, 586631 um2
+  aspect ratio           1.5999                       1.6 within 1 %         pass
+  starting utilization   45.99 %                      46 % within 1 %        pass
+
+Results and bad inputs
+----------------------
+
+================== ==================================== ===============================================================
+target             result on the good input             bad input and result
+================== ==================================== ===============================================================
+check-scan         pass on ``place.v``, 8 chains        A copy of ``place.v`` in which one flip-flop of chain 4
+                                                        (``u_demapper.g_link[0].u_link.g_slot[6].g_used.meta_bank[34]``)
+                                                        takes ``SCD`` from its own ``D`` net fails with ``FAIL chain 4:
+                                                        2000 flip-flops, 138 of 320 bits wrong``.
+check-scan                                              A chain file with one line of chain 7 removed, in a run of the
+                                                        testbench by hand, fails with ``FAIL chain 7: 280 flip-flops,
+                                                        182 of 320 bits wrong``.
+check-scan                                              Without ``final.v`` the target stops with ``check-scan: no
+                                                        netlist``.
+check-xprop        pass on ``place.v``, 13,354 samples  A copy of ``place.v`` with the input of the output buffer of
+                                                        ``eth_rx_ready`` left undriven fails with ``FAIL eth_rx_ready
+                                                        unknown in 1618 samples, first at 89.6 ns``.
+check-correlation  fail, no extracted delays            Extracted delays taken as the global-route delays times 1.2
+                                                        give 0.0 % of nets within 10 % and fail. A table with an
+                                                        unreadable last line fails with ``line 9392 not understood``.
+                                                        Three identical tables pass.
+check-outline      pass on ``floorplan.odb``            ``place.odb``, whose repair buffers add cell area, fails with
+                                                        ``starting utilization 49.20 %``.
+================== ==================================== ===============================================================
+
+Not checked
+-----------
+
+* Neither simulation has run on the routed netlist, which does not exist yet. The placed netlist has no clock tree.
+* The extracted bounds have not been measured, since there is no routed SPEF.
+* The unknown-output check runs with idle data inputs only, and it does not look at the data buses or ``phy_tx_trim``.
+* Nets of a few picoseconds weigh as much in the correlation share as long ones, and their relative error is large.
