@@ -27,7 +27,7 @@ TECH_OUT := $(TECH_DIR)/tech.tcl $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(T
 LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 STAMP := python3 flow/stamp.py
 
-.PHONY: all tech synth floorplan place timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
+.PHONY: all tech synth floorplan place cts global-route route final gds views signoff timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
 all: place
 
 # technology set-up
@@ -40,7 +40,7 @@ $(TECH_DIR)/tech.tcl: $(STAMPS)/tech
 # synthesis
 synth: $(BUILD)/synth.v
 $(STAMPS)/synth: $(TECH_DIR)/tech.tcl FORCE
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(SDC) $(TECH_OUT)
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl flow/margins.tcl $(SDC) $(TECH_OUT)
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTH) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
@@ -60,11 +60,68 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 # scan, placement and repair
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macro_registers.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macro_registers.tcl flow/margins.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/place.log || (rm -f $@; exit 1)
 	@cat $(BUILD)/reports/place_$(FLOW_MODE)_slack.txt
+
+# clock trees and repair at both corners
+cts: $(BUILD)/cts.odb
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place.def flow/setup.tcl flow/cts.tcl flow/margins.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	INPUT_DB=$(BUILD)/place.odb $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	@! $(UNMATCHED) $(LOGS)/cts.log || (rm -f $@; exit 1)
+	@cat $(BUILD)/reports/cts_$(FLOW_MODE)_slack.txt
+
+# global routing, antennas and repair
+global-route: $(BUILD)/global_route.odb
+$(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.def flow/setup.tcl flow/route.tcl flow/margins.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+$(BUILD)/global_route.odb: $(STAMPS)/global_route
+	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) flow/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+	@! $(UNMATCHED) $(LOGS)/global_route.log || (rm -f $@; exit 1)
+	@cat $(BUILD)/reports/global_route_$(FLOW_MODE)_slack.txt
+
+# detailed routing
+route: $(BUILD)/route.odb
+$(STAMPS)/route: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global_route.def flow/setup.tcl flow/route.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+$(BUILD)/route.odb: $(STAMPS)/route
+	INPUT_DB=$(BUILD)/global_route.odb ROUTE_STEP=detailed $(ROUTER) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+
+# fill, supplies and the final database
+final: $(BUILD)/final.odb
+$(STAMPS)/final: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.def flow/setup.tcl flow/final.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+$(BUILD)/final.odb: $(STAMPS)/final
+	INPUT_DB=$(BUILD)/route.odb $(PNR) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+	@cat $(BUILD)/reports/final_$(FLOW_MODE)_slack.txt
+
+# layout merged with the cells' and macros' own layouts
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(BUILD)/final.def --out $@ --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef) \
+	  --cells $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds) \
+	  > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@tail -1 $(LOGS)/gds.log
+
+# hand-off views, each corner in a session of its own
+views: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/views
+	grep -v "^set_driving_cell" $(SDC) > $(BUILD)/views/peacock_views.sdc
+	for corner in slow typical fast; do \
+	  INPUT_DB=$(BUILD)/final.odb VIEW_CORNER=$$corner SDC=$(BUILD)/views/peacock_views.sdc FLOW_SDC=$(SDC) \
+	    $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(BUILD)/views
+
+# whole sign-off on the routed layout, one run at a time
+signoff: gds views
+	@mkdir -p $(LOGS)
+	signoff run signoff/peacock.toml -D build=$(BUILD) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
 
 # the placed design timed in scan shift
 timing-shift: $(BUILD)/place.odb

@@ -2,10 +2,14 @@ include = ["signoff/peacock.limits.toml", "signoff/peacock_power.toml"]
 design = "design.json"
 patience = 3
 
+# the build folder, which make passes on
+[vars]
+build = "build/peacock"
+
 [files]
-synth = "build/peacock/synth.v"
-def = "build/peacock/final.def"
-gds = "build/peacock/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

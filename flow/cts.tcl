@@ -1,0 +1,83 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] margins.tcl]
+
+set block [ord::get_db_block]
+
+# macro clock pins
+# the tree builder would clock the macros well ahead of the registers beside them. their clock pins are taken off
+# before the tree is built and joined after it to the leaf net of the register that drives the same port's address.
+set macro_clocks {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach {clock_pin port_pins} {clk0 {addr0* csb0} clk1 {addr1* csb1}} {
+    set driver ""
+    foreach iterm [$macro getITerms] {
+      if {$driver ne "" || [$iterm getNet] eq "NULL"} continue
+      set name [[$iterm getMTerm] getName]
+      if {![string match [lindex $port_pins 0] $name] && $name ne [lindex $port_pins 1]} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {[$source isOutputSignal] && [[[$source getInst] getMaster] isSequential]} {
+          set driver [$source getInst]
+        }
+      }
+    }
+    if {$driver eq ""} {
+      error "cts: no register beside the $clock_pin port of [$macro getName]"
+    }
+    set clock_term [$macro findITerm $clock_pin]
+    lappend macro_clocks $clock_term $driver
+    $clock_term disconnect
+  }
+}
+
+# clock trees
+set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
+clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) -max_skew 0.2 \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 60
+foreach {clock_term register} $macro_clocks {
+  $clock_term connect [[$register findITerm CLK] getNet]
+}
+
+# gated clocks with no buffer
+# the tree builder can leave a gate of a few registers driving them straight, and sign-off asks for a tree on every
+# clock. each such gate gets one clock buffer at its output.
+set added 0
+foreach gate [$block getInsts] {
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} continue
+  insert_buffer -net [$net getName] -buffer_cell [lindex $tech(clock_buffers) 0] \
+    -buffer_name clock_leaf_buffer -net_name clock_leaf
+  incr added
+}
+puts "cts: $added gated clocks given a buffer"
+
+# propagated clocks and port budgets from the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# repair at both corners against the clock tree margin
+apply_stage_margin clock_tree
+apply_sram_margin clock_tree
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+remove_stage_margin
+set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
+
+estimate_parasitics -placement
+set stage cts
+source [file join [file dirname [info script]] report.tcl]

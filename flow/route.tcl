@@ -1,0 +1,49 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] margins.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+  # global routing
+  # capacity is cut most on met1, where the cells' pins and rails crowd the tracks, and least on met4. the placer never
+  # sees these values, so cells are not inflated by them.
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.20
+  set_global_routing_layer_adjustment met4 0.10
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+  global_route -congestion_report_file $out_dir/reports/global_route_congestion.rpt -verbose
+
+  # antennas, including the macro inputs of the run-time views
+  repair_antennas $tech(diode_cell) -ratio_margin 30
+  set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+
+  # repair on global routes against the clock tree margin
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  apply_stage_margin clock_tree
+  apply_sram_margin clock_tree
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.1
+  remove_stage_margin
+  set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/reports/global_route_congestion.rpt
+  check_placement -verbose
+
+  write_db $out_dir/global_route.odb
+  write_def $out_dir/global_route.def
+  estimate_parasitics -global_routing
+  set stage global_route
+  source [file join [file dirname [info script]] report.tcl]
+} else {
+  # detailed routing
+  detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  write_db $out_dir/route.odb
+  write_def $out_dir/route.def
+}

@@ -1,0 +1,19 @@
+set corner $::env(VIEW_CORNER)
+set corners [list $corner]
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# one corner in each session, so that no view takes another corner's clock to output
+set view_dir $out_dir/views
+file mkdir $view_dir
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $view_dir/peacock_$corner.spef
+write_timing_model -corner $corner -library_name peacock_$corner $view_dir/peacock_$corner.lib
+
+# corner-free views, written once
+if {$corner eq "slow"} {
+  write_abstract_lef $view_dir/peacock.lef
+  write_verilog -remove_cells $tech(fill_cells) $view_dir/peacock.v
+  file copy -force $::env(FLOW_SDC) $view_dir/peacock.sdc
+}
