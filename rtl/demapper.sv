@@ -25,7 +25,7 @@ module demapper
   input  logic core_rst_n,
   input  logic core_eth_up,
   input  logic [LINKS-1:0] position_send,
-  input  logic [LINKS-1:0][33:0] position_data,
+  input  logic [LINKS-1:0][34:0] position_data,
   output logic [LINKS-1:0] position_busy,
 
   input  logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_freed_toggle,
@@ -89,6 +89,8 @@ module demapper
   // per-link state
   logic [LINKS-1:0] link_load;
   logic [LINKS-1:0] link_fill;
+  logic [LINKS-1:0] link_written;
+  logic [LINKS-1:0] link_generation;
   logic [LINKS-1:0] link_window_miss;
   logic [LINKS-1:0] link_window_hit;
   logic [LINKS-1:0][1:0] link_mode;
@@ -96,8 +98,17 @@ module demapper
   logic [LINKS-1:0] link_base_valid;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] link_slot_free;
   logic [31:0] sequence_next;
+  slot_meta_t load_meta;
+  logic accept_generation;
+  logic [1:0] written_link;
+  logic [2:0] written_slot;
 
   assign sequence_next = header_meta.sequence_number + 32'd1;
+
+  always_comb begin
+    load_meta = header_meta;
+    load_meta.generation = accept_generation;
+  end
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     demapper_link #(
@@ -117,13 +128,16 @@ module demapper
       .slot_filled_toggle(slot_filled_toggle[link]),
       .slot_meta(slot_meta[link]),
       .header_slot(header_slot),
-      .header_meta(header_meta),
+      .header_meta(load_meta),
       .sequence_next(sequence_next),
       .load(link_load[link]),
       .fill(link_fill[link]),
+      .written(link_written[link]),
+      .written_slot(written_slot),
       .window_miss(link_window_miss[link]),
       .window_hit(link_window_hit[link]),
       .mode(link_mode[link]),
+      .generation(link_generation[link]),
       .window_start(link_window_start[link]),
       .base_valid(link_base_valid[link]),
       .slot_free(link_slot_free[link]),
@@ -136,12 +150,16 @@ module demapper
   // accept decision, taken while the second header word is in the second stage
   logic [1:0] current_mode;
   logic current_free;
+  logic written_busy;
+  logic written;
   logic in_window;
   logic decide_accept;
   logic decide_window;
 
   assign current_mode = link_mode[header_link];
-  assign current_free = link_slot_free[header_link][header_slot];
+  // the slot whose last word is still on its way into the macro stays busy
+  assign written_busy = written && written_link == header_link && written_slot == header_slot;
+  assign current_free = link_slot_free[header_link][header_slot] && !written_busy;
   assign in_window = sequence_offset < 32'(DEPTH);
 
   always_comb begin
@@ -164,12 +182,17 @@ module demapper
       packet_accept <= 1'b0;
       packet_window <= 1'b0;
       accept_load <= 1'b0;
+      accept_generation <= 1'b0;
     end else if (!eth_core_up) begin
       packet_accept <= 1'b0;
       packet_window <= 1'b0;
       accept_load <= 1'b0;
+      accept_generation <= 1'b0;
     end else begin
       accept_load <= header_valid && !header_fault && decide_accept;
+      if (header_valid) begin
+        accept_generation <= link_generation[header_link];
+      end
       if (header_valid) begin
         packet_accept <= !header_fault && decide_accept;
         packet_window <= decide_window;
@@ -189,10 +212,28 @@ module demapper
 
   assign complete = packet_end && packet_good;
 
+  // the filled toggle waits one cycle for the macro to write the last word from the wrapper register
+  always_ff @(posedge clk_eth or negedge eth_rst_n) begin
+    if (!eth_rst_n) begin
+      written <= 1'b0;
+      written_link <= '0;
+      written_slot <= '0;
+    end else if (!eth_core_up) begin
+      written <= 1'b0;
+      written_link <= '0;
+      written_slot <= '0;
+    end else begin
+      written <= complete && packet_accept;
+      written_link <= header_link;
+      written_slot <= header_slot;
+    end
+  end
+
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
       link_load[link] = accept_load && header_link == 2'(link);
       link_fill[link] = complete && packet_accept && header_link == 2'(link);
+      link_written[link] = written && written_link == 2'(link);
       link_window_miss[link] = complete && packet_window && header_link == 2'(link);
       link_window_hit[link] = complete && !packet_window && header_link == 2'(link);
     end

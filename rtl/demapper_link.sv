@@ -12,7 +12,7 @@ module demapper_link
   input  logic core_rst_n,
   input  logic core_eth_up,
   input  logic position_send,
-  input  logic [33:0] position_data,
+  input  logic [34:0] position_data,
   output logic position_busy,
 
   input  logic [JITTER_SLOTS-1:0] slot_freed_toggle,
@@ -24,10 +24,13 @@ module demapper_link
   input  logic [31:0] sequence_next,
   input  logic load,
   input  logic fill,
+  input  logic written,
+  input  logic [2:0] written_slot,
   input  logic window_miss,
   input  logic window_hit,
 
   output logic [1:0] mode,
+  output logic generation,
   output logic [31:0] window_start,
   output logic base_valid,
   output logic [JITTER_SLOTS-1:0] slot_free,
@@ -40,10 +43,17 @@ module demapper_link
 
   // position from the release
   logic update_valid;
-  logic [33:0] update_data;
+  logic [34:0] update_data;
+  logic [1:0] update_mode;
+  logic update_generation;
+  logic [31:0] update_position;
+
+  assign update_mode = update_data[34:33];
+  assign update_generation = update_data[32];
+  assign update_position = update_data[31:0];
 
   cdc_handshake #(
-    .WIDTH(34)
+    .WIDTH(35)
   ) u_position (
     .src_clk(clk_core),
     .src_rst_n(core_rst_n),
@@ -74,6 +84,7 @@ module demapper_link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= '0;
+      generation <= 1'b0;
       window_start <= '0;
       base_valid <= 1'b0;
       miss_count <= '0;
@@ -82,21 +93,26 @@ module demapper_link
       reacquire_toggle <= 1'b0;
     end else if (!core_up) begin
       mode <= '0;
+      generation <= 1'b0;
       base_valid <= 1'b0;
       miss_count <= '0;
       reacquire_pending <= 1'b0;
       reacquire_toggle <= 1'b0;
     end else begin
       if (update_valid) begin
-        mode <= update_data[33:32];
-        window_start <= update_data[31:0];
-        // an acquiring release reports a real position only after it has taken a payload, so a report before the first is ignored
-        base_valid <= update_data[33:32] == MODE_ACQUIRE && mode == MODE_ACQUIRE && base_valid;
+        mode <= update_mode;
+        generation <= update_generation;
+        window_start <= update_position;
+        // the base of an acquisition is dropped only by a new generation, later reports of the same one move the window to the release
+        base_valid <= update_mode == MODE_ACQUIRE && mode == MODE_ACQUIRE && update_generation == generation && base_valid;
         miss_count <= '0;
-        reacquire_pending <= 1'b0;
+        // running reports keep a reacquire pending, so one far-end restart sends one toggle
+        if (update_mode != MODE_RUNNING) begin
+          reacquire_pending <= 1'b0;
+        end
       end else begin
-        // the first payload written while acquiring sets the window until the release reports its position
-        if (fill && mode == MODE_ACQUIRE && !base_valid) begin
+        // the first payload accepted and written in this acquisition sets the window until the release reports its position
+        if (fill && mode == MODE_ACQUIRE && !base_valid && header_meta.generation == generation) begin
           window_start <= header_meta.sequence_number;
           base_valid <= 1'b1;
         end
@@ -138,7 +154,7 @@ module demapper_link
           slot_filled_toggle[slot] <= 1'b0;
         end else if (!core_up) begin
           slot_filled_toggle[slot] <= 1'b0;
-        end else if (fill && header_slot == 3'(slot)) begin
+        end else if (written && written_slot == 3'(slot)) begin
           slot_filled_toggle[slot] <= !slot_filled_toggle[slot];
         end
       end

@@ -279,7 +279,7 @@ module peacock
   logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_freed_toggle;
   logic [LINKS-1:0] reacquire_toggle;
   logic [LINKS-1:0] position_send;
-  logic [LINKS-1:0][33:0] position_data;
+  logic [LINKS-1:0][34:0] position_data;
   logic [LINKS-1:0] position_busy;
   logic [LINKS-1:0] read_request;
   logic [LINKS-1:0][6:0] read_row;
@@ -293,6 +293,7 @@ module peacock
     logic tx_k;
     logic [15:0] link_trim;
     logic [1:0] position_mode;
+    logic position_generation;
     logic [31:0] position;
 
     link_control u_link_control (
@@ -343,6 +344,7 @@ module peacock
       .reacquire_toggle(reacquire_toggle[link]),
       .position_send(position_send[link]),
       .position_mode(position_mode),
+      .position_generation(position_generation),
       .position(position),
       .position_busy(position_busy[link]),
       .read_request(read_request[link]),
@@ -364,7 +366,7 @@ module peacock
       .phase_error(phase_error[link])
     );
 
-    assign position_data[link] = {position_mode, position};
+    assign position_data[link] = {position_mode, position_generation, position};
     assign trim[link] = link_trim;
     assign link_offset[link] = offset[link];
 

@@ -42,6 +42,8 @@ package peacock_pkg;
     logic [4:0] payload_index;
     logic fill;
     logic resync;
+    // release generation at acceptance, jitter buffer only
+    logic generation;
   } slot_meta_t;
 
   parameter int SLOT_META_BITS = $bits(slot_meta_t);

@@ -16,6 +16,7 @@ module release_link
 
   output logic position_send,
   output logic [1:0] position_mode,
+  output logic position_generation,
   output logic [31:0] position,
   input  logic position_busy,
 
@@ -100,6 +101,8 @@ module release_link
   logic [31:0] meta_sequence;
   logic [63:0] meta_time;
   logic [4:0] meta_index;
+  logic meta_current;
+  logic generation;
   logic [2:0] sweep_slot;
   logic [2:0] head_slot;
 
@@ -107,6 +110,7 @@ module release_link
   assign meta_sequence = slot_meta[meta_slot].sequence_number;
   assign meta_time = slot_meta[meta_slot].presentation_time;
   assign meta_index = slot_meta[meta_slot].payload_index;
+  assign meta_current = slot_meta[meta_slot].generation == generation;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,7 +147,7 @@ module release_link
       head_present <= 1'b0;
     end else if (meta_phase) begin
       head_check <= 1'b1;
-      head_present <= position_valid && head_owned && meta_sequence == position;
+      head_present <= position_valid && head_owned && meta_current && meta_sequence == position;
     end else begin
       head_present <= head_present && position_valid && head_owned;
     end
@@ -197,22 +201,32 @@ module release_link
     end
   end
 
-  // slot sweep, one slot every other cycle: take a position, or return what lies outside the window
+  // slot sweep, one slot every other cycle: take a position, or return what lies outside the window or the generation
   logic [31:0] sweep_sequence;
   logic [31:0] sweep_distance;
   logic sweep_candidate;
+  logic sweep_outside;
   logic sweep_take;
   logic sweep_return;
   logic sweep_late;
   logic fetch_held;
+  logic fetch_reading;
   logic [2:0] fetch_slot;
 
   assign sweep_sequence = meta_sequence;
   assign sweep_distance = sweep_sequence - position;
-  assign sweep_candidate = !meta_phase && owned[sweep_slot] && !(fetch_held && fetch_slot == sweep_slot) && state != DRAIN;
-  assign sweep_take = sweep_candidate && state == SEARCH && (!position_valid || (head_check && !head_present));
-  assign sweep_return = sweep_candidate && !sweep_take && position_valid && sweep_distance >= 32'(QUEUE_DEPTH);
-  assign sweep_late = sweep_return && sweep_distance[31];
+  assign sweep_outside = position_valid && sweep_distance >= 32'(QUEUE_DEPTH);
+  assign sweep_candidate = !meta_phase && owned[sweep_slot] && !(fetch_reading && fetch_slot == sweep_slot) && state != DRAIN;
+  assign sweep_take = sweep_candidate && meta_current && state == SEARCH && (!position_valid || (head_check && !head_present));
+  assign sweep_return = sweep_candidate && !sweep_take && (!meta_current || sweep_outside);
+  assign sweep_late = sweep_return && meta_current && sweep_distance[31];
+
+  // a flag of this generation outside the window can only be late, by QUEUE_DEPTH at most
+  always_ff @(posedge clk) begin
+    if (run && sweep_return && meta_current && position_valid) begin
+      assert (sweep_distance[31] && sweep_distance >= 32'(-QUEUE_DEPTH));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,6 +281,7 @@ module release_link
   logic fetch_step;
 
   assign read_taken = read_request && read_turn;
+  assign fetch_reading = fetch_held || read_request || read_in_flight;
   assign read_issue = fetch_active && !fetch_fill && !read_request && !read_in_flight && !next_valid && !flush;
   assign fill_push = fetch_active && fetch_fill && !read_request && !read_in_flight && !next_valid && !flush;
   assign fetch_step = push;
@@ -286,12 +301,13 @@ module release_link
   logic limit_exceeded;
   logic [4:0] payload_index;
   logic measure_pending;
-  logic drain_all;
 
-  assign discard = (state == SEARCH || state == ARMED) && match_check && match_passed && !read_in_flight && !sweep_return;
+  // a discard waits for the read port, so that a slot is never returned with a read on its way
+  assign discard = (state == SEARCH || state == ARMED) && match_check && match_passed && !read_request && !read_in_flight && !sweep_return;
   assign start = state == ARMED && match_check && match_hit;
   assign commit = state == PLAYING && !fetch_active && !fetch_held && !read_in_flight && !read_request && head_check;
-  assign stop = state != DRAIN && (reacquire_event || (state == PLAYING && limit_exceeded));
+  // a phase error is measured at the first pair of a payload, and a reacquire while acquiring is ignored
+  assign stop = state == PLAYING && (reacquire_event || limit_exceeded);
   assign flush = stop || discard || state == DRAIN;
   assign held_return = fetch_held && ((read_valid && read_in_flight && read_last && state == PLAYING)
       || (state == DRAIN && !read_in_flight));
@@ -315,31 +331,22 @@ module release_link
       position_valid <= 1'b0;
       head_slot <= '0;
       reacquire_seen <= 1'b0;
-      drain_all <= 1'b0;
     end else if (!run) begin
       state <= SEARCH;
       position <= '0;
       position_valid <= 1'b0;
       head_slot <= '0;
       reacquire_seen <= reacquire_sync;
-      drain_all <= 1'b0;
     end else begin
       reacquire_seen <= reacquire_sync;
-      if (stop) begin
-        drain_all <= reacquire_event;
-      end
       case (state)
         SEARCH: begin
-          if (stop) begin
-            state <= DRAIN;
-          end else if (fetch_active && !fetch_held && current_valid && next_valid) begin
+          if (fetch_active && !fetch_held && current_valid && next_valid) begin
             state <= ARMED;
           end
         end
         ARMED: begin
-          if (stop) begin
-            state <= DRAIN;
-          end else if (discard) begin
+          if (discard) begin
             state <= SEARCH;
           end else if (start) begin
             state <= PLAYING;
@@ -356,7 +363,7 @@ module release_link
           end
         end
       endcase
-      if (reacquire_event) begin
+      if (stop) begin
         position_valid <= 1'b0;
       end else if (sweep_take) begin
         position <= sweep_sequence;
@@ -388,7 +395,8 @@ module release_link
       fetch_index_zero <= 1'b0;
       fetch_held <= 1'b0;
       read_request <= 1'b0;
-      read_in_flight <= 1'b0;
+      // a read already taken is still tracked, so the slots are returned after it
+      read_in_flight <= read_taken || (read_in_flight && !read_valid);
     end else begin
       if (read_taken) begin
         read_in_flight <= 1'b1;
@@ -462,8 +470,8 @@ module release_link
     if (held_return) begin
       return_mask[fetch_slot] = 1'b1;
     end
-    // a reacquire hands back every slot, because the far end has restarted its numbering
-    if (state == DRAIN && drain_all && !read_in_flight) begin
+    // a stop hands back every slot, because they belong to the old generation
+    if (state == DRAIN && !read_in_flight) begin
       return_mask = return_mask | owned;
     end
   end
@@ -474,7 +482,9 @@ module release_link
     end else if (!core_eth_up) begin
       slot_freed_toggle <= '0;
     end else if (!run) begin
-      slot_freed_toggle <= filled;
+      if (!read_taken && !read_in_flight) begin
+        slot_freed_toggle <= filled;
+      end
     end else begin
       slot_freed_toggle <= slot_freed_toggle ^ return_mask;
     end
@@ -592,6 +602,19 @@ module release_link
     .trim(trim)
   );
 
+  // generation, toggled at every stop and when the link is held
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generation <= 1'b0;
+    end else if (!run) begin
+      if (position_mode != MODE_DISABLED) begin
+        generation <= !generation;
+      end
+    end else if (stop) begin
+      generation <= !generation;
+    end
+  end
+
   // position updates to the demapper, the latest value is sent once the crossing is free
   logic position_pending;
 
@@ -600,9 +623,11 @@ module release_link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_mode <= MODE_DISABLED;
+      position_generation <= 1'b0;
       position_pending <= 1'b1;
     end else begin
       position_mode <= mode;
+      position_generation <= generation;
       if (!core_eth_up || position_change || mode != position_mode) begin
         position_pending <= 1'b1;
       end else if (position_send) begin
