@@ -34,7 +34,7 @@ module demapper_tb
   logic [JITTER_ROW_BITS-1:0] write_row;
   logic [127:0] write_data;
   logic [LINKS-1:0] position_send = '0;
-  logic [LINKS-1:0][33:0] position_data = '0;
+  logic [LINKS-1:0][34:0] position_data = '0;
   logic [LINKS-1:0] position_busy;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_freed_toggle = '0;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_filled_toggle;
@@ -115,6 +115,40 @@ module demapper_tb
     end
   end
 
+  // filled toggle against the macro write of the last word, which the wrapper makes one edge after it takes the word
+  int eth_cycle = 0;
+  int last_word_cycle [LINKS][JITTER_SLOTS];
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] filled_seen = '0;
+  int filled_early = 0;
+  int filled_changes = 0;
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) begin
+      for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
+        last_word_cycle[link][slot] = -100;
+      end
+    end
+  end
+
+  always @(posedge clk_eth) begin
+    eth_cycle++;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
+        if (eth_core_up && slot_filled_toggle[link][slot] != filled_seen[link][slot]) begin
+          filled_changes++;
+          if (eth_cycle - last_word_cycle[link][slot] < 2) begin
+            filled_early++;
+            $error("FAIL filled toggle of link %0d slot %0d %0d cycles after its last word", link, slot, eth_cycle - last_word_cycle[link][slot]);
+          end
+        end
+      end
+    end
+    filled_seen = slot_filled_toggle;
+    if (write_enable && write_row[3:0] == 4'd15) begin
+      last_word_cycle[write_row[8:7]][write_row[6:4]] = eth_cycle;
+    end
+  end
+
   always @(posedge clk_eth) begin
     if (rx_packet) count_packet++;
     if (drop_header) count_header++;
@@ -132,11 +166,13 @@ module demapper_tb
   end
 
   // release side stand-in, core clock
+  logic [LINKS-1:0] generation = '0;
+
   task automatic send_position(input int link, input logic [1:0] mode, input logic [31:0] position);
     @(posedge clk_core);
     while (position_busy[link]) @(posedge clk_core);
     position_send[link] <= 1'b1;
-    position_data[link] <= {mode, position};
+    position_data[link] <= {mode, generation[link], position};
     @(posedge clk_core);
     position_send[link] <= 1'b0;
     repeat (12) @(posedge clk_core);
@@ -257,6 +293,7 @@ module demapper_tb
       check(slot_meta[link][slot].presentation_time == time_of(sequence_number), {what, ": time in metadata"});
       check(slot_meta[link][slot].payload_index == 5'd7 && slot_meta[link][slot].resync && !slot_meta[link][slot].fill,
             {what, ": index and flags in metadata"});
+      check(slot_meta[link][slot].generation == generation[link], {what, ": generation in metadata"});
       for (int word = 0; word < PAYLOAD_WORDS; word++) begin
         check(buffer[{2'(link), 3'(slot), 4'(word)}] == payload_word(sequence_number, word), {what, ": payload data"});
       end
@@ -457,6 +494,86 @@ module demapper_tb
     send_position(2, MODE_RUNNING, 32'd28);
     expect_packet(2, 32'd30, ACCEPT, "running after reacquire");
 
+    // a single reacquire while the release keeps reporting running positions
+    reacquire_before = reacquire_toggle[2];
+    for (int number = 500; number < 504; number++) begin
+      expect_packet(2, 32'(number), WINDOW, "second restart");
+    end
+    check(reacquire_toggle[2] != reacquire_before, "second restart: reacquire after four");
+    send_position(2, MODE_RUNNING, 32'd29);
+    for (int number = 504; number < 509; number++) begin
+      expect_packet(2, 32'(number), WINDOW, "second restart, release still running");
+    end
+    check(reacquire_toggle[2] != reacquire_before, "second restart: no other reacquire before acquire mode");
+
+    // new generation: the base comes from the first packet, a swapped second packet falls behind it
+    for (int number = 28; number < 31; number++) begin
+      free_slot(2, slot_of(32'(number)));
+    end
+    generation[2] = !generation[2];
+    send_position(2, MODE_ACQUIRE, 32'd0);
+    expect_packet(2, 32'd511, ACCEPT, "swapped pair, second number first");
+    expect_packet(2, 32'd510, WINDOW, "swapped pair, first number behind the base");
+    send_position(2, MODE_ACQUIRE, 32'd511);
+    expect_packet(2, 32'd600, WINDOW, "acquire report of the same generation keeps the base");
+    expect_packet(2, 32'd512, ACCEPT, "acquire report of the same generation, inside the window");
+    reacquire_before = reacquire_toggle[2];
+    for (int number = 601; number < 606; number++) begin
+      expect_packet(2, 32'(number), WINDOW, "acquiring: misses do not count");
+    end
+    check(reacquire_toggle[2] == reacquire_before, "acquiring: no reacquire");
+
+    // a packet keeps the generation of its acceptance when the release stops during its write
+    free_slot(2, slot_of(32'd511));
+    free_slot(2, slot_of(32'd512));
+    filled_snapshot = slot_filled_toggle;
+    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(slot_of(32'd513)), 4'd0});
+    fork
+      send_packet(good_shape(2), 32'd513);
+      begin
+        repeat (8) @(posedge clk_eth);
+        generation[2] = !generation[2];
+        send_position(2, MODE_ACQUIRE, 32'd0);
+      end
+    join
+    check(slot_filled_toggle[2][slot_of(32'd513)] != filled_snapshot[2][slot_of(32'd513)], "stop during a write: packet handed over");
+    check(slot_meta[2][slot_of(32'd513)].generation != generation[2], "stop during a write: old generation in metadata");
+    expect_packet(2, 32'd900, ACCEPT, "new generation takes a new base");
+    check(slot_meta[2][slot_of(32'd900)].generation == generation[2], "new generation in metadata");
+
+    // back-to-back duplicates: the second finds the slot busy
+    free_slot(2, slot_of(32'd513));
+    packet_before = writes;
+    header_before = count_payload[2];
+    reacquire_before = count_slot[2];
+    filled_snapshot = slot_filled_toggle;
+    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(slot_of(32'd901)), 4'd0});
+    send_packet(good_shape(2), 32'd901, 1'b1);
+    send_packet(good_shape(2), 32'd901);
+    check(writes - packet_before == PAYLOAD_WORDS, "back-to-back duplicate: one payload written");
+    check(count_payload[2] - header_before == 1 && count_slot[2] - reacquire_before == 1, "back-to-back duplicate: one accepted, one dropped");
+    check(slot_filled_toggle[2][slot_of(32'd901)] != filled_snapshot[2][slot_of(32'd901)], "back-to-back duplicate: one hand-over");
+
+    // a slot returned while the next packet for it is already arriving
+    send_position(2, MODE_RUNNING, 32'd901);
+    free_slot(2, slot_of(32'd900));
+    expect_packet(2, 32'd904, ACCEPT, "running again after the new base");
+    send_position(2, MODE_RUNNING, 32'd902);
+    filled_snapshot = slot_filled_toggle;
+    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(slot_of(32'd905)), 4'd0});
+    fork
+      send_packet(good_shape(2), 32'd905, 1'b1);
+      begin
+        @(posedge clk_core);
+        slot_freed_toggle[2][slot_of(32'd901)] <= !slot_freed_toggle[2][slot_of(32'd901)];
+      end
+    join
+    repeat (6) @(posedge clk_eth);
+    check(slot_filled_toggle[2][slot_of(32'd905)] != filled_snapshot[2][slot_of(32'd905)], "slot returned with no gap: accepted");
+    for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+      check(buffer[{2'd2, 3'(slot_of(32'd905)), 4'(word)}] == payload_word(32'd905, word), "slot returned with no gap: data");
+    end
+
     // core reset returns the crossing to idle
     core_down();
     check(slot_filled_toggle == '0, "core down: toggles clear");
@@ -481,6 +598,7 @@ module demapper_tb
 
     check(writes_outside == 0, "every write inside the slot chosen");
     check(writes_owned == 0, "no write into a slot owned by the release");
+    check(filled_changes > 20 && filled_early == 0, "every filled toggle after the macro write of the last word");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("DEMAPPER PASS");

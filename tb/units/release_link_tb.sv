@@ -4,7 +4,7 @@ module release_link_tb;
   import peacock_pkg::*;
 
   localparam real PAYLOAD_NS = 2083.3333333;
-  localparam int LEAD_PAYLOADS = 5;
+  localparam int LEAD_PAYLOADS = QUEUE_DEPTH - 1;
   localparam int HISTORY = 64;
 
   logic clk = 1'b0;
@@ -54,6 +54,7 @@ module release_link_tb;
   logic reacquire_toggle = 1'b0;
   logic position_send;
   logic [1:0] position_mode;
+  logic position_generation;
   logic [31:0] position;
   logic position_busy = 1'b0;
   logic [LINKS-1:0] read_request;
@@ -92,6 +93,7 @@ module release_link_tb;
     .reacquire_toggle(reacquire_toggle),
     .position_send(position_send),
     .position_mode(position_mode),
+    .position_generation(position_generation),
     .position(position),
     .position_busy(position_busy),
     .read_request(read_request[0]),
@@ -143,18 +145,31 @@ module release_link_tb;
 
   // position crossing, busy for a few cycles after each send
   logic [1:0] last_mode;
+  logic last_generation = 1'b0;
   logic [31:0] last_position;
   int busy_count = 0;
 
+  int generation_changes = 0;
+  bit stale_watch = 1'b0;
+  bit stale_sent = 1'b0;
+  longint unsigned stale_number;
+
   always @(posedge clk) begin
+    if (position_send && stale_watch && position == 32'(stale_number)) begin
+      stale_sent = 1'b1;
+    end
+    if (position_send && position_generation !== last_generation) begin
+      generation_changes++;
+    end
     if (position_send) begin
       last_mode <= position_mode;
+      last_generation <= position_generation;
       last_position <= position;
       busy_count <= 6;
     end else if (busy_count > 0) begin
       busy_count <= busy_count - 1;
     end
-    position_busy <= position_send || busy_count > 1;
+    position_busy <= rst_n && (position_send || busy_count > 1);
   end
 
   // far end writer, one payload at a time into slot number % depth
@@ -164,11 +179,14 @@ module release_link_tb;
   int producing = 0;
   int delivered = 0;
 
-  task automatic deliver(input longint unsigned number);
+  // label -1 takes the generation that the demapper knows at acceptance
+  task automatic deliver(input longint unsigned number, input int label = -1);
     int slot = int'(number % QUEUE_DEPTH);
+    logic generation;
     while (slot_filled_toggle[slot] != slot_freed_toggle[slot]) begin
       @(posedge clk);
     end
+    generation = label < 0 ? last_generation : label[0];
     for (int word = 0; word < 16; word++) begin
       logic [127:0] data;
       for (int pair = 0; pair < 8; pair++) begin
@@ -183,6 +201,7 @@ module release_link_tb;
     slot_meta[slot].sequence_number <= 32'(number);
     slot_meta[slot].presentation_time <= presentation(number);
     slot_meta[slot].payload_index <= 5'(number % 32);
+    slot_meta[slot].generation <= generation;
     repeat (3) @(posedge clk);
     slot_filled_toggle[slot] <= ~slot_filled_toggle[slot];
     delivered++;
@@ -192,16 +211,17 @@ module release_link_tb;
   initial begin
     @(posedge rst_n);
     forever begin
-      if (producing != 0 && presentation(next_sequence) < now_ns() + longint'(LEAD_PAYLOADS * PAYLOAD_NS)) begin
+      // a held-back payload is written just after its turn, ahead of the next one into its slot
+      if (late_sequence != '1 && position > 32'(late_sequence)) begin
+        deliver(late_sequence);
+        late_sequence = '1;
+      end else if (producing != 0 && presentation(next_sequence) < now_ns() + longint'(LEAD_PAYLOADS * PAYLOAD_NS)) begin
         if (next_sequence == held_back) begin
           late_sequence = next_sequence;
         end else begin
           deliver(next_sequence);
         end
         next_sequence++;
-      end else if (late_sequence != '1 && position > 32'(late_sequence + 1)) begin
-        deliver(late_sequence);
-        late_sequence = '1;
       end else begin
         @(posedge clk);
       end
@@ -232,16 +252,59 @@ module release_link_tb;
   int averaged = 0;
   longint signed residual_expected;
 
+  // slot returns against the reads of link 0: the macro reads a row two edges after the reader presents it
+  int last_read_cycle [JITTER_SLOTS];
+  logic [JITTER_SLOTS-1:0] freed_seen = '0;
+  int freed_changes = 0;
+  int freed_early = 0;
+  int first_pair_cycle = -1;
+  int restart_offset = -1;
+  bit step_at_start = 1'b0;
+  bit stepped_start = 1'b0;
+  int last_start_number = -1;
+
+  initial begin
+    for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
+      last_read_cycle[slot] = -100;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
+      if (rst_n && slot_freed_toggle[slot] !== freed_seen[slot]) begin
+        freed_changes++;
+        if (cycle - last_read_cycle[slot] < 3) begin
+          freed_early++;
+          $error("slot %0d returned %0d cycles after its last read was presented", slot, cycle - last_read_cycle[slot]);
+          errors++;
+        end
+      end
+    end
+    freed_seen = slot_freed_toggle;
+    if (buffer_read_enable && buffer_read_row[8:7] == 2'd0) begin
+      last_read_cycle[buffer_read_row[6:4]] = cycle;
+    end
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     time_history[cycle % HISTORY] = core_time;
     if (late_pulse) begin
       lates_seen++;
     end
+    if (tx_strobe && pair_number == 0) begin
+      first_pair_cycle = cycle;
+    end
     if (restart_pulse) begin
       restarts_seen++;
+      restart_offset = cycle - first_pair_cycle;
     end
     if (running && !was_running) begin
+      if (step_at_start) begin
+        steps_asked++;
+        step_at_start = 1'b0;
+        stepped_start = 1'b1;
+      end
       start_cycle = cycle;
       pair_number = 0;
       expected_known = 1'b0;
@@ -329,6 +392,7 @@ module release_link_tb;
     crossed = time_history[(strobe_cycle - 3) % HISTORY];
     earlier = time_history[(strobe_cycle - 4) % HISTORY];
     starts++;
+    last_start_number = int'(number);
     if (!(crossed[TIME_BITS-1:16] >= target && earlier[TIME_BITS-1:16] < target)) begin
       $error("start of %0d at the wrong cycle: target %0d, %0d then %0d", number, target, earlier[TIME_BITS-1:16], crossed[TIME_BITS-1:16]);
       errors++;
@@ -338,12 +402,18 @@ module release_link_tb;
       errors++;
     end
     residual_expected = longint'((crossed - {target, 16'd0}) >> 12);
-    residual_due = strobe_cycle + 3;
+    residual_due = stepped_start ? -1 : strobe_cycle + 3;
+    stepped_start = 1'b0;
     $display("start %0d on payload %0d, first pair at t2 three cycles after the crossing", starts, number);
   endtask
 
   // scenario
   int slot_count;
+  int changes_before;
+  int offset_first;
+  int lates_before;
+  int delivered_before;
+  logic [JITTER_SLOTS-1:0] freed_before;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -364,26 +434,38 @@ module release_link_tb;
       $error("after 40 payloads: starts %0d fills %0d lates %0d, expected 1 1 1", starts, fills_seen, lates_seen);
       errors++;
     end
-    if (last_mode != 2'd2 || last_position != position) begin
+    if (last_mode !== 2'd2 || last_position !== position) begin
       $error("position crossing shows mode %0d position %0d", last_mode, last_position);
       errors++;
     end
     $display("running: %0d payloads, %0d fill, %0d late", played, fills_seen, lates_seen);
 
-    // time steps forward by 3000 ns: restart on the next future payload
+    // time steps forward by 3000 ns: the phase error stops the link at the first pair of the next payload,
+    // and once more on the first payload after the next start
+    changes_before = generation_changes;
+    step_at_start = 1'b1;
     @(posedge clk);
     time_step = {64'd3000, 16'd0};
     steps_asked++;
-    wait (starts == 2);
-    if (restarts_seen != 1 || lates_seen < 2) begin
-      $error("after the time step: restarts %0d lates %0d", restarts_seen, lates_seen);
+    wait (restarts_seen == 1);
+    offset_first = restart_offset;
+    wait (restarts_seen == 2);
+    if (restart_offset != offset_first) begin
+      $error("phase error stop %0d cycles after a first pair, %0d before", restart_offset, offset_first);
       errors++;
     end
-    wait (played >= 50);
-    $display("time step: restarts %0d, lates %0d", restarts_seen, lates_seen);
+    wait (starts == 3);
+    if (restarts_seen != 2 || generation_changes != changes_before + 2) begin
+      $error("after the time steps: restarts %0d, generation changes %0d", restarts_seen, generation_changes - changes_before);
+      errors++;
+    end
+    wait (played >= 60);
+    $display("time steps: each stop %0d cycles after a first pair, lates %0d", offset_first, lates_seen);
 
     // far end restarts its number, slower by 100 ppm, with the loop on
     producing = 0;
+    stale_number = longint'(position) + 2;
+    delivered_before = delivered + 1;
     repeat (200) @(posedge clk);
     kp_shift <= 5'd5;
     ki_shift <= 5'd12;
@@ -393,16 +475,49 @@ module release_link_tb;
     stream_time = real'(now_ns()) + 20_000.0;
     next_sequence = 7;
     held_back = '1;
+    changes_before = generation_changes;
     reacquire_toggle <= 1'b1;
-    repeat (100) @(posedge clk);
+    wait (restarts_seen == 3);
+    repeat (20) @(posedge clk);
+
+    // a payload of the old generation is returned at once, neither taken nor counted late
+    lates_before = lates_seen;
+    stale_watch = 1'b1;
+    deliver(stale_number, !last_generation);
+    repeat (20) @(posedge clk);
+    stale_watch = 1'b0;
+    if (slot_freed_toggle !== slot_filled_toggle || lates_seen != lates_before || stale_sent) begin
+      $error("old generation payload %0d: slots %b/%b, lates %0d, taken %0b", stale_number, slot_freed_toggle, slot_filled_toggle,
+             lates_seen - lates_before, stale_sent);
+      errors++;
+    end
+    repeat (60) @(posedge clk);
     producing = 1;
-    wait (starts == 3);
+
+    // a reacquire that arrives while the link acquires is ignored
+    wait (delivered >= delivered_before + 2);
+    if (running) begin
+      $error("running before the second reacquire");
+      errors++;
+    end
+    freed_before = slot_freed_toggle;
+    reacquire_toggle <= 1'b0;
+    repeat (20) @(posedge clk);
+    if (slot_freed_toggle !== freed_before || restarts_seen != 3) begin
+      $error("reacquire while acquiring: slots returned %b, restarts %0d", slot_freed_toggle ^ freed_before, restarts_seen);
+      errors++;
+    end
+    wait (starts == 4);
+    if (last_start_number != 7 || generation_changes != changes_before + 1) begin
+      $error("after the reacquire: start on %0d, generation changes %0d", last_start_number, generation_changes - changes_before);
+      errors++;
+    end
     wait (played >= 400);
     averaging = 1'b1;
     wait (played >= 528);
     averaging = 1'b0;
-    if (restarts_seen != 2) begin
-      $error("restarts %0d after the reacquire, expected 2", restarts_seen);
+    if (restarts_seen != 3) begin
+      $error("restarts %0d after the reacquire, expected 3", restarts_seen);
       errors++;
     end
     // -100 ppm of the nominal word is -21475 in trim units
@@ -421,8 +536,13 @@ module release_link_tb;
     repeat (50) @(posedge clk);
     run <= 1'b0;
     repeat (20) @(posedge clk);
-    if (slot_freed_toggle != slot_filled_toggle || last_mode != 2'd0 || tx_strobe || running) begin
+    if (slot_freed_toggle !== slot_filled_toggle || last_mode !== 2'd0 || tx_strobe !== 1'b0 || running !== 1'b0) begin
       $error("disable: slots %b/%b mode %0d", slot_freed_toggle, slot_filled_toggle, last_mode);
+      errors++;
+    end
+
+    if (freed_changes < 100) begin
+      $error("only %0d slot returns seen", freed_changes);
       errors++;
     end
 
