@@ -105,29 +105,26 @@ module demapper_link
         window_start <= update_position;
         // the base of an acquisition is dropped only by a new generation, later reports of the same one move the window to the release
         base_valid <= update_mode == MODE_ACQUIRE && mode == MODE_ACQUIRE && update_generation == generation && base_valid;
-        miss_count <= '0;
-        // running reports keep a reacquire pending, so one far-end restart sends one toggle
-        if (update_mode != MODE_RUNNING) begin
-          reacquire_pending <= 1'b0;
-        end
-      end else begin
+      end else if (fill && mode == MODE_ACQUIRE && !base_valid && header_meta.generation == generation) begin
         // the first payload accepted and written in this acquisition sets the window until the release reports its position
-        if (fill && mode == MODE_ACQUIRE && !base_valid && header_meta.generation == generation) begin
-          window_start <= header_meta.sequence_number;
-          base_valid <= 1'b1;
-        end
-        if (window_hit) begin
+        window_start <= header_meta.sequence_number;
+        base_valid <= 1'b1;
+      end
+
+      // a running report comes once per payload, so it keeps the miss count and a pending reacquire
+      if (update_valid && update_mode != MODE_RUNNING) begin
+        miss_count <= '0;
+        reacquire_pending <= 1'b0;
+      end else if (window_hit) begin
+        miss_count <= '0;
+      end else if (window_miss && mode == MODE_RUNNING && !reacquire_pending) begin
+        miss_expected <= sequence_next;
+        if (miss_next == 3'(REACQUIRE_COUNT)) begin
           miss_count <= '0;
-        end
-        if (window_miss && mode == MODE_RUNNING && !reacquire_pending) begin
-          miss_expected <= sequence_next;
-          if (miss_next == 3'(REACQUIRE_COUNT)) begin
-            miss_count <= '0;
-            reacquire_pending <= 1'b1;
-            reacquire_toggle <= !reacquire_toggle;
-          end else begin
-            miss_count <= miss_next;
-          end
+          reacquire_pending <= 1'b1;
+          reacquire_toggle <= !reacquire_toggle;
+        end else begin
+          miss_count <= miss_next;
         end
       end
     end

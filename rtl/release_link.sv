@@ -307,7 +307,8 @@ module release_link
   assign start = state == ARMED && match_check && match_hit;
   assign commit = state == PLAYING && !fetch_active && !fetch_held && !read_in_flight && !read_request && head_check;
   // a phase error is measured at the first pair of a payload, and a reacquire while acquiring is ignored
-  assign stop = state == PLAYING && (reacquire_event || limit_exceeded);
+  // an Ethernet reset takes every slot away, so it stops the release in any state that holds a position
+  assign stop = (state == PLAYING && (reacquire_event || limit_exceeded)) || (!core_eth_up && state != DRAIN && (state != SEARCH || position_valid));
   assign flush = stop || discard || state == DRAIN;
   assign held_return = fetch_held && ((read_valid && read_in_flight && read_last && state == PLAYING)
       || (state == DRAIN && !read_in_flight));
