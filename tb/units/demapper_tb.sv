@@ -494,10 +494,11 @@ module demapper_tb
     send_position(2, MODE_RUNNING, 32'd28);
     expect_packet(2, 32'd30, ACCEPT, "running after reacquire");
 
-    // a single reacquire while the release keeps reporting running positions
+    // a running report after every payload neither breaks the count nor sends a second reacquire
     reacquire_before = reacquire_toggle[2];
     for (int number = 500; number < 504; number++) begin
       expect_packet(2, 32'(number), WINDOW, "second restart");
+      send_position(2, MODE_RUNNING, 32'd29);
     end
     check(reacquire_toggle[2] != reacquire_before, "second restart: reacquire after four");
     send_position(2, MODE_RUNNING, 32'd29);
