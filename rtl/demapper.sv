@@ -192,8 +192,6 @@ module demapper
       accept_load <= header_valid && !header_fault && decide_accept;
       if (header_valid) begin
         accept_generation <= link_generation[header_link];
-      end
-      if (header_valid) begin
         packet_accept <= !header_fault && decide_accept;
         packet_window <= decide_window;
       end else if (packet_end || packet_abort) begin
