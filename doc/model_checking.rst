@@ -29,7 +29,9 @@ The model contains:
 * the demapper's acceptance rule, its window of ``QUEUE_DEPTH`` sequence
   numbers from the release's position, the slot ``seq % QUEUE_DEPTH`` and the
   slot-free check;
-* acquisition, in which the first valid packet sets the position;
+* acquisition, in which the first valid packet sets the demapper's base and
+  the first flag of the release's generation sets its position, which the
+  release then reports in an acquire update;
 * the release's walk in sequence order with a fill payload for an empty slot,
   and the return of a late slot as soon as its flag arrives;
 * reacquisition after ``REACQUIRE_COUNT`` consecutive, mutually sequential
@@ -97,9 +99,9 @@ Results
      - result
    * - messages
      - 2 slots, sequence modulo 6, 2 packets in the network
-     - 11,738,580
-     - 70,613,508
-     - 189 s
+     - 11,770,152
+     - 70,787,244
+     - 168 s
      - no error
    * - messages
      - as above, sequence modulo 8
@@ -111,7 +113,7 @@ Results
      - 2 slots, 4 words, sequence modulo 4
      - 1,491,637
      - 9,403,179
-     - 23 s
+     - 19 s
      - no error
    * - pipeline
      - 2 slots, 16 words
@@ -121,29 +123,41 @@ Results
      - stopped
 
 Run times are wall time with four threads, liveness and cover properties
-included. ``make model`` takes about 220 s in all.
+included. ``make model`` takes about 195 s in all. The row for sequence
+modulo 8 was run before the message model took the acquire updates of the
+RTL and was not run again. After that change ``make model-breaks`` still gave
+an error trace for each of its seven breaks.
 
 Counterexamples and rules
 -------------------------
 
 Each counterexample below was seen while the models were written or with one
 rule turned off by ``make model-breaks``. Each gives a rule that the demapper
-or the release must follow, and a testbench case.
+or the release must follow, and a testbench case. The last column gives the
+state of the RTL and the unit-bench case (``demapper_tb``, ``release_link_tb``)
+that covers it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 18 30 20 32
 
    * - counterexample
      - rule
      - testbench case
+     - RTL
    * - The release sent its position while still acquiring. The demapper
        dropped the base that it had taken from the first packet and took a
        second one from a later packet.
-     - While acquiring, the release sends only its mode and generation, once
-       at the stop. The demapper keeps the base of its first accepted packet
-       until the release's running position arrives.
+     - The demapper keeps the base of its first accepted packet for the whole
+       acquisition of one generation. An acquire update of that generation
+       only moves the window to the release's position, and only an update of
+       a new generation drops the base.
      - Reacquire with the first two packets of the new stream swapped.
+     - Holds by another mechanism. The RTL release reports its position while
+       it acquires, because its discards must move the window. The demapper
+       takes a base only from a packet of the current generation and drops it
+       only on a new generation. ``demapper_tb``: swapped pair, acquire report
+       of the same generation keeps the base.
    * - A phase-error stop between two turns let a filled flag stay in flight
        across two stops, so a one-bit generation matched again and an old
        sequence number became the position.
@@ -152,6 +166,13 @@ or the release must follow, and a testbench case.
        payload time (160 cycles), which the synchronizers give by a wide
        margin.
      - Phase error forced on the first payload after a start.
+     - Holds by another mechanism. The stop is taken only while playing, four
+       cycles after the first pair of a payload, so a stop needs a start, and
+       the start needs a flag of the new generation, which the demapper
+       completes after every flag of the old one. An Ethernet reset also stops
+       the release, in any state, but it clears every flag in flight. ``release_link_tb``: time
+       step, then a step on the first payload after the next start, both
+       stops at the same point of the payload.
    * - A reacquire toggle that was sent before a phase-error stop arrived after
        the next start and stopped the link again with a flag in flight.
      - The reacquire toggle also arrives within one payload time. The
@@ -159,12 +180,20 @@ or the release must follow, and a testbench case.
        release's acquire mode, and the release ignores a reacquire toggle
        while it acquires.
      - Far-end restart coinciding with a phase error.
+     - Changed in the RTL. Running updates cleared the pending reacquire, and
+       the release stopped on a reacquire while acquiring. ``demapper_tb``:
+       second restart; ``release_link_tb``: reacquire while acquiring.
    * - With reacquisition off, a far end that restarted its sequence numbers
        was never played again, because every packet fell outside the window.
      - While running, ``REACQUIRE_COUNT`` consecutive packets outside the
        window whose sequence numbers follow one another toggle ``reacquire``.
        The model uses two, the design uses four.
      - Far end restarts from 0 while the receiver is at 1,000,000.
+     - Changed in the RTL. ``demapper_link`` counts four misses in running
+       mode whose numbers follow one another, but every position update reset
+       the count, and the release sends one per payload. Now only an acquire
+       update or a packet inside the window resets it. ``demapper_tb``: far
+       end restarted, second restart with a running report after each miss.
    * - With late return off, a packet whose flag arrived after its turn kept
        its slot, and a later turn found the slot holding another sequence
        number.
@@ -172,6 +201,9 @@ or the release must follow, and a testbench case.
        release returns the slot at once and counts it as late. At its turn the
        release also compares the slot's sequence number with its position.
      - A packet delayed so that its last word is written at its turn.
+     - Holds. The sweep returns a flag behind the position within
+       2 x ``QUEUE_DEPTH`` cycles and counts it late, and the head is played only if its
+       metadata holds the position. ``release_link_tb``: held-back payload.
    * - With the generation check off, a flag for a packet accepted just before
        a stop arrived while acquiring and set the position from the old
        stream, and the new stream's flags then fell outside the window.
@@ -180,22 +212,34 @@ or the release must follow, and a testbench case.
        metadata, and the release returns every flag of another generation at
        once. ``slot_meta_t`` needs this bit.
      - Link stop while a packet is being written.
+     - Changed in the RTL. The bit is in ``slot_meta_t`` and in the position
+       update. ``demapper_tb``: stop during a write, new generation takes a
+       new base; ``release_link_tb``: old generation payload.
    * - With the slot counted free as soon as its last word was presented, a
        duplicate packet was accepted into the slot whose last word was still
        in the wrapper register.
      - A slot is busy from acceptance until its filled toggle flips.
      - Back-to-back duplicate packets.
+     - Holds, now with an explicit busy check for the slot whose toggle is
+       one cycle away. ``demapper_tb``: back-to-back duplicate.
    * - With the filled toggle flipped when the last word was presented, the
        release owned the slot while the word was still in the wrapper
        register.
      - The filled toggle flips no earlier than the edge at which the macro
        writes the last word.
      - Release starting on a packet that completes in the same cycle.
+     - Changed in the RTL. The toggle flipped at the edge that registered the
+       last word in the wrapper and now flips one cycle later.
+       ``demapper_tb``: every filled toggle checked against its last word.
    * - With the freed toggle flipped when the last read was requested, the
        demapper wrote the slot in the cycle in which the macro read it.
      - The freed toggle flips only after the read data of the last word is
        registered (three cycles after the request).
      - Packet into a slot that was just played, with no gap on the stream.
+     - Holds at the end of a payload. Changed for a discard with a read
+       request pending and for a link disable with a read in flight.
+       ``release_link_tb``: every return checked against the last read of its
+       slot; ``demapper_tb``: slot returned with no gap.
    * - With a core reset shorter than one ``clk_eth`` cycle, the release
        synchronized the demapper's old filled toggle after its reset and owned
        a slot whose metadata had been cleared.
@@ -204,6 +248,8 @@ or the release must follow, and a testbench case.
        reset. The specification should give a minimum width of two
        ``clk_reg`` cycles (80 ns).
      - Core reset of minimum width in mid-traffic.
+     - Not applicable to the RTL. It is a rule for the port resets, stated in
+       the specification and left to the top-level testbench.
 
 Decisions
 ---------
@@ -213,13 +259,14 @@ Decisions
   2^32-1 and seq 0 both use slot 0 at depth 5). This follows from the
   arithmetic and was not run in the models.
 * The position update carries ``{mode, generation, position}``. Mode 1
-  (acquire) is sent once per stop. Mode 2 (running) is sent at the start and
-  after each turn.
+  (acquire) is sent at the stop and whenever the acquiring release takes or
+  advances its position. Mode 2 (running) is sent at the start and after each
+  turn.
 * In acquisition the release takes its position from the first flag of its
   own generation. Flags behind that position are returned as late.
 * A late flag is one whose sequence number is up to ``QUEUE_DEPTH`` behind the
   position. No other flag outside the window can arrive when the rules above
-  hold, so the RTL should carry a simulation assertion for it.
+  hold, and ``release_link`` carries an assertion for it.
 * The demapper's window uses the last position that it received. The release
   is at most one payload ahead of it, so a packet can become late after
   acceptance but can never land beyond the release's window.

@@ -328,22 +328,30 @@ ruleset d: slot_t do
   end;
 end;
 
+-- An acquire report of the generation already known moves the window to the
+-- release's position and keeps the base; any other acquire report drops it.
 rule "demapper takes position"
   position_flight
 ==>
 begin
-  demapper_mode := position_mode;
-  demapper_generation := position_generation;
   if position_mode = running then
     demapper_base_valid := true;
     demapper_base := position_value;
+  elsif demapper_mode = acquire & position_generation = demapper_generation & demapper_base_valid then
+    if !isundefined(position_value) then
+      demapper_base := position_value;
+    end;
   else
     demapper_base_valid := false;
     undefine demapper_base;
     out_count := 0;
     undefine out_last;
+  end;
+  if position_mode = acquire then
     reacquire_pending := false;
   end;
+  demapper_mode := position_mode;
+  demapper_generation := position_generation;
   position_flight := false;
   undefine position_mode;
   undefine position_value;
@@ -368,6 +376,7 @@ ruleset d: slot_t do
       release_position_valid := true;
       release_position := s;
       release_owned[d] := true;
+      send_position();
     elsif distance(s, release_position) < DEPTH then
       release_owned[d] := true;
     elsif !RULE_LATE_RETURN then
