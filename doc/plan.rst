@@ -73,11 +73,21 @@ jitter      4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    {link[1:0], slot[2:0], 
 
 Macro i of a buffer holds bits 32i+31:32i of the 128-bit word. Port 0 only writes and port 1 only reads. Each buffer crosses its clock domains inside the macros, so no 128-bit word passes a flop FIFO.
 
-A slot belongs to one side at a time. The writer hands a slot over after its last word is written by toggling the slot's filled flag. The reader reads it only after the synchronized flag arrives and returns it by toggling the slot's freed flag. The slot metadata (sequence number, presentation time, payload index, flags) is held stable by the writer while the reader owns the slot and is qualified by the synchronized flag. The egress side keeps the metadata of its 16 slots in core flops.
+A slot belongs to one side at a time. The writer hands a slot over after its last word is written by toggling the slot's filled flag. The reader reads it only after the synchronized flag arrives and returns it by toggling the slot's freed flag after its last read. The slot metadata (sequence number, presentation time, payload index, flags) is held stable by the writer while the reader owns the slot and is qualified by the synchronized flag. The egress side keeps the metadata of its 16 slots in core flops.
 
-In the jitter buffer the slot of sequence number s is s mod ``QUEUE_DEPTH``, and each link uses ``QUEUE_DEPTH`` of its eight slots. The release's position is the sequence number it will play next. While the link runs, the demapper accepts a packet when (s - position) mod 2^32 < ``QUEUE_DEPTH`` and its slot is free. Reordered packets inside that window are thus put back in order. The slot of position - 1 is being played, so the buffer absorbs (``QUEUE_DEPTH`` - 1) payload times of delay variation. The order of the checks and the counters are given in the Peacock-RoE interface, section Receive stream.
+In the jitter buffer the slot of sequence number s is s mod ``QUEUE_DEPTH``, and each link uses ``QUEUE_DEPTH`` of its eight slots. ``QUEUE_DEPTH`` must be 4 or 8, because at any other depth the slot of a sequence number is not continuous across the wrap of the 32-bit sequence number. The release's position is the sequence number it will play next. While the link runs, the demapper accepts a packet when (s - position) mod 2^32 < ``QUEUE_DEPTH`` and its slot is free. Reordered packets inside that window are thus put back in order. The slot of position - 1 is being played, so the buffer absorbs (``QUEUE_DEPTH`` - 1) payload times of delay variation. The order of the checks and the counters are given in the Peacock-RoE interface, section Receive stream.
 
-While a release acquires, the demapper accepts the first valid packet into a free slot and takes that sequence number as its own base for the window until the release reports a position. While a link runs, four consecutive packets outside the window whose sequence numbers each follow the one before by 1 toggle the link's reacquire flag. The release then stops and acquires again, so a far end that has restarted its numbering is followed.
+The demapper presents the last word of a packet to the jitter buffer in cycle k and toggles the filled flag at the end of cycle k+1, the edge at which the macro writes that word from the wrapper's input register. A slot is busy on the write side from the accept decision until that toggle, so a second packet for the same slot, such as a duplicate sent back to back, is dropped. The release toggles the freed flag at the end of the cycle in which the read data of the last word stands in the wrapper's output register, three cycles after that read was presented. No slot is returned while a read of it is on its way, whether at the end of a payload, at a discard, at a stop or when the link is disabled.
+
+Each release holds a generation bit, which it toggles at every stop and when its link is disabled. The position update carries {mode[1:0], generation, position[31:0]}. The demapper writes the generation that it last received into the metadata of each packet it accepts, as it stood at the accept decision. The release returns every filled flag of another generation at once, without counting it as late, so a packet accepted before a stop can neither set the position nor be played after it. At a stop the release returns every slot it owns and drops its position.
+
+While a release acquires, the demapper accepts the first valid packet into a free slot and takes its sequence number as the base of its window. Only a packet accepted in the current generation sets the base, and only an update of a new generation drops it. Later acquire updates of the same generation move the window to the release's position, which the release takes from the first flag of its own generation and advances past each payload it discards. Flags behind that position are returned as late.
+
+While a link runs, four consecutive packets outside the window whose sequence numbers each follow the one before by 1 toggle the link's reacquire flag. A packet inside the window or an acquire update starts the count again, and the running updates, which come once per payload, do not. The demapper then sends no other reacquire until it receives an acquire update. The release stops on a reacquire only while it runs and ignores one that arrives while it acquires, so a far end that restarts its numbering causes exactly one stop.
+
+A stop for a phase error is taken only when the first pair of a payload is measured, four cycles after that pair is presented to the transmit back end. Apart from an Ethernet reset, which clears every flag in flight, a stop therefore follows a start, and a start needs a flag of the new generation, which the demapper completes only after every flag of the old one. Every filled, freed and reacquire toggle and every position update must arrive within one payload time (160 core cycles), which the synchronizers and the handshake meet by a wide margin. A flag of the current generation outside the window can then only be late, by at most ``QUEUE_DEPTH``, and the release carries an assertion for it.
+
+Every port reset must be held low for at least one cycle of each other clock, so that the far side of each crossing has gone idle before the near side leaves reset. The minimum width is 80 ns, two ``clk_reg`` cycles.
 
 Release pipeline
 ----------------
