@@ -142,6 +142,7 @@ module mapper
     end
 
     assign held.fill = 1'b0;
+    assign held.generation = 1'b0;
     assign slot_meta[s] = held;
   end
 
