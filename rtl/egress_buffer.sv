@@ -34,7 +34,6 @@ module egress_buffer
       read_address <= read_row;
     end
 
-    /* verilator lint_off PINCONNECTEMPTY */
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
       .clk0(clk_write),
       .csb0(write_select_n),
@@ -48,7 +47,6 @@ module egress_buffer
       .addr1(read_address),
       .dout1(macro_read_data)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // read data is valid after the falling edge, so it is taken at the next rising edge with no logic between
     always_ff @(posedge clk_read) begin
