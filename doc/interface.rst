@@ -69,12 +69,13 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 =========== ============================================== =============================================================
 reset       ports of the domain while in reset             effect on the running domains
 =========== ============================================== =============================================================
-core        ``phy_tx_valid`` low, ``phy_tx_data`` and      The transmit stream finishes a packet whose sop has been sent
-            ``phy_tx_trim`` zero, ``phy_rx_*`` ignored     and sends no further packet. Received packets are dropped and
-                                                           counted in ``DROP_SLOT``. Core registers read 0.
+core        ``phy_tx_valid`` low, ``phy_tx_data`` and      The transmit stream finishes the packet that it has started
+            ``phy_tx_trim`` zero, ``phy_rx_*`` ignored     to read and sends no further packet. Received packets are
+                                                           dropped and counted in ``DROP_SLOT``. Core registers read 0.
 eth         ``eth_tx_valid`` low, ``eth_rx_ready`` low,    Payloads are discarded while their sequence numbers advance.
-            ``ptp_time`` ignored                           Every release stops, counts a restart and acquires again once
-                                                           the Ethernet domain is back. Ethernet registers read 0.
+            ``ptp_time`` ignored                           Every release that holds a position stops and acquires again
+                                                           once the Ethernet domain is back, and a release that was
+                                                           running counts a restart. Ethernet registers read 0.
 reg         ``reg_ack`` low, ``reg_rdata`` zero            Traffic continues unchanged. An access in progress is lost,
                                                            though a write that reached its domain has taken effect.
 =========== ============================================== =============================================================
@@ -127,15 +128,15 @@ offset name                domain access reset       fields
 ====== =================== ====== ====== =========== ===================================================
 0x00   ``OFFSET_LO``       core   RW     0           31:0 low half of the presentation offset, staged
 0x04   ``OFFSET_HI``       core   RW     0           31:0 high half, a write commits both halves
-0x08   ``DPLL_CONTROL``    core   RW     see below   4:0 proportional shift, 12:8 integral shift,
+0x08   ``DPLL_CONTROL``    core   RW     0x0000_1208 4:0 proportional shift, 12:8 integral shift,
                                                      16 loop enable
-0x0C   ``DPLL_STATUS``     core   RO     0           15:0 trim word, 31:16 last phase error in ns
+0x0C   ``DPLL_STATUS``     core   RO     0           15:0 trim word, 31:16 last phase error in 1/16 ns
 0x10   ``RX_CODE_ERRORS``  core   RO     0           counter of received pairs with a line error
 0x14   ``RX_SYNC_LOSSES``  core   RO     0           counter of losses of hyperframe sync
 0x18   ``TX_PAYLOADS``     core   RO     0           counter of payloads written to the egress buffer
 0x1C   ``FILL_PAYLOADS``   core   RO     0           counter of fill payloads played
 0x20   ``LATE_PAYLOADS``   core   RO     0           counter of payloads returned as late
-0x24   ``RESTARTS``        core   RO     0           counter of release stops followed by acquisition
+0x24   ``RESTARTS``        core   RO     0           counter of stops of a running release
 0x28   ``RX_PAYLOADS``     eth    RO     0           counter of packets accepted into the jitter buffer
 0x2C   ``DROP_WINDOW``     eth    RO     0           counter of packets outside the acceptance window
 0x30   ``DROP_SLOT``       eth    RO     0           counter of packets for a busy slot or a disabled link
@@ -143,7 +144,7 @@ offset name                domain access reset       fields
 
 The presentation offset is a 64-bit unsigned count of nanoseconds. A write to ``OFFSET_LO`` only loads a staging register of the link. A write to ``OFFSET_HI`` loads the offset with the written high half and the staged low half in one core cycle. Both addresses read the committed offset, and the staging register can't be read. The staging register is cleared by the core reset.
 
-The loop enable of ``DPLL_CONTROL`` resets to 0. The reset values of the two shift fields are set by the implementation and given in the RTL package. ``DPLL_STATUS`` and the last phase error are signed two's complement.
+``DPLL_CONTROL`` resets to a proportional shift of 8, an integral shift of 18 and the loop disabled. Both fields of ``DPLL_STATUS`` are signed two's complement. The phase error is saturated at -32,768 and +32,767 (about ±2,048 ns), and both fields are defined in the Peacock-RoE specification, section DPLL. ``DPLL_STATUS`` reads 0 while the link is disabled.
 
 Transmit stream
 ---------------
@@ -153,14 +154,14 @@ The transmit stream (``eth_tx_*``) carries one 128-bit word per transfer. A word
 - Once ``eth_tx_valid`` is high, it stays high and ``eth_tx_data``, ``eth_tx_sop`` and ``eth_tx_eop`` stay unchanged until the word is transferred.
 - The block does not wait for ``eth_tx_ready`` before raising valid. The MAC may change ready in any cycle, and a low ready at an edge means the word was not taken.
 - ``eth_tx_sop`` marks word 0 and ``eth_tx_eop`` marks word 17 of a packet. Every packet has 18 words.
-- Valid may be low between packets. Inside a packet it may be low for a few cycles after the MAC has held ready low, so the MAC must accept gaps inside a frame.
+- Valid may be low between packets and between words of a packet, also while ready is held high, so the MAC must accept gaps inside a frame. With ready held high the block sends three words in every five cycles, and a packet occupies 30 cycles.
 
 Packets of one link leave in sequence number order. The order between packets of different links is free. When no slot is free at the end of a payload, that payload is discarded and its sequence number is still consumed, so the far end fills it. A single period of ready low of up to 3.0 us, starting from full four-link traffic, loses no payload.
 
 Receive stream
 --------------
 
-A word of the receive stream (``eth_rx_*``) is transferred at a rising edge of ``clk_eth`` at which ``eth_rx_valid`` and ``eth_rx_ready`` are both high. ``eth_rx_ready`` is high in every cycle outside the Ethernet reset, so the block takes a word in every cycle in which the MAC offers one. ``eth_rx_sop`` marks the first word of a packet and ``eth_rx_eop`` the last. ``eth_rx_empty`` (the number of unused bytes at the end of the last word) and ``eth_rx_error`` are read with ``eth_rx_eop``. Valid may be low inside a packet.
+A word of the receive stream (``eth_rx_*``) is transferred at a rising edge of ``clk_eth`` at which ``eth_rx_valid`` and ``eth_rx_ready`` are both high. ``eth_rx_ready`` is high in every cycle outside the Ethernet reset, so the block takes a word in every cycle in which the MAC offers one. ``eth_rx_sop`` marks the first word of a packet and ``eth_rx_eop`` the last. ``eth_rx_empty`` (the number of unused bytes at the end of the last word) is read with ``eth_rx_eop``, and ``eth_rx_error`` with every word. Valid may be low inside a packet.
 
 Each packet that ends with eop is counted in ``ETH_RX_PACKETS``. A word that arrives outside a packet (no sop seen since the last eop) is ignored. A sop inside an open packet ends the open packet, which is dropped and counted in ``ETH_DROP_HEADER``, and starts a new one.
 
@@ -170,17 +171,16 @@ A received packet is checked in the order below. It is counted by the first rule
 order rule                                                              outcome
 ===== ================================================================= ====================================
 1     EtherType other than 0xFC3D, subtype other than ``ROE_SUBTYPE``,  dropped, ``ETH_DROP_HEADER``
-      flow ID of 4 or above, or length field other than 256
+      flow ID of 4 or above, length field other than 256, payload
+      index of 32 or above, eop not on word 17, ``eth_rx_empty`` not 0
+      on word 17, or ``eth_rx_error`` on any word
 2     link n (the flow ID) disabled, or its core domain in reset        dropped, ``DROP_SLOT`` of link n
-3     link running and (sequence - position) mod 2^32 >=                dropped, ``DROP_WINDOW`` of link n
-      ``QUEUE_DEPTH``
+3     window set and (sequence - position) mod 2^32 >= ``QUEUE_DEPTH``  dropped, ``DROP_WINDOW`` of link n
 4     slot (sequence mod ``QUEUE_DEPTH``) not free                      dropped, ``DROP_SLOT`` of link n
-5     eop not on word 17, ``eth_rx_empty`` not 0 on word 17, or         dropped, ``ETH_DROP_HEADER``
-      ``eth_rx_error`` with eop
-6     otherwise                                                         accepted, ``RX_PAYLOADS`` of link n
+5     otherwise                                                         accepted, ``RX_PAYLOADS`` of link n
 ===== ================================================================= ====================================
 
-The MAC addresses of a received packet are not checked. The position is the sequence number that the link's release will play next. While the link acquires, the window is taken from the first packet that passes rules 1, 2, 4 and 5, and the window check of rule 3 uses that packet's sequence number until the release reports its own position. A duplicate of a packet that is still held fails rule 4, and a duplicate of a packet already played fails rule 3.
+The MAC addresses of a received packet are not checked. The position is the sequence number that the link's release will play next. The window is set while the link runs. While the link acquires, the window is set by the first packet accepted, and the window check of rule 3 uses that packet's sequence number until the release reports its own position. A duplicate of a packet that is still held fails rule 4, and a duplicate of a packet already played fails rule 3.
 
 While a link runs, four consecutive packets of that link that fail rule 3, with sequence numbers that each follow the one before by 1, make its release stop and acquire again. That stop is counted in ``RESTARTS``.
 
@@ -207,7 +207,7 @@ bytes  field        value on the transmit stream
 
 Payload byte 2k is the first byte of the k-th pair received on the link and byte 2k+1 its second. Payload index 0 starts with the byte of the hyperframe's K28.5 (0xBC). The fill flag is always 0 on the transmit stream. On the receive stream the flags are carried with the payload and do not change how it is played.
 
-The sequence number of a link starts at 0 after a core reset and after the link is enabled. It advances by one for each payload time of 160 core cycles, whether or not a packet is sent for it. No packets are sent while the link is out of hyperframe sync, while the Ethernet domain is in reset, or for a payload that finds no free egress slot.
+The sequence number of a link starts at 0 after a core reset and after the link is enabled. It advances by one for each payload received in hyperframe sync, whether or not a packet is sent for it, and by one for every 160 core cycles while the link is out of sync. No packets are sent while the link is out of hyperframe sync, while the Ethernet domain is in reset, or for a payload that finds no free egress slot.
 
 The presentation time is the core time (integer ns) captured with the payload's first pair plus the link's presentation offset, modulo 2^64. A payload whose first pair arrives while the core time is not yet valid is not sent.
 
@@ -218,9 +218,9 @@ Link n uses bits 20n+19:20n of ``phy_rx_data`` and ``phy_tx_data``, bit n of ``p
 
 The PHY raises ``phy_rx_valid`` in about four of five cycles (1228.8 Mb/s at 76.8 MHz). The block does not depend on where the idle cycle falls. The first symbol of a field decodes to the first byte of a pair.
 
-``phy_tx_valid`` is the word strobe of the link's NCO. It is high in four of five cycles at nominal rate and is low while the link's release is stopped or the link is disabled. ``phy_tx_trim`` is the frequency correction for the link's PHY synthesizer as a signed two's complement word. One step is 2^18 / (0.8 x 2^48), about 1.16 ppb of the nominal rate, so the full range is about ±38 ppm.
+``phy_tx_valid`` is the word strobe of the link's NCO. It is high in four of five cycles at nominal rate, so a payload of 128 pairs takes 160 cycles, and it is low while the link's release is stopped or acquiring and while the link is disabled. ``phy_tx_trim`` is the frequency correction for the link's PHY synthesizer as a signed two's complement word. One step is 2^20 / (0.8 x 2^48) of the nominal rate, about 0.0047 ppm, so +100 ppm reads about +21,475. The correction saturates at about ±152 ppm, which the 16 bits cover.
 
-When a link starts, the K28.5 of its first payload leaves ``phy_tx_data`` 4 core cycles after the core time reaches the payload's presentation time, to within one core cycle. For a link looped back through the Ethernet streams, it therefore leaves 6 core cycles plus the presentation offset after it entered ``phy_rx_data``. While the link runs, the difference from that time is the phase error reported in ``DPLL_STATUS``.
+The time stamp of a received K28.5 is the core time of the cycle that ends at the second rising edge after the K28.5 is loaded into the ``phy_rx_data`` input register. When a link starts, the K28.5 of its first payload is loaded into the ``phy_tx_data`` output register at the fourth rising edge after the end of the first cycle in which the core time is at or above the payload's presentation time, and stands on the port from the cycle after. For a link looped back through the Ethernet streams, the output register is therefore loaded 6 core cycles plus the presentation offset, to within one core cycle, after the input register. While the link runs, the difference from that time is the phase error reported in ``DPLL_STATUS``.
 
 PTP time
 --------

@@ -36,19 +36,19 @@ A K28.5 is captured as a time stamp 2 cycles after it is in the input register. 
 stage function
 ===== ===========================================================================
 C0    ``phy_rx_data`` input register
-C1    comma search over the current and previous valid 20 bits, stamp trigger in
-      the cycle the comma is complete, alignment registered
-C2    ``core_time`` captured into the pending stamp on the trigger
-C3    two aligned 10-bit symbols
-C4    8b/10b decode, running disparity checked across the pair
-C5    hyperframe position check, the pending stamp kept or discarded
+C1    comma search over the current and previous valid 20 bits, hyperframe sync
+      state, stamp trigger registered
+C2    ``core_time`` captured into ``rx_stamp`` on the trigger, barrel shift to
+      two aligned 10-bit symbols
+C3    8b/10b decode, running disparity checked across the pair, outputs
+      registered
 ===== ===========================================================================
 
-The trigger goes from the comma detector to the stamp register through no other logic. Every payload is stamped at C2 of its first pair, so payloads 1 to 31 of a hyperframe carry the core time at the same stage as payload 0.
+The stamp register is enabled by the trigger flop alone. The trigger is set at C1 for the word at each payload boundary of the hyperframe count (every 128 pairs from the K28.5) while the link verifies or holds sync. Every payload is therefore stamped at C2 of its first pair, and payloads 1 to 31 of a hyperframe carry the core time at the same stage as payload 0. A pair leaves C3 one valid word after the word that completes its first symbol.
 
-Hyperframe sync is declared on the second of two K28.5 that are at the same alignment and 4096 pairs apart. That K28.5 becomes byte 0 of payload index 0 and is marked as the first payload after sync (``rx_resync``). Sync is lost after four consecutive hyperframes without a K28.5 at the expected place. The implementation may also declare loss on a burst of code errors, with its threshold as an RTL parameter. After a loss, the comma search takes the next comma at any offset.
+Hyperframe sync is declared on a K28.5 found 4096 pairs after a first one at the same alignment. A comma at another place during that wait restarts the wait from it, and a missing K28.5 at the expected place returns the link to the search. The K28.5 that completes the sync becomes byte 0 of payload index 0 and is marked as the first payload after sync (``rx_resync``). Sync is lost after four consecutive hyperframes without a K28.5 at the expected place, or at the 16th code error within one hyperframe, counted from the expected place of the K28.5. After a loss, the comma search takes the next comma at any offset.
 
-While in sync the alignment is held. A comma at another bit offset is treated as a line error. It does not realign the link or trigger a stamp, and the pair it touches is counted as a code error. A pair is counted at most once in ``RX_CODE_ERRORS``, whether its fault is a code, disparity or comma error. Pairs are passed to the mapper only while the link is in sync.
+While in sync the alignment is held. A comma at another bit offset is treated as a line error. It does not realign the link or trigger a stamp, and the pair it touches is counted as a code error. A pair is counted at most once in ``RX_CODE_ERRORS``, whether its fault is a code, disparity or comma error. Pairs are passed to the mapper, and code errors are counted, only while the link is in sync.
 
 Mapper and egress stream
 ------------------------
@@ -59,7 +59,7 @@ The sequence number of a link is 32 bits. It starts at 0 after a core reset and 
 
 The four links take turns on the egress buffer's write port. A word of each link is held until the port takes it, so a link waits at most three cycles for its turn. The mapper uses egress slots 0 to 3 of each link in turn. It writes a payload only into a free slot and discards the payload when the next slot is still owned by the egress stream.
 
-The egress stream reads a full slot, prefixes the two header words and sends 18 words. Packets of one link are sent in sequence order, and the order between links is free. The output register and a two-entry skid buffer are enabled directly by the unregistered ``eth_tx_ready``, so a word is neither lost nor repeated when ready changes. Reads from the egress buffer are started only when the registered skid occupancy leaves room for every word that can still be in flight. The header fields of a packet are captured in Ethernet flops at its sop.
+The egress stream reads a full slot, prefixes the two header words and sends 18 words. Packets of one link are sent in sequence order, and the order between links is free. The output register and a two-entry skid buffer are enabled directly by the unregistered ``eth_tx_ready``, so a word is neither lost nor repeated when ready changes. A word is issued only while fewer than three words are in the three read stages and the output stage together, so the skid never overflows. Each word holds its place from the cycle after its issue until it leaves the output register. With ready held high the stream therefore sends three words in every five cycles, and a packet takes 30 Ethernet cycles including the cycle that captures its header fields. The header fields of a packet are captured in Ethernet flops before its first word.
 
 Memories and slot rules
 -----------------------
@@ -79,20 +79,20 @@ In the jitter buffer the slot of sequence number s is s mod ``QUEUE_DEPTH``, and
 
 The demapper presents the last word of a packet to the jitter buffer in cycle k and toggles the filled flag at the end of cycle k+1, the edge at which the macro writes that word from the wrapper's input register. A slot is busy on the write side from the accept decision until that toggle, so a second packet for the same slot, such as a duplicate sent back to back, is dropped. The release toggles the freed flag at the end of the cycle in which the read data of the last word stands in the wrapper's output register, three cycles after that read was presented. No slot is returned while a read of it is on its way, whether at the end of a payload, at a discard, at a stop or when the link is disabled.
 
-Each release holds a generation bit, which it toggles at every stop and when its link is disabled. The position update carries {mode[1:0], generation, position[31:0]}. The demapper writes the generation that it last received into the metadata of each packet it accepts, as it stood at the accept decision. The release returns every filled flag of another generation at once, without counting it as late, so a packet accepted before a stop can neither set the position nor be played after it. At a stop the release returns every slot it owns and drops its position.
+Each release holds a generation bit, which it toggles at every stop and when its link is disabled. The position update carries {mode[1:0], generation, position[31:0]}, 35 bits. The slot metadata of the jitter buffer carries the generation bit after the sequence number, presentation time, payload index and the fill and resync flags. The demapper writes the generation that it last received into the metadata of each packet it accepts, as it stood at the accept decision. The release returns every filled flag of another generation at once, without counting it as late, so a packet accepted before a stop can neither set the position nor be played after it. At a stop the release returns every slot it owns and drops its position.
 
 While a release acquires, the demapper accepts the first valid packet into a free slot and takes its sequence number as the base of its window. Only a packet accepted in the current generation sets the base, and only an update of a new generation drops it. Later acquire updates of the same generation move the window to the release's position, which the release takes from the first flag of its own generation and advances past each payload it discards. Flags behind that position are returned as late.
 
 While a link runs, four consecutive packets outside the window whose sequence numbers each follow the one before by 1 toggle the link's reacquire flag. A packet inside the window or an acquire update starts the count again, and the running updates, which come once per payload, do not. The demapper then sends no other reacquire until it receives an acquire update. The release stops on a reacquire only while it runs and ignores one that arrives while it acquires, so a far end that restarts its numbering causes exactly one stop.
 
-A stop for a phase error is taken only when the first pair of a payload is measured, four cycles after that pair is presented to the transmit back end. Apart from an Ethernet reset, which clears every flag in flight, a stop therefore follows a start, and a start needs a flag of the new generation, which the demapper completes only after every flag of the old one. Every filled, freed and reacquire toggle and every position update must arrive within one payload time (160 core cycles), which the synchronizers and the handshake meet by a wide margin. A flag of the current generation outside the window can then only be late, by at most ``QUEUE_DEPTH``, and the release carries an assertion for it.
+A stop for a phase error is taken only when the first pair of a payload is measured, in the fourth cycle after that pair is selected at T2. Apart from an Ethernet reset, which clears every flag in flight, a stop therefore follows a start, and a start needs a flag of the new generation, which the demapper completes only after every flag of the old one. Every filled, freed and reacquire toggle and every position update must arrive within one payload time (160 core cycles), which the synchronizers and the handshake meet by a wide margin. A flag of the current generation outside the window can then only be late, by at most ``QUEUE_DEPTH``, and the release carries an assertion for it.
 
 Every port reset must be held low for at least one cycle of each other clock, so that the far side of each crossing has gone idle before the near side leaves reset. The minimum width is 80 ns, two ``clk_reg`` cycles.
 
 Release pipeline
 ----------------
 
-The release keeps the next two words of its head payload prefetched, so a match never waits for the buffer. The match leads to the first word at the output register in 4 cycles. The limit is 7 cycles.
+The release keeps the next two words of its head payload prefetched, so a match never waits for the buffer. The match leads to the first word at the output register in 4 cycles. The compare result is registered at the end of T0 and the output register is loaded at the end of T4. The limit is 7 cycles.
 
 ===== ===========================================================================
 stage function
@@ -110,21 +110,29 @@ A release is stopped, acquiring or running. While stopped or acquiring, ``phy_tx
 
 Once running, the release walks the sequence numbers in order at the NCO's rate, one payload per 128 strobes (160 core cycles at nominal rate). A payload whose slot is empty at its turn is replaced by a fill payload of the same length, in which every pair is 0x00 0x00 except the K28.5 on byte 0 of payload index 0. Neither the time nor the hyperframe position moves. When a slot's filled flag arrives and its sequence number is behind the position, the slot is returned at once and counted as late. This keeps a packet that was finished after its turn from holding the slot of a later one.
 
-The release stops and acquires again when a phase error exceeds 1,042 ns (half a payload) in either sign, when the reacquire flag toggles, when the link is re-enabled and after an Ethernet reset. Each such stop is counted in ``RESTARTS``.
+The release stops and acquires again when a phase error exceeds the limit of the DPLL section in either sign, when the reacquire flag toggles while it runs, and when the Ethernet domain is reset. ``RESTARTS`` counts every stop taken while the release runs, so a reset of the Ethernet domain counts only for a running release. A release that is held by a link disable clears its state without a stop and is not counted, and after the enable it starts with acquisition and a match.
 
 DPLL
 ----
 
-The phase error of a payload is the core time in the cycle its first word enters the output register, minus its presentation time, minus the release latency (4 x 13.0208 ns), minus the reference. At a start the residual of the match (0 to 13 ns) becomes the reference, so a start causes no step of the trim word. The error is an integer of nanoseconds saturated to 16 bits signed.
+The phase error of a payload is the core time in the cycle its first pair is loaded into the output register (T4), minus its presentation time, minus the release latency (4 x 13.0208 ns). It is a signed 16-bit count of 1/16 ns, saturated, and it is reported in ``DPLL_STATUS``. The phase error is measured once for each payload read from the buffer, and not for fill payloads. It is cleared when the link is disabled and otherwise kept until the next measurement.
 
-The loop filter updates the 48-bit frequency word once per payload in a pipeline of registered stages. With e the phase error, P = e x 2^kp and the integral I is increased by e x 2^ki, where kp and ki are the shift fields of ``DPLL_CONTROL``. The word is ``NCO_NOMINAL`` (0.8 x 2^48) plus P plus I, limited to within 2^33 of nominal. With the loop disabled, I is held at 0 and the word is nominal. The per-cycle loop is only the 48-bit NCO accumulator, the held word and the phase-reset mux. The NCO's carry is the transmit strobe. The trim word is (word - ``NCO_NOMINAL``) shifted right by 18, which uses the full 16 bits at the limit.
+An error beyond 16,672 units (1,042 ns, half a payload) in either sign stops a running release, and that measurement does not update the loop. At a start the residual of the match (0 to 13 ns) becomes the reference. The loop error e of every later measurement is the phase error minus that reference, saturated to 16 bits, and the first measurement after a start updates the loop with e = 0.
 
-A proportional shift of 31 gives a loop gain near 1/50 per payload (2^31 x 2,083 ns / (0.8 x 2^48)), which settles in about 100 us. The reset gains are chosen by the implementation in that region.
+The loop filter updates the 48-bit frequency word once per payload in a pipeline of registered stages. The proportional term P is e x 2^(32 - kp), and the integral I is increased by e x 2^(32 - ki), both in units of the word, where kp and ki are the shift fields of ``DPLL_CONTROL``. The offset from nominal is I plus P, held in units of 2^12 of the word, and both I and the offset are saturated at ±2^35 of the word. The word is ``NCO_NOMINAL`` (0.8 x 2^48) plus the offset. The integral is kept across a stop and a new start. With the loop disabled or the link held, I and the offset are 0 and the word is nominal. The per-cycle loop is only the 48-bit NCO accumulator, the held word and the phase-reset mux. The NCO's carry is the transmit strobe.
+
+The trim word is the offset shifted right by 20 bits of the word, and its scale is given in the Peacock-RoE interface, section PHY ports. The trim word keeps its value while the release is stopped or acquiring.
+
+The reset gains are a proportional shift of 8 and an integral shift of 18. A proportional shift of kp gives a loop gain of about 0.64 x 2^-kp per payload, which is about 1/400 at the reset value.
 
 Core time base
 --------------
 
-``ptp_time`` is registered in every ``clk_eth`` cycle. Every 64 core cycles a toggle handshake carries a held snapshot into the core domain. ``core_time`` is 80 bits in 64.16 fixed point and advances by ``CORE_PERIOD_FIXED`` (13.0208 ns) per core cycle. It is loaded from the snapshot plus the known handshake delay after a core or Ethernet reset and whenever the error against a snapshot exceeds 100 ns. Smaller errors are slewed by adjusting the increment until the next snapshot. Until the first load, ``time_valid`` is low, no stamp is taken and no match is made. Snapshots are ignored while the Ethernet domain is in reset and for the synchronizer latency after it. The error bound is given in the Peacock-RoE interface, section PTP time.
+``ptp_time`` is registered in every ``clk_eth`` cycle. Every 64 core cycles a toggle handshake carries a held snapshot into the core domain. ``core_time`` is 80 bits in 64.16 fixed point and advances by ``CORE_PERIOD_FIXED`` (853,333 / 2^16, 13.0208 ns) per core cycle. The value in a cycle stands for the time at the rising edge that ends it.
+
+A snapshot is aged by one Ethernet cycle in the input register (12.8 ns), the phase between the clocks (0 to 13.0 ns, 6.5 ns on average), two synchronizer stages (26.0 ns) and the register behind them (13.0 ns). The handshake delay added to each snapshot is the mean of these, 59 ns, so a snapshot is within about ±7 ns of the true time, or one core cycle more when the first synchronizer stage resolves late.
+
+The core time is loaded from the snapshot plus the handshake delay after a core reset, after an Ethernet reset and whenever the error against a snapshot is above 100 ns. A smaller error is slewed by adding 1/256 of it to the increment in every cycle until the next snapshot, which removes a quarter of the error per 64 cycles. Until the first load, ``time_valid`` is low, and the mapper sends no payload and the release makes no match. ``time_valid`` stays high through an Ethernet reset, while the core time keeps counting. Snapshots are ignored while the Ethernet domain is in reset and for 8 core cycles after its view returns. The error bound is given in the Peacock-RoE interface, section PTP time.
 
 Crossings
 ---------
@@ -135,8 +143,8 @@ crossing                        from, to        scheme       rule
 egress slot filled, freed       core, eth       synchronizer one toggle per slot, metadata held by the owner
 jitter slot filled, freed       eth, core       synchronizer one toggle per slot, metadata held by the owner
 egress and jitter metadata      core, eth       qualified    stable while the reader owns the slot
-release position                core, eth       qualified    handshake of {mode[1:0], position[31:0]}, the newest
-                                                             value sent when the handshake is free
+release position                core, eth       qualified    handshake of {mode[1:0], generation, position[31:0]},
+                                                             the newest value sent when the handshake is free
 reacquire                       eth, core       synchronizer one toggle per link
 time snapshot                   eth, core       qualified    handshake every 64 core cycles
 register request, response      reg, core/eth   qualified    handshake of {write, address[11:2], wdata}, 32-bit
@@ -152,7 +160,7 @@ Reset of one domain
 
 Each domain can be reset alone. The port behaviour is given in the Peacock-RoE interface, section Clocks and resets.
 
-A core reset clears the receive front ends, the mapper, the releases, the transmit back ends, the core time and the core registers. A packet whose sop has been sent on the egress stream is finished from the egress buffer and the header fields held in Ethernet flops. The mapper does not write that slot until the packet's eop is accepted. Packets not yet started are dropped. The demapper treats every link as disabled while its core view is low and returns all jitter slots to free.
+A core reset clears the receive front ends, the mapper, the releases, the transmit back ends, the core time and the core registers. A packet that the egress stream has started to read is finished from the egress buffer and the header fields held in Ethernet flops. The mapper does not write that slot until the packet's eop is accepted. Packets not yet started are dropped. The demapper treats every link as disabled while its core view is low and returns all jitter slots to free.
 
 An Ethernet reset clears the demapper, the egress stream and the Ethernet registers, and cuts any packet in progress on either stream. The mapper sees its peer in reset, frees every egress slot and discards payloads while their sequence numbers advance. Each release stops, because the slots it holds are no longer owned by a running writer, and acquires again once the Ethernet domain is back. The core time keeps counting and is loaded again after the reset.
 
@@ -238,12 +246,13 @@ payload time                      128 pairs at 4 of 5 cycles = 160 core cycles =
 hyperframe                        32 payloads = 4096 pairs = 66.7 us
 jitter buffer rows                4 links x 8 slots x 16 words = 512
 egress buffer rows                4 links x 4 slots x 16 words = 256
-delay variation absorbed          (``QUEUE_DEPTH`` - 1) x 2.083 us, 14.6 us at depth 8
+delay variation absorbed          (``QUEUE_DEPTH`` - 1) x 2.083 us = 6.25 us at depth 4
 packet rate                       4 links / 2.083 us = 1.92 million packets per second
 egress stream load                1.92 M x 18 words x 128 bits = 4.42 Gb/s, 44 % of 10 Gb/s
+egress stream occupancy           1.92 M x 30 cycles x 12.8 ns = 74 % of ``clk_eth`` cycles
 ================================= =========================================================
 
-Each egress slot is written in one payload time and sent in 18 Ethernet cycles. With one slot being written and three full, a link can wait three payload times for the stream. Four links finishing together wait at most 72 cycles (0.92 us) for the last of their packets, and the rest covers the ready-low period given in the Peacock-RoE interface.
+Each egress slot is written in one payload time and sent in 30 Ethernet cycles. With one slot being written and three full, a packet can wait three payload times (6.25 us) for the stream. Four links finishing together wait at most 120 cycles (1.54 us) for the last of their packets, with one more packet (0.38 us) when a packet is in progress. The remaining 4.2 us, after the flag crossings, covers the ready-low period given in the Peacock-RoE interface.
 
 The SRAM read path gets half a cycle, because the macros give ``dout1`` after the falling edge of their clock. The Liberty is typical only (1.8 V, 25 C) and gives 0.38 to 0.53 ns from the falling edge, derated by 10 % to 0.58 ns. On ``clk_core`` that leaves 6.51 - 0.58 - 0.40 (uncertainty) - 0.3 (setup) - 0.1 (wire) = 5.1 ns, and on ``clk_eth`` 5.0 ns. The macros at the slow corner may be two to three times slower than the typical figure, which would still leave about 4 ns. This figure is an estimate because it rests on the typical-only model.
 
@@ -329,7 +338,7 @@ port                     dir   width     meaning
 ``eth_rx_*``             in    as ports  input registers inside
 ``eth_core_up``          in    1         core view
 ``slot_freed_toggle``    in    4 x 8     from the releases, synchronized inside
-``position``             in    4 x 34    {mode, position} per link through a handshake
+``position``             in    4 x 35    {mode, generation, position} per link through a handshake
 ``eth_rx_ready``         out   1         register, high outside reset
 jitter write port        out             ``write_enable``, ``write_row``, ``write_data``
 ``slot_filled_toggle``   out   4 x 8     per slot
@@ -354,7 +363,7 @@ port                     dir   width meaning
 ``ki_shift``             in    5     integral shift
 ``loop_enable``          in    1     DPLL loop on
 ``slot_freed_toggle``    out   8     per slot
-``position``             out   34    {mode, position}, handshake source
+``position``             out   35    {mode, generation, position}, handshake source
 ``read_request``         out   1     to ``jitter_reader``
 ``read_row``             out   7     {slot, word}, data 3 cycles later with the link id
 ``tx_strobe``            out   1     NCO carry
