@@ -347,9 +347,22 @@ class Release:
 NCO_BITS = 48
 NCO_NOMINAL = 0xCCCCCCCCCCCD
 CORE_PERIOD_NS = 1e9 / 76.8e6
+# 13.0208333 ns in 64.16
+CORE_PERIOD_FIXED = 853333
+TIME_FRACTION_BITS = 16
 RELEASE_LATENCY = 4
 RESYNC_LIMIT_NS = 1042
-TRIM_SHIFT = 16
+
+# phase error in units of 1/16 ns
+PHASE_UNITS_PER_NS = 16
+RESYNC_LIMIT = RESYNC_LIMIT_NS * PHASE_UNITS_PER_NS
+
+# frequency offset in units of 2^12 of the word, trim word from offset bits 23:8
+OFFSET_UNIT_SHIFT = 12
+OFFSET_BITS = 24
+TRIM_SHIFT = 20
+PROPORTIONAL_RESET = 8
+INTEGRAL_RESET = 18
 
 
 def saturate(value, bits):
@@ -357,23 +370,36 @@ def saturate(value, bits):
     return max(-top - 1, min(top, value))
 
 
-def phase_error(core_time_ns, presentation_time_ns):
-    """Integer ns, saturated to 16 bits; positive when the output is late."""
-    error = core_time_ns - presentation_time_ns - round(RELEASE_LATENCY * CORE_PERIOD_NS)
-    return saturate(error, 16)
+def phase_error(core_time, presentation_time_ns):
+    """core_time in 64.16 ns; 1/16 ns, saturated to 16 bits, positive when the output is late."""
+    latency = RELEASE_LATENCY * CORE_PERIOD_FIXED
+    error = core_time - (presentation_time_ns << TIME_FRACTION_BITS) - latency
+    return saturate(error >> (TIME_FRACTION_BITS - 4), 16)
+
+
+def beyond_limit(error):
+    return error > RESYNC_LIMIT or error < -RESYNC_LIMIT
 
 
 class Dpll:
-    def __init__(self, kp_shift=6, ki_shift=12):
+    def __init__(self, kp_shift=PROPORTIONAL_RESET, ki_shift=INTEGRAL_RESET, loop_enable=True):
         self.kp_shift = kp_shift
         self.ki_shift = ki_shift
+        self.loop_enable = loop_enable
         self.accumulator = 0
         self.integral = 0
-        self.word = NCO_NOMINAL
+        self.offset = 0
         self.reference = 0
+        self.reference_pending = False
 
-    def reset_phase(self):
+    @property
+    def word(self):
+        return NCO_NOMINAL + (self.offset << OFFSET_UNIT_SHIFT)
+
+    def start(self):
+        """NCO phase reset; the next measurement becomes the reference."""
         self.accumulator = 0
+        self.reference_pending = True
 
     def step(self):
         """One core cycle; the carry is the word strobe."""
@@ -381,13 +407,26 @@ class Dpll:
         self.accumulator = total % 2**NCO_BITS
         return total >> NCO_BITS
 
+    def _term(self, error, shift):
+        return saturate((error << 20) >> shift, OFFSET_BITS)
+
     def update(self, error):
-        """Once per payload, with the error minus the start reference."""
-        error -= self.reference
-        self.integral += error << (NCO_BITS - 16) >> self.ki_shift
-        proportional = error << (NCO_BITS - 16) >> self.kp_shift
-        self.word = NCO_NOMINAL + proportional + self.integral
-        self.word = max(0, min(2**NCO_BITS - 1, self.word))
+        """Once per payload with its phase error; False when the error is beyond the limit."""
+        if self.reference_pending:
+            self.reference = error
+            self.reference_pending = False
+            loop_error = 0
+        else:
+            loop_error = saturate(error - self.reference, 16)
+        if beyond_limit(error):
+            return False
+        if not self.loop_enable:
+            self.integral = 0
+            self.offset = 0
+            return True
+        self.integral = saturate(self.integral + self._term(loop_error, self.ki_shift), OFFSET_BITS)
+        self.offset = saturate(self.integral + self._term(loop_error, self.kp_shift), OFFSET_BITS)
+        return True
 
     def trim(self):
-        return saturate((self.word - NCO_NOMINAL) >> TRIM_SHIFT, 16)
+        return self.offset >> (TRIM_SHIFT - OFFSET_UNIT_SHIFT)

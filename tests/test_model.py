@@ -249,11 +249,87 @@ def test_dpll_direction_and_trim():
     dpll.update(-100)
     assert dpll.trim() < 0
     dpll = pm.Dpll(kp_shift=0, ki_shift=0)
-    dpll.update(30000)
+    dpll.update(16000)
     assert dpll.trim() == 32767
 
 
+def test_dpll_reset_gains():
+    dpll = pm.Dpll()
+    assert (dpll.kp_shift, dpll.ki_shift) == (8, 18)
+    control = dpll.ki_shift << 8 | dpll.kp_shift
+    assert control == 0x1208
+
+
+def test_error_weight():
+    dpll = pm.Dpll(kp_shift=20, ki_shift=31)
+    dpll.update(5)
+    assert dpll.word - pm.NCO_NOMINAL == 5 * 2**(32 - 20)
+    dpll = pm.Dpll(kp_shift=31, ki_shift=18)
+    dpll.update(3)
+    assert dpll.integral == 3 * 2**(32 - 18) >> 12
+
+
+def test_trim_scale():
+    dpll = pm.Dpll()
+    dpll.offset = round(100e-6 * pm.NCO_NOMINAL) >> 12
+    assert abs(dpll.trim() - 21475) <= 1
+    step_ppm = 2**pm.TRIM_SHIFT / pm.NCO_NOMINAL * 1e6
+    assert 0.0046 < step_ppm < 0.0047
+
+
+def test_offset_saturates():
+    dpll = pm.Dpll(kp_shift=0, ki_shift=0)
+    for _ in range(3):
+        dpll.update(16000)
+    assert dpll.offset == 2**23 - 1
+    ppm = (dpll.word - pm.NCO_NOMINAL) / pm.NCO_NOMINAL * 1e6
+    assert 152 < ppm < 153
+    assert dpll.trim() == 32767
+
+
+def test_start_reference_and_integral_kept():
+    dpll = pm.Dpll(kp_shift=10, ki_shift=16)
+    for _ in range(4):
+        dpll.update(200)
+    integral = dpll.integral
+    assert integral > 0 and dpll.offset > integral
+    dpll.start()
+    dpll.update(150)
+    assert dpll.reference == 150
+    assert dpll.integral == integral and dpll.offset == integral
+    dpll.update(150)
+    assert dpll.offset == integral
+    dpll.update(166)
+    assert dpll.offset > dpll.integral > integral
+
+
+def test_update_skipped_beyond_limit():
+    dpll = pm.Dpll(kp_shift=10, ki_shift=16)
+    assert pm.RESYNC_LIMIT == 16672
+    assert not dpll.update(pm.RESYNC_LIMIT + 1)
+    assert dpll.offset == 0 and dpll.integral == 0
+    assert not dpll.update(-pm.RESYNC_LIMIT - 1)
+    assert dpll.update(pm.RESYNC_LIMIT)
+    assert dpll.offset > 0
+
+
 def test_phase_error():
-    assert pm.phase_error(10052, 10000) == 0
-    assert pm.phase_error(10000 + 52 + 1043, 10000) > pm.RESYNC_LIMIT_NS
-    assert pm.phase_error(10**9, 0) == 32767
+    presentation = 10000
+    on_time = (presentation << 16) + 4 * pm.CORE_PERIOD_FIXED
+    assert pm.phase_error(on_time, presentation) == 0
+    assert pm.phase_error(on_time + (1 << 12), presentation) == 1
+    assert pm.phase_error(on_time - 1, presentation) == -1
+    assert pm.phase_error(on_time + (1043 << 16), presentation) == 1043 * 16
+    assert pm.beyond_limit(pm.phase_error(on_time + (1043 << 16), presentation))
+    assert not pm.beyond_limit(pm.phase_error(on_time + (1042 << 16), presentation))
+    assert pm.phase_error(10**9 << 16, 0) == 32767
+    assert pm.phase_error(0, 10**9) == -32768
+
+
+def test_release_latency():
+    presentation = 5000
+    residual = 7 << 16
+    core_time_at_match = (presentation << 16) + residual
+    at_output = core_time_at_match + pm.RELEASE_LATENCY * pm.CORE_PERIOD_FIXED
+    assert pm.RELEASE_LATENCY == 4
+    assert pm.phase_error(at_output, presentation) == 7 * 16
