@@ -114,9 +114,13 @@ module reg_port (
   logic eth_reply_valid;
   logic starting;
 
-  assign starting = (state == IDLE) && request && !reg_ack;
-  assign core_send = starting && (target == TARGET_CORE) && reg_core_up && !core_busy;
-  assign eth_send = starting && (target == TARGET_ETH) && reg_eth_up && !eth_busy;
+  // an access waits while the previous hand-off to its domain is still being acknowledged
+  logic crossing_busy;
+
+  assign crossing_busy = ((target == TARGET_CORE) && reg_core_up && core_busy) || ((target == TARGET_ETH) && reg_eth_up && eth_busy);
+  assign starting = (state == IDLE) && request && !reg_ack && !crossing_busy;
+  assign core_send = starting && (target == TARGET_CORE) && reg_core_up;
+  assign eth_send = starting && (target == TARGET_ETH) && reg_eth_up;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
