@@ -23,7 +23,8 @@ KIT_FILES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_FILES += $(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef) $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
-TECH_OUT := $(TECH_DIR)/tech.tcl $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
+KIT_FILES += $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(corner).calibre)
+TECH_OUT := $(TECH_DIR)/tech.tcl $(TECH_DIR)/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 STAMP := python3 flow/stamp.py
 
@@ -90,6 +91,8 @@ $(STAMPS)/route: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/global_route.def flow/setup.tcl flow/route.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/route.odb: $(STAMPS)/route
 	INPUT_DB=$(BUILD)/global_route.odb ROUTE_STEP=detailed $(ROUTER) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+	INPUT_DB=$(BUILD)/route.odb ROUTE_STEP=extract $(PNR) flow/route.tcl > $(LOGS)/route_extract.log 2>&1 || (tail -20 $(LOGS)/route_extract.log; exit 1)
+	INPUT_DB=$(BUILD)/route.odb ROUTE_STEP=repair $(ROUTER) flow/route.tcl > $(LOGS)/route_repair.log 2>&1 || (tail -20 $(LOGS)/route_repair.log; exit 1)
 
 # fill, supplies and the final database
 final: $(BUILD)/final.odb
@@ -118,10 +121,10 @@ views: $(BUILD)/final.odb
 	done
 	@ls $(BUILD)/views
 
-# whole sign-off on the routed layout, one run at a time
+# whole sign-off on the routed layout, one run at a time (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: gds views
 	@mkdir -p $(LOGS)
-	signoff run signoff/peacock.toml -D build=$(BUILD) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
+	signoff run signoff/peacock.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
 
 # the placed design timed in scan shift
 timing-shift: $(BUILD)/place.odb

@@ -33,10 +33,19 @@ foreach macro [$block getInsts] {
 
 # clock trees
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
-clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) -max_skew 0.2 \
+# the slew aim at the slow corner keeps the register clock pins well inside sign-off's 150 ps at the typical one,
+# which the first tree met by less than 1 ps
+clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) -max_skew 0.2 -max_slew 0.16 \
   -sink_clustering_size 20 -sink_clustering_max_diameter 60
+# each macro clock pin gets a buffer of its own, since its load on the shared leaf gave that leaf the slowest
+# clock edges of the block
+set index 0
 foreach {clock_term register} $macro_clocks {
   $clock_term connect [[$register findITerm CLK] getNet]
+  set pin [[$clock_term getInst] getName]/[[$clock_term getMTerm] getName]
+  insert_buffer -load_pins [list $pin] -buffer_cell [lindex $tech(clock_buffers) 1] \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+  incr index
 }
 
 # gated clocks with no buffer

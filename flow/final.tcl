@@ -15,7 +15,12 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog -remove_cells $tech(fill_cells) $out_dir/final.v
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# timing on extracted wires, maximum rc at the slow corner and minimum at the fast one
+extract_parasitics -ext_model_file $tech(rc_max)
+write_spef $out_dir/final_slow.spef
+extract_parasitics -ext_model_file $tech(rc_min)
+write_spef $out_dir/final_fast.spef
+read_spef -corner slow $out_dir/final_slow.spef
+read_spef -corner fast $out_dir/final_fast.spef
 set stage final
 source [file join [file dirname [info script]] report.tcl]

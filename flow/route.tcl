@@ -14,6 +14,7 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment met3 0.20
   set_global_routing_layer_adjustment met4 0.10
   set_routing_layers -signal $signal_layers -clock $signal_layers
+
   global_route -congestion_report_file $out_dir/reports/global_route_congestion.rpt -verbose
 
   # antennas, including the macro inputs of the run-time views
@@ -27,7 +28,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   apply_stage_margin clock_tree
   apply_sram_margin clock_tree
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup
   repair_timing -hold -hold_margin 0.1
   remove_stage_margin
@@ -41,8 +42,43 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   set stage global_route
   source [file join [file dirname [info script]] report.tcl]
-} else {
+} elseif {$step eq "detailed"} {
   # detailed routing
+  detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  write_db $out_dir/route.odb
+  write_def $out_dir/route.def
+} elseif {$step eq "extract"} {
+  # parasitics of the routed wires
+  # extraction drops the router's patches from the database in memory, so it runs in a session of its own, and the
+  # repair reads its files.
+  extract_parasitics -ext_model_file $tech(rc_max)
+  write_spef $out_dir/route_slow.spef
+  extract_parasitics -ext_model_file $tech(rc_min)
+  write_spef $out_dir/route_fast.spef
+} else {
+  # repair on extracted wires
+  # the detailed router takes some nets through the crowded channels between macros on detours of 2 to 3 mm, which
+  # no estimate before routing sees, so slew and capacitance are repaired once more on the extracted wires, and the
+  # touched nets are routed again.
+  read_spef -corner slow $out_dir/route_slow.spef
+  read_spef -corner fast $out_dir/route_fast.spef
+  set block [ord::get_db_block]
+  set routed_cells [$block getInsts]
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 30
+  foreach inst $routed_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
+  detailed_placement
+  foreach inst $routed_cells {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
   detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   write_db $out_dir/route.odb
   write_def $out_dir/route.def

@@ -34,8 +34,6 @@ def main():
     config = options.lefdef_config
     config.lef_files = [str(Path(lef).resolve()) for lef in args.lef]
     config.read_lef_with_def = False
-    config.macro_layout_files = [str(Path(gds).resolve()) for gds in args.cells]
-    config.macro_resolution_mode = 0
 
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -43,15 +41,25 @@ def main():
     if top is None or top.name != "peacock":
         print("stream_gds: the DEF has no single top cell named peacock", file=sys.stderr)
         return 1
+    used = {layout.cell(index).name for index in top.called_cells()}
 
-    # cells without a layout of their own would stream as their LEF outline
-    missing = []
-    for cell in layout.each_cell():
-        if cell.cell_index() == top.cell_index():
-            continue
-        if cell.is_ghost_cell() or cell.is_empty():
-            missing.append(cell.name)
-    missing = [name for name in missing if not name.startswith("VIA_")]
+    # each cell's own layout replaces its LEF view. the two macros share a few leaf cells of the same content,
+    # which the later file overwrites.
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    replaced = set()
+    for gds in args.cells:
+        source = db.Layout()
+        source.read(gds)
+        replaced |= {cell.name for cell in source.each_cell()} & used
+        layout.read(gds, merge)
+
+    # library cells that the design does not use
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            layout.prune_cell(cell.cell_index(), -1)
+
+    missing = sorted(name for name in used if name not in replaced and not name.startswith("VIA_"))
     if missing:
         print(f"stream_gds: no layout for {len(missing)} cells, such as {missing[:5]}", file=sys.stderr)
         return 1
@@ -75,7 +83,7 @@ def main():
         return 1
 
     layout.write(args.out)
-    print(f"stream_gds: {args.out}, {layout.cells()} cells, {vias} via cells, {copied} pin shapes copied to drawing")
+    print(f"stream_gds: {args.out}, {len(list(layout.each_cell()))} cells, {vias} via cells, {copied} pin shapes copied to drawing")
     return 0
 
 

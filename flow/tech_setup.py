@@ -20,6 +20,8 @@ POWER_LAYERS = ["met1", "met4", "met5"]
 # pins whose 0.04 ns transition limit no cell meets; the SDC bounds them instead
 SRAM_FAST_PINS = ("addr0", "addr1", "wmask0")
 SRAM_INPUT_ANTENNA = "ANTENNAGATEAREA 0.06 ;"
+RC_RULES = {"max": "rules.openrcx.sky130A.max.calibre", "nom": "rules.openrcx.sky130A.nom.calibre",
+            "min": "rules.openrcx.sky130A.min.calibre"}
 
 
 class SetupError(Exception):
@@ -119,6 +121,23 @@ def add_sram_antenna(text, name):
     return text
 
 
+# the kit's diode cells state a gate area on their pin, so a layout tool counts each diode as a gate and divides
+# a net's metal over it. sign-off's antenna check reads no such area, and the run-time copy drops it.
+def strip_diode_gate_area(text):
+    count = 0
+
+    def strip(match):
+        nonlocal count
+        body, removed = re.subn(r"^\s*ANTENNAGATEAREA [\d.]+ ;\n", "", match.group(0), flags=re.M)
+        count += removed
+        return body
+
+    text = re.sub(r"^MACRO (\S+)\n\s*CLASS CORE ANTENNACELL ;.*?^END \1\n", strip, text, flags=re.M | re.S)
+    if count == 0:
+        raise SetupError("no gate area found on the diode cells")
+    return text, count
+
+
 def tcl_list(items):
     return "{" + " ".join(items) + "}"
 
@@ -138,11 +157,13 @@ def main():
     (out / "sram").mkdir(parents=True, exist_ok=True)
 
     tech_lef = need(cell_dir / "techlef" / f"{LIBRARY}__nom.tlef")
-    cell_lef = need(cell_dir / "lef" / f"{LIBRARY}.lef")
+    kit_cell_lef = need(cell_dir / "lef" / f"{LIBRARY}.lef")
+    rc_dir = Path(args.pdk_root) / "sky130A" / "libs.tech" / "openlane"
+    rc_rules = {corner: need(rc_dir / name) for corner, name in RC_RULES.items()}
     libs = {role: need(cell_dir / "lib" / f"{LIBRARY}__{corner}.lib") for role, corner in CORNERS.items()}
 
     cells = liberty_cells(libs["slow"].read_text())
-    macros = lef_macros(cell_lef.read_text())
+    macros = lef_macros(kit_cell_lef.read_text())
     dont_use = classify(cells, macros)
 
     taps = [m for m, kind in macros.items() if kind[1:] == ["WELLTAP"] and m.endswith("tapvpwrvgnd_1")]
@@ -183,6 +204,11 @@ def main():
         sram_libs.append(str(lib_out.resolve()))
         sram_lefs.append(str(lef_out.resolve()))
 
+    cell_lef = out / kit_cell_lef.name
+    cell_text, diode_pins = strip_diode_gate_area(kit_cell_lef.read_text())
+    cell_lef.write_text(cell_text)
+    cell_lef = cell_lef.resolve()
+
     with open(out / "dont_use.txt", "w") as handle:
         for name in sorted(dont_use):
             handle.write(f"{name}  # {dont_use[name]}\n")
@@ -195,6 +221,7 @@ def main():
         f"set tech(sram_lib) {tcl_list(sram_libs)}",
     ]
     lines += [f"set tech(lib_{role}) {path}" for role, path in libs.items()]
+    lines += [f"set tech(rc_{corner}) {path}" for corner, path in rc_rules.items()]
     lines += [
         f"set tech(dont_use) {tcl_list(sorted(dont_use))}",
         f"set tech(scan_cells) {tcl_list(scan_cells)}",
@@ -214,7 +241,7 @@ def main():
     ]
     (out / "tech.tcl").write_text("\n".join(lines) + "\n")
     print(f"tech set-up in {out}: {len(dont_use)} cells barred, {len(scan_pairs)} scan pairs, "
-          f"{len(sram_libs)} SRAM views")
+          f"{len(sram_libs)} SRAM views, gate area taken off {diode_pins} diode pins")
 
 
 if __name__ == "__main__":

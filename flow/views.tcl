@@ -7,7 +7,8 @@ read_sdc $::env(SDC)
 # one corner in each session, so that no view takes another corner's clock to output
 set view_dir $out_dir/views
 file mkdir $view_dir
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+array set rules {slow rc_max typical rc_nom fast rc_min}
+extract_parasitics -ext_model_file $tech($rules($corner))
 write_spef $view_dir/peacock_$corner.spef
 write_timing_model -corner $corner -library_name peacock_$corner $view_dir/peacock_$corner.lib
 
