@@ -114,12 +114,12 @@ figure                       definition                                         
                              edge that loads the first word into the output register
 ============================ =========================================================================== =====
 
-The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The release latency is counted with the core time error taken from the last time stamp. That estimate is uncertain by the 1 ns truncation of a stamp, so a match within 1 ns of a cycle boundary is left out of the equality check and counted in the run's note.
+The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The release latency is counted from the first payload of each start: the cycles from its arrival to its first word, less its own stamp latency, less the ceil(offset / period) cycles that the core time needs to reach the presentation time. Where offset / period lies within 8 % of a whole number, or a time step falls between stamp and match, the event is left out of the equality check and counted in the run's note.
 
 Results
 -------
 
-The runs below were made on the RTL and bench as committed at the time of writing. Every run gave the same verdict with the kit's model of the clock gate cell and with a behavioural latch in its place. All ten runs together take about 9 s.
+The runs below were made on the RTL and bench as committed at the time of writing, with a behavioural latch for the clock gate cell. With the kit's model of that cell the runs gave the same verdicts on the bench one change earlier. All ten runs together take about 9 s.
 
 ================= ====== ===========================================================================================
 run               result cause
