@@ -22,5 +22,8 @@ extract_parasitics -ext_model_file $tech(rc_min)
 write_spef $out_dir/final_fast.spef
 read_spef -corner slow $out_dir/final_slow.spef
 read_spef -corner fast $out_dir/final_fast.spef
+read_sdc $::env(SDC)
+read_spef -corner slow $out_dir/final_slow.spef
+read_spef -corner fast $out_dir/final_fast.spef
 set stage final
 source [file join [file dirname [info script]] report.tcl]

@@ -60,12 +60,26 @@ if {$step eq "global"} {
   # the detailed router takes some nets through the crowded channels between macros on detours of 2 to 3 mm, which
   # no estimate before routing sees, so slew and capacitance are repaired once more on the extracted wires, and the
   # touched nets are routed again.
+  # the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
+  # they are read, and their loads hold only once the parasitics are read again
+  read_spef -corner slow $out_dir/route_slow.spef
+  read_spef -corner fast $out_dir/route_fast.spef
+  read_sdc $::env(SDC)
   read_spef -corner slow $out_dir/route_slow.spef
   read_spef -corner fast $out_dir/route_fast.spef
   set block [ord::get_db_block]
   set routed_cells [$block getInsts]
   global_route -start_incremental
+
+  # scan enable
+  # case analysis holds scan_en constant in both modes, which hides its tree from slew repair, while sign-off checks
+  # the tree's slew. the case is lifted for this repair and put back with the constraints.
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 30 -cap_margin 30
+  read_sdc $::env(SDC)
+  read_spef -corner slow $out_dir/route_slow.spef
+  read_spef -corner fast $out_dir/route_fast.spef
+  repair_timing -hold -hold_margin 0.05
   foreach inst $routed_cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
