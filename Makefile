@@ -206,3 +206,12 @@ check-outline:
 	INPUT_DB=$(OUTLINE_DB) OUTLINE_REPORT=$(BUILD)/reports/outline.txt timeout 600 $(PNR) tests/outline/outline.tcl \
 	  > $(LOGS)/check_outline.log 2>&1 || (tail -20 $(LOGS)/check_outline.log; exit 1)
 	python3 tests/outline/check_outline.py $(BUILD)/reports/outline.txt
+
+# continuous integration: the bench and its mutants, the flow through placement, equivalence of the placed netlist,
+# the early sign-off of the placed design and the floorplan check
+.PHONY: ci
+ci:
+	python3 -m pytest -q tests/test_model.py
+	signoff run signoff/peacock.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) equiv early check-floorplan
