@@ -48,6 +48,10 @@ module release_dpll
     return {{(TERM_BITS - OFFSET_BITS){value[OFFSET_BITS-1]}}, value};
   endfunction
 
+  // a start loads half a word, so each strobe falls on the cycle nearest its ideal time; from zero the
+  // nominal payload edge sat on a carry, and the slightest negative trim moved a first pair by a cycle
+  localparam logic [NCO_BITS-1:0] START_PHASE = NCO_NOMINAL >> 1;
+
   logic [NCO_BITS-1:0] accumulator;
   // the low 12 bits of the word are those of the nominal word
   logic [NCO_BITS-13:0] frequency;
@@ -61,7 +65,7 @@ module release_dpll
       accumulator <= '0;
       strobe <= 1'b0;
     end else if (start) begin
-      accumulator <= '0;
+      accumulator <= START_PHASE;
       strobe <= 1'b1;
     end else if (active) begin
       {strobe, accumulator} <= {1'b0, accumulator} + {1'b0, frequency, NCO_NOMINAL[11:0]};
