@@ -414,6 +414,11 @@ module release_link_tb;
   int lates_before;
   int delivered_before;
   logic [JITTER_SLOTS-1:0] freed_before;
+  int played_before;
+  logic [TIME_BITS-1:0] crossing;
+  int trim_limit;
+  int trim_at_start;
+  int trim_moved;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -538,6 +543,50 @@ module release_link_tb;
     repeat (20) @(posedge clk);
     if (slot_freed_toggle !== slot_filled_toggle || last_mode !== 2'd0 || tx_strobe !== 1'b0 || running !== 1'b0) begin
       $error("disable: slots %b/%b mode %0d", slot_freed_toggle, slot_filled_toggle, last_mode);
+      errors++;
+    end
+
+    // a start with a residual and the loop on: the trim moves no more than 1 ns of loop error would move it
+    // the first number is matched 6 to 7 ns late, and the rounding of the next one gives a negative loop error
+    kp_shift <= 5'd4;
+    ki_shift <= 5'd12;
+    crossing = core_time + TIME_BITS'(1536) * TIME_BITS'(CORE_PERIOD_FIXED);
+    stream_first = 500;
+    stream_payload_ns = PAYLOAD_NS;
+    stream_time = real'(crossing[TIME_BITS-1:16] - 6) + 0.4;
+    next_sequence = 500;
+    producing = 1;
+    run <= 1'b1;
+    wait (running);
+    trim_limit = int'((longint'(16) << (32 - kp_shift)) >>> 20) + int'((longint'(16) << (32 - ki_shift)) >>> 20);
+    trim_at_start = $signed(trim);
+    trim_moved = 0;
+    played_before = played;
+    while (played < played_before + 8) begin
+      @(posedge clk);
+      if ($signed(trim) - trim_at_start > trim_moved) begin
+        trim_moved = $signed(trim) - trim_at_start;
+      end
+      if (trim_at_start - $signed(trim) > trim_moved) begin
+        trim_moved = trim_at_start - $signed(trim);
+      end
+    end
+    if (starts != 5 || residual_expected < 16) begin
+      $error("start with a residual: start %0d, residual %0d, at least 16 needed", starts, residual_expected);
+      errors++;
+    end
+    if (trim_moved > trim_limit) begin
+      $error("trim moved by %0d over the first payloads after a start, limit %0d", trim_moved, trim_limit);
+      errors++;
+    end
+    $display("start with residual %0d and the loop on: trim moved by %0d (limit %0d)", residual_expected, trim_moved, trim_limit);
+
+    producing = 0;
+    repeat (50) @(posedge clk);
+    run <= 1'b0;
+    repeat (20) @(posedge clk);
+    if (slot_freed_toggle !== slot_filled_toggle || running !== 1'b0) begin
+      $error("second disable: slots %b/%b", slot_freed_toggle, slot_filled_toggle);
       errors++;
     end
 
