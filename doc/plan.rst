@@ -119,7 +119,7 @@ The phase error of a payload is the core time in the cycle its first pair is loa
 
 An error beyond 16,672 units (1,042 ns, half a payload) in either sign stops a running release, and that measurement does not update the loop. At a start the residual of the match (0 to 13 ns) becomes the reference. The loop error e of every later measurement is the phase error minus that reference, saturated to 16 bits, and the first measurement after a start updates the loop with e = 0.
 
-The loop filter updates the 48-bit frequency word once per payload in a pipeline of registered stages. The proportional term P is e x 2^(32 - kp), and the integral I is increased by e x 2^(32 - ki), both in units of the word, where kp and ki are the shift fields of ``DPLL_CONTROL``. The offset from nominal is I plus P, held in units of 2^12 of the word, and both I and the offset are saturated at ±2^35 of the word. The word is ``NCO_NOMINAL`` (0.8 x 2^48) plus the offset. The integral is kept across a stop and a new start. With the loop disabled or the link held, I and the offset are 0 and the word is nominal. The per-cycle loop is only the 48-bit NCO accumulator, the held word and the phase-reset mux. The NCO's carry is the transmit strobe.
+The loop filter updates the 48-bit frequency word once per payload in a pipeline of registered stages. The proportional term P is e x 2^(32 - kp), and the integral I is increased by e x 2^(32 - ki), both in units of the word, where kp and ki are the shift fields of ``DPLL_CONTROL``. The offset from nominal is I plus P, held in units of 2^12 of the word, and both I and the offset are saturated at ±2^35 of the word. The word is ``NCO_NOMINAL`` (0.8 x 2^48) plus the offset. The integral is kept across a stop and a new start. With the loop disabled or the link held, I and the offset are 0 and the word is nominal. The per-cycle loop is only the 48-bit NCO accumulator, the held word and the phase-reset mux. The NCO's carry is the transmit strobe. A start loads the accumulator with half the nominal word, so each strobe falls on the cycle nearest its ideal time and a payload's first pair moves by a cycle only after half a cycle of real drift.
 
 The trim word is the offset shifted right by 20 bits of the word, and its scale is given in the Peacock-RoE interface, section PHY ports. The trim word keeps its value while the release is stopped or acquiring.
 

@@ -397,8 +397,9 @@ class Dpll:
         return NCO_NOMINAL + (self.offset << OFFSET_UNIT_SHIFT)
 
     def start(self):
-        """NCO phase reset; the next measurement becomes the reference."""
-        self.accumulator = 0
+        """NCO phase reset to half a word, so each strobe falls on the cycle nearest its ideal time; the next
+        measurement becomes the reference."""
+        self.accumulator = NCO_NOMINAL >> 1
         self.reference_pending = True
 
     def step(self):
