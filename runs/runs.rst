@@ -2,14 +2,24 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Timing is at the slow corner (ss, 1.60 V, 100 C) with
-5 % OCV, 10 % on the SRAMs and the specified uncertainty, in functional mode, with ideal clocks and wires estimated
-from placement. The SRAM figures rest on typical-only models and are estimates.
+5 % OCV, 10 % on the SRAMs and the specified uncertainty, in functional mode. Placed runs have ideal clocks and
+wires estimated from placement. Routed runs are timed by sign-off on extracted wires with propagated clocks, and
+their hold figure is at the fast corner (ff, 1.95 V, -40 C). The SRAM figures rest on typical-only models and are
+estimates.
 
 =================== ========== ================ ================ ========== ============= ===== ================
-run                 stage      WNS core / eth   TNS core / eth   hold WNS   routing est.  DRC   cell area
+run                 stage      WNS core / eth   TNS core / eth   hold WNS   routing       DRC   cell area
 =================== ========== ================ ================ ========== ============= ===== ================
 first_placement     placement  -0.420 / +2.416  -0.842 / 0.000   +0.291     1.128 top 1 % n/a   0.764 mm2
+stage_margins       placement  +2.804 / +2.538  0.000 / 0.000    +0.298     1.137 top 1 % n/a   0.694 mm2
+first_signoff       GDS        +2.126 / +1.995  0.000 / 0.000    +0.100     2,104 tracks  0 / 0 0.746 mm2
+second_signoff      GDS        +1.854 all       0.000 / 0.000    -0.066     1,635 tracks  0 / 1 0.758 mm2
+third_layout        GDS        +1.851 all       0.000 / 0.000    +0.085     1,635 tracks  0 / - 0.760 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
-The routing estimate is the placer's ratio of routing demand to capacity in the most crowded 1 % of the die. No run
-has been routed yet, so there is no overflow or DRC count.
+For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
+the die. For routed runs it is the global router's overflow, in tracks over the capacity left after the layer
+adjustments, and the DRC column gives the router's markers and those of the kit's DRC deck. Where the WNS reads
+"all", it is the worst over every clock, including the recovery checks of the resets, because the per-clock
+figures of that run were not kept. The records are ``first_placement.rst``, ``stage_margins.rst`` and
+``first_signoff.rst``.
