@@ -32,13 +32,15 @@ foreach macro [$block getInsts] {
 }
 
 # clock trees
-set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
 # the slew aim at the slow corner keeps the register clock pins well inside sign-off's 150 ps at the typical one,
-# which the first tree met by less than 1 ps
+# which the first tree met by less than 1 ps.
+set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
 clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) -max_skew 0.2 -max_slew 0.16 \
   -sink_clustering_size 20 -sink_clustering_max_diameter 60
-# each macro clock pin gets a buffer of its own, since its load on the shared leaf gave that leaf the slowest
-# clock edges of the block
+
+# macro clock buffers
+# each macro clock pin gets a buffer of its own on its register's leaf, since its load on the shared leaf gave that
+# leaf the slowest clock edges of the block.
 set index 0
 foreach {clock_term register} $macro_clocks {
   $clock_term connect [[$register findITerm CLK] getNet]

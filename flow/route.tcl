@@ -60,8 +60,10 @@ if {$step eq "global"} {
   # the detailed router takes some nets through the crowded channels between macros on detours of 2 to 3 mm, which
   # no estimate before routing sees, so slew and capacitance are repaired once more on the extracted wires, and the
   # touched nets are routed again.
+
+  # parasitics and constraints
   # the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
-  # they are read, and their loads hold only once the parasitics are read again
+  # they are read, and their loads hold only once the parasitics are read again.
   read_spef -corner slow $out_dir/route_slow.spef
   read_spef -corner fast $out_dir/route_fast.spef
   read_sdc $::env(SDC)
@@ -80,6 +82,8 @@ if {$step eq "global"} {
   read_spef -corner slow $out_dir/route_slow.spef
   read_spef -corner fast $out_dir/route_fast.spef
   repair_timing -hold -hold_margin 0.05
+
+  # new cells legalized around the routed ones
   foreach inst $routed_cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
