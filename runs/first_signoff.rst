@@ -125,10 +125,11 @@ Port hold
 
 DRC
    The marker lies where ``g_link[3].u_rx_front._1391_`` (and2_0) abuts ``g_link[1].u_rx_front._1216_``
-   (o21ai_1) in the south band. It is the same abutment fault of the kit's cells that conb_1 shows beside
-   o21ai_0 and and3_1, which the flow already pads. It is not mended yet: the cure is a one-site padding of these
-   masters at every legalization, or one cell moved by a site on the final database, and either needs a DRC run
-   of 35 minutes to confirm.
+   (o21ai_1) on its right, in the south band. The two cells' npc shapes merge at the common edge and leave a
+   notch 0.16 um wide (x 1632.54 to 1632.70, y 213.505 to 213.805), under the rule's 0.27 um. It is the same
+   kind of abutment fault that conb_1 shows beside o21ai_0 and and3_1, which the flow already pads. It is not
+   mended yet: the cure is a one-site padding of the cells whose npc reaches their edges with a step, or one cell
+   moved by a site on the final database, and either needs a DRC run of 35 minutes to confirm.
 
 Third layout
 ------------
