@@ -70,6 +70,8 @@ def classify(cells, macros):
             dont_use[name] = "no layout view"
         elif short.startswith("probe"):
             dont_use[name] = "probe point for test structures"
+        elif short == "and2_0":
+            dont_use[name] = "its implant leaves an npc.2 notch against an abutting o21ai_1"
         elif "three_state" in body:
             dont_use[name] = "three-state output"
         elif re.search(r"^\s*latch\s*\(", body, re.M) and "clock_gating_integrated_cell" not in body:
