@@ -18,18 +18,16 @@ foreach inst [$block getInsts] {
 
 # outline
 # taps take one site in every 28 um of each row. the outline holds cells, taps and macros at the starting
-# utilization, at 1.6 times as wide as tall. until the netlist has its logic the plan's estimate stands in.
+# utilization, at 1.6 times as wide as tall. it was fixed at the RTL freeze from that netlist's cell area, so that
+# later netlists and ECOs keep the block's outline; the measured area is still reported beside it.
+set frozen_cell_area 544770.0
 set utilization 0.46
 set aspect 1.6
 set row_height 2.72
 set site_width 0.46
 set tap_share [expr {$site_width / 28.0}]
-if {$cell_area > 0.0} {
-  set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-  set core_width [expr {sqrt($core_area * $aspect)}]
-} else {
-  set core_width 2860.0
-}
+set core_area [expr {($frozen_cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+set core_width [expr {sqrt($core_area * $aspect)}]
 
 # macro rows and logic bands
 set jitter_master sky130_sram_2kbyte_1rw1r_32x512_8
