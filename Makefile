@@ -124,7 +124,9 @@ views: $(BUILD)/final.odb
 # whole sign-off on the routed layout, one run at a time (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: gds views
 	@mkdir -p $(LOGS)
-	signoff run signoff/peacock.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
+	signoff run signoff/peacock.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
+	$(MAKE) check-scan check-xprop check-correlation check-outline CHECK_NETLIST=$(BUILD)/views/peacock.v \
+	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/peacock_slow.spef || status=1; exit $$status
 
 # the placed design timed in scan shift
 timing-shift: $(BUILD)/place.odb
