@@ -51,6 +51,8 @@ port or event                  check
                                K28.5's arrival
 ports in reset                 ``phy_tx_valid``, ``eth_tx_valid``, ``eth_rx_ready`` and ``reg_ack`` low;
                                ``eth_rx_ready`` high outside the Ethernet reset
+idle transmit ports            ``phy_tx_data`` and ``phy_tx_trim`` 0 from the release of a core reset until
+                               the first write of ``LINK_ENABLE``, because every link clock is stopped then
 register port                  every access acknowledged within 200 cycles, ``reg_rdata`` 0 after the
                                acknowledge falls
 latencies                      every time stamp and every match in a run at the same latency, within the
@@ -67,22 +69,30 @@ run               stimulus and checks
 ================= ==============================================================================================
 ``workload``      four links full with 5 % random ready-low cycles. Measures the throughput over 64 payload times,
                   then checks that no fill, stop, code error, drop or restart occurred and that the counters agree
-                  with the packets seen.
+                  with the packets seen. ``TX_PAYLOADS`` is read six times over three payload times, so every
+                  count is seen both odd and even.
 ``resets``        In mid-traffic, each reset alone, each followed by an access in the first ``clk_reg`` cycle
                   after it. The register reset leaves traffic untouched. The Ethernet reset clears the Ethernet
                   registers and the links resume. The core reset is asserted while a packet is on the stream, and
-                  that packet must finish whole with no other packet started until the core is back.
+                  that packet must finish whole with no other packet started until the core is back. Then, for
+                  each link in turn, the core is reset while the link's first egress slot is on the stream and
+                  ready is held low until the core is back. That packet must finish, and no packet may start
+                  before a link is enabled again.
 ``registers``     Accesses to the core and Ethernet domains while they are in reset, every reset value,
                   unmapped addresses, read-only registers and unused bits, the staged ``OFFSET_LO``, counters
                   read while they count, and a 64-bit offset written in halves under traffic (the low half alone
                   must not reach the presentation times, the high half commits both).
 ``line_errors``   Five code errors on link 0, a single bit error that forms a K28.5 six bits late on link 1,
                   and a byte slip on link 2. Links 0 and 1 must keep sync and lose only the pairs touched. Link 2
-                  must lose sync once, regain it and play again.
+                  must lose sync once, regain it and play again. Then every link receives a balanced 3b/4b block
+                  replaced by 0000 or 1111, once in the first and once in the second symbol of a pair, and its
+                  ``RX_CODE_ERRORS`` must rise by exactly two without a stop.
 ``packets``       Loss, duplication while held and after play, reordering and lateness on link 0. One bad
                   header of each kind on link 1 (EtherType, subtype, flow ID, length, error flag, empty, 17 words).
-                  Packets on link 3 finished 700 ns to 70 ns before their turn, in 70 ns steps. A far end that
-                  restarts its numbering on link 2 must be followed after four sequential misses.
+                  Packets on link 3 finished 700 ns to 70 ns before their turn, in 70 ns steps. Then the far end
+                  restarts its numbering on every link, at 0x5555_5554 on links 0 and 3 and at 0xAAAA_AAA8 on
+                  links 1 and 2, so every bit of the sequence numbers is seen at both values. Each link must
+                  restart once after four to six ``DROP_WINDOW`` counts and play again.
 ``depth``         Delay variation of (``QUEUE_DEPTH`` - 1) payload times less 1.6 us, centred in the window with an
                   egress delay of 1 us assumed, must lose nothing in steady state. Then one payload time more than
                   the window must drop packets without a restart. ``+margin=NS`` sets the margin at each side
@@ -90,7 +100,11 @@ run               stimulus and checks
 ``backpressure``  Ready low on 30 % of cycles, then ready-low bursts of 3.0 us, with no payload lost, then bursts
                   of 11.5 us, where payloads may be lost but every packet stays whole.
 ``link_enable``   Link 1 disabled in mid-traffic and enabled again. Its output must stop, the other links must
-                  not notice, and after the enable it must start with a match at the programmed delay.
+                  not notice, and after the enable it must start with a match at the programmed delay. Then
+                  links 0, 2 and 3 are disabled together in mid-payload and enabled again, and must play with no
+                  fill, ``DROP_SLOT`` count or restart after their start. Last, the same three are disabled
+                  again and the Ethernet domain is reset while they are off. After the enable no link may
+                  count a late payload or play a fill.
 ``dpll``          Loop on with a proportional shift of 4. Link 0 receives one extra valid cycle and link 1 one
                   missing cycle in 41,667 (about 30 ppm). Checks no trim step at the start, the trim's direction,
                   the phase error, then a 3 us jump of the PTP count: one hard load, every link starts again on a
@@ -119,28 +133,53 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-The runs below were made on the RTL and bench as committed at the time of writing, with a behavioural latch for the clock gate cell. With the kit's model of that cell the runs gave the same verdicts on the bench one change earlier. All ten runs together take about 9 s.
+All ten runs pass on the RTL and bench as committed, and take 19 s together in the sign-off build. The depth run passes with 0.8 us at each side of a 4.65 us spread at depth 4. With 0.6 us or 0.4 us one packet on link 1 is returned late. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
 
-================= ====== ===========================================================================================
-run               result cause
-================= ====== ===========================================================================================
-``workload``      pass
-``resets``        pass
-``registers``     pass
-``line_errors``   pass
-``packets``       pass
-``depth``         pass   with 0.8 us at each side of a 4.65 us spread at depth 4. With 0.6 us it still passes, and with
-                         0.4 us one packet on link 1 is returned late.
-``backpressure``  pass
-``link_enable``   pass
-``dpll``          fail   Links 0, 1 and 3 move ``phy_tx_trim`` by 32,570 to 32,577 within the first 8 payloads after
-                         their first start (proportional shift 4, integral shift 12, measured at 102.8 us). At that
-                         gain a step of 8,208 is 2 ns of loop error, so the start's residual is not the loop's
-                         reference as the specification requires. Link 2 moved by 3,074.
-``comma_offsets`` pass
-================= ====== ===========================================================================================
+=========================== =============================
+measure                     result
+=========================== =============================
+lines reached               98.7 %
+branches reached            98.1 %
+mutants caught, all         26 of 30 (86.7 %), bar 85 %
+mutants caught, control     15 of 20 (75 %), bar 70 %
+=========================== =============================
 
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, and a release that kept playing fill payloads through an Ethernet reset.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. Before the cases above were added, ten of the first 30 survived. Their outcome is given below.
+
+====================== ================================================== ==============================================
+place                  change                                             outcome
+====================== ================================================== ==============================================
+demapper_link.sv:79    link 3 ``miss_expected[5]`` stuck at 1             caught by ``packets``: bit 5 of the expected
+                                                                          number is 0, so the chain of misses breaks
+                                                                          and ``DROP_WINDOW`` rises by 15
+decoder_8b10b.sv:129   link 2 first decoder, ``!four_valid`` stuck at 0   caught by ``line_errors``: ``RX_CODE_ERRORS``
+                                                                          rises by one instead of two
+time_base.sv:190       ``core_time[6]`` stuck at 1                        survives, see below
+egress_stream.sv:96    link 1 ``outstanding`` stuck at 0 in the ready     caught by ``resets``: a stale packet starts from
+                                                                          the held slot once the core is back
+core_registers.sv:109  link 2 ``TX_PAYLOADS`` adder input bit 28          caught by ``workload``: the count reads 2^28
+                       inverted                                           too high after every odd number of payloads
+link_control.sv:34     link 3 count bit 2 inverted while the gate closes  survives, see below
+clock_gate.sv:8        link 2 gate enable stuck at 1                      caught by every run: ``phy_tx_data`` leaves 0
+                                                                          before the first enable
+cdc_handshake.sv:54    link 2 position hand-off, acknowledge ignores the  survives, see below
+                       core reset
+release_link.sv:188    link 0 ``match_check`` without reset               survives, see below
+release_link.sv:486    link 2 slot return while held, ``!read_taken``     caught by ``link_enable``: after the Ethernet
+                       inverted                                           reset two old slots count as late
+====================== ================================================== ==============================================
+
+The four that stay cannot be seen at the ports by any test of reasonable length:
+
+- ``core_time[6]`` stuck at 1 adds 2^-10 ns in about two cycles of three. The slew removes a quarter of the error in every 64 cycles, so the count settles about 0.2 ns early. Stamps and presentation times carry whole nanoseconds, and the bench's own reference is the PTP count, which has a resolution of 1 ns.
+- The ``link_control`` count closes the gate after 12 cycles instead of 16. Every link unit has cleared and returned its slots within a few cycles of ``link_run`` falling, and an enable within 16 cycles of a disable cannot be written, because two register writes reach the core more than 16 cycles apart.
+- The acknowledge of the position hand-off falls to 0 two Ethernet cycles later than it should after a core reset. The link's own core-down state ignores any update in that time, and the source side is still in reset.
+- ``match_check`` is cleared by the hold. A link clock has no edge between a core reset and the link's first enable, and every enable begins with four cycles of ``link_run`` low.
 
 Known gaps
 ----------
@@ -151,3 +190,4 @@ Known gaps
 - The depth run centres its window on an assumed egress delay of 1 us, and the fill check uses margins of 600 ns and one payload time, so faults closer to the window's edges are not seen.
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
 - Scan, the four-state start and the gate-level runs are not part of this bench.
+- Five of the 20 control mutants survive (``rx_front`` ``word_valid`` without reset, the write enable of a ``DPLL_CONTROL`` integral shift bit, the release's stop condition and generation toggle, and the release's within-period compare). The control bar of 70 % is met, and none of them has been given its own case.
