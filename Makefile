@@ -152,6 +152,11 @@ equiv: $(BUILD)/place.odb
 picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# the routed block, small, for the README
+picture-final: $(BUILD)/final.odb
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/final_layout.png PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl
+
 # rtl and testbench
 lint:
 	$(LINT) $(DESIGN) $(RTL_FILES)

@@ -7,7 +7,11 @@ foreach lef $tech(sram_lef) {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins, with the grid and rows left out
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/met4 false} -display_option {Layers/met5 false} -display_option {Layers/via4 false} \
   -display_option {Layers/met1 false} \
   $::env(PICTURE)
