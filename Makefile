@@ -125,7 +125,7 @@ views: $(BUILD)/final.odb
 signoff: gds views
 	@mkdir -p $(LOGS)
 	signoff run signoff/peacock.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) check-scan check-xprop check-correlation check-outline CHECK_NETLIST=$(BUILD)/views/peacock.v \
+	$(MAKE) -k check-scan check-xprop check-correlation check-outline CHECK_NETLIST=$(BUILD)/views/peacock.v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/peacock_slow.spef || status=1; exit $$status
 
 # the placed design timed in scan shift
