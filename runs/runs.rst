@@ -15,11 +15,13 @@ stage_margins       placement  +2.804 / +2.538  0.000 / 0.000    +0.298     1.13
 first_signoff       GDS        +2.126 / +1.995  0.000 / 0.000    +0.100     2,104 tracks  0 / 0 0.746 mm2
 second_signoff      GDS        +1.854 all       0.000 / 0.000    -0.066     1,635 tracks  0 / 1 0.758 mm2
 third_layout        GDS        +1.851 all       0.000 / 0.000    +0.085     1,635 tracks  0 / - 0.760 mm2
+frozen_signoff      GDS        +2.307 all       0.000 / 0.000    +0.085     263 tracks    0 / 0 0.763 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
 the die. For routed runs it is the global router's overflow, in tracks over the capacity left after the layer
 adjustments, and the DRC column gives the router's markers and those of the kit's DRC deck. Where the WNS reads
 "all", it is the worst over every clock, including the recovery checks of the resets, because the per-clock
-figures of that run were not kept. The records are ``first_placement.rst``, ``stage_margins.rst`` and
-``first_signoff.rst``.
+figures of that run were not kept. The records are ``first_placement.rst``, ``stage_margins.rst``,
+``first_signoff.rst`` and ``frozen_signoff.rst``. The frozen_signoff row is the first layout of the frozen RTL
+(commit 526eee3), built from a fresh clone of commit f5bedab.
