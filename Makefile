@@ -214,11 +214,11 @@ check-outline:
 	  > $(LOGS)/check_outline.log 2>&1 || (tail -20 $(LOGS)/check_outline.log; exit 1)
 	python3 tests/outline/check_outline.py $(BUILD)/reports/outline.txt
 
-# continuous integration: the bench and its mutants, the flow through placement, equivalence of the placed netlist,
+# continuous integration: the bench with its coverage and mutants, the flow through placement, equivalence of the placed netlist,
 # the early sign-off of the placed design and the floorplan check
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/test_model.py
-	signoff run signoff/peacock.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/peacock.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan
