@@ -272,6 +272,8 @@ ports                      15 % of the period  8 %               3 %
 
 On ``clk_core`` 15 % is 1.95 ns. The known long paths are the 64-bit presentation-time add and compare, the 48-bit NCO accumulator, the paired 8b/10b encoders, the comma barrel shift and the egress header mux. Each is planned to fit one cycle at the slow corner with scan muxes, clock gates, 5 % OCV and uncertainty.
 
+The first correlation record, taken on the routed layout of the frozen RTL, puts the placement and global-route estimates of nets over 100 um at a median of 44 % from the extracted delay, outside both bounds, so the margins above cannot yet be derived from it and stay at their estimates. On that layout they held: with the margins applied at synthesis, placement and the clock tree, every endpoint met sign-off timing, the worst setup slack being +2.307 ns at the slow corner and the worst hold slack +0.085 ns at the fast corner.
+
 Unit boundaries
 ---------------
 
