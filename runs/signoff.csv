@@ -1,13 +1,20 @@
 name,figure,value
-peacock,cell_area_um2,758320
-peacock,core_area_um2,5.44193e+06
-peacock,die_area_um2,5.54391e+06
-peacock,excepted_endpoints,32636
+peacock,bench_eth_rx_mbps,4423
+peacock,bench_eth_tx_mbps,4423
+peacock,bench_release_latency_cycles,4
+peacock,bench_timestamp_latency_cycles,2
+peacock,cell_area_um2,762566
+peacock,core_area_um2,5.45081e+06
+peacock,die_area_um2,5.55285e+06
+peacock,excepted_endpoints,32638
 peacock,exceptions,18
-peacock,hold_slack_ns,-0.066346
+peacock,hold_slack_ns,0.085446
 peacock,max_delays_ns,65.82
 peacock,period_ns,13.02
-peacock,setup_slack_ns,1.85385
-peacock,synth_cells,44549
-peacock,timed_endpoints,79458
-peacock,wire_length_um,4.82715e+06
+peacock,power_mw,156.845
+peacock,release_latency_spread,0
+peacock,setup_slack_ns,2.30708
+peacock,synth_cells,44708
+peacock,timed_endpoints,79459
+peacock,timestamp_latency_spread,0
+peacock,wire_length_um,4.79159e+06
