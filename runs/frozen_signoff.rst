@@ -31,6 +31,23 @@ which nothing fails). The others were real::
   document.
 - The record file was written before the testbench passed, so it lacked the bench and power figures.
 
+Second run
+----------
+
+With the corrected testbench and the pending list cleared, ``make signoff SIGNOFF_ARGS=--record`` was run again in
+the same clone at commit c961a40. The layout stages did not rerun, since none of their inputs had changed. The run
+took 38 minutes and ended::
+
+   PASS  gatesim      20 of 20 items passed, 497 s
+   PASS  mutants      2 of 2 items passed, 727 s
+   PASS  drc          3 of 3 items passed, 2218 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peacock: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal those of the first run below, apart from the workload power (156.8 mW). The own checks gave the
+same results, and the outline check, run afterwards on the same build, passed.
+
 Figures
 -------
 
@@ -71,8 +88,8 @@ scan shift                     pass: eight chains (2,297, 2,298, 2,298, 2,298, 1
 unknown control outputs        pass: 13,354 samples of 9 control outputs after each reset, none unknown
 correlation                    fail: of 9,438 nets over 100 um, global route within 10 % of extracted for
                                8.1 % (median error 44 %), placement within 15 % for 12.8 %
-outline                        not reached in this run (the make stopped at the correlation failure); on
-                               the floorplan of the frozen netlist it gave 1.598:1 and 45.93 %, pass
+outline                        pass: 1.598:1 and 45.93 % starting utilization (not reached by the first
+                               run, whose make stopped at the correlation failure; run after the second)
 ============================== ===========================================================================
 
 The correlation miss is the first measurement, and no calibration has been tried. The flow estimates wire
