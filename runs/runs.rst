@@ -16,6 +16,7 @@ first_signoff       GDS        +2.126 / +1.995  0.000 / 0.000    +0.100     2,10
 second_signoff      GDS        +1.854 all       0.000 / 0.000    -0.066     1,635 tracks  0 / 1 0.758 mm2
 third_layout        GDS        +1.851 all       0.000 / 0.000    +0.085     1,635 tracks  0 / - 0.760 mm2
 frozen_signoff      GDS        +2.307 all       0.000 / 0.000    +0.085     263 tracks    0 / 0 0.763 mm2
+frozen_signoff_2    sign-off   +2.307 all       0.000 / 0.000    +0.085     263 tracks    0 / 0 0.763 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -24,4 +25,5 @@ adjustments, and the DRC column gives the router's markers and those of the kit'
 "all", it is the worst over every clock, including the recovery checks of the resets, because the per-clock
 figures of that run were not kept. The records are ``first_placement.rst``, ``stage_margins.rst``,
 ``first_signoff.rst`` and ``frozen_signoff.rst``. The frozen_signoff row is the first layout of the frozen RTL
-(commit 526eee3), built from a fresh clone of commit f5bedab.
+(commit 526eee3), built from a fresh clone of commit f5bedab. The frozen_signoff_2 row is the second whole run on
+that layout, at commit c961a40 with the corrected testbench, which gave SIGNOFF PASS at the block level.
