@@ -234,7 +234,7 @@ core at 1.6:1                       2,860 x 1,790 um
 =================================== ================================================
 
 The outline is fixed at RTL freeze from the measured cell area. The RTL was frozen at commit 526eee3. Its
-synthesis with the synthesis margin gives 44,708 cells and the 8 macros, 13,841 of the cells registers, with 544,770 um2 of cell area.
+synthesis with the synthesis margin gives 44,708 cells besides the 8 macros, of which 13,841 are registers, with 544,770 um2 of cell area.
 With the macros' 1.901 mm2 at 46 % starting utilization and 1.6:1, the core is 2,951.4 x 1,846.9 um and the die is
 2,971.6 x 1,868.6 um. The measured count replaces the planned 38,000 cells (see the queue depth record in the run
 records). Later RTL changes need a reason from a report, a review or a failing test.
