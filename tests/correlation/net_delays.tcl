@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. .. flow setup.tcl]
+source [file join [file dirname [info script]] .. .. flow lib setup.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -95,16 +95,12 @@ foreach stage $::env(CORRELATION_STAGES) {
       estimate_parasitics -placement
     }
     global_route {
-      # the route stage's own capacity adjustments, so that the estimate sees the same global routes
-      set route_script [file join [file dirname [info script]] .. .. flow route.tcl]
-      set channel [open $route_script]
-      set adjustments [regexp -all -inline -line {^\s*set_global_routing_layer_adjustment\s+\S+\s+\S+\s*$} [read $channel]]
-      close $channel
-      if {[llength $adjustments] == 0} {
-        error "net delays: no layer adjustments found in $route_script"
+      # the block's capacity adjustments, as the route stage sets them, so that the estimate sees the same global routes
+      if {[llength $layer_adjustments] == 0} {
+        error "net delays: no layer adjustments in $::env(BLOCK_DIR)/setup.tcl"
       }
-      foreach adjustment $adjustments {
-        eval $adjustment
+      foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
       }
       set_routing_layers -signal $signal_layers -clock $signal_layers
       global_route

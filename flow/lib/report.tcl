@@ -28,7 +28,7 @@ if {[llength $unconstrained]} {
   error "$stage: [exec cat $report_dir/${stage}_${mode}_unconstrained.txt]"
 }
 set summary [open $report_dir/${stage}_${mode}_slack.txt w]
-foreach clock {clk_core clk_eth clk_reg} {
+foreach clock $block_clocks {
   set worst 1e9
   set total 0.0
   set endpoints 0

@@ -1,4 +1,11 @@
 source $::env(TECH_DIR)/tech.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+foreach name {block_clocks block_resets stage_share sram_share place_density hold_margin routed_hold_margin
+  layer_adjustments} {
+  if {![info exists $name]} {
+    error "setup: $::env(BLOCK_DIR)/setup.tcl sets no $name"
+  }
+}
 
 # technology and cells
 read_lef $tech(tech_lef)
@@ -28,7 +35,7 @@ if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)
 } else {
   read_verilog $::env(NETLIST)
-  link_design peacock
+  link_design $::env(DESIGN)
 }
 set ::SIGNOFF_MODE $::env(FLOW_MODE)
 read_sdc $::env(SDC)

@@ -14,6 +14,7 @@ DRAWING_DATATYPE = 20
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, help="name of the top cell")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lyt", required=True, help="KLayout technology with the layer map")
@@ -38,8 +39,8 @@ def main():
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
-    if top is None or top.name != "peacock":
-        print("stream_gds: the DEF has no single top cell named peacock", file=sys.stderr)
+    if top is None or top.name != args.top:
+        print(f"stream_gds: the DEF has no single top cell named {args.top}", file=sys.stderr)
         return 1
     used = {layout.cell(index).name for index in top.called_cells()}
 

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] setup.tcl]
-
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -216,8 +214,3 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "floorplan: pins with no side: $unplaced"
 }
-
-source [file join [file dirname [info script]] pdn.tcl]
-
-write_db $out_dir/floorplan.odb
-write_def $out_dir/floorplan.def

@@ -1,8 +1,7 @@
 # stage margins
 # while a stage optimizes, each clock's setup uncertainty grows by the stage's share of its period, and the
 # registers that take SRAM read data get a larger share. the plain values are put back before the stage reports.
-array set stage_share {synthesis 0.15 placement 0.08 clock_tree 0.03}
-array set sram_share {synthesis 0.20 placement 0.10 clock_tree 0.03}
+# the shares come from the block's setup.
 
 # synthesis reads the constraints in a scope of its own, so the plain uncertainties are taken from their text
 set sdc_file [open $::env(SDC)]
@@ -14,8 +13,8 @@ array set setup_uncertainty $values
 set sram_margin_pins {}
 
 proc apply_stage_margin {stage} {
-  global stage_share setup_uncertainty
-  foreach clock {clk_core clk_eth clk_reg} {
+  global stage_share setup_uncertainty block_clocks
+  foreach clock $block_clocks {
     set period [get_property [get_clocks $clock] period]
     set_clock_uncertainty -setup [expr {$setup_uncertainty($clock) + $stage_share($stage) * $period}] \
       [get_clocks $clock]
@@ -23,8 +22,8 @@ proc apply_stage_margin {stage} {
 }
 
 proc remove_stage_margin {} {
-  global setup_uncertainty sram_margin_pins
-  foreach clock {clk_core clk_eth clk_reg} {
+  global setup_uncertainty sram_margin_pins block_clocks
+  foreach clock $block_clocks {
     set_clock_uncertainty -setup $setup_uncertainty($clock) [get_clocks $clock]
   }
   if {[llength $sram_margin_pins]} {

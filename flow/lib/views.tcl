@@ -9,12 +9,13 @@ set view_dir $out_dir/views
 file mkdir $view_dir
 array set rules {slow rc_max typical rc_nom fast rc_min}
 extract_parasitics -ext_model_file $tech($rules($corner))
-write_spef $view_dir/peacock_$corner.spef
-write_timing_model -corner $corner -library_name peacock_$corner $view_dir/peacock_$corner.lib
+set design $::env(DESIGN)
+write_spef $view_dir/${design}_$corner.spef
+write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 # corner-free views, written once
 if {$corner eq "slow"} {
-  write_abstract_lef $view_dir/peacock.lef
-  write_verilog -remove_cells $tech(fill_cells) $view_dir/peacock.v
-  file copy -force $::env(FLOW_SDC) $view_dir/peacock.sdc
+  write_abstract_lef $view_dir/$design.lef
+  write_verilog -remove_cells $tech(fill_cells) $view_dir/$design.v
+  file copy -force $::env(FLOW_SDC) $view_dir/$design.sdc
 }

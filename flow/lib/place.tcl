@@ -4,13 +4,13 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # first placement, for the stitch
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
-global_placement -density 0.4 -skip_routability
+global_placement -density $place_density -skip_routability
 source [file join [file dirname [info script]] macro_registers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # timing-driven placement
 estimate_parasitics -placement
-global_placement -incremental -timing_driven -routability_driven -density 0.4
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 

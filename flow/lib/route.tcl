@@ -7,12 +7,11 @@ set step $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
   # global routing
-  # capacity is cut most on met1, where the cells' pins and rails crowd the tracks, and least on met4. the placer never
-  # sees these values, so cells are not inflated by them.
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
-  set_global_routing_layer_adjustment met3 0.20
-  set_global_routing_layer_adjustment met4 0.10
+  # the block's capacity adjustments are set here only, so that the placer never sees them and cells are not
+  # inflated by them.
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   set_routing_layers -signal $signal_layers -clock $signal_layers
 
   global_route -congestion_report_file $out_dir/reports/global_route_congestion.rpt -verbose
@@ -30,7 +29,7 @@ if {$step eq "global"} {
   apply_sram_margin clock_tree
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin $hold_margin
   remove_stage_margin
   set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
   detailed_placement
@@ -81,7 +80,7 @@ if {$step eq "global"} {
   read_sdc $::env(SDC)
   read_spef -corner slow $out_dir/route_slow.spef
   read_spef -corner fast $out_dir/route_fast.spef
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $routed_hold_margin
 
   # new cells legalized around the routed ones
   foreach inst $routed_cells {

@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set resets {rst_core_n rst_eth_n rst_reg_n}
 
 # driver of a net: {port NAME}, {inst INSTANCE PIN} or {}
 proc net_driver {net} {
@@ -63,7 +62,7 @@ set domain {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $tech(scan_cells)} continue
   set clock [clock_source [$inst findITerm CLK]]
-  if {$clock ni {clk_core clk_eth clk_reg}} {
+  if {$clock ni $block_clocks} {
     error "scan stitch: [$inst getName] is clocked from no clock port"
   }
   dict set domain $inst $clock
@@ -168,7 +167,7 @@ dict for {clock chains} $chains_of {
     set members [nearest_walk [lreverse [lrange $ordered [expr {$run * $count / $runs}] [expr {($run + 1) * $count / $runs - 1}]]]]
 
     set end [expr {[llength $members] - 1}]
-    while {$end >= 0 && [first_stage [lindex $members $end] $domain $resets]} {
+    while {$end >= 0 && [first_stage [lindex $members $end] $domain $block_resets]} {
       incr end -1
     }
     if {$end < 0} {

@@ -1,0 +1,6 @@
+DESIGN := peacock
+RTL_FILES := $(shell python3 $(FLOW_LIB)/design_files.py rtl)
+MACRO_MODELS := $(shell python3 $(FLOW_LIB)/design_files.py models)
+SDC := constraints/peacock.sdc
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SIGNOFF_CONFIG := signoff/peacock.toml

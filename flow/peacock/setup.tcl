@@ -1,0 +1,20 @@
+# clock and reset ports
+set block_clocks {clk_core clk_eth clk_reg}
+set block_resets {rst_core_n rst_eth_n rst_reg_n}
+
+# stage margins
+# share of each clock's period added to its setup uncertainty while a stage optimizes, and the larger share on the
+# registers that take SRAM read data
+array set stage_share {synthesis 0.15 placement 0.08 clock_tree 0.03}
+array set sram_share {synthesis 0.20 placement 0.10 clock_tree 0.03}
+
+# placement
+set place_density 0.4
+
+# hold repair
+set hold_margin 0.1
+set routed_hold_margin 0.05
+
+# global routing capacity
+# capacity is cut most on met1, where the cells' pins and rails crowd the tracks, and least on met4
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.10}
