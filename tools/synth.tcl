@@ -1,4 +1,5 @@
 source $::env(TECH_DIR)/tech.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 set_thread_count 4
 
 # libraries, macros last
@@ -24,13 +25,13 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
 
-read_rtl -top peacock {*}$::env(RTL_FILES)
-link_design peacock
+read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
+link_design $::env(DESIGN)
 set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # synthesis margin, on a copy of the constraints in this session only
-source flow/margins.tcl
+source flow/lib/margins.tcl
 apply_stage_margin synthesis
 
 synthesize -effort medium -stages $::env(OUT_DIR)/stages
