@@ -1,0 +1,219 @@
+Layout flow
+===========
+
+The block is built by a small Tcl library of stage scripts that every block shares, and a folder of the block's own
+files. Make drives the stages for the block that it is given (``make BLOCK=peacock``, the default), and each stage
+runs in a session of its own. Python generates the technology set-up from the installed kit and measures the
+correlation of wire estimates with extraction. The commands of the tools themselves are kept in ``tools/``, as the
+tools' README describes.
+
+Files
+-----
+
+=================================== =================================================================================
+file                                content
+=================================== =================================================================================
+``flow/lib/setup.tcl``              reads the technology, the libraries, the design and the constraints, sources the
+                                    block's setup and checks that it sets every block variable
+``flow/lib/floorplan.tcl``          floorplan stage: the block's floorplan and power grid files, then the database
+``flow/lib/place.tcl``              placement stage: scan swap, first placement, registers beside the macro pins,
+                                    scan stitch, timing-driven placement, repair, legalization
+``flow/lib/scan_swap.tcl``          every flip-flop to its scan twin, with ``SCE`` on ``scan_en``
+``flow/lib/macro_registers.tcl``    registers that drive a macro input held just outside the macro's halo
+``flow/lib/scan_stitch.tcl``        chains by location, one run of each clock domain per chain
+``flow/lib/cts.tcl``                clock tree stage: the block's clock file, then propagated clocks and repair at
+                                    both corners
+``flow/lib/route.tcl``              global routing with antenna repair, detailed routing, extraction, and repair on
+                                    extracted wires (``ROUTE_STEP``)
+``flow/lib/final.tcl``              fill, supply check, final database, netlist and parasitics
+``flow/lib/views.tcl``              hand-off views of one corner
+``flow/lib/margins.tcl``            stage margins
+``flow/lib/report.tcl``             timing reports of a stage and its slack summary
+``flow/lib/timing.tcl``             reports of a database in another mode
+``flow/lib/picture.tcl``            a picture of a DEF
+``flow/lib/tech_setup.py``          technology set-up
+``flow/lib/stamp.py``               input digest of a stage
+``flow/lib/stream_gds.py``          the routed DEF merged with the layouts of the cells and macros
+``flow/lib/power_sources.py``       supply feed points for the sign-off settings
+``flow/lib/design_files.py``        file lists of ``design.json`` for make
+``flow/peacock/block.mk``           the block's make variables
+``flow/peacock/setup.tcl``          the block's Tcl variables
+``flow/peacock/floorplan.tcl``      outline, macro placement, keep-outs and pins
+``flow/peacock/pdn.tcl``            supply connections, taps and the power grid
+``flow/peacock/clock.tcl``          clock tree settings, macro clock pins and gated clock buffers
+``flow/peacock/check_floorplan.py`` floorplan and scan check of the placed block (``make check-floorplan``)
+``flow/peacock/cell_counts.py``     cells of the synthesized netlist by unit
+=================================== =================================================================================
+
+Stages
+------
+
+Every layout stage reads the database of the stage before it and writes its own database (``.odb``) and a DEF of
+the same content into ``build/<block>/``. The layout tool reads only its own databases, so pictures, sign-off and
+the checks read the DEF. Reports go to ``build/<block>/reports/`` and logs to ``build/<block>/logs/``.
+
+============= ==================== ====================== =========================================================
+make target   script               reads                  writes
+============= ==================== ====================== =========================================================
+``tech``      ``tech_setup.py``    the kit                ``build/tech/``
+``synth``     synthesis script     RTL, constraints       ``synth.v``, ``stages/``
+``floorplan`` ``floorplan.tcl``    ``synth.v``            ``floorplan.odb``
+``place``     ``place.tcl``        ``floorplan.odb``      ``global_place.odb``, ``place.odb``, ``place.v``,
+                                                          ``scan_chains.txt``
+``cts``       ``cts.tcl``          ``place.odb``          ``cts.odb``
+global-route  ``route.tcl``        ``cts.odb``            ``global_route.odb``
+``route``     ``route.tcl``        ``global_route.odb``   ``route.odb``, ``route_slow.spef``, ``route_fast.spef``
+``final``     ``final.tcl``        ``route.odb``          ``final.odb``, ``final.v``, ``final_slow.spef``,
+                                                          ``final_fast.spef``
+``gds``       ``stream_gds.py``    ``final.def``          ``final.gds``
+``views``     ``views.tcl``        ``final.odb``          ``views/``, one session for each corner
+============= ==================== ====================== =========================================================
+
+Placement times the slow corner alone. From the clock tree on, the stages time the slow and the fast corner together,
+and the route stage repairs once more on extracted wires after detailed routing, because some nets take detours
+through the channels between macros that no earlier estimate sees.
+
+Each stage from ``tech`` to ``final`` has a stamp in ``build/<block>/stamps/``, which holds a digest of the content of
+its inputs: the DEF of the stage before, the library and block scripts that it sources, the constraints, the
+technology set-up and ``FLOW_MODE``. The stamp is rewritten only when the digest changes, and the database depends
+on the stamp, so a stage reruns only when the content of an input has changed. The GDS depends on the final
+database and on its script by time.
+
+Block variables
+---------------
+
+A block sets these make variables in ``flow/<block>/block.mk``:
+
+================== ==================================================================================
+variable           meaning
+================== ==================================================================================
+``DESIGN``         top module, and the name of the views and of the GDS top cell
+``RTL_FILES``      RTL files, in compile order
+``MACRO_MODELS``   simulation models of the macros, for the gate-level checks
+``SDC``            constraints of the block
+``SRAMS``          SRAM macros that the block instantiates
+``SIGNOFF_CONFIG`` the sign-off settings of the block
+================== ==================================================================================
+
+It sets these Tcl variables in ``flow/<block>/setup.tcl``, which the stages and the synthesis script source:
+
+====================== ========================================================================================
+variable               meaning
+====================== ========================================================================================
+``block_clocks``       clock ports, each with a clock of the same name
+``block_resets``       reset ports, whose synchronizer first stages end no scan chain
+``stage_share``        share of the period added to each clock's setup uncertainty, by stage
+``sram_share``         the same on the registers that take SRAM read data
+``place_density``      target density of global placement
+``hold_margin``        hold repair margin after the clock tree and on global routes
+``routed_hold_margin`` hold repair margin on extracted wires
+``layer_adjustments``  capacity reduction of each routing layer in global routing, by layer name
+====================== ========================================================================================
+
+Its floorplan file starts from the linked netlist and must leave the outline, the tracks, the macros, the keep-outs
+and every signal pin placed. The power grid file follows it in the same session. The clock file builds the trees on
+the placed design, with the block's own settings for the tree builder. Margins, propagated clocks and repair are left
+to the library.
+
+The library also expects the following of a block. The constraints hold the plain setup uncertainties in an array
+``setup_uncertainty``, read the mode from ``SIGNOFF_MODE``, set propagated clocks once ``clock_tree_built`` is set,
+and list the clock of each scan chain in ``scan_chain_clocks``. The scan ports are ``scan_en``, ``scan_in[n]`` and
+``scan_out[n]``. The SRAM read data pins match ``dout*``.
+
+Make passes the block and stage to the scripts in the environment:
+
+============== ===============================================================================================
+variable       meaning
+============== ===============================================================================================
+``BLOCK_DIR``  the block's folder
+``DESIGN``     the top module
+``SDC``        the constraints
+``TECH_DIR``   the technology set-up, ``build/tech``
+``OUT_DIR``    the build folder of the block, ``build/<block>``
+``NETLIST``    the synthesized netlist that the floorplan reads
+``INPUT_DB``   the database of the stage before
+``ROUTE_STEP`` ``global``, ``detailed``, ``extract`` or ``repair``
+``FLOW_MODE``  ``func`` or ``shift``, the mode in which the constraints are read
+============== ===============================================================================================
+
+Technology set-up
+-----------------
+
+The technology set-up is generated at build time from the installed sky130A kit into ``build/tech/``, and every
+block shares it. The kit's files are not copied into the project. The script fails when a kit file is missing or
+when it finds no cell of a kind that the flow needs.
+
+=========================================== ==========================================================================
+entry of tech.tcl                           content
+=========================================== ==========================================================================
+``dont_use``                                cells that need a second supply, have no layout view, are probes,
+                                            three-state or latches outside clock gates, flip-flops with no scan twin,
+                                            and ``and2_0``, with each reason in ``dont_use.txt``
+``scan_pairs``, ``scan_cells``              each usable flip-flop with its scan twin, and the twins
+``clock_buffers``, ``clock_root``           ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, and the last for the tree
+                                            roots
+``hold_cells``                              delay cells for hold repair
+``tie_cell``                                the tie cell with both a high and a low output
+``tap_cell``                                the well tap
+``fill_cells``, ``decap_cells``             fill cells and decoupling cells
+``diode_cell``                              the antenna diode
+``signal_layers``, ``power_layers``         met1 to met4, and met1, met4 and met5
+``rc_min``, ``rc_nom``, ``rc_max``          the kit's extraction rules at minimum, nominal and maximum RC
+``lib_slow``, ``lib_typical``, ``lib_fast`` the cell Liberty at the slow, typical and fast corners
+``cell_lef``                                a copy of the cell LEF without the gate area on the diode pin
+``sram_lef``                                copies of the SRAM LEFs with an input gate area on every input pin
+``sram_lib``                                copies of the SRAM Liberty without the 0.04 ns transition limit on the
+                                            address and mask pins
+=========================================== ==========================================================================
+
+The gate area on the diode pin is taken off because with it the layout tool counts each diode as a gate, which
+sign-off's antenna check does not. Before extraction, wires are estimated with the resistance and capacitance per
+unit length that the sky130hd platform of OpenROAD-flow-scripts sets (``setRC.tcl``).
+
+Stage margins
+-------------
+
+While a stage optimizes, each clock's setup uncertainty is raised by the stage's share of its period, and the
+registers that take SRAM read data get the SRAM share on their own clock pins. The plain values are put back before
+the stage writes its reports, so every report is against the constraints as written. The shares are the
+specification's (Peacock-RoE specification, Sizes and margins) and are set in the block's setup.
+
+================ ================= ============================================================
+stage            shares            applied to
+================ ================= ============================================================
+synthesis        synthesis         the synthesis script's own copy of the constraints
+placement        placement         setup repair after timing-driven placement
+clock tree       clock_tree        repair after the tree is built
+global route     clock_tree        repair on global routes
+================ ================= ============================================================
+
+The SRAM share is applied from placement on, because synthesis has no logic to build between a macro's read data
+and its register. Repair on extracted wires and the final stage run without a margin.
+
+Correlation record
+------------------
+
+``make check-correlation`` measures the driver to load wire delay of every net over 100 um with parasitics
+estimated from placement, estimated from global routes, and extracted from the routed layout. The global route
+estimate uses the block's ``layer_adjustments``, so that it sees the same routes as the route stage. The measured
+agreement is kept in the correlation record. The stage margins are to be derived from that record once the
+estimates meet its bounds, and a new margin is then a change of the block's ``stage_share`` and ``sram_share``
+only.
+
+Engineering changes
+-------------------
+
+An ECO of a block is a file in the block's folder, ``flow/<block>/eco.tcl``. Its stage goes into the Makefile
+between ``route`` and ``final``, with a stamp like the other stages, and the final stage then reads the ECO
+stage's database.
+
+Adding a block
+--------------
+
+#. Create ``flow/<block>/`` with ``block.mk``, ``setup.tcl``, ``floorplan.tcl``, ``pdn.tcl`` and ``clock.tcl``,
+   following peacock's files.
+#. Write the block's constraints to the conventions above, and its sign-off settings.
+#. Run ``make BLOCK=<block> final gds``. The results go to ``build/<block>/``.
+
+The technology set-up covers the kit's two SRAM macros of peacock. A block with other macros needs them added to
+the set-up script.
