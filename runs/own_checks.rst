@@ -69,7 +69,7 @@ stage           parasitics
 =============== ==================================================================================================
 placement       estimated from placement, on ``CORRELATION_DB``
 global_route    estimated from a global route of ``CORRELATION_DB`` with the route stage's own layer adjustments,
-                which the script reads from ``flow/route.tcl``
+                which the script takes from the block's setup (``layer_adjustments``)
 extracted       read from ``ROUTED_SPEF`` on ``ROUTED_DB`` (``build/peacock/final.spef`` and ``final.odb``)
 =============== ==================================================================================================
 
