@@ -52,32 +52,47 @@ Every layout stage reads the database of the stage before it and writes its own 
 the same content into ``build/<block>/``. The layout tool reads only its own databases, so pictures, sign-off and
 the checks read the DEF. Reports go to ``build/<block>/reports/`` and logs to ``build/<block>/logs/``.
 
-============= ==================== ====================== =========================================================
-make target   script               reads                  writes
-============= ==================== ====================== =========================================================
-``tech``      ``tech_setup.py``    the kit                ``build/tech/``
-``synth``     synthesis script     RTL, constraints       ``synth.v``, ``stages/``
-``floorplan`` ``floorplan.tcl``    ``synth.v``            ``floorplan.odb``
-``place``     ``place.tcl``        ``floorplan.odb``      ``global_place.odb``, ``place.odb``, ``place.v``,
-                                                          ``scan_chains.txt``
-``cts``       ``cts.tcl``          ``place.odb``          ``cts.odb``
-global-route  ``route.tcl``        ``cts.odb``            ``global_route.odb``
-``route``     ``route.tcl``        ``global_route.odb``   ``route.odb``, ``route_slow.spef``, ``route_fast.spef``
-``final``     ``final.tcl``        ``route.odb``          ``final.odb``, ``final.v``, ``final_slow.spef``,
-                                                          ``final_fast.spef``
-``gds``       ``stream_gds.py``    ``final.def``          ``final.gds``
-``views``     ``views.tcl``        ``final.odb``          ``views/``, one session for each corner
-============= ==================== ====================== =========================================================
+================ ================= ==================== ==============================================================
+make target      script            reads                writes
+================ ================= ==================== ==============================================================
+``tech``         ``tech_setup.py`` the kit              ``build/tech/``
+``synth``        synthesis script  RTL, constraints     ``synth.v``, ``stages/``
+``floorplan``    ``floorplan.tcl`` ``synth.v``          ``floorplan.odb``
+``place``        ``place.tcl``     ``floorplan.odb``    ``global_place.odb``, ``place.odb``, ``place.v``,
+                                                        ``scan_chains.txt``
+``cts``          ``cts.tcl``       ``place.odb``        ``cts.odb``
+``global-route`` ``route.tcl``     ``cts.odb``          ``global_route.odb``
+``route``        ``route.tcl``     ``global_route.odb`` ``route.odb``, ``route_slow.spef``, ``route_fast.spef``
+``final``        ``final.tcl``     ``route.odb``        ``final.odb``, ``final.v``, ``final_slow.spef``,
+                                                        ``final_fast.spef``
+``gds``          ``stream_gds.py`` ``final.def``        ``final.gds``
+``views``        ``views.tcl``     ``final.odb``        ``views/``, one session for each corner
+================ ================= ==================== ==============================================================
 
 Placement times the slow corner alone. From the clock tree on, the stages time the slow and the fast corner together,
 and the route stage repairs once more on extracted wires after detailed routing, because some nets take detours
 through the channels between macros that no earlier estimate sees.
 
-Each stage from ``tech`` to ``final`` has a stamp in ``build/<block>/stamps/``, which holds a digest of the content of
-its inputs: the DEF of the stage before, the library and block scripts that it sources, the constraints, the
-technology set-up and ``FLOW_MODE``. The stamp is rewritten only when the digest changes, and the database depends
-on the stamp, so a stage reruns only when the content of an input has changed. The GDS depends on the final
-database and on its script by time.
+Each stage from ``tech`` to ``final`` has a stamp in ``build/<block>/stamps/``, which holds a digest of the content
+of its inputs: the netlist or the DEF of the stage before, the library and block scripts that it sources, the
+constraints, the technology set-up and ``FLOW_MODE``. The stamp is rewritten only when the digest changes, and the
+database depends on the stamp, so a stage reruns only when the content of an input has changed. The GDS depends on
+the final database and on its script by time.
+
+The other targets read the databases that the stages leave:
+
+======================= ==============================================================================================
+make target             function
+======================= ==============================================================================================
+``timing-shift``        timing of the placed block in scan shift
+``equiv``               equivalence of the placed netlist with the RTL
+``early``               sign-off's early checks of the placed DEF
+``check-floorplan``     the block's floorplan and scan check, ``flow/<block>/check_floorplan.py``
+``check-correlation``   net delay estimates against extraction, for the correlation record
+``power-sources``       supply feed points for the sign-off settings, from the floorplan DEF
+``picture``             picture of the placed block
+``picture-final``       small picture of the routed block
+======================= ==============================================================================================
 
 Block variables
 ---------------
@@ -176,10 +191,12 @@ Stage margins
 While a stage optimizes, each clock's setup uncertainty is raised by the stage's share of its period, and the
 registers that take SRAM read data get the SRAM share on their own clock pins. The plain values are put back before
 the stage writes its reports, so every report is against the constraints as written. The shares are the
-specification's (Peacock-RoE specification, Sizes and margins) and are set in the block's setup.
+specification's (Peacock-RoE specification, Sizes and margins) and are set in the block's setup. The stage scripts
+apply them with ``apply_stage_margin`` and ``apply_sram_margin`` and take them off with ``remove_stage_margin``,
+which ``flow/lib/margins.tcl`` defines.
 
 ================ ================= ============================================================
-stage            shares            applied to
+stage            key of the shares applied to
 ================ ================= ============================================================
 synthesis        synthesis         the synthesis script's own copy of the constraints
 placement        placement         setup repair after timing-driven placement
