@@ -111,15 +111,42 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	  > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	@tail -1 $(LOGS)/gds.log
 
-# hand-off views, each corner in a session of its own
-views: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/views
-	grep -v "^set_driving_cell" $(SDC) > $(BUILD)/views/peacock_views.sdc
-	for corner in slow typical fast; do \
-	  INPUT_DB=$(BUILD)/final.odb VIEW_CORNER=$$corner SDC=$(BUILD)/views/peacock_views.sdc FLOW_SDC=$(SDC) \
-	    $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(BUILD)/views
+# hand-off views
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+EXTRACT := openroad -no_splash -no_init -exit
+views: $(VIEWS)/peacock.gds $(VIEWS)/peacock.lef $(VIEW_CORNERS:%=$(VIEWS)/peacock_%.spef) \
+  $(VIEW_CORNERS:%=$(VIEWS)/peacock_%.lib) $(VIEW_MODES:%=$(VIEWS)/peacock_%.sdc)
+	@ls $(VIEWS)
+
+$(VIEWS)/peacock.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# abstract, and the netlist with and without supply pins
+$(VIEWS)/peacock.lef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	INPUT_DB=$(BUILD)/final.odb VIEW_STEP=abstract VIEW_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1 \
+	  || (tail -20 $(LOGS)/views_abstract.log; exit 1)
+
+# parasitics by the extractor and rules that sign-off uses
+$(VIEWS)/peacock_%.spef: $(BUILD)/final.odb flow/extract.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	INPUT_DEF=$(BUILD)/final.def VIEW_CORNER=$* SPEF_FILE=$@ $(EXTRACT) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_$*.log; exit 1)
+
+# timing models, each corner in a session of its own, from constraints without the slow library's driving cells
+$(BUILD)/model.sdc: $(SDC)
+	grep -v "^set_driving_cell" $(SDC) > $@
+$(VIEWS)/peacock_%.lib: $(VIEWS)/peacock_%.spef $(BUILD)/model.sdc flow/views.tcl
+	INPUT_DB=$(BUILD)/final.odb VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEWS) SDC=$(BUILD)/model.sdc \
+	  $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+# each mode's constraints as applied, every value resolved
+$(VIEWS)/peacock_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/peacock_%.spef) $(SDC) flow/views.tcl
+	INPUT_DB=$(BUILD)/final.odb VIEW_STEP=constraints VIEW_DIR=$(VIEWS) FLOW_MODE=$* \
+	  $(PNR) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
 
 # whole sign-off on the routed layout, one run at a time (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: gds views

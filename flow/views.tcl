@@ -1,20 +1,50 @@
-set corner $::env(VIEW_CORNER)
-set corners [list $corner]
+set step $::env(VIEW_STEP)
+if {$step eq "model"} {
+  set corners [list $::env(VIEW_CORNER)]
+} elseif {$step eq "constraints"} {
+  set corners {slow typical fast}
+}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set view_dir $::env(VIEW_DIR)
 
-# one corner in each session, so that no view takes another corner's clock to output
-set view_dir $out_dir/views
-file mkdir $view_dir
-array set rules {slow rc_max typical rc_nom fast rc_min}
-extract_parasitics -ext_model_file $tech($rules($corner))
-write_spef $view_dir/peacock_$corner.spef
-write_timing_model -corner $corner -library_name peacock_$corner $view_dir/peacock_$corner.lib
+# parasitics
+# the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
+# they are read, and their loads hold only once the parasitics are read again.
+proc read_view_parasitics {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::view_dir/peacock_$corner.spef
+  }
+}
+if {[info exists corners]} {
+  read_view_parasitics
+  read_sdc $::env(SDC)
+  read_view_parasitics
+}
 
-# corner-free views, written once
-if {$corner eq "slow"} {
+if {$step eq "model"} {
+  # timing model
+  # one corner in each session, so that no model takes another corner's clock to output
+  set corner [lindex $corners 0]
+  write_timing_model -corner $corner -library_name peacock_$corner $view_dir/peacock_$corner.lib
+} elseif {$step eq "constraints"} {
+  # constraints as applied
+  # with all three corners loaded, each port budget refers to the register nearest the mean clock arrival at every
+  # corner, and the file reads without sign-off's procedures that find it.
+  set constraints $view_dir/peacock_$mode.sdc
+  write_sdc -digits 4 $constraints
+
+  # with several corners loaded the writer names the slow library in every driving cell, which a session at another
+  # corner would then take, so the library is left for that session to find
+  set file [open $constraints]
+  set text [read $file]
+  close $file
+  set file [open $constraints w]
+  puts -nonewline $file [regsub -all { -library \S+} $text {}]
+  close $file
+} else {
+  # abstract and netlists
   write_abstract_lef $view_dir/peacock.lef
   write_verilog -remove_cells $tech(fill_cells) $view_dir/peacock.v
-  file copy -force $::env(FLOW_SDC) $view_dir/peacock.sdc
+  write_verilog -include_pwr_gnd -remove_cells $tech(fill_cells) $view_dir/peacock_pg.v
 }
