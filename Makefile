@@ -152,7 +152,7 @@ $(VIEWS)/peacock_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/peacock_%.spef) $(SDC) flow/vi
 signoff: gds views
 	@mkdir -p $(LOGS)
 	signoff run signoff/peacock.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) -k check-scan check-xprop check-correlation check-outline CHECK_NETLIST=$(BUILD)/views/peacock.v \
+	$(MAKE) -k check-scan check-xprop check-correlation check-outline check-views CHECK_NETLIST=$(BUILD)/views/peacock.v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/peacock_slow.spef || status=1; exit $$status
 
 # the placed design timed in scan shift
@@ -205,7 +205,7 @@ CORRELATION_DB ?= $(firstword $(wildcard $(BUILD)/global_route.odb) $(BUILD)/pla
 ROUTED_DB ?= $(BUILD)/final.odb
 ROUTED_SPEF ?= $(BUILD)/final.spef
 OUTLINE_DB ?= $(BUILD)/floorplan.odb
-.PHONY: check-scan check-xprop check-correlation check-outline
+.PHONY: check-scan check-xprop check-correlation check-outline check-views
 
 check-scan:
 	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)
@@ -241,11 +241,32 @@ check-outline:
 	  > $(LOGS)/check_outline.log 2>&1 || (tail -20 $(LOGS)/check_outline.log; exit 1)
 	python3 tests/outline/check_outline.py $(BUILD)/reports/outline.txt
 
-# continuous integration: the bench with its coverage and mutants, the flow through placement, equivalence of the placed netlist,
-# the early sign-off of the placed design and the floorplan check
+# the views against the layout, and each corner's model against the block's own port timing on that corner's SPEF
+VIEW_CHECKS := $(BUILD)/check_views
+check-views:
+	@mkdir -p $(VIEW_CHECKS) $(LOGS)
+	@rm -f $(VIEW_CHECKS)/*
+	@set -e; for corner in $(VIEW_CORNERS); do for subject in block model; do \
+	  echo "port timing: $$subject at $$corner"; \
+	  VIEW_SOURCE=$$subject VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) timeout 900 $(PNR) \
+	    tests/views/port_timing.tcl > $(LOGS)/check_views_$${subject}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/check_views_$${subject}_$$corner.log; exit 1; }; \
+	done; done
+	@set -e; for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) timeout 900 $(PNR) tests/views/read_constraints.tcl \
+	    > $(LOGS)/check_views_$$mode.log 2>&1 || { tail -20 $(LOGS)/check_views_$$mode.log; exit 1; }; \
+	  cat $(VIEW_CHECKS)/constraints_$$mode.txt; \
+	done
+	python3 tests/views/check_views.py --lef $(VIEWS)/peacock.lef --def $(BUILD)/final.def \
+	  --netlist $(VIEWS)/peacock.v --pg-netlist $(VIEWS)/peacock_pg.v --constraints $(VIEW_MODES:%=$(VIEWS)/peacock_%.sdc) \
+	  --timing $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_CHECKS)/block_$(corner).tsv:$(VIEW_CHECKS)/model_$(corner).tsv)
+
+# continuous integration: the model tests and the views check's own cases, the bench with its coverage and mutants,
+# the flow through placement, equivalence of the placed netlist, the early sign-off of the placed design and the
+# floorplan check
 .PHONY: ci
 ci:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_views.py
 	signoff run signoff/peacock.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan

@@ -1,0 +1,6 @@
+module tiny (clk,
+    data);
+ input clk;
+ input [0:0] data;
+
+endmodule
