@@ -2,74 +2,246 @@ Integration notes
 =================
 
 Peacock-RoE is delivered as one hardened block, ``peacock``, to be placed between the four CPRI PHYs on its west
-edge and the 10GbE MAC on its east edge. This note gives what chip integration needs beyond the interface
-specification: the views, the clocks and resets, the port timing, scan, and the supply.
+edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um. This note gives what chip integration
+needs beyond the interface specification: the views, the clocks and resets, the port timing, scan, and the supply.
+
+Figures marked as sign-off figures come from the whole sign-off run at commit c961a40 (``make signoff
+SIGNOFF_ARGS=--record``, verdict ``SIGNOFF PASS``), whose report lies in ``build/signoff/peacock/report.json``.
+Figures of the views come from ``make views check-views`` on the same layout (``final.def`` with SHA-256
+``214ced70...``) at commit 9efdc62.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into ``build/peacock/views/``.
+``make views`` writes the hand-off views of the routed block into ``build/peacock/views/``. Every view is read
+from the final routed database, and each corner is written in a session of its own.
 
-=================== ======================================================================================
-view                content
-=================== ======================================================================================
-GDS                 the merged layout, standard cells and SRAM macros included
-LEF                 the abstract, with pins on met1 to met4 and the supply pins on met5
-Liberty             one timing model for each corner (ss 1.60 V 100 C, tt 1.80 V 25 C, ff 1.95 V -40 C)
-netlist             the final Verilog netlist with the scan chains stitched
-SPEF                extracted parasitics for each corner
-SDC                 the block's constraints, ``constraints/peacock.sdc``, with the mode in ``SIGNOFF_MODE``
-=================== ======================================================================================
+========================= ================================================== ========== ========
+file                      content                                            corner     mode
+========================= ================================================== ========== ========
+``peacock.gds``           the merged layout, with the layouts of the         any        any
+                          standard cells and the SRAM macros, and the pin
+                          shapes on the drawing datatype as well as the pin
+                          datatype
+``peacock.lef``           the abstract, with the signal pins on met2 and     any        any
+                          met3 and the supply pins on met5
+``peacock.v``             the gate netlist with the scan chains stitched,    any        any
+                          without supply pins and without fill cells
+``peacock_pg.v``          the same netlist with the ``VPWR`` and ``VGND``    any        any
+                          ports and every cell's supply pins
+``peacock_slow.lib``      timing model, ss 1.60 V 100 C                      slow       func
+``peacock_typical.lib``   timing model, tt 1.80 V 25 C                       typical    func
+``peacock_fast.lib``      timing model, ff 1.95 V -40 C                      fast       func
+``peacock_slow.spef``     parasitics, maximum RC rules                       slow       any
+``peacock_typical.spef``  parasitics, nominal RC rules                       typical    any
+``peacock_fast.spef``     parasitics, minimum RC rules                       fast       any
+``peacock_func.sdc``      constraints of functional operation and capture    all three  func
+``peacock_shift.sdc``     constraints of scan shift                          all three  shift
+========================= ================================================== ========== ========
 
-The Liberty models are written one corner per session, from constraints without the driving cell of the slow
-library, so that the fast model does not carry slow clock-to-output times. The SRAM macros have typical-only
-models, so every path through them in any corner is an estimate with a 10 % derate.
+The SPEF files are extracted with OpenRCX and the kit's calibre rules, as sign-off extracts them. The slow SPEF
+carries 867.78 pF of wire capacitance on 63,879 nets, the same total as sign-off's slow extraction.
+
+The constraint files are the block's constraints as applied to the routed block, with every value resolved. They
+need neither the sign-off installation nor any script of the project. Each port budget refers to the clock arrival
+at one register of its domain (``-reference_pin``), chosen as the register nearest the mean clock arrival at all
+three corners. The driving cells name no library, so that a session at any corner takes its own. Read alone on
+``peacock.v`` and the slow SPEF, the files give the worst slack below, within 6 ps of sign-off.
+
+======== ============ ============ ============ ======================================
+mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
+======== ============ ============ ============ ======================================
+func     +2.551 ns    +2.313 ns    +8.621 ns    setup +2.307 ns, hold +0.326 ns
+         hold +0.326  hold +0.368  hold +0.404
+shift    +16.654 ns   +17.411 ns   +18.799 ns   setup +16.653 ns, hold +0.326 ns
+         hold +0.326  hold +0.368  hold +0.404
+======== ============ ============ ============ ======================================
+
+Timing models
+-------------
+
+Each model is written in the functional mode from the block on its corner's SPEF, from the constraints without
+their driving cells, so that no arc includes the slow library's clock driver. A model holds the setup and hold of
+every input against its clock, recovery of the three resets against every clock, the clock-to-output of every
+output as a table over load, and the insertion delay of each clock tree.
+
+============ ================= ================= ================= ================================
+corner       ``clk_core``      ``clk_eth``       ``clk_reg``       minimum period (core, eth, reg)
+============ ================= ================= ================= ================================
+slow         4.725 to 5.246 ns 4.469 to 5.131 ns 1.060 to 1.085 ns 10.47, 10.14, 11.72 ns
+typical      2.618 to 2.908 ns 2.469 to 2.897 ns 0.604 to 0.623 ns 6.03, 5.40, 6.29 ns
+fast         1.715 to 1.920 ns 1.625 to 1.922 ns 0.406 to 0.423 ns 4.19, 3.51, 4.26 ns
+============ ================= ================= ================= ================================
+
+The insertion delays are the model's early and late clock tree paths at zero input transition. The block's own
+derates (0.95 early and 1.05 late on cells and wires) are part of the setup, hold and recovery arcs. The
+clock-to-output arcs carry no derate, so the chip must time the model cell with the block's derates, as the check
+below does.
+
+The reset ports are bounded inside the block by a maximum delay that ignores clock latency. A model arc cannot
+express that bound, so the models give the resets' recovery against each clock instead.
 
 Clocks and resets
 -----------------
 
-The three clocks are mutually asynchronous and each enters on its own pin: ``clk_core`` (76.8 MHz) and
-``rst_core_n`` on the west edge, ``clk_eth`` (78.125 MHz) and ``rst_eth_n`` on the east edge, and ``clk_reg``
-(25 MHz) and ``rst_reg_n`` on the north edge. Each clock is expected from a ``clkbuf_8`` or an equivalent driver.
-The block builds its own clock trees. Port registers are clocked within 2 % of the period of the mean clock arrival
-of their domain, which is the reference of every port budget.
+The three clocks are mutually asynchronous, and each enters on its own pin.
 
-Each reset is active low and asynchronous at assertion. It must stay asserted for at least 80 ns, which covers two
-cycles of the slowest clock, so that every domain sees a reset of any other domain. A reset of one domain alone is
-allowed at any time and is handled as the interface specification describes.
+============ ====== =============== ============== ======================================================
+clock        edge   period, func    period, shift  mean arrival at the registers (slow, typical, fast)
+============ ====== =============== ============== ======================================================
+``clk_core`` west   13.02 ns        40 ns          5.258, 2.921, 1.927 ns
+``clk_eth``  east   12.8 ns         40 ns          4.975, 2.768, 1.829 ns
+``clk_reg``  north  40 ns           40 ns          1.394, 0.789, 0.532 ns
+============ ====== =============== ============== ======================================================
+
+The mean arrivals are sign-off figures. Each clock is expected from a ``clkbuf_8`` or an equivalent driver, and the
+block builds its own clock trees. The port registers of each domain are clocked within 0.27 ns of the mean arrival
+at the slow corner (sign-off's port skew).
+
+Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
+assertion. It must stay asserted for at least 80 ns, which covers two cycles of the slowest clock, so that every
+domain sees a reset of any other domain. A reset of one domain alone is allowed at any time and is handled as the
+interface specification describes.
 
 Port timing
 -----------
 
-Every port is registered inside the block. The budgets below are the delays outside the block, counted from the
-mean clock arrival at the port registers, and hold in both modes.
+Every port except ``eth_tx_ready`` is registered inside the block. The budgets below are the delays outside the
+block, counted from the clock arrival at the reference register of the port's domain (in the constraint files). The
+hold side of every budget is 0 ns, except on ``scan_in``, where the tester holds the data for 1 ns.
 
-================= ========= ================ ==============
-ports             clock     input / output   edge
-================= ========= ================ ==============
-``phy_*``         clk_core  5.2 / 5.2 ns     west
-``eth_*``         clk_eth   6.4 / 6.4 ns     east
-``ptp_time``      clk_eth   5.9 ns           north
-``reg_*``         clk_reg   18 / 18 ns       north
-``scan_*``        per chain 10 / 10 ns       south
-================= ========= ================ ==============
+================= ========= ========== ================== ==================
+ports             clock     edge       input / output     input / output
+                                       budget, func       budget, shift
+================= ========= ========== ================== ==================
+``phy_*``         clk_core  west       5.2 / 5.2 ns       5.2 / 5.2 ns
+``eth_*``         clk_eth   east       6.4 / 6.4 ns       6.4 / 6.4 ns
+``ptp_time``      clk_eth   north      5.9 ns             5.9 ns
+``reg_*``         clk_reg   north      18 / 18 ns         18 / 18 ns
+``scan_in/out``   per chain south      4 / 4 ns           10 / 10 ns
+================= ========= ========== ================== ==================
 
-Inputs are timed against a ``buf_4`` driver and outputs against a 20 fF load. ``eth_tx_ready`` is used without a
-register by the egress stream's output stage, so the MAC must meet its 6.4 ns budget to the pin.
+The reference registers are the same in both modes.
+
+============ ==========================================================
+clock        reference register
+============ ==========================================================
+``clk_core`` ``u_time_base.expected[30]$_DFF_PP0_``
+``clk_eth``  ``u_demapper.u_parser.sequence_offset[10]$_DFFE_PP0P_``
+``clk_reg``  ``u_reg_port.reg_rdata[24]$_DFFE_PP0P_``
+============ ==========================================================
+
+Inputs are timed against a ``buf_4`` driver and outputs against a 20 fF load. ``eth_tx_ready`` enables the output
+register of the egress stream without a register of its own, so the MAC must meet its 6.4 ns budget to the pin.
+``scan_en`` and ``scan_mode`` are held constant in each mode and carry no budget.
+
+The pins lie on the edges as follows (from the abstract, checked against the DEF).
+
+====== ======== ===== ==========================================================
+edge   layer    pins  ports
+====== ======== ===== ==========================================================
+west   met3     234   ``phy_*``, ``clk_core``, ``rst_core_n``
+east   met3     271   ``eth_*``, ``clk_eth``, ``rst_eth_n``
+north  met2     145   ``ptp_time``, ``reg_*``, ``clk_reg``, ``rst_reg_n``
+south  met2     18    ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+====== ======== ===== ==========================================================
 
 Scan
 ----
 
-The block has eight scan chains, each within one clock domain: four on ``clk_core``, three on ``clk_eth`` and one
-on ``clk_reg``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on
-all three clocks with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` makes each reset synchronizer pass its
-reset port straight through, and the clock gates are forced open by ``scan_en``. Capture runs at the functional
-clocks with ``scan_en`` at 0. The chain lengths are written by the flow into ``build/peacock/scan_chains.txt``.
+The block has eight scan chains, each within one clock domain. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
+``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
+open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
+flow into ``build/peacock/scan_chains.txt``.
+
+====== ============ ===========
+chain  clock        flip-flops
+====== ============ ===========
+0      clk_core     2,297
+1      clk_core     2,298
+2      clk_core     2,298
+3      clk_core     2,298
+4      clk_eth      1,456
+5      clk_eth      1,456
+6      clk_eth      1,457
+7      clk_reg      281
+====== ============ ===========
 
 Supply
 ------
 
-The block has one supply, ``VPWR`` and ``VGND`` at 1.8 V. Its supply pins are the met5 straps, which cross every
-SRAM macro and reach the die edges, where the chip grid must join them. Signals use met1 to met4 only, and met4 and
-met5 carry power. The static IR drop limit of 2 % per rail is the block's own share; the chip grid above it must
-keep its own drop within what remains of the chip's budget.
+The block has one supply, ``VPWR`` and ``VGND`` at 1.8 V. Signals use met1 to met4.
+
+======================= ======= ================================================================
+grid                    layer   shape
+======================= ======= ================================================================
+supply pins and straps  met5    46 straps of each net, 3.2 um wide, horizontal over the whole
+                                width of the die, 40 um pitch for each net and 20 um between
+                                ``VPWR`` and ``VGND``
+straps                  met4    1.6 um wide, vertical, 56 um pitch, joined to met1 and met5
+rails                   met1    0.48 um, along every cell row
+SRAM supplies           met4    the macros' ``vccd1`` and ``vssd1`` pins, joined to every met5
+                                strap that crosses them
+======================= ======= ================================================================
+
+Each met5 strap is a pin of the abstract along its whole length, so the chip grid can join it anywhere, and its
+ends lie on the west and east edges. Sign-off fed the grid with ideal supplies at the 92 strap ends of each net.
+
+The static IR drop limit of 2 % per rail is the block's own share of the chip's budget. The block used the part
+below (sign-off figures, the workload at the typical corner, 156.8 mW). The chip grid above the block may use the
+rest of the chip's budget, less the block's 2 %.
+
+====== ==================== ======= ============================================
+rail   drop                 limit   worst point
+====== ==================== ======= ============================================
+VGND   0.361 % (6.50 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``
+VPWR   0.355 % (6.39 mV)    2 %     the same SRAM
+====== ==================== ======= ============================================
+
+Estimates
+---------
+
+The SRAM macros have typical-only views. Every corner times them with the typical view and a derate of 0.90 early
+and 1.10 late, so the following figures are estimates until the macros have views at the slow and fast corners:
+
+- the slack of every path into or out of a macro, among them sign-off's worst hold at the slow and typical
+  corners (+0.326 and +0.158 ns, into an SRAM address pin) and its worst setup at the fast corner (+4.788 ns, from
+  an SRAM read data pin);
+- the power (156.8 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst point is at a macro.
+
+The worst path of every port neither starts nor ends at a macro (``peacock.v`` on the slow SPEF), so the port arcs
+of the timing models do not rest on the macros' views.
+
+Checks of the views
+-------------------
+
+``make check-views`` holds the views to the layout and to the block's own timing. ``make signoff`` runs it with
+the other own checks.
+
+================================== =========================================================== =========
+comparison                         method                                                      result
+================================== =========================================================== =========
+LEF against DEF                    every pin's name, direction, use, edge, layer and shapes    670 pins
+                                   to 1 nm                                                     agree
+netlists against LEF               every port and its direction; the supply ports in           668 and
+                                   ``peacock_pg.v`` only                                       670 agree
+constraints on their own           no call of sign-off's clock arrival procedures; each file   pass
+                                   read alone on the netlist and slow SPEF and timed
+Liberty against the block,         each model timed as one cell under a top with the same      2,641 arcs
+for each corner                    ports and functional constraints, against the block on      at each
+                                   ``peacock.v`` and that corner's SPEF, each in a session     corner
+                                   of that corner only: setup and hold of every input,
+                                   recovery of the resets, late and early clock-to-output,
+                                   rise and fall
+================================== =========================================================== =========
+
+The input and reset arcs agree exactly. The clock-to-output arcs differ by at most 10.5 ps at the slow corner, 8.3
+ps at the typical and 3.3 ps at the fast one, because the model interpolates its load table between 1.1 and 33.5 fF,
+and the 20 fF load falls between them. The tolerance is 20 ps, under half of the 50 ps hold uncertainty of every
+clock. The check fails on a LEF with one pin moved, on a Liberty with one arc changed by 0.1 ns, and on the models
+that were first written without the wires (2,612 differences of up to 5.0 ns at the slow corner). Small cases of
+each kind are run by ``tests/test_views.py``.
+
+The whole ``make views`` took 4 minutes 51 s after the GDS merge, of which extraction took about 50 s a corner,
+and ``make check-views`` 15 s.
