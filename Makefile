@@ -118,21 +118,48 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_LIB)/stream_gds.py
 	  > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	@tail -1 $(LOGS)/gds.log
 
-# hand-off views, each corner in a session of its own
-views: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/views
-	grep -v "^set_driving_cell" $(SDC) > $(BUILD)/views/$(DESIGN)_views.sdc
-	for corner in slow typical fast; do \
-	  INPUT_DB=$(BUILD)/final.odb VIEW_CORNER=$$corner SDC=$(BUILD)/views/$(DESIGN)_views.sdc FLOW_SDC=$(SDC) \
-	    $(PNR) $(FLOW_LIB)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(BUILD)/views
+# hand-off views
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+EXTRACT := openroad -no_splash -no_init -exit
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+	@ls $(VIEWS)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# abstract, and the netlist with and without supply pins
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(FLOW_LIB)/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	INPUT_DB=$(BUILD)/final.odb VIEW_STEP=abstract VIEW_DIR=$(VIEWS) $(PNR) $(FLOW_LIB)/views.tcl > $(LOGS)/views_abstract.log 2>&1 \
+	  || (tail -20 $(LOGS)/views_abstract.log; exit 1)
+
+# parasitics by the extractor and rules that sign-off uses
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.odb $(FLOW_LIB)/extract.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	INPUT_DEF=$(BUILD)/final.def VIEW_CORNER=$* SPEF_FILE=$@ $(EXTRACT) $(FLOW_LIB)/extract.tcl > $(LOGS)/extract_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_$*.log; exit 1)
+
+# timing models, each corner in a session of its own, from constraints without the slow library's driving cells
+$(BUILD)/model.sdc: $(SDC)
+	grep -v "^set_driving_cell" $(SDC) > $@
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/model.sdc $(FLOW_LIB)/views.tcl
+	INPUT_DB=$(BUILD)/final.odb VIEW_STEP=model VIEW_CORNER=$* VIEW_DIR=$(VIEWS) SDC=$(BUILD)/model.sdc \
+	  $(PNR) $(FLOW_LIB)/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+# each mode's constraints as applied, every value resolved
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(SDC) $(FLOW_LIB)/views.tcl
+	INPUT_DB=$(BUILD)/final.odb VIEW_STEP=constraints VIEW_DIR=$(VIEWS) FLOW_MODE=$* \
+	  $(PNR) $(FLOW_LIB)/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
 
 # whole sign-off on the routed layout, one run at a time (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: gds views
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) -k check-scan check-xprop check-correlation check-outline CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
+	$(MAKE) -k check-scan check-xprop check-correlation check-outline check-views CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef || status=1; exit $$status
 
 # the placed design timed in scan shift
@@ -185,7 +212,7 @@ CORRELATION_DB ?= $(firstword $(wildcard $(BUILD)/global_route.odb) $(BUILD)/pla
 ROUTED_DB ?= $(BUILD)/final.odb
 ROUTED_SPEF ?= $(BUILD)/final.spef
 OUTLINE_DB ?= $(BUILD)/floorplan.odb
-.PHONY: check-scan check-xprop check-correlation check-outline
+.PHONY: check-scan check-xprop check-correlation check-outline check-views
 
 check-scan:
 	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)
@@ -221,11 +248,32 @@ check-outline:
 	  > $(LOGS)/check_outline.log 2>&1 || (tail -20 $(LOGS)/check_outline.log; exit 1)
 	python3 tests/outline/check_outline.py $(BUILD)/reports/outline.txt
 
-# continuous integration: the bench with its coverage and mutants, the flow through placement, equivalence of the placed netlist,
-# the early sign-off of the placed design and the floorplan check
+# the views against the layout, and each corner's model against the block's own port timing on that corner's SPEF
+VIEW_CHECKS := $(BUILD)/check_views
+check-views:
+	@mkdir -p $(VIEW_CHECKS) $(LOGS)
+	@rm -f $(VIEW_CHECKS)/*
+	@set -e; for corner in $(VIEW_CORNERS); do for subject in block model; do \
+	  echo "port timing: $$subject at $$corner"; \
+	  VIEW_SOURCE=$$subject VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) timeout 900 $(PNR) \
+	    tests/views/port_timing.tcl > $(LOGS)/check_views_$${subject}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/check_views_$${subject}_$$corner.log; exit 1; }; \
+	done; done
+	@set -e; for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) timeout 900 $(PNR) tests/views/read_constraints.tcl \
+	    > $(LOGS)/check_views_$$mode.log 2>&1 || { tail -20 $(LOGS)/check_views_$$mode.log; exit 1; }; \
+	  cat $(VIEW_CHECKS)/constraints_$$mode.txt; \
+	done
+	python3 tests/views/check_views.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final.def \
+	  --netlist $(VIEWS)/$(DESIGN).v --pg-netlist $(VIEWS)/$(DESIGN)_pg.v --constraints $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
+	  --timing $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_CHECKS)/block_$(corner).tsv:$(VIEW_CHECKS)/model_$(corner).tsv)
+
+# continuous integration: the model tests and the views check's own cases, the bench with its coverage and mutants,
+# the flow through placement, equivalence of the placed netlist, the early sign-off of the placed design and the
+# floorplan check
 .PHONY: ci
 ci:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_views.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan
