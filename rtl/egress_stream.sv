@@ -26,7 +26,8 @@ module egress_stream
 
   localparam int SLOTS = LINKS * EGRESS_SLOTS;
   localparam int READ_LATENCY = 3;
-  localparam int OUTPUT_ENTRIES = 3;
+  localparam int HELD_WORDS = READ_LATENCY + 2;
+  localparam int FIFO_ENTRIES = HELD_WORDS - 1;
 
   typedef struct packed {
     logic valid;
@@ -36,6 +37,12 @@ module egress_stream
     logic second;
     logic [3:0] slot;
   } tag_t;
+
+  typedef struct packed {
+    logic sop;
+    logic eop;
+    logic [3:0] slot;
+  } word_tag_t;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -66,11 +73,13 @@ module egress_stream
   tag_t stage [READ_LATENCY];
   logic [127:0] arrival_data;
 
-  tag_t skid_tag [2];
-  logic [127:0] skid_data [2];
-  logic skid_write_pointer;
-  logic skid_read_pointer;
-  logic [1:0] skid_count;
+  word_tag_t fifo_tag [FIFO_ENTRIES];
+  logic [127:0] fifo_data [FIFO_ENTRIES];
+  logic [1:0] fifo_write_pointer;
+  logic [1:0] fifo_read_pointer;
+  logic [2:0] fifo_count;
+  logic fifo_push;
+  logic fifo_pop;
   logic out_valid;
   logic [3:0] out_slot;
   logic out_load;
@@ -111,14 +120,15 @@ module egress_stream
     end
   end
 
-  // reads stop while three words are in flight or waiting, the most that the output stage can hold
+  // reads stop once every place in the fifo and the output register is taken or promised. the count lags the issue
+  // by a cycle, so at one read a cycle it stands at READ_LATENCY + 1, and the places number READ_LATENCY + 2
   always_comb begin
     int used;
-    used = int'(out_valid) + int'(skid_count);
+    used = int'(out_valid) + int'(fifo_count);
     for (int i = 0; i < READ_LATENCY; i++) begin
       used = used + int'(stage[i].valid);
     end
-    credit = used < OUTPUT_ENTRIES;
+    credit = used < HELD_WORDS;
   end
 
   assign issue = state == ISSUE && credit;
@@ -206,40 +216,48 @@ module egress_stream
 
   assign arrival_data = !stage[READ_LATENCY-1].header ? read_data : stage[READ_LATENCY-1].second ? header_word1 : header_word0;
 
-  // output register and two-entry skid; ready is used as it arrives to avoid losing or repeating a word
+  // output register and four-entry fifo; ready is used as it arrives to avoid losing or repeating a word
   assign out_load = !out_valid || eth_tx_ready;
-  assign bypass = out_load && skid_count == 2'd0;
+  assign bypass = out_load && fifo_count == '0;
+  assign fifo_push = stage[READ_LATENCY-1].valid && !bypass;
+  assign fifo_pop = out_load && fifo_count != '0;
 
+  // an arrival is written at the write pointer even when it bypasses, since that entry is free then
   always_ff @(posedge clk_eth) begin
     if (stage[READ_LATENCY-1].valid) begin
-      skid_data[skid_write_pointer] <= arrival_data;
-      skid_tag[skid_write_pointer] <= stage[READ_LATENCY-1];
+      fifo_data[fifo_write_pointer] <= arrival_data;
+      fifo_tag[fifo_write_pointer].sop <= stage[READ_LATENCY-1].sop;
+      fifo_tag[fifo_write_pointer].eop <= stage[READ_LATENCY-1].eop;
+      fifo_tag[fifo_write_pointer].slot <= stage[READ_LATENCY-1].slot;
     end
   end
 
   always_ff @(posedge clk_eth or negedge eth_rst_n) begin
     if (!eth_rst_n) begin
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
-      skid_count <= '0;
+      fifo_write_pointer <= '0;
+      fifo_read_pointer <= '0;
+      fifo_count <= '0;
       out_valid <= 1'b0;
       out_slot <= '0;
       eth_tx_data <= '0;
       eth_tx_sop <= 1'b0;
       eth_tx_eop <= 1'b0;
     end else begin
-      if (stage[READ_LATENCY-1].valid && !bypass) begin
-        skid_write_pointer <= !skid_write_pointer;
+      if (fifo_push) begin
+        fifo_write_pointer <= fifo_write_pointer + 2'd1;
+      end
+
+      if (fifo_pop) begin
+        fifo_read_pointer <= fifo_read_pointer + 2'd1;
       end
 
       if (out_load) begin
-        if (skid_count != 2'd0) begin
+        if (fifo_count != '0) begin
           out_valid <= 1'b1;
-          out_slot <= skid_tag[skid_read_pointer].slot;
-          eth_tx_data <= skid_data[skid_read_pointer];
-          eth_tx_sop <= skid_tag[skid_read_pointer].sop;
-          eth_tx_eop <= skid_tag[skid_read_pointer].eop;
-          skid_read_pointer <= !skid_read_pointer;
+          out_slot <= fifo_tag[fifo_read_pointer].slot;
+          eth_tx_data <= fifo_data[fifo_read_pointer];
+          eth_tx_sop <= fifo_tag[fifo_read_pointer].sop;
+          eth_tx_eop <= fifo_tag[fifo_read_pointer].eop;
         end else begin
           out_valid <= stage[READ_LATENCY-1].valid;
           out_slot <= stage[READ_LATENCY-1].slot;
@@ -249,7 +267,7 @@ module egress_stream
         end
       end
 
-      skid_count <= skid_count + 2'(stage[READ_LATENCY-1].valid && !bypass) - 2'(out_load && skid_count != 2'd0);
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
     end
   end
 
@@ -289,10 +307,10 @@ module egress_stream
     end
   end
 
-  // the credit rule keeps the skid from overflowing
+  // the credit rule keeps the fifo from overflowing
   always_ff @(posedge clk_eth) begin
-    if (stage[READ_LATENCY-1].valid && !bypass) begin
-      assert (skid_count < 2'd2 || (out_load && skid_count != 2'd0));
+    if (fifo_push) begin
+      assert (fifo_count < 3'(FIFO_ENTRIES));
     end
   end
 
