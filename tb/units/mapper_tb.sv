@@ -250,6 +250,36 @@ module mapper_tb;
     end
   end
 
+  // valid stays high from an offered sop to the taken eop, and a frame under full ready takes one cycle a word
+  bit frame_open = 0;
+  bit frame_ready = 0;
+  int frame_cycles = 0;
+  int full_rate_frames = 0;
+
+  always @(posedge clk_eth) begin
+    if (!eth_rst_n) begin
+      frame_open = 0;
+    end else begin
+      if (!frame_open && eth_tx_valid && eth_tx_sop) begin
+        frame_open = 1;
+        frame_ready = 1;
+        frame_cycles = 0;
+      end
+      if (frame_open) begin
+        frame_cycles++;
+        frame_ready &= eth_tx_ready;
+        check(eth_tx_valid, $sformatf("eth_tx_valid low %0d cycles after sop", frame_cycles - 1));
+        if (eth_tx_valid && eth_tx_ready && eth_tx_eop) begin
+          frame_open = 0;
+          if (frame_ready) begin
+            full_rate_frames++;
+            check(frame_cycles == PACKET_WORDS, $sformatf("frame took %0d cycles with ready high", frame_cycles));
+          end
+        end
+      end
+    end
+  end
+
   always @(posedge clk_core) begin
     for (int l = 0; l < LINKS; l++) begin
       int held;
@@ -314,6 +344,7 @@ module mapper_tb;
 
   initial begin
     int sent_before;
+    int frames_before;
     for (int l = 0; l < LINKS; l++) begin
       offset[l] = 64'h0000_0000_0001_0000 + 64'(l) * 64'd1000;
       generate_sync[l] = 0;
@@ -351,6 +382,15 @@ module mapper_tb;
     check(valid_cycles * 100 > measured_cycles * 40, "stream carries less than the four links deliver");
     check_drained("random ready");
 
+    // full load, ready held high
+    ready_mode = 0;
+    wait_core(PAYLOAD_CYCLES);
+    frames_before = full_rate_frames;
+    wait_core(PAYLOAD_CYCLES * 16);
+    $display("ready high: %0d frames of %0d cycles each", full_rate_frames - frames_before, PACKET_WORDS);
+    check(full_rate_frames - frames_before >= 60, "too few frames with ready held high");
+    check_drained("ready high");
+
     // ready low in long bursts
     ready_mode = 2;
     wait_core(PAYLOAD_CYCLES * 16);
@@ -368,6 +408,7 @@ module mapper_tb;
     // core reset while a packet is on the stream
     ready_mode = 0;
     @(posedge clk_eth iff (eth_tx_valid && eth_tx_ready && eth_tx_sop));
+    frames_before = full_rate_frames;
     repeat (5) @(posedge clk_eth iff (eth_tx_valid && eth_tx_ready));
     sent_before = packets;
     check(in_packet, "no packet in flight at the core reset");
@@ -376,7 +417,20 @@ module mapper_tb;
     check(!in_packet || packets == sent_before, "packet state");
     wait_core(PAYLOAD_CYCLES * 8);
     check(packets > sent_before, "started packet not finished after the core reset");
+    check(full_rate_frames > frames_before, "no frame under full ready around the core reset");
     check_drained("core reset");
+
+    // core reset while a packet is on the stream and ready toggles
+    ready_mode = 1;
+    @(posedge clk_eth iff (eth_tx_valid && eth_tx_ready && eth_tx_sop));
+    repeat (3) @(posedge clk_eth iff (eth_tx_valid && eth_tx_ready));
+    sent_before = packets;
+    check(in_packet, "no packet in flight at the core reset under random ready");
+    mark_optional();
+    core_reset(20);
+    wait_core(PAYLOAD_CYCLES * 8);
+    check(packets > sent_before, "started packet not finished after the core reset under random ready");
+    check_drained("core reset under random ready");
 
     // Ethernet reset alone
     ready_mode = 1;
