@@ -51,7 +51,7 @@ port                width dir    clock   edge  budget
 
 The clocks run at 76.8 MHz (``clk_core``), 78.125 MHz (``clk_eth``) and 25 MHz (``clk_reg``). The scan ports are timed in the shift mode only, where all three clock ports run at 25 MHz. ``scan_mode`` is held constant in each mode. Scan chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-``eth_tx_ready`` is the one input that is used before it is registered. It enables the output register of the transmit stream in the same cycle, which leaves about 6 ns of the 12.8 ns period for that path.
+``eth_tx_ready`` is the one input that is used before it is registered. It enables the output register and the output FIFO of the transmit stream in the same cycle, which leaves about 6 ns of the 12.8 ns period for that path.
 
 Clocks and resets
 -----------------
@@ -154,7 +154,10 @@ The transmit stream (``eth_tx_*``) carries one 128-bit word per transfer. A word
 - Once ``eth_tx_valid`` is high, it stays high and ``eth_tx_data``, ``eth_tx_sop`` and ``eth_tx_eop`` stay unchanged until the word is transferred.
 - The block does not wait for ``eth_tx_ready`` before raising valid. The MAC may change ready in any cycle, and a low ready at an edge means the word was not taken.
 - ``eth_tx_sop`` marks word 0 and ``eth_tx_eop`` marks word 17 of a packet. Every packet has 18 words.
-- Valid may be low between packets and between words of a packet, also while ready is held high, so the MAC must accept gaps inside a frame. With ready held high the block sends three words in every five cycles, and a packet occupies 30 cycles.
+- Once valid is high with sop, it stays high in every cycle until the word with eop is transferred, whatever ready does. There is no gap inside a frame.
+- Inside a packet, one word is transferred in every cycle in which ready is high, and a packet under full ready takes 18 cycles. Valid may be low between packets. With ready held high and packets waiting, it is low for two cycles between packets, and a packet occupies 20 cycles. After a period of ready low, a sop may follow an eop in the next cycle.
+
+The gap-free frame is a change after the RTL freeze. The block first sent three words in every five cycles and let valid fall inside a frame. A MAC client port of 128 bits at 78.125 MHz runs exactly at the 10 Gb/s line rate, and a transmit MAC commonly takes such a gap as an underrun and aborts the frame.
 
 Packets of one link leave in sequence number order. The order between packets of different links is free. When no slot is free at the end of a payload, that payload is discarded and its sequence number is still consumed, so the far end fills it. A single period of ready low of up to 3.0 us, starting from full four-link traffic, loses no payload.
 

@@ -59,7 +59,15 @@ The sequence number of a link is 32 bits. It starts at 0 after a core reset and 
 
 The four links take turns on the egress buffer's write port. A word of each link is held until the port takes it, so a link waits at most three cycles for its turn. The mapper uses egress slots 0 to 3 of each link in turn. It writes a payload only into a free slot and discards the payload when the next slot is still owned by the egress stream.
 
-The egress stream reads a full slot, prefixes the two header words and sends 18 words. Packets of one link are sent in sequence order, and the order between links is free. The output register and a two-entry skid buffer are enabled directly by the unregistered ``eth_tx_ready``, so a word is neither lost nor repeated when ready changes. A word is issued only while fewer than three words are in the three read stages and the output stage together, so the skid never overflows. Each word holds its place from the cycle after its issue until it leaves the output register. With ready held high the stream therefore sends three words in every five cycles, and a packet takes 30 Ethernet cycles including the cycle that captures its header fields. The header fields of a packet are captured in Ethernet flops before its first word.
+The egress stream reads a full slot, prefixes the two header words and sends 18 words. Packets of one link are sent in sequence order, and the order between links is free. The header fields of a packet are captured in Ethernet flops before its first word. A slot is picked in one cycle and its header fields are captured in the next, and then one word of the packet is issued in every cycle that the read count allows. With ready held high the stream sends one word per cycle, and a packet takes 20 Ethernet cycles, of which valid is low in two.
+
+Each word passes the three read stages and then enters the output register, or a four-entry FIFO in front of it when the register is still occupied. The output register and the FIFO are enabled directly by the unregistered ``eth_tx_ready``, so a word is neither lost nor repeated when ready changes. A word is issued only while fewer than five words are counted in the read stages, the FIFO and the output register together. The count is taken from registers, so it does not depend on ``eth_tx_ready``.
+
+The depth follows from the read latency. A word is counted from the cycle after its issue until it leaves the output register, which is at least 3 + 1 = 4 cycles. At one issue per cycle four words are therefore counted when the next word is issued, and the word being issued is not yet in the count, so the count needs five places for a read in every cycle. When ready falls, every word already counted still arrives, so the FIFO and the output register together must hold five words, and the FIFO has four entries.
+
+Once sop is presented, valid stays high until eop is transferred, whatever ready does. Suppose the output register hands a word to the MAC in cycle c while the FIFO is empty and no word arrives from the read stages, and a later word of the packet is due. The word of cycle c-3 was then held back, which happens only with five words counted in cycle c-3. At most three words leave in cycles c-3 to c-1, so cycle c must count at least two words besides those issued in cycles c-2 and c-1, but it counts only the word leaving the output register. A packet may therefore start at any time, also directly behind the eop of the previous packet, and its words follow without a gap. The testbench checks this rule on every frame of every run.
+
+The FIFO and the five-place count are a change after the RTL freeze. The stream first had a two-entry skid buffer and a three-place count, so it sent three words in every five cycles and valid fell between sop and eop. A MAC client port of 128 bits at 78.125 MHz runs exactly at the 10 Gb/s line rate, and a transmit MAC commonly takes a gap inside a frame as an underrun and aborts the frame.
 
 Memories and slot rules
 -----------------------
@@ -239,6 +247,10 @@ With the macros' 1.901 mm2 at 46 % starting utilization and 1.6:1, the core is 2
 2,971.6 x 1,868.6 um. The measured count replaces the planned 38,000 cells (see the queue depth record in the run
 records). Later RTL changes need a reason from a report, a review or a failing test.
 
+The change to the egress stream after the freeze (section Mapper and egress stream) adds 616 cells and 9,942 um2 of
+cell area in synthesis, giving 45,324 cells and 554,712 um2 (``make synth`` at commit 3555ef0). That is 0.18 % of the
+core area, and the outline stays as frozen.
+
 Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um) and three channels of 60 um take 2,656 um, which leaves about 200 um for the east column. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
 
 A channel between two macros holds the read address and control pins of the west macro (10 or 11), the write address and control pins of the east macro (15 or 16), and the register copies that drive them. The vertical tracks on met2 (0.46 um pitch) and met4 (0.92 um) give about 3.2 tracks per micrometre. A 60 um channel thus has about 190 tracks, or 95 at a planned 50 % use, which is three times what its pins need. The rest carries the signals between the middle band and the outer bands. Wide buses between the north band and the middle band (the core time, per-link configuration) use the west column and the channel between the jitter and egress halves.
@@ -253,10 +265,10 @@ egress buffer rows                4 links x 4 slots x 16 words = 256
 delay variation absorbed          (``QUEUE_DEPTH`` - 1) x 2.083 us = 6.25 us at depth 4
 packet rate                       4 links / 2.083 us = 1.92 million packets per second
 egress stream load                1.92 M x 18 words x 128 bits = 4.42 Gb/s, 44 % of 10 Gb/s
-egress stream occupancy           1.92 M x 30 cycles x 12.8 ns = 74 % of ``clk_eth`` cycles
+egress stream occupancy           1.92 M x 20 cycles x 12.8 ns = 49 % of ``clk_eth`` cycles
 ================================= =========================================================
 
-Each egress slot is written in one payload time and sent in 30 Ethernet cycles. With one slot being written and three full, a packet can wait three payload times (6.25 us) for the stream. Four links finishing together wait at most 120 cycles (1.54 us) for the last of their packets, with one more packet (0.38 us) when a packet is in progress. The remaining 4.2 us, after the flag crossings, covers the ready-low period given in the Peacock-RoE interface.
+Each egress slot is written in one payload time and sent in 20 Ethernet cycles. With one slot being written and three full, a packet can wait three payload times (6.25 us) for the stream. Four links finishing together wait at most 80 cycles (1.02 us) for the last of their packets, with one more packet (0.26 us) when a packet is in progress. The remaining 4.8 us, after the flag crossings, covers the ready-low period given in the Peacock-RoE interface.
 
 The SRAM read path gets half a cycle, because the macros give ``dout1`` after the falling edge of their clock. The Liberty is typical only (1.8 V, 25 C) and gives 0.38 to 0.53 ns from the falling edge, derated by 10 % to 0.58 ns. On ``clk_core`` that leaves 6.51 - 0.58 - 0.40 (uncertainty) - 0.3 (setup) - 0.1 (wire) = 5.1 ns, and on ``clk_eth`` 5.0 ns. The macros at the slow corner may be two to three times slower than the typical figure, which would still leave about 4 ns. This figure is an estimate because it rests on the typical-only model.
 

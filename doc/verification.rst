@@ -8,18 +8,19 @@ A run is selected with ``+test=NAME``, and the core period is taken from ``+peri
 Testbench
 ---------
 
-=============== ===================== ==========================================================================
-module          file                  function
-=============== ===================== ==========================================================================
-``peacock_tb``  ``tb/peacock_tb.sv``  clocks, resets, port timing, register port, the runs and the verdict
-``cpri_source`` ``tb/cpri_source.sv`` one per link: hyperframes of 8192 bytes opening with K28.5, random data
-                                      bytes, 8b/10b with running disparity, comma bit offset, idle cycle phase,
-                                      rate offset, code errors, a false comma and a byte slip
-``cpri_sink``   ``tb/cpri_sink.sv``   one per link: decodes the transmit port and compares each payload
-``mac_model``   ``tb/mac_model.sv``   checks egress packets and loops them back with delay, variation and faults
-``line_code``   ``tb/line_code.sv``   8b/10b tables built from the 5b/6b and 3b/4b sub-block tables
-``bench_state`` ``tb/bench_state.sv`` received pairs with their arrival times, shared results
-=============== ===================== ==========================================================================
+================== ======================== ==========================================================================
+module             file                     function
+================== ======================== ==========================================================================
+``peacock_tb``     ``tb/peacock_tb.sv``     clocks, resets, port timing, register port, the runs and the verdict
+``cpri_source``    ``tb/cpri_source.sv``    one per link: hyperframes of 8192 bytes opening with K28.5, random data
+                                            bytes, 8b/10b with running disparity, comma bit offset, idle cycle phase,
+                                            rate offset, code errors, a false comma and a byte slip
+``cpri_sink``      ``tb/cpri_sink.sv``      one per link: decodes the transmit port and compares each payload
+``mac_model``      ``tb/mac_model.sv``      checks egress packets and loops them back with delay, variation and faults
+``egress_monitor`` ``tb/egress_monitor.sv`` checks the framing of ``eth_tx_*`` in every cycle
+``line_code``      ``tb/line_code.sv``      8b/10b tables built from the 5b/6b and 3b/4b sub-block tables
+``bench_state``    ``tb/bench_state.sv``    received pairs with their arrival times, shared results
+================== ======================== ==========================================================================
 
 The three clocks start at 3.1 ns, 7.7 ns and 17.3 ns, so their edges never line up. Inputs are driven and outputs sampled away from the edges, within the port budgets. The PTP count is driven with the integer nanoseconds of the ``clk_eth`` edge that samples it, and this true time is what the bench compares the core time with.
 
@@ -49,6 +50,8 @@ port or event                  check
 ``eth_tx_*``                   18 words from sop to eop, header fields byte by byte, payload equal to the
                                received pairs, index, rising sequence numbers per link, stamp against the
                                K28.5's arrival
+``eth_tx_*``                   ``eth_tx_valid`` high in every cycle from an offered sop to the transferred eop,
+                               and a frame with ready high throughout takes exactly its word count in cycles
 ports in reset                 ``phy_tx_valid``, ``eth_tx_valid``, ``eth_rx_ready`` and ``reg_ack`` low;
                                ``eth_rx_ready`` high outside the Ethernet reset
 idle transmit ports            ``phy_tx_data`` and ``phy_tx_trim`` 0 from the release of a core reset until
