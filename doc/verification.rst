@@ -136,15 +136,15 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All ten runs pass on the RTL and bench as committed, and take 19 s together in the sign-off build. The depth run passes with 0.8 us at each side of a 4.65 us spread at depth 4. With 0.6 us or 0.4 us one packet on link 1 is returned late. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
+All ten runs pass on the RTL and bench as committed, and take 19.5 s together in the sign-off build (``signoff run signoff/peacock.toml --only bench`` at commit 7a9cdbb, the sum of the runs' wall times). The depth run passes with 0.8 us at each side of a 4.65 us spread at depth 4. With the gap-free egress stream it also passes with 0.6 us and 0.4 us (spreads of 5.05 us and 5.45 us), and at 0.4 us it passed with five simulator seeds. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208. The coverage and mutant figures below come from ``--only design,bench,coverage`` and ``--only mutants`` runs at the same commit.
 
 =========================== =============================
 measure                     result
 =========================== =============================
-lines reached               98.7 %
-branches reached            98.1 %
+lines reached               98.9 %
+branches reached            98.2 %
 mutants caught, all         26 of 30 (86.7 %), bar 85 %
-mutants caught, control     15 of 20 (75 %), bar 70 %
+mutants caught, control     14 of 20 (70 %), bar 70 %
 =========================== =============================
 
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, and a release that kept playing fill payloads through an Ethernet reset.
@@ -193,4 +193,4 @@ Known gaps
 - The depth run centres its window on an assumed egress delay of 1 us, and the fill check uses margins of 600 ns and one payload time, so faults closer to the window's edges are not seen.
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
 - Scan, the four-state start and the gate-level runs are not part of this bench.
-- Five of the 20 control mutants survive (``rx_front`` ``word_valid`` without reset, the write enable of a ``DPLL_CONTROL`` integral shift bit, the release's stop condition and generation toggle, and the release's within-period compare). The control bar of 70 % is met, and none of them has been given its own case.
+- Six of the 20 control mutants survive (``rx_front`` ``word_valid`` without reset, the write enable of a ``DPLL_CONTROL`` integral shift bit, the release's stop condition and generation toggle, the release's within-period compare, and ``!position_valid`` stuck at 1 in the release's sweep). The control bar of 70 % is met exactly, and none of them has been given its own case.
