@@ -28,7 +28,7 @@ TECH_OUT := $(TECH_DIR)/tech.tcl $(TECH_DIR)/sky130_fd_sc_hd.lef $(SRAMS:%=$(TEC
 LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 STAMP := python3 flow/stamp.py
 
-.PHONY: all tech synth floorplan place cts global-route route final gds views signoff timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
+.PHONY: all tech synth floorplan place cts global-route route eco final gds views signoff timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
 all: place
 
 # technology set-up
@@ -91,15 +91,35 @@ $(STAMPS)/route: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/global_route.def flow/setup.tcl flow/route.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/route.odb: $(STAMPS)/route
 	INPUT_DB=$(BUILD)/global_route.odb ROUTE_STEP=detailed $(ROUTER) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
-	INPUT_DB=$(BUILD)/route.odb ROUTE_STEP=extract $(PNR) flow/route.tcl > $(LOGS)/route_extract.log 2>&1 || (tail -20 $(LOGS)/route_extract.log; exit 1)
-	INPUT_DB=$(BUILD)/route.odb ROUTE_STEP=repair $(ROUTER) flow/route.tcl > $(LOGS)/route_repair.log 2>&1 || (tail -20 $(LOGS)/route_repair.log; exit 1)
+	@grep "Number of violations" $(LOGS)/route.log | tail -1
+
+# repair on extracted wires, in rounds of extraction and repair until nothing fails, then one more check
+ECO_INPUT ?= $(BUILD)/route.odb
+ECO_ROUNDS ?= 3
+eco: $(BUILD)/eco.odb
+$(STAMPS)/eco: $(ECO_INPUT) FORCE
+	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) flow/setup.tcl flow/eco.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE) ECO_ROUNDS=$(ECO_ROUNDS)
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	@rm -f $(BUILD)/reports/eco_rounds.txt $(BUILD)/reports/eco_changes.txt $(LOGS)/eco_*.log
+	@input=$(ECO_INPUT); for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	  INPUT_DB=$$input ECO_STEP=extract $(PNR) flow/eco.tcl > $(LOGS)/eco_extract_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_extract_$$round.log; exit 1; }; \
+	  INPUT_DB=$$input ECO_STEP=repair ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ROUTER) flow/eco.tcl \
+	    > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
+	  grep "^eco:" $(LOGS)/eco_$$round.log; \
+	  if grep -q "^eco: .*no change" $(LOGS)/eco_$$round.log; then break; fi; \
+	  input=$(BUILD)/eco.odb; \
+	done
+	@touch $@
+	@! $(UNMATCHED) $(LOGS)/eco_*.log || (rm -f $@; exit 1)
+	@cat $(BUILD)/reports/eco_rounds.txt
 
 # fill, supplies and the final database
 final: $(BUILD)/final.odb
-$(STAMPS)/final: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.def flow/setup.tcl flow/final.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+$(STAMPS)/final: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.def flow/setup.tcl flow/final.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/final.odb: $(STAMPS)/final
-	INPUT_DB=$(BUILD)/route.odb $(PNR) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+	INPUT_DB=$(BUILD)/eco.odb $(PNR) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 	@cat $(BUILD)/reports/final_$(FLOW_MODE)_slack.txt
 
 # layout merged with the cells' and macros' own layouts

@@ -42,61 +42,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   set stage global_route
   source [file join [file dirname [info script]] report.tcl]
-} elseif {$step eq "detailed"} {
-  # detailed routing
-  detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-  write_db $out_dir/route.odb
-  write_def $out_dir/route.def
-} elseif {$step eq "extract"} {
-  # parasitics of the routed wires
-  # extraction drops the router's patches from the database in memory, so it runs in a session of its own, and the
-  # repair reads its files.
-  extract_parasitics -ext_model_file $tech(rc_max)
-  write_spef $out_dir/route_slow.spef
-  extract_parasitics -ext_model_file $tech(rc_min)
-  write_spef $out_dir/route_fast.spef
 } else {
-  # repair on extracted wires
-  # the detailed router takes some nets through the crowded channels between macros on detours of 2 to 3 mm, which
-  # no estimate before routing sees, so slew and capacitance are repaired once more on the extracted wires, and the
-  # touched nets are routed again.
-
-  # parasitics and constraints
-  # the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
-  # they are read, and their loads hold only once the parasitics are read again.
-  read_spef -corner slow $out_dir/route_slow.spef
-  read_spef -corner fast $out_dir/route_fast.spef
-  read_sdc $::env(SDC)
-  read_spef -corner slow $out_dir/route_slow.spef
-  read_spef -corner fast $out_dir/route_fast.spef
-  set block [ord::get_db_block]
-  set routed_cells [$block getInsts]
-  global_route -start_incremental
-
-  # scan enable
-  # case analysis holds scan_en constant in both modes, which hides its tree from slew repair, while sign-off checks
-  # the tree's slew. the case is lifted for this repair and put back with the constraints.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 30 -cap_margin 30
-  read_sdc $::env(SDC)
-  read_spef -corner slow $out_dir/route_slow.spef
-  read_spef -corner fast $out_dir/route_fast.spef
-  repair_timing -hold -hold_margin 0.05
-
-  # new cells legalized around the routed ones
-  foreach inst $routed_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
-  detailed_placement
-  foreach inst $routed_cells {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_route -end_incremental
+  # detailed routing
   detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   write_db $out_dir/route.odb
   write_def $out_dir/route.def
