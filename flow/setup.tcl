@@ -33,8 +33,29 @@ if {[info exists ::env(INPUT_DB)]} {
 set ::SIGNOFF_MODE $::env(FLOW_MODE)
 read_sdc $::env(SDC)
 
-# wires and cells
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# wire estimates from the extraction rules, at each corner that the session times
+# a session with one corner takes the slow values, which decide setup.
+source $tech(wire_rc)
+set rc_corners {{} slow}
+if {[info exists corners]} {
+  set rc_corners [concat {*}[lmap corner $corners {list $corner $corner}]]
+}
+foreach {corner values} $rc_corners {
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach layer $tech(signal_layers) {
+    lassign $wire_rc($values,$layer) resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance {*}$corner_option
+  }
+  foreach via [array names via_rc] {
+    set_layer_rc -via $via -resistance $via_rc($via) {*}$corner_option
+  }
+  lassign $wire_rc($values,horizontal) h_resistance h_capacitance
+  lassign $wire_rc($values,vertical) v_resistance v_capacitance
+  set_wire_rc -h_resistance $h_resistance -h_capacitance $h_capacitance \
+    -v_resistance $v_resistance -v_capacitance $v_capacitance {*}$corner_option
+}
+
+# cells
 set_dont_use $tech(dont_use)
 set signal_layers [lindex $tech(signal_layers) 0]-[lindex $tech(signal_layers) end]
 if {[info exists ::env(INPUT_DB)]} {

@@ -22,6 +22,13 @@ SRAM_FAST_PINS = ("addr0", "addr1", "wmask0")
 SRAM_INPUT_ANTENNA = "ANTENNAGATEAREA 0.06 ;"
 RC_RULES = {"max": "rules.openrcx.sky130A.max.calibre", "nom": "rules.openrcx.sky130A.nom.calibre",
             "min": "rules.openrcx.sky130A.min.calibre"}
+RC_CORNERS = {"slow": "max", "typical": "nom", "fast": "min"}
+
+# wire estimates
+# a routed wire is taken to run between the layers below and above, with each neighbouring track on either side in
+# use with this probability. the placement estimate weights the layers of each direction by these shares.
+TRACK_USE = 0.5
+PLACEMENT_SHARES = {"met1": 0.5, "met3": 0.5, "met2": 0.5, "met4": 0.5}
 
 
 class SetupError(Exception):
@@ -140,6 +147,109 @@ def strip_diode_gate_area(text):
     return text, count
 
 
+def lef_layers(text):
+    """Routing layers in order with pitch and width, and cut layers with their resistance per cut."""
+    routing, cuts, order = [], {}, []
+    for match in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.M | re.S):
+        name, body = match.group(1), match.group(2)
+        kind = re.search(r"TYPE (\S+) ;", body)
+        if not kind:
+            continue
+        if kind.group(1) == "ROUTING":
+            pitch = re.search(r"^\s*PITCH ([\d.]+)", body, re.M)
+            width = re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M)
+            if not pitch or not width:
+                raise SetupError(f"routing layer {name} has no pitch or width in the technology LEF")
+            routing.append((name, float(pitch.group(1)), float(width.group(1))))
+            order.append(("routing", name))
+        elif kind.group(1) == "CUT":
+            resistance = re.search(r"^\s*RESISTANCE ([\d.]+) ;", body, re.M)
+            order.append(("cut", name))
+            if resistance:
+                cuts[name] = float(resistance.group(1))
+
+    # every cut between two routing layers needs its resistance
+    between = [order[i][1] for i in range(1, len(order) - 1)
+               if order[i][0] == "cut" and order[i - 1][0] == "routing" and order[i + 1][0] == "routing"]
+    if not routing or not between:
+        raise SetupError("no routing or cut layers in the technology LEF")
+    for cut in between:
+        if cut not in cuts:
+            raise SetupError(f"cut layer {cut} has no resistance in the technology LEF")
+    return routing, {cut: cuts[cut] for cut in between}
+
+
+def rule_tables(text, name):
+    """Tables of the extraction rules, keyed by metal number and pattern, rows of (spacing, coupling, ground, resistance)."""
+    tables, key = {}, None
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "Metal" and len(fields) >= 4 and fields[3].isdigit():
+            key = (int(fields[1]), " ".join(fields[2:]))
+            tables[key] = []
+        elif fields[0] == "END":
+            key = None
+        elif key and len(fields) == 4 and re.fullmatch(r"[\d.eE+-]+", fields[0]):
+            tables[key].append(tuple(float(field) for field in fields))
+    if not tables:
+        raise SetupError(f"{name}: no tables found")
+    return tables
+
+
+def interpolate(rows, spacing):
+    if spacing <= rows[0][0]:
+        return rows[0]
+    for low, high in zip(rows, rows[1:]):
+        if low[0] <= spacing <= high[0]:
+            share = (spacing - low[0]) / (high[0] - low[0])
+            return tuple(a + share * (b - a) for a, b in zip(low, high))
+    return rows[-1]
+
+
+def layer_rc(tables, number, pitch, width, count, name):
+    """Resistance in kohm/um and capacitance in pF/um of a minimum-width wire in the stated context."""
+    resistance = tables.get((number, "RESOVER 0"))
+    if not resistance:
+        raise SetupError(f"{name}: no resistance table for metal {number}")
+    patterns = []
+    if 1 < number < count:
+        patterns.append(f"OVER {number - 1} UNDER {number + 1}")
+    if number > 1:
+        patterns.append(f"OVER {number - 1}")
+    if number < count:
+        patterns.append(f"UNDER {number + 1}")
+    patterns.append("OVER 0")
+    rows = next((tables[(number, p)] for p in patterns if tables.get((number, p))), None)
+    if not rows:
+        raise SetupError(f"{name}: no capacitance table for metal {number}")
+
+    # neighbours k tracks away on each side, the first used track being the nearest
+    coupling, ground, remaining = 0.0, 0.0, 1.0
+    for tracks in range(1, 40):
+        share = remaining * TRACK_USE
+        row = interpolate(rows, tracks * pitch - width)
+        coupling += share * row[1]
+        ground += share * row[2]
+        remaining -= share
+    ground += remaining * rows[-1][2]
+    return resistance[0][3], 2 * coupling + ground
+
+
+def wire_estimates(tech_lef_text, rc_rules):
+    routing, cuts = lef_layers(tech_lef_text)
+    estimates = {}
+    for corner, rules in RC_CORNERS.items():
+        path = rc_rules[rules]
+        tables = rule_tables(path.read_text(), path.name)
+        layers = {}
+        for number, (layer, pitch, width) in enumerate(routing, 1):
+            layers[layer] = layer_rc(tables, number, pitch, width, len(routing), path.name)
+        estimates[corner] = layers
+    return estimates, cuts
+
+
 def tcl_list(items):
     return "{" + " ".join(items) + "}"
 
@@ -211,6 +321,23 @@ def main():
     cell_lef.write_text(cell_text)
     cell_lef = cell_lef.resolve()
 
+    estimates, cuts = wire_estimates(tech_lef.read_text(), rc_rules)
+    wire_lines = [f"# generated by flow/tech_setup.py from {', '.join(p.name for p in rc_rules.values())} and "
+                  f"{tech_lef.name}", "# values per um in kohm and pF, vias per cut in kohm"]
+    for corner, layers in estimates.items():
+        for layer, (resistance, capacitance) in layers.items():
+            wire_lines.append(f"set wire_rc({corner},{layer}) {{{resistance:.6e} {capacitance:.6e}}}")
+        horizontal = [(l, s) for l, s in PLACEMENT_SHARES.items() if l in ("met1", "met3")]
+        vertical = [(l, s) for l, s in PLACEMENT_SHARES.items() if l in ("met2", "met4")]
+        for direction, shares in (("horizontal", horizontal), ("vertical", vertical)):
+            total = sum(s for _, s in shares)
+            resistance = sum(layers[l][0] * s for l, s in shares) / total
+            capacitance = sum(layers[l][1] * s for l, s in shares) / total
+            wire_lines.append(f"set wire_rc({corner},{direction}) {{{resistance:.6e} {capacitance:.6e}}}")
+    for cut, resistance in cuts.items():
+        wire_lines.append(f"set via_rc({cut}) {resistance / 1000:.6e}")
+    (out / "wire_rc.tcl").write_text("\n".join(wire_lines) + "\n")
+
     with open(out / "dont_use.txt", "w") as handle:
         for name in sorted(dont_use):
             handle.write(f"{name}  # {dont_use[name]}\n")
@@ -224,6 +351,7 @@ def main():
     ]
     lines += [f"set tech(lib_{role}) {path}" for role, path in libs.items()]
     lines += [f"set tech(rc_{corner}) {path}" for corner, path in rc_rules.items()]
+    lines += [f"set tech(wire_rc) {(out / 'wire_rc.tcl').resolve()}"]
     lines += [
         f"set tech(dont_use) {tcl_list(sorted(dont_use))}",
         f"set tech(scan_cells) {tcl_list(scan_cells)}",
