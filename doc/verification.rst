@@ -8,18 +8,19 @@ A run is selected with ``+test=NAME``, and the core period is taken from ``+peri
 Testbench
 ---------
 
-=============== ===================== ==========================================================================
-module          file                  function
-=============== ===================== ==========================================================================
-``peacock_tb``  ``tb/peacock_tb.sv``  clocks, resets, port timing, register port, the runs and the verdict
-``cpri_source`` ``tb/cpri_source.sv`` one per link: hyperframes of 8192 bytes opening with K28.5, random data
-                                      bytes, 8b/10b with running disparity, comma bit offset, idle cycle phase,
-                                      rate offset, code errors, a false comma and a byte slip
-``cpri_sink``   ``tb/cpri_sink.sv``   one per link: decodes the transmit port and compares each payload
-``mac_model``   ``tb/mac_model.sv``   checks egress packets and loops them back with delay, variation and faults
-``line_code``   ``tb/line_code.sv``   8b/10b tables built from the 5b/6b and 3b/4b sub-block tables
-``bench_state`` ``tb/bench_state.sv`` received pairs with their arrival times, shared results
-=============== ===================== ==========================================================================
+================== ======================== ==========================================================================
+module             file                     function
+================== ======================== ==========================================================================
+``peacock_tb``     ``tb/peacock_tb.sv``     clocks, resets, port timing, register port, the runs and the verdict
+``cpri_source``    ``tb/cpri_source.sv``    one per link: hyperframes of 8192 bytes opening with K28.5, random data
+                                            bytes, 8b/10b with running disparity, comma bit offset, idle cycle phase,
+                                            rate offset, code errors, a false comma and a byte slip
+``cpri_sink``      ``tb/cpri_sink.sv``      one per link: decodes the transmit port and compares each payload
+``mac_model``      ``tb/mac_model.sv``      checks egress packets and loops them back with delay, variation and faults
+``egress_monitor`` ``tb/egress_monitor.sv`` checks the framing of ``eth_tx_*`` in every cycle
+``line_code``      ``tb/line_code.sv``      8b/10b tables built from the 5b/6b and 3b/4b sub-block tables
+``bench_state``    ``tb/bench_state.sv``    received pairs with their arrival times, shared results
+================== ======================== ==========================================================================
 
 The three clocks start at 3.1 ns, 7.7 ns and 17.3 ns, so their edges never line up. Inputs are driven and outputs sampled away from the edges, within the port budgets. The PTP count is driven with the integer nanoseconds of the ``clk_eth`` edge that samples it, and this true time is what the bench compares the core time with.
 
@@ -49,6 +50,8 @@ port or event                  check
 ``eth_tx_*``                   18 words from sop to eop, header fields byte by byte, payload equal to the
                                received pairs, index, rising sequence numbers per link, stamp against the
                                K28.5's arrival
+``eth_tx_*``                   ``eth_tx_valid`` high in every cycle from an offered sop to the transferred eop,
+                               and a frame with ready high throughout takes exactly its word count in cycles
 ports in reset                 ``phy_tx_valid``, ``eth_tx_valid``, ``eth_rx_ready`` and ``reg_ack`` low;
                                ``eth_rx_ready`` high outside the Ethernet reset
 idle transmit ports            ``phy_tx_data`` and ``phy_tx_trim`` 0 from the release of a core reset until
@@ -133,15 +136,15 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All ten runs pass on the RTL and bench as committed, and take 19 s together in the sign-off build. The depth run passes with 0.8 us at each side of a 4.65 us spread at depth 4. With 0.6 us or 0.4 us one packet on link 1 is returned late. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
+All ten runs pass on the RTL and bench as committed, and take 19.5 s together in the sign-off build (``signoff run signoff/peacock.toml --only bench`` at commit 7a9cdbb, the sum of the runs' wall times). The depth run passes with 0.8 us at each side of a 4.65 us spread at depth 4. With the gap-free egress stream it also passes with 0.6 us and 0.4 us (spreads of 5.05 us and 5.45 us), and at 0.4 us it passed with five simulator seeds. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208. The coverage and mutant figures below come from ``--only design,bench,coverage`` and ``--only mutants`` runs at the same commit.
 
 =========================== =============================
 measure                     result
 =========================== =============================
-lines reached               98.7 %
-branches reached            98.1 %
+lines reached               98.9 %
+branches reached            98.2 %
 mutants caught, all         26 of 30 (86.7 %), bar 85 %
-mutants caught, control     15 of 20 (75 %), bar 70 %
+mutants caught, control     14 of 20 (70 %), bar 70 %
 =========================== =============================
 
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, and a release that kept playing fill payloads through an Ethernet reset.
@@ -190,4 +193,4 @@ Known gaps
 - The depth run centres its window on an assumed egress delay of 1 us, and the fill check uses margins of 600 ns and one payload time, so faults closer to the window's edges are not seen.
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
 - Scan, the four-state start and the gate-level runs are not part of this bench.
-- Five of the 20 control mutants survive (``rx_front`` ``word_valid`` without reset, the write enable of a ``DPLL_CONTROL`` integral shift bit, the release's stop condition and generation toggle, and the release's within-period compare). The control bar of 70 % is met, and none of them has been given its own case.
+- Six of the 20 control mutants survive (``rx_front`` ``word_valid`` without reset, the write enable of a ``DPLL_CONTROL`` integral shift bit, the release's stop condition and generation toggle, the release's within-period compare, and ``!position_valid`` stuck at 1 in the release's sweep). The control bar of 70 % is met exactly, and none of them has been given its own case.

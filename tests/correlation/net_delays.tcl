@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. .. flow setup.tcl]
+source [file join [file dirname [info script]] .. .. flow lib setup.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
