@@ -208,7 +208,6 @@ bench:
 # the project's own checks beside sign-off
 include tools/checks.mk
 CHECK_NETLIST ?= $(BUILD)/final.v
-CORRELATION_DB ?= $(firstword $(wildcard $(BUILD)/global_route.odb) $(BUILD)/place.odb)
 ROUTED_DB ?= $(BUILD)/final.odb
 ROUTED_SPEF ?= $(BUILD)/final.spef
 OUTLINE_DB ?= $(BUILD)/floorplan.odb
@@ -229,17 +228,20 @@ check-xprop:
 	@grep "^xprop" $(LOGS)/check_xprop.log
 
 check-correlation:
+	@test -f $(ROUTED_DB) && test -f $(ROUTED_SPEF) && test -f $(BUILD)/global_route.guide \
+	  || (echo "check-correlation: needs $(ROUTED_DB), $(ROUTED_SPEF) and $(BUILD)/global_route.guide"; exit 1)
 	@mkdir -p $(BUILD)/correlation $(LOGS)
 	@rm -f $(BUILD)/correlation/*.tsv
-	INPUT_DB=$(CORRELATION_DB) CORRELATION_DIR=$(BUILD)/correlation CORRELATION_STAGES="placement global_route" \
-	  timeout 1800 $(PNR) tests/correlation/net_delays.tcl > $(LOGS)/correlation.log 2>&1 || (tail -20 $(LOGS)/correlation.log; exit 1)
-	@if [ -f $(ROUTED_DB) ] && [ -f $(ROUTED_SPEF) ]; then \
-	  INPUT_DB=$(ROUTED_DB) SPEF_FILE=$(ROUTED_SPEF) CORRELATION_DIR=$(BUILD)/correlation CORRELATION_STAGES=extracted \
-	    timeout 1800 $(PNR) tests/correlation/net_delays.tcl > $(LOGS)/correlation_extracted.log 2>&1 \
-	    || { tail -20 $(LOGS)/correlation_extracted.log; exit 1; }; \
-	fi
+	@set -e; for stage in placement global_route extracted; do \
+	  INPUT_DB=$(ROUTED_DB) SPEF_FILE=$(ROUTED_SPEF) GUIDE_FILE=$(BUILD)/global_route.guide CORRELATION_STAGE=$$stage \
+	    CORRELATION_FILE=$(BUILD)/correlation/$$stage.tsv timeout 1800 $(PNR) tests/correlation/net_delays.tcl \
+	    > $(LOGS)/correlation_$$stage.log 2>&1 || { tail -20 $(LOGS)/correlation_$$stage.log; exit 1; }; \
+	  tail -1 $(LOGS)/correlation_$$stage.log; \
+	done
 	python3 tests/correlation/check_correlation.py --placement $(BUILD)/correlation/placement.tsv \
-	  --global-route $(BUILD)/correlation/global_route.tsv --extracted $(BUILD)/correlation/extracted.tsv
+	  --global-route $(BUILD)/correlation/global_route.tsv --extracted $(BUILD)/correlation/extracted.tsv \
+	  --before $(BUILD)/global_route.def --after $(ROUTED_DB:.odb=.def) > $(BUILD)/correlation/report.txt; \
+	  status=$$?; cat $(BUILD)/correlation/report.txt; exit $$status
 
 check-outline:
 	@mkdir -p $(BUILD)/reports

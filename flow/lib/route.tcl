@@ -44,10 +44,6 @@ if {$step eq "global"} {
   source [file join [file dirname [info script]] report.tcl]
 } elseif {$step eq "detailed"} {
   # detailed routing
-  # the router is given no clocks, so that every net keeps the layers of its global route. global routing chose
-  # them with timing and the wires' resistance in view, and the estimates at global route then price the same
-  # layers that are extracted.
-  delete_clock [all_clocks]
   detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   write_db $out_dir/route.odb
   write_def $out_dir/route.def
