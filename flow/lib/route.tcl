@@ -38,6 +38,7 @@ if {$step eq "global"} {
 
   write_db $out_dir/global_route.odb
   write_def $out_dir/global_route.def
+  write_guides $out_dir/global_route.guide
   estimate_parasitics -global_routing
   set stage global_route
   source [file join [file dirname [info script]] report.tcl]
