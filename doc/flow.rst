@@ -23,8 +23,8 @@ file                                content
 ``flow/lib/scan_stitch.tcl``        chains by location, one run of each clock domain per chain
 ``flow/lib/cts.tcl``                clock tree stage: the block's clock file, then propagated clocks and repair at
                                     both corners
-``flow/lib/route.tcl``              global routing with antenna repair, detailed routing, extraction, and repair on
-                                    extracted wires (``ROUTE_STEP``)
+``flow/lib/route.tcl``              global routing with antenna repair and repair on global routes, and detailed
+                                    routing (``ROUTE_STEP``)
 ``flow/lib/final.tcl``              fill, supply check, final database, netlist and parasitics
 ``flow/lib/views.tcl``              hand-off views of one corner
 ``flow/lib/margins.tcl``            stage margins
@@ -41,6 +41,7 @@ file                                content
 ``flow/peacock/floorplan.tcl``      outline, macro placement, keep-outs and pins
 ``flow/peacock/pdn.tcl``            supply connections, taps and the power grid
 ``flow/peacock/clock.tcl``          clock tree settings, macro clock pins and gated clock buffers
+``flow/peacock/eco.tcl``            the block's ECO stage: extraction, and repair on extracted wires (``ECO_STEP``)
 ``flow/peacock/check_floorplan.py`` floorplan and scan check of the placed block (``make check-floorplan``)
 ``flow/peacock/cell_counts.py``     cells of the synthesized netlist by unit
 =================================== =================================================================================
@@ -61,17 +62,23 @@ make target      script            reads                writes
 ``place``        ``place.tcl``     ``floorplan.odb``    ``global_place.odb``, ``place.odb``, ``place.v``,
                                                         ``scan_chains.txt``
 ``cts``          ``cts.tcl``       ``place.odb``        ``cts.odb``
-``global-route`` ``route.tcl``     ``cts.odb``          ``global_route.odb``
-``route``        ``route.tcl``     ``global_route.odb`` ``route.odb``, ``route_slow.spef``, ``route_fast.spef``
-``final``        ``final.tcl``     ``route.odb``        ``final.odb``, ``final.v``, ``final_slow.spef``,
+``global-route`` ``route.tcl``     ``cts.odb``          ``global_route.odb``, ``global_route.guide``
+``route``        ``route.tcl``     ``global_route.odb`` ``route.odb``
+``eco``          ``eco.tcl``       ``route.odb``        ``eco.odb``, ``eco_slow.spef``, ``eco_fast.spef``,
+                                                        ``reports/eco_changes.txt``, ``reports/eco_rounds.txt``
+``final``        ``final.tcl``     ``eco.odb``          ``final.odb``, ``final.v``, ``final_slow.spef``,
                                                         ``final_fast.spef``
 ``gds``          ``stream_gds.py`` ``final.def``        ``final.gds``
 ``views``        ``views.tcl``     ``final.odb``        ``views/``, one session for each corner
 ================ ================= ==================== ==============================================================
 
 Placement times the slow corner alone. From the clock tree on, the stages time the slow and the fast corner together,
-and the route stage repairs once more on extracted wires after detailed routing, because some nets take detours
-through the channels between macros that no earlier estimate sees.
+and the ECO stage repairs once more on extracted wires after detailed routing, because some nets take detours
+through the channels between macros that no earlier estimate sees. It works in rounds, at most ``ECO_ROUNDS`` (3):
+each round extracts both corners in a session of its own, checks setup and hold at each corner and slew,
+capacitance and fanout, and stops with no change when nothing fails. Otherwise it repairs, legalizes the new and
+resized cells with every other cell locked, routes the touched nets again, and logs every added, removed, resized
+or moved cell and every rerouted net.
 
 Each stage from ``tech`` to ``final`` has a stamp in ``build/<block>/stamps/``, which holds a digest of the content
 of its inputs: the netlist or the DEF of the stage before, the library and block scripts that it sources, the
@@ -147,7 +154,8 @@ variable       meaning
 ``OUT_DIR``    the build folder of the block, ``build/<block>``
 ``NETLIST``    the synthesized netlist that the floorplan reads
 ``INPUT_DB``   the database of the stage before
-``ROUTE_STEP`` ``global``, ``detailed``, ``extract`` or ``repair``
+``ROUTE_STEP`` ``global`` or ``detailed``
+``ECO_STEP``   ``extract`` or ``repair``
 ``FLOW_MODE``  ``func`` or ``shift``, the mode in which the constraints are read
 ============== ===============================================================================================
 
@@ -175,6 +183,9 @@ entry of tech.tcl                           content
 ``signal_layers``, ``power_layers``         met1 to met4, and met1, met4 and met5
 ``rc_min``, ``rc_nom``, ``rc_max``          the kit's extraction rules at minimum, nominal and maximum RC
 ``lib_slow``, ``lib_typical``, ``lib_fast`` the cell Liberty at the slow, typical and fast corners
+``wire_rc``                                 ``wire_rc.tcl``: resistance and capacitance per um of every routing
+                                            layer, of each direction for placement, and per cut of every via, at
+                                            the slow, typical and fast corners
 ``cell_lef``                                a copy of the cell LEF without the gate area on the diode pin
 ``sram_lef``                                copies of the SRAM LEFs with an input gate area on every input pin
 ``sram_lib``                                copies of the SRAM Liberty without the 0.04 ns transition limit on the
@@ -182,8 +193,9 @@ entry of tech.tcl                           content
 =========================================== ==========================================================================
 
 The gate area on the diode pin is taken off because with it the layout tool counts each diode as a gate, which
-sign-off's antenna check does not. Before extraction, wires are estimated with the resistance and capacitance per
-unit length that the sky130hd platform of OpenROAD-flow-scripts sets (``setRC.tcl``).
+sign-off's antenna check does not. Before extraction, wires are estimated with values that the set-up derives
+from the extraction rules that sign-off uses at each corner, as the correlation record describes. The session
+setup sets them for each corner that a stage times, and the slow values where it times one corner.
 
 Stage margins
 -------------
@@ -210,19 +222,17 @@ and its register. Repair on extracted wires and the final stage run without a ma
 Correlation record
 ------------------
 
-``make check-correlation`` measures the driver to load wire delay of every net over 100 um with parasitics
-estimated from placement, estimated from global routes, and extracted from the routed layout. The global route
-estimate uses the block's ``layer_adjustments``, so that it sees the same routes as the route stage. The measured
-agreement is kept in the correlation record. The stage margins are to be derived from that record once the
-estimates meet its bounds, and a new margin is then a change of the block's ``stage_share`` and ``sram_share``
-only.
+``make check-correlation`` measures the driver to load wire delay of every net over 100 um on the routed
+database, with parasitics estimated from placement, estimated from the global routes that the global-route stage
+wrote, and extracted. Nets whose driver or loads changed after global routing are shown apart. The method, the
+values and the results are in the correlation record (Peacock-RoE correlation record).
 
 Engineering changes
 -------------------
 
-An ECO of a block is a file in the block's folder, ``flow/<block>/eco.tcl``. Its stage goes into the Makefile
-between ``route`` and ``final``, with a stamp like the other stages, and the final stage then reads the ECO
-stage's database.
+An ECO of a block is a file in the block's folder, ``flow/<block>/eco.tcl``. Its stage runs between ``route``
+and ``final``, with a stamp like the other stages, and the final stage reads the ECO stage's database.
+``ECO_INPUT`` names another routed database to start from.
 
 Adding a block
 --------------
