@@ -105,13 +105,15 @@ ECO_INPUT ?= $(BUILD)/route.odb
 ECO_ROUNDS ?= 3
 eco: $(BUILD)/eco.odb
 $(STAMPS)/eco: $(ECO_INPUT) FORCE
-	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) $(SETUP_FILES) $(BLOCK_DIR)/eco.tcl $(FLOW_LIB)/report.tcl FLOW_MODE=$(FLOW_MODE) ECO_ROUNDS=$(ECO_ROUNDS)
+	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) $(SETUP_FILES) $(BLOCK_DIR)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/report.tcl FLOW_MODE=$(FLOW_MODE) ECO_ROUNDS=$(ECO_ROUNDS)
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@rm -f $(BUILD)/reports/eco_rounds.txt $(BUILD)/reports/eco_changes.txt $(LOGS)/eco_*.log
 	@input=$(ECO_INPUT); for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
-	  INPUT_DB=$$input ECO_STEP=extract $(PNR) $(BLOCK_DIR)/eco.tcl > $(LOGS)/eco_extract_$$round.log 2>&1 \
-	    || { tail -20 $(LOGS)/eco_extract_$$round.log; exit 1; }; \
-	  INPUT_DB=$$input ECO_STEP=repair ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ROUTER) $(BLOCK_DIR)/eco.tcl \
+	  for corner in slow fast; do \
+	    INPUT_DEF=$${input%.odb}.def VIEW_CORNER=$$corner SPEF_FILE=$(BUILD)/eco_$$corner.spef $(EXTRACT) $(FLOW_LIB)/extract.tcl \
+	      > $(LOGS)/eco_extract_$${round}_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_extract_$${round}_$$corner.log; exit 1; }; \
+	  done; \
+	  INPUT_DB=$$input ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ROUTER) $(BLOCK_DIR)/eco.tcl \
 	    > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
 	  grep "^eco:" $(LOGS)/eco_$$round.log; \
 	  if grep -q "^eco: .*no change" $(LOGS)/eco_$$round.log; then break; fi; \

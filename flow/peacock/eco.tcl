@@ -4,185 +4,187 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set input_db $::env(INPUT_DB)
 
-if {$::env(ECO_STEP) eq "extract"} {
-  # parasitics of the routed wires
-  # extraction drops the router's patches from the database in memory, so it runs in a session of its own, and the
-  # repair reads its files.
-  extract_parasitics -ext_model_file $tech(rc_max)
-  write_spef $out_dir/eco_slow.spef
-  extract_parasitics -ext_model_file $tech(rc_min)
-  write_spef $out_dir/eco_fast.spef
-} else {
-  set round $::env(ECO_ROUND)
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# the parasitics of each round come from the extractor and rules that sign-off uses, in a session before this one
+set round $::env(ECO_ROUND)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-  # parasitics and constraints
-  # the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
-  # they are read, and their loads hold only once the parasitics are read again.
-  proc read_constraints {} {
-    global out_dir
-    read_spef -corner slow $out_dir/eco_slow.spef
-    read_spef -corner fast $out_dir/eco_fast.spef
-    read_sdc $::env(SDC)
-    read_spef -corner slow $out_dir/eco_slow.spef
-    read_spef -corner fast $out_dir/eco_fast.spef
-  }
-  read_constraints
-  set stage eco
-  source [file join [file dirname [info script]] .. lib report.tcl]
+# parasitics and constraints
+# the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
+# they are read, and their loads hold only once the parasitics are read again.
+proc read_constraints {} {
+  global out_dir
+  read_spef -corner slow $out_dir/eco_slow.spef
+  read_spef -corner fast $out_dir/eco_fast.spef
+  read_sdc $::env(SDC)
+  read_spef -corner slow $out_dir/eco_slow.spef
+  read_spef -corner fast $out_dir/eco_fast.spef
+}
+read_constraints
+set stage eco
+source [file join [file dirname [info script]] .. lib report.tcl]
 
-  # setup and hold at each corner
-  set rounds [open $report_dir/eco_rounds.txt a]
-  set failures 0
-  foreach corner $corners {
-    foreach {check delay} {setup max hold min} {
-      set worst 1e9
-      foreach path [find_timing_paths -path_delay $delay -corner $corner] {
-        set worst [expr {min($worst, [get_property $path slack])}]
-      }
-      set failing 0
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 \
-          -endpoint_path_count 1] {
-        if {[get_property $path slack] < 0} {
-          incr failing
-        }
-      }
-      set line [format "round %d %s %s worst %.3f failing %d" $round $corner $check $worst $failing]
-      puts $rounds $line
-      puts $line
-      incr failures $failing
+# setup and hold at each corner
+set rounds [open $report_dir/eco_rounds.txt a]
+set failures 0
+array set failing_kind {setup 0 hold 0 electrical 0}
+foreach corner $corners {
+  foreach {check delay} {setup max hold min} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $delay -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
     }
-  }
-
-  # slew, capacitance and fanout
-  # case analysis holds scan_en constant in both modes, which hides its tree from slew repair, while sign-off checks
-  # the tree's slew. the case is lifted for the check and for repair_design, and put back with the constraints.
-  unset_case_analysis [get_ports scan_en]
-  foreach limit {slew capacitance fanout} {
-    set count [sta::max_${limit}_violation_count]
-    set line [format "round %d %s violations %d" $round $limit $count]
+    set failing 0
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      if {[get_property $path slack] < 0} {
+        incr failing
+      }
+    }
+    set line [format "round %d %s %s worst %.3f failing %d" $round $corner $check $worst $failing]
     puts $rounds $line
     puts $line
-    incr failures $count
+    incr failures $failing
+    incr failing_kind($check) $failing
   }
-  close $rounds
+}
 
-  if {![file exists $report_dir/eco_changes.txt]} {
-    set changes [open $report_dir/eco_changes.txt w]
-    puts $changes "round change name master_before master_after x_before y_before x_after y_after"
-    close $changes
-  }
+# slew, capacitance and fanout
+# case analysis holds scan_en constant in both modes, which hides its tree from slew repair, while sign-off checks
+# the tree's slew. the case is lifted for the check and for repair_design, and put back with the constraints.
+unset_case_analysis [get_ports scan_en]
+foreach limit {slew capacitance fanout} {
+  set count [sta::max_${limit}_violation_count]
+  set line [format "round %d %s violations %d" $round $limit $count]
+  puts $rounds $line
+  puts $line
+  incr failures $count
+  incr failing_kind(electrical) $count
+}
+close $rounds
 
-  if {$failures == 0 || $round > $::env(ECO_ROUNDS)} {
-    # nothing to repair
-    if {$failures == 0} {
-      puts "eco: round $round, nothing fails, no change"
-    } else {
-      puts "eco: round $round, $failures violations left after $::env(ECO_ROUNDS) rounds, no change"
-    }
-    if {[file normalize $input_db] ne [file normalize $out_dir/eco.odb]} {
-      file copy -force $input_db $out_dir/eco.odb
-      file copy -force [file rootname $input_db].def $out_dir/eco.def
-    }
+if {![file exists $report_dir/eco_changes.txt]} {
+  set changes [open $report_dir/eco_changes.txt w]
+  puts $changes "round change name master_before master_after x_before y_before x_after y_after"
+  close $changes
+}
+
+if {$failures == 0 || $round > $::env(ECO_ROUNDS)} {
+  # nothing to repair
+  if {$failures == 0} {
+    puts "eco: round $round, nothing fails, no change"
   } else {
-    # routed state
-    proc cell_places {block} {
-      set places [dict create]
-      foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-      }
-      return $places
-    }
-    proc wire_shapes {block} {
-      set shapes [dict create]
-      foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-          dict set shapes [$net getName] none
-          continue
-        }
-        set box [$wire getBBox]
-        dict set shapes [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] \
-          [$box yMax]]
-      }
-      return $shapes
-    }
-    set cells_before [cell_places $block]
-    set wires_before [wire_shapes $block]
-
-    # repair on extracted wires
-    global_route -start_incremental
-    repair_design -slew_margin 30 -cap_margin 30
-    read_constraints
-    repair_timing -setup
-    repair_timing -hold -hold_margin $routed_hold_margin
-
-    # new, resized and moved cells legalized around the routed ones
-    # every other cell is locked, so that legalization cannot shift it off its wires.
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-      set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-      if {$place ne [dict get $cells_before $name]} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # routes of the touched nets
-    global_route -end_incremental
-    detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    write_db $out_dir/eco.odb
-    write_def $out_dir/eco.def
-
-    # change log
-    set cells_after [cell_places $block]
-    set wires_after [wire_shapes $block]
-    set changes [open $report_dir/eco_changes.txt a]
-    set counts [dict create added 0 removed 0 resized 0 moved 0 rerouted 0]
-    dict for {name place} $cells_after {
-      lassign $place master x y
-      if {![dict exists $cells_before $name]} {
-        set change added
-        lassign {- - -} old_master old_x old_y
-      } else {
-        lassign [dict get $cells_before $name] old_master old_x old_y
-        if {$old_master ne $master} {
-          set change resized
-        } elseif {$place ne [dict get $cells_before $name]} {
-          set change moved
-        } else {
-          continue
-        }
-        set old_x [format %.3f [expr {double($old_x) / $dbu}]]
-        set old_y [format %.3f [expr {double($old_y) / $dbu}]]
-      }
-      puts $changes [format "%d %s %s %s %s %s %s %.3f %.3f" $round $change $name $old_master $master $old_x $old_y \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      dict incr counts $change
-    }
-    dict for {name place} $cells_before {
-      if {[dict exists $cells_after $name]} continue
-      lassign $place master x y
-      puts $changes [format "%d removed %s %s - %.3f %.3f - -" $round $name $master [expr {double($x) / $dbu}] \
-        [expr {double($y) / $dbu}]]
-      dict incr counts removed
-    }
-    dict for {name shape} $wires_after {
-      if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $shape} continue
-      puts $changes "$round rerouted $name - - - - - -"
-      dict incr counts rerouted
-    }
-    close $changes
-    puts [format "eco: round %d, %d added, %d removed, %d resized, %d moved instances, %d rerouted nets" $round \
-      [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
-      [dict get $counts rerouted]]
+    puts "eco: round $round, $failures violations left after $::env(ECO_ROUNDS) rounds, no change"
   }
+  if {[file normalize $input_db] ne [file normalize $out_dir/eco.odb]} {
+    file copy -force $input_db $out_dir/eco.odb
+    file copy -force [file rootname $input_db].def $out_dir/eco.def
+  }
+} else {
+  # routed state
+  proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+      dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+  }
+  proc wire_shapes {block} {
+    set shapes [dict create]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        dict set shapes [$net getName] none
+        continue
+      }
+      set box [$wire getBBox]
+      dict set shapes [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax]]
+    }
+    return $shapes
+  }
+  set cells_before [cell_places $block]
+  set wires_before [wire_shapes $block]
+
+  # repair on extracted wires
+  # only the kinds of check that fail are repaired. a repair prices the nets that it splits by estimate until they
+  # are extracted in the next round, so a repair of a kind that meets trades met checks for estimated ones.
+  global_route -start_incremental
+  if {$failing_kind(electrical) > 0} {
+    repair_design -slew_margin 30 -cap_margin 30
+  }
+  read_constraints
+  if {$failing_kind(setup) > 0} {
+    repair_timing -setup
+  }
+  if {$failing_kind(hold) > 0} {
+    repair_timing -hold -hold_margin $routed_hold_margin
+  }
+
+  # new, resized and moved cells legalized around the routed ones
+  # every other cell is locked, so that legalization cannot shift it off its wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$place ne [dict get $cells_before $name]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # routes of the touched nets
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  write_db $out_dir/eco.odb
+  write_def $out_dir/eco.def
+
+  # change log
+  set cells_after [cell_places $block]
+  set wires_after [wire_shapes $block]
+  set changes [open $report_dir/eco_changes.txt a]
+  set counts [dict create added 0 removed 0 resized 0 moved 0 rerouted 0]
+  dict for {name place} $cells_after {
+    lassign $place master x y
+    if {![dict exists $cells_before $name]} {
+      set change added
+      lassign {- - -} old_master old_x old_y
+    } else {
+      lassign [dict get $cells_before $name] old_master old_x old_y
+      if {$old_master ne $master} {
+        set change resized
+      } elseif {$place ne [dict get $cells_before $name]} {
+        set change moved
+      } else {
+        continue
+      }
+      set old_x [format %.3f [expr {double($old_x) / $dbu}]]
+      set old_y [format %.3f [expr {double($old_y) / $dbu}]]
+    }
+    puts $changes [format "%d %s %s %s %s %s %s %.3f %.3f" $round $change $name $old_master $master $old_x $old_y \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    dict incr counts $change
+  }
+  dict for {name place} $cells_before {
+    if {[dict exists $cells_after $name]} continue
+    lassign $place master x y
+    puts $changes [format "%d removed %s %s - %.3f %.3f - -" $round $name $master [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]]
+    dict incr counts removed
+  }
+  dict for {name shape} $wires_after {
+    if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $shape} continue
+    puts $changes "$round rerouted $name - - - - - -"
+    dict incr counts rerouted
+  }
+  close $changes
+  puts [format "eco: round %d, %d added, %d removed, %d resized, %d moved instances, %d rerouted nets" $round \
+    [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
+    [dict get $counts rerouted]]
 }
