@@ -125,7 +125,7 @@ views: $(BUILD)/final.odb
 signoff: gds views
 	@mkdir -p $(LOGS)
 	signoff run signoff/peacock.toml -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) -k check-scan check-xprop check-correlation check-outline CHECK_NETLIST=$(BUILD)/views/peacock.v \
+	$(MAKE) -k check-scan check-xprop check-correlation check-outline check-margins CHECK_NETLIST=$(BUILD)/views/peacock.v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/peacock_slow.spef || status=1; exit $$status
 
 # the placed design timed in scan shift
@@ -178,7 +178,8 @@ CORRELATION_DB ?= $(firstword $(wildcard $(BUILD)/global_route.odb) $(BUILD)/pla
 ROUTED_DB ?= $(BUILD)/final.odb
 ROUTED_SPEF ?= $(BUILD)/final.spef
 OUTLINE_DB ?= $(BUILD)/floorplan.odb
-.PHONY: check-scan check-xprop check-correlation check-outline
+MARGIN_TIMING ?= build/signoff/$(DESIGN)/timing/func
+.PHONY: check-scan check-xprop check-correlation check-outline check-margins test-margins
 
 check-scan:
 	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)
@@ -213,6 +214,24 @@ check-outline:
 	INPUT_DB=$(OUTLINE_DB) OUTLINE_REPORT=$(BUILD)/reports/outline.txt timeout 600 $(PNR) tests/outline/outline.tcl \
 	  > $(LOGS)/check_outline.log 2>&1 || (tail -20 $(LOGS)/check_outline.log; exit 1)
 	python3 tests/outline/check_outline.py $(BUILD)/reports/outline.txt
+
+# every endpoint's slack at synthesis, placement and clock tree against its sign-off slack
+check-margins:
+	@mkdir -p $(BUILD)/margins $(LOGS)
+	@rm -f $(BUILD)/margins/*.tsv
+	MARGIN_STAGE=synthesis NETLIST=$(BUILD)/synth.v SLACK_FILE=$(BUILD)/margins/synthesis.tsv \
+	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_synthesis.log 2>&1 || (tail -20 $(LOGS)/margins_synthesis.log; exit 1)
+	MARGIN_STAGE=placement INPUT_DB=$(BUILD)/place.odb SLACK_FILE=$(BUILD)/margins/placement.tsv \
+	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_placement.log 2>&1 || (tail -20 $(LOGS)/margins_placement.log; exit 1)
+	MARGIN_STAGE=clock_tree INPUT_DB=$(BUILD)/cts.odb SLACK_FILE=$(BUILD)/margins/clock_tree.tsv \
+	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_clock_tree.log 2>&1 || (tail -20 $(LOGS)/margins_clock_tree.log; exit 1)
+	python3 tests/margins/check_margins.py --margins flow/stage_margins.tsv --stage-dir $(BUILD)/margins \
+	  --signoff-slow $(MARGIN_TIMING)/ss_100C_1v60/sta.tsv --signoff-fast $(MARGIN_TIMING)/ff_n40C_1v95/sta.tsv \
+	  --propose $(BUILD)/margins/proposed.tsv
+
+# the margin check on its own small cases, good and bad
+test-margins:
+	python3 -m pytest -q tests/margins
 
 # continuous integration: the bench with its coverage and mutants, the flow through placement, equivalence of the placed netlist,
 # the early sign-off of the placed design and the floorplan check

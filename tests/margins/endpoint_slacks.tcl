@@ -1,0 +1,92 @@
+# the clock tree stage times both corners, with propagated clocks from the constraints
+set stage $::env(MARGIN_STAGE)
+if {$stage ni {synthesis placement clock_tree}} {
+  error "endpoint slacks: unknown stage $stage"
+}
+if {$stage eq "clock_tree"} {
+  set corners {slow fast}
+  set ::clock_tree_built 1
+}
+source [file join [file dirname [info script]] .. .. flow setup.tcl]
+
+# parasitics
+# synthesis is timed on the netlist alone, with pin loads and no wires, as its own report is
+if {$stage ne "synthesis"} {
+  estimate_parasitics -placement
+}
+
+# endpoint classes
+# registers that take a macro's read data, and the registers beside the macro inputs, whose own inputs cross the
+# macro field
+set sram_read {}
+set sram_write {}
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach endpoint [get_fanout -from [get_pins -quiet [$macro getName]/dout*] -endpoints_only] {
+    dict set sram_read [get_full_name $endpoint] 1
+  }
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+        dict set sram_write [string map {\\ {}} [[$driver getInst] getName]] 1
+      }
+    }
+  }
+}
+if {[dict size $sram_read] == 0 || [dict size $sram_write] == 0} {
+  error "endpoint slacks: no register beside the macros"
+}
+
+proc endpoint_class {path endpoint} {
+  set role [$path check_role]
+  if {$role in {recovery removal}} {
+    return reset
+  }
+  if {$role eq "setup" || $role eq "hold"} {
+    if {[string match */GATE $endpoint]} {
+      return clock_gate
+    }
+    if {[dict exists $::sram_read $endpoint]} {
+      return sram_read
+    }
+    if {[dict exists $::sram_write [string range $endpoint 0 [string last / $endpoint]-1]]} {
+      return sram_write
+    }
+  }
+  return data
+}
+
+# worst slack of every endpoint, over its path groups
+proc write_slacks {channel side corner} {
+  set worst [dict create]
+  set corner_option {}
+  if {[info exists ::corners]} {
+    set corner_option [list -corner $corner]
+  }
+  foreach path [find_timing_paths -path_delay $side {*}$corner_option -group_path_count 10000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 1]} {
+      dict set worst $endpoint [list [endpoint_class $path $endpoint] $slack]
+    }
+  }
+  dict for {endpoint value} $worst {
+    lassign $value class slack
+    puts $channel [format "%s\t%s\t%s\t%s\t%.4f" $corner $side $class $endpoint $slack]
+  }
+  puts "endpoint slacks: $::stage $corner $side, [dict size $worst] endpoints"
+  if {[dict size $worst] == 0} {
+    error "endpoint slacks: no $side endpoint at $corner"
+  }
+}
+
+set channel [open $::env(SLACK_FILE).part w]
+puts $channel "corner\tside\tclass\tendpoint\tslack_ns"
+write_slacks $channel max slow
+if {$stage eq "clock_tree"} {
+  write_slacks $channel min slow
+  write_slacks $channel min fast
+}
+close $channel
+file rename -force $::env(SLACK_FILE).part $::env(SLACK_FILE)

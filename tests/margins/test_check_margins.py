@@ -1,0 +1,93 @@
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "margins"
+SCRIPT = ROOT / "tests" / "margins" / "check_margins.py"
+
+
+@pytest.fixture
+def case(tmp_path):
+    shutil.copytree(CASES, tmp_path / "margins")
+    return tmp_path / "margins"
+
+
+def run(case, margins="margins.tsv", propose=None):
+    command = [sys.executable, str(SCRIPT), "--margins", str(case / margins), "--stage-dir", str(case / "stages"),
+               "--signoff-slow", str(case / "signoff_slow.tsv"), "--signoff-fast", str(case / "signoff_fast.tsv")]
+    if propose:
+        command += ["--propose", str(propose)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_margins_that_cover_every_loss_pass(case):
+    result = run(case)
+    assert result.returncode == 0, result.stderr
+    assert "PASS" in result.stdout
+    assert "2 sign-off endpoints are added by scan after synthesis" in result.stdout
+
+
+def test_too_small_margins_fail(case):
+    result = run(case, "margins_too_small.tsv")
+    assert result.returncode == 1
+    assert "FAIL, 1 endpoints lose more, worst core.count[0]$_DFF_P_/D" in result.stdout
+    assert "FAIL, 1 endpoints lose more, worst core.read_data[0]$_DFF_P_/D" in result.stdout
+
+
+def test_proposed_margins_pass_and_keep_the_reserve(case, tmp_path):
+    proposed = tmp_path / "proposed.tsv"
+    assert run(case, propose=proposed).returncode == 0
+    assert "clock_tree\tsram_read\tsetup\t1.3\n" in proposed.read_text()
+    assert run(case, proposed).returncode == 0
+
+
+def test_missing_stage_fails(case):
+    (case / "stages" / "clock_tree.tsv").unlink()
+    result = run(case)
+    assert result.returncode == 1
+    assert "cannot read" in result.stderr
+
+
+def test_unreadable_stage_line_fails(case):
+    with open(case / "stages" / "placement.tsv", "a") as stage:
+        stage.write("slow\tmax\tdata\tcore.extra/D\n")
+    result = run(case)
+    assert result.returncode == 1
+    assert "not understood" in result.stderr
+
+
+def test_unreadable_signoff_slack_fails(case):
+    with open(case / "signoff_slow.tsv", "a") as facts:
+        facts.write("slack\tmax\tsetup\t0\tnone\tcore.extra/D\tcore.start/Q\n")
+    result = run(case)
+    assert result.returncode == 1
+    assert "not understood" in result.stderr
+
+
+def test_endpoint_missing_at_a_stage_fails(case):
+    stage = case / "stages" / "placement.tsv"
+    stage.write_text("".join(line for line in stage.read_text().splitlines(keepends=True) if "write_word" not in line))
+    result = run(case)
+    assert result.returncode == 1
+    assert "1 sign-off endpoints not at the stage" in result.stderr
+
+
+def test_endpoint_missing_at_synthesis_fails_unless_scan(case):
+    stage = case / "stages" / "synthesis.tsv"
+    stage.write_text("".join(line for line in stage.read_text().splitlines(keepends=True) if "u_gate" not in line))
+    result = run(case)
+    assert result.returncode == 1
+    assert "core.u_gate/GATE" in result.stderr
+
+
+def test_missing_margin_fails(case):
+    margins = case / "margins.tsv"
+    margins.write_text("".join(line for line in margins.read_text().splitlines(keepends=True)
+                               if not line.startswith("placement\treset")))
+    result = run(case)
+    assert result.returncode == 1
+    assert "no setup margin for reset at placement" in result.stderr
