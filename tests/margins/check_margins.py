@@ -11,6 +11,8 @@ CLASSES = ["data", "sram_read", "sram_write", "clock_gate", "reset"]
 CHECKS = {("slow", "max"): "setup", ("slow", "min"): "hold_slow", ("fast", "min"): "hold_fast"}
 STAGE_HEADER = ["corner", "side", "class", "endpoint", "slack_ns"]
 MARGIN_HEADER = ["stage", "class", "check", "margin_ns"]
+# the median change of a row's worst loss between two layouts of the same RTL
+HEADROOM_NS = 0.3
 
 
 class InputError(Exception):
@@ -125,7 +127,7 @@ def main():
     parser.add_argument("--stage-dir", required=True, help="folder of synthesis.tsv, placement.tsv, clock_tree.tsv")
     parser.add_argument("--signoff-slow", required=True, help="sign-off timing facts at the slow corner")
     parser.add_argument("--signoff-fast", required=True, help="sign-off timing facts at the fast corner")
-    parser.add_argument("--propose", help="write the margins that these losses give into this file")
+    parser.add_argument("--propose", help="write the margins raised to cover these losses into this file")
     args = parser.parse_args()
 
     try:
@@ -168,7 +170,8 @@ def main():
                     print(f"{stage:11} {check:10} {kind:11} {len(values):9d} {percentile(figures, 0.5):7.3f} "
                           f"{percentile(figures, 0.9):7.3f} {percentile(figures, 0.99):7.3f} {worst_loss:7.3f} "
                           f"{margins[key]:7.2f}  {result}")
-                    proposed.append((stage, kind, check, max(0.0, math.ceil(round(worst_loss * 10, 6)) / 10) + reserve))
+                    measured = max(0.0, math.ceil(round(worst_loss * 10, 6)) / 10) + HEADROOM_NS + reserve
+                    proposed.append((stage, kind, check, max(margins[key], measured)))
                 if left_out:
                     print(f"  {left_out} sign-off endpoints are added by scan after synthesis and are left out")
     except InputError as error:

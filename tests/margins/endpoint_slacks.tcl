@@ -17,7 +17,30 @@ if {$stage ne "synthesis"} {
 
 # endpoint classes
 # registers that take a macro's read data, and the registers beside the macro inputs, whose own inputs cross the
-# macro field
+# macro field. repair can put buffers or hold delays between such a register and its macro pin.
+proc register_behind {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[[$driver getMaster] isSequential]} {
+      return [string map {\\ {}} [$driver getName]]
+    }
+    if {![string match *__buf_* $master] && ![string match *__dlygate* $master] && ![string match *__dlymetal* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set sram_read {}
 set sram_write {}
 foreach macro [[ord::get_db_block] getInsts] {
@@ -27,16 +50,16 @@ foreach macro [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$macro getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
-        dict set sram_write [string map {\\ {}} [[$driver getInst] getName]] 1
-      }
+    set register [register_behind [$iterm getNet]]
+    if {$register ne ""} {
+      dict set sram_write $register 1
     }
   }
 }
 if {[dict size $sram_read] == 0 || [dict size $sram_write] == 0} {
   error "endpoint slacks: no register beside the macros"
 }
+puts "endpoint slacks: [dict size $sram_read] SRAM read endpoints, [dict size $sram_write] registers driving macro inputs"
 
 proc endpoint_class {path endpoint} {
   set role [$path check_role]

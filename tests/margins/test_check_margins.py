@@ -38,10 +38,16 @@ def test_too_small_margins_fail(case):
     assert "FAIL, 1 endpoints lose more, worst core.read_data[0]$_DFF_P_/D" in result.stdout
 
 
-def test_proposed_margins_pass_and_keep_the_reserve(case, tmp_path):
+def test_proposed_margins_add_headroom_and_never_fall(case, tmp_path):
+    margins = case / "margins.tsv"
+    margins.write_text(margins.read_text().replace("placement\treset\tsetup\t3.0", "placement\treset\tsetup\t9.0"))
     proposed = tmp_path / "proposed.tsv"
     assert run(case, propose=proposed).returncode == 0
-    assert "clock_tree\tsram_read\tsetup\t1.3\n" in proposed.read_text()
+    rows = proposed.read_text()
+    assert "clock_tree\tsram_read\tsetup\t1.6\n" in rows
+    assert "placement\tdata\tsetup\t1.8\n" in rows
+    assert "placement\treset\tsetup\t9.0\n" in rows
+    assert "signoff\tsram_read\tsetup\t1.0\n" in rows
     assert run(case, proposed).returncode == 0
 
 
