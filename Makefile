@@ -41,7 +41,7 @@ $(TECH_DIR)/tech.tcl: $(STAMPS)/tech
 # synthesis
 synth: $(BUILD)/synth.v
 $(STAMPS)/synth: $(TECH_DIR)/tech.tcl FORCE
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl flow/margins.tcl $(SDC) $(TECH_OUT)
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl flow/margins.tcl flow/stage_margins.tsv $(SDC) $(TECH_OUT)
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTH) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
@@ -61,7 +61,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 # scan, placement and repair
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macro_registers.tcl flow/margins.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macro_registers.tcl flow/margins.tcl flow/stage_margins.tsv flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/place.log || (rm -f $@; exit 1)
@@ -70,7 +70,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 # clock trees and repair at both corners
 cts: $(BUILD)/cts.odb
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.def flow/setup.tcl flow/cts.tcl flow/margins.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/place.def flow/setup.tcl flow/cts.tcl flow/margins.tcl flow/stage_margins.tsv flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD)/place.odb $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/cts.log || (rm -f $@; exit 1)
@@ -79,7 +79,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # global routing, antennas and repair
 global-route: $(BUILD)/global_route.odb
 $(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.def flow/setup.tcl flow/route.tcl flow/margins.tcl flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/cts.def flow/setup.tcl flow/route.tcl flow/margins.tcl flow/stage_margins.tsv flow/report.tcl $(SDC) $(TECH_OUT) FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) flow/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/global_route.log || (rm -f $@; exit 1)

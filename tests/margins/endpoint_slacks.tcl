@@ -15,49 +15,16 @@ if {$stage ne "synthesis"} {
   estimate_parasitics -placement
 }
 
-# endpoint classes
-# registers that take a macro's read data, and the registers beside the macro inputs, whose own inputs cross the
-# macro field. repair can put buffers or hold delays between such a register and its macro pin.
-proc register_behind {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[[$driver getMaster] isSequential]} {
-      return [string map {\\ {}} [$driver getName]]
-    }
-    if {![string match *__buf_* $master] && ![string match *__dlygate* $master] && ![string match *__dlymetal* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
+# endpoint classes, as the flow applies the margins
+source [file join [file dirname [info script]] .. .. flow margins.tcl]
+lassign [sram_registers] read_endpoints write_registers
 set sram_read {}
-set sram_write {}
-foreach macro [[ord::get_db_block] getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach endpoint [get_fanout -from [get_pins -quiet [$macro getName]/dout*] -endpoints_only] {
-    dict set sram_read [get_full_name $endpoint] 1
-  }
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set register [register_behind [$iterm getNet]]
-    if {$register ne ""} {
-      dict set sram_write $register 1
-    }
-  }
+foreach endpoint $read_endpoints {
+  dict set sram_read $endpoint 1
 }
-if {[dict size $sram_read] == 0 || [dict size $sram_write] == 0} {
-  error "endpoint slacks: no register beside the macros"
+set sram_write {}
+foreach register $write_registers {
+  dict set sram_write $register 1
 }
 puts "endpoint slacks: [dict size $sram_read] SRAM read endpoints, [dict size $sram_write] registers driving macro inputs"
 
