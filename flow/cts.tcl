@@ -80,7 +80,7 @@ apply_stage_margin clock_tree
 apply_sram_margin clock_tree
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin [hold_margin clock_tree]
+repair_timing -hold -hold_margin 0.1
 remove_stage_margin
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
 detailed_placement

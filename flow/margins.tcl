@@ -19,11 +19,16 @@ close $sdc_file
 array set setup_uncertainty $values
 set margin_pins {}
 
+# synthesis aims at 15 % of each period rather than at its margin. the synthesized netlist is timed without wires,
+# and a larger aim only moved the loss from synthesis to sign-off up with it.
 proc apply_stage_margin {stage} {
   global stage_margin setup_uncertainty
   foreach clock {clk_core clk_eth clk_reg} {
-    set_clock_uncertainty -setup [expr {$setup_uncertainty($clock) + $stage_margin($stage,data,setup)}] \
-      [get_clocks $clock]
+    set margin $stage_margin($stage,data,setup)
+    if {$stage eq "synthesis"} {
+      set margin [expr {0.15 * [get_property [get_clocks $clock] period]}]
+    }
+    set_clock_uncertainty -setup [expr {$setup_uncertainty($clock) + $margin}] [get_clocks $clock]
   }
 }
 
@@ -36,11 +41,6 @@ proc remove_stage_margin {} {
     unset_clock_uncertainty -setup $margin_pins
   }
   set margin_pins {}
-}
-
-proc hold_margin {stage} {
-  global stage_margin
-  return $stage_margin($stage,data,hold_fast)
 }
 
 # the register behind a net, straight or through buffers and hold delays, or nothing

@@ -11,8 +11,8 @@ CLASSES = ["data", "sram_read", "sram_write", "clock_gate", "reset"]
 CHECKS = {("slow", "max"): "setup", ("slow", "min"): "hold_slow", ("fast", "min"): "hold_fast"}
 STAGE_HEADER = ["corner", "side", "class", "endpoint", "slack_ns"]
 MARGIN_HEADER = ["stage", "class", "check", "margin_ns"]
-# the median change of a row's worst loss between two layouts of the same RTL
-HEADROOM_NS = 0.3
+# the median change of a row's worst loss between two layouts of the same RTL, rounded up
+HEADROOM_NS = 0.4
 
 
 class InputError(Exception):

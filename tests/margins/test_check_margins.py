@@ -44,8 +44,8 @@ def test_proposed_margins_add_headroom_and_never_fall(case, tmp_path):
     proposed = tmp_path / "proposed.tsv"
     assert run(case, propose=proposed).returncode == 0
     rows = proposed.read_text()
-    assert "clock_tree\tsram_read\tsetup\t1.6\n" in rows
-    assert "placement\tdata\tsetup\t1.8\n" in rows
+    assert "clock_tree\tsram_read\tsetup\t1.7\n" in rows
+    assert "placement\tdata\tsetup\t1.9\n" in rows
     assert "placement\treset\tsetup\t9.0\n" in rows
     assert "signoff\tsram_read\tsetup\t1.0\n" in rows
     assert run(case, proposed).returncode == 0
