@@ -234,7 +234,7 @@ core at 1.6:1                       2,860 x 1,790 um
 =================================== ================================================
 
 The outline is fixed at RTL freeze from the measured cell area. The RTL was frozen at commit 526eee3. Its
-synthesis with the synthesis margin gives 44,708 cells besides the 8 macros, of which 13,841 are registers, with 544,770 um2 of cell area.
+synthesis with its aim of 15 % of each period gives 44,708 cells besides the 8 macros, of which 13,841 are registers, with 544,770 um2 of cell area.
 With the macros' 1.901 mm2 at 46 % starting utilization and 1.6:1, the core is 2,951.4 x 1,846.9 um and the die is
 2,971.6 x 1,868.6 um. The measured count replaces the planned 38,000 cells (see the queue depth record in the run
 records). Later RTL changes need a reason from a report, a review or a failing test.
@@ -260,19 +260,68 @@ Each egress slot is written in one payload time and sent in 30 Ethernet cycles. 
 
 The SRAM read path gets half a cycle, because the macros give ``dout1`` after the falling edge of their clock. The Liberty is typical only (1.8 V, 25 C) and gives 0.38 to 0.53 ns from the falling edge, derated by 10 % to 0.58 ns. On ``clk_core`` that leaves 6.51 - 0.58 - 0.40 (uncertainty) - 0.3 (setup) - 0.1 (wire) = 5.1 ns, and on ``clk_eth`` 5.0 ns. The macros at the slow corner may be two to three times slower than the typical figure, which would still leave about 4 ns. This figure is an estimate because it rests on the typical-only model.
 
-Stage margins are the slack that an endpoint must show at each stage so that it meets timing at sign-off. The first values below are estimates, to be replaced from the correlation record. The synthesis margin covers unplaced wires (placement delay within 15 % of extracted), the scan muxes inserted after the floorplan and the clock skew. The placement margin covers the clock tree (skew about 0.3 ns) and the difference of placement to extracted delay. The clock tree margin covers global route to extracted delay (within 10 %).
+The known long paths are the 64-bit presentation-time add and compare, the 48-bit NCO accumulator, the paired 8b/10b encoders, the comma barrel shift and the egress header mux. Each is planned to fit one cycle at the slow corner with scan muxes, clock gates, 5 % OCV and uncertainty.
 
-========================== =================== ================= =================
-path group                 synthesis           placement         clock tree
-========================== =================== ================= =================
-register to register       15 % of the period  8 %               3 %
-SRAM read (half cycle)     20 % of the period  10 %              3 %
-ports                      15 % of the period  8 %               3 %
-========================== =================== ================= =================
+Stage margins
+-------------
 
-On ``clk_core`` 15 % is 1.95 ns. The known long paths are the 64-bit presentation-time add and compare, the 48-bit NCO accumulator, the paired 8b/10b encoders, the comma barrel shift and the egress header mux. Each is planned to fit one cycle at the slow corner with scan muxes, clock gates, 5 % OCV and uncertainty.
+A stage margin is the slack that an endpoint must show at a stage of the flow so that it meets timing at sign-off. Setup margins are given for synthesis, placement and the clock tree, and hold margins for the clock tree at the slow and the fast corner. Each stage is timed at the slow corner (and the clock tree also at the fast one) with the constraints and its own model of clocks and wires.
 
-The first correlation record, taken on the routed layout of the frozen RTL, puts the placement and global-route estimates of nets over 100 um at a median of 44 % from the extracted delay, outside both bounds, so the margins above cannot yet be derived from it and stay at their estimates. On that layout they held: with the margins applied at synthesis, placement and the clock tree, every endpoint met sign-off timing, the worst setup slack being +2.307 ns at the slow corner and the worst hold slack +0.085 ns at the fast corner.
+============ =================================== ============ ============================
+stage        netlist                             clocks       wires
+============ =================================== ============ ============================
+synthesis    synthesized netlist                 ideal        none, pin loads only
+placement    placed database                     ideal        estimated from placement
+clock tree   database after the tree's repair    propagated   estimated from placement
+sign-off     routed layout                       propagated   extracted
+============ =================================== ============ ============================
+
+The loss of an endpoint is its worst slack at the stage less its worst slack at sign-off, in the same check. Endpoints are paired by pin name, which scan swap, repair and the clock tree keep. The scan data inputs and the scan outputs are added after the floorplan, so they are not timed at synthesis. Endpoints fall into five classes, because their losses arise in different steps of the flow.
+
+=========== ====================================================================================
+class       endpoints
+=========== ====================================================================================
+data        register data, enable and scan inputs, output ports and macro inputs
+SRAM read   registers that take a macro's read data
+SRAM write  registers that drive a macro input, straight or through buffers and hold delays
+clock gate  enable inputs of the clock gates
+reset       asynchronous reset and set inputs (recovery and removal)
+=========== ====================================================================================
+
+========== =========== =========== ============ ============== ==============
+class      synthesis   placement   clock tree   clock tree     clock tree
+           setup (ns)  setup (ns)  setup (ns)   hold, slow     hold, fast
+                                                corner (ns)    corner (ns)
+========== =========== =========== ============ ============== ==============
+data       5.9         5.4         2.6          1.4            0.9
+SRAM read  3.9         3.1         2.7          0.8            0.5
+SRAM write 7.0         3.9         1.7          0.9            0.7
+clock gate 6.2         6.2         0.9          0.5            0.5
+reset      5.5         6.9         1.4          2.3            1.1
+========== =========== =========== ============ ============== ==============
+
+A margin holds when no endpoint of its class loses more than the margin less the class's sign-off reserve. Every class but SRAM read has no reserve. The SRAM read registers must keep 1.0 ns of setup slack at sign-off, because the macros' Liberty is typical only. At the slow corner a read may take three times the typical 0.53 ns, which is 1.0 ns more than the derated 0.58 ns that timing uses.
+
+Each margin is the largest loss of its row over two layouts of the frozen RTL, rounded up to 0.1 ns, plus 0.4 ns of headroom and the class's reserve. The first layout was built with the earlier estimates of 15, 8 and 3 % of the period and signed off at commit c961a40, the second with the flow settings below. The headroom is the median change of a row's largest loss between these two layouts (0.34 ns), rounded up. The losses of the first layout, in ns, are made of three steps.
+
+========== ========================= ======== ======== ======== ==================================================
+class      step                      median   99 %     worst    what changes
+========== ========================= ======== ======== ======== ==================================================
+data       synthesis to placement    1.05     3.52     5.23     wires, scan flip-flops, placement repair
+data       placement to clock tree   0.08     1.13     5.07     clock skew and insertion, hold delays
+data       clock tree to sign-off    0.02     0.64     1.81     placement estimate to extraction, route repair
+SRAM write synthesis to placement    1.93     4.82     5.51     wires across the macro field
+clock gate placement to clock tree   2.18     4.51     4.51     clock insertion behind the gate
+reset      placement to clock tree   0.73     4.74     6.31     reset buffering after the tree
+========== ========================= ======== ======== ======== ==================================================
+
+The synthesis margins are large because the synthesized netlist has neither wires nor clock trees. Most of the synthesis loss appears at placement on long nets across the macro field. The egress buffer's write data registers (``u_mapper.u_buffer.g_macro[*].write_word``) are placed beside their macros, far from the logic that feeds them, and lose up to 6.5 ns from synthesis. A clock gate takes its clock near the root of the tree, about 2 ns after the clock port at the slow corner, while the register that drives its enable is clocked from a leaf at up to 5.3 ns, so the enable check loses up to 4.5 ns when the tree is built. The reset of ``u_core_reset`` reaches the farthest registers through its scan-mode mux and 38 buffers after the clock tree stage, and their recovery slack falls by up to 6.3 ns. From the clock tree on, the loss comes from the placement wire estimate, which the first correlation record puts at a median 44 % from the extracted delay on nets over 100 um, and from repair on global routes. The scan flip-flops are not separated from the wires in the first step.
+
+While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. The clock pins of the SRAM read and SRAM write registers and of the clock gates get their class's margin where it is larger than the data margin, which is the case for the SRAM read registers at the clock tree (2.7 against 2.6 ns). The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check.
+
+Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in trial layouts an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
+
+The flow and the margin check read the margins from ``flow/stage_margins.tsv``, which holds the table above. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
 
 Unit boundaries
 ---------------

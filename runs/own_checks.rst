@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Four short checks of the project stand beside sign-off and cover what it does not measure. Each runs from make, and
+Five short checks of the project stand beside sign-off and cover what it does not measure. Each runs from make, and
 each fails when an input is missing, when the simulator or the layout tool stops with an error, when a line of its
 input cannot be read, or when it runs past its time limit.
 
@@ -14,6 +14,8 @@ check-xprop        no one-bit control output is unknown after reset             
 check-correlation  net delays estimated at placement and at global route against    ``CORRELATION_DB``,
                    extracted ones, for nets over 100 um                             ``ROUTED_DB``, ``ROUTED_SPEF``
 check-outline      aspect ratio and starting utilization of the floorplan           ``OUTLINE_DB``
+check-margins      every endpoint's loss of slack from synthesis, placement and     ``BUILD``, ``MARGIN_TIMING``
+                   clock tree to sign-off against its stage margin
 ================== ================================================================ ==============================
 
 ``CHECK_NETLIST`` defaults to ``build/peacock/final.v``, so the two simulations fail until the routed netlist exists.
@@ -120,6 +122,18 @@ within 1 %.
   aspect ratio           1.5999                       1.6 within 1 %         pass
   starting utilization   45.99 %                      46 % within 1 %        pass
 
+Stage margins
+-------------
+
+``tests/margins/endpoint_slacks.tcl`` times the synthesized netlist, the placed database and the database after the
+clock tree, each with the stage's own model of clocks and wires, and writes the worst slack and the class of every
+endpoint. ``tests/margins/check_margins.py`` pairs these endpoints by pin name with the sign-off timing facts of the
+slow and fast corners under ``MARGIN_TIMING`` (``build/signoff/peacock/timing/func``, where ``make signoff`` leaves
+them) and fails where an endpoint loses more than its margin in ``flow/stage_margins.tsv``. It also fails when an
+endpoint is timed at a stage but not at sign-off, or the reverse, except for the scan inputs and outputs that do
+not exist at synthesis. It writes ``build/peacock/margins/proposed.tsv``, the margins raised to cover the layout
+just checked. ``make test-margins`` runs the script on the small cases in ``tests/cases/margins``.
+
 Results and bad inputs
 ----------------------
 
@@ -144,6 +158,12 @@ check-correlation  fail, no extracted delays            Extracted delays taken a
                                                         Three identical tables pass.
 check-outline      pass on ``floorplan.odb``            ``place.odb``, whose repair buffers add cell area, fails with
                                                         ``starting utilization 49.20 %``.
+check-margins      pass on the layout of commit         The margins file with the placement data margin cut from 5.4
+                   c961a40 (``runs/stage_margins.rst``) to 4.0 ns fails on that layout with ``FAIL, 26 endpoints
+                                                        lose more``. In ``make test-margins`` the case's too-small
+                                                        margins fail on two endpoints, and a missing stage file, an
+                                                        unreadable line, a missing margin and an endpoint missing at a
+                                                        stage each fail.
 ================== ==================================== ===============================================================
 
 Not checked
