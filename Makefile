@@ -233,11 +233,12 @@ check-margins:
 test-margins:
 	python3 -m pytest -q tests/margins
 
-# continuous integration: the bench with its coverage and mutants, the flow through placement, equivalence of the placed netlist,
-# the early sign-off of the placed design and the floorplan check
+# continuous integration: the model tests and the margin check's own cases, the bench with its coverage and mutants,
+# the flow through placement, equivalence of the placed netlist, the early sign-off of the placed design and the
+# floorplan check
 .PHONY: ci
 ci:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/margins
 	signoff run signoff/peacock.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan

@@ -319,7 +319,7 @@ The synthesis margins are large because the synthesized netlist has neither wire
 
 While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. The clock pins of the SRAM read and SRAM write registers and of the clock gates get their class's margin where it is larger than the data margin, which is the case for the SRAM read registers at the clock tree (2.7 against 2.6 ns). The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check.
 
-Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in trial layouts an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
+Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
 
 The flow and the margin check read the margins from ``flow/stage_margins.tsv``, which holds the table above. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
 
