@@ -43,7 +43,7 @@ $(TECH_DIR)/tech.tcl: $(STAMPS)/tech
 # synthesis
 synth: $(BUILD)/synth.v
 $(STAMPS)/synth: $(TECH_DIR)/tech.tcl FORCE
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/margins.tcl $(SDC) $(TECH_OUT)
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(SDC) $(TECH_OUT)
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTH) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
@@ -65,7 +65,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.def $(SETUP_FILES) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_swap.tcl \
-	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/margins.tcl $(FLOW_LIB)/report.tcl \
+	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) $(FLOW_LIB)/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
@@ -75,7 +75,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 # clock trees and repair at both corners
 cts: $(BUILD)/cts.odb
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.def $(SETUP_FILES) $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/margins.tcl \
+	@$(STAMP) $@ $(BUILD)/place.def $(SETUP_FILES) $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv \
 	  $(FLOW_LIB)/report.tcl FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD)/place.odb $(PNR) $(FLOW_LIB)/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
@@ -85,7 +85,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # global routing, antennas and repair
 global-route: $(BUILD)/global_route.odb
 $(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/margins.tcl $(FLOW_LIB)/report.tcl \
+	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) $(FLOW_LIB)/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
@@ -181,7 +181,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(SDC) $(F
 signoff: gds views
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) -k check-scan check-xprop check-correlation check-outline check-views CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
+	$(MAKE) -k check-scan check-xprop check-correlation check-outline check-views check-margins CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef || status=1; exit $$status
 
 # the placed design timed in scan shift
@@ -233,7 +233,7 @@ CHECK_NETLIST ?= $(BUILD)/final.v
 ROUTED_DB ?= $(BUILD)/final.odb
 ROUTED_SPEF ?= $(BUILD)/final.spef
 OUTLINE_DB ?= $(BUILD)/floorplan.odb
-.PHONY: check-scan check-xprop check-correlation check-outline check-views
+.PHONY: check-scan check-xprop check-correlation check-outline check-views check-margins
 
 check-scan:
 	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)
@@ -292,12 +292,67 @@ check-views:
 	  --netlist $(VIEWS)/$(DESIGN).v --pg-netlist $(VIEWS)/$(DESIGN)_pg.v --constraints $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
 	  --timing $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_CHECKS)/block_$(corner).tsv:$(VIEW_CHECKS)/model_$(corner).tsv)
 
+MARGIN_TIMING ?= build/signoff/$(DESIGN)/timing/func
+.PHONY: check-scan check-xprop check-correlation check-outline check-margins test-margins
+
+check-scan:
+	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)
+	@mkdir -p $(LOGS)
+	timeout 1200 $(GATE_SIM) scan_shift_tb $(MACRO_MODELS) $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv \
+	  +chains=$(BUILD)/scan_chains.txt > $(LOGS)/check_scan.log 2>&1 || (tail -20 $(LOGS)/check_scan.log; exit 1)
+	@grep -E "^(chain|scan shift)" $(LOGS)/check_scan.log
+
+check-xprop:
+	@test -f $(CHECK_NETLIST) || (echo "check-xprop: no netlist $(CHECK_NETLIST)"; exit 1)
+	@mkdir -p $(LOGS)
+	timeout 1200 $(GATE_SIM) xprop_tb $(MACRO_MODELS) $(CHECK_NETLIST) tests/xprop/xprop_tb.sv \
+	  > $(LOGS)/check_xprop.log 2>&1 || (tail -20 $(LOGS)/check_xprop.log; exit 1)
+	@grep "^xprop" $(LOGS)/check_xprop.log
+
+check-correlation:
+	@mkdir -p $(BUILD)/correlation $(LOGS)
+	@rm -f $(BUILD)/correlation/*.tsv
+	INPUT_DB=$(CORRELATION_DB) CORRELATION_DIR=$(BUILD)/correlation CORRELATION_STAGES="placement global_route" \
+	  timeout 1800 $(PNR) tests/correlation/net_delays.tcl > $(LOGS)/correlation.log 2>&1 || (tail -20 $(LOGS)/correlation.log; exit 1)
+	@if [ -f $(ROUTED_DB) ] && [ -f $(ROUTED_SPEF) ]; then \
+	  INPUT_DB=$(ROUTED_DB) SPEF_FILE=$(ROUTED_SPEF) CORRELATION_DIR=$(BUILD)/correlation CORRELATION_STAGES=extracted \
+	    timeout 1800 $(PNR) tests/correlation/net_delays.tcl > $(LOGS)/correlation_extracted.log 2>&1 \
+	    || { tail -20 $(LOGS)/correlation_extracted.log; exit 1; }; \
+	fi
+	python3 tests/correlation/check_correlation.py --placement $(BUILD)/correlation/placement.tsv \
+	  --global-route $(BUILD)/correlation/global_route.tsv --extracted $(BUILD)/correlation/extracted.tsv
+
+check-outline:
+	@mkdir -p $(BUILD)/reports
+	@rm -f $(BUILD)/reports/outline.txt
+	INPUT_DB=$(OUTLINE_DB) OUTLINE_REPORT=$(BUILD)/reports/outline.txt timeout 600 $(PNR) tests/outline/outline.tcl \
+	  > $(LOGS)/check_outline.log 2>&1 || (tail -20 $(LOGS)/check_outline.log; exit 1)
+	python3 tests/outline/check_outline.py $(BUILD)/reports/outline.txt
+
+# every endpoint's slack at synthesis, placement and clock tree against its sign-off slack
+check-margins:
+	@mkdir -p $(BUILD)/margins $(LOGS)
+	@rm -f $(BUILD)/margins/*.tsv
+	MARGIN_STAGE=synthesis NETLIST=$(BUILD)/synth.v SLACK_FILE=$(BUILD)/margins/synthesis.tsv \
+	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_synthesis.log 2>&1 || (tail -20 $(LOGS)/margins_synthesis.log; exit 1)
+	MARGIN_STAGE=placement INPUT_DB=$(BUILD)/place.odb SLACK_FILE=$(BUILD)/margins/placement.tsv \
+	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_placement.log 2>&1 || (tail -20 $(LOGS)/margins_placement.log; exit 1)
+	MARGIN_STAGE=clock_tree INPUT_DB=$(BUILD)/cts.odb SLACK_FILE=$(BUILD)/margins/clock_tree.tsv \
+	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_clock_tree.log 2>&1 || (tail -20 $(LOGS)/margins_clock_tree.log; exit 1)
+	python3 tests/margins/check_margins.py --margins $(BLOCK_DIR)/stage_margins.tsv --stage-dir $(BUILD)/margins \
+	  --signoff-slow $(MARGIN_TIMING)/ss_100C_1v60/sta.tsv --signoff-fast $(MARGIN_TIMING)/ff_n40C_1v95/sta.tsv \
+	  --propose $(BUILD)/margins/proposed.tsv
+
+# the margin check on its own small cases, good and bad
+test-margins:
+	python3 -m pytest -q tests/margins
+
 # continuous integration: the model tests and the views check's own cases, the bench with its coverage and mutants,
 # the flow through placement, equivalence of the placed netlist, the early sign-off of the placed design and the
 # floorplan check
 .PHONY: ci
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_views.py
+	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/margins
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan

@@ -41,6 +41,7 @@ file                                content
 ``flow/peacock/floorplan.tcl``      outline, macro placement, keep-outs and pins
 ``flow/peacock/pdn.tcl``            supply connections, taps and the power grid
 ``flow/peacock/clock.tcl``          clock tree settings, macro clock pins and gated clock buffers
+``flow/peacock/stage_margins.tsv`` the block's stage margins, by stage, endpoint class and check
 ``flow/peacock/eco.tcl``            the block's ECO stage: extraction, and repair on extracted wires (``ECO_STEP``)
 ``flow/peacock/check_floorplan.py`` floorplan and scan check of the placed block (``make check-floorplan``)
 ``flow/peacock/cell_counts.py``     cells of the synthesized netlist by unit
@@ -124,8 +125,6 @@ variable               meaning
 ====================== ========================================================================================
 ``block_clocks``       clock ports, each with a clock of the same name
 ``block_resets``       reset ports, whose synchronizer first stages end no scan chain
-``stage_share``        share of the period added to each clock's setup uncertainty, by stage
-``sram_share``         the same on the registers that take SRAM read data
 ``place_density``      target density of global placement
 ``hold_margin``        hold repair margin after the clock tree and on global routes
 ``routed_hold_margin`` hold repair margin on extracted wires
@@ -200,24 +199,24 @@ setup sets them for each corner that a stage times, and the slow values where it
 Stage margins
 -------------
 
-While a stage optimizes, each clock's setup uncertainty is raised by the stage's share of its period, and the
-registers that take SRAM read data get the SRAM share on their own clock pins. The plain values are put back before
-the stage writes its reports, so every report is against the constraints as written. The shares are the
-specification's (Peacock-RoE specification, Sizes and margins) and are set in the block's setup. The stage scripts
-apply them with ``apply_stage_margin`` and ``apply_sram_margin`` and take them off with ``remove_stage_margin``,
-which ``flow/lib/margins.tcl`` defines.
+The block's margins stand in ``flow/<block>/stage_margins.tsv``, by stage (synthesis, placement, clock tree), by
+endpoint class (data, SRAM read, SRAM write, clock gate, reset) and by check (setup, hold). They are derived in the
+specification (Peacock-RoE specification, Stage margins) from the loss of every endpoint between each stage and
+sign-off. While a stage optimizes, ``apply_stage_margin`` raises each clock's setup uncertainty by the stage's data
+margin and ``apply_sram_margin`` puts the class margins on the clock pins of the registers beside the macros and of
+the clock gates. ``remove_stage_margin`` puts the plain values back before the stage reports. Synthesis aims at
+15 % of each period instead of its margin, and hold repair keeps its own margins, for the reasons that the
+specification gives. ``make check-margins`` reads the same file and fails when any endpoint loses more between a
+stage and sign-off than the stage's margin.
 
 ================ ================= ============================================================
-stage            key of the shares applied to
+stage            margin applied    to
 ================ ================= ============================================================
-synthesis        synthesis         the synthesis script's own copy of the constraints
+synthesis        15 % of period    the synthesis script's own copy of the constraints
 placement        placement         setup repair after timing-driven placement
 clock tree       clock_tree        repair after the tree is built
 global route     clock_tree        repair on global routes
 ================ ================= ============================================================
-
-The SRAM share is applied from placement on, because synthesis has no logic to build between a macro's read data
-and its register. Repair on extracted wires and the final stage run without a margin.
 
 Correlation record
 ------------------

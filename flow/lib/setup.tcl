@@ -1,6 +1,6 @@
 source $::env(TECH_DIR)/tech.tcl
 source $::env(BLOCK_DIR)/setup.tcl
-foreach name {block_clocks block_resets stage_share sram_share place_density hold_margin routed_hold_margin
+foreach name {block_clocks block_resets place_density hold_margin routed_hold_margin
   layer_adjustments} {
   if {![info exists $name]} {
     error "setup: $::env(BLOCK_DIR)/setup.tcl sets no $name"

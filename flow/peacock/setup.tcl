@@ -2,12 +2,6 @@
 set block_clocks {clk_core clk_eth clk_reg}
 set block_resets {rst_core_n rst_eth_n rst_reg_n}
 
-# stage margins
-# share of each clock's period added to its setup uncertainty while a stage optimizes, and the larger share on the
-# registers that take SRAM read data
-array set stage_share {synthesis 0.15 placement 0.08 clock_tree 0.03}
-array set sram_share {synthesis 0.20 placement 0.10 clock_tree 0.03}
-
 # placement
 set place_density 0.4
 
