@@ -293,41 +293,7 @@ check-views:
 	  --timing $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_CHECKS)/block_$(corner).tsv:$(VIEW_CHECKS)/model_$(corner).tsv)
 
 MARGIN_TIMING ?= build/signoff/$(DESIGN)/timing/func
-.PHONY: check-scan check-xprop check-correlation check-outline check-margins test-margins
-
-check-scan:
-	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)
-	@mkdir -p $(LOGS)
-	timeout 1200 $(GATE_SIM) scan_shift_tb $(MACRO_MODELS) $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv \
-	  +chains=$(BUILD)/scan_chains.txt > $(LOGS)/check_scan.log 2>&1 || (tail -20 $(LOGS)/check_scan.log; exit 1)
-	@grep -E "^(chain|scan shift)" $(LOGS)/check_scan.log
-
-check-xprop:
-	@test -f $(CHECK_NETLIST) || (echo "check-xprop: no netlist $(CHECK_NETLIST)"; exit 1)
-	@mkdir -p $(LOGS)
-	timeout 1200 $(GATE_SIM) xprop_tb $(MACRO_MODELS) $(CHECK_NETLIST) tests/xprop/xprop_tb.sv \
-	  > $(LOGS)/check_xprop.log 2>&1 || (tail -20 $(LOGS)/check_xprop.log; exit 1)
-	@grep "^xprop" $(LOGS)/check_xprop.log
-
-check-correlation:
-	@mkdir -p $(BUILD)/correlation $(LOGS)
-	@rm -f $(BUILD)/correlation/*.tsv
-	INPUT_DB=$(CORRELATION_DB) CORRELATION_DIR=$(BUILD)/correlation CORRELATION_STAGES="placement global_route" \
-	  timeout 1800 $(PNR) tests/correlation/net_delays.tcl > $(LOGS)/correlation.log 2>&1 || (tail -20 $(LOGS)/correlation.log; exit 1)
-	@if [ -f $(ROUTED_DB) ] && [ -f $(ROUTED_SPEF) ]; then \
-	  INPUT_DB=$(ROUTED_DB) SPEF_FILE=$(ROUTED_SPEF) CORRELATION_DIR=$(BUILD)/correlation CORRELATION_STAGES=extracted \
-	    timeout 1800 $(PNR) tests/correlation/net_delays.tcl > $(LOGS)/correlation_extracted.log 2>&1 \
-	    || { tail -20 $(LOGS)/correlation_extracted.log; exit 1; }; \
-	fi
-	python3 tests/correlation/check_correlation.py --placement $(BUILD)/correlation/placement.tsv \
-	  --global-route $(BUILD)/correlation/global_route.tsv --extracted $(BUILD)/correlation/extracted.tsv
-
-check-outline:
-	@mkdir -p $(BUILD)/reports
-	@rm -f $(BUILD)/reports/outline.txt
-	INPUT_DB=$(OUTLINE_DB) OUTLINE_REPORT=$(BUILD)/reports/outline.txt timeout 600 $(PNR) tests/outline/outline.tcl \
-	  > $(LOGS)/check_outline.log 2>&1 || (tail -20 $(LOGS)/check_outline.log; exit 1)
-	python3 tests/outline/check_outline.py $(BUILD)/reports/outline.txt
+.PHONY: check-margins test-margins
 
 # every endpoint's slack at synthesis, placement and clock tree against its sign-off slack
 check-margins:

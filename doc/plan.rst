@@ -333,7 +333,7 @@ While placement and the clock tree stage optimize, each clock's setup uncertaint
 
 Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
 
-The flow and the margin check read the margins from ``flow/stage_margins.tsv``, which holds the table above. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
+The flow and the margin check read the margins from ``flow/peacock/stage_margins.tsv``, which holds the table above. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
 
 Unit boundaries
 ---------------
