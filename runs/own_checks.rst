@@ -129,7 +129,7 @@ Stage margins
 clock tree, each with the stage's own model of clocks and wires, and writes the worst slack and the class of every
 endpoint. ``tests/margins/check_margins.py`` pairs these endpoints by pin name with the sign-off timing facts of the
 slow and fast corners under ``MARGIN_TIMING`` (``build/signoff/peacock/timing/func``, where ``make signoff`` leaves
-them) and fails where an endpoint loses more than its margin in ``flow/stage_margins.tsv``. It also fails when an
+them) and fails where an endpoint loses more than its margin in ``flow/peacock/stage_margins.tsv``. It also fails when an
 endpoint is timed at a stage but not at sign-off, or the reverse, except for the scan inputs and outputs that do
 not exist at synthesis. It writes ``build/peacock/margins/proposed.tsv``, the margins raised to cover the layout
 just checked. ``make test-margins`` runs the script on the small cases in ``tests/cases/margins``.
