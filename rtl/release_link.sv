@@ -342,12 +342,15 @@ module release_link
       reacquire_seen <= reacquire_sync;
       case (state)
         SEARCH: begin
-          if (fetch_active && !fetch_held && current_valid && next_valid) begin
+          if (fetch_active && !fetch_held && current_valid && next_valid && !stop) begin
             state <= ARMED;
           end
         end
+        // a stop drops the position that a match needs, so the armed state drains like a running one
         ARMED: begin
-          if (discard) begin
+          if (stop) begin
+            state <= DRAIN;
+          end else if (discard) begin
             state <= SEARCH;
           end else if (start) begin
             state <= PLAYING;
