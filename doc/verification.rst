@@ -77,11 +77,15 @@ run               stimulus and checks
                   that packet must finish whole with no other packet started until the core is back. Then, for
                   each link in turn, the core is reset while the link's first egress slot is on the stream and
                   ready is held low until the core is back. That packet must finish, and no packet may start
-                  before a link is enabled again.
+                  before a link is enabled again. Last, the Ethernet domain is reset while every release holds
+                  its first payload and waits for its presentation time. Every release must run again within
+                  100 us, with no ``RESTARTS`` count.
 ``registers``     Accesses to the core and Ethernet domains while they are in reset, every reset value,
                   unmapped addresses, read-only registers and unused bits, the staged ``OFFSET_LO``, counters
                   read while they count, and a 64-bit offset written in halves under traffic (the low half alone
-                  must not reach the presentation times, the high half commits both).
+                  must not reach the presentation times, the high half commits both). Every writable register is
+                  written alone with all ones and then all zeros (an ``OFFSET_LO`` together with the
+                  ``OFFSET_HI`` that commits it), and all 19 writable registers are read back after each write.
 ``line_errors``   Five code errors on link 0, a single bit error that forms a K28.5 six bits late on link 1,
                   and a byte slip on link 2. Links 0 and 1 must keep sync and lose only the pairs touched. Link 2
                   must lose sync once, regain it and play again. Then every link receives a balanced 3b/4b block
@@ -93,10 +97,8 @@ run               stimulus and checks
                   restarts its numbering on every link, at 0x5555_5554 on links 0 and 3 and at 0xAAAA_AAA8 on
                   links 1 and 2, so every bit of the sequence numbers is seen at both values. Each link must
                   restart once after four to six ``DROP_WINDOW`` counts and play again.
-``depth``         Delay variation of (``QUEUE_DEPTH`` - 1) payload times less 1.6 us, centred in the window with an
-                  egress delay of 1 us assumed, must lose nothing in steady state. Then one payload time more than
-                  the window must drop packets without a restart. ``+margin=NS`` sets the margin at each side
-                  (800 ns) and ``+skew=NS`` moves the window's centre.
+``depth``         Every packet arrives at a stated lead on its presentation time, swept across both edges of the
+                  jitter buffer. The run is described under Delay variation below.
 ``backpressure``  Ready low on 30 % of cycles, then ready-low bursts of 3.0 us, with no payload lost, then bursts
                   of 11.5 us, where payloads may be lost but every packet stays whole.
 ``link_enable``   Link 1 disabled in mid-traffic and enabled again. Its output must stop, the other links must
@@ -104,14 +106,55 @@ run               stimulus and checks
                   links 0, 2 and 3 are disabled together in mid-payload and enabled again, and must play with no
                   fill, ``DROP_SLOT`` count or restart after their start. Last, the same three are disabled
                   again and the Ethernet domain is reset while they are off. After the enable no link may
-                  count a late payload or play a fill.
+                  count a late payload or play a fill. At the second enable the first three packets of links 0, 2
+                  and 3 arrive 500 ns after their presentation times. The first sets the window and must be
+                  discarded, the fourth, which arrives before the second, starts the link at its programmed
+                  delay, and the second and third fall outside the window, so each link counts exactly one
+                  ``LATE_PAYLOADS`` and two ``DROP_WINDOW``.
 ``dpll``          Loop on with a proportional shift of 4. Link 0 receives one extra valid cycle and link 1 one
                   missing cycle in 41,667 (about 30 ppm). Checks no trim step at the start, the trim's direction,
                   the phase error, then a 3 us jump of the PTP count: one hard load, every link starts again on a
-                  payload still in the future and returns to its programmed delay.
+                  payload still in the future and returns to its programmed delay. The jump follows just after
+                  links 0 and 1 measure a payload, so both stop at the next one. Their packets two payloads later
+                  are held back. Link 0's arrives before the stop and waits in its slot, and link 1's ends after
+                  the stop but is accepted before the demapper receives the new generation. Neither may be played
+                  after the stop.
 ``comma_offsets`` All 20 comma bit offsets with all 5 idle cycle phases, four links at a time, each acquired from
                   a disabled link. Every K28.5 must be stamped at the same latency.
 ================= ==============================================================================================
+
+Delay variation
+---------------
+
+The depth run measures the delay variation that the jitter buffer absorbs. The lead of a packet is its presentation time minus the time at which its last word is transferred on the receive stream. The MAC model sends each packet so that its last word arrives at a lead stated by the run, counted from the packet's presentation time and not from its egress, so the loop's own egress queueing does not enter the result. Each packet must arrive within one Ethernet cycle of its stated time.
+
+The presentation offset covers a payload time, the longest egress wait of the specification (1.92 us), two packet transfers, 300 ns for the slot flags and the largest lead, rounded to half a cycle past a whole number of cycles. It is 11,165 ns at depth 4. The four links start a quarter payload apart, and all packets whose presentation times fall in one payload time (a round) share one lead. A round's lead is never more than 250 ns above the lead of an earlier round, except by a whole number of quarter payloads and a half, so no two packets meet on the receive stream.
+
+Every third round carries a probe, so that the packet ``QUEUE_DEPTH`` rounds before a probe is never a probe whose loss would leave its slot free. The probes step by one Ethernet cycle from 6,400 ns to 6,093 ns ahead and then from 400 ns to 93 ns ahead, 24 at each edge, and the packets between them arrive in the middle of the window. The run checks, for each link, that
+
+- every packet other than a probe is played,
+- the played probes form one range of leads, with every lost probe outside it,
+- ``FILL_PAYLOADS`` rises by the number of lost probes, and ``LATE_PAYLOADS``, ``DROP_WINDOW`` and ``DROP_SLOT`` together rise by the same number,
+- ``RESTARTS`` does not change, and
+- the probes reach past both edges.
+
+The absorbed variation is the largest lead played less the smallest. ``+step=NS``, ``+probes=N``, ``+early=NS`` and ``+late=NS`` move the sweep, and ``+list`` prints every probe.
+
+==== =========================== ====================== =========== ==============================
+link played, ns ahead            first lost, ns ahead   absorbed    lost probes counted as
+==== =========================== ====================== =========== ==============================
+0    260.3 to 6,220.3            252.1 and 6,229.5      5,960.0 ns  13 late, 14 ``DROP_SLOT``
+1    227.9 to 6,205.3            217.7 and 6,216.5      5,977.4 ns  10 late, 15 ``DROP_SLOT``
+2    224.9 to 6,170.1            212.7 and 6,190.1      5,945.2 ns  10 late, 17 ``DROP_SLOT``
+3    208.1 to 6,178.3            200.9 and 6,185.5      5,970.2 ns  9 late, 17 ``DROP_SLOT``
+==== =========================== ====================== =========== ==============================
+
+At depth 4 the block absorbs 5.95 us on its worst link, 0.30 us less than the plan's (``QUEUE_DEPTH`` - 1) x 2.083 us = 6.25 us. The figure counts whole payload times and leaves out the time that a packet and its flags need around the two edges. The parts below come from the depth run of commit ed3497d with the bench extended to print link 0's slot flags, accept decisions and commits. That extension reaches inside the block and is not kept.
+
+- Late edge. The release decides between a payload and a fill when it commits the payload, which it does about 163 ns before the presentation time, because it fetches two words ahead. The filled flag toggles 38 ns after the last word, and a toggle 60 ns before the commit was seen there while one 50 ns before was not. The last word is therefore needed about 256 ns ahead (last played 260.3 ns, first lost 252.1 ns).
+- Early edge. The slot of the payload ``QUEUE_DEPTH`` earlier is returned 228 ns before that payload has finished, because its last word has been read ahead, and the freed flag takes about 25 ns to reach the demapper. The demapper decides at the second header word, 180 ns before the last word. The last word may therefore arrive at most about 3 x 2.083 us - 29 ns ahead (last played 6,220.3 ns, first lost 6,229.5 ns).
+
+The 0.30 us is thus the packet's own transfer after the accept decision and the two flag crossings, less the early return of the slot. No unit is at fault, and the block is listed short of the plan's figure in the pending list.
 
 Figures
 -------
@@ -133,53 +176,52 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All ten runs pass on the RTL and bench as committed, and take 19 s together in the sign-off build. The depth run passes with 0.8 us at each side of a 4.65 us spread at depth 4. With 0.6 us or 0.4 us one packet on link 1 is returned late. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
+All ten runs pass on the RTL and bench of commit ed3497d and take 21.0 s together in the sign-off build (``signoff run signoff/peacock.toml --only design,bench,coverage,mutants``). The same command gave 15.9 s on commit 4f1672f, before the new cases. The depth run absorbs 5.95 us at depth 4, as given under Delay variation. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
 
 =========================== =============================
 measure                     result
 =========================== =============================
-lines reached               98.7 %
-branches reached            98.1 %
+lines reached               98.9 %
+branches reached            98.2 %
 mutants caught, all         26 of 30 (86.7 %), bar 85 %
-mutants caught, control     15 of 20 (75 %), bar 70 %
+mutants caught, control     18 of 20 (90 %), bar 70 %
 =========================== =============================
 
-Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, and a release that kept playing fill payloads through an Ethernet reset.
+Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, a release that kept playing fill payloads through an Ethernet reset, and a release that never played again after an Ethernet reset in the time between taking its first payload and its presentation time. In that last case the stop left the release armed without a position, where no match or discard can be made.
 
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. Before the cases above were added, ten of the first 30 survived. Their outcome is given below.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On commit 4f1672f nine of them survived. The table gives the outcome of each with the bench and RTL of commit ed3497d.
 
 ====================== ================================================== ==============================================
 place                  change                                             outcome
 ====================== ================================================== ==============================================
-demapper_link.sv:79    link 3 ``miss_expected[5]`` stuck at 1             caught by ``packets``: bit 5 of the expected
-                                                                          number is 0, so the chain of misses breaks
-                                                                          and ``DROP_WINDOW`` rises by 15
-decoder_8b10b.sv:129   link 2 first decoder, ``!four_valid`` stuck at 0   caught by ``line_errors``: ``RX_CODE_ERRORS``
-                                                                          rises by one instead of two
-time_base.sv:190       ``core_time[6]`` stuck at 1                        survives, see below
-egress_stream.sv:96    link 1 ``outstanding`` stuck at 0 in the ready     caught by ``resets``: a stale packet starts from
-                                                                          the held slot once the core is back
-core_registers.sv:109  link 2 ``TX_PAYLOADS`` adder input bit 28          caught by ``workload``: the count reads 2^28
-                       inverted                                           too high after every odd number of payloads
-link_control.sv:34     link 3 count bit 2 inverted while the gate closes  survives, see below
-clock_gate.sv:8        link 2 gate enable stuck at 1                      caught by every run: ``phy_tx_data`` leaves 0
-                                                                          before the first enable
-cdc_handshake.sv:54    link 2 position hand-off, acknowledge ignores the  survives, see below
-                       core reset
-release_link.sv:188    link 0 ``match_check`` without reset               survives, see below
-release_link.sv:486    link 2 slot return while held, ``!read_taken``     caught by ``link_enable``: after the Ethernet
-                       inverted                                           reset two old slots count as late
+time_base.sv:190       ``core_time[6]`` stuck at 1                        survives
+link_control.sv:34     link 3 count left at 4 when the gate closes        survives
+cdc_handshake.sv:54    position hand-off, acknowledge not cleared while   survives
+                       the core is in reset
+release_link.sv:188    link 0 ``match_check`` without reset               survives
+rx_front.sv:38         link 3 ``word_valid`` without reset                survives
+core_registers.sv:82   a write of any link's ``DPLL_CONTROL`` loads bit 0 caught by ``registers``: link 0's
+                       of link 0's integral shift                         ``DPLL_CONTROL`` reads 0x100 after a write of
+                                                                          ones to link 1's
+release_link.sv:311    link 1 stop on an Ethernet reset, ``state !=       survives
+                       SEARCH`` stuck at 0
+release_link.sv:618    link 1 generation kept at a stop                   caught by ``dpll``: link 1 plays the packet
+                                                                          accepted before the stop
+release_link.sv:186    link 3 ``within_period`` stuck at 1                caught by ``link_enable``: link 3 plays its
+                                                                          late first packet, and ``LATE_PAYLOADS`` stays 0
 ====================== ================================================== ==============================================
 
-The four that stay cannot be seen at the ports by any test of reasonable length:
+The six that survive cannot be seen at the ports, for the reasons below.
 
-- ``core_time[6]`` stuck at 1 adds 2^-10 ns in about two cycles of three. The slew removes a quarter of the error in every 64 cycles, so the count settles about 0.2 ns early. Stamps and presentation times carry whole nanoseconds, and the bench's own reference is the PTP count, which has a resolution of 1 ns.
-- The ``link_control`` count closes the gate after 12 cycles instead of 16. Every link unit has cleared and returned its slots within a few cycles of ``link_run`` falling, and an enable within 16 cycles of a disable cannot be written, because two register writes reach the core more than 16 cycles apart.
-- The acknowledge of the position hand-off falls to 0 two Ethernet cycles later than it should after a core reset. The link's own core-down state ignores any update in that time, and the source side is still in reset.
-- ``match_check`` is cleared by the hold. A link clock has no edge between a core reset and the link's first enable, and every enable begins with four cycles of ``link_run`` low.
+- ``core_time[6]`` stuck at 1 adds 2^-10 ns in about two cycles of three. The slew removes a quarter of the error in every 64 cycles, so the count settles about 0.2 ns early. That is far inside the 30 ns of the Peacock-RoE interface, section PTP time, and the bench's reference, the PTP count, has a resolution of 1 ns. The workload run of the sign-off's mutant build on commit 4f1672f reports the same core time error, 0.9 ns, with and without it (``+signoff_mutant=5``).
+- The ``link_control`` count is left at 4 for the one cycle after the gate closes, 16 cycles after a disable, and only an enable arriving in that cycle would set ``link_run`` after one cycle instead of four. The second of two ``LINK_ENABLE`` writes issued back to back reached the core 482 ns (37 cycles) after the first, in a run of commit ed3497d with the bench extended to print the register. That extension reaches inside the block and is not kept.
+- Without the clear, the acknowledge of the position hand-off follows the request, which the core reset has cleared, two Ethernet cycles into the reset instead of at once, and delivers one update of reset values. The demapper ignores every update while its core view is low, and a core reset lasts at least 80 ns, so both sides are idle again before the core leaves reset.
+- ``match_check`` keeps its value through a core reset. The link clock has no edge from the reset until the link's first enable, and the first four cycles after it hold ``link_run`` low, which clears it. ``match_hit`` and ``match_passed`` are reset, so a stale ``match_check`` can neither start nor discard.
+- ``word_valid`` keeps its value through a core reset in the same way and is cleared in the first cycle after the enable. In that cycle the only register that it enables without ``link_run`` loads the input register, which holds its reset value 0, into registers that hold 0.
+- ``state != SEARCH`` decides a stop only while the release is armed or playing without a position. Since the corrected stop, a release arms only while it holds a position and drains at every stop, so that case no longer occurs.
 
 Known gaps
 ----------
@@ -187,7 +229,7 @@ Known gaps
 - A 30 ppm rate offset gives one phase step of a cycle every 41,667 cycles, so the DPLL run shows the loop's response to the first step and the trim's direction, not a settled frequency.
 - The idle cycle's position relative to the K28.5's own word follows from the start time. It is not steered, so some pairs of offset and relative idle position may be reached only by chance.
 - The time stamp latency is rounded against the bench's true time, which assumes a core time error below half a cycle. The error seen was below 1 ns.
-- The depth run centres its window on an assumed egress delay of 1 us, and the fill check uses margins of 600 ns and one payload time, so faults closer to the window's edges are not seen.
+- The depth run measures each edge to one Ethernet cycle, with the packets of a round at one lead. The fill check of the other runs still uses margins of 600 ns and one payload time.
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
 - Scan, the four-state start and the gate-level runs are not part of this bench.
-- Five of the 20 control mutants survive (``rx_front`` ``word_valid`` without reset, the write enable of a ``DPLL_CONTROL`` integral shift bit, the release's stop condition and generation toggle, and the release's within-period compare). The control bar of 70 % is met, and none of them has been given its own case.
+- The held packets of the DPLL run are timed for links 0 and 1 only, whose measurements fall together, so the other two links are not checked for a packet accepted just before a stop.
