@@ -130,7 +130,7 @@ The depth run measures the delay variation that the jitter buffer absorbs. The l
 
 The presentation offset covers a payload time, the longest egress wait of the specification (1.92 us), two packet transfers, 300 ns for the slot flags and the largest lead, rounded to half a cycle past a whole number of cycles. It is 11,165 ns at depth 4. The four links start a quarter payload apart, and all packets whose presentation times fall in one payload time (a round) share one lead. A round's lead is never more than 250 ns above the lead of an earlier round, except by a whole number of quarter payloads and a half, so no two packets meet on the receive stream.
 
-Every third round carries a probe, so that the packet ``QUEUE_DEPTH`` rounds before a probe is never a probe whose loss would leave its slot free. The probes step by one Ethernet cycle from 6,400 ns to 6,093 ns ahead and then from 400 ns to 93 ns ahead, 24 at each edge, and the packets between them arrive in the middle of the window. The run checks, for each link, that
+Every third round carries a probe, so that the packet ``QUEUE_DEPTH`` rounds before a probe is never a probe whose loss would leave its slot free. The probes step by one Ethernet cycle from 6,400 ns to 6,106 ns ahead and then from 400 ns to 106 ns ahead, 24 at each edge, and the packets between them arrive in the middle of the window. The run checks, for each link, that
 
 - every packet other than a probe is played,
 - the played probes form one range of leads, with every lost probe outside it,
@@ -138,21 +138,21 @@ Every third round carries a probe, so that the packet ``QUEUE_DEPTH`` rounds bef
 - ``RESTARTS`` does not change, and
 - the probes reach past both edges.
 
-The absorbed variation is the largest lead played less the smallest. ``+step=NS``, ``+probes=N``, ``+early=NS`` and ``+late=NS`` move the sweep, and ``+list`` prints every probe.
+The absorbed variation is the largest lead played less the smallest. ``+step=NS``, ``+probes=N``, ``+early=NS``, ``+late=NS`` and ``+every=N`` (rounds per probe) move the sweep, and ``+list`` prints every probe. The run fails with ``+late=150``, whose probes do not reach the late edge, and with ``+every=2``, where a lost early probe leaves its slot free for the probe two rounds later (every link then played a probe about 6,370 ns ahead after losing one about 6,230 ns ahead).
 
 ==== =========================== ====================== =========== ==============================
 link played, ns ahead            first lost, ns ahead   absorbed    lost probes counted as
 ==== =========================== ====================== =========== ==============================
-0    260.3 to 6,220.3            252.1 and 6,229.5      5,960.0 ns  13 late, 14 ``DROP_SLOT``
-1    227.9 to 6,205.3            217.7 and 6,216.5      5,977.4 ns  10 late, 15 ``DROP_SLOT``
-2    224.9 to 6,170.1            212.7 and 6,190.1      5,945.2 ns  10 late, 17 ``DROP_SLOT``
-3    208.1 to 6,178.3            200.9 and 6,185.5      5,970.2 ns  9 late, 17 ``DROP_SLOT``
+0    269.7 to 6,216.9            247.7 and 6,225.1      5,947.2 ns  13 late, 14 ``DROP_SLOT``
+1    235.7 to 6,203.9            226.5 and 6,213.1      5,968.2 ns  11 late, 15 ``DROP_SLOT``
+2    222.5 to 6,177.5            212.3 and 6,189.7      5,955.0 ns  10 late, 17 ``DROP_SLOT``
+3    208.7 to 6,172.9            195.5 and 6,186.1      5,964.2 ns  9 late, 17 ``DROP_SLOT``
 ==== =========================== ====================== =========== ==============================
 
 At depth 4 the block absorbs 5.95 us on its worst link, 0.30 us less than the plan's (``QUEUE_DEPTH`` - 1) x 2.083 us = 6.25 us. The figure counts whole payload times and leaves out the time that a packet and its flags need around the two edges. The parts below come from the depth run of commit ed3497d with the bench extended to print link 0's slot flags, accept decisions and commits. That extension reaches inside the block and is not kept.
 
-- Late edge. The release decides between a payload and a fill when it commits the payload, which it does about 163 ns before the presentation time, because it fetches two words ahead. The filled flag toggles 38 ns after the last word, and a toggle 60 ns before the commit was seen there while one 50 ns before was not. The last word is therefore needed about 256 ns ahead (last played 260.3 ns, first lost 252.1 ns).
-- Early edge. The slot of the payload ``QUEUE_DEPTH`` earlier is returned 228 ns before that payload has finished, because its last word has been read ahead, and the freed flag takes about 25 ns to reach the demapper. The demapper decides at the second header word, 180 ns before the last word. The last word may therefore arrive at most about 3 x 2.083 us - 29 ns ahead (last played 6,220.3 ns, first lost 6,229.5 ns).
+- Late edge. The release decides between a payload and a fill when it commits the payload, which it does about 163 ns before the presentation time, because it fetches two words ahead. The filled flag toggles 38 ns after the last word, and a toggle 60 ns before the commit was seen there while one 50 ns before was not. The last word is therefore needed about 256 ns ahead (in the traced run, last played 260.3 ns and first lost 252.1 ns).
+- Early edge. The slot of the payload ``QUEUE_DEPTH`` earlier is returned 228 ns before that payload has finished, because its last word has been read ahead, and the freed flag takes about 25 ns to reach the demapper. The demapper decides at the second header word, 180 ns before the last word. The last word may therefore arrive at most about 3 x 2.083 us - 29 ns ahead (in the traced run, last played 6,220.3 ns and first lost 6,229.5 ns).
 
 The 0.30 us is thus the packet's own transfer after the accept decision and the two flag crossings, less the early return of the slot. No unit is at fault, and the block is listed short of the plan's figure in the pending list.
 
