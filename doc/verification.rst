@@ -176,7 +176,7 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All ten runs pass on the RTL and bench of commit ed3497d and take 21.0 s together in the sign-off build (``signoff run signoff/peacock.toml --only design,bench,coverage,mutants``). The same command gave 15.9 s on commit 4f1672f, before the new cases. The depth run absorbs 5.95 us at depth 4, as given under Delay variation. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
+All ten runs pass on the RTL and bench of commit 3ab1547 and take 24.3 s together in the sign-off build (``signoff run signoff/peacock.toml --only design,bench,coverage,mutants``), of which 17.0 s is processor time. The same command gave 15.9 s of processor time on commit 4f1672f, before the new cases. The depth run absorbs 5.95 us at depth 4, as given under Delay variation. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
 
 =========================== =============================
 measure                     result
@@ -192,7 +192,7 @@ Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdat
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On commit 4f1672f nine of them survived. The table gives the outcome of each with the bench and RTL of commit ed3497d.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On commit 4f1672f nine of them survived. The table gives the outcome of each with the bench and RTL of commit 3ab1547.
 
 ====================== ================================================== ==============================================
 place                  change                                             outcome
@@ -217,7 +217,7 @@ release_link.sv:186    link 3 ``within_period`` stuck at 1                caught
 The six that survive cannot be seen at the ports, for the reasons below.
 
 - ``core_time[6]`` stuck at 1 adds 2^-10 ns in about two cycles of three. The slew removes a quarter of the error in every 64 cycles, so the count settles about 0.2 ns early. That is far inside the 30 ns of the Peacock-RoE interface, section PTP time, and the bench's reference, the PTP count, has a resolution of 1 ns. The workload run of the sign-off's mutant build on commit 4f1672f reports the same core time error, 0.9 ns, with and without it (``+signoff_mutant=5``).
-- The ``link_control`` count is left at 4 for the one cycle after the gate closes, 16 cycles after a disable, and only an enable arriving in that cycle would set ``link_run`` after one cycle instead of four. The second of two ``LINK_ENABLE`` writes issued back to back reached the core 482 ns (37 cycles) after the first, in a run of commit ed3497d with the bench extended to print the register. That extension reaches inside the block and is not kept.
+- The ``link_control`` count is left at 4 for the one cycle after the gate closes, 16 cycles after a disable, and only an enable arriving in that cycle would set ``link_run`` after one cycle instead of four. The second of two ``LINK_ENABLE`` writes issued back to back reached the core 482 ns (37 cycles) after the first, in a run of the RTL of commit 57c2e13 with the bench extended to print the register. That extension reaches inside the block and is not kept.
 - Without the clear, the acknowledge of the position hand-off follows the request, which the core reset has cleared, two Ethernet cycles into the reset instead of at once, and delivers one update of reset values. The demapper ignores every update while its core view is low, and a core reset lasts at least 80 ns, so both sides are idle again before the core leaves reset.
 - ``match_check`` keeps its value through a core reset. The link clock has no edge from the reset until the link's first enable, and the first four cycles after it hold ``link_run`` low, which clears it. ``match_hit`` and ``match_passed`` are reset, so a stale ``match_check`` can neither start nor discard.
 - ``word_valid`` keeps its value through a core reset in the same way and is cleared in the first cycle after the enable. In that cycle the only register that it enables without ``link_run`` loads the input register, which holds its reset value 0, into registers that hold 0.
