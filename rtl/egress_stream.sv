@@ -28,6 +28,8 @@ module egress_stream
   localparam int READ_LATENCY = 3;
   localparam int HELD_WORDS = READ_LATENCY + 2;
   localparam int FIFO_ENTRIES = HELD_WORDS - 1;
+  localparam int POINTER_BITS = $clog2(FIFO_ENTRIES);
+  localparam int COUNT_BITS = $clog2(FIFO_ENTRIES + 1);
 
   typedef struct packed {
     logic valid;
@@ -75,9 +77,9 @@ module egress_stream
 
   word_tag_t fifo_tag [FIFO_ENTRIES];
   logic [127:0] fifo_data [FIFO_ENTRIES];
-  logic [1:0] fifo_write_pointer;
-  logic [1:0] fifo_read_pointer;
-  logic [2:0] fifo_count;
+  logic [POINTER_BITS-1:0] fifo_write_pointer;
+  logic [POINTER_BITS-1:0] fifo_read_pointer;
+  logic [COUNT_BITS-1:0] fifo_count;
   logic fifo_push;
   logic fifo_pop;
   logic out_valid;
@@ -216,7 +218,7 @@ module egress_stream
 
   assign arrival_data = !stage[READ_LATENCY-1].header ? read_data : stage[READ_LATENCY-1].second ? header_word1 : header_word0;
 
-  // output register and four-entry fifo; ready is used as it arrives to avoid losing or repeating a word
+  // output register and fifo; ready is used as it arrives to avoid losing or repeating a word
   assign out_load = !out_valid || eth_tx_ready;
   assign bypass = out_load && fifo_count == '0;
   assign fifo_push = stage[READ_LATENCY-1].valid && !bypass;
@@ -244,11 +246,19 @@ module egress_stream
       eth_tx_eop <= 1'b0;
     end else begin
       if (fifo_push) begin
-        fifo_write_pointer <= fifo_write_pointer + 2'd1;
+        if (fifo_write_pointer == POINTER_BITS'(FIFO_ENTRIES - 1)) begin
+          fifo_write_pointer <= '0;
+        end else begin
+          fifo_write_pointer <= fifo_write_pointer + 1'b1;
+        end
       end
 
       if (fifo_pop) begin
-        fifo_read_pointer <= fifo_read_pointer + 2'd1;
+        if (fifo_read_pointer == POINTER_BITS'(FIFO_ENTRIES - 1)) begin
+          fifo_read_pointer <= '0;
+        end else begin
+          fifo_read_pointer <= fifo_read_pointer + 1'b1;
+        end
       end
 
       if (out_load) begin
@@ -267,7 +277,7 @@ module egress_stream
         end
       end
 
-      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      fifo_count <= fifo_count + COUNT_BITS'(fifo_push) - COUNT_BITS'(fifo_pop);
     end
   end
 
@@ -307,11 +317,22 @@ module egress_stream
     end
   end
 
-  // the credit rule keeps the fifo from overflowing
-  always_ff @(posedge clk_eth) begin
-    if (fifo_push) begin
-      assert (fifo_count < 3'(FIFO_ENTRIES));
+`ifndef SYNTHESIS
+  // the check waits for the first reset, since until then the count holds whatever the simulation starts with
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_eth or negedge eth_rst_n) begin
+    if (!eth_rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // the credit rule keeps the fifo from overflowing
+  always_ff @(posedge clk_eth) begin
+    if (reset_seen && eth_rst_n && fifo_push) begin
+      assert (fifo_count < COUNT_BITS'(FIFO_ENTRIES));
+    end
+  end
+`endif
 
 endmodule
