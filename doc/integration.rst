@@ -99,9 +99,9 @@ block builds its own clock trees. The port registers of each domain are clocked 
 at the slow corner (sign-off's port skew).
 
 Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
-assertion. It must stay asserted for at least 80 ns, which covers two cycles of the slowest clock, so that every
-domain sees a reset of any other domain. A reset of one domain alone is allowed at any time and is handled as the
-interface specification describes.
+assertion. It must stay asserted for at least 120 ns, three cycles of the slowest clock, so that every other
+domain sees it and has returned its crossings to idle before the reset domain leaves reset. A reset of one domain
+alone is allowed at any time and is handled as the interface specification describes.
 
 Port timing
 -----------

@@ -63,7 +63,7 @@ The egress stream reads a full slot, prefixes the two header words and sends 18 
 
 Each word passes the three read stages and then enters the output register, or a four-entry FIFO in front of it when the register is still occupied. The output register and the FIFO are enabled directly by the unregistered ``eth_tx_ready``, so a word is neither lost nor repeated when ready changes. A word is issued only while fewer than five words are counted in the read stages, the FIFO and the output register together. The count is taken from registers, so it does not depend on ``eth_tx_ready``.
 
-The depth follows from the read latency. A word is counted from the cycle after its issue until it leaves the output register, which is at least 3 + 1 = 4 cycles. At one issue per cycle four words are therefore counted when the next word is issued, and the word being issued is not yet in the count, so the count needs five places for a read in every cycle. When ready falls, every word already counted still arrives, so the FIFO and the output register together must hold five words, and the FIFO has four entries.
+The depth follows from the read latency. A word is counted from the cycle after its issue until it leaves the output register, which is at least 3 + 1 = 4 cycles. At one issue per cycle four words are therefore counted when the next word is issued, and the word being issued is not yet in the count, so the count needs five places for a read in every cycle. When ready falls, every word already counted still arrives, so the FIFO and the output register together must hold five words, and the FIFO has four entries. The FIFO pointers and count are sized from the number of entries, which follows the read latency.
 
 Once sop is presented, valid stays high until eop is transferred, whatever ready does. Suppose the output register hands a word to the MAC in cycle c while the FIFO is empty and no word arrives from the read stages, and a later word of the packet is due. The word of cycle c-3 was then held back, which happens only with five words counted in cycle c-3. At most three words leave in cycles c-3 to c-1, so cycle c must count at least two words besides those issued in cycles c-2 and c-1, but it counts only the word leaving the output register. A packet may therefore start at any time, also directly behind the eop of the previous packet, and its words follow without a gap. The testbench checks this rule on every frame of every run.
 
@@ -95,7 +95,7 @@ While a link runs, four consecutive packets outside the window whose sequence nu
 
 A stop for a phase error is taken only when the first pair of a payload is measured, in the fourth cycle after that pair is selected at T2. Apart from an Ethernet reset, which clears every flag in flight, a stop therefore follows a start, and a start needs a flag of the new generation, which the demapper completes only after every flag of the old one. Every filled, freed and reacquire toggle and every position update must arrive within one payload time (160 core cycles), which the synchronizers and the handshake meet by a wide margin. A flag of the current generation outside the window can then only be late, by at most ``QUEUE_DEPTH``, and the release carries an assertion for it.
 
-Every port reset must be held low for at least one cycle of each other clock, so that the far side of each crossing has gone idle before the near side leaves reset. The minimum width is 80 ns, two ``clk_reg`` cycles.
+Every port reset must be held low long enough that the far side of each crossing has gone idle before the near side leaves reset. The far side samples the port in its peer view and is idle at most three of its cycles after the port falls (one cycle until the view's first flop takes the low level cleanly, one more for its second flop, and the edge at which its units act). The near side leaves reset at its second edge after the port rises and first samples a far toggle at its third edge, which is at least two of its cycles after the rise. The width must therefore exceed three far cycles less two near cycles, which is largest with the register domain on the far side and the Ethernet domain on the near side (120 - 25.6 = 94.4 ns). The minimum width is 120 ns, three ``clk_reg`` cycles.
 
 Release pipeline
 ----------------
@@ -157,11 +157,13 @@ reacquire                       eth, core       synchronizer one toggle per link
 time snapshot                   eth, core       qualified    handshake every 64 core cycles
 register request, response      reg, core/eth   qualified    handshake of {write, address[11:2], wdata}, 32-bit
                                                              response back
-reset views                     any             reset        ``reset_sync`` in the viewing domain, reset by the
-                                                             other domain's raw port reset
+peer views                      any             synchronizer ``cdc_sync`` in the viewing domain on the other
+                                                             domain's reset port, without reset
 =============================== =============== ============ ======================================================
 
-The six peer views are ``core_eth_up`` and ``core_reg_up`` in the core domain, ``eth_core_up`` and ``eth_reg_up`` in the Ethernet domain, and ``reg_core_up`` and ``reg_eth_up`` in the register domain. A crossing side whose peer view is low returns to idle, with its toggles at 0 and nothing in flight, and accepts nothing. Mode 0 of the position is disabled, 1 acquiring and 2 running.
+The six peer views are ``core_eth_up`` and ``core_reg_up`` in the core domain, ``eth_core_up`` and ``eth_reg_up`` in the Ethernet domain, and ``reg_core_up`` and ``reg_eth_up`` in the register domain. A crossing side whose peer view is low returns to idle, with its toggles at 0 and nothing in flight, and accepts nothing. A view follows the port at the second edge of its clock after the port changes, or at the third when the first flop resolves late. It has no reset, and the viewing domain's own reset does not change it. Mode 0 of the position is disabled, 1 acquiring and 2 running.
+
+The views are a change after the RTL freeze, made on a review of the changed egress stream. They were ``reset_sync`` instances, cleared at once by the other domain's port, and every unit used them as data. When a port fell close to an edge, the flops that sample a view at that edge could disagree. In the egress stream a slot could be marked outstanding while the scheduler stayed idle, so its freed flag was set during the core reset and the mapper held that slot for good, and the link sent nothing until an Ethernet reset. Each view is now a two-flop synchronizer, and no unit uses a view as a reset. Its fall comes two cycles later than before and its rise at the same edge, which keeps the rule for the first register access after a reset (Peacock-RoE interface, section Concurrent requests). A view has as many flops as the synchronizers of the toggles that the same reset returns to 0, and its path from the port is shorter than theirs, which pass the domain's reset synchronizer and reset tree. Every unit tests the view before those toggles, so the far side never acts on such a toggle before it sees the view fall. The later fall raised the minimum reset width from 80 ns to 120 ns.
 
 Reset of one domain
 -------------------

@@ -72,7 +72,10 @@ module peacock
     .rst_sync_n(reg_rst_n)
   );
 
-  // peer views: each is asserted at once by the other domain's reset and released in the viewing domain
+  // peer views
+  // each view samples the other domain's reset port in two flops of the viewing clock, because the units use it as
+  // data and it must change only at that clock. the flops have no reset, to keep a domain's own reset from changing
+  // its view of the others.
   logic core_eth_up;
   logic core_reg_up;
   logic eth_core_up;
@@ -80,46 +83,46 @@ module peacock
   logic reg_core_up;
   logic reg_eth_up;
 
-  reset_sync u_core_eth_view (
+  cdc_sync u_core_eth_view (
     .clk(clk_core),
-    .rst_n(rst_eth_n),
-    .scan_mode(scan_mode),
-    .rst_sync_n(core_eth_up)
+    .rst_n(1'b1),
+    .d(rst_eth_n),
+    .q(core_eth_up)
   );
 
-  reset_sync u_core_reg_view (
+  cdc_sync u_core_reg_view (
     .clk(clk_core),
-    .rst_n(rst_reg_n),
-    .scan_mode(scan_mode),
-    .rst_sync_n(core_reg_up)
+    .rst_n(1'b1),
+    .d(rst_reg_n),
+    .q(core_reg_up)
   );
 
-  reset_sync u_eth_core_view (
+  cdc_sync u_eth_core_view (
     .clk(clk_eth),
-    .rst_n(rst_core_n),
-    .scan_mode(scan_mode),
-    .rst_sync_n(eth_core_up)
+    .rst_n(1'b1),
+    .d(rst_core_n),
+    .q(eth_core_up)
   );
 
-  reset_sync u_eth_reg_view (
+  cdc_sync u_eth_reg_view (
     .clk(clk_eth),
-    .rst_n(rst_reg_n),
-    .scan_mode(scan_mode),
-    .rst_sync_n(eth_reg_up)
+    .rst_n(1'b1),
+    .d(rst_reg_n),
+    .q(eth_reg_up)
   );
 
-  reset_sync u_reg_core_view (
+  cdc_sync u_reg_core_view (
     .clk(clk_reg),
-    .rst_n(rst_core_n),
-    .scan_mode(scan_mode),
-    .rst_sync_n(reg_core_up)
+    .rst_n(1'b1),
+    .d(rst_core_n),
+    .q(reg_core_up)
   );
 
-  reset_sync u_reg_eth_view (
+  cdc_sync u_reg_eth_view (
     .clk(clk_reg),
-    .rst_n(rst_eth_n),
-    .scan_mode(scan_mode),
-    .rst_sync_n(reg_eth_up)
+    .rst_n(1'b1),
+    .d(rst_eth_n),
+    .q(reg_eth_up)
   );
 
   // time base

@@ -62,7 +62,7 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 scheme = "reset"
 from = ["rst_core_n", "rst_eth_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each port reset is released through two-stage synchronizers in its own domain and in the peer views of the other domains"
+reason = "each port reset is released through a two-stage synchronizer in its own domain and sampled by the two-stage peer views of the other domains"
 
 [[crossing]]
 scheme = "other"
