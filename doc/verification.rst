@@ -80,7 +80,9 @@ run               stimulus and checks
                   that packet must finish whole with no other packet started until the core is back. Then, for
                   each link in turn, the core is reset while the link's first egress slot is on the stream and
                   ready is held low until the core is back. That packet must finish, and no packet may start
-                  before a link is enabled again.
+                  before a link is enabled again. Last, twelve core and twelve Ethernet resets of the minimum
+                  width (``+reset_ns``, 120 ns by default) each follow a write to that domain, and the written
+                  register must read its reset value afterwards.
 ``registers``     Accesses to the core and Ethernet domains while they are in reset, every reset value,
                   unmapped addresses, read-only registers and unused bits, the staged ``OFFSET_LO``, counters
                   read while they count, and a 64-bit offset written in halves under traffic (the low half alone
