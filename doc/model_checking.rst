@@ -55,7 +55,8 @@ words in its read turn (one cycle in four), and the word is registered at the
 macro, read at the next edge and registered again, as the wrapper does. The
 filled and freed toggles pass two-flop synchronizers, the metadata of a slot is
 written at acceptance, and each domain may be reset once, with the peer view
-falling at once and rising through two flops. The shared read turn is the
+falling and rising through two flops of the far clock and the reset lasting
+three edges of that clock (``PULSE_EDGES``). The shared read turn is the
 only stall, because ``eth_rx_ready`` is never low outside reset and the
 release has no other wait on this path.
 
@@ -111,9 +112,9 @@ Results
      - no error, too slow for ``make model``
    * - pipeline
      - 2 slots, 4 words, sequence modulo 4
-     - 1,491,637
-     - 9,403,179
-     - 19 s
+     - 3,694,583
+     - 22,115,445
+     - 63 s
      - no error
    * - pipeline
      - 2 slots, 16 words
@@ -123,7 +124,8 @@ Results
      - stopped
 
 Run times are wall time with four threads, liveness and cover properties
-included. ``make model`` takes about 195 s in all. The row for sequence
+included. ``make model`` takes about 250 s in all, with the pipeline model
+run again after the peer views were changed to two-flop synchronizers. The row for sequence
 modulo 8 was run before the message model took the acquire updates of the
 RTL and was not run again. After that change ``make model-breaks`` still gave
 an error trace for each of its seven breaks.
@@ -243,13 +245,22 @@ that covers it.
    * - With a core reset shorter than one ``clk_eth`` cycle, the release
        synchronized the demapper's old filled toggle after its reset and owned
        a slot whose metadata had been cleared.
-     - Every port reset must be held low for at least one cycle of each other
-       clock, so that the far side has gone idle before the near side leaves
-       reset. The specification should give a minimum width of two
-       ``clk_reg`` cycles (80 ns).
-     - Core reset of minimum width in mid-traffic.
+     - Every port reset must be held low long enough that the far side has
+       gone idle before the near side leaves reset. With views that fall at once this
+       took one cycle of each other clock (80 ns). With the two-flop views
+       it takes three edges of the far clock (120 ns), and a reset of two
+       edges gives the trace again (``PULSE_EDGES`` 2: the release owns a
+       slot being written).
+     - Core and Ethernet resets of minimum width after a register write
+       (``+test=resets``).
      - Not applicable to the RTL. It is a rule for the port resets, stated in
-       the specification and left to the top-level testbench.
+       the specification.
+   * - With the two-flop views, an Ethernet reset cleared the metadata of a
+       slot that the release still owned for two more core cycles.
+     - The slot metadata has no reset, so it stays valid as long as the
+       release can own the slot.
+     - Ethernet reset in mid-traffic (``+test=resets``).
+     - Changed: the metadata bank of each jitter slot has no reset.
 
 Decisions
 ---------

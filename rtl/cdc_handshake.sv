@@ -24,11 +24,16 @@ module cdc_handshake #(
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       request <= 1'b0;
-      held <= '0;
     end else if (!src_peer_up) begin
       request <= 1'b0;
     end else if (src_send && !src_busy) begin
       request <= ~request;
+    end
+  end
+
+  // the held word has no reset, because the destination may still take it for two cycles after the source's reset
+  always_ff @(posedge src_clk) begin
+    if (src_send && !src_busy) begin
       held <= src_data;
     end
   end

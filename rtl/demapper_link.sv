@@ -168,12 +168,9 @@ module demapper_link
 
       slot_meta_t meta_bank;
 
-      always_ff @(posedge meta_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          meta_bank <= '0;
-        end else begin
-          meta_bank <= header_meta;
-        end
+      // no reset, because the release keeps a slot for two cycles after an Ethernet reset and reads its metadata
+      always_ff @(posedge meta_clk) begin
+        meta_bank <= header_meta;
       end
 
       assign slot_meta[slot] = meta_bank;

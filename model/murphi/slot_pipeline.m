@@ -15,6 +15,7 @@ const
   READ_TURNS: 4;
   ETH_RESETS: 1;
   CORE_RESETS: 1;
+  PULSE_EDGES: 3;
 
   -- rule switches, each turned off once to see its counterexample
   RULE_FILLED_AFTER_WRITE: true;
@@ -56,8 +57,8 @@ var
   core_eth_up: boolean;
   eth_core_up_1: boolean;
   eth_core_up: boolean;
-  core_edge_in_eth_reset: boolean;
-  eth_edge_in_core_reset: boolean;
+  core_edges_in_eth_reset: 0..PULSE_EDGES;
+  eth_edges_in_core_reset: 0..PULSE_EDGES;
 
   -- demapper, clk_eth
   filled_toggle: array [slot_t] of boolean;
@@ -122,7 +123,6 @@ procedure demapper_idle();
 begin
   for d: slot_t do
     filled_toggle[d] := false;
-    undefine meta_seq[d];
   end;
   write_active := false;
   undefine write_slot;
@@ -174,8 +174,8 @@ begin
   core_eth_up := true;
   eth_core_up_1 := true;
   eth_core_up := true;
-  core_edge_in_eth_reset := false;
-  eth_edge_in_core_reset := false;
+  core_edges_in_eth_reset := 0;
+  eth_edges_in_core_reset := 0;
   demapper_idle();
   clear_write(write_register);
   release_idle();
@@ -245,9 +245,11 @@ ruleset start: boolean; offset: 0..DEPTH-1 do
       freed_sync[d] := freed_sync_1[d];
       freed_sync_1[d] := freed_toggle[d];
     end;
-    eth_core_up := eth_core_up_1 & !core_reset;
+    eth_core_up := eth_core_up_1;
     eth_core_up_1 := !core_reset;
-    eth_edge_in_core_reset := core_reset;
+    if core_reset & eth_edges_in_core_reset < PULSE_EDGES then
+      eth_edges_in_core_reset := eth_edges_in_core_reset + 1;
+    end;
   end;
 end;
 
@@ -332,14 +334,18 @@ ruleset turn_due: boolean do
       filled_sync[d] := filled_sync_1[d];
       filled_sync_1[d] := filled_toggle[d];
     end;
-    core_eth_up := core_eth_up_1 & !eth_reset;
+    core_eth_up := core_eth_up_1;
     core_eth_up_1 := !eth_reset;
-    core_edge_in_eth_reset := eth_reset;
+    if eth_reset & core_edges_in_eth_reset < PULSE_EDGES then
+      core_edges_in_eth_reset := core_edges_in_eth_reset + 1;
+    end;
   end;
 end;
 
--- resets, asserted asynchronously, each peer view at once
--- A reset lasts at least one cycle of the other clock, so the far side has gone
+-- resets, asserted asynchronously. each peer view samples the other domain's
+-- reset in two flops of its own clock and has no reset, so it falls at the
+-- second edge of the far clock and the far side is idle after the third. A
+-- reset lasts PULSE_EDGES edges of the other clock, so the far side has gone
 -- idle before the near side leaves reset.
 rule "eth reset asserted"
   !eth_reset & eth_resets_left > 0
@@ -347,21 +353,17 @@ rule "eth reset asserted"
 begin
   eth_resets_left := eth_resets_left - 1;
   eth_reset := true;
-  core_edge_in_eth_reset := false;
+  core_edges_in_eth_reset := 0;
   demapper_idle();
   clear_write(write_register);
   for d: slot_t do
     freed_sync_1[d] := false;
     freed_sync[d] := false;
   end;
-  eth_core_up_1 := false;
-  eth_core_up := false;
-  core_eth_up_1 := false;
-  core_eth_up := false;
 end;
 
 rule "eth reset released"
-  eth_reset & (core_edge_in_eth_reset | core_reset | !RULE_RESET_PULSE)
+  eth_reset & (core_edges_in_eth_reset = PULSE_EDGES | core_reset | !RULE_RESET_PULSE)
 ==>
 begin
   eth_reset := false;
@@ -373,7 +375,7 @@ rule "core reset asserted"
 begin
   core_resets_left := core_resets_left - 1;
   core_reset := true;
-  eth_edge_in_core_reset := false;
+  eth_edges_in_core_reset := 0;
   release_idle();
   for d: slot_t do
     filled_sync_1[d] := false;
@@ -381,14 +383,10 @@ begin
   end;
   position := 0;
   turn := 0;
-  core_eth_up_1 := false;
-  core_eth_up := false;
-  eth_core_up_1 := false;
-  eth_core_up := false;
 end;
 
 rule "core reset released"
-  core_reset & (eth_edge_in_core_reset | eth_reset | !RULE_RESET_PULSE)
+  core_reset & (eth_edges_in_core_reset = PULSE_EDGES | eth_reset | !RULE_RESET_PULSE)
 ==>
 begin
   core_reset := false;
