@@ -251,8 +251,9 @@ records). Later RTL changes need a reason from a report, a review or a failing t
 
 The change to the egress stream after the freeze (section Mapper and egress stream) adds 616 cells and 9,942 um2 of
 cell area in synthesis, giving 45,324 cells and 554,712 um2 (``make synth`` at commit 3555ef0). That is 0.18 % of the
-core area, and the outline stays as frozen. The later fixes to the egress stream and the peer views remove 99 cells
-and 1,349 um2, giving 45,225 cells and 553,363 um2 with 14,112 registers (``make synth`` at commit 9b9ec8d).
+core area, and the outline stays as frozen. The later fixes to the egress stream, the peer views and the held data
+remove 405 cells and 10,422 um2, giving 44,919 cells and 544,290 um2 with 14,112 registers (``make synth`` at commit
+edc02dc). Most of the area comes from the registers that lost their reset.
 
 Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um) and three channels of 60 um take 2,656 um, which leaves about 200 um for the east column. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
 
