@@ -127,8 +127,9 @@ Run times are wall time with four threads, liveness and cover properties
 included. ``make model`` takes about 250 s in all, with the pipeline model
 run again after the peer views were changed to two-flop synchronizers. The row for sequence
 modulo 8 was run before the message model took the acquire updates of the
-RTL and was not run again. After that change ``make model-breaks`` still gave
-an error trace for each of its seven breaks.
+RTL and was not run again. After that change, and again after the change to
+the peer views, ``make model-breaks`` gave an error trace for each of its
+seven breaks.
 
 Counterexamples and rules
 -------------------------
