@@ -82,7 +82,9 @@ run               stimulus and checks
                   ready is held low until the core is back. That packet must finish, and no packet may start
                   before a link is enabled again. Last, the Ethernet domain is reset while every release holds
                   its first payload and waits for its presentation time. Every release must run again within
-                  100 us, with no ``RESTARTS`` count.
+                  100 us, with no ``RESTARTS`` count. Then twelve core and twelve Ethernet resets of the
+                  minimum width (``+reset_ns``, 120 ns by default) each follow a write to that domain, and the
+                  written register must read its reset value afterwards.
 ``registers``     Accesses to the core and Ethernet domains while they are in reset, every reset value,
                   unmapped addresses, read-only registers and unused bits, the staged ``OFFSET_LO``, counters
                   read while they count, and a 64-bit offset written in halves under traffic (the low half alone
