@@ -36,6 +36,18 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file $out_dir/reports/global_route_congestion.rpt
   check_placement -verbose
 
+  # second repair on the new routes
+  # the nets that the first repair touched, hold delays among them, are routed anew at its end, and some take long
+  # routes that break the slew limit. these are repaired once more before detailed routing, which otherwise leaves
+  # them to the ECO stage.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 30
+  set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+
   write_db $out_dir/global_route.odb
   write_def $out_dir/global_route.def
   write_guides $out_dir/global_route.guide
