@@ -123,3 +123,83 @@ Findings of a second review of the plan
      - serious
      - In sync the alignment is held and a comma at another offset is a line error. Realignment follows only a loss of sync.
      - ``+test=comma_offsets`` (the single-bit pattern), ``+test=line_errors``
+
+Findings of the review at closure
+---------------------------------
+
+A review of the block at its first signed-off layout worked the cases below through the design, the flow and the records. The egress stream changed after that review was itself reviewed against the requirements and the changed section of the specification, and its findings follow as E1 to E4. The release fault B1 was found by a new case of the resets run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The correlation check estimated delays on the global-route and placed databases and took the extracted ones from the final database, matching nets by name, so every net that repair or the tree changed counted as estimate error. The estimates priced wires with the platform's stock values, while the extractor prices met1 and met2 at about twice and met3 and met4 at one and a half times those.
+     - serious
+     - Every delay is now taken on the routed database, with the global routes that the router was given, and nets whose driver or loads changed after global routing are shown apart. The technology set-up generates the wire and via values of every corner from the extraction rules. Both bounds are still missed, because the router chooses other layers than the global routes for about 40 % of the long nets. Listed in ``signoff/pending`` with the best figures.
+     - ``make check-correlation``, Peacock-RoE correlation record
+   * - C2
+     - With 2.3 ns of setup slack at sign-off, the statement that every endpoint meeting its stage's margin also meets sign-off held for any margin, zero included, so the margins were not shown.
+     - moderate
+     - Every endpoint's slack at synthesis, placement and after the clock tree is compared with its sign-off slack. The margins are derived from the worst loss of each class of endpoint, written into the specification, used by the flow, and held by an own check.
+     - ``make check-margins`` (key ``stage-margins``), seen to fail on a margin set too small
+   * - C3
+     - With four links full and ``eth_tx_ready`` held high, the stream sent three words in five cycles, so ``eth_tx_valid`` fell between sop and eop. A transmit MAC at line rate takes such a gap as an underrun and aborts the frame.
+     - serious
+     - A four-entry output FIFO and a five-place read count taken from registers. The unregistered ready still enables the output register and the FIFO. Valid is held from sop to eop, and a packet moves one word a cycle while ready is high. A change after the RTL freeze.
+     - frame monitor in every run of the testbench, ``+test=backpressure``, ``+test=resets``, ``+test=workload``, the mapper unit bench
+   * - C4
+     - Four of 30 mutants of the whole draw and five of 20 of the control draw survived.
+     - moderate
+     - New cases: every writable register bit written and read at both values, packets held back to arrive at a stop, late packets after an enable with exact counts, an Ethernet reset while a release waits for its first presentation time. Three control mutants are now caught. The survivors left, with what was run to show each, are listed in the verification document.
+     - ``+test=registers``, ``+test=dpll``, ``+test=link_enable``, ``+test=resets``
+   * - C5
+     - The depth run measured the bench, whose own egress queueing added up to 1.5 us of variation, not the block.
+     - moderate
+     - Every packet is sent at a stated lead on its presentation time, whatever the egress queueing, and the lead is swept across both edges of the jitter buffer. The block absorbs 5.95 us on its worst link, 0.30 us below the specification's 6.25 us, because the release commits to a payload about 163 ns ahead and the slot flags take up to about 93 ns to cross. Listed in ``signoff/pending``.
+     - ``+test=depth``
+   * - C6
+     - The planned-cells pending row listed as a miss a locked ceiling that is twice the planned size on purpose.
+     - minor
+     - The row is removed. The specification reports the measured count against the planned 38,000.
+     - ``signoff run --only lock``
+   * - C7
+     - The flow had no ECO stage: repair after routing sat inside the route script.
+     - moderate
+     - An ECO stage of its own between detailed routing and fill. It extracts both corners with sign-off's extractor and rules, repairs only the kinds of check that fail, routes the touched nets again, logs every change, and makes no change when nothing fails.
+     - ``make eco``, ``reports/eco_rounds.txt`` and ``reports/eco_changes.txt``, the ECO run record
+   * - E1
+     - The changed stream grew by about 1,000 cells in a synthesis of its own, against 3,000 planned for it.
+     - moderate
+     - Measured in the whole block: 45,324 cells against 44,708 at the freeze (+1.4 %). The specification's unit table gives the measured figure.
+     - synthesis cell report
+   * - E2
+     - ``eth_core_up`` came from a reset synchronizer, which clears asynchronously with ``rst_core_n``, and was read as data by separate flops of the stream. A core reset that falls inside the setup window of an Ethernet clock edge could mark a slot as outstanding while the stream stays idle, and the link then sent nothing more until an Ethernet reset. Every other use of the six peer views was a data use of the same kind (mapper, release, time base, demapper, handshakes, register port).
+     - moderate
+     - Each peer view is a two-flop synchronizer of the other domain's reset port, without a reset of its own. A view falls two or three cycles later than before, so the minimum reset width is 120 ns, and the interface says how late each domain reacts. A change after the RTL freeze.
+     - ``+test=resets`` (twelve core and twelve Ethernet resets of the minimum width, each after a write to that domain), sign-off crossings, ``make model``
+   * - E3
+     - The FIFO's assertion fired before the first reset in a simulation from random initial values (47 of 200 starts).
+     - minor
+     - The assertion is armed only after the Ethernet reset has been seen, by a flag that only simulation has.
+     - every run of the testbench in the sign-off build
+   * - E4
+     - The FIFO pointers were two bits wide whatever the read latency, so a read path one stage longer would have overrun the FIFO.
+     - minor
+     - The pointers and the count are sized from the number of entries and wrap at it.
+     - no case in the testbench, since the read latency is fixed; a run with a latency of four outside the repository passed 200,000 cycles
+   * - E5
+     - With the later peer views, the far side of a handshake can still take a held word, and the release the slot metadata, for two cycles after the near side's reset clears them.
+     - moderate
+     - The held words of the handshakes and the slot metadata of the jitter buffer have no reset.
+     - ``make model`` (the pipeline model fails with the old reset and passes without it), ``+test=resets``
+   * - B1
+     - An Ethernet reset while a release holds its first payload and waits for its presentation time left the release armed without a position, where neither a match nor a discard can be made, so the link never played again until it was disabled.
+     - serious
+     - A stop takes an armed release to drain, and a search does not arm in the cycle of a stop. A change after the RTL freeze.
+     - ``+test=resets``, the release unit bench
