@@ -5,6 +5,7 @@
     "rtl/cdc_sync.sv",
     "rtl/cdc_handshake.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_view.sv",
     "rtl/clock_gate.sv",
     "rtl/encoder_8b10b.sv",
     "rtl/decoder_8b10b.sv",

@@ -181,7 +181,7 @@ A review of the block at its first signed-off layout worked the cases below thro
    * - E2
      - ``eth_core_up`` came from a reset synchronizer, which clears asynchronously with ``rst_core_n``, and was read as data by separate flops of the stream. A core reset that falls inside the setup window of an Ethernet clock edge could mark a slot as outstanding while the stream stays idle, and the link then sent nothing more until an Ethernet reset. Every other use of the six peer views was a data use of the same kind (mapper, release, time base, demapper, handshakes, register port).
      - moderate
-     - Each peer view is a two-flop synchronizer of the other domain's reset port, without a reset of its own. A view falls two or three cycles later than before, so the minimum reset width is 120 ns, and the interface says how late each domain reacts. A change after the RTL freeze.
+     - Each peer view is a flop that the other domain's reset port clears, followed by two flops without reset that take its fall at the viewing clock, so that every unit sees the view change at one edge. A view falls two or three cycles later than before and rises one cycle later, so the minimum reset width is 120 ns and the first register access after a reset is executed from the fourth edge on. A change after the RTL freeze.
      - ``+test=resets`` (twelve core and twelve Ethernet resets of the minimum width, each after a write to that domain), sign-off crossings, ``make model``
    * - E3
      - The FIFO's assertion fired before the first reset in a simulation from random initial values (47 of 200 starts).

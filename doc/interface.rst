@@ -252,9 +252,9 @@ two links finish a payload in one  Both payloads are written and both packets ar
 cycle                              them on the transmit stream is free.
 register access in the first       The reg domain serves a request raised in any cycle after ``rst_reg_n``
 cycle after each reset             rises, once it has left reset. A request to the core or Ethernet domain
-                                   that is first sampled at the first or second rising ``clk_reg`` edge
-                                   after that domain's reset port rises is either executed or completed with
-                                   rdata 0 and no write. From the third edge on it is executed.
+                                   that is first sampled at the first, second or third rising ``clk_reg``
+                                   edge after that domain's reset port rises is either executed or completed
+                                   with rdata 0 and no write. From the fourth edge on it is executed.
 access to a domain in reset        The access completes with ``reg_rdata`` 0 and the write is discarded. If
                                    the target enters reset during the access, the access completes the same
                                    way, though a write that already reached the target may have been

@@ -73,9 +73,8 @@ module peacock
   );
 
   // peer views
-  // each view samples the other domain's reset port in two flops of the viewing clock, because the units use it as
-  // data and it must change only at that clock. the flops have no reset, to keep a domain's own reset from changing
-  // its view of the others.
+  // each view takes the other domain's reset port at the viewing clock in both directions, because the units read it
+  // as data. its last two stages have no reset, to keep a domain's own reset from changing its view of the others.
   logic core_eth_up;
   logic core_reg_up;
   logic eth_core_up;
@@ -83,46 +82,40 @@ module peacock
   logic reg_core_up;
   logic reg_eth_up;
 
-  cdc_sync u_core_eth_view (
+  reset_view u_core_eth_view (
     .clk(clk_core),
-    .rst_n(1'b1),
-    .d(rst_eth_n),
-    .q(core_eth_up)
+    .rst_n(rst_eth_n),
+    .up(core_eth_up)
   );
 
-  cdc_sync u_core_reg_view (
+  reset_view u_core_reg_view (
     .clk(clk_core),
-    .rst_n(1'b1),
-    .d(rst_reg_n),
-    .q(core_reg_up)
+    .rst_n(rst_reg_n),
+    .up(core_reg_up)
   );
 
-  cdc_sync u_eth_core_view (
+  reset_view u_eth_core_view (
     .clk(clk_eth),
-    .rst_n(1'b1),
-    .d(rst_core_n),
-    .q(eth_core_up)
+    .rst_n(rst_core_n),
+    .up(eth_core_up)
   );
 
-  cdc_sync u_eth_reg_view (
+  reset_view u_eth_reg_view (
     .clk(clk_eth),
-    .rst_n(1'b1),
-    .d(rst_reg_n),
-    .q(eth_reg_up)
+    .rst_n(rst_reg_n),
+    .up(eth_reg_up)
   );
 
-  cdc_sync u_reg_core_view (
+  reset_view u_reg_core_view (
     .clk(clk_reg),
-    .rst_n(1'b1),
-    .d(rst_core_n),
-    .q(reg_core_up)
+    .rst_n(rst_core_n),
+    .up(reg_core_up)
   );
 
-  cdc_sync u_reg_eth_view (
+  reset_view u_reg_eth_view (
     .clk(clk_reg),
-    .rst_n(1'b1),
-    .d(rst_eth_n),
-    .q(reg_eth_up)
+    .rst_n(rst_eth_n),
+    .up(reg_eth_up)
   );
 
   // time base
