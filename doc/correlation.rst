@@ -78,9 +78,12 @@ frozen layout, like for like, stock values        6.4 %        13.3 %       46 %
 frozen layout, like for like, values from rules   18.4 %       13.7 %       31 %, -13 %      44 %, -39 %
 relaid with values from rules, router given no    18.2 %       13.9 %       31 %, -13 %      44 %, -39 %
 clocks
+final layout, values from rules                   19.0 %       13.6 %       31 %, -12.5 %    45 %, -39 %
 ================================================ ============ ============ ================ ================
 
-The frozen layout is the one of commit c961a40. The like-for-like rows were measured on its ``final.odb``
+The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160
+changed after global routing); its report, split by length, layer and via count, is kept in
+``runs/final_signoff.rst``. The frozen layout is the one of commit c961a40. The like-for-like rows were measured on its ``final.odb``
 against sign-off's slow SPEF with the check of this record. The relaid row is a full layout of the frozen RTL with
 the generated values in every stage, and its detailed routing run without clocks (9,663 judged nets, 121 changed
 after global routing).
