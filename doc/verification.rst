@@ -84,7 +84,10 @@ run               stimulus and checks
                   its first payload and waits for its presentation time. Every release must run again within
                   100 us, with no ``RESTARTS`` count. Then twelve core and twelve Ethernet resets of the
                   minimum width (``+reset_ns``, 120 ns by default) each follow a write to that domain, and the
-                  written register must read its reset value afterwards.
+                  written register must read its reset value afterwards. Last, eight register resets of the
+                  minimum width follow one or two core accesses, the last a write of ``DPLL_CONTROL``. The
+                  first access after each, a read of that register in the first ``clk_reg`` cycle, must return
+                  the written value, and so must a second read.
 ``registers``     Accesses to the core and Ethernet domains while they are in reset, every reset value,
                   unmapped addresses, read-only registers and unused bits, the staged ``OFFSET_LO``, counters
                   read while they count, and a 64-bit offset written in halves under traffic (the low half alone
@@ -188,9 +191,11 @@ measure                     result
 =========================== =============================
 lines reached               98.9 %
 branches reached            98.2 %
-mutants caught, all         26 of 30 (86.7 %), bar 85 %
+mutants caught, all         25 of 30 (83.3 %), bar 85 %
 mutants caught, control     18 of 20 (90 %), bar 70 %
 =========================== =============================
+
+The mutant counts are those of the RTL of commit 8cc5586 with the bench of commit 52357ef (``signoff run signoff/peacock.toml --only design,bench,coverage,mutants``). With that bench the ten runs take 22.6 s of wall time together in the sign-off build. Before the register resets of the resets run, the same draw caught 24 of 30.
 
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, a release that kept playing fill payloads through an Ethernet reset, and a release that never played again after an Ethernet reset in the time between taking its first payload and its presentation time. In that last case the stop left the release armed without a position, where no match or discard can be made.
 
@@ -217,6 +222,10 @@ release_link.sv:618    link 1 generation kept at a stop                   caught
                                                                           accepted before the stop
 release_link.sv:186    link 3 ``within_period`` stuck at 1                caught by ``link_enable``: link 3 plays its
                                                                           late first packet, and ``LATE_PAYLOADS`` stays 0
+reset_view.sv:22       the core's view of the register reset stuck at 1   caught by ``resets``: the first read after a
+                                                                          register reset returns 0
+release_link.sv:489    link 2, ``!read_taken`` inverted in the slot       survives
+                       return while the link is disabled
 ====================== ================================================== ==============================================
 
 The six that survive cannot be seen at the ports, for the reasons below.
@@ -226,6 +235,8 @@ The six that survive cannot be seen at the ports, for the reasons below.
 - Without the clear, the acknowledge of the position hand-off follows the request, which the core reset has cleared, two Ethernet cycles into the reset instead of at once, and delivers one update of reset values. The demapper ignores every update while its core view is low, and a core reset lasts at least 80 ns, so both sides are idle again before the core leaves reset.
 - ``match_check`` keeps its value through a core reset. The link clock has no edge from the reset until the link's first enable, and the first four cycles after it hold ``link_run`` low, which clears it. ``match_hit`` and ``match_passed`` are reset, so a stale ``match_check`` can neither start nor discard.
 - ``word_valid`` keeps its value through a core reset in the same way and is cleared in the first cycle after the enable. In that cycle the only register that it enables without ``link_run`` loads the input register, which holds its reset value 0, into registers that hold 0.
+- With the register view stuck at 1, the core side of the core crossing keeps its toggles through a register reset. After an odd number of core accesses it takes the cleared request as a new one, executes the last access again and leaves its reply pending, which answers the next core access after the reset. A write of the same value executed twice cannot be seen, but the stale reply can. The resets run reads ``DPLL_CONTROL`` at once after each reset, and with the mutant on (``+signoff_mutant=11``) the reads of rounds 2, 4 and 6 returned 0.
+- With ``!read_taken`` inverted, a disabled release hands back its slots only in a cycle in which a read is taken, so the slots that link 2 held at the disable stay owned. The demapper drops the packets of a disabled link, so the held slots are not missed while the link is off. At the next enable the release has a new generation, and its sweep returns every slot of the old one within eight core cycles. Its flags then cross in two Ethernet cycles. A packet for such a slot is dropped only if its header is parsed after the enable has reached the demapper and before that return, a window of a few cycles that follows no port event. The Peacock-RoE interface gives no time by which a packet after an enable is accepted, so no check can require it. The ``link_enable`` run disables and enables link 2 while it holds slots, and its ``DROP_SLOT`` and fill checks pass with the mutant on.
 - ``state != SEARCH`` decides a stop only while the release is armed or playing without a position. Since the corrected stop, a release arms only while it holds a position and drains at every stop, so that case no longer occurs.
 
 Known gaps
