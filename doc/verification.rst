@@ -228,14 +228,15 @@ release_link.sv:489    link 2, ``!read_taken`` inverted in the slot       surviv
                        return while the link is disabled
 ====================== ================================================== ==============================================
 
-The six that survive cannot be seen at the ports, for the reasons below.
+With the register view stuck at 1, the core side of the core crossing keeps its toggles through a register reset. After an odd number of core accesses it takes the cleared request as a new one, executes the last access again and leaves its reply pending, which answers the next core access after the reset. A write of the same value executed twice cannot be seen, but the stale reply can. The resets run reads ``DPLL_CONTROL`` at once after each reset, and with the mutant on (``+signoff_mutant=11``) the reads of rounds 2, 4 and 6 returned 0.
+
+The seven that survive cannot be seen at the ports, for the reasons below.
 
 - ``core_time[6]`` stuck at 1 adds 2^-10 ns in about two cycles of three. The slew removes a quarter of the error in every 64 cycles, so the count settles about 0.2 ns early. That is far inside the 30 ns of the Peacock-RoE interface, section PTP time, and the bench's reference, the PTP count, has a resolution of 1 ns. The workload run of the sign-off's mutant build on commit 4f1672f reports the same core time error, 0.9 ns, with and without it (``+signoff_mutant=5``).
 - The ``link_control`` count is left at 4 for the one cycle after the gate closes, 16 cycles after a disable, and only an enable arriving in that cycle would set ``link_run`` after one cycle instead of four. The second of two ``LINK_ENABLE`` writes issued back to back reached the core 482 ns (37 cycles) after the first, in a run of the RTL of commit 57c2e13 with the bench extended to print the register. That extension reaches inside the block and is not kept.
 - Without the clear, the acknowledge of the position hand-off follows the request, which the core reset has cleared, two Ethernet cycles into the reset instead of at once, and delivers one update of reset values. The demapper ignores every update while its core view is low, and a core reset lasts at least 80 ns, so both sides are idle again before the core leaves reset.
 - ``match_check`` keeps its value through a core reset. The link clock has no edge from the reset until the link's first enable, and the first four cycles after it hold ``link_run`` low, which clears it. ``match_hit`` and ``match_passed`` are reset, so a stale ``match_check`` can neither start nor discard.
 - ``word_valid`` keeps its value through a core reset in the same way and is cleared in the first cycle after the enable. In that cycle the only register that it enables without ``link_run`` loads the input register, which holds its reset value 0, into registers that hold 0.
-- With the register view stuck at 1, the core side of the core crossing keeps its toggles through a register reset. After an odd number of core accesses it takes the cleared request as a new one, executes the last access again and leaves its reply pending, which answers the next core access after the reset. A write of the same value executed twice cannot be seen, but the stale reply can. The resets run reads ``DPLL_CONTROL`` at once after each reset, and with the mutant on (``+signoff_mutant=11``) the reads of rounds 2, 4 and 6 returned 0.
 - With ``!read_taken`` inverted, a disabled release hands back its slots only in a cycle in which a read is taken, so the slots that link 2 held at the disable stay owned. The demapper drops the packets of a disabled link, so the held slots are not missed while the link is off. At the next enable the release has a new generation, and its sweep returns every slot of the old one within eight core cycles. Its flags then cross in two Ethernet cycles. A packet for such a slot is dropped only if its header is parsed after the enable has reached the demapper and before that return, a window of a few cycles that follows no port event. The Peacock-RoE interface gives no time by which a packet after an enable is accepted, so no check can require it. The ``link_enable`` run disables and enables link 2 while it holds slots, and its ``DROP_SLOT`` and fill checks pass with the mutant on.
 - ``state != SEARCH`` decides a stop only while the release is armed or playing without a position. Since the corrected stop, a release arms only while it holds a position and drains at every stop, so that case no longer occurs.
 
