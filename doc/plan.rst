@@ -310,11 +310,11 @@ class      synthesis   placement   clock tree   clock tree     clock tree
            setup (ns)  setup (ns)  setup (ns)   hold, slow     hold, fast
                                                 corner (ns)    corner (ns)
 ========== =========== =========== ============ ============== ==============
-data       5.9         5.4         2.6          1.4            0.9
+data       7.1         5.4         2.6          1.4            0.9
 SRAM read  3.9         3.1         2.7          0.8            0.5
 SRAM write 7.0         3.9         1.7          0.9            0.7
-clock gate 6.2         6.2         0.9          0.5            0.5
-reset      5.5         6.9         1.4          2.3            1.1
+clock gate 6.2         6.2         1.0          0.5            0.5
+reset      5.5         6.9         1.7          2.3            1.1
 ========== =========== =========== ============ ============== ==============
 
 A margin holds when no endpoint of its class loses more than the margin less the class's sign-off reserve. Every class but SRAM read has no reserve. The SRAM read registers must keep 1.0 ns of setup slack at sign-off, because the macros' Liberty is typical only. At the slow corner a read may take three times the typical 0.53 ns, which is 1.0 ns more than the derated 0.58 ns that timing uses.
@@ -337,6 +337,8 @@ The synthesis margins are large because the synthesized netlist has neither wire
 While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. The clock pins of the SRAM read and SRAM write registers and of the clock gates get their class's margin where it is larger than the data margin, which is the case for the SRAM read registers at the clock tree (2.7 against 2.6 ns). The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check.
 
 Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
+
+The final layout, with the late RTL changes and the wire values from the extraction rules, lost up to 6.64 ns from synthesis on two data endpoints of the demapper's parser (``u_demapper.u_parser.payload_data``), more than the synthesis data margin of 5.9 ns, and after the clock tree up to 0.50 ns on the clock gate enables and 1.21 ns on the reset inputs, within their margins but not their headroom. These three margins were raised by the same rule to cover that layout as well (``make check-margins`` writes them). None of them is aimed at by the flow (synthesis aims at 15 %, the clock gate margin is below the data margin, and the reset margin is not applied), so the layout did not change with them.
 
 The flow and the margin check read the margins from ``flow/peacock/stage_margins.tsv``, which holds the table above. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
 

@@ -102,14 +102,19 @@ def inserted_after_synthesis(endpoint):
     return endpoint.endswith("/SCD") or endpoint.startswith("scan_out[")
 
 
+def inserted_after_clock_tree(endpoint):
+    """Antenna diode pins, which global routing adds. A path bound ends at one that sits on a reset port's net."""
+    return endpoint.endswith("/DIODE")
+
+
 def match(stage, check, stage_slacks, signoff_slacks):
-    """Endpoints of both sets. Every sign-off endpoint must be timed at the stage, but for scan at synthesis."""
+    """Endpoints of both sets. Every sign-off endpoint must be timed at the stage, but for scan at synthesis and
+    for antenna diodes at every stage."""
     missing = sorted(set(stage_slacks) - set(signoff_slacks))
     left_out = sorted(set(signoff_slacks) - set(stage_slacks))
+    unexpected = [endpoint for endpoint in left_out if not inserted_after_clock_tree(endpoint)]
     if stage == "synthesis":
-        unexpected = [endpoint for endpoint in left_out if not inserted_after_synthesis(endpoint)]
-    else:
-        unexpected = left_out
+        unexpected = [endpoint for endpoint in unexpected if not inserted_after_synthesis(endpoint)]
     if missing or unexpected:
         examples = ", ".join((missing + unexpected)[:4])
         raise InputError(f"{stage} {check}: {len(missing)} endpoints not at sign-off and {len(unexpected)} sign-off "

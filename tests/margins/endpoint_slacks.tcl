@@ -7,7 +7,7 @@ if {$stage eq "clock_tree"} {
   set corners {slow fast}
   set ::clock_tree_built 1
 }
-source [file join [file dirname [info script]] .. .. flow setup.tcl]
+source [file join [file dirname [info script]] .. .. flow lib setup.tcl]
 
 # parasitics
 # synthesis is timed on the netlist alone, with pin loads and no wires, as its own report is
@@ -16,7 +16,7 @@ if {$stage ne "synthesis"} {
 }
 
 # endpoint classes, as the flow applies the margins
-source [file join [file dirname [info script]] .. .. flow margins.tcl]
+source [file join [file dirname [info script]] .. .. flow lib margins.tcl]
 lassign [sram_registers] read_endpoints write_registers
 set sram_read {}
 foreach endpoint $read_endpoints {
