@@ -90,3 +90,9 @@ sign-off, three groups         8 min 39 s
 
 The repair commands and the routing of the touched nets take a few seconds. Most of a round goes to loading the
 design and to the timing reports. The whole sign-off was not run on this layout.
+
+Later change
+------------
+
+On the layouts after the late RTL changes the stage was changed twice: it now extracts with sign-off's extractor and
+rules, and it repairs only the kinds of check that fail at the start of a round (``closure_layout.rst``).
