@@ -209,8 +209,8 @@ place                  change                                             outcom
 ====================== ================================================== ==============================================
 time_base.sv:190       ``core_time[6]`` stuck at 1                        survives
 link_control.sv:34     link 3 count left at 4 when the gate closes        survives
-cdc_handshake.sv:54    position hand-off, acknowledge not cleared while   survives
-                       the core is in reset
+cdc_handshake.sv:59    link 2 position hand-off, acknowledge not cleared  survives
+                       while the core view is low
 release_link.sv:188    link 0 ``match_check`` without reset               survives
 rx_front.sv:38         link 3 ``word_valid`` without reset                survives
 core_registers.sv:82   a write of any link's ``DPLL_CONTROL`` loads bit 0 caught by ``registers``: link 0's
@@ -233,8 +233,8 @@ With the register view stuck at 1, the core side of the core crossing keeps its 
 The seven that survive cannot be seen at the ports, for the reasons below.
 
 - ``core_time[6]`` stuck at 1 adds 2^-10 ns in about two cycles of three. The slew removes a quarter of the error in every 64 cycles, so the count settles about 0.2 ns early. That is far inside the 30 ns of the Peacock-RoE interface, section PTP time, and the bench's reference, the PTP count, has a resolution of 1 ns. The workload run of the sign-off's mutant build on commit 4f1672f reports the same core time error, 0.9 ns, with and without it (``+signoff_mutant=5``).
-- The ``link_control`` count is left at 4 for the one cycle after the gate closes, 16 cycles after a disable, and only an enable arriving in that cycle would set ``link_run`` after one cycle instead of four. The second of two ``LINK_ENABLE`` writes issued back to back reached the core 482 ns (37 cycles) after the first, in a run of the RTL of commit 57c2e13 with the bench extended to print the register. That extension reaches inside the block and is not kept.
-- Without the clear, the acknowledge of the position hand-off follows the request, which the core reset has cleared, two Ethernet cycles into the reset instead of at once, and delivers one update of reset values. The demapper ignores every update while its core view is low, and a core reset lasts at least 80 ns, so both sides are idle again before the core leaves reset.
+- The ``link_control`` count is left at 4 for the one cycle after the gate closes, 16 cycles after a disable, and only an enable arriving in that cycle would set ``link_run`` after one cycle instead of four. The second of two ``LINK_ENABLE`` writes issued back to back reached the core 482 ns (37 cycles) after the first, in a run of the RTL of commit 57c2e13 with the bench extended to print the register. That extension reaches inside the block and is not kept. A probe on the gate control of every link, in runs of the RTL of commit 47e7578, saw no enable in the cycle after a gate closed.
+- Without the clear, the acknowledge of link 2's position hand-off follows the synchronized request while the Ethernet domain's view of the core reset is low. The two differ only in an Ethernet cycle in which that view is low and the synchronized request is high. A core reset clears the request at once, and the request's synchronizer and the view fall at the same Ethernet edge. After the release, the core sends its first position in its third cycle, at least 26 ns after the port rises, while the view is up after the third Ethernet edge. The request would reach the acknowledge ahead of the view only if two core cycles were shorter than one Ethernet cycle. In a run of the RTL of commit 47e7578 with the bench extended by a probe on every position crossing, the resets run saw 18 falls of the core view, 13 of them with a request outstanding, and no run had an Ethernet cycle with the view low and the request high. The earliest request reached the acknowledge one Ethernet cycle after the view rose. That extension reaches inside the block and is not kept.
 - ``match_check`` keeps its value through a core reset. The link clock has no edge from the reset until the link's first enable, and the first four cycles after it hold ``link_run`` low, which clears it. ``match_hit`` and ``match_passed`` are reset, so a stale ``match_check`` can neither start nor discard.
 - ``word_valid`` keeps its value through a core reset in the same way and is cleared in the first cycle after the enable. In that cycle the only register that it enables without ``link_run`` loads the input register, which holds its reset value 0, into registers that hold 0.
 - With ``!read_taken`` inverted, a disabled release hands back its slots only in a cycle in which a read is taken, so the slots that link 2 held at the disable stay owned. The demapper drops the packets of a disabled link, so the held slots are not missed while the link is off. At the next enable the release has a new generation, and its sweep returns every slot of the old one within eight core cycles. Its flags then cross in two Ethernet cycles. A packet for such a slot is dropped only if its header is parsed after the enable has reached the demapper and before that return, a window of a few cycles that follows no port event. The Peacock-RoE interface gives no time by which a packet after an enable is accepted, so no check can require it. The ``link_enable`` run disables and enables link 2 while it holds slots, and its ``DROP_SLOT`` and fill checks pass with the mutant on.
