@@ -156,8 +156,8 @@ A review of the block at its first signed-off layout worked the cases below thro
    * - C4
      - Four of 30 mutants of the whole draw and five of 20 of the control draw survived.
      - moderate
-     - New cases: every writable register bit written and read at both values, packets held back to arrive at a stop, late packets after an enable with exact counts, an Ethernet reset while a release waits for its first presentation time. Three control mutants are now caught. The survivors left, with what was run to show each, are listed in the verification document.
-     - ``+test=registers``, ``+test=dpll``, ``+test=link_enable``, ``+test=resets``
+     - New cases: every writable register bit written and read at both values, packets held back to arrive at a stop, late packets after an enable with exact counts, an Ethernet reset while a release waits for its first presentation time. Three control mutants are now caught (18 of 20). The late RTL changes moved the whole draw, and a case of register resets after one or two core accesses catches its new mutant of the core view of the register reset. The whole draw stands at 25 of 30 against a bar of 26. Each of the five survivors was run against, and none shows at the ports at the specified clocks, as the verification document records. Listed in ``signoff/pending``.
+     - ``+test=registers``, ``+test=dpll``, ``+test=link_enable``, ``+test=resets``, sign-off mutants
    * - C5
      - The depth run measured the bench, whose own egress queueing added up to 1.5 us of variation, not the block.
      - moderate
