@@ -254,7 +254,7 @@ The change to the egress stream after the freeze (section Mapper and egress stre
 cell area in synthesis, giving 45,324 cells and 554,712 um2 (``make synth`` at commit 3555ef0). That is 0.18 % of the
 core area, and the outline stays as frozen. The later fixes to the egress stream, the peer views and the held data
 remove 405 cells and 10,422 um2, giving 44,919 cells and 544,290 um2 with 14,112 registers (``make synth`` at commit
-edc02dc). Most of the area comes from the registers that lost their reset.
+edc02dc). Most of the area comes from the registers that lost their reset. The peer views with a first flop that the port clears give 44,908 cells with 14,118 registers (``make synth`` at commit a6b9c82), the netlist of the final layout.
 
 Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um) and three channels of 60 um take 2,656 um, which leaves about 200 um for the east column. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
 
