@@ -27,6 +27,8 @@ file                                content
                                     routing (``ROUTE_STEP``)
 ``flow/lib/final.tcl``              fill, supply check, final database, netlist and parasitics
 ``flow/lib/views.tcl``              hand-off views of one corner
+``flow/lib/extract.tcl``            extraction of one corner with sign-off's extractor and rules, for the ECO stage
+                                    and the views
 ``flow/lib/margins.tcl``            stage margins
 ``flow/lib/report.tcl``             timing reports of a stage and its slack summary
 ``flow/lib/timing.tcl``             reports of a database in another mode
@@ -76,10 +78,13 @@ make target      script            reads                writes
 Placement times the slow corner alone. From the clock tree on, the stages time the slow and the fast corner together,
 and the ECO stage repairs once more on extracted wires after detailed routing, because some nets take detours
 through the channels between macros that no earlier estimate sees. It works in rounds, at most ``ECO_ROUNDS`` (3):
-each round extracts both corners in a session of its own, checks setup and hold at each corner and slew,
-capacitance and fanout, and stops with no change when nothing fails. Otherwise it repairs, legalizes the new and
-resized cells with every other cell locked, routes the touched nets again, and logs every added, removed, resized
-or moved cell and every rerouted net.
+each round extracts both corners with sign-off's extractor and rules (``flow/lib/extract.tcl``), checks setup and
+hold at each corner and slew, capacitance and fanout, and stops with no change when nothing fails. Otherwise it
+repairs only the kinds of check that fail, legalizes the new and resized cells with every other cell locked, routes
+the touched nets again, and logs every added, removed, resized or moved cell and every rerouted net.
+
+The global-route stage repairs twice: once on the first global routes, and once more on the new routes that the
+nets touched by the first repair get at its end, hold delays among them.
 
 Each stage from ``tech`` to ``final`` has a stamp in ``build/<block>/stamps/``, which holds a digest of the content
 of its inputs: the netlist or the DEF of the stage before, the library and block scripts that it sources, the
