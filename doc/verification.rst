@@ -184,18 +184,18 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All ten runs pass on the RTL and bench of commit 3ab1547 and take 24.3 s together in the sign-off build (``signoff run signoff/peacock.toml --only design,bench,coverage,mutants``), of which 17.0 s is processor time. The same command gave 15.9 s of processor time on commit 4f1672f, before the new cases. The depth run absorbs 5.95 us at depth 4, as given under Delay variation. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208.
+All ten runs pass on the RTL and bench of commit 348fd20 in the whole sign-off run of the final layout (``make signoff`` in a fresh clone, ``runs/final_signoff.rst``), and take 18.8 s of simulation together in the sign-off build. The depth run absorbs 5.95 us at depth 4, as given under Delay variation. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208 (commit 3ab1547). Every run also passes on the synthesized and the final netlist from three random starts and from all ones (sign-off's gate-level check, 20 of 20).
 
 =========================== =============================
 measure                     result
 =========================== =============================
-lines reached               98.9 %
-branches reached            98.2 %
+lines reached               98.7 %
+branches reached            98.1 %
 mutants caught, all         25 of 30 (83.3 %), bar 85 %
 mutants caught, control     18 of 20 (90 %), bar 70 %
 =========================== =============================
 
-The mutant counts are those of the RTL of commit 8cc5586 with the bench of commit 52357ef (``signoff run signoff/peacock.toml --only design,bench,coverage,mutants``). With that bench the ten runs take 22.6 s of wall time together in the sign-off build. Before the register resets of the resets run, the same draw caught 24 of 30.
+The figures are those of that run. The whole draw misses its bar and is listed in ``signoff/pending``. Before the register resets of the resets run, the same draw caught 24 of 30.
 
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, a release that kept playing fill payloads through an Ethernet reset, and a release that never played again after an Ethernet reset in the time between taking its first payload and its presentation time. In that last case the stop left the release armed without a position, where no match or discard can be made.
 

@@ -17,6 +17,13 @@ second_signoff      GDS        +1.854 all       0.000 / 0.000    -0.066     1,63
 third_layout        GDS        +1.851 all       0.000 / 0.000    +0.085     1,635 tracks  0 / - 0.760 mm2
 frozen_signoff      GDS        +2.307 all       0.000 / 0.000    +0.085     263 tracks    0 / 0 0.763 mm2
 frozen_signoff_2    sign-off   +2.307 all       0.000 / 0.000    +0.085     263 tracks    0 / 0 0.763 mm2
+flow_library        GDS        +2.307 all       0.000 / 0.000    +0.085     263 tracks    0 / - 0.763 mm2
+eco_stage           sign-off   +2.307 all       0.000 / 0.000    +0.085     263 tracks    0 / - -
+margins_F           sign-off   +3.046 all       0.000 / 0.000    +0.087     -             - / - -
+corr_relaid         final      +2.069 / +1.653  0.000 / 0.000    +0.188     246 tracks    0 / - -
+closure_1           ECO        -1.027 all       - / -            +0.103     4,231 tracks  0 / - -
+closure_2           ECO        +1.897 all       0.000 / 0.000    -0.099     4,355 tracks  0 / - -
+final_layout        sign-off   +3.028 all       0.000 / 0.000    +0.095     713 tracks    0 / 0 0.785 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -27,3 +34,13 @@ figures of that run were not kept. The records are ``first_placement.rst``, ``st
 ``first_signoff.rst`` and ``frozen_signoff.rst``. The frozen_signoff row is the first layout of the frozen RTL
 (commit 526eee3), built from a fresh clone of commit f5bedab. The frozen_signoff_2 row is the second whole run on
 that layout, at commit c961a40 with the corrected testbench, which gave SIGNOFF PASS at the block level.
+
+flow_library is the layout rebuilt after the flow was arranged as a library, identical in DEF and GDS to the frozen
+layout (``flow_library.rst``). eco_stage is the frozen layout routed again and repaired by the new ECO stage, timed
+by sign-off's slack, electrical and routing checks (``eco_stage.rst``). margins_F is the last layout of the stage
+margin derivation, timed by sign-off's slack check only (``stage_margins.rst``). corr_relaid is the frozen RTL relaid
+with the wire values from the extraction rules, timed by the flow on its own extraction (correlation record).
+closure_1 and closure_2 are the layouts after the late RTL changes, timed by the ECO stage, the first on the layout tool's extraction and the second on sign-off's:
+the first diverged in the ECO stage, and the second, with the second repair on global routes, ended its first
+round with two hold misses and 80 slew misses (``closure_layout.rst``). final_layout is the whole sign-off run of the
+final layout in a fresh clone (``final_signoff.rst``).
