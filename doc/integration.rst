@@ -5,10 +5,12 @@ Peacock-RoE is delivered as one hardened block, ``peacock``, to be placed betwee
 edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um. This note gives what chip integration
 needs beyond the interface specification: the views, the clocks and resets, the port timing, scan, and the supply.
 
-Figures marked as sign-off figures come from the whole sign-off run at commit c961a40 (``make signoff
-SIGNOFF_ARGS=--record``, verdict ``SIGNOFF PASS``), whose report lies in ``build/signoff/peacock/report.json``.
-Figures of the views come from ``make views check-views`` on the same layout (``final.def`` with SHA-256
-``214ced70...``) at commit 9efdc62.
+The figures describe the final layout (``final.def`` with SHA-256 ``952dd9d7fe68...``), which was built at
+commit a6b9c82. Figures marked as sign-off figures come from the whole sign-off run of that layout, ``make
+signoff`` at commit 348fd20, with the same layout inputs. Every sign-off check of the layout passed in that run.
+Its verdict was ``SIGNOFF FAIL`` because the mutant score was still open and the recorded figures were those of
+an earlier layout. The views were written by ``make views`` with the layout at commit a6b9c82, and the figures of
+the views come from ``make check-views`` in the same ``make signoff`` run.
 
 Views
 -----
@@ -40,21 +42,21 @@ file                      content                                            cor
 ========================= ================================================== ========== ========
 
 The SPEF files are extracted with OpenRCX and the kit's calibre rules, as sign-off extracts them. The slow SPEF
-carries 867.78 pF of wire capacitance on 63,879 nets, the same total as sign-off's slow extraction.
+carries 890.19 pF of wire capacitance on 67,664 nets, the same total as sign-off's slow extraction (890.19 pF).
 
 The constraint files are the block's constraints as applied to the routed block, with every value resolved. They
 need neither the sign-off installation nor any script of the project. Each port budget refers to the clock arrival
 at one register of its domain (``-reference_pin``), chosen as the register nearest the mean clock arrival at all
 three corners. The driving cells name no library, so that a session at any corner takes its own. Read alone on
-``peacock.v`` and the slow SPEF, the files give the worst slack below, within 6 ps of sign-off.
+``peacock.v`` and the slow SPEF, the files give the worst slack below, within 2 ps of sign-off.
 
 ======== ============ ============ ============ ======================================
 mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
 ======== ============ ============ ============ ======================================
-func     +2.551 ns    +2.313 ns    +8.621 ns    setup +2.307 ns, hold +0.326 ns
-         hold +0.326  hold +0.368  hold +0.404
-shift    +16.654 ns   +17.411 ns   +18.799 ns   setup +16.653 ns, hold +0.326 ns
-         hold +0.326  hold +0.368  hold +0.404
+func     +3.340 ns    +3.030 ns    +8.567 ns    setup +3.028 ns, hold +0.326 ns
+         hold +0.326  hold +0.334  hold +0.427
+shift    +17.622 ns   +17.856 ns   +18.722 ns   setup +17.621 ns, hold +0.326 ns
+         hold +0.326  hold +0.334  hold +0.427
 ======== ============ ============ ============ ======================================
 
 Timing models
@@ -68,15 +70,15 @@ output as a table over load, and the insertion delay of each clock tree.
 ============ ================= ================= ================= ================================
 corner       ``clk_core``      ``clk_eth``       ``clk_reg``       minimum period (core, eth, reg)
 ============ ================= ================= ================= ================================
-slow         4.725 to 5.246 ns 4.469 to 5.131 ns 1.060 to 1.085 ns 10.47, 10.14, 11.72 ns
-typical      2.618 to 2.908 ns 2.469 to 2.897 ns 0.604 to 0.623 ns 6.03, 5.40, 6.29 ns
-fast         1.715 to 1.920 ns 1.625 to 1.922 ns 0.406 to 0.423 ns 4.19, 3.51, 4.26 ns
+slow         4.675 to 5.193 ns 4.266 to 4.819 ns 0.986 to 1.018 ns 9.68, 9.12, 10.28 ns
+typical      2.606 to 2.901 ns 2.352 to 2.695 ns 0.561 to 0.580 ns 5.26, 5.06, 5.66 ns
+fast         1.722 to 1.920 ns 1.545 to 1.793 ns 0.381 to 0.394 ns 3.50, 3.40, 3.76 ns
 ============ ================= ================= ================= ================================
 
-The insertion delays are the model's early and late clock tree paths at zero input transition. The block's own
-derates (0.95 early and 1.05 late on cells and wires) are part of the setup, hold and recovery arcs. The
-clock-to-output arcs carry no derate, so the chip must time the model cell with the block's derates, as the check
-below does.
+The insertion delays are the model's early and late clock tree paths for the rising clock edge at zero input
+transition. The block's own derates (0.95 early and 1.05 late on cells and wires) are part of the setup, hold and
+recovery arcs. The clock-to-output arcs carry no derate, so the chip must time the model cell with the block's
+derates, as the check below does.
 
 The reset ports are bounded inside the block by a maximum delay that ignores clock latency. A model arc cannot
 express that bound, so the models give the resets' recovery against each clock instead.
@@ -89,19 +91,27 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 ============ ====== =============== ============== ======================================================
 clock        edge   period, func    period, shift  mean arrival at the registers (slow, typical, fast)
 ============ ====== =============== ============== ======================================================
-``clk_core`` west   13.02 ns        40 ns          5.258, 2.921, 1.927 ns
-``clk_eth``  east   12.8 ns         40 ns          4.975, 2.768, 1.829 ns
-``clk_reg``  north  40 ns           40 ns          1.394, 0.789, 0.532 ns
+``clk_core`` west   13.02 ns        40 ns          5.251, 2.916, 1.924 ns
+``clk_eth``  east   12.8 ns         40 ns          4.865, 2.715, 1.799 ns
+``clk_reg``  north  40 ns           40 ns          1.306, 0.736, 0.496 ns
 ============ ====== =============== ============== ======================================================
 
 The mean arrivals are sign-off figures. Each clock is expected from a ``clkbuf_8`` or an equivalent driver, and the
-block builds its own clock trees. The port registers of each domain are clocked within 0.27 ns of the mean arrival
-at the slow corner (sign-off's port skew).
+block builds its own clock trees. The port registers of each domain are clocked within 0.20 ns of the mean arrival
+at the slow corner (sign-off's port skew, 0.194 ns on ``clk_eth``).
 
 Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
-assertion. It must stay asserted for at least 120 ns, three cycles of the slowest clock, so that every other
-domain sees it and has returned its crossings to idle before the reset domain leaves reset. A reset of one domain
-alone is allowed at any time and is handled as the interface specification describes.
+assertion, and is released through a two-stage synchronizer in its own domain. Each other domain sees the reset
+port through a view of its own (``reset_view``). The view is a flop that the reset port clears directly,
+followed by two flops without reset, all clocked by the viewing domain. The view therefore falls two or three
+rising edges of the viewing clock after the port falls, and rises three or four edges after the port rises.
+
+A reset must stay asserted for at least 120 ns, three cycles of the slowest clock, so that every other domain sees
+it and has returned its crossings to idle before the reset domain leaves reset. A register access to the core or
+Ethernet domain is executed when its request is first sampled at the fourth rising edge of ``clk_reg`` after that
+domain's reset port rises, or later. At the first three edges it is either executed or completed with
+``reg_rdata`` 0 and no write (interface specification, section Concurrent requests). A reset of one domain alone
+is allowed at any time and is handled as the interface specification describes.
 
 Port timing
 -----------
@@ -126,9 +136,9 @@ The reference registers are the same in both modes.
 ============ ==========================================================
 clock        reference register
 ============ ==========================================================
-``clk_core`` ``u_time_base.expected[30]$_DFF_PP0_``
-``clk_eth``  ``u_demapper.u_parser.sequence_offset[10]$_DFFE_PP0P_``
-``clk_reg``  ``u_reg_port.reg_rdata[24]$_DFFE_PP0P_``
+``clk_core`` ``u_core_registers.offset[33]$_DFFE_PP0P_``
+``clk_eth``  ``u_demapper.u_parser.payload_data[109]$_DFF_P_``
+``clk_reg``  ``u_reg_port.u_eth_request.held[17]$_DFFE_PP_``
 ============ ==========================================================
 
 Inputs are timed against a ``buf_4`` driver and outputs against a 20 fF load. ``eth_tx_ready`` enables the output
@@ -153,19 +163,20 @@ The block has eight scan chains, each within one clock domain. Chain n runs from
 ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
 open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
-flow into ``build/peacock/scan_chains.txt``.
+flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the final layout, and the scan shift
+test of the same ``make signoff`` run shifted a pattern through every chain intact.
 
 ====== ============ ===========
 chain  clock        flip-flops
 ====== ============ ===========
-0      clk_core     2,297
+0      clk_core     2,298
 1      clk_core     2,298
 2      clk_core     2,298
-3      clk_core     2,298
-4      clk_eth      1,456
-5      clk_eth      1,456
-6      clk_eth      1,457
-7      clk_reg      281
+3      clk_core     2,299
+4      clk_eth      1,547
+5      clk_eth      1,547
+6      clk_eth      1,548
+7      clk_reg      283
 ====== ============ ===========
 
 Supply
@@ -189,15 +200,15 @@ Each met5 strap is a pin of the abstract along its whole length, so the chip gri
 ends lie on the west and east edges. Sign-off fed the grid with ideal supplies at the 92 strap ends of each net.
 
 The static IR drop limit of 2 % per rail is the block's own share of the chip's budget. The block used the part
-below (sign-off figures, the workload at the typical corner, 156.8 mW). The chip grid above the block may use the
+below (sign-off figures, the workload at the typical corner, 161.1 mW). The chip grid above the block may use the
 rest of the chip's budget, less the block's 2 %.
 
-====== ==================== ======= ============================================
+====== ==================== ======= ===================================================================
 rail   drop                 limit   worst point
-====== ==================== ======= ============================================
-VGND   0.361 % (6.50 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``
-VPWR   0.355 % (6.39 mV)    2 %     the same SRAM
-====== ==================== ======= ============================================
+====== ==================== ======= ===================================================================
+VGND   0.368 % (6.63 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1244.99, 523.93) um
+VPWR   0.362 % (6.52 mV)    2 %     the same point
+====== ==================== ======= ===================================================================
 
 Estimates
 ---------
@@ -206,12 +217,13 @@ The SRAM macros have typical-only views. Every corner times them with the typica
 and 1.10 late, so the following figures are estimates until the macros have views at the slow and fast corners:
 
 - the slack of every path into or out of a macro, among them sign-off's worst hold at the slow and typical
-  corners (+0.326 and +0.158 ns, into an SRAM address pin) and its worst setup at the fast corner (+4.788 ns, from
-  an SRAM read data pin);
-- the power (156.8 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst point is at a macro.
+  corners (+0.326 and +0.160 ns, into an SRAM write data pin) and its worst setup in the shift mode at the slow,
+  typical and fast corners (+17.621, +18.277 and +18.533 ns, from an SRAM read data pin);
+- the power (161.1 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst point is at a macro.
 
-The worst path of every port neither starts nor ends at a macro (``peacock.v`` on the slow SPEF), so the port arcs
-of the timing models do not rest on the macros' views.
+The worst setup and hold path of every port neither starts nor ends at a macro (``peacock.v`` on the slow SPEF
+with ``peacock_func.sdc``, 1,322 paths of the final layout), so the port arcs of the timing models do not rest on
+the macros' views. The worst functional setup at every corner starts at ``eth_tx_ready`` and ends at a register.
 
 Checks of the views
 -------------------
@@ -236,12 +248,12 @@ for each corner                    ports and functional constraints, against the
                                    rise and fall
 ================================== =========================================================== =========
 
-The input and reset arcs agree exactly. The clock-to-output arcs differ by at most 10.5 ps at the slow corner, 8.3
-ps at the typical and 3.3 ps at the fast one, because the model interpolates its load table between 1.1 and 33.5 fF,
+The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 12.2 ps at the slow corner,
+8.1 ps at the typical and 3.6 ps at the fast one, because the model interpolates its load table between 1.1 and 33.5 fF,
 and the 20 fF load falls between them. The tolerance is 20 ps, under half of the 50 ps hold uncertainty of every
-clock. The check fails on a LEF with one pin moved, on a Liberty with one arc changed by 0.1 ns, and on the models
-that were first written without the wires (2,612 differences of up to 5.0 ns at the slow corner). Small cases of
+clock. The check fails on a LEF with one pin moved, on a Liberty with one arc changed by 0.1 ns, and on models written
+without the wires (2,612 differences of up to 5.0 ns at the slow corner, seen on an earlier layout). Small cases of
 each kind are run by ``tests/test_views.py``.
 
-The whole ``make views`` took 4 minutes 51 s after the GDS merge, of which extraction took about 50 s a corner,
-and ``make check-views`` 15 s.
+For the final layout, ``make views`` took 3 minutes 55 s after the GDS merge, of which extraction took 44 to 50 s
+a corner, and ``make check-views`` about 9 s (from the times of the files they wrote).
