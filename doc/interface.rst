@@ -80,7 +80,7 @@ reg         ``reg_ack`` low, ``reg_rdata`` zero            Traffic continues unc
                                                            though a write that reached its domain has taken effect.
 =========== ============================================== =============================================================
 
-The running domains see a reset port through a flop that the port clears and two more flops of their own clock. The effects in the table therefore begin two or three of their cycles after the port falls, and end three or four of their cycles after it rises, and the transmit stream can still start a packet in that time after ``rst_core_n`` falls. Each reset must be held low for at least 120 ns.
+The running domains see a reset port through a flop that the port clears and two more flops of their own clock. The effects in the table therefore begin two or three of their cycles after the port falls and end three or four of their cycles after it rises. The transmit stream can still start a packet in the cycles after ``rst_core_n`` falls and before its effects begin. Each reset must be held low for at least 120 ns.
 
 A reset clears the registers and counters of its own domain. After a core reset, ``LINK_ENABLE`` is 0, so every link is disabled until it is written again. A core reset restarts every link's sequence numbers at 0.
 
