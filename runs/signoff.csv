@@ -3,18 +3,18 @@ peacock,bench_eth_rx_mbps,4423
 peacock,bench_eth_tx_mbps,4423
 peacock,bench_release_latency_cycles,4
 peacock,bench_timestamp_latency_cycles,2
-peacock,cell_area_um2,762566
+peacock,cell_area_um2,784695
 peacock,core_area_um2,5.45081e+06
 peacock,die_area_um2,5.55285e+06
-peacock,excepted_endpoints,32638
+peacock,excepted_endpoints,22428
 peacock,exceptions,18
-peacock,hold_slack_ns,0.085446
+peacock,hold_slack_ns,0.095465
 peacock,max_delays_ns,65.82
 peacock,period_ns,13.02
-peacock,power_mw,156.845
+peacock,power_mw,161.053
 peacock,release_latency_spread,0
-peacock,setup_slack_ns,2.30708
-peacock,synth_cells,44708
-peacock,timed_endpoints,79459
+peacock,setup_slack_ns,3.02808
+peacock,synth_cells,44908
+peacock,timed_endpoints,77829
 peacock,timestamp_latency_spread,0
-peacock,wire_length_um,4.79159e+06
+peacock,wire_length_um,4.88919e+06
