@@ -38,7 +38,12 @@ Every check of the sign-off command passed but two. The record check compares th
    fail power_mw: 161.05, recorded as 156.84 (within 3.14)
    fail setup_slack_ns: 3.0281, recorded as 2.3071 (within 0.26)
 
-The figures were renewed by a second whole run with ``--record`` on the same clone and build. The mutant check
+The figures were renewed by a second whole run, ``make signoff SIGNOFF_ARGS=--record``, on the same clone, build
+and commit (38 minutes 40 seconds), which ended::
+
+   SIGNOFF OPEN peacock (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal those of the first run, and its own checks gave the same results. In both runs the mutant check
 is open under its pending row::
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
