@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Five short checks of the project stand beside sign-off and cover what it does not measure. Each runs from make, and
+Six short checks of the project stand beside sign-off and cover what it does not measure. Each runs from make, and
 each fails when an input is missing, when the simulator or the layout tool stops with an error, when a line of its
 input cannot be read, or when it runs past its time limit.
 
@@ -11,11 +11,13 @@ target             what it checks                                               
 check-scan         a pattern shifted through every chain arrives intact at          ``CHECK_NETLIST``, chain file
                    ``scan_out`` after exactly the chain length
 check-xprop        no one-bit control output is unknown after reset                 ``CHECK_NETLIST``
-check-correlation  net delays estimated at placement and at global route against    ``CORRELATION_DB``,
-                   extracted ones, for nets over 100 um                             ``ROUTED_DB``, ``ROUTED_SPEF``
+check-correlation  net delays estimated at placement and at global route against    ``ROUTED_DB``, ``ROUTED_SPEF``,
+                   extracted ones, for nets over 100 um, on the routed database     ``global_route.guide``
 check-outline      aspect ratio and starting utilization of the floorplan           ``OUTLINE_DB``
 check-margins      every endpoint's loss of slack from synthesis, placement and     ``BUILD``, ``MARGIN_TIMING``
                    clock tree to sign-off against its stage margin
+check-views        the hand-off views against the layout, and each corner's         ``build/peacock/views``
+                   Liberty against the block's own port timing
 ================== ================================================================ ==============================
 
 ``CHECK_NETLIST`` defaults to ``build/peacock/final.v``, so the two simulations fail until the routed netlist exists.
@@ -61,41 +63,13 @@ each falling edge of their own clock, and any X or Z fails. Both ``ID`` reads mu
 Correlation
 -----------
 
-``tests/correlation/net_delays.tcl`` takes, for every signal net whose pins span more than 100 um (half-perimeter of
-their bounding box), the largest wire delay from the driver to a load, as the difference of the pins' rise and fall
-arrivals. Clock nets are left out, because their arrivals are ideal before the tree is built. Delays are written for
-three kinds of parasitics.
-
-=============== ==================================================================================================
-stage           parasitics
-=============== ==================================================================================================
-placement       estimated from placement, on ``CORRELATION_DB``
-global_route    estimated from a global route of ``CORRELATION_DB`` with the route stage's own layer adjustments,
-                which the script takes from the block's setup (``layer_adjustments``)
-extracted       read from ``ROUTED_SPEF`` on ``ROUTED_DB`` (``build/peacock/final.spef`` and ``final.odb``)
-=============== ==================================================================================================
-
-``CORRELATION_DB`` is ``build/peacock/global_route.odb`` where it exists and the placed database until then.
-``tests/correlation/check_correlation.py`` then requires 95 % of the nets common to both sets to lie within 10 % of the
-extracted delay at global route and within 15 % at placement. Without extracted delays it reports placement against
-global route, which it does not judge, and fails.
-
-::
-
-  comparison                               nets   median     95th   within bound
-                                                 % err    % err   % nets     %
-  placement against global route           9390     27.8    158.1     28.6    15 (not judged)
-  check_correlation: FAIL, no extracted delays (build/peacock/correlation/extracted.tsv is missing),
-  so neither bound can be measured
-
-The final stage does not write ``build/peacock/final.spef`` yet, so the check stops there. The extracted path was run
-once on a SPEF that the layout tool wrote from its own global-route estimate of the placed database. It gave 0.0 % error
-on all 9,390 nets against the global-route stage, which shows that the SPEF is read and that the delays agree when the
-parasitics do.
-
-The placement estimate already differs widely from the global-route estimate. At placement the wires are priced at one
-average resistance and capacitance per micrometre, while the global route assigns layers. The spread has not been
-diagnosed further, and it suggests that the 15 % bound will be missed at placement.
+The check was rewritten to compare like with like; the correlation record (``doc/correlation.rst``) gives its method.
+Every delay is taken on the routed database: placement estimates, global-route estimates from the guides that the
+global-route stage wrote, and the extracted slow SPEF of the views. Nets whose driver or loads changed after global
+routing are shown apart, and the error is split by routed length, layer and via count. On the final layout it fails
+with 19.0 % of the nets within 10 % at global route and 13.6 % within 15 % at placement (``final_signoff.rst``).
+Given the extracted table for all three stages it passes with 100 % of the nets within both bounds, and a table
+whose delay is given to fewer than six decimals fails with ``delay 0.00123 not given to six decimals``.
 
 =============== ====== ===================== ======================= ============================
 length          nets   median delay (ps)     placement / global      within 15 % of global route
@@ -152,10 +126,9 @@ check-scan                                              Without ``final.v`` the 
 check-xprop        pass on ``place.v``, 13,354 samples  A copy of ``place.v`` with the input of the output buffer of
                                                         ``eth_rx_ready`` left undriven fails with ``FAIL eth_rx_ready
                                                         unknown in 1618 samples, first at 89.6 ns``.
-check-correlation  fail, no extracted delays            Extracted delays taken as the global-route delays times 1.2
-                                                        give 0.0 % of nets within 10 % and fail. A table with an
-                                                        unreadable last line fails with ``line 9392 not understood``.
-                                                        Three identical tables pass.
+check-correlation  fail on the final layout (19.0 % and  Three identical extracted tables pass with 100 % of the nets
+                   13.6 % of the nets within bounds)    within both bounds. A table with a delay of three decimals fails
+                                                        with ``delay 0.00123 not given to six decimals``.
 check-outline      pass on ``floorplan.odb``            ``place.odb``, whose repair buffers add cell area, fails with
                                                         ``starting utilization 49.20 %``.
 check-margins      pass on the layout of commit         The margins file with the placement data margin cut from 5.4
@@ -169,7 +142,7 @@ check-margins      pass on the layout of commit         The margins file with th
 Not checked
 -----------
 
-* Neither simulation has run on the routed netlist, which does not exist yet. The placed netlist has no clock tree.
-* The extracted bounds have not been measured, since there is no routed SPEF.
+* The runs above were made on the placed netlist. ``make signoff`` runs both simulations on the routed netlist of the
+  views, where they passed on the final layout (``final_signoff.rst``).
 * The unknown-output check runs with idle data inputs only, and it does not look at the data buses or ``phy_tx_trim``.
 * Nets of a few picoseconds weigh as much in the correlation share as long ones, and their relative error is large.
