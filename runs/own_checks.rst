@@ -137,6 +137,9 @@ check-margins      pass on the layout of commit         The margins file with th
                                                         margins fail on two endpoints, and a missing stage file, an
                                                         unreadable line, a missing margin and an endpoint missing at a
                                                         stage each fail.
+check-views        pass on the final layout, 670 pins,  A LEF with ``clk_core`` moved by 10 um, and a slow Liberty with
+                   2,641 arcs a corner, within 12.2 ps  one hold value raised by 0.1 ns, each fail on that item; the six
+                                                        cases of ``tests/test_views.py`` fail as written.
 ================== ==================================== ===============================================================
 
 Not checked
