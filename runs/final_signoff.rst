@@ -99,8 +99,19 @@ synthesis data margin from 5.9 to 7.1 ns, and two clock tree margins). The flow 
 layout is the same with either set. The first run of the check on this layout, with the old margins, failed on two
 data endpoints of the demapper's parser that lose 6.64 ns from synthesis.
 
+Release run
+-----------
+
+A third whole run, ``make signoff SIGNOFF_ARGS=--release`` on the same clone and build at commit 3e6d3e5 (the
+renewed record, no layout input changed), applied the release bars, under which nothing may stay open::
+
+   SIGNOFF FAIL peacock (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed, the record included, but the whole mutant draw (25 of 30, bar 26), which the release bars do
+not let stand as pending. The own checks gave the same results as before: the correlation check fails and is
+listed, the others pass.
+
 Not run
 -------
 
-The release bars (``signoff run --release``) were not applied in this run. The hand-off views were checked by the
-project's own views check only.
+The hand-off views were checked by the project's own views check only.

@@ -24,6 +24,7 @@ corr_relaid         final      +2.069 / +1.653  0.000 / 0.000    +0.188     246 
 closure_1           ECO        -1.027 all       - / -            +0.103     4,231 tracks  0 / - -
 closure_2           ECO        +1.897 all       0.000 / 0.000    -0.099     4,355 tracks  0 / - -
 final_layout        sign-off   +3.028 all       0.000 / 0.000    +0.095     713 tracks    0 / 0 0.785 mm2
+release_run         sign-off   +3.028 all       0.000 / 0.000    +0.095     713 tracks    0 / 0 0.785 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -43,4 +44,4 @@ with the wire values from the extraction rules, timed by the flow on its own ext
 closure_1 and closure_2 are the layouts after the late RTL changes, timed by the ECO stage, the first on the layout tool's extraction and the second on sign-off's:
 the first diverged in the ECO stage, and the second, with the second repair on global routes, ended its first
 round with two hold misses and 80 slew misses (``closure_layout.rst``). final_layout is the whole sign-off run of the
-final layout in a fresh clone (``final_signoff.rst``).
+final layout in a fresh clone, and release_run the same layout under the release bars (``final_signoff.rst``).
