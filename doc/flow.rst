@@ -43,7 +43,7 @@ file                                content
 ``flow/peacock/floorplan.tcl``      outline, macro placement, keep-outs and pins
 ``flow/peacock/pdn.tcl``            supply connections, taps and the power grid
 ``flow/peacock/clock.tcl``          clock tree settings, macro clock pins and gated clock buffers
-``flow/peacock/stage_margins.tsv`` the block's stage margins, by stage, endpoint class and check
+``flow/peacock/stage_margins.tsv``  the block's stage margins, by stage, endpoint class and check
 ``flow/peacock/eco.tcl``            the block's ECO stage: extraction, and repair on extracted wires (``ECO_STEP``)
 ``flow/peacock/check_floorplan.py`` floorplan and scan check of the placed block (``make check-floorplan``)
 ``flow/peacock/cell_counts.py``     cells of the synthesized netlist by unit

@@ -71,15 +71,6 @@ with 19.0 % of the nets within 10 % at global route and 13.6 % within 15 % at pl
 Given the extracted table for all three stages it passes with 100 % of the nets within both bounds, and a table
 whose delay is given to fewer than six decimals fails with ``delay 0.00123 not given to six decimals``.
 
-=============== ====== ===================== ======================= ============================
-length          nets   median delay (ps)     placement / global      within 15 % of global route
-=============== ====== ===================== ======================= ============================
-100 to 200 um   4,077  2.3                   1.08                    28.6 %
-200 to 500 um   3,738  7.7                   1.21                    28.1 %
-500 to 1000 um  1,411  33.8                  1.18                    30.7 %
-over 1000 um    164    85.7                  1.33                    24.4 %
-=============== ====== ===================== ======================= ============================
-
 Outline
 -------
 
@@ -126,8 +117,8 @@ check-scan                                              Without ``final.v`` the 
 check-xprop        pass on ``place.v``, 13,354 samples  A copy of ``place.v`` with the input of the output buffer of
                                                         ``eth_rx_ready`` left undriven fails with ``FAIL eth_rx_ready
                                                         unknown in 1618 samples, first at 89.6 ns``.
-check-correlation  fail on the final layout (19.0 % and  Three identical extracted tables pass with 100 % of the nets
-                   13.6 % of the nets within bounds)    within both bounds. A table with a delay of three decimals fails
+check-correlation  fail on the final layout (19.0 %     Three identical extracted tables pass with 100 % of the nets
+                   and 13.6 % of the nets in bounds)    within both bounds. A table with a delay of three decimals fails
                                                         with ``delay 0.00123 not given to six decimals``.
 check-outline      pass on ``floorplan.odb``            ``place.odb``, whose repair buffers add cell area, fails with
                                                         ``starting utilization 49.20 %``.
