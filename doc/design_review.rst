@@ -127,7 +127,7 @@ Findings of a second review of the plan
 Findings of the review at closure
 ---------------------------------
 
-A review of the design, the flow and the records at commit ef5b457 worked the cases below through them. The egress stream changed after that review was itself reviewed against the requirements and the changed section of the specification, and its findings follow as E1 to E4. The release fault B1 was found by a new case of the resets run.
+A review of the design, the flow and the records at commit ef5b457 worked the cases below through them. The egress stream, changed after that review, was reviewed again against the requirements and the changed section of the specification, and those findings follow as E1 to E5. The release fault B1 was found by a new case of the resets run.
 
 .. list-table::
    :header-rows: 1
