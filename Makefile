@@ -28,7 +28,7 @@ KIT_FILES += $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane
 TECH_OUT := $(TECH_DIR)/tech.tcl $(TECH_DIR)/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 STAMP := python3 $(FLOW_LIB)/stamp.py
-SETUP_FILES := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(TECH_OUT)
+SETUP_FILES := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(TECH_OUT) $(ESTIMATE_HOOK)
 
 .PHONY: all tech synth floorplan place cts global-route route eco final gds views signoff timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
 all: place

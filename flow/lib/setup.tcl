@@ -62,6 +62,11 @@ foreach {corner values} $rc_corners {
     -v_resistance $v_resistance -v_capacitance $v_capacitance {*}$corner_option
 }
 
+# the layout tool's own estimate settings, which take over from the values above
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+  source $::env(ESTIMATE_HOOK)
+}
+
 # cells
 set_dont_use $tech(dont_use)
 set signal_layers [lindex $tech(signal_layers) 0]-[lindex $tech(signal_layers) end]
