@@ -148,20 +148,21 @@ and list the clock of each scan chain in ``scan_chain_clocks``. The scan ports a
 
 Make passes the block and stage to the scripts in the environment:
 
-============== ===============================================================================================
-variable       meaning
-============== ===============================================================================================
-``BLOCK_DIR``  the block's folder
-``DESIGN``     the top module
-``SDC``        the constraints
-``TECH_DIR``   the technology set-up, ``build/tech``
-``OUT_DIR``    the build folder of the block, ``build/<block>``
-``NETLIST``    the synthesized netlist that the floorplan reads
-``INPUT_DB``   the database of the stage before
-``ROUTE_STEP`` ``global`` or ``detailed``
-``ECO_STEP``   ``extract`` or ``repair``
-``FLOW_MODE``  ``func`` or ``shift``, the mode in which the constraints are read
-============== ===============================================================================================
+================= ============================================================================================
+variable          meaning
+================= ============================================================================================
+``BLOCK_DIR``     the block's folder
+``DESIGN``        the top module
+``SDC``           the constraints
+``TECH_DIR``      the technology set-up, ``build/tech``
+``OUT_DIR``       the build folder of the block, ``build/<block>``
+``NETLIST``       the synthesized netlist that the floorplan reads
+``INPUT_DB``      the database of the stage before
+``ROUTE_STEP``    ``global`` or ``detailed``
+``ECO_STEP``      ``extract`` or ``repair``
+``FLOW_MODE``     ``func`` or ``shift``, the mode in which the constraints are read
+``ESTIMATE_HOOK`` estimate settings of the layout tool, sourced after the generated wire values
+================= ============================================================================================
 
 Technology set-up
 -----------------
@@ -198,8 +199,14 @@ entry of tech.tcl                           content
 
 The gate area on the diode pin is taken off because with it the layout tool counts each diode as a gate, which
 sign-off's antenna check does not. Before extraction, wires are estimated with values that the set-up derives
-from the extraction rules that sign-off uses at each corner, as the correlation record describes. The session
-setup sets them for each corner that a stage times, and the slow values where it times one corner.
+from the extraction rules that sign-off uses at each corner. The session setup sets them for each corner that a
+stage times, and the slow values where it times one corner.
+
+The session setup then sources the file of estimate settings that ``ESTIMATE_HOOK`` names, where the tools' make
+include sets it. The layout tool's file has every estimate foretell extraction from sign-off's maximum rules in
+place of the values. The tool holds one rules file for all corners of a session, so the stages that time the fast
+corner too price it with the maximum rules as well. Without the file, as in an OpenROAD session, the values hold.
+The correlation record gives the measurements behind this choice (Peacock-RoE correlation record, Estimate model).
 
 Stage margins
 -------------
