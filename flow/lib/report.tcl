@@ -44,8 +44,11 @@ foreach clock $block_clocks {
 }
 if {[info exists corners]} {
   foreach corner $corners {
-    set path [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
-    puts $summary [format "hold worst %s %.3f" $corner [get_property [lindex $path 0] slack]]
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts $summary [format "hold worst %s %.3f" $corner $worst]
   }
 } else {
   puts $summary [format "hold worst %.3f" [sta::worst_slack -min]]
