@@ -6,6 +6,68 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
 global_placement -density $place_density -skip_routability
 source [file join [file dirname [info script]] macro_registers.tcl]
+
+# registers halfway along long write paths
+# a register that passes a word straight from another register to a register beside a macro pin adds no logic, so
+# the placer leaves it at either end and one cycle carries the whole way. each is moved halfway between the two and
+# held there until the timing-driven placement is done. where halfway falls on a macro or a channel keep-out, it
+# takes the row of the macro register.
+proc register_ahead {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+      return $driver
+    }
+  }
+  return ""
+}
+proc box_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set keepouts [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc on_keepout {keepouts x y width height} {
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x < $x2 && $x + $width > $x1 && $y < $y2 && $y + $height > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set relay_registers {}
+foreach register $macro_registers {
+  set output [register_ahead [$register findITerm D]]
+  if {$output eq "" || [$output getInst] in $macro_registers} continue
+  set loads [lmap iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} continue
+  set relay [$output getInst]
+  set source_output [register_ahead [$relay findITerm D]]
+  if {$source_output eq ""} continue
+  lassign [box_center [$source_output getInst]] source_x source_y
+  lassign [box_center $register] target_x target_y
+  set width [[$relay getMaster] getWidth]
+  set height [[$relay getMaster] getHeight]
+  set x [expr {($source_x + $target_x) / 2 - $width / 2}]
+  set y [expr {($source_y + $target_y) / 2 - $height / 2}]
+  if {[on_keepout $keepouts $x $y $width $height]} {
+    set y [[$register getBBox] yMin]
+  }
+  $relay setLocation $x $y
+  $relay setPlacementStatus FIRM
+  lappend relay_registers $relay
+}
+puts "relay registers: [llength $relay_registers] moved halfway to their macro registers"
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # timing-driven placement
@@ -15,7 +77,7 @@ write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 
 # repair and legalize
-foreach inst $macro_registers {
+foreach inst [concat $macro_registers $relay_registers] {
   $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
