@@ -39,10 +39,13 @@ if {$step eq "global"} {
   # second repair on the new routes
   # the nets that the first repair touched, hold delays among them, are routed anew at its end, and some take long
   # routes that break the slew limit. these are repaired once more before detailed routing, which otherwise leaves
-  # them to the ECO stage.
+  # them to the ECO stage. the slew repair also sizes back to buffers some delay cells that hold repair put on
+  # the short port paths, which left ten port registers short of hold at the fast corner, so hold is repaired
+  # again after it.
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -hold -hold_margin $hold_margin
   set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
   detailed_placement
   global_route -end_incremental
