@@ -9,6 +9,18 @@ set round $::env(ECO_ROUND)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# hold repair of the failing ends
+# the ECO pads only the ends below its margin and leaves those that meet it. a tool whose repair keeps slack in hand
+# at every end near the margin takes a switch against that from its hook.
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
+if {[info commands repair_failing_hold] eq ""} {
+  proc repair_failing_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 # parasitics and constraints
 # the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
 # they are read, and their loads hold only once the parasitics are read again.
@@ -34,16 +46,20 @@ foreach corner $corners {
     foreach path [find_timing_paths -path_delay $delay -corner $corner] {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
-    set failing 0
+    set failing {}
     foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 \
         -endpoint_path_count 1] {
       if {[get_property $path slack] < 0} {
-        incr failing
+        lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
       }
     }
-    set line [format "round %d %s %s worst %.3f failing %d" $round $corner $check $worst $failing]
+    set line [format "round %d %s %s worst %.3f failing %d" $round $corner $check $worst [llength $failing]]
     puts $rounds $line
     puts $line
+    foreach endpoint $failing {
+      puts $rounds [format "round %d %s %s endpoint %s %.3f" $round $corner $check {*}$endpoint]
+    }
+    set failing [llength $failing]
     incr failures $failing
     incr failing_kind($check) $failing
   }
@@ -118,7 +134,7 @@ if {$failures == 0 || $round > $::env(ECO_ROUNDS)} {
     repair_timing -setup
   }
   if {$failing_kind(hold) > 0} {
-    repair_timing -hold -hold_margin $routed_hold_margin
+    repair_failing_hold $routed_hold_margin
   }
 
   # new, resized and moved cells legalized around the routed ones

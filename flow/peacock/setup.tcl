@@ -6,8 +6,9 @@ set block_resets {rst_core_n rst_eth_n rst_reg_n}
 set place_density 0.4
 
 # hold repair
+# before routing every end is aimed at the margin. on extracted wires only the failing ends are mended, just past 0.
 set hold_margin 0.1
-set routed_hold_margin 0.05
+set routed_hold_margin 0.01
 
 # global routing capacity
 # capacity is cut most on met1, where the cells' pins and rails crowd the tracks, and least on met4
