@@ -7,6 +7,9 @@ PNR = laypnr -exit -no_init -threads 4
 # detailed routing, the one step that gains from more threads
 ROUTER = laypnr -exit -no_init -threads 8
 
+# the layout tool's own options of the ECO stage's hold repair
+export REPAIR_HOOK := tools/repair.tcl
+
 # simulation
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v --top
