@@ -17,7 +17,8 @@ file                                content
                                     block's setup and checks that it sets every block variable
 ``flow/lib/floorplan.tcl``          floorplan stage: the block's floorplan and power grid files, then the database
 ``flow/lib/place.tcl``              placement stage: scan swap, first placement, registers beside the macro pins,
-                                    scan stitch, timing-driven placement, repair, legalization
+                                    relay registers halfway to them, scan stitch, timing-driven placement, repair,
+                                    legalization
 ``flow/lib/scan_swap.tcl``          every flip-flop to its scan twin, with ``SCE`` on ``scan_en``
 ``flow/lib/macro_registers.tcl``    registers that drive a macro input held just outside the macro's halo
 ``flow/lib/scan_stitch.tcl``        chains by location, one run of each clock domain per chain
@@ -44,7 +45,7 @@ file                                content
 ``flow/peacock/pdn.tcl``            supply connections, taps and the power grid
 ``flow/peacock/clock.tcl``          clock tree settings, macro clock pins and gated clock buffers
 ``flow/peacock/stage_margins.tsv``  the block's stage margins, by stage, endpoint class and check
-``flow/peacock/eco.tcl``            the block's ECO stage: extraction, and repair on extracted wires (``ECO_STEP``)
+``flow/peacock/eco.tcl``            the block's ECO stage: checks and repair on extracted wires, one round a session
 ``flow/peacock/check_floorplan.py`` floorplan and scan check of the placed block (``make check-floorplan``)
 ``flow/peacock/cell_counts.py``     cells of the synthesized netlist by unit
 =================================== =================================================================================
@@ -75,16 +76,33 @@ make target      script            reads                writes
 ``views``        ``views.tcl``     ``final.odb``        ``views/``, one session for each corner
 ================ ================= ==================== ==============================================================
 
+Before the scan stitch, placement moves every register that passes a word straight from another register to a
+register beside a macro pin halfway between the two, and holds it there through the timing-driven placement. The
+placer would leave such a register at either end, and one cycle would then carry the whole way. In peacock these are
+the parser's 128 ``payload_data`` registers, whose word goes from the Ethernet edge to the jitter buffer's write
+registers in the west half (run record Parser path: the write word across the die).
+
 Placement times the slow corner alone. From the clock tree on, the stages time the slow and the fast corner together,
 and the ECO stage repairs once more on extracted wires after detailed routing, because some nets take detours
 through the channels between macros that no earlier estimate sees. It works in rounds, at most ``ECO_ROUNDS`` (3):
 each round extracts both corners with sign-off's extractor and rules (``flow/lib/extract.tcl``), checks setup and
 hold at each corner and slew, capacitance and fanout, and stops with no change when nothing fails. Otherwise it
 repairs only the kinds of check that fail, legalizes the new and resized cells with every other cell locked, routes
-the touched nets again, and logs every added, removed, resized or moved cell and every rerouted net.
+the touched nets again, and logs every added, removed, resized or moved cell and every rerouted net. Each round lists
+its failing endpoints in ``eco_rounds.txt``.
+
+Hold repair in the ECO stage mends only the endpoints whose hold slack is below ``routed_hold_margin`` (0.01 ns) and
+leaves every other endpoint as it is. Where the layout tool's repair would otherwise keep slack in hand at endpoints
+that meet the margin, its hook (``REPAIR_HOOK``, set in ``tools/tools.mk``) gives the stage a repair that does not.
+On the routed database of release 1.0, whose first round found 10 port registers short of hold at the fast corner
+(worst -0.072 ns), the stage added 6 cells, resized 4 and rerouted 19 nets, where a repair to 0.05 ns at every
+endpoint had added 1,362 cells, resized 213 and rerouted 3,242 nets (run record ECO hold).
 
 The global-route stage repairs twice: once on the first global routes, and once more on the new routes that the
-nets touched by the first repair get at its end, hold delays among them.
+nets touched by the first repair get at its end, hold delays among them. The second repair is for slew and load, and
+it is followed by hold repair to ``hold_margin``, because the slew repair sizes some delay cells on the short port
+paths back to buffers. Without it ten port registers reached detailed routing with hold missed on the stage's own
+estimate.
 
 Each stage from ``tech`` to ``final`` has a stamp in ``build/<block>/stamps/``, which holds a digest of the content
 of its inputs: the netlist or the DEF of the stage before, the library and block scripts that it sources, the
@@ -132,7 +150,7 @@ variable               meaning
 ``block_resets``       reset ports, whose synchronizer first stages end no scan chain
 ``place_density``      target density of global placement
 ``hold_margin``        hold repair margin after the clock tree and on global routes
-``routed_hold_margin`` hold repair margin on extracted wires
+``routed_hold_margin`` hold slack to which the ECO stage mends the failing endpoints on extracted wires
 ``layer_adjustments``  capacity reduction of each routing layer in global routing, by layer name
 ====================== ========================================================================================
 
@@ -148,20 +166,22 @@ and list the clock of each scan chain in ``scan_chain_clocks``. The scan ports a
 
 Make passes the block and stage to the scripts in the environment:
 
-============== ===============================================================================================
-variable       meaning
-============== ===============================================================================================
-``BLOCK_DIR``  the block's folder
-``DESIGN``     the top module
-``SDC``        the constraints
-``TECH_DIR``   the technology set-up, ``build/tech``
-``OUT_DIR``    the build folder of the block, ``build/<block>``
-``NETLIST``    the synthesized netlist that the floorplan reads
-``INPUT_DB``   the database of the stage before
-``ROUTE_STEP`` ``global`` or ``detailed``
-``ECO_STEP``   ``extract`` or ``repair``
-``FLOW_MODE``  ``func`` or ``shift``, the mode in which the constraints are read
-============== ===============================================================================================
+=============== ===============================================================================================
+variable        meaning
+=============== ===============================================================================================
+``BLOCK_DIR``   the block's folder
+``DESIGN``      the top module
+``SDC``         the constraints
+``TECH_DIR``    the technology set-up, ``build/tech``
+``OUT_DIR``     the build folder of the block, ``build/<block>``
+``NETLIST``     the synthesized netlist that the floorplan reads
+``INPUT_DB``    the database of the stage before
+``ROUTE_STEP``  ``global`` or ``detailed``
+``ECO_ROUND``   the round of the ECO stage, from 1
+``ECO_ROUNDS``  the most rounds of repair in the ECO stage (3)
+``FLOW_MODE``   ``func`` or ``shift``, the mode in which the constraints are read
+``REPAIR_HOOK`` the layout tool's hold repair for the ECO stage, from ``tools/tools.mk`` (optional)
+=============== ===============================================================================================
 
 Technology set-up
 -----------------
