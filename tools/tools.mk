@@ -10,6 +10,9 @@ ROUTER = laypnr -exit -no_init -threads 8
 # estimate settings of the layout tool, sourced by flow/lib/setup.tcl in every layout session
 export ESTIMATE_HOOK := tools/estimates.tcl
 
+# the layout tool's own options of the ECO stage's hold repair
+export REPAIR_HOOK := tools/repair.tcl
+
 # simulation
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v --top
