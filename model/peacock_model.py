@@ -192,6 +192,7 @@ def fill_payload(index):
 # jitter buffer acceptance
 SEQUENCE_MOD = 2**32
 REACQUIRE_COUNT = 4
+DATA_SLOTS = 8
 
 
 def window_distance(sequence, position):
@@ -199,9 +200,14 @@ def window_distance(sequence, position):
 
 
 def slot_of(sequence, depth):
+    """Queue entry of a sequence number."""
     if depth not in (4, 8):
         raise ValueError("QUEUE_DEPTH must divide 2^32")
     return sequence % depth
+
+
+def data_slot_of(sequence):
+    return sequence % DATA_SLOTS
 
 
 class Demapper:
@@ -213,6 +219,7 @@ class Demapper:
         self.base = None
         self.generation = 0
         self.given = [False] * depth
+        self.data_given = [False] * DATA_SLOTS
         self.out_count = 0
         self.out_last = None
         self.reacquire_pending = False
@@ -227,27 +234,33 @@ class Demapper:
             self.out_count = 0
             self.reacquire_pending = False
 
-    def receive(self, sequence):
-        """Return (verdict, slot, reacquire) for one packet with a good header."""
+    def _busy(self, sequence):
+        return self.given[slot_of(sequence, self.depth)] or self.data_given[data_slot_of(sequence)]
+
+    def _accept(self, sequence):
         slot = slot_of(sequence, self.depth)
+        self.given[slot] = True
+        self.data_given[data_slot_of(sequence)] = True
+        return "accept", slot, False
+
+    def receive(self, sequence):
+        """Return (verdict, entry, reacquire) for one packet with a good header."""
         if self.mode == "disabled":
             return "drop_slot", None, False
         if self.mode == "acquire":
-            if self.given[slot]:
+            if self._busy(sequence):
                 return "drop_slot", None, False
             if self.base is None:
                 self.base = sequence
             elif window_distance(sequence, self.base) >= self.depth:
                 return "drop_window", None, False
-            self.given[slot] = True
-            return "accept", slot, False
+            return self._accept(sequence)
         if window_distance(sequence, self.base) < self.depth:
             self.out_count = 0
             self.out_last = None
-            if self.given[slot]:
+            if self._busy(sequence):
                 return "drop_slot", None, False
-            self.given[slot] = True
-            return "accept", slot, False
+            return self._accept(sequence)
         if self.out_count and sequence == (self.out_last + 1) % SEQUENCE_MOD:
             self.out_count += 1
         else:
@@ -260,8 +273,13 @@ class Demapper:
 
     def freed(self, slot):
         if not self.given[slot]:
-            raise AssertionError("freed toggle for a slot that was not given")
+            raise AssertionError("freed toggle for an entry that was not given")
         self.given[slot] = False
+
+    def data_freed(self, slot):
+        if not self.data_given[slot]:
+            raise AssertionError("freed toggle for a data slot that was not given")
+        self.data_given[slot] = False
 
 
 class Release:
@@ -274,17 +292,27 @@ class Release:
         self.position = None
         self.index = None
         self.owned = {}
+        self.reading = None
         self.returned = []
+        self.data_returned = []
         self.counts = {"fill": 0, "late": 0, "restart": 0, "payload": 0}
 
     def _return(self, slot):
-        self.owned.pop(slot, None)
+        """Hand back an entry that is not played, with its data slot."""
+        sequence = self.owned.pop(slot)[0]
         self.returned.append(slot)
+        self.data_returned.append(data_slot_of(sequence))
+
+    def _finish_read(self):
+        if self.reading is not None:
+            self.data_returned.append(self.reading)
+            self.reading = None
 
     def filled(self, slot, sequence, index, generation):
-        """A slot's filled flag arrived with its metadata."""
+        """An entry's filled flag arrived with its metadata."""
         if slot in self.owned:
-            raise AssertionError("filled toggle for a slot the release owns")
+            raise AssertionError("filled toggle for an entry the release owns")
+        self.owned[slot] = (sequence, index)
         if generation != self.generation:
             self._return(slot)
             return "stale"
@@ -292,7 +320,6 @@ class Release:
             self.position = sequence
             self.index = index
         if window_distance(sequence, self.position) < self.depth:
-            self.owned[slot] = (sequence, index)
             return "owned"
         self._return(slot)
         self.counts["late"] += 1
@@ -317,14 +344,21 @@ class Release:
         self.index = (self.index + 1) % PAYLOADS_PER_HYPERFRAME
 
     def turn(self):
-        """Play the next payload; return (kind, sequence, index)."""
+        """Commit to the next payload; return (kind, sequence, index).
+
+        The last read of the payload before comes first and returns its data slot. A payload's
+        entry is returned at its commit, and its data slot stays until its own last read.
+        """
         if self.mode != "running":
             raise AssertionError("turn while not running")
+        self._finish_read()
         sequence = self.position
         index = self.index
         slot = slot_of(sequence, self.depth)
         if slot in self.owned and self.owned[slot][0] == sequence:
-            self._return(slot)
+            del self.owned[slot]
+            self.returned.append(slot)
+            self.reading = data_slot_of(sequence)
             kind = "payload"
         else:
             kind = "fill"
@@ -334,6 +368,7 @@ class Release:
         return kind, sequence, index
 
     def stop(self):
+        self._finish_read()
         for slot in list(self.owned):
             self._return(slot)
         self.mode = "acquire"

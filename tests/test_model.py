@@ -170,6 +170,21 @@ def test_demapper_window_and_slots():
         demapper.freed(0)
 
 
+def test_demapper_data_slot_of_payload_being_read():
+    demapper = pm.Demapper(4)
+    demapper.position_update("running", 100, 0)
+    assert demapper.receive(100) == ("accept", 0, False)
+    demapper.freed(0)
+    assert demapper.receive(100) == ("drop_slot", None, False)
+    demapper.position_update("running", 101, 0)
+    assert demapper.receive(100)[0] == "drop_window"
+    assert demapper.receive(104) == ("accept", 0, False)
+    assert demapper.data_given == [True, False, False, False, True, False, False, False]
+    demapper.data_freed(4)
+    with pytest.raises(AssertionError):
+        demapper.data_freed(4)
+
+
 def test_demapper_window_across_wrap():
     demapper = pm.Demapper(8)
     demapper.position_update("running", 2**32 - 2, 0)
@@ -209,7 +224,22 @@ def test_release_walk_with_fill_and_late():
     assert release.turn() == ("fill", 203, 11)
     assert release.filled(3, 203, 11, 0) == "late"
     assert release.returned == [1, 2, 3]
+    assert release.data_returned == [1, 2, 3]
     assert release.counts["late"] == 1 and release.counts["fill"] == 1
+
+
+def test_release_returns_entry_at_commit_and_data_after_read():
+    release = pm.Release(4)
+    release.filled(1, 201, 9, 0)
+    release.filled(2, 202, 10, 0)
+    release.start()
+    release.turn()
+    assert release.returned == [1] and release.data_returned == [] and release.reading == 1
+    assert release.filled(1, 205, 13, 0) == "owned"
+    release.turn()
+    assert release.returned == [1, 2] and release.data_returned == [1]
+    release.stop()
+    assert release.returned == [1, 2, 1] and release.data_returned == [1, 2, 5]
 
 
 def test_release_returns_stale_generation():

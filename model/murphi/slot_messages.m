@@ -1,28 +1,38 @@
 -- One link of the jitter buffer as messages: the far end and the network, the
 -- demapper (Ethernet side) and the release (core side). A tick is one payload
--- time. Writes, synchronizer delays and the time match are not modelled here,
--- and neither are the other three links, link disable or resets (see the
--- pipeline model). Sequence numbers wrap at SEQ_MOD instead of 2^32, and six
--- is used because eight ran for ten minutes.
+-- time. A sequence number takes the queue entry seq % DEPTH and the data slot
+-- seq % DATA_SLOTS, twice as many, as in the design. Writes, synchronizer
+-- delays and the time match are not modelled here, and neither are the other
+-- three links, link disable or resets (see the pipeline model). Sequence
+-- numbers wrap at SEQ_MOD instead of 2^32, a multiple of DATA_SLOTS that
+-- leaves numbers outside both the window and the late span. At this size the
+-- liveness proof would take hours, so make model runs it on a copy with one
+-- entry, two data slots, SEQ_MOD 6 and CHECK_LIVENESS set.
 
 const
   DEPTH: 2;
-  SEQ_MOD: 6;
+  DATA_SLOTS: 4;
+  SEQ_MOD: 8;
   NETWORK_SIZE: 2;
   NETWORK_DELAY: 2;
   REACQUIRE_COUNT: 2;
   LATE_SPAN: 2;
   FAR_END_RESTARTS: 1;
   RELEASE_STOPS: 1;
+  CHECK_LIVENESS: false;
 
   -- rule switches, each turned off once to see its counterexample
   RULE_REACQUIRE: true;
   RULE_LATE_RETURN: true;
   RULE_GENERATION: true;
+  RULE_DATA_SLOT_FREE: true;
+  RULE_DATA_WITH_ENTRY: true;
+  RULE_ENTRY_AT_COMMIT: true;
 
 type
   seq_t: 0..SEQ_MOD-1;
-  slot_t: 0..DEPTH-1;
+  entry_t: 0..DEPTH-1;
+  data_t: 0..DATA_SLOTS-1;
   count_t: 0..3;
   mode_t: enum { acquire, running };
 
@@ -33,9 +43,11 @@ var
   network: array [seq_t] of 0..NETWORK_SIZE;
 
   -- demapper
-  demapper_given: array [slot_t] of boolean;
-  meta_seq: array [slot_t] of seq_t;
-  meta_generation: array [slot_t] of boolean;
+  entry_given: array [entry_t] of boolean;
+  data_given: array [data_t] of boolean;
+  meta_seq: array [entry_t] of seq_t;
+  meta_generation: array [entry_t] of boolean;
+  data_seq: array [data_t] of seq_t;
   demapper_mode: mode_t;
   demapper_base_valid: boolean;
   demapper_base: seq_t;
@@ -45,9 +57,10 @@ var
   reacquire_pending: boolean;
 
   -- crossings
-  filled_flight: array [slot_t] of boolean;
-  filled_missed_turn: array [slot_t] of boolean;
-  freed_flight: array [slot_t] of boolean;
+  filled_flight: array [entry_t] of boolean;
+  filled_missed_turn: array [entry_t] of boolean;
+  freed_flight: array [entry_t] of boolean;
+  freed_with_data: array [entry_t] of boolean;
   reacquire_flight: boolean;
   reacquire_missed_turn: boolean;
   position_flight: boolean;
@@ -60,7 +73,10 @@ var
   release_position_valid: boolean;
   release_position: seq_t;
   release_generation: boolean;
-  release_owned: array [slot_t] of boolean;
+  release_owned: array [entry_t] of boolean;
+  reading: boolean;
+  reading_entry: entry_t;
+  reading_slot: data_t;
   release_update: boolean;
   release_stops: 0..RELEASE_STOPS;
   last_out_valid: boolean;
@@ -99,18 +115,50 @@ begin
   end;
 end;
 
-procedure return_slot(d: slot_t);
+procedure return_entry(e: entry_t);
 begin
-  assert !freed_flight[d] "second freed toggle for one slot";
-  release_owned[d] := false;
-  freed_flight[d] := true;
+  assert !freed_flight[e] "second freed toggle for one entry";
+  release_owned[e] := false;
+  freed_flight[e] := true;
+end;
+
+-- An entry handed back without being played takes its data slot along. Both
+-- toggles leave in the same cycle and a packet needs both free, so they travel
+-- as one message.
+procedure return_unplayed(e: entry_t);
+begin
+  if RULE_DATA_WITH_ENTRY then
+    freed_with_data[e] := true;
+  end;
+  return_entry(e);
+end;
+
+-- The last read falls about 20 cycles before the next commit, and its freed
+-- toggle crosses in three, so the demapper has the data slot back at the tick.
+procedure finish_read();
+begin
+  assert data_given[reading_slot] "freed toggle for a data slot that was not given";
+  data_given[reading_slot] := false;
+  undefine data_seq[reading_slot];
+  if !RULE_ENTRY_AT_COMMIT then
+    assert entry_given[reading_entry] & !filled_flight[reading_entry] "freed toggle for an entry that was not given";
+    entry_given[reading_entry] := false;
+    undefine meta_seq[reading_entry];
+    undefine meta_generation[reading_entry];
+  end;
+  reading := false;
+  undefine reading_entry;
+  undefine reading_slot;
 end;
 
 procedure release_stop();
 begin
-  for d: slot_t do
-    if release_owned[d] then
-      return_slot(d);
+  if reading then
+    finish_read();
+  end;
+  for e: entry_t do
+    if release_owned[e] then
+      return_unplayed(e);
     end;
   end;
   release_mode := acquire;
@@ -124,26 +172,34 @@ begin
 end;
 
 procedure accept(s: seq_t);
-var d: slot_t;
+var e: entry_t;
+var d: data_t;
 begin
-  d := s % DEPTH;
-  assert !filled_flight[d] "filled toggle while one is in flight";
-  demapper_given[d] := true;
-  meta_seq[d] := s;
-  meta_generation[d] := demapper_generation;
-  filled_flight[d] := true;
-  filled_missed_turn[d] := false;
+  e := s % DEPTH;
+  d := s % DATA_SLOTS;
+  assert !filled_flight[e] "filled toggle while one is in flight";
+  assert !(reading & reading_slot = d) "payload written into a data slot that is being read";
+  entry_given[e] := true;
+  data_given[d] := true;
+  meta_seq[e] := s;
+  meta_generation[e] := demapper_generation;
+  data_seq[d] := s;
+  filled_flight[e] := true;
+  filled_missed_turn[e] := false;
+end;
+
+function free_for(s: seq_t): boolean;
+begin
+  return !entry_given[s % DEPTH] & (!RULE_DATA_SLOT_FREE | !data_given[s % DATA_SLOTS]);
 end;
 
 procedure demapper_receive(s: seq_t);
-var d: slot_t;
 begin
-  d := s % DEPTH;
   if demapper_mode = running then
     if distance(s, demapper_base) < DEPTH then
       out_count := 0;
       undefine out_last;
-      if !demapper_given[d] then
+      if free_for(s) then
         accept(s);
       end;
     else
@@ -162,7 +218,7 @@ begin
       end;
     end;
   else
-    if !demapper_given[d] then
+    if free_for(s) then
       if !demapper_base_valid then
         demapper_base_valid := true;
         demapper_base := s;
@@ -174,17 +230,30 @@ begin
   end;
 end;
 
+-- the commit takes the header into held registers and hands the entry back,
+-- the data slot stays with the release until its last read
 procedure release_turn();
-var d: slot_t;
+var e: entry_t;
+var d: data_t;
 begin
-  d := release_position % DEPTH;
+  e := release_position % DEPTH;
+  d := release_position % DATA_SLOTS;
   if last_out_valid then
     assert release_position = (last_out + 1) % SEQ_MOD "output out of order";
   end;
-  if release_owned[d] then
-    assert meta_seq[d] = release_position "slot holds another sequence number at its turn";
+  if release_owned[e] then
+    assert meta_seq[e] = release_position "entry holds another sequence number at its turn";
+    assert data_given[d] & data_seq[d] = release_position
+      "data slot does not hold the payload of its entry";
     played_real := true;
-    return_slot(d);
+    reading := true;
+    reading_entry := e;
+    reading_slot := d;
+    if RULE_ENTRY_AT_COMMIT then
+      return_entry(e);
+    else
+      release_owned[e] := false;
+    end;
   end;
   last_out_valid := true;
   last_out := release_position;
@@ -200,14 +269,19 @@ begin
     network[s] := 0;
   end;
 
-  for d: slot_t do
-    demapper_given[d] := false;
-    undefine meta_seq[d];
-    undefine meta_generation[d];
-    filled_flight[d] := false;
-    filled_missed_turn[d] := false;
-    freed_flight[d] := false;
-    release_owned[d] := false;
+  for e: entry_t do
+    entry_given[e] := false;
+    undefine meta_seq[e];
+    undefine meta_generation[e];
+    filled_flight[e] := false;
+    filled_missed_turn[e] := false;
+    freed_flight[e] := false;
+    freed_with_data[e] := false;
+    release_owned[e] := false;
+  end;
+  for d: data_t do
+    data_given[d] := false;
+    undefine data_seq[d];
   end;
   demapper_mode := acquire;
   demapper_base_valid := false;
@@ -228,6 +302,9 @@ begin
   release_position_valid := false;
   undefine release_position;
   release_generation := false;
+  reading := false;
+  undefine reading_entry;
+  undefine reading_slot;
   release_update := false;
   release_stops := RELEASE_STOPS;
   last_out_valid := false;
@@ -238,11 +315,13 @@ end;
 -- payload time
 -- Toggles and position updates take a few cycles against 160 for a payload, so
 -- a tick waits for every update and lets a toggle miss at most one turn. A
--- phase error is measured at a turn, so that stop is part of the tick.
+-- phase error is measured at a turn, so that stop is part of the tick. The
+-- last read of a payload falls a few cycles before the commit to the next one,
+-- long after the updates of its own commit, so it is part of the tick too.
 ruleset phase_error: boolean do
   rule "tick"
     !position_flight & !release_update &
-    forall d: slot_t do !(filled_flight[d] & filled_missed_turn[d]) end &
+    forall e: entry_t do !(filled_flight[e] & filled_missed_turn[e]) end &
     !(reacquire_flight & reacquire_missed_turn) &
     (!phase_error | (release_mode = running & release_stops > 0))
   ==>
@@ -257,6 +336,9 @@ ruleset phase_error: boolean do
       end;
     end;
 
+    if reading then
+      finish_read();
+    end;
     if release_mode = running then
       release_turn();
       if phase_error then
@@ -270,9 +352,9 @@ ruleset phase_error: boolean do
       end;
     end;
 
-    for d: slot_t do
-      if filled_flight[d] then
-        filled_missed_turn[d] := true;
+    for e: entry_t do
+      if filled_flight[e] then
+        filled_missed_turn[e] := true;
       end;
     end;
     reacquire_missed_turn := reacquire_flight;
@@ -314,17 +396,23 @@ ruleset s: seq_t do
 end;
 
 -- demapper side of the crossings
-ruleset d: slot_t do
-  rule "demapper takes freed"
-    freed_flight[d]
+ruleset e: entry_t do
+  rule "demapper takes entry freed"
+    freed_flight[e]
   ==>
   begin
-    assert demapper_given[d] "freed toggle for a slot that was not given";
-    assert !filled_flight[d] "freed toggle overtakes filled toggle";
-    freed_flight[d] := false;
-    demapper_given[d] := false;
-    undefine meta_seq[d];
-    undefine meta_generation[d];
+    assert entry_given[e] "freed toggle for an entry that was not given";
+    assert !filled_flight[e] "freed toggle overtakes filled toggle";
+    if freed_with_data[e] then
+      assert data_given[meta_seq[e] % DATA_SLOTS] "freed toggle for a data slot that was not given";
+      data_given[meta_seq[e] % DATA_SLOTS] := false;
+      undefine data_seq[meta_seq[e] % DATA_SLOTS];
+    end;
+    freed_flight[e] := false;
+    freed_with_data[e] := false;
+    entry_given[e] := false;
+    undefine meta_seq[e];
+    undefine meta_generation[e];
   end;
 end;
 
@@ -359,30 +447,30 @@ begin
 end;
 
 -- release side of the crossings
-ruleset d: slot_t do
+ruleset e: entry_t do
   rule "release takes filled"
-    filled_flight[d]
+    filled_flight[e]
   ==>
   var s: seq_t;
   begin
-    filled_flight[d] := false;
-    filled_missed_turn[d] := false;
-    assert !release_owned[d] "filled toggle for a slot the release owns";
-    s := meta_seq[d];
+    filled_flight[e] := false;
+    filled_missed_turn[e] := false;
+    assert !release_owned[e] "filled toggle for an entry the release owns";
+    s := meta_seq[e];
 
-    if RULE_GENERATION & meta_generation[d] != release_generation then
-      return_slot(d);
+    if RULE_GENERATION & meta_generation[e] != release_generation then
+      return_unplayed(e);
     elsif !release_position_valid then
       release_position_valid := true;
       release_position := s;
-      release_owned[d] := true;
+      release_owned[e] := true;
       send_position();
     elsif distance(s, release_position) < DEPTH then
-      release_owned[d] := true;
+      release_owned[e] := true;
     elsif !RULE_LATE_RETURN then
-      release_owned[d] := true;
+      release_owned[e] := true;
     elsif distance(release_position, s) <= LATE_SPAN then
-      return_slot(d);
+      return_unplayed(e);
     else
       error "filled toggle outside the window and not late";
     end;
@@ -408,20 +496,33 @@ begin
 end;
 
 -- properties
-invariant "release owns only given slots"
-  forall d: slot_t do release_owned[d] -> (demapper_given[d] & !freed_flight[d]) end;
+invariant "release owns only given entries"
+  forall e: entry_t do release_owned[e] -> (entry_given[e] & !freed_flight[e]) end;
 
-invariant "a given slot is owned or on its way"
-  forall d: slot_t do demapper_given[d] ->
-    (release_owned[d] | filled_flight[d] | freed_flight[d]) end;
+invariant "a given entry is owned or on its way"
+  forall e: entry_t do entry_given[e] ->
+    (release_owned[e] | filled_flight[e] | freed_flight[e] | (reading & reading_entry = e)) end;
+
+invariant "the data slot being read is given"
+  reading -> data_given[reading_slot];
+
+invariant "a given data slot belongs to a given entry, is read or is on its way back"
+  forall d: data_t do data_given[d] ->
+    ((reading & reading_slot = d) |
+     (entry_given[d % DEPTH] & meta_seq[d % DEPTH] % DATA_SLOTS = d &
+      (!freed_flight[d % DEPTH] | freed_with_data[d % DEPTH]))) end;
 
 liveness "link plays received payloads"
-  release_mode = running & played_real;
+  !CHECK_LIVENESS | (release_mode = running & played_real);
 
 -- the runs must reach these
 cover "a received payload is played" played_real;
 cover "a reacquire toggle is sent" reacquire_flight | !RULE_REACQUIRE;
 cover "played again after a far end restart" played_real & far_restarts = 0;
-cover "a late flag is in flight" exists d: slot_t do
-  filled_flight[d] & release_mode = running & distance(release_position, meta_seq[d]) > 0 &
-  distance(release_position, meta_seq[d]) <= LATE_SPAN end;
+cover "a late flag is in flight" exists e: entry_t do
+  filled_flight[e] & release_mode = running & distance(release_position, meta_seq[e]) > 0 &
+  distance(release_position, meta_seq[e]) <= LATE_SPAN end;
+cover "a packet accepted into the entry of the payload being read"
+  reading & entry_given[reading_entry] & meta_seq[reading_entry] != data_seq[reading_slot];
+cover "an entry free while the data slot of its last payload is read" exists e: entry_t do
+  reading & reading_entry = e & !entry_given[e] end;

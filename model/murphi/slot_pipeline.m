@@ -1,15 +1,21 @@
--- One link of the jitter buffer cycle by cycle: the demapper's slot writes in
--- clk_eth, the release's reads in clk_core, the filled and freed toggles with
--- their two-flop synchronizers, the slot metadata, the shared read port and a
--- reset of either domain. The two clocks step in any order. Left out: the
--- other three links (they only take read turns), the position handshake (the
--- demapper reads the release's position directly, the message model covers
--- the handshake), the header words and the time match. A payload has four
--- words instead of 16, since the hazards sit at the first and the last word
--- and 16 words ran for more than 20 minutes.
+-- One link of the jitter buffer cycle by cycle: the demapper's writes in
+-- clk_eth, the release's reads in clk_core, the filled and freed toggles of
+-- the queue entries and the freed toggles of the data slots with their
+-- two-flop synchronizers, the entry metadata, the shared read port, the
+-- demapper's view of the release's position and a reset of either domain. The
+-- two clocks step in any order. A sequence number takes the entry seq % DEPTH
+-- and the data slot seq % DATA_SLOTS, twice as many as in the design, and
+-- each data slot sees two sequence numbers. Left out: the other three links
+-- (they only take read turns), the handshake of the position (its value
+-- reaches the demapper at some Ethernet edge before the next commit, the
+-- message model covers the handshake), link disable, the header words and the
+-- time match. A payload has four words instead of 16, since the hazards sit at
+-- the first and the last word and 16 words ran for more than 20 minutes. Two
+-- entries and four data slots had not finished after 20 minutes either.
 
 const
-  DEPTH: 2;
+  DEPTH: 1;
+  DATA_SLOTS: 2;
   SEQ_MOD: 4;
   WORDS: 4;
   READ_TURNS: 4;
@@ -24,29 +30,30 @@ const
   RULE_IDLE_WHILE_PEER_DOWN: true;
   RULE_BUSY_UNTIL_FILLED: true;
   RULE_RESET_PULSE: true;
+  RULE_DATA_SLOT_FREE: true;
 
 type
   seq_t: 0..SEQ_MOD-1;
-  slot_t: 0..DEPTH-1;
+  entry_t: 0..DEPTH-1;
+  data_t: 0..DATA_SLOTS-1;
   word_t: 0..WORDS-1;
   turn_t: 0..READ_TURNS-1;
 
   write_t: record
     valid: boolean;
-    slot: slot_t;
     word: word_t;
     seq: seq_t;
   end;
 
   read_t: record
     valid: boolean;
-    slot: slot_t;
+    slot: data_t;
     word: word_t;
     seq: seq_t;
   end;
 
 var
-  memory: array [slot_t] of array [word_t] of seq_t;
+  memory: array [data_t] of array [word_t] of seq_t;
 
   -- resets and peer views
   eth_reset: boolean;
@@ -61,23 +68,28 @@ var
   eth_edges_in_core_reset: 0..PULSE_EDGES;
 
   -- demapper, clk_eth
-  filled_toggle: array [slot_t] of boolean;
-  freed_sync_1: array [slot_t] of boolean;
-  freed_sync: array [slot_t] of boolean;
-  meta_seq: array [slot_t] of seq_t;
+  filled_toggle: array [entry_t] of boolean;
+  freed_sync_1: array [entry_t] of boolean;
+  freed_sync: array [entry_t] of boolean;
+  data_filled_toggle: array [data_t] of boolean;
+  data_freed_sync_1: array [data_t] of boolean;
+  data_freed_sync: array [data_t] of boolean;
+  meta_seq: array [entry_t] of seq_t;
+  view_valid: boolean;
+  view_position: seq_t;
   write_active: boolean;
-  write_slot: slot_t;
   write_word: word_t;
   write_seq: seq_t;
   write_register: write_t;
 
   -- release and jitter reader, clk_core
-  filled_sync_1: array [slot_t] of boolean;
-  filled_sync: array [slot_t] of boolean;
-  freed_toggle: array [slot_t] of boolean;
+  filled_sync_1: array [entry_t] of boolean;
+  filled_sync: array [entry_t] of boolean;
+  freed_toggle: array [entry_t] of boolean;
+  data_freed_toggle: array [data_t] of boolean;
   position: seq_t;
   read_active: boolean;
-  read_slot: slot_t;
+  read_slot: data_t;
   read_word: 0..WORDS;
   turn: turn_t;
   read_address: read_t;
@@ -91,22 +103,39 @@ begin
   return (a + SEQ_MOD - b) % SEQ_MOD;
 end;
 
--- a slot stays busy until its filled toggle flips, last word in the register included
-function eth_free(d: slot_t): boolean;
+function entry_free(e: entry_t): boolean;
 begin
-  return filled_toggle[d] = freed_sync[d] & !(write_active & write_slot = d) &
-    !(RULE_BUSY_UNTIL_FILLED & write_register.valid & write_register.slot = d);
+  return filled_toggle[e] = freed_sync[e];
 end;
 
-function release_owns(d: slot_t): boolean;
+function data_free(d: data_t): boolean;
 begin
-  return core_eth_up & filled_sync[d] != freed_toggle[d];
+  return data_filled_toggle[d] = data_freed_sync[d];
+end;
+
+-- an entry stays busy until its filled toggle flips, last word in the register
+-- included; its data slots share the entry, so this covers them too
+function eth_free(s: seq_t): boolean;
+begin
+  return entry_free(s % DEPTH) & (!RULE_DATA_SLOT_FREE | data_free(s % DATA_SLOTS)) &
+    !(write_active & write_seq % DEPTH = s % DEPTH) &
+    !(RULE_BUSY_UNTIL_FILLED & write_register.valid & write_register.seq % DEPTH = s % DEPTH);
+end;
+
+function release_owns(e: entry_t): boolean;
+begin
+  return core_eth_up & filled_sync[e] != freed_toggle[e];
+end;
+
+-- sequence number of the payload being read, one behind the position
+function read_seq(): seq_t;
+begin
+  return (position + SEQ_MOD - 1) % SEQ_MOD;
 end;
 
 procedure clear_write(var w: write_t);
 begin
   w.valid := false;
-  undefine w.slot;
   undefine w.word;
   undefine w.seq;
 end;
@@ -121,19 +150,26 @@ end;
 
 procedure demapper_idle();
 begin
-  for d: slot_t do
-    filled_toggle[d] := false;
+  for e: entry_t do
+    filled_toggle[e] := false;
+  end;
+  for d: data_t do
+    data_filled_toggle[d] := false;
   end;
   write_active := false;
-  undefine write_slot;
   undefine write_word;
   undefine write_seq;
+  view_valid := false;
+  undefine view_position;
 end;
 
 procedure release_idle();
 begin
-  for d: slot_t do
-    freed_toggle[d] := false;
+  for e: entry_t do
+    freed_toggle[e] := false;
+  end;
+  for d: data_t do
+    data_freed_toggle[d] := false;
   end;
   read_active := false;
   undefine read_slot;
@@ -157,14 +193,19 @@ end;
 
 startstate
 begin
-  for d: slot_t do
+  for d: data_t do
     for w: word_t do
       undefine memory[d][w];
     end;
-    freed_sync_1[d] := false;
-    freed_sync[d] := false;
-    filled_sync_1[d] := false;
-    filled_sync[d] := false;
+    data_freed_sync_1[d] := false;
+    data_freed_sync[d] := false;
+  end;
+  for e: entry_t do
+    freed_sync_1[e] := false;
+    freed_sync[e] := false;
+    filled_sync_1[e] := false;
+    filled_sync[e] := false;
+    undefine meta_seq[e];
   end;
   eth_reset := false;
   core_reset := false;
@@ -184,36 +225,37 @@ begin
 end;
 
 -- clk_eth edge
--- A packet may start in any idle cycle with any sequence number in the window.
-ruleset start: boolean; offset: 0..DEPTH-1 do
+-- A packet may start in any idle cycle with any sequence number in the window
+-- of the position that the demapper last received, which it may take at any
+-- edge.
+ruleset start: boolean; offset: 0..DEPTH-1; take_position: boolean do
   rule "eth edge"
     !eth_reset
   ==>
   var s: seq_t;
-  var d: slot_t;
   begin
     -- macro write of the registered word
     if write_register.valid then
-      assert !(read_address.valid & read_address.slot = write_register.slot)
+      assert !(read_address.valid & read_address.slot = write_register.seq % DATA_SLOTS)
         "slot written and read in one cycle";
-      memory[write_register.slot][write_register.word] := write_register.seq;
+      memory[write_register.seq % DATA_SLOTS][write_register.word] := write_register.seq;
       if RULE_FILLED_AFTER_WRITE & write_register.word = WORDS-1 then
-        filled_toggle[write_register.slot] := !filled_toggle[write_register.slot];
+        filled_toggle[write_register.seq % DEPTH] := !filled_toggle[write_register.seq % DEPTH];
+        data_filled_toggle[write_register.seq % DATA_SLOTS] := !data_filled_toggle[write_register.seq % DATA_SLOTS];
       end;
     end;
 
     -- word presented to the wrapper
     if write_active then
       write_register.valid := true;
-      write_register.slot := write_slot;
       write_register.word := write_word;
       write_register.seq := write_seq;
       if write_word = WORDS-1 then
         if !RULE_FILLED_AFTER_WRITE then
-          filled_toggle[write_slot] := !filled_toggle[write_slot];
+          filled_toggle[write_seq % DEPTH] := !filled_toggle[write_seq % DEPTH];
+          data_filled_toggle[write_seq % DATA_SLOTS] := !data_filled_toggle[write_seq % DATA_SLOTS];
         end;
         write_active := false;
-        undefine write_slot;
         undefine write_word;
         undefine write_seq;
       else
@@ -224,16 +266,19 @@ ruleset start: boolean; offset: 0..DEPTH-1 do
     end;
 
     -- accept
-    if start & !write_active & eth_core_up then
-      s := (position + offset) % SEQ_MOD;
-      d := s % DEPTH;
-      if eth_free(d) then
-        meta_seq[d] := s;
+    if start & !write_active & eth_core_up & view_valid then
+      s := (view_position + offset) % SEQ_MOD;
+      if eth_free(s) then
+        meta_seq[s % DEPTH] := s;
         write_active := true;
-        write_slot := d;
         write_word := 0;
         write_seq := s;
       end;
+    end;
+
+    if take_position & eth_core_up then
+      view_valid := true;
+      view_position := position;
     end;
 
     if RULE_IDLE_WHILE_PEER_DOWN & !eth_core_up then
@@ -241,9 +286,13 @@ ruleset start: boolean; offset: 0..DEPTH-1 do
     end;
 
     -- synchronizers
-    for d: slot_t do
-      freed_sync[d] := freed_sync_1[d];
-      freed_sync_1[d] := freed_toggle[d];
+    for e: entry_t do
+      freed_sync[e] := freed_sync_1[e];
+      freed_sync_1[e] := freed_toggle[e];
+    end;
+    for d: data_t do
+      data_freed_sync[d] := data_freed_sync_1[d];
+      data_freed_sync_1[d] := data_freed_toggle[d];
     end;
     eth_core_up := eth_core_up_1;
     eth_core_up_1 := !core_reset;
@@ -255,21 +304,21 @@ end;
 
 -- clk_core edge
 -- A turn is the NCO asking for the next payload. The jitter reader serves this
--- link in one cycle of every READ_TURNS.
+-- link in one cycle of every READ_TURNS. The position reaches the demapper
+-- within a payload time, so a turn waits until it has.
 ruleset turn_due: boolean do
   rule "core edge"
     !core_reset
   ==>
-  var head: slot_t;
+  var head: entry_t;
   begin
     -- read data used by the release
     if read_data.valid then
-      assert read_data.seq = position "release plays data of another sequence number";
+      assert read_data.seq = read_seq() "release plays data of another sequence number";
       if read_data.word = WORDS-1 then
         if RULE_FREED_AFTER_READ then
-          freed_toggle[read_slot] := !freed_toggle[read_slot];
+          data_freed_toggle[read_slot] := !data_freed_toggle[read_slot];
         end;
-        finish_payload(position);
         read_active := false;
         undefine read_slot;
         undefine read_word;
@@ -279,7 +328,7 @@ ruleset turn_due: boolean do
     -- read pipeline of the wrapper and the macro
     read_data := read_macro;
     if read_address.valid then
-      assert !(write_register.valid & write_register.slot = read_address.slot)
+      assert !(write_register.valid & write_register.seq % DATA_SLOTS = read_address.slot)
         "slot read and written in one cycle";
       read_macro := read_address;
       read_macro.seq := memory[read_address.slot][read_address.word];
@@ -296,33 +345,35 @@ ruleset turn_due: boolean do
         read_address.word := read_word;
         undefine read_address.seq;
         if read_word = WORDS-1 & !RULE_FREED_AFTER_READ then
-          freed_toggle[read_slot] := !freed_toggle[read_slot];
+          data_freed_toggle[read_slot] := !data_freed_toggle[read_slot];
         end;
         read_word := read_word + 1;
       end;
     end;
     turn := (turn + 1) % READ_TURNS;
 
-    -- late return
-    for d: slot_t do
-      if RULE_LATE_RETURN & release_owns(d) & !(read_active & read_slot = d) then
-        if distance(position, meta_seq[d]) > 0 &
-           distance(position, meta_seq[d]) <= DEPTH then
-          freed_toggle[d] := !freed_toggle[d];
+    -- late return, the entry with its data slot
+    for e: entry_t do
+      if RULE_LATE_RETURN & release_owns(e) then
+        if distance(position, meta_seq[e]) > 0 &
+           distance(position, meta_seq[e]) <= DEPTH then
+          freed_toggle[e] := !freed_toggle[e];
+          data_freed_toggle[meta_seq[e] % DATA_SLOTS] := !data_freed_toggle[meta_seq[e] % DATA_SLOTS];
         end;
       end;
     end;
 
-    -- turn: play the head payload or a fill payload
+    -- turn: commit to the head payload, which hands its entry back at once,
+    -- or play a fill payload
     head := position % DEPTH;
-    if turn_due & !read_active then
+    if turn_due & !read_active & (!view_valid | view_position = position) then
       if release_owns(head) & meta_seq[head] = position then
+        freed_toggle[head] := !freed_toggle[head];
         read_active := true;
-        read_slot := head;
+        read_slot := position % DATA_SLOTS;
         read_word := 0;
-      else
-        finish_payload(position);
       end;
+      finish_payload(position);
     end;
 
     if !core_eth_up then
@@ -330,9 +381,9 @@ ruleset turn_due: boolean do
     end;
 
     -- synchronizers
-    for d: slot_t do
-      filled_sync[d] := filled_sync_1[d];
-      filled_sync_1[d] := filled_toggle[d];
+    for e: entry_t do
+      filled_sync[e] := filled_sync_1[e];
+      filled_sync_1[e] := filled_toggle[e];
     end;
     core_eth_up := core_eth_up_1;
     core_eth_up_1 := !eth_reset;
@@ -356,9 +407,13 @@ begin
   core_edges_in_eth_reset := 0;
   demapper_idle();
   clear_write(write_register);
-  for d: slot_t do
-    freed_sync_1[d] := false;
-    freed_sync[d] := false;
+  for e: entry_t do
+    freed_sync_1[e] := false;
+    freed_sync[e] := false;
+  end;
+  for d: data_t do
+    data_freed_sync_1[d] := false;
+    data_freed_sync[d] := false;
   end;
 end;
 
@@ -377,9 +432,9 @@ begin
   core_reset := true;
   eth_edges_in_core_reset := 0;
   release_idle();
-  for d: slot_t do
-    filled_sync_1[d] := false;
-    filled_sync[d] := false;
+  for e: entry_t do
+    filled_sync_1[e] := false;
+    filled_sync[e] := false;
   end;
   position := 0;
   turn := 0;
@@ -393,31 +448,38 @@ begin
 end;
 
 -- properties
-invariant "release never owns a slot being written"
-  forall d: slot_t do
-    release_owns(d) -> !(write_active & write_slot = d) &
-      !(write_register.valid & write_register.slot = d)
+invariant "release never owns an entry being written"
+  forall e: entry_t do
+    release_owns(e) -> !(write_active & write_seq % DEPTH = e) &
+      !(write_register.valid & write_register.seq % DEPTH = e)
   end;
 
-invariant "metadata is written only into a slot the release does not own"
-  forall d: slot_t do
-    (write_active & write_slot = d) -> !release_owns(d)
+invariant "metadata is written only into an entry the release does not own"
+  forall e: entry_t do
+    (write_active & write_seq % DEPTH = e) -> !release_owns(e)
   end;
 
-invariant "an owned slot has metadata"
-  forall d: slot_t do release_owns(d) -> !isundefined(meta_seq[d]) end;
+invariant "an owned entry has metadata"
+  forall e: entry_t do release_owns(e) -> !isundefined(meta_seq[e]) end;
 
-liveness "every slot returns to the demapper"
-  forall d: slot_t do eth_free(d) end & !write_active & !read_active;
+invariant "a data slot is never written while the release reads it"
+  read_active -> !(write_active & write_seq % DATA_SLOTS = read_slot) &
+    !(write_register.valid & write_register.seq % DATA_SLOTS = read_slot);
+
+liveness "every entry and data slot returns to the demapper"
+  forall e: entry_t do entry_free(e) end & forall d: data_t do data_free(d) end &
+  !write_active & !read_active;
 
 -- the runs must reach these
 cover "a payload is played from the buffer"
   read_data.valid & read_data.word = WORDS-1;
 cover "a write and a read in flight together"
   write_register.valid & read_address.valid;
-cover "a late slot is returned"
-  exists d: slot_t do release_owns(d) & !(read_active & read_slot = d) &
-    distance(position, meta_seq[d]) > 0 & distance(position, meta_seq[d]) <= DEPTH end;
+cover "a late entry is returned"
+  exists e: entry_t do release_owns(e) &
+    distance(position, meta_seq[e]) > 0 & distance(position, meta_seq[e]) <= DEPTH end;
+cover "an entry free under the old window while its data slot is read"
+  read_active & view_valid & view_position = read_seq() & entry_free(read_seq() % DEPTH);
 cover "a slot owned after a reset of each domain"
   eth_resets_left = 0 & core_resets_left = 0 & !eth_reset & !core_reset &
-  exists d: slot_t do release_owns(d) end;
+  exists e: entry_t do release_owns(e) end;
