@@ -29,7 +29,9 @@ module demapper
   output logic [LINKS-1:0] position_busy,
 
   input  logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_freed_toggle,
+  input  logic [LINKS-1:0][JITTER_SLOTS-1:0] data_freed_toggle,
   output logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_filled_toggle,
+  output logic [LINKS-1:0][JITTER_SLOTS-1:0] data_filled_toggle,
   output slot_meta_t [LINKS-1:0][JITTER_SLOTS-1:0] slot_meta,
   output logic [LINKS-1:0] reacquire_toggle,
 
@@ -46,7 +48,8 @@ module demapper
   // parser
   logic [31:0] window_start;
   logic [1:0] header_link;
-  logic [2:0] header_slot;
+  logic [2:0] header_entry;
+  logic [2:0] header_data_slot;
   slot_meta_t header_meta;
   logic [31:0] sequence_offset;
   logic header_valid;
@@ -73,7 +76,8 @@ module demapper
     .subtype(subtype),
     .window_start(window_start),
     .header_link(header_link),
-    .header_slot(header_slot),
+    .header_entry(header_entry),
+    .header_data_slot(header_data_slot),
     .header_meta(header_meta),
     .sequence_offset(sequence_offset),
     .header_valid(header_valid),
@@ -96,12 +100,14 @@ module demapper
   logic [LINKS-1:0][1:0] link_mode;
   logic [LINKS-1:0][31:0] link_window_start;
   logic [LINKS-1:0] link_base_valid;
-  logic [LINKS-1:0][JITTER_SLOTS-1:0] link_slot_free;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] link_entry_free;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] link_data_free;
   logic [31:0] sequence_next;
   slot_meta_t load_meta;
   logic accept_generation;
   logic [1:0] written_link;
-  logic [2:0] written_slot;
+  logic [2:0] written_entry;
+  logic [2:0] written_data_slot;
 
   assign sequence_next = header_meta.sequence_number + 32'd1;
 
@@ -125,22 +131,26 @@ module demapper
       .position_data(position_data[link]),
       .position_busy(position_busy[link]),
       .slot_freed_toggle(slot_freed_toggle[link]),
+      .data_freed_toggle(data_freed_toggle[link]),
       .slot_filled_toggle(slot_filled_toggle[link]),
+      .data_filled_toggle(data_filled_toggle[link]),
       .slot_meta(slot_meta[link]),
-      .header_slot(header_slot),
+      .header_entry(header_entry),
       .header_meta(load_meta),
       .sequence_next(sequence_next),
       .load(link_load[link]),
       .fill(link_fill[link]),
       .written(link_written[link]),
-      .written_slot(written_slot),
+      .written_entry(written_entry),
+      .written_data_slot(written_data_slot),
       .window_miss(link_window_miss[link]),
       .window_hit(link_window_hit[link]),
       .mode(link_mode[link]),
       .generation(link_generation[link]),
       .window_start(link_window_start[link]),
       .base_valid(link_base_valid[link]),
-      .slot_free(link_slot_free[link]),
+      .entry_free(link_entry_free[link]),
+      .data_free(link_data_free[link]),
       .reacquire_toggle(reacquire_toggle[link])
     );
   end
@@ -157,9 +167,9 @@ module demapper
   logic decide_window;
 
   assign current_mode = link_mode[header_link];
-  // the slot whose last word is still on its way into the macro stays busy
-  assign written_busy = written && written_link == header_link && written_slot == header_slot;
-  assign current_free = link_slot_free[header_link][header_slot] && !written_busy;
+  // the entry and data slot whose last word is still on its way into the macro stay busy
+  assign written_busy = written && written_link == header_link && (written_entry == header_entry || written_data_slot == header_data_slot);
+  assign current_free = link_entry_free[header_link][header_entry] && link_data_free[header_link][header_data_slot] && !written_busy;
   assign in_window = sequence_offset < 32'(DEPTH);
 
   always_comb begin
@@ -202,7 +212,7 @@ module demapper
 
   // jitter buffer write, registered inside the buffer
   assign write_enable = payload_valid && packet_accept;
-  assign write_row = {header_link, header_slot, payload_word};
+  assign write_row = {header_link, header_data_slot, payload_word};
   assign write_data = payload_data;
 
   // end of packet
@@ -210,20 +220,23 @@ module demapper
 
   assign complete = packet_end && packet_good;
 
-  // the filled toggle waits one cycle for the macro to write the last word from the wrapper register
+  // the filled toggles wait one cycle for the macro to write the last word from the wrapper register
   always_ff @(posedge clk_eth or negedge eth_rst_n) begin
     if (!eth_rst_n) begin
       written <= 1'b0;
       written_link <= '0;
-      written_slot <= '0;
+      written_entry <= '0;
+      written_data_slot <= '0;
     end else if (!eth_core_up) begin
       written <= 1'b0;
       written_link <= '0;
-      written_slot <= '0;
+      written_entry <= '0;
+      written_data_slot <= '0;
     end else begin
       written <= complete && packet_accept;
       written_link <= header_link;
-      written_slot <= header_slot;
+      written_entry <= header_entry;
+      written_data_slot <= header_data_slot;
     end
   end
 

@@ -16,16 +16,19 @@ module demapper_link
   output logic position_busy,
 
   input  logic [JITTER_SLOTS-1:0] slot_freed_toggle,
+  input  logic [JITTER_SLOTS-1:0] data_freed_toggle,
   output logic [JITTER_SLOTS-1:0] slot_filled_toggle,
+  output logic [JITTER_SLOTS-1:0] data_filled_toggle,
   output slot_meta_t [JITTER_SLOTS-1:0] slot_meta,
 
-  input  logic [2:0] header_slot,
+  input  logic [2:0] header_entry,
   input  slot_meta_t header_meta,
   input  logic [31:0] sequence_next,
   input  logic load,
   input  logic fill,
   input  logic written,
-  input  logic [2:0] written_slot,
+  input  logic [2:0] written_entry,
+  input  logic [2:0] written_data_slot,
   input  logic window_miss,
   input  logic window_hit,
 
@@ -33,7 +36,8 @@ module demapper_link
   output logic generation,
   output logic [31:0] window_start,
   output logic base_valid,
-  output logic [JITTER_SLOTS-1:0] slot_free,
+  output logic [JITTER_SLOTS-1:0] entry_free,
+  output logic [JITTER_SLOTS-1:0] data_free,
   output logic reacquire_toggle
 );
 
@@ -130,7 +134,7 @@ module demapper_link
     end
   end
 
-  // slot ownership
+  // queue entries, each returned when the release commits to its payload
   logic [DEPTH-1:0] freed_sync;
 
   cdc_sync #(
@@ -142,43 +146,67 @@ module demapper_link
     .q(freed_sync)
   );
 
-  for (genvar slot = 0; slot < JITTER_SLOTS; slot++) begin : g_slot
-    if (slot < DEPTH) begin : g_used
+  for (genvar entry = 0; entry < JITTER_SLOTS; entry++) begin : g_slot
+    if (entry < DEPTH) begin : g_used
       logic meta_clk;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          slot_filled_toggle[slot] <= 1'b0;
+          slot_filled_toggle[entry] <= 1'b0;
         end else if (!core_up) begin
-          slot_filled_toggle[slot] <= 1'b0;
-        end else if (written && written_slot == 3'(slot)) begin
-          slot_filled_toggle[slot] <= !slot_filled_toggle[slot];
+          slot_filled_toggle[entry] <= 1'b0;
+        end else if (written && written_entry == 3'(entry)) begin
+          slot_filled_toggle[entry] <= !slot_filled_toggle[entry];
         end
       end
 
-      assign slot_free[slot] = slot_filled_toggle[slot] == freed_sync[slot];
+      assign entry_free[entry] = slot_filled_toggle[entry] == freed_sync[entry];
 
       // metadata loads once per payload, so its bank runs on a gated clock
       clock_gate u_meta_gate (
         .clk(clk),
-        .enable(load && header_slot == 3'(slot)),
+        .enable(load && header_entry == 3'(entry)),
         .scan_en(scan_en),
         .gated_clk(meta_clk)
       );
 
       slot_meta_t meta_bank;
 
-      // no reset, because the release keeps a slot for two cycles after an Ethernet reset and reads its metadata
+      // no reset, because the release keeps an entry for two cycles after an Ethernet reset and reads its metadata
       always_ff @(posedge meta_clk) begin
         meta_bank <= header_meta;
       end
 
-      assign slot_meta[slot] = meta_bank;
+      assign slot_meta[entry] = meta_bank;
     end else begin : g_unused
-      assign slot_filled_toggle[slot] = 1'b0;
-      assign slot_free[slot] = 1'b0;
-      assign slot_meta[slot] = '0;
+      assign slot_filled_toggle[entry] = 1'b0;
+      assign entry_free[entry] = 1'b0;
+      assign slot_meta[entry] = '0;
     end
   end
+
+  // data slots, each filled with its entry and returned after the last read of its payload
+  logic [JITTER_SLOTS-1:0] data_freed_sync;
+
+  cdc_sync #(
+    .WIDTH(JITTER_SLOTS)
+  ) u_data_freed_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(data_freed_toggle),
+    .q(data_freed_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_filled_toggle <= '0;
+    end else if (!core_up) begin
+      data_filled_toggle <= '0;
+    end else if (written) begin
+      data_filled_toggle[written_data_slot] <= !data_filled_toggle[written_data_slot];
+    end
+  end
+
+  assign data_free = ~(data_filled_toggle ^ data_freed_sync);
 
 endmodule

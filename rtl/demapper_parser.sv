@@ -18,7 +18,8 @@ module demapper_parser
   input  logic [31:0] window_start,
 
   output logic [1:0] header_link,
-  output logic [2:0] header_slot,
+  output logic [2:0] header_entry,
+  output logic [2:0] header_data_slot,
   output slot_meta_t header_meta,
   output logic [31:0] sequence_offset,
   output logic header_valid,
@@ -36,8 +37,8 @@ module demapper_parser
   localparam int LAST_WORD = PACKET_WORDS - 1;
   localparam int HEADER_WORDS = PACKET_WORDS - PAYLOAD_WORDS;
 
-  // slot of a sequence number, sequence % DEPTH
-  function automatic logic [2:0] slot_of(input logic [31:0] sequence_number);
+  // queue entry of a sequence number, sequence % DEPTH
+  function automatic logic [2:0] entry_of(input logic [31:0] sequence_number);
     int weight;
     logic [9:0] sum;
     if ((DEPTH & (DEPTH - 1)) == 0) begin
@@ -158,7 +159,8 @@ module demapper_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_link <= '0;
-      header_slot <= '0;
+      header_entry <= '0;
+      header_data_slot <= '0;
       header_meta <= '0;
       sequence_offset <= '0;
     end else if (word_take) begin
@@ -166,7 +168,8 @@ module demapper_parser
         header_link <= field_flow[1:0];
       end
       if (word_index == 5'd1) begin
-        header_slot <= slot_of(field_sequence);
+        header_entry <= entry_of(field_sequence);
+        header_data_slot <= field_sequence[2:0];
         header_meta.sequence_number <= field_sequence;
         header_meta.presentation_time <= field_time;
         header_meta.payload_index <= field_index[4:0];

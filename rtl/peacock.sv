@@ -271,8 +271,10 @@ module peacock
   logic [63:0] link_offset [LINKS];
 
   logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_filled_toggle;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] data_filled_toggle;
   slot_meta_t [LINKS-1:0][JITTER_SLOTS-1:0] slot_meta;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_freed_toggle;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] data_freed_toggle;
   logic [LINKS-1:0] reacquire_toggle;
   logic [LINKS-1:0] position_send;
   logic [LINKS-1:0][34:0] position_data;
@@ -335,8 +337,10 @@ module peacock
       .time_valid(time_valid),
       .core_eth_up(core_eth_up),
       .slot_filled_toggle(slot_filled_toggle[link]),
+      .data_filled_toggle(data_filled_toggle[link]),
       .slot_meta(slot_meta[link]),
       .slot_freed_toggle(slot_freed_toggle[link]),
+      .data_freed_toggle(data_freed_toggle[link]),
       .reacquire_toggle(reacquire_toggle[link]),
       .position_send(position_send[link]),
       .position_mode(position_mode),
@@ -439,7 +443,9 @@ module peacock
     .position_data(position_data),
     .position_busy(position_busy),
     .slot_freed_toggle(slot_freed_toggle),
+    .data_freed_toggle(data_freed_toggle),
     .slot_filled_toggle(slot_filled_toggle),
+    .data_filled_toggle(data_filled_toggle),
     .slot_meta(slot_meta),
     .reacquire_toggle(reacquire_toggle),
     .rx_packet(rx_packet),

@@ -10,8 +10,10 @@ module release_link
 
   input  logic core_eth_up,
   input  logic [JITTER_SLOTS-1:0] slot_filled_toggle,
+  input  logic [JITTER_SLOTS-1:0] data_filled_toggle,
   input  slot_meta_t [JITTER_SLOTS-1:0] slot_meta,
   output logic [JITTER_SLOTS-1:0] slot_freed_toggle,
+  output logic [JITTER_SLOTS-1:0] data_freed_toggle,
   input  logic reacquire_toggle,
 
   output logic position_send,
@@ -52,7 +54,7 @@ module release_link
   localparam logic [1:0] MODE_DISABLED = 2'd0;
   localparam logic [1:0] MODE_ACQUIRE = 2'd1;
   localparam logic [1:0] MODE_RUNNING = 2'd2;
-  localparam logic [2:0] LAST_SLOT = 3'(QUEUE_DEPTH - 1);
+  localparam logic [2:0] LAST_ENTRY = 3'(QUEUE_DEPTH - 1);
 
   // time kept in the measurement target, wider steps alias after 2^44 ns (4.9 hours)
   localparam int TARGET_BITS = 44;
@@ -64,7 +66,7 @@ module release_link
 
   state_t state;
 
-  // slot flags from the demapper
+  // entry flags from the demapper
   logic [JITTER_SLOTS-1:0] filled;
   logic reacquire_sync;
   logic reacquire_seen;
@@ -78,6 +80,18 @@ module release_link
     .rst_n(rst_n),
     .d(slot_filled_toggle),
     .q(filled)
+  );
+
+  // data slot flags serve only the return of every slot while the link is held
+  logic [JITTER_SLOTS-1:0] data_filled;
+
+  cdc_sync #(
+    .WIDTH(JITTER_SLOTS)
+  ) u_data_filled_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(data_filled_toggle),
+    .q(data_filled)
   );
 
   cdc_sync u_reacquire_sync (
@@ -130,9 +144,10 @@ module release_link
   logic head_present;
   logic [63:0] head_time;
   logic [4:0] head_index;
+  logic [2:0] head_data_slot;
   logic position_change;
 
-  assign head_slot_next = head_slot == LAST_SLOT ? 3'd0 : head_slot + 3'd1;
+  assign head_slot_next = head_slot == LAST_ENTRY ? 3'd0 : head_slot + 3'd1;
   assign head_owned = owned[head_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,9 +172,11 @@ module release_link
     if (!rst_n) begin
       head_time <= '0;
       head_index <= '0;
+      head_data_slot <= '0;
     end else if (meta_phase) begin
       head_time <= meta_time;
       head_index <= meta_index;
+      head_data_slot <= meta_sequence[2:0];
     end
   end
 
@@ -201,7 +218,7 @@ module release_link
     end
   end
 
-  // slot sweep, one slot every other cycle: take a position, or return what lies outside the window or the generation
+  // entry sweep, one entry every other cycle: take a position, or return what lies outside the window or the generation
   logic [31:0] sweep_sequence;
   logic [31:0] sweep_distance;
   logic sweep_candidate;
@@ -216,7 +233,7 @@ module release_link
   assign sweep_sequence = meta_sequence;
   assign sweep_distance = sweep_sequence - position;
   assign sweep_outside = position_valid && sweep_distance >= 32'(QUEUE_DEPTH);
-  assign sweep_candidate = !meta_phase && owned[sweep_slot] && !(fetch_reading && fetch_slot == sweep_slot) && state != DRAIN;
+  assign sweep_candidate = !meta_phase && owned[sweep_slot] && !(fetch_reading && fetch_slot == sweep_sequence[2:0]) && state != DRAIN;
   assign sweep_take = sweep_candidate && meta_current && state == SEARCH && (!position_valid || (head_check && !head_present));
   assign sweep_return = sweep_candidate && !sweep_take && (!meta_current || sweep_outside);
   assign sweep_late = sweep_return && meta_current && sweep_distance[31];
@@ -234,7 +251,7 @@ module release_link
     end else if (!run) begin
       sweep_slot <= '0;
     end else if (!meta_phase) begin
-      sweep_slot <= sweep_slot == LAST_SLOT ? 3'd0 : sweep_slot + 3'd1;
+      sweep_slot <= sweep_slot == LAST_ENTRY ? 3'd0 : sweep_slot + 3'd1;
     end
   end
 
@@ -428,13 +445,13 @@ module release_link
         fetch_active <= 1'b0;
       end else if (state == SEARCH && !fetch_active && !current_valid && !read_in_flight && head_check && head_present) begin
         fetch_active <= 1'b1;
-        fetch_slot <= head_slot;
+        fetch_slot <= head_data_slot;
         fetch_word <= '0;
         fetch_fill <= 1'b0;
         fetch_index_zero <= head_index == 5'd0;
       end else if (commit) begin
         fetch_active <= 1'b1;
-        fetch_slot <= head_slot;
+        fetch_slot <= head_data_slot;
         fetch_word <= '0;
         fetch_fill <= !head_present;
         fetch_index_zero <= head_present ? head_index == 5'd0 : payload_index == 5'd31;
@@ -460,37 +477,60 @@ module release_link
     end
   end
 
-  // slot returns: all of them while the link is held
-  logic [JITTER_SLOTS-1:0] return_mask;
+  // returns: an entry comes back at its commit or with its data slot, a data slot after its last read
+  logic [JITTER_SLOTS-1:0] owned_data;
+  logic [JITTER_SLOTS-1:0] entry_return;
+  logic [JITTER_SLOTS-1:0] data_return;
 
   always_comb begin
-    return_mask = '0;
-    if (sweep_return) begin
-      return_mask[sweep_slot] = 1'b1;
-    end
-    if (discard) begin
-      return_mask[head_slot] = 1'b1;
-    end
-    if (held_return) begin
-      return_mask[fetch_slot] = 1'b1;
-    end
-    // a stop hands back every slot, because they belong to the old generation
-    if (state == DRAIN && !read_in_flight) begin
-      return_mask = return_mask | owned;
+    owned_data = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (owned[entry]) begin
+        owned_data[slot_meta[entry].sequence_number[2:0]] = 1'b1;
+      end
     end
   end
 
+  always_comb begin
+    entry_return = '0;
+    data_return = '0;
+    if (sweep_return) begin
+      entry_return[sweep_slot] = 1'b1;
+      data_return[sweep_sequence[2:0]] = 1'b1;
+    end
+    if (discard) begin
+      entry_return[head_slot] = 1'b1;
+      data_return[head_data_slot] = 1'b1;
+    end
+    if (start || (commit && head_present)) begin
+      entry_return[head_slot] = 1'b1;
+    end
+    if (held_return) begin
+      data_return[fetch_slot] = 1'b1;
+    end
+    // a stop hands back everything, because it belongs to the old generation
+    if (state == DRAIN && !read_in_flight) begin
+      entry_return = entry_return | owned;
+      data_return = data_return | owned_data;
+    end
+  end
+
+  // while the link is held every flag is copied back, because the clock may have stopped through an Ethernet reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_freed_toggle <= '0;
+      data_freed_toggle <= '0;
     end else if (!core_eth_up) begin
       slot_freed_toggle <= '0;
+      data_freed_toggle <= '0;
     end else if (!run) begin
       if (!read_taken && !read_in_flight) begin
         slot_freed_toggle <= filled;
+        data_freed_toggle <= data_filled;
       end
     end else begin
-      slot_freed_toggle <= slot_freed_toggle ^ return_mask;
+      slot_freed_toggle <= slot_freed_toggle ^ entry_return;
+      data_freed_toggle <= data_freed_toggle ^ data_return;
     end
   end
 

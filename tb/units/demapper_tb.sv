@@ -37,7 +37,9 @@ module demapper_tb
   logic [LINKS-1:0][34:0] position_data = '0;
   logic [LINKS-1:0] position_busy;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_freed_toggle = '0;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] data_freed_toggle = '0;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] slot_filled_toggle;
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] data_filled_toggle;
   slot_meta_t [LINKS-1:0][JITTER_SLOTS-1:0] slot_meta;
   logic [LINKS-1:0] reacquire_toggle;
   logic rx_packet;
@@ -71,7 +73,9 @@ module demapper_tb
     .position_data(position_data),
     .position_busy(position_busy),
     .slot_freed_toggle(slot_freed_toggle),
+    .data_freed_toggle(data_freed_toggle),
     .slot_filled_toggle(slot_filled_toggle),
+    .data_filled_toggle(data_filled_toggle),
     .slot_meta(slot_meta),
     .reacquire_toggle(reacquire_toggle),
     .rx_packet(rx_packet),
@@ -122,6 +126,9 @@ module demapper_tb
   int filled_early = 0;
   int filled_changes = 0;
 
+  // data slots handed to the release, from the filled toggle of their entry until the stand-in returns them
+  logic [LINKS-1:0][JITTER_SLOTS-1:0] data_held = '0;
+
   initial begin
     for (int link = 0; link < LINKS; link++) begin
       for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
@@ -131,14 +138,17 @@ module demapper_tb
   end
 
   always @(posedge clk_eth) begin
+    int slot;
     eth_cycle++;
     for (int link = 0; link < LINKS; link++) begin
-      for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
-        if (eth_core_up && slot_filled_toggle[link][slot] != filled_seen[link][slot]) begin
+      for (int entry = 0; entry < JITTER_SLOTS; entry++) begin
+        if (eth_core_up && slot_filled_toggle[link][entry] != filled_seen[link][entry]) begin
+          slot = int'(slot_meta[link][entry].sequence_number[2:0]);
           filled_changes++;
+          data_held[link][slot] = 1'b1;
           if (eth_cycle - last_word_cycle[link][slot] < 2) begin
             filled_early++;
-            $error("FAIL filled toggle of link %0d slot %0d %0d cycles after its last word", link, slot, eth_cycle - last_word_cycle[link][slot]);
+            $error("FAIL filled toggle of link %0d entry %0d %0d cycles after its last word", link, entry, eth_cycle - last_word_cycle[link][slot]);
           end
         end
       end
@@ -161,7 +171,7 @@ module demapper_tb
       writes++;
       buffer[write_row] = write_data;
       if (row_check && write_row[JITTER_ROW_BITS-1:4] != expected_row_base[JITTER_ROW_BITS-1:4]) writes_outside++;
-      if (slot_filled_toggle[write_row[8:7]][write_row[6:4]] != slot_freed_toggle[write_row[8:7]][write_row[6:4]]) writes_owned++;
+      if (data_held[write_row[8:7]][write_row[6:4]]) writes_owned++;
     end
   end
 
@@ -178,9 +188,25 @@ module demapper_tb
     repeat (12) @(posedge clk_core);
   endtask
 
-  task automatic free_slot(input int link, input int slot);
+  // the release hands an entry back at its commit and its data slot after the last read, or both at once
+  task automatic free_entry(input int link, input logic [31:0] sequence_number);
     @(posedge clk_core);
-    slot_freed_toggle[link][slot] <= !slot_freed_toggle[link][slot];
+    slot_freed_toggle[link][entry_of(sequence_number)] <= !slot_freed_toggle[link][entry_of(sequence_number)];
+    repeat (6) @(posedge clk_eth);
+  endtask
+
+  task automatic free_data(input int link, input logic [31:0] sequence_number);
+    @(posedge clk_core);
+    data_freed_toggle[link][data_slot_of(sequence_number)] <= !data_freed_toggle[link][data_slot_of(sequence_number)];
+    data_held[link][data_slot_of(sequence_number)] = 1'b0;
+    repeat (6) @(posedge clk_eth);
+  endtask
+
+  task automatic free_payload(input int link, input logic [31:0] sequence_number);
+    @(posedge clk_core);
+    slot_freed_toggle[link][entry_of(sequence_number)] <= !slot_freed_toggle[link][entry_of(sequence_number)];
+    data_freed_toggle[link][data_slot_of(sequence_number)] <= !data_freed_toggle[link][data_slot_of(sequence_number)];
+    data_held[link][data_slot_of(sequence_number)] = 1'b0;
     repeat (6) @(posedge clk_eth);
   endtask
 
@@ -254,8 +280,12 @@ module demapper_tb
     end
   endtask
 
-  function automatic int slot_of(input logic [31:0] sequence_number);
+  function automatic int entry_of(input logic [31:0] sequence_number);
     return int'(sequence_number % 32'(DEPTH));
+  endfunction
+
+  function automatic int data_slot_of(input logic [31:0] sequence_number);
+    return int'(sequence_number % 32'(JITTER_SLOTS));
   endfunction
 
   // send one well-formed packet and check its outcome: 0 accepted, 1 window, 2 slot
@@ -264,6 +294,7 @@ module demapper_tb
   task automatic expect_packet(input int link, input logic [31:0] sequence_number, input outcome_t outcome, input string what,
                                input int gap_percent = 0);
     shape_t shape;
+    int entry;
     int slot;
     int writes_before;
     int payload_before;
@@ -271,15 +302,18 @@ module demapper_tb
     int slot_before;
     int header_before;
     logic filled_before;
+    logic [JITTER_SLOTS-1:0] data_before;
     shape = good_shape(link);
     shape.gap_percent = gap_percent;
-    slot = slot_of(sequence_number);
+    entry = entry_of(sequence_number);
+    slot = data_slot_of(sequence_number);
     writes_before = writes;
     payload_before = count_payload[link];
     window_before = count_window[link];
     slot_before = count_slot[link];
     header_before = count_header;
-    filled_before = slot_filled_toggle[link][slot];
+    filled_before = slot_filled_toggle[link][entry];
+    data_before = data_filled_toggle[link];
     expected_row_base = JITTER_ROW_BITS'({2'(link), 3'(slot), 4'd0});
     send_packet(shape, sequence_number);
     check(count_payload[link] - payload_before == (outcome == ACCEPT ? 1 : 0), {what, ": payload count"});
@@ -288,18 +322,20 @@ module demapper_tb
     check(count_header == header_before, {what, ": header count"});
     if (outcome == ACCEPT) begin
       check(writes - writes_before == PAYLOAD_WORDS, {what, ": sixteen writes"});
-      check(slot_filled_toggle[link][slot] != filled_before, {what, ": filled toggled"});
-      check(slot_meta[link][slot].sequence_number == sequence_number, {what, ": sequence in metadata"});
-      check(slot_meta[link][slot].presentation_time == time_of(sequence_number), {what, ": time in metadata"});
-      check(slot_meta[link][slot].payload_index == 5'd7 && slot_meta[link][slot].resync && !slot_meta[link][slot].fill,
+      check(slot_filled_toggle[link][entry] != filled_before, {what, ": filled toggled"});
+      check((data_filled_toggle[link] ^ data_before) == JITTER_SLOTS'(1) << slot, {what, ": data slot filled toggled"});
+      check(slot_meta[link][entry].sequence_number == sequence_number, {what, ": sequence in metadata"});
+      check(slot_meta[link][entry].presentation_time == time_of(sequence_number), {what, ": time in metadata"});
+      check(slot_meta[link][entry].payload_index == 5'd7 && slot_meta[link][entry].resync && !slot_meta[link][entry].fill,
             {what, ": index and flags in metadata"});
-      check(slot_meta[link][slot].generation == generation[link], {what, ": generation in metadata"});
+      check(slot_meta[link][entry].generation == generation[link], {what, ": generation in metadata"});
       for (int word = 0; word < PAYLOAD_WORDS; word++) begin
         check(buffer[{2'(link), 3'(slot), 4'(word)}] == payload_word(sequence_number, word), {what, ": payload data"});
       end
     end else begin
       check(writes == writes_before, {what, ": no write"});
-      check(slot_filled_toggle[link][slot] == filled_before, {what, ": filled unchanged"});
+      check(slot_filled_toggle[link][entry] == filled_before, {what, ": filled unchanged"});
+      check(data_filled_toggle[link] == data_before, {what, ": data slots unchanged"});
     end
   endtask
 
@@ -313,7 +349,7 @@ module demapper_tb
     packet_before = count_packet;
     filled_before = slot_filled_toggle;
     payload_total = count_payload[0] + count_payload[1] + count_payload[2] + count_payload[3];
-    expected_row_base = JITTER_ROW_BITS'({shape.flow[1:0], 3'(slot_of(sequence_number)), 4'd0});
+    expected_row_base = JITTER_ROW_BITS'({shape.flow[1:0], 3'(data_slot_of(sequence_number)), 4'd0});
     send_packet(shape, sequence_number);
     check(count_header - header_before == 1, {what, ": header drop counted"});
     check(count_packet - packet_before == packets, {what, ": packet count"});
@@ -327,6 +363,8 @@ module demapper_tb
     core_eth_up <= 1'b0;
     core_rst_n <= 1'b0;
     slot_freed_toggle <= '0;
+    data_freed_toggle <= '0;
+    data_held = '0;
     repeat (8) @(posedge clk_eth);
   endtask
 
@@ -377,21 +415,21 @@ module demapper_tb
     expect_packet(0, 32'd99, WINDOW, "behind base");
 
     // metadata held while the slot is owned
-    held_meta = slot_meta[0][slot_of(32'd100)];
+    held_meta = slot_meta[0][entry_of(32'd100)];
     expect_packet(0, 32'd100, SLOT, "duplicate of owned slot");
-    check(slot_meta[0][slot_of(32'd100)] == held_meta, "metadata held while owned");
+    check(slot_meta[0][entry_of(32'd100)] == held_meta, "metadata held while owned");
 
     // running window follows the release position
     send_position(0, MODE_RUNNING, 32'd100);
     expect_packet(0, 32'(100 + DEPTH), WINDOW, "running, one past the window");
-    free_slot(0, slot_of(32'd100));
+    free_payload(0, 32'd100);
     send_position(0, MODE_RUNNING, 32'd101);
     expect_packet(0, 32'(100 + DEPTH), ACCEPT, "running, freed slot reused");
     expect_packet(0, 32'd102, ACCEPT, "running, inside window", 40);
 
     // a payload returned late frees its slot for the next turn
-    free_slot(0, slot_of(32'd101));
-    free_slot(0, slot_of(32'd102));
+    free_payload(0, 32'd101);
+    free_payload(0, 32'd102);
     send_position(0, MODE_RUNNING, 32'd103);
     expect_packet(0, 32'(102 + DEPTH), ACCEPT, "slot returned late, reused");
 
@@ -437,10 +475,10 @@ module demapper_tb
     row_check = 1'b1;
     check(count_header - header_before == 1, "cut packet counted as a header drop");
     check(count_packet - packet_before == 1, "cut packet not counted as received");
-    check(slot_filled_toggle[1][slot_of(32'd40)] != filled_snapshot[1][slot_of(32'd40)], "slot still free after malformed packets");
-    check(slot_filled_toggle[1][slot_of(32'd43)] == filled_snapshot[1][slot_of(32'd43)], "cut packet not handed over");
+    check(slot_filled_toggle[1][entry_of(32'd40)] != filled_snapshot[1][entry_of(32'd40)], "slot still free after malformed packets");
+    check(slot_filled_toggle[1][entry_of(32'd43)] == filled_snapshot[1][entry_of(32'd43)], "cut packet not handed over");
     for (int word = 0; word < PAYLOAD_WORDS; word++) begin
-      check(buffer[{2'd1, 3'(slot_of(32'd40)), 4'(word)}] == payload_word(32'd40, word), "packet after a cut: data");
+      check(buffer[{2'd1, 3'(data_slot_of(32'd40)), 4'(word)}] == payload_word(32'd40, word), "packet after a cut: data");
     end
     expect_packet(1, 32'd41, ACCEPT, "second packet after a cut");
     expect_packet(1, 32'd43, ACCEPT, "cut sequence number sent again");
@@ -456,11 +494,11 @@ module demapper_tb
     repeat (6) @(posedge clk_eth);
     row_check = 1'b1;
     check(count_packet - packet_before == 3, "back to back: three packets");
-    check(slot_filled_toggle[3][slot_of(32'd7)] != filled_snapshot[3][slot_of(32'd7)], "back to back: link 3 first");
-    check(slot_filled_toggle[3][slot_of(32'd8)] != filled_snapshot[3][slot_of(32'd8)], "back to back: link 3 second");
+    check(slot_filled_toggle[3][entry_of(32'd7)] != filled_snapshot[3][entry_of(32'd7)], "back to back: link 3 first");
+    check(slot_filled_toggle[3][entry_of(32'd8)] != filled_snapshot[3][entry_of(32'd8)], "back to back: link 3 second");
     check(slot_filled_toggle[0] == filled_snapshot[0], "back to back: link 0 outside window");
     for (int word = 0; word < PAYLOAD_WORDS; word++) begin
-      check(buffer[{2'd3, 3'(slot_of(32'd8)), 4'(word)}] == payload_word(32'd8, word), "back to back: data");
+      check(buffer[{2'd3, 3'(data_slot_of(32'd8)), 4'(word)}] == payload_word(32'd8, word), "back to back: data");
     end
 
     // an acquiring release that reports a position moves the window
@@ -509,7 +547,7 @@ module demapper_tb
 
     // new generation: the base comes from the first packet, a swapped second packet falls behind it
     for (int number = 28; number < 31; number++) begin
-      free_slot(2, slot_of(32'(number)));
+      free_payload(2, 32'(number));
     end
     generation[2] = !generation[2];
     send_position(2, MODE_ACQUIRE, 32'd0);
@@ -525,10 +563,10 @@ module demapper_tb
     check(reacquire_toggle[2] == reacquire_before, "acquiring: no reacquire");
 
     // a packet keeps the generation of its acceptance when the release stops during its write
-    free_slot(2, slot_of(32'd511));
-    free_slot(2, slot_of(32'd512));
+    free_payload(2, 32'd511);
+    free_payload(2, 32'd512);
     filled_snapshot = slot_filled_toggle;
-    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(slot_of(32'd513)), 4'd0});
+    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(data_slot_of(32'd513)), 4'd0});
     fork
       send_packet(good_shape(2), 32'd513);
       begin
@@ -537,47 +575,68 @@ module demapper_tb
         send_position(2, MODE_ACQUIRE, 32'd0);
       end
     join
-    check(slot_filled_toggle[2][slot_of(32'd513)] != filled_snapshot[2][slot_of(32'd513)], "stop during a write: packet handed over");
-    check(slot_meta[2][slot_of(32'd513)].generation != generation[2], "stop during a write: old generation in metadata");
+    check(slot_filled_toggle[2][entry_of(32'd513)] != filled_snapshot[2][entry_of(32'd513)], "stop during a write: packet handed over");
+    check(slot_meta[2][entry_of(32'd513)].generation != generation[2], "stop during a write: old generation in metadata");
     expect_packet(2, 32'd900, ACCEPT, "new generation takes a new base");
-    check(slot_meta[2][slot_of(32'd900)].generation == generation[2], "new generation in metadata");
+    check(slot_meta[2][entry_of(32'd900)].generation == generation[2], "new generation in metadata");
 
     // back-to-back duplicates: the second finds the slot busy
-    free_slot(2, slot_of(32'd513));
+    free_payload(2, 32'd513);
     packet_before = writes;
     header_before = count_payload[2];
     reacquire_before = count_slot[2];
     filled_snapshot = slot_filled_toggle;
-    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(slot_of(32'd901)), 4'd0});
+    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(data_slot_of(32'd901)), 4'd0});
     send_packet(good_shape(2), 32'd901, 1'b1);
     send_packet(good_shape(2), 32'd901);
     check(writes - packet_before == PAYLOAD_WORDS, "back-to-back duplicate: one payload written");
     check(count_payload[2] - header_before == 1 && count_slot[2] - reacquire_before == 1, "back-to-back duplicate: one accepted, one dropped");
-    check(slot_filled_toggle[2][slot_of(32'd901)] != filled_snapshot[2][slot_of(32'd901)], "back-to-back duplicate: one hand-over");
+    check(slot_filled_toggle[2][entry_of(32'd901)] != filled_snapshot[2][entry_of(32'd901)], "back-to-back duplicate: one hand-over");
 
     // a slot returned while the next packet for it is already arriving
     send_position(2, MODE_RUNNING, 32'd901);
-    free_slot(2, slot_of(32'd900));
+    free_payload(2, 32'd900);
     expect_packet(2, 32'd904, ACCEPT, "running again after the new base");
     send_position(2, MODE_RUNNING, 32'd902);
     filled_snapshot = slot_filled_toggle;
-    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(slot_of(32'd905)), 4'd0});
+    expected_row_base = JITTER_ROW_BITS'({2'd2, 3'(data_slot_of(32'd905)), 4'd0});
     fork
       send_packet(good_shape(2), 32'd905, 1'b1);
       begin
         @(posedge clk_core);
-        slot_freed_toggle[2][slot_of(32'd901)] <= !slot_freed_toggle[2][slot_of(32'd901)];
+        slot_freed_toggle[2][entry_of(32'd901)] <= !slot_freed_toggle[2][entry_of(32'd901)];
+        data_freed_toggle[2][data_slot_of(32'd901)] <= !data_freed_toggle[2][data_slot_of(32'd901)];
+        data_held[2][data_slot_of(32'd901)] = 1'b0;
       end
     join
     repeat (6) @(posedge clk_eth);
-    check(slot_filled_toggle[2][slot_of(32'd905)] != filled_snapshot[2][slot_of(32'd905)], "slot returned with no gap: accepted");
+    check(slot_filled_toggle[2][entry_of(32'd905)] != filled_snapshot[2][entry_of(32'd905)], "slot returned with no gap: accepted");
     for (int word = 0; word < PAYLOAD_WORDS; word++) begin
-      check(buffer[{2'd2, 3'(slot_of(32'd905)), 4'(word)}] == payload_word(32'd905, word), "slot returned with no gap: data");
+      check(buffer[{2'd2, 3'(data_slot_of(32'd905)), 4'(word)}] == payload_word(32'd905, word), "slot returned with no gap: data");
     end
+
+    // the entry comes back at the commit and the data slot after the last read; a duplicate that arrives between the
+    // entry's return and the position that moves the window finds its data slot still being read
+    send_position(2, MODE_RUNNING, 32'd904);
+    free_entry(2, 32'd904);
+    expect_packet(2, 32'd904, SLOT, "duplicate under the old window, data slot being read");
+    expect_packet(2, 32'd908, WINDOW, "entry free, one past the old window");
+    send_position(2, MODE_RUNNING, 32'd905);
+    expect_packet(2, 32'd904, WINDOW, "duplicate after the window moved");
+    expect_packet(2, 32'd908, ACCEPT, "entry reused while its last payload is read");
+    expect_packet(2, 32'd908, SLOT, "duplicate of the payload that reused the entry");
+    for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+      check(buffer[{2'd2, 3'(data_slot_of(32'd904)), 4'(word)}] == payload_word(32'd904, word), "data slot being read untouched");
+    end
+    free_data(2, 32'd904);
+    free_payload(2, 32'd905);
+    send_position(2, MODE_RUNNING, 32'd906);
+    expect_packet(2, 32'd909, ACCEPT, "entry and data slot both returned");
+    expect_packet(2, 32'd906, ACCEPT, "inside the window after the returns");
 
     // core reset returns the crossing to idle
     core_down();
-    check(slot_filled_toggle == '0, "core down: toggles clear");
+    check(slot_filled_toggle == '0 && data_filled_toggle == '0, "core down: toggles clear");
     check(reacquire_toggle == '0, "core down: reacquire clear");
     expect_packet(0, 32'd110, SLOT, "core down: nothing accepted");
     core_up();
@@ -586,7 +645,7 @@ module demapper_tb
     expect_packet(0, 32'd110, ACCEPT, "core up: acquire");
 
     // core reset in mid-packet stops the writes
-    expected_row_base = JITTER_ROW_BITS'({2'd0, 3'(slot_of(32'd111)), 4'd0});
+    expected_row_base = JITTER_ROW_BITS'({2'd0, 3'(data_slot_of(32'd111)), 4'd0});
     fork
       send_packet(good_shape(0), 32'd111);
       begin
@@ -594,7 +653,7 @@ module demapper_tb
         core_down();
       end
     join
-    check(slot_filled_toggle == '0, "core down mid-packet: nothing handed over");
+    check(slot_filled_toggle == '0 && data_filled_toggle == '0, "core down mid-packet: nothing handed over");
     core_up();
 
     check(writes_outside == 0, "every write inside the slot chosen");

@@ -4,7 +4,7 @@ module release_link_tb;
   import peacock_pkg::*;
 
   localparam real PAYLOAD_NS = 2083.3333333;
-  localparam int LEAD_PAYLOADS = QUEUE_DEPTH - 1;
+  localparam int LEAD_PAYLOADS = QUEUE_DEPTH + 1;
   localparam int HISTORY = 64;
 
   logic clk = 1'b0;
@@ -51,6 +51,8 @@ module release_link_tb;
   logic [JITTER_SLOTS-1:0] slot_filled_toggle = '0;
   slot_meta_t [JITTER_SLOTS-1:0] slot_meta = '0;
   logic [JITTER_SLOTS-1:0] slot_freed_toggle;
+  logic [JITTER_SLOTS-1:0] data_filled_toggle = '0;
+  logic [JITTER_SLOTS-1:0] data_freed_toggle;
   logic reacquire_toggle = 1'b0;
   logic position_send;
   logic [1:0] position_mode;
@@ -88,8 +90,10 @@ module release_link_tb;
     .time_valid(time_valid),
     .core_eth_up(1'b1),
     .slot_filled_toggle(slot_filled_toggle),
+    .data_filled_toggle(data_filled_toggle),
     .slot_meta(slot_meta),
     .slot_freed_toggle(slot_freed_toggle),
+    .data_freed_toggle(data_freed_toggle),
     .reacquire_toggle(reacquire_toggle),
     .position_send(position_send),
     .position_mode(position_mode),
@@ -172,18 +176,28 @@ module release_link_tb;
     position_busy <= rst_n && (position_send || busy_count > 1);
   end
 
-  // far end writer, one payload at a time into slot number % depth
+  // far end writer, one payload at a time into entry number % depth and data slot number % 8
   longint unsigned next_sequence;
   longint unsigned late_sequence = '1;
   longint unsigned held_back = '1;
   int producing = 0;
   int delivered = 0;
 
-  // label -1 takes the generation that the demapper knows at acceptance
-  task automatic deliver(input longint unsigned number, input int label = -1);
-    int slot = int'(number % QUEUE_DEPTH);
+  longint unsigned data_number [JITTER_SLOTS];
+  int data_deliveries = 0;
+  int entry_waits = 0;
+
+  // label -1 takes the generation that the demapper knows at acceptance, and a late payload was accepted before its turn
+  task automatic deliver(input longint unsigned number, input int label = -1, input bit late = 1'b0);
+    int entry = int'(number % QUEUE_DEPTH);
+    int slot = int'(number % JITTER_SLOTS);
     logic generation;
-    while (slot_filled_toggle[slot] != slot_freed_toggle[slot]) begin
+    if (slot_filled_toggle[entry] != slot_freed_toggle[entry]) begin
+      entry_waits++;
+    end
+    // the demapper's window while the release runs, and its entry and data slot
+    while ((!late && last_mode == 2'd2 && 32'(number) - last_position >= 32'(QUEUE_DEPTH))
+           || slot_filled_toggle[entry] != slot_freed_toggle[entry] || data_filled_toggle[slot] != data_freed_toggle[slot]) begin
       @(posedge clk);
     end
     generation = label < 0 ? last_generation : label[0];
@@ -198,12 +212,14 @@ module release_link_tb;
       @(posedge clk);
     end
     write_enable <= 1'b0;
-    slot_meta[slot].sequence_number <= 32'(number);
-    slot_meta[slot].presentation_time <= presentation(number);
-    slot_meta[slot].payload_index <= 5'(number % 32);
-    slot_meta[slot].generation <= generation;
+    slot_meta[entry].sequence_number <= 32'(number);
+    slot_meta[entry].presentation_time <= presentation(number);
+    slot_meta[entry].payload_index <= 5'(number % 32);
+    slot_meta[entry].generation <= generation;
+    data_number[slot] = number;
     repeat (3) @(posedge clk);
-    slot_filled_toggle[slot] <= ~slot_filled_toggle[slot];
+    slot_filled_toggle[entry] <= ~slot_filled_toggle[entry];
+    data_filled_toggle[slot] <= ~data_filled_toggle[slot];
     delivered++;
     @(posedge clk);
   endtask
@@ -211,11 +227,12 @@ module release_link_tb;
   initial begin
     @(posedge rst_n);
     forever begin
-      // a held-back payload is written just after its turn, ahead of the next one into its slot
+      // a held-back payload keeps its entry and is written just after its turn, ahead of the next one into its entry
       if (late_sequence != '1 && position > 32'(late_sequence)) begin
-        deliver(late_sequence);
+        deliver(late_sequence, -1, 1'b1);
         late_sequence = '1;
-      end else if (producing != 0 && presentation(next_sequence) < now_ns() + longint'(LEAD_PAYLOADS * PAYLOAD_NS)) begin
+      end else if (producing != 0 && presentation(next_sequence) < now_ns() + longint'(LEAD_PAYLOADS * PAYLOAD_NS)
+                   && !(late_sequence != '1 && next_sequence >= late_sequence + QUEUE_DEPTH)) begin
         if (next_sequence == held_back) begin
           late_sequence = next_sequence;
         end else begin
@@ -252,11 +269,15 @@ module release_link_tb;
   int averaged = 0;
   longint signed residual_expected;
 
-  // slot returns against the reads of link 0: the macro reads a row two edges after the reader presents it
+  // data slot returns against the reads of link 0: the macro reads a row two edges after the reader presents it
   int last_read_cycle [JITTER_SLOTS];
   logic [JITTER_SLOTS-1:0] freed_seen = '0;
+  logic [JITTER_SLOTS-1:0] entry_seen = '0;
   int freed_changes = 0;
   int freed_early = 0;
+  int unowned_reads = 0;
+  int entry_return_cycle [longint unsigned];
+  int entries_ahead = 0;
   int first_pair_cycle = -1;
   int restart_offset = -1;
   bit step_at_start = 1'b0;
@@ -269,20 +290,35 @@ module release_link_tb;
     end
   end
 
+  // an entry goes back at its commit, and its data slot only after the last read, most of a payload later
   always @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (rst_n && slot_freed_toggle[entry] !== entry_seen[entry]) begin
+        entry_return_cycle[longint'(slot_meta[entry].sequence_number)] = cycle;
+      end
+    end
+    entry_seen = slot_freed_toggle;
     for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
-      if (rst_n && slot_freed_toggle[slot] !== freed_seen[slot]) begin
+      if (rst_n && data_freed_toggle[slot] !== freed_seen[slot]) begin
         freed_changes++;
         if (cycle - last_read_cycle[slot] < 3) begin
           freed_early++;
-          $error("slot %0d returned %0d cycles after its last read was presented", slot, cycle - last_read_cycle[slot]);
+          $error("data slot %0d returned %0d cycles after its last read was presented", slot, cycle - last_read_cycle[slot]);
           errors++;
+        end
+        if (entry_return_cycle.exists(data_number[slot]) && cycle - entry_return_cycle[data_number[slot]] >= 64) begin
+          entries_ahead++;
         end
       end
     end
-    freed_seen = slot_freed_toggle;
+    freed_seen = data_freed_toggle;
     if (buffer_read_enable && buffer_read_row[8:7] == 2'd0) begin
       last_read_cycle[buffer_read_row[6:4]] = cycle;
+      if (data_filled_toggle[buffer_read_row[6:4]] == data_freed_toggle[buffer_read_row[6:4]]) begin
+        unowned_reads++;
+        $error("data slot %0d read while the release does not own it", buffer_read_row[6:4]);
+        errors++;
+      end
     end
   end
 
@@ -491,9 +527,9 @@ module release_link_tb;
     deliver(stale_number, !last_generation);
     repeat (20) @(posedge clk);
     stale_watch = 1'b0;
-    if (slot_freed_toggle !== slot_filled_toggle || lates_seen != lates_before || stale_sent) begin
-      $error("old generation payload %0d: slots %b/%b, lates %0d, taken %0b", stale_number, slot_freed_toggle, slot_filled_toggle,
-             lates_seen - lates_before, stale_sent);
+    if (slot_freed_toggle !== slot_filled_toggle || data_freed_toggle !== data_filled_toggle || lates_seen != lates_before || stale_sent) begin
+      $error("old generation payload %0d: entries %b/%b, data slots %b/%b, lates %0d, taken %0b", stale_number, slot_freed_toggle,
+             slot_filled_toggle, data_freed_toggle, data_filled_toggle, lates_seen - lates_before, stale_sent);
       errors++;
     end
     repeat (60) @(posedge clk);
@@ -509,7 +545,7 @@ module release_link_tb;
     reacquire_toggle <= 1'b0;
     repeat (20) @(posedge clk);
     if (slot_freed_toggle !== freed_before || restarts_seen != 3) begin
-      $error("reacquire while acquiring: slots returned %b, restarts %0d", slot_freed_toggle ^ freed_before, restarts_seen);
+      $error("reacquire while acquiring: entries returned %b, restarts %0d", slot_freed_toggle ^ freed_before, restarts_seen);
       errors++;
     end
     wait (starts == 4);
@@ -541,8 +577,10 @@ module release_link_tb;
     repeat (50) @(posedge clk);
     run <= 1'b0;
     repeat (20) @(posedge clk);
-    if (slot_freed_toggle !== slot_filled_toggle || last_mode !== 2'd0 || tx_strobe !== 1'b0 || running !== 1'b0) begin
-      $error("disable: slots %b/%b mode %0d", slot_freed_toggle, slot_filled_toggle, last_mode);
+    if (slot_freed_toggle !== slot_filled_toggle || data_freed_toggle !== data_filled_toggle || last_mode !== 2'd0 || tx_strobe !== 1'b0
+        || running !== 1'b0) begin
+      $error("disable: entries %b/%b, data slots %b/%b, mode %0d", slot_freed_toggle, slot_filled_toggle, data_freed_toggle,
+             data_filled_toggle, last_mode);
       errors++;
     end
 
@@ -585,15 +623,39 @@ module release_link_tb;
     repeat (50) @(posedge clk);
     run <= 1'b0;
     repeat (20) @(posedge clk);
-    if (slot_freed_toggle !== slot_filled_toggle || running !== 1'b0) begin
-      $error("second disable: slots %b/%b", slot_freed_toggle, slot_filled_toggle);
+    if (slot_freed_toggle !== slot_filled_toggle || data_freed_toggle !== data_filled_toggle || running !== 1'b0) begin
+      $error("second disable: entries %b/%b, data slots %b/%b", slot_freed_toggle, slot_filled_toggle, data_freed_toggle,
+             data_filled_toggle);
       errors++;
     end
 
-    if (freed_changes < 100) begin
-      $error("only %0d slot returns seen", freed_changes);
+    // an Ethernet reset while the link is held and its clock stopped clears the demapper's toggles unseen, and the
+    // release must copy them back at the next enable rather than return what it still counts as its own
+    producing = 1;
+    run <= 1'b1;
+    wait (running);
+    wait (played >= played_before + 16);
+    producing = 0;
+    run <= 1'b0;
+    repeat (20) @(posedge clk);
+    slot_filled_toggle <= '0;
+    data_filled_toggle <= '0;
+    repeat (20) @(posedge clk);
+    if (slot_freed_toggle !== '0 || data_freed_toggle !== '0) begin
+      $error("toggles cleared while held: entries %b, data slots %b", slot_freed_toggle, data_freed_toggle);
       errors++;
     end
+    $display("held through an unseen Ethernet reset: entries %b, data slots %b", slot_freed_toggle, data_freed_toggle);
+
+    if (freed_changes < 100) begin
+      $error("only %0d data slot returns seen", freed_changes);
+      errors++;
+    end
+    if (entries_ahead < 100 || entry_waits < 100) begin
+      $error("%0d entries returned a payload ahead of their data slot, %0d deliveries waited for an entry", entries_ahead, entry_waits);
+      errors++;
+    end
+    $display("%0d entries returned a payload ahead of their data slot, %0d deliveries waited for an entry", entries_ahead, entry_waits);
 
     if (errors == 0) begin
       $display("release_link_tb PASS, %0d payloads, %0d starts", played, starts);
