@@ -141,7 +141,8 @@ offset name                domain access reset       fields
 0x24   ``RESTARTS``        core   RO     0           counter of stops of a running release
 0x28   ``RX_PAYLOADS``     eth    RO     0           counter of packets accepted into the jitter buffer
 0x2C   ``DROP_WINDOW``     eth    RO     0           counter of packets outside the acceptance window
-0x30   ``DROP_SLOT``       eth    RO     0           counter of packets for a busy slot or a disabled link
+0x30   ``DROP_SLOT``       eth    RO     0           counter of packets for a busy entry or data slot, or a
+                                                     disabled link
 ====== =================== ====== ====== =========== ===================================================
 
 The presentation offset is a 64-bit unsigned count of nanoseconds. A write to ``OFFSET_LO`` only loads a staging register of the link. A write to ``OFFSET_HI`` loads the offset with the written high half and the staged low half in one core cycle. Both addresses read the committed offset, and the staging register can't be read. The staging register is cleared by the core reset.
@@ -181,11 +182,14 @@ order rule                                                              outcome
       on word 17, or ``eth_rx_error`` on any word
 2     link n (the flow ID) disabled, or its core domain in reset        dropped, ``DROP_SLOT`` of link n
 3     window set and (sequence - position) mod 2^32 >= ``QUEUE_DEPTH``  dropped, ``DROP_WINDOW`` of link n
-4     slot (sequence mod ``QUEUE_DEPTH``) not free                      dropped, ``DROP_SLOT`` of link n
+4     entry (sequence mod ``QUEUE_DEPTH``) or data slot (sequence mod   dropped, ``DROP_SLOT`` of link n
+      8) not free
 5     otherwise                                                         accepted, ``RX_PAYLOADS`` of link n
 ===== ================================================================= ====================================
 
-The MAC addresses of a received packet are not checked. The position is the sequence number that the link's release will play next. The window is set while the link runs. While the link acquires, the window is set by the first packet accepted, and the window check of rule 3 uses that packet's sequence number until the release reports its own position. A duplicate of a packet that is still held fails rule 4, and a duplicate of a packet already played fails rule 3.
+The MAC addresses of a received packet are not checked. The position is the sequence number that the link's release will commit to next, one past the payload being played. The window is set while the link runs. While the link acquires, the window is set by the first packet accepted, and the window check of rule 3 uses that packet's sequence number until the release reports its own position. A packet's queue entry holds its header until the release commits to it, and its data slot holds the payload until the release has read it. A duplicate of a packet that is still held fails rule 4, a duplicate of the packet being played fails rule 3, or rule 4 for its data slot in the few cycles before the window moves, and a duplicate of a packet already played fails rule 3.
+
+The delay variation that the jitter buffer absorbs, for packets whose words arrive in consecutive cycles, is derived in the Peacock-RoE specification, section Memories and slot rules.
 
 While a link runs, four consecutive packets of that link that fail rule 3, with sequence numbers that each follow the one before by 1, make its release stop and acquire again. That stop is counted in ``RESTARTS``.
 
@@ -259,9 +263,9 @@ access to a domain in reset        The access completes with ``reg_rdata`` 0 and
                                    the target enters reset during the access, the access completes the same
                                    way, though a write that already reached the target may have been
                                    executed before the reset cleared it.
-reads and writes racing in the     A slot is owned by the writing or the reading side, never both. A slot
-slot flags                         that is returned is seen free only after its flag has crossed, so a
-                                   packet that arrives meanwhile for that slot is dropped (``DROP_SLOT``).
-                                   A packet finished after its turn has passed is returned at once and
-                                   counted in ``LATE_PAYLOADS``.
+reads and writes racing in the     An entry or data slot is owned by the writing or the reading side, never
+entry and data slot flags          both. One that is returned is seen free only after its flag has
+                                   crossed, so a packet that arrives meanwhile for it is dropped
+                                   (``DROP_SLOT``). A packet finished after its turn has passed is returned
+                                   at once and counted in ``LATE_PAYLOADS``.
 ================================== ===========================================================================

@@ -1,17 +1,22 @@
 Model checking
 ==============
 
-The ownership of jitter buffer slots between the demapper (``clk_eth``) and
-each release (``clk_core``) is checked with two Murphi models in
-``model/murphi``. ``make model`` generates each verifier with rumur, compiles
+The ownership of jitter buffer queue entries and data slots between the
+demapper (``clk_eth``) and each release (``clk_core``) is checked with two
+Murphi models in ``model/murphi``. ``make model`` generates each verifier with rumur, compiles
 it with ``gcc -O2 -mcx16`` and runs it with four threads, and fails on any
 error trace. The target is not part of CI. ``make model-breaks`` turns off one
 rule at a time and fails unless every such run gives an error trace, which
 shows that each check can fail.
 
-Both models hold one link at the smallest size at which requests collide: two
-slots, so that a packet, its successor and a late packet compete for one slot.
-Idle fields (an empty channel, the metadata of a free slot, an unused pipeline
+Both models hold one link with two data slots for each queue entry, as the
+design has. The message model has two entries and four data slots, the
+smallest size at which a packet, its successor and a late packet compete for
+one entry and the window still reorders. The pipeline model has one entry and
+two data slots, where a packet and its successor compete for the entry and a
+duplicate of the payload being read competes for its data slot. Sequence
+number s takes entry s mod ``DEPTH`` and data slot s mod ``DATA_SLOTS``. Idle
+fields (an empty channel, the metadata of a free entry, an unused pipeline
 register) are undefined, so that they do not multiply the states.
 
 Message model
@@ -21,29 +26,39 @@ Message model
 release as messages. A tick is one payload time, in which the far end sends
 the next sequence number and a running release plays one payload. The network
 loses, duplicates and reorders packets and holds each for up to two ticks, so
-packets also arrive late. The far end may restart its sequence numbers once at
-any value, and the release may stop once on a phase error.
+packets also arrive late. A running release commits to one payload per tick
+and reads it to its last word before the next tick. The far end may restart
+its sequence numbers once at any value, and the release may stop once on a
+phase error.
 
 The model contains:
 
 * the demapper's acceptance rule, its window of ``QUEUE_DEPTH`` sequence
-  numbers from the release's position, the slot ``seq % QUEUE_DEPTH`` and the
-  slot-free check;
+  numbers from the release's position, and the checks that both the entry and
+  the data slot are free;
 * acquisition, in which the first valid packet sets the demapper's base and
   the first flag of the release's generation sets its position, which the
   release then reports in an acquire update;
-* the release's walk in sequence order with a fill payload for an empty slot,
-  and the return of a late slot as soon as its flag arrives;
+* the release's walk in sequence order with a fill payload for an empty entry,
+  the return of an entry at its commit and of its data slot after the last
+  read, and the return of a late or old entry with its data slot as soon as
+  its flag arrives;
 * reacquisition after ``REACQUIRE_COUNT`` consecutive, mutually sequential
   packets outside the window;
-* the filled, freed and reacquire toggles and the position handshake as
-  messages, each with a latency below one payload time.
+* the entry filled and freed toggles, the reacquire toggle and the position
+  handshake as messages, each with a latency below one payload time. An entry
+  returned without being played and its data slot travel as one message,
+  because both toggles leave in the same cycle and a packet needs both. The
+  data slot of a played payload is back at the demapper by the next tick,
+  because the last read falls about 20 cycles before the next commit.
 
-A message that a state does not expect is an error: a freed toggle for a slot
-that was not given, a filled toggle for a slot that the release owns, or a
-flag outside the window that is not late. The model leaves out the slot writes
-and reads, the synchronizer cycles, the time match, resets, link disable and
-the other three links. Sequence numbers wrap at 6 instead of 2^32.
+A message that a state does not expect is an error: a freed toggle for an
+entry or data slot that was not given, a filled toggle for an entry that the
+release owns, or a flag outside the window that is not late. The model leaves
+out the word writes and reads, the synchronizer cycles, the time match,
+resets, link disable and the other three links. Sequence numbers wrap at 8
+instead of 2^32, the smallest multiple of the four data slots that leaves
+numbers outside both the window and the late span.
 
 Pipeline model
 --------------
@@ -53,38 +68,46 @@ The demapper presents one word per cycle to the jitter buffer wrapper, which
 registers it and writes the macro at the next edge. The release asks for its
 words in its read turn (one cycle in four), and the word is registered at the
 macro, read at the next edge and registered again, as the wrapper does. The
-filled and freed toggles pass two-flop synchronizers, the metadata of a slot is
-written at acceptance, and each domain may be reset once, with the peer view
-falling and rising through two flops of the far clock and the reset lasting
-three edges of that clock (``PULSE_EDGES``). The shared read turn is the
-only stall, because ``eth_rx_ready`` is never low outside reset and the
-release has no other wait on this path.
+entry filled and freed toggles and the data slot freed toggles pass two-flop
+synchronizers, and the metadata of an entry is written at acceptance. The
+release returns an entry when it commits to its payload and the data slot
+after the last read. Each domain may be reset once, with the peer view falling
+and rising through two flops of the far clock and the reset lasting three
+edges of that clock (``PULSE_EDGES``). The shared read turn is the only stall,
+because ``eth_rx_ready`` is never low outside reset and the release has no
+other wait on this path.
 
-The model leaves out the position handshake (the demapper reads the position
-directly), the header words, the time match and the other three links. A
-payload has four words instead of 16. The hazards sit at the first and the last
-word, and the run with 16 words had not finished after 20 minutes.
+The demapper keeps its own copy of the release's position, which it may take
+at any Ethernet edge, and a commit waits until the copy has caught up, so the
+window lags the release by up to one payload as the handshake lets it. The
+model leaves out the handshake itself, the header words, the time match, link
+disable and the other three links. A payload has four words instead of 16. The
+hazards sit at the first and the last word, and the run with 16 words had not
+finished after 20 minutes.
 
 Properties
 ----------
 
 Both models check the same four properties.
 
-* Ownership: a slot is never written while the release owns it or reads it,
-  and never read in the cycle in which the demapper writes it.
-* Data: the release plays exactly the payload of the sequence number it plays,
-  or a fill payload.
+* Ownership: an entry is never written while the release owns it, a data
+  slot is never written while the release may read it, and neither is read
+  in the cycle in which the demapper writes it. A given data slot belongs to a
+  given entry, is being read or is on its way back.
+* Data: the release plays exactly the payload of the sequence number it
+  commits to, from the data slot filled for it, or a fill payload.
 * Order: the sequence numbers on the output increase by one per payload
-  between two starts.
+  between two starts, so no payload is played twice between them.
 * Deadlock: from every reachable state the link can again play a received
-  payload (message model) and every slot can return to the demapper (pipeline
-  model). Both are checked as liveness properties.
+  payload (message model) and every entry and data slot can return to the
+  demapper (pipeline model). Both are checked as liveness properties.
 
 Cover properties make sure that the checks are not vacuous. A run fails unless
-it plays a received payload, returns a late slot, and (message model) sends a
-reacquire toggle and plays again after a far-end restart, or (pipeline model)
-has a write and a read in flight together and owns a slot after a reset of
-each domain.
+it plays a received payload, returns a late entry, and (message model) sends a
+reacquire toggle, plays again after a far-end restart and accepts a packet
+into the entry of the payload being read, or (pipeline model) has a write and
+a read in flight together, has an entry free under the old window while its
+data slot is read and owns an entry after a reset of each domain.
 
 Results
 -------
@@ -99,37 +122,45 @@ Results
      - run time
      - result
    * - messages
-     - 2 slots, sequence modulo 6, 2 packets in the network
-     - 11,770,152
-     - 70,787,244
-     - 168 s
+     - 2 entries, 4 data slots, sequence modulo 8, 2 packets in the network,
+       liveness left out
+     - 102,537,888
+     - 632,504,368
+     - 699 s
      - no error
-   * - messages
-     - as above, sequence modulo 8
-     - 35,253,248
-     - 216,692,512
-     - 586 s
-     - no error, too slow for ``make model``
-   * - pipeline
-     - 2 slots, 4 words, sequence modulo 4
-     - 3,694,583
-     - 22,115,445
-     - 63 s
+   * - messages, liveness copy
+     - 1 entry, 2 data slots, sequence modulo 6, 2 packets in the network
+     - 3,167,568
+     - 16,431,300
+     - 40 s
      - no error
    * - pipeline
-     - 2 slots, 16 words
-     - not finished
+     - 1 entry, 2 data slots, 4 words, sequence modulo 4
+     - 2,421,940
+     - 14,302,093
+     - 19 s
+     - no error
+   * - pipeline
+     - 2 entries, 4 data slots, 4 words, sequence modulo 4
+     - about 58 million
      -
      - over 20 min
-     - stopped
+     - stopped in the liveness proof (two threads), with 52 million states
+       still to prove
 
-Run times are wall time with four threads, liveness and cover properties
-included. ``make model`` takes about 250 s in all, with the pipeline model
-run again after the peer views were changed to two-flop synchronizers. The row for sequence
-modulo 8 was run before the message model took the acquire updates of the
-RTL and was not run again. After that change, and again after the change to
-the peer views, ``make model-breaks`` gave an error trace for each of its
-seven breaks.
+Run times are wall time of ``make model`` with four threads (12 min 49 s in
+all), liveness and cover properties included. The message model at its full
+size would need hours for its liveness proof, which proves about 10,000
+states a second, so ``CHECK_LIVENESS`` is off in ``slot_messages.m`` and
+``make model`` runs a copy with one entry, two data slots, sequence numbers
+modulo 6 and the liveness property on. One entry alone is not enough: with the
+generation check off that copy found no error, while two entries give the
+trace below. ``make model-breaks`` gives an error trace for each of its
+eleven breaks (58 s with four threads), each on the copy where it shows.
+
+Before the queue entries and the data slots were separated, the message model
+at two slots and sequence numbers modulo 6 had 11,770,152 states (168 s) and
+the pipeline model at two slots 3,694,583 states (63 s).
 
 Counterexamples and rules
 -------------------------
@@ -262,14 +293,63 @@ that covers it.
        release can own the slot.
      - Ethernet reset in mid-traffic (``+test=resets``).
      - Changed: the metadata bank of each jitter slot has no reset.
+   * - With the data slot check off, a duplicate of the payload just
+       committed arrived after the entry's freed toggle and before the
+       position update, found the entry free and was written into the data
+       slot that the release was reading (``RULE_DATA_SLOT_FREE``, both
+       models).
+     - The demapper accepts a packet only when its entry and its data slot are
+       both free, and the release keeps the data slot until the last read.
+     - A duplicate of the payload being played, sent right after its commit.
+     - Changed with the data slots. ``demapper_tb``: duplicate under the old
+       window while its data slot is read, then the entry reused by the
+       payload four on while the data slot is still held.
+   * - With an entry returned alone when it was not played, a late or
+       old-generation entry went back without its data slot, which stayed
+       given for good (``RULE_DATA_WITH_ENTRY``, message model).
+     - An entry that is discarded, late, of another generation or held at a
+       stop takes its data slot along.
+     - Old-generation payload after a stop, and a held-back payload.
+     - Changed with the data slots. ``release_link_tb``: every entry and data
+       slot returned after the old-generation payload, at each stop and at
+       each disable.
+   * - With the entry kept to the last read, no packet was ever accepted into
+       the entry of the payload being read, and the cover for it was not hit
+       (``RULE_ENTRY_AT_COMMIT``, message model).
+     - The release returns the entry at its commit, once the header is in its
+       own registers. This is the rule that gains the payload time.
+     - The depth run, whose early edge moves by about 2 us.
+     - Changed with the data slots. ``release_link_tb``: entries returned a
+       payload ahead of their data slots, deliveries that wait for an entry;
+       ``demapper_tb``: entry reused while its last payload is read.
+   * - Not from a model: the first RTL of the data slots returned them by
+       toggle while a link was held. The ``link_enable`` run reset the
+       Ethernet domain while three links were disabled and their clocks
+       stopped. The demapper's flags were cleared unseen, the releases
+       toggled the data slots of their stale entries again at the enable, and
+       the three links never ran again.
+     - While a link is held the release copies the filled flags of every
+       entry and data slot into its freed flags, so the data slots' filled
+       toggles cross to the release.
+     - Ethernet reset while links are disabled (``+test=link_enable``).
+     - Changed. ``release_link_tb``: toggles cleared while held, and every
+       freed flag must follow them to 0.
 
 Decisions
 ---------
 
-* ``QUEUE_DEPTH`` must be 4 or 8. With 5, 6 or 7 the slot ``seq %
+* ``QUEUE_DEPTH`` must be 4 or 8. With 5, 6 or 7 the entry ``seq %
   QUEUE_DEPTH`` repeats across the wrap of the 32-bit sequence number (seq
-  2^32-1 and seq 0 both use slot 0 at depth 5). This follows from the
-  arithmetic and was not run in the models.
+  2^32-1 and seq 0 both use entry 0 at depth 5). At depth 8 the entry and the
+  data slot of a sequence number coincide, and the window gains nothing from
+  the separate data slots. This follows from the arithmetic and was not run in
+  the models.
+* The release returns an entry at its commit, having taken the header into its
+  own registers, and the data slot after the last read. The demapper accepts
+  a packet only when its entry and its data slot are both free.
+* An entry that is returned without being played (late, old generation,
+  discard, stop) takes its data slot along. While the link is held the release
+  copies every filled flag, of entries and data slots, into its freed flags.
 * The position update carries ``{mode, generation, position}``. Mode 1
   (acquire) is sent at the stop and whenever the acquiring release takes or
   advances its position. Mode 2 (running) is sent at the start and after each
@@ -281,7 +361,10 @@ Decisions
   hold, and ``release_link`` carries an assertion for it.
 * The demapper's window uses the last position that it received. The release
   is at most one payload ahead of it, so a packet can become late after
-  acceptance but can never land beyond the release's window.
+  acceptance but can never land beyond the release's window. In the cycles in
+  which the demapper has the entry of the payload just committed back but not
+  yet the position after it, a duplicate of that payload is stopped by its
+  data slot.
 
 Reference model
 ---------------

@@ -76,24 +76,50 @@ Memories and slot rules
 buffer      macros                                       row                                    write port       read port
 =========== ============================================ ====================================== ================ ================
 egress      4 x ``sky130_sram_1kbyte_1rw1r_32x256_8``    {link[1:0], slot[1:0], word[3:0]}      core, mapper     eth, egress
-jitter      4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    {link[1:0], slot[2:0], word[3:0]}      eth, demapper    core, release
+jitter      4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    {link[1:0], data[2:0], word[3:0]}      eth, demapper    core, release
 =========== ============================================ ====================================== ================ ================
 
 Macro i of a buffer holds bits 32i+31:32i of the 128-bit word. Port 0 only writes and port 1 only reads. Each buffer crosses its clock domains inside the macros, so no 128-bit word passes a flop FIFO.
 
 A slot belongs to one side at a time. The writer hands a slot over after its last word is written by toggling the slot's filled flag. The reader reads it only after the synchronized flag arrives and returns it by toggling the slot's freed flag after its last read. The slot metadata (sequence number, presentation time, payload index, flags) is held stable by the writer while the reader owns the slot and is qualified by the synchronized flag. The egress side keeps the metadata of its 16 slots in core flops.
 
-In the jitter buffer the slot of sequence number s is s mod ``QUEUE_DEPTH``, and each link uses ``QUEUE_DEPTH`` of its eight slots. ``QUEUE_DEPTH`` must be 4 or 8, because at any other depth the slot of a sequence number is not continuous across the wrap of the 32-bit sequence number. The release's position is the sequence number it will play next. While the link runs, the demapper accepts a packet when (s - position) mod 2^32 < ``QUEUE_DEPTH`` and its slot is free. Reordered packets inside that window are thus put back in order. The slot of position - 1 is being played, so the buffer absorbs (``QUEUE_DEPTH`` - 1) payload times of delay variation. The order of the checks and the counters are given in the Peacock-RoE interface, section Receive stream.
+The jitter buffer keeps a payload's header apart from its data. Each link has ``QUEUE_DEPTH`` queue entries, each with a metadata bank, and eight data slots of 16 words. Sequence number s takes entry s mod ``QUEUE_DEPTH`` and data slot s mod 8, whose rows are {link, s[2:0], word}. Every entry and every data slot has its own filled and freed flags. The demapper toggles the filled flags of a packet's entry and data slot in the same cycle. The release returns the entry when it commits to the payload, having taken the header into its own registers, and the data slot after the payload's last read. An entry that is discarded, returned as late, of another generation, or still held at a stop or a link disable goes back together with its data slot.
 
-The demapper presents the last word of a packet to the jitter buffer in cycle k and toggles the filled flag at the end of cycle k+1, the edge at which the macro writes that word from the wrapper's input register. A slot is busy on the write side from the accept decision until that toggle, so a second packet for the same slot, such as a duplicate sent back to back, is dropped. The release toggles the freed flag at the end of the cycle in which the read data of the last word stands in the wrapper's output register, three cycles after that read was presented. No slot is returned while a read of it is on its way, whether at the end of a payload, at a discard, at a stop or when the link is disabled.
+The release's position is the sequence number it will commit to next, so after the commit to p it is p + 1. While the link runs, the demapper accepts a packet when (s - position) mod 2^32 < ``QUEUE_DEPTH`` and both its entry and its data slot are free. Reordered packets inside that window are thus put back in order. While p plays, the window is p + 1 to p + ``QUEUE_DEPTH``. The entry of p + ``QUEUE_DEPTH`` is p's own, free from p's commit on, and at depth 4 its data slot is that of p - 4, returned after the last read of p - 4, about three payload times earlier. The buffer therefore absorbs ``QUEUE_DEPTH`` payload times of delay variation less the fixed latencies around the two edges, which are derived below. The order of the checks and the counters are given in the Peacock-RoE interface, section Receive stream.
 
-Each release holds a generation bit, which it toggles at every stop and when its link is disabled. The position update carries {mode[1:0], generation, position[31:0]}, 35 bits. The slot metadata of the jitter buffer carries the generation bit after the sequence number, presentation time, payload index and the fill and resync flags. The demapper writes the generation that it last received into the metadata of each packet it accepts, as it stood at the accept decision. The release returns every filled flag of another generation at once, without counting it as late, so a packet accepted before a stop can neither set the position nor be played after it. At a stop the release returns every slot it owns and drops its position.
+Because an entry comes back while its data is still read, a duplicate of p can find p's entry free after the entry's freed flag has crossed and before the position update that moves the window has arrived. Its data slot is then p's own, still owned by the release, so the packet is dropped and never written into a data slot that may be read.
 
-While a release acquires, the demapper accepts the first valid packet into a free slot and takes its sequence number as the base of its window. Only a packet accepted in the current generation sets the base, and only an update of a new generation drops it. Later acquire updates of the same generation move the window to the release's position, which the release takes from the first flag of its own generation and advances past each payload it discards. Flags behind that position are returned as late.
+``QUEUE_DEPTH`` must be 4 or 8. At any other depth the entry of a sequence number is not continuous across the wrap of the 32-bit sequence number (2^32 - 1 and 0 both take entry 0 at depth 5), and the eight data slots must divide evenly among the entries. At depth 8 the entry and the data slot of a sequence number coincide, so p + 8 waits for the last read of p and the window is seven payload times plus the read-ahead of the last word, less the crossings. Only depth 4 gains a whole payload time from the separate data slots, and only depth 4 is built and verified.
+
+The demapper presents the last word of a packet to the jitter buffer in cycle k and toggles the filled flags at the end of cycle k+1, the edge at which the macro writes that word from the wrapper's input register. An entry and its data slot are busy on the write side from the accept decision until that toggle, so a second packet for the same entry or data slot, such as a duplicate sent back to back, is dropped. The release toggles an entry's freed flag at the end of its commit cycle, or of the start for the first payload after a match. It toggles a data slot's freed flag at the end of the cycle in which the read data of the last word stands in the wrapper's output register, three cycles after that read was presented. No data slot is returned while a read of it is on its way, whether at the end of a payload, at a discard, at a stop or when the link is disabled.
+
+While the link is held, the release copies the synchronized filled flags of every entry and data slot into their freed flags once no read is on its way. It copies rather than toggles, because the link's clock stops 16 cycles after a disable, and an Ethernet reset in that time clears the demapper's flags without the release seeing it. The data slots' filled flags cross to the release for this copy alone. Every other return of a data slot follows its entry, which the demapper toggled in the same cycle.
+
+Each release holds a generation bit, which it toggles at every stop and when its link is disabled. The position update carries {mode[1:0], generation, position[31:0]}, 35 bits. The entry metadata of the jitter buffer carries the generation bit after the sequence number, presentation time, payload index and the fill and resync flags. The demapper writes the generation that it last received into the metadata of each packet it accepts, as it stood at the accept decision. The release returns every entry of another generation at once, with its data slot and without counting it as late, so a packet accepted before a stop can neither set the position nor be played after it. At a stop the release returns every entry and data slot it owns and drops its position.
+
+While a release acquires, the demapper accepts the first valid packet whose entry and data slot are free and takes its sequence number as the base of its window. Only a packet accepted in the current generation sets the base, and only an update of a new generation drops it. Later acquire updates of the same generation move the window to the release's position, which the release takes from the first flag of its own generation and advances past each payload it discards. Flags behind that position are returned as late.
 
 While a link runs, four consecutive packets outside the window whose sequence numbers each follow the one before by 1 toggle the link's reacquire flag. A packet inside the window or an acquire update starts the count again, and the running updates, which come once per payload, do not. The demapper then sends no other reacquire until it receives an acquire update. The release stops on a reacquire only while it runs and ignores one that arrives while it acquires, so a far end that restarts its numbering causes exactly one stop.
 
 A stop for a phase error is taken only when the first pair of a payload is measured, in the fourth cycle after that pair is selected at T2. Apart from an Ethernet reset, which clears every flag in flight, a stop therefore follows a start, and a start needs a flag of the new generation, which the demapper completes only after every flag of the old one. Every filled, freed and reacquire toggle and every position update must arrive within one payload time (160 core cycles), which the synchronizers and the handshake meet by a wide margin. A flag of the current generation outside the window can then only be late, by at most ``QUEUE_DEPTH``, and the release carries an assertion for it.
+
+The delay variation that the buffer absorbs is the time between the two edges of the window, for a packet whose words arrive in consecutive cycles. The late edge is the last moment at which the packet's last word can arrive and still be seen at the commit to its payload. The early edge is the first moment at which its second header word finds the window moved by the commit to the payload ``QUEUE_DEPTH`` earlier, which also returns its entry. Commits follow each other every 160 core cycles, so at depth 4 the edges of one sequence number lie 640 cycles (8,333.3 ns) apart less the fixed latencies below, each counted in its worst case. A synchronizer takes up to one cycle of its clock for the phase, one for its second flop and one more when the first flop resolves late. The release commits to a payload about 0.16 us before its presentation time. That lead moves both edges alike, so it places the window but does not shorten it.
+
+=================================================== ========================== ========
+latency                                             cycles                     ns
+=================================================== ========================== ========
+last word to the filled toggles                     3 ``clk_eth``              38.4
+filled flag synchronizer in the release             up to 3 ``clk_core``       39.1
+head check, made in every other cycle               up to 2 ``clk_core``       26.0
+commit cycle                                        1 ``clk_core``             13.0
+position update sent after the commit               1 ``clk_core``             13.0
+request synchronizer of the position handshake      up to 3 ``clk_eth``        38.4
+handshake output register and window register       2 ``clk_eth``              25.6
+second header word to last word of the packet       16 ``clk_eth``             204.8
+sum                                                                            398.3
+=================================================== ========================== ========
+
+The first four rows come before the late edge and the other four after the early edge. The entry's freed flag leaves one core cycle before the position update and passes two Ethernet flops, so the window and not the entry sets the early edge. At depth 4 the buffer absorbs 8,333.3 - 398.3 = 7,935 ns. This is the specification's figure, a payload time for each queue entry less only the fixed latencies, and it lies above the 6.25 us that was specified before the data slots were separated. A valid gap inside a packet moves its last word later and shortens the variation that it can meet at the early edge.
 
 Every port reset must be held low long enough that the far side of each crossing has gone idle before the near side leaves reset. The far side samples the port in its peer view and is idle at most three of its cycles after the port falls (one cycle until the view's first flop takes the low level cleanly, one more for its second flop, and the edge at which its units act). The near side leaves reset at its second edge after the port rises and first samples a far toggle at its third edge, which is at least two of its cycles after the rise. The width must therefore exceed three far cycles less two near cycles, which is largest with the register domain on the far side and the Ethernet domain on the near side (120 - 25.6 = 94.4 ns). The minimum width is 120 ns, three ``clk_reg`` cycles.
 
@@ -116,7 +142,7 @@ The encoder emits K28.5 for the flagged byte inside its own disparity chain, so 
 
 A release is stopped, acquiring or running. While stopped or acquiring, ``phy_tx_valid`` is low. To start, it discards and returns every head payload whose presentation time has already passed. A match is made only in the cycle in which the core time crosses the head's presentation time (previous cycle below it, this cycle at or above it). A residual above one core cycle, which a hard load of the core time can cause, is rejected and the payload is discarded. Discarded payloads are counted in ``LATE_PAYLOADS``.
 
-Once running, the release walks the sequence numbers in order at the NCO's rate, one payload per 128 strobes (160 core cycles at nominal rate). A payload whose slot is empty at its turn is replaced by a fill payload of the same length, in which every pair is 0x00 0x00 except the K28.5 on byte 0 of payload index 0. Neither the time nor the hyperframe position moves. When a slot's filled flag arrives and its sequence number is behind the position, the slot is returned at once and counted as late. This keeps a packet that was finished after its turn from holding the slot of a later one.
+Once running, the release walks the sequence numbers in order at the NCO's rate, one payload per 128 strobes (160 core cycles at nominal rate). A payload whose entry is empty at its turn is replaced by a fill payload of the same length, in which every pair is 0x00 0x00 except the K28.5 on byte 0 of payload index 0. Neither the time nor the hyperframe position moves. When an entry's filled flag arrives and its sequence number is behind the position, the entry and its data slot are returned at once and counted as late. This keeps a packet that was finished after its turn from holding the entry of a later one. At the commit to a payload the release takes its sequence number, presentation time, payload index and flags into its own registers and returns the entry, and it keeps the data slot until the last read.
 
 The release stops and acquires again when a phase error exceeds the limit of the DPLL section in either sign, when the reacquire flag toggles while it runs, and when the Ethernet domain is reset. ``RESTARTS`` counts every stop taken while the release runs, so a reset of the Ethernet domain counts only for a running release. A release that is held by a link disable clears its state without a stop and is not counted, and after the enable it starts with acquisition and a match.
 
@@ -149,8 +175,9 @@ Crossings
 crossing                        from, to        scheme       rule
 =============================== =============== ============ ======================================================
 egress slot filled, freed       core, eth       synchronizer one toggle per slot, metadata held by the owner
-jitter slot filled, freed       eth, core       synchronizer one toggle per slot, metadata held by the owner
-egress and jitter metadata      core, eth       qualified    stable while the reader owns the slot
+jitter entry filled, freed      eth, core       synchronizer one toggle per entry, metadata held by the owner
+jitter data filled, freed       eth, core       synchronizer one toggle per data slot, filled toggled with the entry's
+egress and jitter metadata      core, eth       qualified    stable while the reader owns the slot or entry
 release position                core, eth       qualified    handshake of {mode[1:0], generation, position[31:0]},
                                                              the newest value sent when the handshake is free
 reacquire                       eth, core       synchronizer one toggle per link
@@ -164,16 +191,16 @@ peer views                      any             synchronizer ``reset_view`` in t
 
 The six peer views are ``core_eth_up`` and ``core_reg_up`` in the core domain, ``eth_core_up`` and ``eth_reg_up`` in the Ethernet domain, and ``reg_core_up`` and ``reg_eth_up`` in the register domain. A crossing side whose peer view is low returns to idle, with its toggles at 0 and nothing in flight, and accepts nothing. A view falls at the second edge of its clock after the port falls, or at the third when its second flop resolves late, and rises at the third edge after the port rises, or at the fourth when the first flop's release resolves late. The viewing domain's own reset does not change it. Mode 0 of the position is disabled, 1 acquiring and 2 running.
 
-The views are a change after the RTL freeze, made on a review of the changed egress stream. They were ``reset_sync`` instances, cleared at once by the other domain's port, and every unit used them as data. When a port fell close to an edge, the flops that sample a view at that edge could disagree. In the egress stream a slot could be marked outstanding while the scheduler stayed idle, so its freed flag was set during the core reset and the mapper held that slot for good, and the link sent nothing until an Ethernet reset. Each view is now a first flop that the port clears at once and the viewing clock releases, followed by two flops without reset that take its fall at the viewing clock, and no unit uses a view as a reset. The port reaches no flop's data input, because an asynchronous port has no clock against which such an endpoint could be constrained. The fall comes two cycles later than before and the rise one cycle later, which moves the rule for the first register access after a reset by one edge (Peacock-RoE interface, section Concurrent requests). A view has as many flops as the synchronizers of the toggles that the same reset returns to 0, and its path from the port is shorter than theirs, which pass the domain's reset synchronizer and reset tree. Every unit tests the view before those toggles, so the far side never acts on such a toggle before it sees the view fall. The later fall raised the minimum reset width from 80 ns to 120 ns. Data that the far side can still take in those two cycles keeps its value through the reset of its own domain, so the held word of each handshake and the metadata bank of each jitter slot have no reset.
+The views are a change after the RTL freeze, made on a review of the changed egress stream. They were ``reset_sync`` instances, cleared at once by the other domain's port, and every unit used them as data. When a port fell close to an edge, the flops that sample a view at that edge could disagree. In the egress stream a slot could be marked outstanding while the scheduler stayed idle, so its freed flag was set during the core reset and the mapper held that slot for good, and the link sent nothing until an Ethernet reset. Each view is now a first flop that the port clears at once and the viewing clock releases, followed by two flops without reset that take its fall at the viewing clock, and no unit uses a view as a reset. The port reaches no flop's data input, because an asynchronous port has no clock against which such an endpoint could be constrained. The fall comes two cycles later than before and the rise one cycle later, which moves the rule for the first register access after a reset by one edge (Peacock-RoE interface, section Concurrent requests). A view has as many flops as the synchronizers of the toggles that the same reset returns to 0, and its path from the port is shorter than theirs, which pass the domain's reset synchronizer and reset tree. Every unit tests the view before those toggles, so the far side never acts on such a toggle before it sees the view fall. The later fall raised the minimum reset width from 80 ns to 120 ns. Data that the far side can still take in those two cycles keeps its value through the reset of its own domain, so the held word of each handshake and the metadata bank of each jitter entry have no reset.
 
 Reset of one domain
 -------------------
 
 Each domain can be reset alone. The port behaviour is given in the Peacock-RoE interface, section Clocks and resets.
 
-A core reset clears the receive front ends, the mapper, the releases, the transmit back ends, the core time and the core registers. A packet that the egress stream has started to read is finished from the egress buffer and the header fields held in Ethernet flops. The mapper does not write that slot until the packet's eop is accepted. Packets not yet started are dropped. The demapper treats every link as disabled while its core view is low and returns all jitter slots to free.
+A core reset clears the receive front ends, the mapper, the releases, the transmit back ends, the core time and the core registers. A packet that the egress stream has started to read is finished from the egress buffer and the header fields held in Ethernet flops. The mapper does not write that slot until the packet's eop is accepted. Packets not yet started are dropped. The demapper treats every link as disabled while its core view is low and returns all jitter entries and data slots to free.
 
-An Ethernet reset clears the demapper, the egress stream and the Ethernet registers, and cuts any packet in progress on either stream. The mapper sees its peer in reset, frees every egress slot and discards payloads while their sequence numbers advance. Each release stops, because the slots it holds are no longer owned by a running writer, and acquires again once the Ethernet domain is back. The core time keeps counting and is loaded again after the reset.
+An Ethernet reset clears the demapper, the egress stream and the Ethernet registers, and cuts any packet in progress on either stream. The mapper sees its peer in reset, frees every egress slot and discards payloads while their sequence numbers advance. Each release stops, because the entries and data slots it holds are no longer owned by a running writer, and acquires again once the Ethernet domain is back. The core time keeps counting and is loaded again after the reset.
 
 A register reset clears ``ID`` and ``SCRATCH`` logic and the register port. The core and Ethernet sides of the register crossings return to idle, and the traffic continues unchanged.
 
@@ -189,7 +216,7 @@ disable     ``link_run`` falls at once. The clock enable falls 16 cycles later.
 enable      The clock enable rises. ``link_run`` rises 4 cycles later.
 =========== ===============================================================================
 
-During the 16 clocked cycles of a disable, the link's units return their slots and clear their state, and ``phy_tx_valid`` goes low. Packets already handed to the egress stream are still sent. The demapper drops packets of a disabled link. After an enable, the sequence number starts at 0 and the release starts with acquisition and a match.
+During the 16 clocked cycles of a disable, the link's units return their slots and entries and clear their state, and ``phy_tx_valid`` goes low. Packets already handed to the egress stream are still sent. The demapper drops packets of a disabled link. After an enable, the sequence number starts at 0 and the release starts with acquisition and a match.
 
 Floorplan and clocking
 ----------------------
@@ -226,7 +253,7 @@ Scan and clock gating
 
 Full scan uses eight chains, each within one clock domain, balanced by flop count and stitched by placement. The planned split is five chains in the core domain, two in the Ethernet domain and one in the register domain, and it is set from the flop counts at scan insertion. No chain ends on a synchronizer's first stage, so lockup latches are not needed. ``scan_en`` has its own buffer tree. In ``scan_mode`` each reset synchronizer passes its reset port straight through.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate each link's units when the link is disabled and every wide register bank that loads rarely (slot metadata, queues, register file).
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate each link's units when the link is disabled and every wide register bank that loads rarely (entry metadata, queues, register file).
 
 Sizes and margins
 -----------------
@@ -256,6 +283,8 @@ core area, and the outline stays as frozen. The later fixes to the egress stream
 remove 405 cells and 10,422 um2, giving 44,919 cells and 544,290 um2 with 14,112 registers (``make synth`` at commit
 edc02dc). Most of the area comes from the registers that lost their reset. The peer views with a first flop that the port clears give 44,908 cells with 14,118 registers (``make synth`` at commit a6b9c82), the netlist of the final layout.
 
+The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
+
 Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um) and three channels of 60 um take 2,656 um, which leaves about 200 um for the east column. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
 
 A channel between two macros holds the read address and control pins of the west macro (10 or 11), the write address and control pins of the east macro (15 or 16), and the register copies that drive them. The vertical tracks on met2 (0.46 um pitch) and met4 (0.92 um) give about 3.2 tracks per micrometre. A 60 um channel thus has about 190 tracks, or 95 at a planned 50 % use, which is three times what its pins need. The rest carries the signals between the middle band and the outer bands. Wide buses between the north band and the middle band (the core time, per-link configuration) use the west column and the channel between the jitter and egress halves.
@@ -265,9 +294,9 @@ item                              value
 ================================= =========================================================
 payload time                      128 pairs at 4 of 5 cycles = 160 core cycles = 2.083 us
 hyperframe                        32 payloads = 4096 pairs = 66.7 us
-jitter buffer rows                4 links x 8 slots x 16 words = 512
+jitter buffer rows                4 links x 8 data slots x 16 words = 512
 egress buffer rows                4 links x 4 slots x 16 words = 256
-delay variation absorbed          (``QUEUE_DEPTH`` - 1) x 2.083 us = 6.25 us at depth 4
+delay variation absorbed          ``QUEUE_DEPTH`` x 2.083 us - 0.398 us = 7.935 us at depth 4
 packet rate                       4 links / 2.083 us = 1.92 million packets per second
 egress stream load                1.92 M x 18 words x 128 bits = 4.42 Gb/s, 44 % of 10 Gb/s
 egress stream occupancy           1.92 M x 20 cycles x 12.8 ns = 49 % of ``clk_eth`` cycles
@@ -411,12 +440,15 @@ port                     dir   width     meaning
 ======================== ===== ========= ==============================================================
 ``eth_rx_*``             in    as ports  input registers inside
 ``eth_core_up``          in    1         core view
-``slot_freed_toggle``    in    4 x 8     from the releases, synchronized inside
+``slot_freed_toggle``    in    4 x 8     from the releases, ``QUEUE_DEPTH`` used, synchronized inside
+``data_freed_toggle``    in    4 x 8     from the releases, synchronized inside
 ``position``             in    4 x 35    {mode, generation, position} per link through a handshake
 ``eth_rx_ready``         out   1         register, high outside reset
-jitter write port        out             ``write_enable``, ``write_row``, ``write_data``
-``slot_filled_toggle``   out   4 x 8     per slot
-``slot_meta``            out   4 x 8     ``slot_meta_t``, stable while the release owns the slot
+jitter write port        out             ``write_enable``, ``write_row`` ({link, data slot, word}),
+                                         ``write_data``
+``slot_filled_toggle``   out   4 x 8     per entry
+``data_filled_toggle``   out   4 x 8     per data slot, toggled with the entry's
+``slot_meta``            out   4 x 8     ``slot_meta_t``, stable while the release owns the entry
 ``reacquire``            out   4         toggle per link
 counter pulses           out             ``rx_packet``, ``drop_header``, ``rx_payload[4]``,
                                          ``drop_window[4]``, ``drop_slot[4]``
@@ -430,16 +462,18 @@ port                     dir   width meaning
 ``core_time``            in    80    core time
 ``time_valid``           in    1     core time loaded
 ``slot_filled_toggle``   in    8     synchronized inside with ``cdc_sync``
+``data_filled_toggle``   in    8     synchronized inside, copied back while the link is held
 ``slot_meta``            in    8     qualified by the synchronized flag
 ``core_eth_up``          in    1     Ethernet view
 ``reacquire``            in    1     toggle, synchronized inside
 ``kp_shift``             in    5     proportional shift
 ``ki_shift``             in    5     integral shift
 ``loop_enable``          in    1     DPLL loop on
-``slot_freed_toggle``    out   8     per slot
+``slot_freed_toggle``    out   8     per entry, toggled at the commit
+``data_freed_toggle``    out   8     per data slot, toggled after the last read
 ``position``             out   35    {mode, generation, position}, handshake source
 ``read_request``         out   1     to ``jitter_reader``
-``read_row``             out   7     {slot, word}, data 3 cycles later with the link id
+``read_row``             out   7     {data slot, word}, data 3 cycles later with the link id
 ``tx_strobe``            out   1     NCO carry
 ``tx_pair``              out   16    pair selected at T2
 ``tx_k``                 out   1     byte 0 of the pair is K28.5

@@ -136,33 +136,31 @@ Delay variation
 
 The depth run measures the delay variation that the jitter buffer absorbs. The lead of a packet is its presentation time minus the time at which its last word is transferred on the receive stream. The MAC model sends each packet so that its last word arrives at a lead stated by the run, counted from the packet's presentation time and not from its egress, so the loop's own egress queueing does not enter the result. Each packet must arrive within one Ethernet cycle of its stated time.
 
-The presentation offset covers a payload time, the longest egress wait of the specification (1.92 us), two packet transfers, 300 ns for the slot flags and the largest lead, rounded to half a cycle past a whole number of cycles. It is 11,165 ns at depth 4. The four links start a quarter payload apart, and all packets whose presentation times fall in one payload time (a round) share one lead. A round's lead is never more than 250 ns above the lead of an earlier round, except by a whole number of quarter payloads and a half, so no two packets meet on the receive stream.
+The presentation offset covers a payload time, the longest egress wait of the specification (1.92 us), two packet transfers, 300 ns for the slot flags and the largest lead, rounded to half a cycle past a whole number of cycles. It is 13,170 ns at depth 4. The four links start a quarter payload apart, and all packets whose presentation times fall in one payload time (a round) share one lead. A round's lead is never more than 250 ns above the lead of an earlier round, except by a whole number of quarter payloads and a half, so no two packets meet on the receive stream.
 
-Every third round carries a probe, so that the packet ``QUEUE_DEPTH`` rounds before a probe is never a probe whose loss would leave its slot free. The probes step by one Ethernet cycle from 6,400 ns to 6,106 ns ahead and then from 400 ns to 106 ns ahead, 24 at each edge, and the packets between them arrive in the middle of the window. The run checks, for each link, that
+Every third round carries a probe, so that the packet ``QUEUE_DEPTH`` rounds before a probe, whose queue entry the probe takes, is never a probe that could have been lost. The probes step by one Ethernet cycle from 8,403 ns to 8,109 ns ahead and then from 400 ns to 106 ns ahead, 24 at each edge, and the packets between them arrive in the middle of the window. The run checks, for each link, that
 
 - every packet other than a probe is played,
 - the played probes form one range of leads, with every lost probe outside it,
 - ``FILL_PAYLOADS`` rises by the number of lost probes, and ``LATE_PAYLOADS``, ``DROP_WINDOW`` and ``DROP_SLOT`` together rise by the same number,
-- ``RESTARTS`` does not change, and
-- the probes reach past both edges.
+- ``RESTARTS`` does not change,
+- the probes reach past both edges, and
+- the absorbed variation, the largest lead played less the smallest, is at least the specification's figure, ``VARIATION_NS`` in the bench (7,935 ns at depth 4).
 
-The absorbed variation is the largest lead played less the smallest. ``+step=NS``, ``+probes=N``, ``+early=NS``, ``+late=NS`` and ``+every=N`` (rounds per probe) move the sweep, and ``+list`` prints every probe. The run fails with ``+late=150``, whose probes do not reach the late edge, and with ``+every=2``, where a lost early probe leaves its slot free for the probe two rounds later (every link then played a probe about 6,370 ns ahead after losing one about 6,230 ns ahead).
+``+step=NS``, ``+probes=N``, ``+early=NS``, ``+late=NS`` and ``+every=N`` (rounds per probe) move the sweep, and ``+list`` prints every probe. The run fails with ``+late=150``, whose probes do not reach the late edge. With the bench of commit 617d6aa and the RTL of commit 799d6b0, from before the jitter buffer used all eight data slots, the run fails on every link, at 5,947.2 ns on link 0 against 7,935 ns (with ``+early=6400``, so that the probes cross that RTL's early edge). Before that change the run also failed with ``+every=2``, where a lost early probe left its slot free for the probe two rounds later. It now passes with ``+every=2`` and ``+every=4``, whose edges lie within 14 ns of those below (the probes fall in other rounds and clock phases), because the window opens with the position update, which crosses after the entry's freed flag.
 
-==== =========================== ====================== =========== ==============================
+==== =========================== ====================== =========== ======================================
 link played, ns ahead            first lost, ns ahead   absorbed    lost probes counted as
-==== =========================== ====================== =========== ==============================
-0    269.7 to 6,216.9            247.7 and 6,225.1      5,947.2 ns  13 late, 14 ``DROP_SLOT``
-1    235.7 to 6,203.9            226.5 and 6,213.1      5,968.2 ns  11 late, 15 ``DROP_SLOT``
-2    222.5 to 6,177.5            212.3 and 6,189.7      5,955.0 ns  10 late, 17 ``DROP_SLOT``
-3    208.7 to 6,172.9            195.5 and 6,186.1      5,964.2 ns  9 late, 17 ``DROP_SLOT``
-==== =========================== ====================== =========== ==============================
+==== =========================== ====================== =========== ======================================
+0    230.1 to 8,205.3            209.1 and 8,213.5      7,975.2 ns  10 late, 15 ``DROP_WINDOW``
+1    218.1 to 8,192.3            196.1 and 8,200.5      7,974.2 ns  9 late, 16 ``DROP_WINDOW``
+2    246.3 to 8,220.5            233.1 and 8,230.7      7,974.2 ns  11 late, 14 ``DROP_WINDOW``
+3    228.5 to 8,227.1            208.5 and 8,247.1      7,998.6 ns  10 late, 13 ``DROP_WINDOW``
+==== =========================== ====================== =========== ======================================
 
-At depth 4 the block absorbs 5.95 us on its worst link, 0.30 us less than the plan's (``QUEUE_DEPTH`` - 1) x 2.083 us = 6.25 us. The figure counts whole payload times and leaves out the time that a packet and its flags need around the two edges. The parts below come from the depth run of commit ed3497d with the bench extended to print link 0's slot flags, accept decisions and commits. That extension reaches inside the block and is not kept.
+The table is the depth run of commit 617d6aa (``make bench``). At depth 4 the block absorbs 7,974.2 ns on its worst link, 39 ns above the specification's 7,935 ns, which counts every crossing at its worst phase and with one late resolution of each first synchronizer flop. The simulation resolves no flop late, and the phase between the clocks drifts through every value over the run. A probe that arrives too early finds the window not yet moved and counts in ``DROP_WINDOW``, and one that arrives too late is played as a fill and its packet is returned as late.
 
-- Late edge. The release decides between a payload and a fill when it commits the payload, which it does about 163 ns before the presentation time, because it fetches two words ahead. The filled flag toggles 38 ns after the last word, and a toggle 60 ns before the commit was seen there while one 50 ns before was not. The last word is therefore needed about 256 ns ahead (in the traced run, last played 260.3 ns and first lost 252.1 ns).
-- Early edge. The slot of the payload ``QUEUE_DEPTH`` earlier is returned 228 ns before that payload has finished, because its last word has been read ahead, and the freed flag takes about 25 ns to reach the demapper. The demapper decides at the second header word, 180 ns before the last word. The last word may therefore arrive at most about 3 x 2.083 us - 29 ns ahead (in the traced run, last played 6,220.3 ns and first lost 6,229.5 ns).
-
-The 0.30 us is thus the packet's own transfer after the accept decision and the two flag crossings, less the early return of the slot. No unit is at fault, and the block is listed short of the plan's figure in the pending list.
+Before the change, at the RTL of commit 799d6b0, the same run absorbed 5,947.2 ns on link 0 (played 269.7 to 6,216.9 ns ahead), 0.30 us below the 6.25 us that was then specified. The slot of sequence number s was s mod 4, so a packet waited until the payload four earlier had been read to its end, and each link used four of its eight slots. The release now returns a queue entry at its commit and keeps only the data slot until the last read, which moves the early edge by about 2 us (Peacock-RoE specification, section Memories and slot rules).
 
 Figures
 -------
@@ -184,7 +182,7 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All ten runs pass on the RTL and bench of commit 348fd20 in the whole sign-off run of the final layout (``make signoff`` in a fresh clone, ``runs/final_signoff.rst``), and take 18.8 s of simulation together in the sign-off build. The depth run absorbs 5.95 us at depth 4, as given under Delay variation. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208 (commit 3ab1547). Every run also passes on the synthesized and the final netlist from three random starts and from all ones (sign-off's gate-level check, 20 of 20).
+All ten runs pass on the RTL and bench of commit 348fd20 in the whole sign-off run of the final layout (``make signoff`` in a fresh clone, ``runs/final_signoff.rst``), and take 18.8 s of simulation together in the sign-off build. The depth run absorbed 5.95 us at depth 4 on that RTL. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208 (commit 3ab1547). Every run also passes on the synthesized and the final netlist from three random starts and from all ones (sign-off's gate-level check, 20 of 20).
 
 =========================== =============================
 measure                     result
@@ -196,6 +194,8 @@ mutants caught, control     18 of 20 (90 %), bar 70 %
 =========================== =============================
 
 The figures are those of that run. The whole draw misses its bar and is listed in ``signoff/pending``. Before the register resets of the resets run, the same draw caught 24 of 30.
+
+With the jitter buffer window over all eight data slots, all ten runs pass in the simulator (``make bench``) and in sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) on commit 617d6aa, in 15.4 s of simulation together. That run reaches 98.8 % of the lines (1,509 of 1,528) and 98.1 % of the branches (682 of 695). The depth run absorbs 7.97 us, as given under Delay variation. The gate-level runs and the mutant draw were not repeated for this change.
 
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, a release that kept playing fill payloads through an Ethernet reset, and a release that never played again after an Ethernet reset in the time between taking its first payload and its presentation time. In that last case the stop left the release armed without a position, where no match or discard can be made.
 
@@ -250,3 +250,5 @@ Known gaps
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
 - Scan, the four-state start and the gate-level runs are not part of this bench.
 - The held packets of the DPLL run are timed for links 0 and 1 only, whose measurements fall together, so the other two links are not checked for a packet accepted just before a stop.
+- The depth run sends every packet without a valid gap, as the specification's figure assumes. A packet with gaps meets less variation at the early edge, and no run measures how much.
+- The slot models leave out link disable, so the copy of the filled flags while a link is held is checked only by ``release_link_tb`` and the ``link_enable`` run.
