@@ -72,8 +72,8 @@ reason = "in scan mode each reset synchronizer passes its port straight through,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_link[*].u_release.slot_freed_toggle", "u_demapper.g_link[*].u_link.reacquire_toggle", "u_demapper.g_link[*].u_link.slot_filled_toggle", "u_demapper.g_link[*].u_link.u_position.acknowledge", "u_demapper.g_link[*].u_link.u_position.request", "u_mapper.filled", "u_mapper.u_stream.slot_freed_toggle", "u_reg_port.u_core_request.acknowledge", "u_reg_port.u_core_request.request", "u_reg_port.u_core_response.acknowledge", "u_reg_port.u_core_response.request", "u_reg_port.u_eth_request.acknowledge", "u_reg_port.u_eth_request.request", "u_reg_port.u_eth_response.acknowledge", "u_reg_port.u_eth_response.request", "u_time_base.request_toggle", "u_time_base.u_snapshot.acknowledge", "u_time_base.u_snapshot.request"]
-reason = "slot ownership toggles, the reacquire toggle, the snapshot request and the handshake requests and acknowledges each enter a two-stage synchronizer of the receiving domain"
+from = ["g_link[*].u_release.slot_freed_toggle", "g_link[*].u_release.data_freed_toggle", "u_demapper.g_link[*].u_link.data_filled_toggle", "u_demapper.g_link[*].u_link.reacquire_toggle", "u_demapper.g_link[*].u_link.slot_filled_toggle", "u_demapper.g_link[*].u_link.u_position.acknowledge", "u_demapper.g_link[*].u_link.u_position.request", "u_mapper.filled", "u_mapper.u_stream.slot_freed_toggle", "u_reg_port.u_core_request.acknowledge", "u_reg_port.u_core_request.request", "u_reg_port.u_core_response.acknowledge", "u_reg_port.u_core_response.request", "u_reg_port.u_eth_request.acknowledge", "u_reg_port.u_eth_request.request", "u_reg_port.u_eth_response.acknowledge", "u_reg_port.u_eth_response.request", "u_time_base.request_toggle", "u_time_base.u_snapshot.acknowledge", "u_time_base.u_snapshot.request"]
+reason = "queue entry and data slot ownership toggles, the reacquire toggle, the snapshot request and the handshake requests and acknowledges each enter a two-stage synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
