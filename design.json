@@ -49,6 +49,7 @@
       "tb/bench_state.sv",
       "tb/cpri_source.sv",
       "tb/cpri_sink.sv",
+      "tb/time_model.sv",
       "tb/mac_model.sv",
       "tb/egress_monitor.sv",
       "tb/peacock_tb.sv"

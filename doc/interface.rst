@@ -225,12 +225,38 @@ The PHY raises ``phy_rx_valid`` in about four of five cycles (1228.8 Mb/s at 76.
 
 ``phy_tx_valid`` is the word strobe of the link's NCO. It is high in four of five cycles at nominal rate, so a payload of 128 pairs takes 160 cycles, and it is low while the link's release is stopped or acquiring and while the link is disabled. ``phy_tx_trim`` is the frequency correction for the link's PHY synthesizer as a signed two's complement word. One step is 2^20 / (0.8 x 2^48) of the nominal rate, about 0.0047 ppm, so +100 ppm reads about +21,475. The correction saturates at about ±152 ppm, which the 16 bits cover.
 
-The time stamp of a received K28.5 is the core time of the cycle that ends at the second rising edge after the K28.5 is loaded into the ``phy_rx_data`` input register. When a link starts, the K28.5 of its first payload is loaded into the ``phy_tx_data`` output register at the fourth rising edge after the end of the first cycle in which the core time is at or above the payload's presentation time, and stands on the port from the cycle after. For a link looped back through the Ethernet streams, the output register is therefore loaded 6 core cycles plus the presentation offset, to within one core cycle, after the input register. While the link runs, the difference from that time is the phase error reported in ``DPLL_STATUS``.
+The time stamp of a received K28.5 is the integer part of the core time of the cycle that ends at the second rising edge after the K28.5 is loaded into the ``phy_rx_data`` input register. Every other payload is stamped in the same way from the word that holds the last bit of its first symbol. When a link starts, the K28.5 of its first payload is loaded into the ``phy_tx_data`` output register at the fourth rising edge after the end of the first cycle in which the core time is at or above the payload's presentation time (T >= p x 2^16 in the units of section PTP time), and stands on the port from the cycle after. For a link looped back through the Ethernet streams, the output register is therefore loaded 6 core cycles plus the presentation offset, to within one core cycle, after the input register. While the link runs, the difference from that time is the phase error reported in ``DPLL_STATUS``.
 
 PTP time
 --------
 
-``ptp_time`` is a 64-bit count of integer nanoseconds from the MAC, sampled at every rising edge of ``clk_eth``. The core time (80 bits, 64.16 fixed point) follows it. After the first load, the integer part of the core time stays within 30 ns of ``ptp_time`` while the count advances at its nominal rate. A step of more than 100 ns in ``ptp_time`` is followed within 128 core cycles by a hard load, which is counted in ``TIME_LOADS``. ``STATUS`` bit 8 is low from a core reset until the first load.
+``ptp_time`` is a 64-bit count of integer nanoseconds from the MAC, sampled at every rising edge of ``clk_eth``. The core time T follows it. T has 80 bits in 64.16 fixed point, so its unit is 2^-16 ns, and its value in a core cycle stands for the time at the rising edge that ends the cycle. After the first load, the integer part of the core time stays within 30 ns of ``ptp_time`` while the count advances at its nominal rate. A step of more than 100 ns in ``ptp_time`` is followed within 128 core cycles by a hard load, which is counted in ``TIME_LOADS``. ``STATUS`` bit 8 is low from a core reset until the first load.
+
+In every core cycle n the core time advances by the period step P = 853,333 (13.0208 ns) and the slew s(n), modulo 2^80, so T(n+1) = T(n) + P + s(n). A core reset sets T and s to 0, and T then counts up by P until its first load. Snapshots of ``ptp_time`` correct it by the steps below.
+
+========= ================================================================================================
+step      rule
+========= ================================================================================================
+request   The core domain requests a snapshot at every 64th ``clk_core`` edge at which it acts with its view
+          of the Ethernet domain up. The count restarts at 0 whenever either is lost.
+take      The Ethernet domain takes the snapshot S at the third ``clk_eth`` edge after the request edge,
+          from ``ptp_time`` as sampled at the second. The request is lost if the domain does not act at
+          one of these edges, and no snapshot is taken while its view of the core domain is down.
+arrival   S arrives in the core cycle a that ends at the fourth ``clk_core`` edge after the edge that took
+          it. It is used only if the core domain's view of the Ethernet domain was up at the eight core
+          edges up to and including the third of these.
+compare   In cycle a+1 the error is e = S x 2^16 + 59 x 2^16 + P - T(a+1), the snapshot with the hand-off
+          delay of 59 ns, carried on by one period, less the core time.
+load      If S is the first snapshot used after a core reset or after the core domain's view of the
+          Ethernet domain was down, or if e > 100 x 2^16 or e < -100 x 2^16, then T(a+3) =
+          S x 2^16 + 59 x 2^16 + 3P and s(n) = 0 from n = a+3 on. The load is counted in ``TIME_LOADS`` and
+          the core time is valid from cycle a+3.
+slew      Otherwise s(n) = floor(e / 256) from n = a+3 on, which removes about a quarter of e before the
+          next snapshot. The slew holds until the next snapshot replaces it, also through an Ethernet
+          reset.
+========= ================================================================================================
+
+The edges are counted as in a zero-delay simulation, where each synchronizer stage takes a change at the first edge of its clock after it. In the block a stage may take it one edge later. A domain acts at an edge of its clock while its reset port is high from the third edge after the port rises. A view of another domain is up at an edge from the fourth edge after that domain's reset port rises to the second edge after it falls.
 
 Concurrent requests
 -------------------

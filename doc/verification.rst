@@ -18,6 +18,8 @@ module             file                     function
 ``cpri_sink``      ``tb/cpri_sink.sv``      one per link: decodes the transmit port and compares each payload
 ``mac_model``      ``tb/mac_model.sv``      checks egress packets and loops them back with delay, variation and faults
 ``egress_monitor`` ``tb/egress_monitor.sv`` checks the framing of ``eth_tx_*`` in every cycle
+``time_model``     ``tb/time_model.sv``     the core time of every clk_core cycle, from the ports and the load and
+                                            slew rule of the Peacock-RoE interface, section PTP time
 ``line_code``      ``tb/line_code.sv``      8b/10b tables built from the 5b/6b and 3b/4b sub-block tables
 ``bench_state``    ``tb/bench_state.sv``    received pairs with their arrival times, shared results
 ================== ======================== ==========================================================================
@@ -60,6 +62,12 @@ register port                  every access acknowledged within 200 cycles, ``re
                                acknowledge falls
 latencies                      every time stamp and every match in a run at the same latency, within the
                                limits of 6 and 7 cycles
+time stamps                    every stamp equals the integer part of the modelled core time two edges after
+                               the payload's first symbol entered the input register, and no payload is sent
+                               whose stamp cycle has no valid core time
+starts                         the first word of every start is loaded at the fourth edge after the first
+                               cycle whose modelled core time is at or above the presentation time, which
+                               the modelled core time passed by less than a period
 ============================== ============================================================================
 
 A fill payload is an error only for a payload whose packet was delivered intact at least 600 ns before its presentation time and at least (``QUEUE_DEPTH`` - 2) payload times plus 600 ns after the window opened.
@@ -179,7 +187,7 @@ figure                       definition                                         
                              edge that loads the first word into the output register
 ============================ =========================================================================== =====
 
-The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The release latency is counted from the first payload of each start: the cycles from its arrival to its first word, less its own stamp latency, less the ceil(offset / period) cycles that the core time needs to reach the presentation time. Where offset / period lies within 8 % of a whole number, or a time step falls between stamp and match, the event is left out of the equality check and counted in the run's note.
+The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The release latency is counted at the first payload of each start, from the cycle in which the modelled core time first reaches its presentation time. The time base model follows the rule of the Peacock-RoE interface, section PTP time, from the reset ports, ``scan_mode`` and ``ptp_time`` alone, and it keeps the core time of the last 32,768 core cycles. A stamp or start older than that is counted in the run's note as not judged.
 
 Results
 -------
@@ -246,6 +254,7 @@ Known gaps
 - A 30 ppm rate offset gives one phase step of a cycle every 41,667 cycles, so the DPLL run shows the loop's response to the first step and the trim's direction, not a settled frequency.
 - The idle cycle's position relative to the K28.5's own word follows from the start time. It is not steered, so some pairs of offset and relative idle position may be reached only by chance.
 - The time stamp latency is rounded against the bench's true time, which assumes a core time error below half a cycle. The error seen was below 1 ns.
+- The time base model counts the synchronizer stages as a zero-delay simulation takes them, each at the first edge after a change. It cannot follow a stage that resolves late, so it checks the RTL and the gate-level runs but not the block's metastable behaviour.
 - The depth run measures each edge to one Ethernet cycle, with the packets of a round at one lead. The fill check of the other runs still uses margins of 600 ns and one payload time.
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
 - Scan, the four-state start and the gate-level runs are not part of this bench.
