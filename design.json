@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=link_enable",
       "+test=dpll",
-      "+test=comma_offsets"
+      "+test=comma_offsets",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -64,7 +64,7 @@ eth         ``rst_eth_n``    Ethernet ports, ``ptp_time``, packet parser
 reg         ``rst_reg_n``    register port, ``ID`` and ``SCRATCH``
 =========== ================ ============================================
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so the domain leaves reset at the second rising edge of its clock after the port rises. Any domain can be reset alone while the others run. While a domain is in reset, no port behind it accepts or offers a transfer. The table gives the port behaviour and the effect on the other domains.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so the domain leaves reset at the second rising edge of its clock after the port rises. Scan mode passes the synchronizers (section Scan mode). Any domain can be reset alone while the others run. While a domain is in reset, no port behind it accepts or offers a transfer. The table gives the port behaviour and the effect on the other domains.
 
 =========== ============================================== =============================================================
 reset       ports of the domain while in reset             effect on the running domains
@@ -256,7 +256,7 @@ slew      Otherwise s(n) = floor(e / 256) from n = a+3 on, which removes about a
           reset.
 ========= ================================================================================================
 
-The edges are counted as in a zero-delay simulation, where each synchronizer stage takes a change at the first edge of its clock after it. In the block a stage may take it one edge later. A domain acts at an edge of its clock while its reset port is high from the third edge after the port rises. A view of another domain is up at an edge from the fourth edge after that domain's reset port rises to the second edge after it falls.
+The edges are counted as in a zero-delay simulation, where each synchronizer stage takes a change at the first edge of its clock after it. In the block a stage may take it one edge later. A domain acts at an edge of its clock while its reset port is high from the third edge after the port rises, or from the first in scan mode. A view of another domain is up at an edge from the fourth edge after that domain's reset port rises to the second edge after it falls.
 
 Concurrent requests
 -------------------
@@ -291,3 +291,27 @@ slot flags                         that is returned is seen free only after its 
                                    A packet finished after its turn has passed is returned at once and
                                    counted in ``LATE_PAYLOADS``.
 ================================== ===========================================================================
+
+Scan mode
+---------
+
+With ``scan_mode`` high and ``scan_en`` low the block works as in functional mode, except that each reset synchronizer passes its reset port straight through, so that the tester controls reset. A domain then leaves reset as its port rises, and the first rising edge of its clock after the rise is the first at which it acts. Assertion is asynchronous in both modes and does not change. The peer views are not passed, so the effects of a reset on the other domains, the first register access after a reset (section Concurrent requests) and the views in section PTP time are as in functional mode.
+
+The table gives what the ports show in scan mode and, for comparison, the edge at which the same is seen in functional mode. Edges are counted from the change of the port, and an output is seen from its clock-to-output delay after the edge.
+
+============== ============================================ ============================================ ============
+reset port     when the port falls                          when the port rises                          functional
+============== ============================================ ============================================ ============
+``rst_core_n`` ``phy_tx_valid`` low, ``phy_tx_data`` and    The core domain acts from the first          third edge
+               ``phy_tx_trim`` zero at once                 ``clk_core`` edge. The first snapshot is
+                                                            requested at the 64th edge counted from
+                                                            it, and the time stamps follow section PTP
+                                                            time with that count.
+``rst_eth_n``  ``eth_tx_valid`` and ``eth_rx_ready`` low    ``eth_rx_ready`` high from the first         third edge
+               at once                                      ``clk_eth`` edge
+``rst_reg_n``  ``reg_ack`` low and ``reg_rdata`` zero at    A read of ``ID`` whose ``reg_req`` is        fifth edge
+               once                                         first sampled at the first ``clk_reg``
+                                                            edge is acknowledged at the third.
+============== ============================================ ============================================ ============
+
+Because a domain leaves reset as its port rises, the far side of every crossing must be idle by then. In scan mode each reset must therefore be held low for longer than three cycles of the slowest other clock, more than 120 ns at the specified clocks.

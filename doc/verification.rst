@@ -137,6 +137,14 @@ run               stimulus and checks
                   after the stop.
 ``comma_offsets`` All 20 comma bit offsets with all 5 idle cycle phases, four links at a time, each acquired from
                   a disabled link. Every K28.5 must be stamped at the same latency.
+``scan_mode``     ``scan_mode`` high and ``scan_en`` low throughout, four links with their loops on. The register
+                  reset is released with a read of ``ID`` raised in the same cycle, which must be acknowledged at
+                  the third ``clk_reg`` edge and not before, and ``eth_rx_ready`` must be high from the first
+                  ``clk_eth`` edge after the Ethernet reset rises. Under traffic, four Ethernet resets and four
+                  register resets at different phases of their clocks are checked the same way, and their
+                  outputs must be low 1 ns after the port falls. A core reset must clear ``phy_tx_valid``,
+                  ``phy_tx_data`` and ``phy_tx_trim`` within 1 ns. The core domain's release is seen in the time
+                  stamps, since the model counts its snapshot requests from the first edge after the rise.
 ================= ==============================================================================================
 
 Delay variation
@@ -257,5 +265,5 @@ Known gaps
 - The time base model counts the synchronizer stages as a zero-delay simulation takes them, each at the first edge after a change. It cannot follow a stage that resolves late, so it checks the RTL and the gate-level runs but not the block's metastable behaviour.
 - The depth run measures each edge to one Ethernet cycle, with the packets of a round at one lead. The fill check of the other runs still uses margins of 600 ns and one payload time.
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
-- Scan, the four-state start and the gate-level runs are not part of this bench.
+- Scan shift, the four-state start and the gate-level runs are not part of this bench. The scan_mode run covers only the reset bypass, with ``scan_en`` low.
 - The held packets of the DPLL run are timed for links 0 and 1 only, whose measurements fall together, so the other two links are not checked for a packet accepted just before a stop.
