@@ -68,7 +68,8 @@
       "+test=link_enable",
       "+test=dpll",
       "+test=comma_offsets",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=enable_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -290,6 +290,16 @@ slot flags                         that is returned is seen free only after its 
                                    packet that arrives meanwhile for that slot is dropped (``DROP_SLOT``).
                                    A packet finished after its turn has passed is returned at once and
                                    counted in ``LATE_PAYLOADS``.
+packets of a link around the       The demapper takes the link as enabled for every packet whose sop is
+``LINK_ENABLE`` write that enables transferred at or after the second ``clk_eth`` edge after the tenth
+it                                 ``clk_core`` edge after the second ``clk_reg`` edge that samples ``reg_req``
+                                   high for the write, and as disabled (rule 2) for every earlier packet.
+                                   That edge follows the sampling by 170 to 196 ns at the specified clocks.
+                                   Every slot that the link held when it was disabled by an earlier write is
+                                   free from that edge on, so a later packet is dropped for want of a slot
+                                   only if its slot holds a packet accepted after the enable. Edges are
+                                   counted as in section PTP time, and a late synchronizer stage can add one
+                                   ``clk_core`` edge and one ``clk_eth`` edge.
 ================================== ===========================================================================
 
 Scan mode

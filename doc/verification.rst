@@ -145,6 +145,15 @@ run               stimulus and checks
                   outputs must be low 1 ns after the port falls. A core reset must clear ``phy_tx_valid``,
                   ``phy_tx_data`` and ``phy_tx_trim`` within 1 ns. The core domain's release is seen in the time
                   stamps, since the model counts its snapshot requests from the first edge after the rise.
+``enable_sweep``  No source frames, so only packets made by the MAC model reach the demapper. Each link in turn is
+                  enabled alone and takes one packet for slot 3 with a presentation time 1 ms ahead, which it
+                  holds while it acquires. Then, 18 times, the link is disabled and enabled again, and four
+                  packets for slot 3 follow back to back from the enabling write, one Ethernet cycle later each
+                  time. The bench finds the edge at which the demapper takes the enable (Peacock-RoE interface,
+                  section Concurrent requests) from the clock edges after ``reg_req``. ``DROP_SLOT`` must rise by
+                  exactly the packets started before that edge, ``RX_PAYLOADS`` by one, and ``DROP_WINDOW`` by the
+                  rest, and ``FILL_PAYLOADS`` and ``LATE_PAYLOADS`` must stay 0. The link plays nothing, so a
+                  packet lost for want of a slot shows in ``DROP_SLOT`` and not as a fill.
 ================= ==============================================================================================
 
 Delay variation
