@@ -145,6 +145,9 @@ run               stimulus and checks
                   outputs must be low 1 ns after the port falls. A core reset must clear ``phy_tx_valid``,
                   ``phy_tx_data`` and ``phy_tx_trim`` within 1 ns. The core domain's release is seen in the time
                   stamps, since the model counts its snapshot requests from the first edge after the rise.
+                  The run fails with ``+scan_mode=0``, where ``reg_ack`` comes at the fifth edge and
+                  ``eth_rx_ready`` at the third, and on a copy of the RTL whose core synchronizer ignores
+                  ``scan_mode``, where the stamps of the first payloads fall 1 ns below the model.
 ``enable_sweep``  No source frames, so only packets made by the MAC model reach the demapper. Each link in turn is
                   enabled alone and takes one packet for slot 3 with a presentation time 1 ms ahead, which it
                   holds while it acquires. Then, 18 times, the link is disabled and enabled again, and four
@@ -153,7 +156,8 @@ run               stimulus and checks
                   section Concurrent requests) from the clock edges after ``reg_req``. ``DROP_SLOT`` must rise by
                   exactly the packets started before that edge, ``RX_PAYLOADS`` by one, and ``DROP_WINDOW`` by the
                   rest, and ``FILL_PAYLOADS`` and ``LATE_PAYLOADS`` must stay 0. The link plays nothing, so a
-                  packet lost for want of a slot shows in ``DROP_SLOT`` and not as a fill.
+                  packet lost for want of a slot shows in ``DROP_SLOT`` and not as a fill. The run fails with
+                  the slot return mutant of section Mutants.
 ================= ==============================================================================================
 
 Delay variation
@@ -222,17 +226,34 @@ mutants caught, control     18 of 20 (90 %), bar 70 %
 
 The figures are those of that run. The whole draw misses its bar and is listed in ``signoff/pending``. Before the register resets of the resets run, the same draw caught 24 of 30.
 
+The time base model, the scan_mode run and the enable_sweep run were added on the RTL of commit 348fd20. With the bench of commit 3c1b55d, sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) passed all twelve runs in 17.0 s of simulation, and its mutant check (``--only mutants``) drew the same mutants. The gate-level check was not run on that bench.
+
+=========================== =============================
+measure                     result, bench of 3c1b55d
+=========================== =============================
+lines reached               98.7 %
+branches reached            98.3 %
+mutants caught, all         27 of 30 (90 %), bar 85 %
+mutants caught, control     18 of 20 (90 %), bar 70 %
+stamps equal to the model   3,666 of 3,672
+starts at the model's edge  95 of 95
+=========================== =============================
+
+The stamps and starts were counted over the twelve runs in a Verilator build of the same bench outside sign-off. The six stamps left out are those of the line_errors run's byte slip, where the payload boundaries are not known. The stamp check fails with the time base mutant of section Mutants. The start check failed on a copy of the RTL whose release compares with the presentation time plus 13 ns: every start came one edge late, a release latency of 5 cycles, which the earlier limit of 7 cycles let pass. Both draws now meet their bars, and the mutant check fails only on the pending row of the whole draw, under which nothing fails any more.
+
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, a release that kept playing fill payloads through an Ethernet reset, and a release that never played again after an Ethernet reset in the time between taking its first payload and its presentation time. In that last case the stop left the release armed without a position, where no match or discard can be made.
 
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On commit 4f1672f nine of them survived. The table gives the outcome of each with the bench and RTL of commit 3ab1547.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On commit 4f1672f nine of them survived. The table gives the outcome of each with the bench and RTL of commit 3ab1547, and for the time base and the slot return with the bench of commit 3c1b55d on the same RTL.
 
 ====================== ================================================== ==============================================
 place                  change                                             outcome
 ====================== ================================================== ==============================================
-time_base.sv:190       ``core_time[6]`` stuck at 1                        survives
+time_base.sv:190       ``core_time[6]`` stuck at 1                        caught by ``workload``: link 0 payload 65 is
+                                                                          stamped 1,144,494, where the model gives
+                                                                          1,144,493 and 62,521/65,536
 link_control.sv:34     link 3 count left at 4 when the gate closes        survives
 cdc_handshake.sv:59    link 2 position hand-off, acknowledge not cleared  survives
                        while the core view is low
@@ -249,20 +270,23 @@ release_link.sv:186    link 3 ``within_period`` stuck at 1                caught
                                                                           late first packet, and ``LATE_PAYLOADS`` stays 0
 reset_view.sv:22       the core's view of the register reset stuck at 1   caught by ``resets``: the first read after a
                                                                           register reset returns 0
-release_link.sv:489    link 2, ``!read_taken`` inverted in the slot       survives
-                       return while the link is disabled
+release_link.sv:489    link 2, ``!read_taken`` inverted in the slot       caught by ``enable_sweep``: in phases 12 to 15
+                       return while the link is disabled                  of link 2, ``DROP_SLOT`` rises for a packet
+                                                                          that started after the enable's edge
 ====================== ================================================== ==============================================
 
 With the register view stuck at 1, the core side of the core crossing keeps its toggles through a register reset. After an odd number of core accesses it takes the cleared request as a new one, executes the last access again and leaves its reply pending, which answers the next core access after the reset. A write of the same value executed twice cannot be seen, but the stale reply can. The resets run reads ``DPLL_CONTROL`` at once after each reset, and with the mutant on (``+signoff_mutant=11``) the reads of rounds 2, 4 and 6 returned 0.
 
-The seven that survive cannot be seen at the ports, for the reasons below.
+The time base mutant is caught by the time base model. With ``core_time[6]`` stuck at 1 the count gains 2^-10 ns in about two cycles of three, and the slew holds it about 0.2 ns early. That is far inside the 30 ns of the Peacock-RoE interface, section PTP time, but the interface now gives the load and slew rule exactly, and every stamp whose modelled fraction lies within those 0.2 ns below a whole nanosecond comes out one above the model. In the workload run (``+signoff_mutant=5``) the first was link 0's payload 65.
 
-- ``core_time[6]`` stuck at 1 adds 2^-10 ns in about two cycles of three. The slew removes a quarter of the error in every 64 cycles, so the count settles about 0.2 ns early. That is far inside the 30 ns of the Peacock-RoE interface, section PTP time, and the bench's reference, the PTP count, has a resolution of 1 ns. The workload run of the sign-off's mutant build on commit 4f1672f reports the same core time error, 0.9 ns, with and without it (``+signoff_mutant=5``).
+The slot return mutant is caught by the enable_sweep run. With ``!read_taken`` inverted, a disabled release hands back its slots only in a cycle in which a read is taken, so link 2 keeps slot 3 through the disable. At the enable its sweep returns the slot in the eighth cycle after ``link_run`` rises, and the freed flag crosses two Ethernet cycles later. The demapper takes the enable earlier, so a packet for slot 3 whose sop comes in the three or four Ethernet cycles after the enable's edge is dropped. The run steps its packets across that edge, and with the mutant on (``+signoff_mutant=31``) ``DROP_SLOT`` rose by one for a packet after the edge in four of the 18 phases of link 2. The ``link_enable`` run cannot see it, because after an enable the link's own packets come only once its receive side has found sync again, long after the return.
+
+The five that survive cannot be seen at the ports, for the reasons below.
+
 - The ``link_control`` count is left at 4 for the one cycle after the gate closes, 16 cycles after a disable, and only an enable arriving in that cycle would set ``link_run`` after one cycle instead of four. The second of two ``LINK_ENABLE`` writes issued back to back reached the core 482 ns (37 cycles) after the first, in a run of the RTL of commit 57c2e13 with the bench extended to print the register. That extension reaches inside the block and is not kept. A probe on the gate control of every link, in runs of the RTL of commit 47e7578, saw no enable in the cycle after a gate closed.
-- Without the clear, the acknowledge of link 2's position hand-off follows the synchronized request while the Ethernet domain's view of the core reset is low. The two differ only in an Ethernet cycle in which that view is low and the synchronized request is high. A core reset clears the request at once, and the request's synchronizer and the view fall at the same Ethernet edge. After the release, the core sends its first position in its third cycle, at least 26 ns after the port rises, while the view is up after the third Ethernet edge. The request would reach the acknowledge ahead of the view only if two core cycles were shorter than one Ethernet cycle. In a run of the RTL of commit 47e7578 with the bench extended by a probe on every position crossing, the resets run saw 18 falls of the core view, 13 of them with a request outstanding, and no run had an Ethernet cycle with the view low and the request high. The earliest request reached the acknowledge one Ethernet cycle after the view rose. That extension reaches inside the block and is not kept.
+- Without the clear, the acknowledge of link 2's position hand-off follows the synchronized request while the Ethernet domain's view of the core reset is low. The two differ only in an Ethernet cycle in which that view is low and the synchronized request is high. A core reset clears the request at once, and the request's synchronizer and the view fall at the same Ethernet edge. After the release, the core sends its first position in its third cycle, at least 26 ns after the port rises, while the view is up after the third Ethernet edge. The request would reach the acknowledge ahead of the view only if two core cycles were shorter than one Ethernet cycle. In a run of the RTL of commit 47e7578 with the bench extended by a probe on every position crossing, the resets run saw 18 falls of the core view, 13 of them with a request outstanding, and no run had an Ethernet cycle with the view low and the request high. The earliest request reached the acknowledge one Ethernet cycle after the view rose. That extension reaches inside the block and is not kept. In scan mode the core sends its first position two cycles earlier, at its first edge, and the scan_mode run passes with the mutant on in the draw of commit 3c1b55d. An update taken one cycle early there carries the disabled mode and generation 0, which the demapper took on when its view of the core fell, and a position that a disabled link does not use.
 - ``match_check`` keeps its value through a core reset. The link clock has no edge from the reset until the link's first enable, and the first four cycles after it hold ``link_run`` low, which clears it. ``match_hit`` and ``match_passed`` are reset, so a stale ``match_check`` can neither start nor discard.
 - ``word_valid`` keeps its value through a core reset in the same way and is cleared in the first cycle after the enable. In that cycle the only register that it enables without ``link_run`` loads the input register, which holds its reset value 0, into registers that hold 0.
-- With ``!read_taken`` inverted, a disabled release hands back its slots only in a cycle in which a read is taken, so the slots that link 2 held at the disable stay owned. The demapper drops the packets of a disabled link, so the held slots are not missed while the link is off. At the next enable the release has a new generation, and its sweep returns every slot of the old one within eight core cycles. Its flags then cross in two Ethernet cycles. A packet for such a slot is dropped only if its header is parsed after the enable has reached the demapper and before that return, a window of a few cycles that follows no port event. The Peacock-RoE interface gives no time by which a packet after an enable is accepted, so no check can require it. The ``link_enable`` run disables and enables link 2 while it holds slots, and its ``DROP_SLOT`` and fill checks pass with the mutant on.
 - ``state != SEARCH`` decides a stop only while the release is armed or playing without a position. Since the corrected stop, a release arms only while it holds a position and drains at every stop, so that case no longer occurs.
 
 Known gaps
@@ -271,6 +295,7 @@ Known gaps
 - A 30 ppm rate offset gives one phase step of a cycle every 41,667 cycles, so the DPLL run shows the loop's response to the first step and the trim's direction, not a settled frequency.
 - The idle cycle's position relative to the K28.5's own word follows from the start time. It is not steered, so some pairs of offset and relative idle position may be reached only by chance.
 - The time stamp latency is rounded against the bench's true time, which assumes a core time error below half a cycle. The error seen was below 1 ns.
+- The enable_sweep run checks the enable against packets made by the MAC model, on links that acquire and never play, so a packet lost at an enable shows only in the counters. Its edge is reached about four phases in 18 for each link.
 - The time base model counts the synchronizer stages as a zero-delay simulation takes them, each at the first edge after a change. It cannot follow a stage that resolves late, so it checks the RTL and the gate-level runs but not the block's metastable behaviour.
 - The depth run measures each edge to one Ethernet cycle, with the packets of a round at one lead. The fill check of the other runs still uses margins of 600 ns and one payload time.
 - Every reset port is pulsed high and then low after 150 ns, because a reset held low from time 0 gives the synchronized resets no falling edge in a two-state simulation, and registers with a nonzero reset value then start at 0.
