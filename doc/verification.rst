@@ -226,7 +226,7 @@ mutants caught, control     18 of 20 (90 %), bar 70 %
 
 The figures are those of that run. The whole draw misses its bar and is listed in ``signoff/pending``. Before the register resets of the resets run, the same draw caught 24 of 30.
 
-The time base model, the scan_mode run and the enable_sweep run were added on the RTL of commit 348fd20. With the bench of commit 3c1b55d, sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) passed all twelve runs in 17.0 s of simulation, and its mutant check (``--only mutants``) drew the same mutants. The gate-level check was not run on that bench.
+The time base model, the scan_mode run and the enable_sweep run were added on the RTL of commit 348fd20. With the bench of commit 3c1b55d, sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) passed all twelve runs in 17.0 s of simulation, and its mutant check (``--only mutants``) drew the same mutants. ``make bench`` passes the same twelve runs in the simulator. The gate-level check was not run on that bench.
 
 =========================== =============================
 measure                     result, bench of 3c1b55d
