@@ -49,6 +49,7 @@
       "tb/bench_state.sv",
       "tb/cpri_source.sv",
       "tb/cpri_sink.sv",
+      "tb/time_model.sv",
       "tb/mac_model.sv",
       "tb/egress_monitor.sv",
       "tb/peacock_tb.sv"
@@ -66,7 +67,9 @@
       "+test=backpressure",
       "+test=link_enable",
       "+test=dpll",
-      "+test=comma_offsets"
+      "+test=comma_offsets",
+      "+test=scan_mode",
+      "+test=enable_sweep"
     ]
   },
   "spec": "doc/plan.rst",
