@@ -49,8 +49,12 @@ The model contains:
   handshake as messages, each with a latency below one payload time. An entry
   returned without being played and its data slot travel as one message,
   because both toggles leave in the same cycle and a packet needs both. The
-  data slot of a played payload is back at the demapper by the next tick,
-  because the last read falls about 20 cycles before the next commit.
+  data slot of a played payload goes back at the tick, ahead of the commit.
+  The release returns it one cycle before the next commit, once the last
+  word's read data is registered, so its freed toggle reaches the demapper
+  a few cycles after that commit. It still arrives ahead of the position
+  update that the commit sends, so no window move can let in the slot's next
+  packet before the slot is back.
 
 A message that a state does not expect is an error: a freed toggle for an
 entry or data slot that was not given, a filled toggle for an entry that the
@@ -59,6 +63,16 @@ out the word writes and reads, the synchronizer cycles, the time match,
 resets, link disable and the other three links. Sequence numbers wrap at 8
 instead of 2^32, the smallest multiple of the four data slots that leaves
 numbers outside both the window and the late span.
+
+With both the far end's restart and the release's stop the model ran for over
+ten minutes, so ``make model`` runs it in two copies, one with the restart
+alone and one with the stop alone. The interplay of the two is checked in the
+liveness copy (below). A packet stays in the network for at most two ticks
+after it is sent, and no release commits to it sooner, so a plain duplicate
+never reaches the demapper after the commit to its payload. Only the restart,
+which sends numbers again, gives such a packet. With the data slot check off,
+the copy with the stop alone finds no error, and the copy with the restart
+gives the trace.
 
 Pipeline model
 --------------
@@ -121,24 +135,31 @@ Results
      - rules fired
      - run time
      - result
-   * - messages
+   * - messages, restart alone
      - 2 entries, 4 data slots, sequence modulo 8, 2 packets in the network,
        liveness left out
-     - 102,537,888
-     - 632,504,368
-     - 699 s
+     - 37,261,264
+     - 221,362,880
+     - 218 s
+     - no error
+   * - messages, stop alone
+     - as above
+     - 9,413,408
+     - 50,133,424
+     - 49 s
      - no error
    * - messages, liveness copy
-     - 1 entry, 2 data slots, sequence modulo 6, 2 packets in the network
+     - 1 entry, 2 data slots, sequence modulo 6, 2 packets in the network,
+       restart and stop
      - 3,167,568
      - 16,431,300
-     - 40 s
+     - 36 s
      - no error
    * - pipeline
      - 1 entry, 2 data slots, 4 words, sequence modulo 4
      - 2,421,940
      - 14,302,093
-     - 19 s
+     - 17 s
      - no error
    * - pipeline
      - 2 entries, 4 data slots, 4 words, sequence modulo 4
@@ -148,15 +169,17 @@ Results
      - stopped in the liveness proof (two threads), with 52 million states
        still to prove
 
-Run times are wall time of ``make model`` with four threads (12 min 49 s in
-all), liveness and cover properties included. The message model at its full
-size would need hours for its liveness proof, which proves about 10,000
+Run times are wall time of ``make model`` with four threads (5 min 33 s in
+all, builds included), liveness and cover properties included. With the
+restart and the stop in one run, the message model of commit a8a6da8 had
+102,537,888 states and took 623 s on four threads. The message model at its
+full size would need hours for its liveness proof, which proves about 10,000
 states a second, so ``CHECK_LIVENESS`` is off in ``slot_messages.m`` and
 ``make model`` runs a copy with one entry, two data slots, sequence numbers
 modulo 6 and the liveness property on. One entry alone is not enough: with the
 generation check off that copy found no error, while two entries give the
-trace below. ``make model-breaks`` gives an error trace for each of its
-eleven breaks (58 s with four threads), each on the copy where it shows.
+trace below. ``make model-breaks`` gives an error trace for each of its eleven
+breaks (58 s with four threads), each on the copy where it shows.
 
 Before the queue entries and the data slots were separated, the message model
 at two slots and sequence numbers modulo 6 had 11,770,152 states (168 s) and
@@ -338,12 +361,12 @@ that covers it.
 Decisions
 ---------
 
-* ``QUEUE_DEPTH`` must be 4 or 8. With 5, 6 or 7 the entry ``seq %
-  QUEUE_DEPTH`` repeats across the wrap of the 32-bit sequence number (seq
-  2^32-1 and seq 0 both use entry 0 at depth 5). At depth 8 the entry and the
-  data slot of a sequence number coincide, and the window gains nothing from
-  the separate data slots. This follows from the arithmetic and was not run in
-  the models.
+* ``QUEUE_DEPTH`` is 4. With 5, 6 or 7 the entry ``seq % QUEUE_DEPTH``
+  repeats across the wrap of the 32-bit sequence number (seq 2^32-1 and seq 0
+  both use entry 0 at depth 5). At depth 8 the entry and the data slot of a
+  sequence number coincide, and the window falls below the delay variation
+  per entry (Peacock-RoE specification, section Memories and slot rules).
+  This follows from the arithmetic and was not run in the models.
 * The release returns an entry at its commit, having taken the header into its
   own registers, and the data slot after the last read. The demapper accepts
   a packet only when its entry and its data slot are both free.

@@ -7,7 +7,9 @@
 -- numbers wrap at SEQ_MOD instead of 2^32, a multiple of DATA_SLOTS that
 -- leaves numbers outside both the window and the late span. At this size the
 -- liveness proof would take hours, so make model runs it on a copy with one
--- entry, two data slots, SEQ_MOD 6 and CHECK_LIVENESS set.
+-- entry, two data slots, SEQ_MOD 6 and CHECK_LIVENESS set. The safety run takes
+-- over ten minutes with both the far end's restart and the release's stop, so
+-- make model runs two copies, each with one of them.
 
 const
   DEPTH: 2;
@@ -133,8 +135,10 @@ begin
   return_entry(e);
 end;
 
--- The last read falls about 20 cycles before the next commit, and its freed
--- toggle crosses in three, so the demapper has the data slot back at the tick.
+-- The release returns the data slot one cycle before its next commit, once the
+-- last word's read data is registered, and the freed toggle crosses ahead of
+-- the position update that the commit sends. No window move can let in the
+-- slot's next packet before the slot is back, so the tick returns it first.
 procedure finish_read();
 begin
   assert data_given[reading_slot] "freed toggle for a data slot that was not given";
@@ -518,7 +522,8 @@ liveness "link plays received payloads"
 -- the runs must reach these
 cover "a received payload is played" played_real;
 cover "a reacquire toggle is sent" reacquire_flight | !RULE_REACQUIRE;
-cover "played again after a far end restart" played_real & far_restarts = 0;
+cover "played again after the far end's restart and the release's stop"
+  played_real & far_restarts = 0 & release_stops = 0;
 cover "a late flag is in flight" exists e: entry_t do
   filled_flight[e] & release_mode = running & distance(release_position, meta_seq[e]) > 0 &
   distance(release_position, meta_seq[e]) <= LATE_SPAN end;
