@@ -7,6 +7,15 @@ module release_link_tb;
   localparam int LEAD_PAYLOADS = QUEUE_DEPTH + 1;
   localparam int HISTORY = 64;
 
+  // cycles between commits QUEUE_DEPTH apart, and from a commit to the first pair of its payload at t2
+  localparam int SPACING_MIN = 632;
+  localparam int SPACING_PLAYED_MIN = 636;
+  localparam int SPACING_PLAYED_MAX = 644;
+  localparam int LEAD_PLAYED_MIN = 12;
+  localparam int LEAD_PLAYED_MAX = 16;
+  localparam int LEAD_FILL_MIN = 19;
+  localparam int LEAD_FILL_MAX = 20;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic run = 1'b0;
@@ -181,6 +190,7 @@ module release_link_tb;
   longint unsigned late_sequence = '1;
   longint unsigned held_back = '1;
   int producing = 0;
+  int lose_every = 0;
   int delivered = 0;
 
   longint unsigned data_number [JITTER_SLOTS];
@@ -235,7 +245,7 @@ module release_link_tb;
                    && !(late_sequence != '1 && next_sequence >= late_sequence + QUEUE_DEPTH)) begin
         if (next_sequence == held_back) begin
           late_sequence = next_sequence;
-        end else begin
+        end else if (lose_every == 0 || next_sequence % lose_every != 0) begin
           deliver(next_sequence);
         end
         next_sequence++;
@@ -284,6 +294,23 @@ module release_link_tb;
   bit stepped_start = 1'b0;
   int last_start_number = -1;
 
+  // commits, seen as the position moving on by one while the release plays
+  logic [31:0] position_seen = '0;
+  int commit_cycle [logic [31:0]];
+  bit commit_fill [logic [31:0]];
+  logic [31:0] start_number;
+  int start_cycle_seen = -1;
+  int lead_from = -1;
+  bit lead_after_fill = 1'b0;
+  int spacings = 0;
+  int spacing_least = 1 << 30;
+  int spacing_played_least = 1 << 30;
+  int spacing_played_most = 0;
+  int start_spacing_least = 1 << 30;
+  int start_spacing_most = 0;
+  int lead_least [2] = '{1 << 30, 1 << 30};
+  int lead_most [2] = '{0, 0};
+
   initial begin
     for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
       last_read_cycle[slot] = -100;
@@ -330,7 +357,22 @@ module release_link_tb;
     end
     if (tx_strobe && pair_number == 0) begin
       first_pair_cycle = cycle;
+      if (lead_from >= 0) begin
+        check_lead(cycle - lead_from);
+        lead_from = -1;
+      end
     end
+    if (running && was_running && position == position_seen + 32'd1) begin
+      check_commit(position_seen);
+    end else if (running && !was_running) begin
+      commit_cycle.delete();
+      commit_fill.delete();
+      start_number = position_seen;
+      start_cycle_seen = cycle;
+      commit_fill[start_number] = 1'b0;
+      lead_from = -1;
+    end
+    position_seen = position;
     if (restart_pulse) begin
       restarts_seen++;
       restart_offset = cycle - first_pair_cycle;
@@ -375,6 +417,55 @@ module release_link_tb;
       end
     end
   end
+
+  // a commit against the one QUEUE_DEPTH before it; after a payload played from the buffer it waits for the last read
+  // and falls on the link's read turn, after a fill it does not
+  task automatic check_commit(input logic [31:0] number);
+    logic [31:0] earlier;
+    int spacing;
+    earlier = number - 32'(QUEUE_DEPTH);
+    commit_cycle[number] = cycle;
+    commit_fill[number] = fill_pulse;
+    lead_from = cycle;
+    lead_after_fill = commit_fill.exists(number - 32'd1) && commit_fill[number - 32'd1];
+    if (earlier == start_number) begin
+      spacing = cycle - start_cycle_seen;
+      if (spacing < start_spacing_least) start_spacing_least = spacing;
+      if (spacing > start_spacing_most) start_spacing_most = spacing;
+    end
+    if (!commit_cycle.exists(earlier)) begin
+      return;
+    end
+    spacing = cycle - commit_cycle[earlier];
+    spacings++;
+    if (spacing < spacing_least) spacing_least = spacing;
+    if (spacing < SPACING_MIN) begin
+      $error("commit to %0d only %0d cycles after the commit to %0d, at least %0d specified", number, spacing, earlier, SPACING_MIN);
+      errors++;
+    end
+    if (!lead_after_fill && commit_fill.exists(earlier - 32'd1) && !commit_fill[earlier - 32'd1]) begin
+      if (spacing < spacing_played_least) spacing_played_least = spacing;
+      if (spacing > spacing_played_most) spacing_played_most = spacing;
+      if (spacing % 4 != 0 || spacing < SPACING_PLAYED_MIN || spacing > SPACING_PLAYED_MAX) begin
+        $error("commits to %0d and %0d after played payloads %0d cycles apart", earlier, number, spacing);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic check_lead(input int lead);
+    int least;
+    int most;
+    least = lead_after_fill ? LEAD_FILL_MIN : LEAD_PLAYED_MIN;
+    most = lead_after_fill ? LEAD_FILL_MAX : LEAD_PLAYED_MAX;
+    if (lead < lead_least[lead_after_fill]) lead_least[lead_after_fill] = lead;
+    if (lead > lead_most[lead_after_fill]) lead_most[lead_after_fill] = lead;
+    if (lead < least || lead > most) begin
+      $error("commit %0d cycles ahead of the first pair at t2%s, %0d to %0d specified", lead, lead_after_fill ? " after a fill" : "",
+             least, most);
+      errors++;
+    end
+  endtask
 
   // seen at the second pair of a payload, which holds its number number
   task automatic check_payload_start();
@@ -646,6 +737,39 @@ module release_link_tb;
       errors++;
     end
     $display("held through an unseen Ethernet reset: entries %b, data slots %b", slot_freed_toggle, data_freed_toggle);
+
+    // a far end faster by 120 ppm with the loop on moves the pops across the read turns, and losses put fills among them
+    kp_shift <= 5'd5;
+    ki_shift <= 5'd12;
+    stream_first = 1000;
+    stream_payload_ns = PAYLOAD_NS / (1.0 + 120.0e-6);
+    stream_time = real'(now_ns()) + 20_000.0;
+    next_sequence = 1000;
+    lose_every = 6;
+    producing = 1;
+    run <= 1'b1;
+    wait (running);
+    played_before = played;
+    wait (played >= played_before + 1500);
+    producing = 0;
+    lose_every = 0;
+
+    // each bound must be reached, or the drift did not cross a turn
+    if (spacing_least != SPACING_MIN || spacing_played_least != SPACING_PLAYED_MIN || spacing_played_most != SPACING_PLAYED_MAX) begin
+      $error("commit spacing from %0d, after played payloads %0d to %0d, the bounds are %0d, %0d and %0d", spacing_least,
+             spacing_played_least, spacing_played_most, SPACING_MIN, SPACING_PLAYED_MIN, SPACING_PLAYED_MAX);
+      errors++;
+    end
+    if (lead_least[0] != LEAD_PLAYED_MIN || lead_most[0] != LEAD_PLAYED_MAX || lead_least[1] != LEAD_FILL_MIN
+        || lead_most[1] != LEAD_FILL_MAX) begin
+      $error("commit leads %0d to %0d, after a fill %0d to %0d: not every turn was seen", lead_least[0], lead_most[0], lead_least[1],
+             lead_most[1]);
+      errors++;
+    end
+    $display("commits %0d apart: %0d spacings from %0d cycles, after played payloads %0d to %0d; first window after a start %0d to %0d",
+             QUEUE_DEPTH, spacings, spacing_least, spacing_played_least, spacing_played_most, start_spacing_least, start_spacing_most);
+    $display("commit ahead of the first pair: %0d to %0d cycles, after a fill %0d to %0d", lead_least[0], lead_most[0], lead_least[1],
+             lead_most[1]);
 
     if (freed_changes < 100) begin
       $error("only %0d data slot returns seen", freed_changes);
