@@ -187,9 +187,20 @@ order rule                                                              outcome
 5     otherwise                                                         accepted, ``RX_PAYLOADS`` of link n
 ===== ================================================================= ====================================
 
-The MAC addresses of a received packet are not checked. The position is the sequence number that the link's release will commit to next, one past the payload being played. The window is set while the link runs. While the link acquires, the window is set by the first packet accepted, and the window check of rule 3 uses that packet's sequence number until the release reports its own position. A packet's queue entry holds its header until the release commits to it, and its data slot holds the payload until the release has read it. A duplicate of a packet that is still held fails rule 4, a duplicate of the packet being played fails rule 3, or rule 4 for its data slot in the few cycles before the window moves, and a duplicate of a packet already played fails rule 3.
+The MAC addresses of a received packet are not checked. The position is the next sequence number that the link's release will commit to, so after its commit to p it is p + 1. The window is set while the link runs. While the link acquires, the window is set by the first packet accepted, and the window check of rule 3 uses that packet's sequence number until the release reports its own position. A packet's queue entry holds its header until the release commits to it, and its data slot holds the payload until the release has read it. A duplicate of a packet inside the window whose entry the release has not yet committed to fails rule 4. A duplicate of the packet just committed to fails rule 4 (its entry, then its data slot) until the window moves past it, and rule 3 after that, as does a duplicate of a packet already played.
 
-The delay variation that the jitter buffer absorbs, for packets whose words arrive in consecutive cycles, is derived in the Peacock-RoE specification, section Memories and slot rules.
+A packet whose words arrive in consecutive cycles is played when its last word is transferred inside the window below. The edges are leads on the packet's presentation time, for a payload played at that time, and a phase error (``DPLL_STATUS``) moves them with it. Within each range the place follows the link's turn at the jitter buffer's read port and the phase of its transmit strobe. The edges and the width of the window are derived in the Peacock-RoE specification, section Memories and slot rules. They hold from the fifth payload after a start.
+
+====== ========================================= ===============================
+edge   case                                      lead on the presentation time
+====== ========================================= ===============================
+late   payload before it played                  220.7 to 285.8 ns
+late   payload before it a fill                  311.8 to 337.9 ns
+early  payload five before it played             8,142.7 to 8,233.8 ns
+early  payload five before it a fill             8,233.8 to 8,285.9 ns
+====== ========================================= ===============================
+
+The last word must come later than the early edge and earlier than the late edge. A packet whose last word arrives more than 337.9 ns and at most 8,142.7 ns ahead of its presentation time meets both edges in every case.
 
 While a link runs, four consecutive packets of that link that fail rule 3, with sequence numbers that each follow the one before by 1, make its release stop and acquire again. That stop is counted in ``RESTARTS``.
 

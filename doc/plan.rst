@@ -85,15 +85,13 @@ A slot belongs to one side at a time. The writer hands a slot over after its las
 
 The jitter buffer keeps a payload's header apart from its data. Each link has ``QUEUE_DEPTH`` queue entries, each with a metadata bank, and eight data slots of 16 words. Sequence number s takes entry s mod ``QUEUE_DEPTH`` and data slot s mod 8, whose rows are {link, s[2:0], word}. Every entry and every data slot has its own filled and freed flags. The demapper toggles the filled flags of a packet's entry and data slot in the same cycle. The release returns the entry when it commits to the payload, having taken the header into its own registers, and the data slot after the payload's last read. An entry that is discarded, returned as late, of another generation, or still held at a stop or a link disable goes back together with its data slot.
 
-The release's position is the sequence number it will commit to next, so after the commit to p it is p + 1. While the link runs, the demapper accepts a packet when (s - position) mod 2^32 < ``QUEUE_DEPTH`` and both its entry and its data slot are free. Reordered packets inside that window are thus put back in order. While p plays, the window is p + 1 to p + ``QUEUE_DEPTH``. The entry of p + ``QUEUE_DEPTH`` is p's own, free from p's commit on, and at depth 4 its data slot is that of p - 4, returned after the last read of p - 4, about three payload times earlier. The buffer therefore absorbs ``QUEUE_DEPTH`` payload times of delay variation less the fixed latencies around the two edges, which are derived below. The order of the checks and the counters are given in the Peacock-RoE interface, section Receive stream.
+The release's position is the sequence number it will commit to next, so after the commit to p it is p + 1. While the link runs, the demapper accepts a packet when (s - position) mod 2^32 < ``QUEUE_DEPTH`` and both its entry and its data slot are free. Reordered packets inside that window are thus put back in order. From the commit to p until the commit to p + 1 the window is p + 1 to p + 4. The entry of p + 4 is p's own, free from p's commit on, and its data slot is that of p - 4, returned one cycle before the commit to p - 3. The buffer therefore absorbs four payload times of delay variation less the fixed latencies around the two edges and the spread of the commit times, which are derived below. The order of the checks and the counters are given in the Peacock-RoE interface, section Receive stream.
 
 Because an entry comes back while its data is still read, a duplicate of p can find p's entry free after the entry's freed flag has crossed and before the position update that moves the window has arrived. Its data slot is then p's own, still owned by the release, so the packet is dropped and never written into a data slot that may be read.
 
-``QUEUE_DEPTH`` must be 4 or 8. At any other depth the entry of a sequence number is not continuous across the wrap of the 32-bit sequence number (2^32 - 1 and 0 both take entry 0 at depth 5), and the eight data slots must divide evenly among the entries. At depth 8 the entry and the data slot of a sequence number coincide, so p + 8 waits for the last read of p and the window is seven payload times plus the read-ahead of the last word, less the crossings. Only depth 4 gains a whole payload time from the separate data slots, and only depth 4 is built and verified.
-
 The demapper presents the last word of a packet to the jitter buffer in cycle k and toggles the filled flags at the end of cycle k+1, the edge at which the macro writes that word from the wrapper's input register. An entry and its data slot are busy on the write side from the accept decision until that toggle, so a second packet for the same entry or data slot, such as a duplicate sent back to back, is dropped. The release toggles an entry's freed flag at the end of its commit cycle, or of the start for the first payload after a match. It toggles a data slot's freed flag at the end of the cycle in which the read data of the last word stands in the wrapper's output register, three cycles after that read was presented. No data slot is returned while a read of it is on its way, whether at the end of a payload, at a discard, at a stop or when the link is disabled.
 
-While the link is held, the release copies the synchronized filled flags of every entry and data slot into their freed flags once no read is on its way. It copies rather than toggles, because the link's clock stops 16 cycles after a disable, and an Ethernet reset in that time clears the demapper's flags without the release seeing it. The data slots' filled flags cross to the release for this copy alone. Every other return of a data slot follows its entry, which the demapper toggled in the same cycle.
+While the link is held, the release copies the synchronized filled flags of every entry and data slot into their freed flags once no read is on its way. It copies rather than toggles, because the link's clock stops 15 cycles after ``link_run`` falls, and an Ethernet reset while the clock is stopped clears the demapper's flags without the release seeing it. The copy is right only once the synchronizers hold the demapper's present flags, so at least as many gated edges as a synchronizer has flops, plus one, must pass between the clock enable and ``link_run``. Their inputs have been still while the clock was stopped, so the two flops of ``cdc_sync`` take the present flags at the first two edges and the third copies them. ``link_control`` gives exactly three (section Link enable), and a shorter run delay or a third synchronizer flop needs a longer one. The data slots' filled flags cross to the release for this copy alone. Every other return of a data slot follows its entry, which the demapper toggled in the same cycle. The slot models leave out link disable, so the copy is not model-checked (Model checking, section Message model).
 
 Each release holds a generation bit, which it toggles at every stop and when its link is disabled. The position update carries {mode[1:0], generation, position[31:0]}, 35 bits. The entry metadata of the jitter buffer carries the generation bit after the sequence number, presentation time, payload index and the fill and resync flags. The demapper writes the generation that it last received into the metadata of each packet it accepts, as it stood at the accept decision. The release returns every entry of another generation at once, with its data slot and without counting it as late, so a packet accepted before a stop can neither set the position nor be played after it. At a stop the release returns every entry and data slot it owns and drops its position.
 
@@ -103,7 +101,7 @@ While a link runs, four consecutive packets outside the window whose sequence nu
 
 A stop for a phase error is taken only when the first pair of a payload is measured, in the fourth cycle after that pair is selected at T2. Apart from an Ethernet reset, which clears every flag in flight, a stop therefore follows a start, and a start needs a flag of the new generation, which the demapper completes only after every flag of the old one. Every filled, freed and reacquire toggle and every position update must arrive within one payload time (160 core cycles), which the synchronizers and the handshake meet by a wide margin. A flag of the current generation outside the window can then only be late, by at most ``QUEUE_DEPTH``, and the release carries an assertion for it.
 
-The delay variation that the buffer absorbs is the time between the two edges of the window, for a packet whose words arrive in consecutive cycles. The late edge is the last moment at which the packet's last word can arrive and still be seen at the commit to its payload. The early edge is the first moment at which its second header word finds the window moved by the commit to the payload ``QUEUE_DEPTH`` earlier, which also returns its entry. Commits follow each other every 160 core cycles, so at depth 4 the edges of one sequence number lie 640 cycles (8,333.3 ns) apart less the fixed latencies below, each counted in its worst case. A synchronizer takes up to one cycle of its clock for the phase, one for its second flop and one more when the first flop resolves late. The release commits to a payload about 0.16 us before its presentation time. That lead moves both edges alike, so it places the window but does not shorten it.
+The delay variation that the buffer absorbs is the time between the two edges of the window, for a packet whose words arrive in consecutive cycles. The late edge of s is the last moment at which its last word can arrive and still be seen at the commit to s. The early edge is the first moment at which its second header word finds the window moved by the commit to s - 4, which also returns its entry. The window of s is therefore the time from the commit to s - 4 to the commit to s, less the fixed latencies below, each counted in its worst case. A synchronizer takes up to one cycle of its clock for the phase, one for its second flop and one more when the first flop resolves late.
 
 =================================================== ========================== ========
 latency                                             cycles                     ns
@@ -119,7 +117,27 @@ second header word to last word of the packet       16 ``clk_eth``             2
 sum                                                                            398.3
 =================================================== ========================== ========
 
-The first four rows come before the late edge and the other four after the early edge. The entry's freed flag leaves one core cycle before the position update and passes two Ethernet flops, so the window and not the entry sets the early edge. At depth 4 the buffer absorbs 8,333.3 - 398.3 = 7,935 ns. This is the specification's figure, a payload time for each queue entry less only the fixed latencies, and it lies above the 6.25 us that was specified before the data slots were separated. A valid gap inside a packet moves its last word later and shortens the variation that it can meet at the early edge.
+The first four rows (116.5 ns) come before the late edge and the other four (281.8 ns) after the early edge. The entry's freed flag leaves one core cycle before the position update and passes two Ethernet flops, so the window and not the entry sets the early edge. A valid gap inside a packet moves its last word later and shortens the variation that it can meet at the early edge.
+
+A commit waits for the last read of the payload being played. The pop of word 13 (pair 111) falls on an NCO strobe and frees a place in the prefetch, and the request for word 15 is raised at the end of the next cycle. The read waits w cycles (0 to 3) for the link's turn at the read port, which serves link n in every cycle c with c mod 4 = n, and its data stands in the wrapper's output register three cycles after the read is taken. The data slot is returned at the end of that cycle and the commit follows in the next, 6 + w cycles after the pop, so it falls on the link's turn. After a fill payload nothing is read, and the commit follows the pop by 2 cycles. Four payloads are 512 strobes, which take 640 cycles at the nominal word. With the loop on, the word stays within the saturation of its offset (about 152 ppm either way), so 512 strobes take 639 or 640 cycles with a word above nominal and 640 or 641 with one below. The commits then lie apart as follows.
+
+============== ============== ===========================================================
+payload s - 1  payload s - 5  commit to s after the commit to s - 4
+============== ============== ===========================================================
+played         played         640 cycles at the nominal word, 636 or 640 above it, 640 or
+                              644 below it
+a fill         played         632 to 637 cycles
+played         a fill         643 to 648 cycles
+a fill         a fill         639 to 641 cycles
+============== ============== ===========================================================
+
+The shortest time is 632 cycles (8,229.2 ns). It follows a fill, with the read before the commit to s - 4 three cycles from its turn and a strobe one cycle early, which needs the loop on and a word above nominal. After two played payloads the shortest is 636 cycles, where the read before the commit to s - 4 waited three cycles and the pop before the commit to s, one strobe early, lands on the turn. At depth 4 the buffer therefore absorbs 8,229.2 - 398.3 = 7,830.8 ns. This is the specification's figure, a payload time for each queue entry less the fixed latencies and 8 cycles of commit spread, and it lies above the 6.25 us that was specified before the data slots were separated. With the loop off and the payloads before s and s - 4 played, the commits lie exactly 640 cycles apart and the window is 8,333.3 - 398.3 = 7,935.0 ns.
+
+The figure holds from the fifth payload after a start. A start on p falls one cycle before the first pair of p is selected at T2, later than a commit would fall (below), so the window of p + 4, which the start opens, spans at least 620 cycles (8,072.9 ns) before the latencies. The start's position update can also find the handshake still busy with the last acquire update and wait up to one round trip, 90.3 ns (3 Ethernet cycles to synchronize the request, one for the acknowledge and 3 core cycles to synchronize it). The window of p + 4 is therefore at least 8,072.9 - 398.3 - 90.3 = 7,584.3 ns. The windows of p + 1 to p + 3 open during acquisition.
+
+The first pair of s is selected at T2 17 strobes after the pop of word 13 of s - 1, which is 21 or 22 cycles later. The commit to s therefore leads T2 by 12 to 16 cycles after a played payload and by 19 or 20 cycles after a fill. A payload played at its presentation time has its first pair selected in the second cycle after the first cycle in which the core time is at or above that time (Peacock-RoE interface, section PHY ports). The edge of the commit to s then comes 104.2 to 169.3 ns before the presentation time of s after a played payload and 195.3 to 221.4 ns before it after a fill. The commit to s - 4 comes 8,424.5 to 8,515.6 ns before the presentation time of s after a played payload and 8,515.6 to 8,567.7 ns before it after a fill. The late edge lies the first four latencies before the commit to s and the early edge the last four after the commit to s - 4. The Peacock-RoE interface, section Receive stream, gives the resulting edges as leads on the presentation time. Within each range the place follows the link's read turn and the phase of its NCO, and a phase error moves both edges with it.
+
+``QUEUE_DEPTH`` is 4, the only depth up to the eight data slots that meets both about 2.1 us per entry and 6.25 us in all. At 5, 6 or 7 the entry of a sequence number is not continuous across the wrap of the 32-bit sequence number (2^32 - 1 and 0 both take entry 0 at depth 5). At depth 8 an entry and its data slot coincide, so s waits for the data slot of s - 8. That slot is returned one cycle before the commit to s - 7 and reaches the accept decision at most 12.6 ns after that commit (3 Ethernet cycles to synchronize it, less the core cycle before the commit and the Ethernet cycle by which the decision follows the window check). The window would be the time from the commit to s - 7 to the commit to s, at least 1,112 cycles (14,479.2 ns), less 116.5 + 12.6 + 204.8 ns, which gives 14,145.3 ns or 1.77 us per entry. The depth is a package constant that neither the testbench nor sign-off overrides, and the depth run fails at any depth but 4, so the RTL carries no elaboration check for it.
 
 Every port reset must be held low long enough that the far side of each crossing has gone idle before the near side leaves reset. The far side samples the port in its peer view and is idle at most three of its cycles after the port falls (one cycle until the view's first flop takes the low level cleanly, one more for its second flop, and the edge at which its units act). The near side leaves reset at its second edge after the port rises and first samples a far toggle at its third edge, which is at least two of its cycles after the rise. The width must therefore exceed three far cycles less two near cycles, which is largest with the register domain on the far side and the Ethernet domain on the near side (120 - 25.6 = 94.4 ns). The minimum width is 120 ns, three ``clk_reg`` cycles.
 
@@ -177,7 +195,8 @@ crossing                        from, to        scheme       rule
 egress slot filled, freed       core, eth       synchronizer one toggle per slot, metadata held by the owner
 jitter entry filled, freed      eth, core       synchronizer one toggle per entry, metadata held by the owner
 jitter data filled, freed       eth, core       synchronizer one toggle per data slot, filled toggled with the entry's
-egress and jitter metadata      core, eth       qualified    stable while the reader owns the slot or entry
+egress metadata                 core, eth       qualified    stable while the egress stream owns the slot
+jitter metadata                 eth, core       qualified    stable while the release owns the entry
 release position                core, eth       qualified    handshake of {mode[1:0], generation, position[31:0]},
                                                              the newest value sent when the handshake is free
 reacquire                       eth, core       synchronizer one toggle per link
@@ -207,16 +226,18 @@ A register reset clears ``ID`` and ``SCRATCH`` logic and the register port. The 
 Link enable
 -----------
 
-``link_control`` drives a synchronous hold (``link_run``) and a clock enable per link from ``LINK_ENABLE``.
+``link_control`` drives a synchronous hold (``link_run``) and a clock enable per link from ``LINK_ENABLE``. The first change of each sequence comes at the first edge after the register is written.
 
 =========== ===============================================================================
 change      sequence
 =========== ===============================================================================
-disable     ``link_run`` falls at once. The clock enable falls 16 cycles later.
-enable      The clock enable rises. ``link_run`` rises 4 cycles later.
+disable     ``link_run`` falls. The clock enable falls 15 cycles later, so the link's
+            units see 15 clocked edges with ``link_run`` low.
+enable      The clock enable rises. ``link_run`` rises 3 cycles later, so the link's
+            units see three gated edges with ``link_run`` low.
 =========== ===============================================================================
 
-During the 16 clocked cycles of a disable, the link's units return their slots and entries and clear their state, and ``phy_tx_valid`` goes low. Packets already handed to the egress stream are still sent. The demapper drops packets of a disabled link. After an enable, the sequence number starts at 0 and the release starts with acquisition and a match.
+During the 15 clocked cycles of a disable, the link's units return their slots and entries and clear their state, and ``phy_tx_valid`` goes low. Packets already handed to the egress stream are still sent. The demapper drops packets of a disabled link. After an enable, the sequence number starts at 0 and the release starts with acquisition and a match.
 
 Floorplan and clocking
 ----------------------
@@ -281,7 +302,7 @@ The change to the egress stream after the freeze (section Mapper and egress stre
 cell area in synthesis, giving 45,324 cells and 554,712 um2 (``make synth`` at commit 3555ef0). That is 0.18 % of the
 core area, and the outline stays as frozen. The later fixes to the egress stream, the peer views and the held data
 remove 405 cells and 10,422 um2, giving 44,919 cells and 544,290 um2 with 14,112 registers (``make synth`` at commit
-edc02dc). Most of the area comes from the registers that lost their reset. The peer views with a first flop that the port clears give 44,908 cells with 14,118 registers (``make synth`` at commit a6b9c82), the netlist of the final layout.
+edc02dc). Most of the area comes from the registers that lost their reset. The peer views with a first flop that the port clears give 44,908 cells with 14,118 registers and 544,430 um2 of cell area (``make synth`` at commit a6b9c82), the netlist of the final layout.
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
@@ -296,7 +317,7 @@ payload time                      128 pairs at 4 of 5 cycles = 160 core cycles =
 hyperframe                        32 payloads = 4096 pairs = 66.7 us
 jitter buffer rows                4 links x 8 data slots x 16 words = 512
 egress buffer rows                4 links x 4 slots x 16 words = 256
-delay variation absorbed          ``QUEUE_DEPTH`` x 2.083 us - 0.398 us = 7.935 us at depth 4
+delay variation absorbed          4 x 2.083 us less latencies and commit spread
 packet rate                       4 links / 2.083 us = 1.92 million packets per second
 egress stream load                1.92 M x 18 words x 128 bits = 4.42 Gb/s, 44 % of 10 Gb/s
 egress stream occupancy           1.92 M x 20 cycles x 12.8 ns = 49 % of ``clk_eth`` cycles

@@ -145,9 +145,9 @@ Every third round carries a probe, so that the packet ``QUEUE_DEPTH`` rounds bef
 - ``FILL_PAYLOADS`` rises by the number of lost probes, and ``LATE_PAYLOADS``, ``DROP_WINDOW`` and ``DROP_SLOT`` together rise by the same number,
 - ``RESTARTS`` does not change,
 - the probes reach past both edges, and
-- the absorbed variation, the largest lead played less the smallest, is at least the specification's figure, ``VARIATION_NS`` in the bench (7,935 ns at depth 4).
+- the absorbed variation, the largest lead played less the smallest, is at least the specification's figure, ``VARIATION_NS`` in the bench.
 
-``+step=NS``, ``+probes=N``, ``+early=NS``, ``+late=NS`` and ``+every=N`` (rounds per probe) move the sweep, and ``+list`` prints every probe. The run fails with ``+late=150``, whose probes do not reach the late edge. With the bench of commit 617d6aa and the RTL of commit 799d6b0, from before the jitter buffer used all eight data slots, the run fails on every link, at 5,947.2 ns on link 0 against 7,935 ns (with ``+early=6400``, so that the probes cross that RTL's early edge). Before that change the run also failed with ``+every=2``, where a lost early probe left its slot free for the probe two rounds later. It now passes with ``+every=2`` and ``+every=4``, whose edges lie within 14 ns of those below (the probes fall in other rounds and clock phases), because the window opens with the position update, which crosses after the entry's freed flag.
+``+step=NS``, ``+probes=N``, ``+early=NS``, ``+late=NS`` and ``+every=N`` (rounds per probe) move the sweep, and ``+list`` prints every probe. The run fails with ``+late=150``, whose probes do not reach the late edge. With the bench of commit 617d6aa and the RTL of commit 799d6b0, from before the jitter buffer used all eight data slots, the run fails on every link, at 5,947.2 ns on link 0 against the 7,935 ns then specified (with ``+early=6400``, so that the probes cross that RTL's early edge). Before that change the run also failed with ``+every=2``, where a lost early probe left its slot free for the probe two rounds later. It now passes with ``+every=2`` and ``+every=4``, whose edges lie within 14 ns of those below (the probes fall in other rounds and clock phases), because the window opens with the position update, which crosses after the entry's freed flag.
 
 ==== =========================== ====================== =========== ======================================
 link played, ns ahead            first lost, ns ahead   absorbed    lost probes counted as
@@ -158,7 +158,9 @@ link played, ns ahead            first lost, ns ahead   absorbed    lost probes 
 3    228.5 to 8,227.1            208.5 and 8,247.1      7,998.6 ns  10 late, 13 ``DROP_WINDOW``
 ==== =========================== ====================== =========== ======================================
 
-The table is the depth run of commit 617d6aa (``make bench``). At depth 4 the block absorbs 7,974.2 ns on its worst link, 39 ns above the specification's 7,935 ns, which counts every crossing at its worst phase and with one late resolution of each first synchronizer flop. The simulation resolves no flop late, and the phase between the clocks drifts through every value over the run. A probe that arrives too early finds the window not yet moved and counts in ``DROP_WINDOW``, and one that arrives too late is played as a fill and its packet is returned as late.
+The table is the depth run of commit 617d6aa (``make bench``), and the run repeats it unchanged with the figure restated. At depth 4 the block absorbs 7,974.2 ns on its worst link. The run keeps the loop off and every probe follows a played payload, so its commits lie exactly 640 cycles apart, and the specification's window for that case, which counts every crossing at its worst phase and with one late resolution of each first synchronizer flop, is 39 ns below the worst link. The simulation resolves no flop late, and the phase between the clocks drifts through every value over the run. A probe that arrives too early finds the window not yet moved and counts in ``DROP_WINDOW``, and one that arrives too late is played as a fill and its packet is returned as late.
+
+The spread of the commit times that the specification's figure also counts needs the loop on with a frequency offset, or a fill, and the depth run has neither. ``release_link_tb`` checks it on the release alone. It takes the cycle of every commit from the position moving on by one while the release plays and checks commits four payloads apart against the bounds of the specification: at least 632 cycles apart, and 636, 640 or 644 cycles apart after two played payloads. Each commit must lead the first pair of its payload at T2 by 12 to 16 cycles, or by 19 or 20 after a fill. A far end 100 ppm slow gives the long side. For the short side a far end 120 ppm fast drives the loop for 1,500 payloads with every sixth packet lost, so the pops drift across the read turns and fills fall among them. The bench fails unless every bound and both ends of each lead are reached. Its run at commit 521da6e saw 2,013 spacings from 632 cycles, 636 to 644 cycles after played payloads, leads of 12 to 16 and 19 to 20 cycles, and 626 to 629 cycles from a start to the fourth commit after it. With the bound one cycle tighter (633) the bench fails on five commits, the first of them the commit to 1039 at 632 cycles after the commit to 1035, and with 637 after played payloads it fails on twenty.
 
 Before the change, at the RTL of commit 799d6b0, the same run absorbed 5,947.2 ns on link 0 (played 269.7 to 6,216.9 ns ahead), 0.30 us below the 6.25 us that was then specified. The slot of sequence number s was s mod 4, so a packet waited until the payload four earlier had been read to its end, and each link used four of its eight slots. The release now returns a queue entry at its commit and keeps only the data slot until the last read, which moves the early edge by about 2 us (Peacock-RoE specification, section Memories and slot rules).
 
@@ -251,4 +253,5 @@ Known gaps
 - Scan, the four-state start and the gate-level runs are not part of this bench.
 - The held packets of the DPLL run are timed for links 0 and 1 only, whose measurements fall together, so the other two links are not checked for a packet accepted just before a stop.
 - The depth run sends every packet without a valid gap, as the specification's figure assumes. A packet with gaps meets less variation at the early edge, and no run measures how much.
+- The depth run measures the window at the ports with the loop off only. The shorter commit spacing with the loop on and after a fill is checked on the release alone in ``release_link_tb``, and no run sends a probe after a lost packet.
 - The slot models leave out link disable, so the copy of the filled flags while a link is held is checked only by ``release_link_tb`` and the ``link_enable`` run.
