@@ -228,6 +228,11 @@ The figures are those of that run. The whole draw misses its bar and is listed i
 
 With the jitter buffer window over all eight data slots, all ten runs pass in the simulator (``make bench``) and in sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) on commit 617d6aa, in 15.4 s of simulation together. That run reaches 98.8 % of the lines (1,509 of 1,528) and 98.1 % of the branches (682 of 695). The depth run absorbs 7.97 us, as given under Delay variation. The gate-level runs and the mutant draw were not repeated for this change.
 
+With the delay variation restated as its worst case and the bench's threshold set to it (commit 33a37b3), all ten runs pass again in the simulator and in sign-off's bench check, in 16.3 s of simulation together, with the same coverage (1,509 of 1,528 lines, 682 of 695 branches). The depth run absorbs 7,974.2 ns on its worst link in both. The unit benches all pass on that commit. The gate-level runs and the mutant draw were not repeated, because the RTL did not change.
+
+The time base model, the scan_mode run and the enable_sweep run were added on the RTL of commit 348fd20. With the bench of commit 3c1b55d, sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) passed all twelve runs in 17.0 s of simulation, and its mutant check (``--only mutants``) drew the same mutants. ``make bench`` passes the same twelve runs in the simulator. The gate-level check was not run on that bench.
+
+=========================== =============================
 measure                     result, bench of 3c1b55d
 =========================== =============================
 lines reached               98.7 %
@@ -239,12 +244,7 @@ starts at the model's edge  95 of 95
 =========================== =============================
 
 The stamps and starts were counted over the twelve runs in a Verilator build of the same bench outside sign-off. The six stamps left out are those of the line_errors run's byte slip, where the payload boundaries are not known. The stamp check fails with the time base mutant of section Mutants. The start check failed on a copy of the RTL whose release compares with the presentation time plus 13 ns: every start came one edge late, a release latency of 5 cycles, which the earlier limit of 7 cycles let pass. Both draws now meet their bars, and the mutant check fails only on the pending row of the whole draw, under which nothing fails any more.
-=======
-With the delay variation restated as its worst case and the bench's threshold set to it (commit 33a37b3), all ten runs pass again in the simulator and in sign-off's bench check, in 16.3 s of simulation together, with the same coverage (1,509 of 1,528 lines, 682 of 695 branches). The depth run absorbs 7,974.2 ns on its worst link in both. The unit benches all pass on that commit. The gate-level runs and the mutant draw were not repeated, because the RTL did not change.
 
-The time base model, the scan_mode run and the enable_sweep run were added on the RTL of commit 348fd20. With the bench of commit 3c1b55d, sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) passed all twelve runs in 17.0 s of simulation, and its mutant check (``--only mutants``) drew the same mutants. ``make bench`` passes the same twelve runs in the simulator. The gate-level check was not run on that bench.
-
-=========================== ======================
 Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdata`` held after the acknowledge fell, no reacquisition after a far end restarted its numbering, a release that kept playing fill payloads through an Ethernet reset, and a release that never played again after an Ethernet reset in the time between taking its first payload and its presentation time. In that last case the stop left the release armed without a position, where no match or discard can be made.
 
 Mutants
