@@ -37,8 +37,12 @@ set jitter_height [expr {double([$jitter getHeight]) / $dbu}]
 set egress_width [expr {double([$egress getWidth]) / $dbu}]
 set column 150.0
 set channel 60.0
+# the channel between the jitter macros also carries the releases' nets between the middle band and the north band,
+# and at 60 um it was the most congested place of the die. it takes 40 um of the gap between the jitter and egress
+# halves.
+set jitter_channel 100.0
 set least_band 150.0
-set least_width [expr {2 * $column + 2 * $jitter_width + 2 * $egress_width + 3 * $channel}]
+set least_width [expr {2 * $column + 2 * $jitter_width + 2 * $egress_width + 2 * $channel + $jitter_channel}]
 set least_height [expr {2 * $jitter_height + 3 * $least_band}]
 set core_width [expr {max($core_width, $least_width, $least_height * $aspect)}]
 set core_height [expr {$core_width / $aspect}]
@@ -97,7 +101,7 @@ set row_a_top [expr {$core_bottom + $south_band + $jitter_height}]
 set row_b_bottom [expr {$row_a_top + $middle_band}]
 
 set x(jitter,0) [flush_low [expr {$core_left + $column}] $core_left]
-set x(jitter,1) [expr {$x(jitter,0) + $jitter_width + $channel}]
+set x(jitter,1) [expr {$x(jitter,0) + $jitter_width + $jitter_channel}]
 set x(egress,1) [flush_high [expr {$core_right - $column - $egress_width}] $egress_width $core_right]
 set x(egress,0) [expr {$x(egress,1) - $channel - $egress_width}]
 set x(jitter,2) $x(jitter,0)
