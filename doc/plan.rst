@@ -306,9 +306,9 @@ edc02dc). Most of the area comes from the registers that lost their reset. The p
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
-Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um) and three channels of 60 um take 2,656 um, which leaves about 200 um for the east column. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
+Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um), the channel between the jitter macros (100 um) and the channel between the egress macros (60 um) take 2,636 um. The east column takes 150 um, and the gap between the jitter and egress halves takes the remaining 166 um. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
 
-A channel between two macros holds the read address and control pins of the west macro (10 or 11), the write address and control pins of the east macro (15 or 16), and the register copies that drive them. The vertical tracks on met2 (0.46 um pitch) and met4 (0.92 um) give about 3.2 tracks per micrometre. A 60 um channel thus has about 190 tracks, or 95 at a planned 50 % use, which is three times what its pins need. The rest carries the signals between the middle band and the outer bands. Wide buses between the north band and the middle band (the core time, per-link configuration) use the west column and the channel between the jitter and egress halves.
+A channel between two macros holds the read address and control pins of the west macro (10 or 11), the write address and control pins of the east macro (15 or 16), and the register copies that drive them. The vertical tracks on met2 (0.46 um pitch) and met4 (0.92 um) give about 3.2 tracks per micrometre. A 60 um channel thus has about 190 tracks, or 95 at a planned 50 % use, which is three times what its pins need. The rest carries the signals between the middle band and the outer bands. Wide buses between the north band and the middle band (the core time, per-link configuration) use the west column and the channel between the jitter and egress halves. The channel between the jitter macros is 100 um wide, because with the jitter buffer's queue entries and data slots the placer split each release of links 0 and 1 between the middle band and the north band, and at 60 um that channel overflowed in global routing by 2,418 tracks and left slew misses that the ECO stage could not mend (the later layout record of release 1.1).
 
 ================================= =========================================================
 item                              value
