@@ -73,7 +73,7 @@ Findings of the first review
    * - R12
      - Eight slots absorb seven entries of delay variation, and below depth 8 the queue overflows while slots are free.
      - moderate
-     - Each link uses ``QUEUE_DEPTH`` slots with one queue entry per slot.
+     - Each link uses ``QUEUE_DEPTH`` slots with one queue entry per slot. Changed for release 1.1 to queue entries over all eight data slots (L1).
      - ``+test=depth``
    * - R13
      - ``QUEUE_DEPTH`` moves only about 2,000 cells over its range and can't absorb a large estimating error.
@@ -156,12 +156,12 @@ A review of the design, the flow and the records at commit ef5b457 worked the ca
    * - C4
      - Four of 30 mutants of the whole draw and five of 20 of the control draw survived.
      - moderate
-     - New cases: every writable register bit written and read at both values, packets held back to arrive at a stop, late packets after an enable with exact counts, an Ethernet reset while a release waits for its first presentation time. Three control mutants are now caught (18 of 20). The late RTL changes moved the whole draw, and a case of register resets after one or two core accesses catches its new mutant of the core view of the register reset. The whole draw stands at 25 of 30 against a bar of 26. Each of the five survivors was run against, and none shows at the ports at the specified clocks, as the verification document records. Listed in ``signoff/pending``.
+     - New cases: every writable register bit written and read at both values, packets held back to arrive at a stop, late packets after an enable with exact counts, an Ethernet reset while a release waits for its first presentation time. Three control mutants are now caught (18 of 20). The late RTL changes moved the whole draw, and a case of register resets after one or two core accesses catches its new mutant of the core view of the register reset. The whole draw stands at 25 of 30 against a bar of 26. Each of the five survivors was run against, and none shows at the ports at the specified clocks, as the verification document records. The runs added for release 1.1 catch two of them (L2).
      - ``+test=registers``, ``+test=dpll``, ``+test=link_enable``, ``+test=resets``, sign-off mutants
    * - C5
      - The depth run measured the bench, whose own egress queueing added up to 1.5 us of variation, not the block.
      - moderate
-     - Every packet is sent at a stated lead on its presentation time, whatever the egress queueing, and the lead is swept across both edges of the jitter buffer. The block absorbs 5.95 us on its worst link, 0.30 us below the specification's 6.25 us, because the release commits to a payload about 163 ns ahead and the slot flags take up to about 93 ns to cross. Listed in ``signoff/pending``.
+     - Every packet is sent at a stated lead on its presentation time, whatever the egress queueing, and the lead is swept across both edges of the jitter buffer. The block absorbs 5.95 us on its worst link, 0.30 us below the specification's 6.25 us, because the release commits to a payload about 163 ns ahead and the slot flags take up to about 93 ns to cross. The slot protocol was changed for release 1.1 (L1).
      - ``+test=depth``
    * - C6
      - The planned-cells pending row listed as a miss a locked ceiling that is twice the planned size on purpose.
@@ -203,3 +203,103 @@ A review of the design, the flow and the records at commit ef5b457 worked the ca
      - serious
      - A stop takes an armed release to drain, and a search does not arm in the cycle of a stop. A change after the RTL freeze.
      - ``+test=resets``, the release unit bench
+
+Findings of the review for release 1.1
+--------------------------------------
+
+Release 1.0 passed every sign-off check but the whole mutant draw, and missed two of the project's own targets. A later review worked the five cases L1 to L5 below through the design and the flow as they stood at commit 799d6b0. The changed slot protocol of L1 was then given, with the requirements, to a reviewer who had no part in it, whose findings follow as V1 to V10. L6 and L7 were found while the release layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At depth 4 the slot of sequence number s was s mod 4, so each link used four of its eight slots and a packet for s waited until s - 4 had finished playing. The early edge stood at three payload times less a crossing (6,216.9 ns on link 0) and the block absorbed 5.95 us, about 1.49 us per entry against the 2.1 us that the requirements ask for.
+     - serious
+     - A packet takes queue entry s mod ``QUEUE_DEPTH`` and data slot s mod 8. The release hands the entry back when it commits to the payload and keeps the data slot until the last read. Each kind has its own filled and freed flags, and the demapper accepts a packet only if its entry and its data slot are both free. The specification states the figure as 4 x 2.083 us less the latencies that it derives cycle by cycle, 7,830.8 ns in the worst case. The depth run absorbs 7,974.2 ns on its worst link and fails below the figure. A change after the RTL freeze: 45,606 cells (+698).
+     - ``+test=depth``, both slot models, the demapper and release unit benches (a duplicate under the old window, entry and data slot returns)
+   * - L2
+     - The release bars let nothing stay open, and the whole mutant draw caught 25 of 30 against a bar of 26.
+     - moderate
+     - New runs: the time stamps and starts checked exactly against a cycle model of the time base, whose load and slew rule the interface now gives; a run with ``scan_mode`` high that sees each reset released at the first edge; and packets stepped across a link's enable at every Ethernet-cycle phase, against the edge that the interface now gives. On the final RTL the whole draw catches 27 of 30 and the control draw 18 of 20. The three survivors of the whole draw were each run against and cannot be seen at the ports at the specified clocks.
+     - ``+test=workload`` and every run (time base model), ``+test=scan_mode``, ``+test=enable_sweep``, sign-off mutants
+   * - L3
+     - Three attempts priced the estimates with values that the flow set per layer, and the correlation of estimated with extracted net delay stood at 19.0 % (global route) and 13.6 % (placement) of the long nets within the bounds.
+     - serious
+     - A fourth attempt lets the layout tool foretell extraction from sign-off's extraction rules in every stage and in the check. The tool holds one rules file a session, so both corners take the maximum rules. Its forecast lies within 4.8 % of sign-off's capacitance on the median net, and its older engine versions came closer on capacitance but lost share. The bounds are still missed, because the router still moves about 40 % of the long nets to other layers than their global routes. Listed in ``signoff/pending``.
+     - ``make check-correlation``, Peacock-RoE correlation record
+   * - L4
+     - The final layout of release 1.0 broke the synthesis data margin on the parser's payload register (a loss of 6.64 ns against 5.9), and three margins were then raised to cover that same layout, where the check could no longer fail.
+     - moderate
+     - The payload register passes each word from the input register by the Ethernet pins to the jitter buffer's write register beside the macros, 2.8 mm away, and the placer had put it beside the write register, so one cycle carried the whole crossing. A register that passes a word straight from one register to another beside a macro pin is now held halfway between them through the timing-driven placement. The loss fell to 2.71 ns. The margins committed before the release layout were held on it unchanged.
+     - ``make check-margins`` on the release layout, the parser path record
+   * - L5
+     - The ECO's first round on release 1.0 added 1,362 hold delays, resized 213 cells and rerouted 3,242 nets to mend hold at 10 port registers at the fast corner.
+     - moderate
+     - The second slew repair on global routes sized the hold delays of the port registers back. Hold is now repaired again after that repair, and the ECO repairs only the endpoints that fail, to a margin of 0.01 ns. On the routed database of release 1.0 the new ECO made 6 insertions and 4 resizes, and on the release layout it makes no change.
+     - ``make eco``, ``reports/eco_rounds.txt``, the ECO hold record
+   * - L6
+     - The stage reports took each corner's worst hold slack from the first path group's path. On the final layout of release 1.0 the report gave +0.176 ns at the fast corner where the worst endpoint had +0.094 ns.
+     - minor
+     - The worst hold slack of each corner is taken over every path group.
+     - the final report against sign-off's hold slack
+   * - L7
+     - With queue entries and data slots the first layouts split the releases of links 0 and 1 and the slot metadata between the middle and the north band. Global routing overflowed by 2,418 tracks in the 60 um channel between the jitter macros, and the ECO stage left 10 slew misses of up to 2.25 ns on nets rerouted round the macros.
+     - serious
+     - The channel between the jitter macros is 100 um wide, taken from the gap between the jitter and egress halves. Three other attempts were measured and not kept.
+     - release 1.1 layout record, sign-off routing and electrical
+   * - V1
+     - The delay variation figure counted commits every 160 core cycles. With the loop on, the read port's turn and a strobe slip, and after a fill payload, commits four payloads apart can be 632 cycles apart, so 7,935 ns was not the worst case.
+     - moderate
+     - The specification derives the spacing of commits after played and fill payloads and states 7,830.8 ns. The depth run fails below that figure.
+     - the release unit bench checks every commit spacing (at least 632 cycles, 636 to 644 after played payloads) and every commit's lead, with a far end 120 ppm fast and every sixth packet lost, and failed with the bound set to 633
+   * - V2
+     - The sizes table gave the figure in ``QUEUE_DEPTH``, but it holds at depth 4 only. At depth 8 the data slot of s is that of s - 8, and the window is about 14.1 us, 1.77 us per entry.
+     - minor
+     - The figure is written for depth 4, and the plan states what depth 8 would give and that it misses the per-entry figure.
+     - ``+test=depth``, which fails at any depth but 4
+   * - V3
+     - Only the window's width was specified. An integrator choosing the presentation offset needs its edges as leads on the presentation time.
+     - minor
+     - The interface gives the late edge as a lead of 220.7 to 337.9 ns and the early edge as 8,142.7 to 8,285.9 ns, derived cycle by cycle.
+     - the release unit bench (commit lead), ``+test=depth``
+   * - V4
+     - The interface called the position one past the payload being played, which fails for about 0.16 us of each payload and while acquiring, and its sentences on duplicates named the wrong rule.
+     - minor
+     - The position is the next sequence number to be committed, and the duplicate sentences name the entry before the data slot.
+     - the demapper unit bench (duplicates under the old window)
+   * - V5
+     - After a start, the first move of the window can wait for the position handshake, so the figure held only in steady running.
+     - minor
+     - The figure holds from the fifth payload after a start, and the specification gives the first window as at least 7,584.3 ns.
+     - the release unit bench (626 to 629 cycles from a start to the fourth commit)
+   * - V6
+     - The cell area added by the change could not be checked from the text.
+     - minor
+     - The plan gives the area of the netlist of release 1.0 (544,430 um2).
+     - ``make synth`` at commits a6b9c82 and c1b6533
+   * - V7
+     - The pending list, R12 and C5 still described the old slot scheme, and no review row covered the change.
+     - minor
+     - The delay variation row is removed, this section records the change, and R12 and C5 point to L1.
+     - ``signoff run --only lock``
+   * - V8
+     - The crossings table gave the jitter metadata as crossing from core to Ethernet.
+     - minor
+     - The row is split: egress metadata crosses from core to Ethernet, jitter metadata from Ethernet to core.
+     - sign-off crossings
+   * - V9
+     - The copy of the filled flags while a link is held relies on the gated edges before ``link_run`` rises, which the plan did not state, and its link enable table gave 4 cycles where the RTL gives 3 (and 16 for 15 at a disable).
+     - minor
+     - The table gives 3 and 15 cycles, and the plan states that the copy needs at least the synchronizer depth plus one gated edges.
+     - ``+test=link_enable``, the release unit bench
+   * - V10
+     - The message model ran for 699 s, over the five minutes that a model run may take, a sentence gave the last read 20 cycles before the next commit where the RTL commits one cycle after it, and neither model covers link disable.
+     - minor
+     - The message model is split into a restart copy and a stop copy (218 s and 49 s), the sentence is corrected, and link disable is listed among what the models leave out.
+     - ``make model`` (5 min 33 s in all), ``make model-breaks`` (11 breaks, each with a trace)
