@@ -110,7 +110,7 @@ $(STAMPS)/eco: $(ECO_INPUT) FORCE
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@rm -f $(BUILD)/reports/eco_rounds.txt $(BUILD)/reports/eco_changes.txt $(LOGS)/eco_*.log
 	@input=$(ECO_INPUT); for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
-	  for corner in slow fast; do \
+	  for corner in slow fast typical; do \
 	    INPUT_DEF=$${input%.odb}.def VIEW_CORNER=$$corner SPEF_FILE=$(BUILD)/eco_$$corner.spef $(EXTRACT) $(FLOW_LIB)/extract.tcl \
 	      > $(LOGS)/eco_extract_$${round}_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_extract_$${round}_$$corner.log; exit 1; }; \
 	  done; \

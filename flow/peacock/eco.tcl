@@ -1,4 +1,5 @@
-set corners {slow fast}
+# the typical corner serves only the clock pin slew, which sign-off holds at that corner
+set corners {slow fast typical}
 source [file join [file dirname [info script]] .. lib setup.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -25,12 +26,14 @@ if {[info commands repair_failing_hold] eq ""} {
 # the port budgets count from the mean clock arrival, which the constraints take from the parasitics loaded when
 # they are read, and their loads hold only once the parasitics are read again.
 proc read_constraints {} {
-  global out_dir
-  read_spef -corner slow $out_dir/eco_slow.spef
-  read_spef -corner fast $out_dir/eco_fast.spef
+  global out_dir corners
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/eco_$corner.spef
+  }
   read_sdc $::env(SDC)
-  read_spef -corner slow $out_dir/eco_slow.spef
-  read_spef -corner fast $out_dir/eco_fast.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/eco_$corner.spef
+  }
 }
 read_constraints
 set stage eco
@@ -39,8 +42,8 @@ source [file join [file dirname [info script]] .. lib report.tcl]
 # setup and hold at each corner
 set rounds [open $report_dir/eco_rounds.txt a]
 set failures 0
-array set failing_kind {setup 0 hold 0 electrical 0}
-foreach corner $corners {
+array set failing_kind {setup 0 hold 0 electrical 0 clock 0}
+foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set worst 1e9
     foreach path [find_timing_paths -path_delay $delay -corner $corner] {
@@ -77,6 +80,32 @@ foreach limit {slew capacitance fanout} {
   incr failures $count
   incr failing_kind(electrical) $count
 }
+
+# clock pin slew at the typical corner
+# the tree builder can hang a macro's clock buffer and a register some hundred micrometres apart on one leaf, whose
+# slew then misses sign-off's 150 ps at the typical corner while every limit of the slow corner holds.
+set clock_slew_limit 0.150
+set slow_clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  sta::redirect_string_begin
+  report_slews -corner typical -digits 4 $pin
+  set line [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $line -> rise fall]} {
+    error "eco: no slew read for [get_full_name $pin]: $line"
+  }
+  if {max($rise, $fall) <= $clock_slew_limit} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  puts $rounds [format "round %d typical clock_slew pin %s %.4f driver %s" $round [get_full_name $pin] \
+    [expr {max($rise, $fall)}] [get_full_name $driver]]
+  if {$driver ne "" && [lsearch -exact $slow_clock_drivers [get_full_name $driver]] < 0} {
+    lappend slow_clock_drivers [get_full_name $driver]
+  }
+  incr failing_kind(clock)
+}
+set line [format "round %d typical clock_slew violations %d" $round $failing_kind(clock)]
+puts $rounds $line
+puts $line
+incr failures $failing_kind(clock)
 close $rounds
 
 if {![file exists $report_dir/eco_changes.txt]} {
@@ -128,6 +157,16 @@ if {$failures == 0 || $round > $::env(ECO_ROUNDS)} {
   global_route -start_incremental
   if {$failing_kind(electrical) > 0} {
     repair_design -slew_margin 30 -cap_margin 30
+  }
+  # each clock buffer that drives a slow clock pin takes the next larger size
+  foreach name $slow_clock_drivers {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {^(.*clkbuf_)(\d+)$} $master -> stem size] || $size >= 16} {
+      puts "eco: $name ($master) has no larger clock buffer"
+      continue
+    }
+    replace_cell [get_full_name $cell] $stem[expr {$size * 2}]
   }
   read_constraints
   if {$failing_kind(setup) > 0} {
