@@ -25,20 +25,22 @@ tracks.
 Attempts
 --------
 
-=========================================================== ================ ============== ==========================
-layout (same RTL)                                           overflow, tracks clk_core slack after the ECO
-                                                                             at global route
-=========================================================== ================ ============== ==========================
-60 um channel, as built for release 1.0                     2,418            +1.284 ns      10 slew and 1 capacitance
-                                                                                            misses
-rows taken out of the pin-free stretch of every channel     2,931            +0.776 ns      21 slew misses in round 3
-the releases and the demapper's link logic held in the      not routed (38.8 % of the die over capacity)
+====================================================== ============ ============ ===================================
+layout (same RTL)                                      overflow     clk_core     after the ECO
+                                                       (tracks)     slack at
+                                                                    global route
+====================================================== ============ ============ ===================================
+60 um channel, as built for release 1.0                2,418        +1.284 ns    10 slew and 1 capacitance misses
+rows taken out of the pin-free stretch of every        2,931        +0.776 ns    21 slew misses in round 3
+channel
+the releases and the demapper's link logic held in the not routed   -            38.8 % of the die over capacity
 middle band as a region
-cells of the releases and banks that the first placement    11,141           +0.392 ns      not run
-left beyond row B moved back into the middle band
-same, with the pin-free stretches closed                    11,235           -0.985 ns      not run
-100 um channel between the jitter macros                    162              +3.505 ns      nothing fails, no change
-=========================================================== ================ ============== ==========================
+cells of the releases and banks that the first         11,141       +0.392 ns    not run
+placement left beyond row B moved back into the middle
+band
+same, with the pin-free stretches closed               11,235       -0.985 ns    not run
+100 um channel between the jitter macros               162          +3.505 ns    nothing fails, no change
+====================================================== ============ ============ ===================================
 
 Taking the rows out of the pin-free stretches kept cells out of the channel, but the nets between the two parts of
 each release still had to cross it, and the tightest area moved to the pin stretch above. Holding the releases in
@@ -55,4 +57,34 @@ routing can fill (tightest area 97 %), detailed routing ends with no violation a
 repair. The flow's final report gives setup slack of +3.563 ns (clk_core) and +2.788 ns (clk_eth) and hold slack
 of +0.091 ns at the fast corner. Sign-off's crossing check passes on this layout with the data slot flags listed.
 
-The attempts that were not kept are not in the repository. The release layout is built from commit b11edea.
+The attempts that were not kept are not in the repository.
+
+Clock slew at the typical corner
+--------------------------------
+
+The first release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 4becb31 (this layout,
+``final.def`` identical to the one built in the working tree), passed every check but one::
+
+   FAIL  clocks       20 of 22 items passed, 848 s
+           fail slew/func/tt_025C_1v80: 276.64 ps (at most 150), u_mapper.u_buffer.g_macro[0].read_address[1]$_DFF_P_/CLK; 3 of 14328 pins over
+
+Sign-off holds every register clock pin to 150 ps of slew at the typical corner, which the flow did not time. The
+tree builder had put the clock buffer of egress macro 0's read port (at 2,239 um by 737 um) and the register of
+its address bit 1 (at 2,282 um by 416 um) on one leaf driven by a ``clkbuf_4``, with 369 um of wire. Egress macro
+2's address bits 1 and 2 had 228 ps on a leaf of the same kind. The ECO stage now extracts the typical corner as
+well, checks every register clock pin there, and gives each clock buffer that drives a pin over 150 ps the next
+larger size:
+
+===== ========================================================== =======================================
+round typical clock slew                                         change
+===== ========================================================== =======================================
+1     276.7 ps (macro 0, bit 1), 228.3 ps (macro 2, bits 1, 2)   two ``clkbuf_4`` to ``clkbuf_8``, 3 nets
+                                                                 rerouted
+2     165.7 ps (macro 0, bit 1)                                  ``clkbuf_8`` to ``clkbuf_16``, 1 net
+                                                                 rerouted
+3     none over 150 ps                                           nothing fails, no change
+===== ========================================================== =======================================
+
+Setup slack at the slow corner stayed at +2.663 ns and the fast corner's hold rose from +0.074 to +0.088 ns in the
+ECO stage's timing. Sign-off's clock check passed on the repaired layout (``signoff run --only clocks``). The
+release layout is built from commit 6d240c9.

@@ -25,6 +25,17 @@ closure_1           ECO        -1.027 all       - / -            +0.103     4,23
 closure_2           ECO        +1.897 all       0.000 / 0.000    -0.099     4,355 tracks  0 / - -
 final_layout        sign-off   +3.028 all       0.000 / 0.000    +0.095     713 tracks    0 / 0 0.785 mm2
 release_run         sign-off   +3.028 all       0.000 / 0.000    +0.095     713 tracks    0 / 0 0.785 mm2
+forecast_relaid     sign-off   +2.932 all       0.000 / 0.000    +0.099     1,626 tracks  0 / - -
+parser_path         sign-off   +2.964 all       0.000 / 0.000    +0.076     1,282 tracks  0 / - -
+merged_flow         sign-off   +3.075 all       0.000 / 0.000    +0.018     -             0 / - -
+window_60um         ECO        +1.906 all       0.000 / 0.000    +0.045     2,418 tracks  0 / - -
+channel_rows        ECO        +1.397 all       0.000 / 0.000    +0.066     2,931 tracks  0 / - -
+release_region      global     -                -                -          not routed    - / - -
+cells_back          global     +0.392 / +2.537  0.000 / 0.000    +0.101     11,141 tracks - / - -
+cells_back_rows     global     -0.985 / +2.010  -42.017 / 0.000  +0.000     11,235 tracks - / - -
+channel_100         sign-off   +2.663 all       0.000 / 0.000    +0.074     162 tracks    0 / - 0.803 mm2
+release_11_first    sign-off   +2.663 all       0.000 / 0.000    +0.074     162 tracks    0 / 0 0.803 mm2
+release_11          sign-off   +2.663 all       0.000 / 0.000    +0.091     162 tracks    0 / 0 0.803 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -45,3 +56,13 @@ closure_1 and closure_2 are the layouts after the late RTL changes, timed by the
 the first diverged in the ECO stage, and the second, with the second repair on global routes, ended its first
 round with two hold misses and 80 slew misses (``closure_layout.rst``). final_layout is the whole sign-off run of the
 final layout in a fresh clone, and release_run the same layout under the release bars (``final_signoff.rst``).
+
+The runs from forecast_relaid on belong to release 1.1. forecast_relaid is the RTL of release 1.0 laid out with the
+layout tool's forecast in every stage (correlation record), and parser_path the same RTL with the payload registers
+placed halfway and hold repaired after the second slew repair (``parser_path.rst``, ``eco_hold.rst``); both were
+timed by sign-off's slack check only. merged_flow is that RTL with both changes together. window_60um to channel_100
+are the layouts of the RTL with queue entries and data slots, the first three timed by the ECO stage on sign-off's
+extractor and the next three only to global route (``release_layout.rst``); channel_100 was timed by sign-off's
+slack and electrical checks. release_11_first is the first release run, which failed the clock check on three
+clock pins at the typical corner, and release_11 the release run of the layout repaired by the ECO stage
+(``release_signoff.rst``).
