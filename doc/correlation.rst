@@ -131,6 +131,7 @@ final layout, values from rules                   19.0 %       13.6 %       31 %
 final layout, forecast from the maximum rules     18.6 %       21.3 %       31 %, -13.7 %    35 %, -25.8 %
 relaid with the forecast in every stage           19.4 %       25.5 %       30 %, -7.3 %     30 %, -16.3 %
 the same layout, values from rules                19.4 %       16.3 %       29 %, -6.8 %     40 %, -30.6 %
+release 1.1 layout, forecast in every stage       18.4 %       20.4 %       31 %, -13.6 %    36 %, -25.6 %
 ================================================ ============ ============ ================ ================
 
 The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160 changed
@@ -140,7 +141,10 @@ sign-off's slow SPEF with the check of this record. The relaid row is a full lay
 generated values in every stage, and its detailed routing run without clocks (9,663 judged nets, 121 changed after
 global routing). The forecast rows were measured at commit 5c04ad6: on the final layout's own database, and on a
 full layout of that commit from synthesis with the forecast in every stage (9,738 judged nets, 195 changed after
-global routing), whose last row times the same database with the generated values instead.
+global routing), whose last row times the same database with the generated values instead. The release 1.1 layout
+is the layout of the RTL with queue entries and data slots and the 100 um channel between the jitter macros, built
+with the forecast in every stage (commit b11edea, 10,181 judged nets, 45 changed after global routing), measured by
+``make check-correlation`` on its routed database.
 
 Both bounds are missed. The causes, from the split of the error and the worst nets:
 
@@ -199,4 +203,6 @@ class at the clock tree stage: its reset endpoints lose up to 2.1 ns of setup, 6
 and 2.5 ns at the fast corner between that stage and sign-off, against margins of 1.7, 2.3 and 1.1 ns, and the
 check's rule would raise them to 2.5, 6.8 and 2.9 ns. Timed with the generated values instead of the forecast,
 the same databases lose about as much (2.2, 5.9 and 2.1 ns), so the loss comes with the layout's reset paths at
-the clock tree stage rather than with the check's estimates.
+the clock tree stage rather than with the check's estimates. The release 1.1 layout, built with the forecast and with hold repaired again
+after the second slew repair on global routes, passes the margin check with the margins unchanged: its reset
+endpoints lose at most 0.43 ns of setup and 0.46 and 0.28 ns of hold after the clock tree stage.

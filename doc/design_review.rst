@@ -207,7 +207,7 @@ A review of the design, the flow and the records at commit ef5b457 worked the ca
 Findings of the review for release 1.1
 --------------------------------------
 
-Release 1.0 passed every sign-off check but the whole mutant draw, and missed two of the project's own targets. A later review worked the five cases L1 to L5 below through the design and the flow as they stood at commit 799d6b0. The changed slot protocol of L1 was then given, with the requirements, to a reviewer who had no part in it, whose findings follow as V1 to V10. L6 and L7 were found while the release layout was built.
+Release 1.0 passed every sign-off check but the whole mutant draw, and missed two of the project's own targets. A later review worked the five cases L1 to L5 below through the design and the flow as they stood at commit 799d6b0. The changed slot protocol of L1 was then given, with the requirements, to a reviewer who had no part in it, whose findings follow as V1 to V10. L6 to L8 were found while the release layout was built and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +253,11 @@ Release 1.0 passed every sign-off check but the whole mutant draw, and missed tw
      - serious
      - The channel between the jitter macros is 100 um wide, taken from the gap between the jitter and egress halves. Three other attempts were measured and not kept.
      - release 1.1 layout record, sign-off routing and electrical
+   * - L8
+     - The first release run of release 1.1 failed sign-off's clock check: three register clock pins of two egress read address leaves had 228 to 277 ps of slew at the typical corner, against 150 ps. The tree builder had hung a macro's clock buffer and a register about 330 um apart on one leaf, and the flow timed clock slew only against the slow corner's limits, which held.
+     - moderate
+     - The ECO stage extracts the typical corner too, checks every register clock pin against 150 ps there, and gives each clock buffer that drives a slow pin the next larger size. Two rounds resized two buffers and rerouted four nets.
+     - ``make eco``, ``reports/eco_rounds.txt``, sign-off clocks
    * - V1
      - The delay variation figure counted commits every 160 core cycles. With the loop on, the read port's turn and a strobe slip, and after a fill payload, commits four payloads apart can be 632 cycles apart, so 7,935 ns was not the worst case.
      - moderate

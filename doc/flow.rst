@@ -85,8 +85,10 @@ registers in the west half (run record Parser path: the write word across the di
 Placement times the slow corner alone. From the clock tree on, the stages time the slow and the fast corner together,
 and the ECO stage repairs once more on extracted wires after detailed routing, because some nets take detours
 through the channels between macros that no earlier estimate sees. It works in rounds, at most ``ECO_ROUNDS`` (3):
-each round extracts both corners with sign-off's extractor and rules (``flow/lib/extract.tcl``), checks setup and
-hold at each corner and slew, capacitance and fanout, and stops with no change when nothing fails. Otherwise it
+each round extracts the slow, fast and typical corners with sign-off's extractor and rules
+(``flow/lib/extract.tcl``), checks setup and hold at the slow and fast corners, slew, capacitance and fanout, and
+the slew at every register clock pin at the typical corner against sign-off's 150 ps, and stops with no change when
+nothing fails. Otherwise it
 repairs only the kinds of check that fail, legalizes the new and resized cells with every other cell locked, routes
 the touched nets again, and logs every added, removed, resized or moved cell and every rerouted net. Each round lists
 its failing endpoints in ``eco_rounds.txt``.
@@ -97,6 +99,11 @@ that meet the margin, its hook (``REPAIR_HOOK``, set in ``tools/tools.mk``) give
 On the routed database of release 1.0, whose first round found 10 port registers short of hold at the fast corner
 (worst -0.072 ns), the stage added 6 cells, resized 4 and rerouted 19 nets, where a repair to 0.05 ns at every
 endpoint had added 1,362 cells, resized 213 and rerouted 3,242 nets (run record ECO hold).
+
+A clock buffer that drives a register clock pin with more than 150 ps of slew at the typical corner takes the next
+larger size in each round. The tree builder can put a macro's clock buffer and a register a few hundred micrometres
+apart on one leaf, and the slow corner's limits do not show that. On the release 1.1 layout two rounds resized two
+leaf buffers (run record Release 1.1 layout record, section Clock slew at the typical corner).
 
 The global-route stage repairs twice: once on the first global routes, and once more on the new routes that the
 nets touched by the first repair get at its end, hold delays among them. The second repair is for slew and load, and

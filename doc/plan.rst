@@ -306,6 +306,9 @@ edc02dc). Most of the area comes from the registers that lost their reset. The p
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
+This specification is that of release 1.1, commit 6d240c9, which signed off under the release bars. Release 1.0,
+commit 3e6d3e5, had one queue entry per slot and four of the eight slots of each link in use, and was not signed off.
+
 Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um), the channel between the jitter macros (100 um) and the channel between the egress macros (60 um) take 2,636 um. The east column takes 150 um, and the gap between the jitter and egress halves takes the remaining 166 um. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
 
 A channel between two macros holds the read address and control pins of the west macro (10 or 11), the write address and control pins of the east macro (15 or 16), and the register copies that drive them. The vertical tracks on met2 (0.46 um pitch) and met4 (0.92 um) give about 3.2 tracks per micrometre. A 60 um channel thus has about 190 tracks, or 95 at a planned 50 % use, which is three times what its pins need. The rest carries the signals between the middle band and the outer bands. Wide buses between the north band and the middle band (the core time, per-link configuration) use the west column and the channel between the jitter and egress halves. The channel between the jitter macros is 100 um wide, because with the jitter buffer's queue entries and data slots the placer split each release of links 0 and 1 between the middle band and the north band, and at 60 um that channel overflowed in global routing by 2,418 tracks and left slew misses that the ECO stage could not mend (the later layout record of release 1.1).
@@ -388,7 +391,7 @@ While placement and the clock tree stage optimize, each clock's setup uncertaint
 
 Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
 
-The final layout, with the late RTL changes and the wire values from the extraction rules, lost up to 6.64 ns from synthesis on two data endpoints of the demapper's parser (``u_demapper.u_parser.payload_data``), more than the synthesis data margin of 5.9 ns, and after the clock tree up to 0.50 ns on the clock gate enables and 1.21 ns on the reset inputs, within their margins but not their headroom. These three margins were raised by the same rule to cover that layout as well (``make check-margins`` writes them). None of them is aimed at by the flow (synthesis aims at 15 %, the clock gate margin is below the data margin, and the reset margin is not applied), so the layout did not change with them.
+The final layout, with the late RTL changes and the wire values from the extraction rules, lost up to 6.64 ns from synthesis on two data endpoints of the demapper's parser (``u_demapper.u_parser.payload_data``), more than the synthesis data margin of 5.9 ns, and after the clock tree up to 0.50 ns on the clock gate enables and 1.21 ns on the reset inputs, within their margins but not their headroom. These three margins were raised by the same rule to cover that layout as well (``make check-margins`` writes them). None of them is aimed at by the flow (synthesis aims at 15 %, the clock gate margin is below the data margin, and the reset margin is not applied), so the layout did not change with them. The loss on the parser came from the placement of its payload registers beside the jitter buffer's write registers, which left the whole 2.8 mm crossing to one cycle. Those registers are now held halfway, which brought their loss to 2.71 ns. The release 1.1 layout, built after the margins were last changed, was held to them unchanged and passed: its worst losses are 5.38 ns for synthesis data, 0.50 ns for the clock gate enables and 0.43 ns for the reset inputs after the clock tree (release run of release 1.1).
 
 The flow and the margin check read the margins from ``flow/peacock/stage_margins.tsv``, which holds the table above. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
 

@@ -213,18 +213,26 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All ten runs pass on the RTL and bench of commit 348fd20 in the whole sign-off run of the final layout (``make signoff`` in a fresh clone, ``runs/final_signoff.rst``), and take 18.8 s of simulation together in the sign-off build. The depth run absorbed 5.95 us at depth 4 on that RTL. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054, 3,074 and 5,398 against a limit of 8,208 (commit 3ab1547). Every run also passes on the synthesized and the final netlist from three random starts and from all ones (sign-off's gate-level check, 20 of 20).
+All twelve runs pass on the RTL and bench of release 1.1 in its release run (``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of commit 6d240c9, ``runs/release_signoff.rst``), and take 21.3 s of simulation together in the
+sign-off build. The depth run absorbs 7,974.2 ns at depth 4 on its worst link in that build, against the 7,830.8 ns
+that it requires. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054,
+3,074 and 5,398 against a limit of 8,208 (commit 3ab1547). Every run also passes on the synthesized and the final
+netlist from three random starts and from all ones (sign-off's gate-level check, 24 of 24).
 
 =========================== =============================
-measure                     result
+measure                     result, release run
 =========================== =============================
-lines reached               98.7 %
-branches reached            98.1 %
-mutants caught, all         25 of 30 (83.3 %), bar 85 %
+lines reached               98.8 % (1,509 of 1,528)
+branches reached            98.3 %
+mutants caught, all         27 of 30 (90 %), bar 85 %
 mutants caught, control     18 of 20 (90 %), bar 70 %
 =========================== =============================
 
-The figures are those of that run. The whole draw misses its bar and is listed in ``signoff/pending``. Before the register resets of the resets run, the same draw caught 24 of 30.
+The figures are those of that run. Release 1.0 (commit 348fd20) caught 25 of 30 of its whole draw, which the RTL of
+release 1.1 moved.
+
+The earlier runs of this bench are recorded below.
 
 With the jitter buffer window over all eight data slots, all ten runs pass in the simulator (``make bench``) and in sign-off's bench check (``signoff run signoff/peacock.toml --only lock,design,bench,coverage``) on commit 617d6aa, in 15.4 s of simulation together. That run reaches 98.8 % of the lines (1,509 of 1,528) and 98.1 % of the branches (682 of 695). The depth run absorbs 7.97 us, as given under Delay variation. The gate-level runs and the mutant draw were not repeated for this change.
 
@@ -250,7 +258,9 @@ Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdat
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On commit 4f1672f nine of them survived. The table gives the outcome of each with the bench and RTL of commit 3ab1547, and for the time base and the slot return with the bench of commit 3c1b55d on the same RTL.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On the RTL of release 1.1 the release run catches 27 of the whole draw and 18 of the control draw. Its survivors are the link_control count (``link_control.sv:34``), the position hand-off acknowledge (``cdc_handshake.sv:59``) and ``match_check`` without reset (``release_link.sv:205``) in the whole draw, and ``word_valid`` without reset (``rx_front.sv:38``) and ``state != SEARCH`` in the stop (``release_link.sv:328``) in the control draw. They are the same changes as the survivors in the table below, at the lines that the RTL of release 1.1 gives them, and the reasons given for them below hold for that RTL. The time base and slot return mutants of the table were not drawn on it.
+
+On commit 4f1672f nine of them survived. The table gives the outcome of each with the bench and RTL of commit 3ab1547, and for the time base and the slot return with the bench of commit 3c1b55d on the same RTL.
 
 ====================== ================================================== ==============================================
 place                  change                                             outcome
