@@ -3,18 +3,18 @@ peacock,bench_eth_rx_mbps,4423
 peacock,bench_eth_tx_mbps,4423
 peacock,bench_release_latency_cycles,4
 peacock,bench_timestamp_latency_cycles,2
-peacock,cell_area_um2,802630
+peacock,cell_area_um2,802654
 peacock,core_area_um2,5.45081e+06
 peacock,die_area_um2,5.55285e+06
 peacock,excepted_endpoints,23280
 peacock,exceptions,18
-peacock,hold_slack_ns,0.074174
+peacock,hold_slack_ns,0.090755
 peacock,max_delays_ns,65.82
 peacock,period_ns,13.02
-peacock,power_mw,162.282
+peacock,power_mw,162.299
 peacock,release_latency_spread,0
-peacock,setup_slack_ns,2.66338
+peacock,setup_slack_ns,2.66344
 peacock,synth_cells,45606
 peacock,timed_endpoints,79089
 peacock,timestamp_latency_spread,0
-peacock,wire_length_um,5.0109e+06
+peacock,wire_length_um,5.01091e+06
