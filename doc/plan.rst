@@ -306,7 +306,8 @@ edc02dc). Most of the area comes from the registers that lost their reset. The p
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
-This specification is that of release 1.1, commit 6d240c9, which signed off under the release bars. Release 1.0,
+This specification is that of release 1.1, commit 6d240c9, which passed the sign-off command under the release bars
+and misses only the correlation of its wire estimates. Release 1.0,
 commit 3e6d3e5, had one queue entry per slot and four of the eight slots of each link in use, and was not signed off.
 
 Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um), the channel between the jitter macros (100 um) and the channel between the egress macros (60 um) take 2,636 um. The east column takes 150 um, and the gap between the jitter and egress halves takes the remaining 166 um. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.

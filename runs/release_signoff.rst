@@ -3,7 +3,7 @@ Release 1.1: release run from a fresh clone
 
 Release 1.1 carries the jitter buffer's queue entries and data slots, the tests of the mutant survivors, the layout
 tool's forecast of extraction, the payload registers placed halfway, the hold repair after the second slew repair,
-the ECO stage that repairs only what fails, and the 100 um channel between the jitter macros. It was signed off by
+the ECO stage that repairs only what fails, and the 100 um channel between the jitter macros. It was judged by
 ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 6d240c9, with ``build/`` a link to an empty
 folder, at the pinned threads (4, and 8 for detailed routing). The run took 55 minutes 39 seconds: the layout and
 views, the sign-off command under the release bars, and the project's own checks.
