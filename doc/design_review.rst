@@ -256,7 +256,7 @@ Release 1.0 passed every sign-off check but the whole mutant draw, and missed tw
    * - L8
      - The first release run of release 1.1 failed sign-off's clock check: three register clock pins of two egress read address leaves had 228 to 277 ps of slew at the typical corner, against 150 ps. The tree builder had hung a macro's clock buffer and a register about 330 um apart on one leaf, and the flow timed clock slew only against the slow corner's limits, which held.
      - moderate
-     - The ECO stage extracts the typical corner too, checks every register clock pin against 150 ps there, and gives each clock buffer that drives a slow pin the next larger size. Two rounds resized two buffers and rerouted four nets.
+     - The ECO stage extracts the typical corner too, checks every register clock pin against 150 ps there, and gives each clock buffer that drives a slow pin the next larger size. Two rounds resized two buffers, one of them twice, and rerouted three clock nets.
      - ``make eco``, ``reports/eco_rounds.txt``, sign-off clocks
    * - V1
      - The delay variation figure counted commits every 160 core cycles. With the loop on, the read port's turn and a strobe slip, and after a fill payload, commits four payloads apart can be 632 cycles apart, so 7,935 ns was not the worst case.

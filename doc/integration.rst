@@ -2,15 +2,29 @@ Integration notes
 =================
 
 Peacock-RoE is delivered as one hardened block, ``peacock``, to be placed between the four CPRI PHYs on its west
-edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um. This note gives what chip integration
-needs beyond the interface specification: the views, the clocks and resets, the port timing, scan, and the supply.
+edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um, with a core of 2,951.36 x 1,846.88 um
+(sign-off figures of the release run). This note gives what chip integration needs beyond the interface
+specification: the views, the clocks and resets, the port timing, scan, and the supply.
 
-The figures describe the final layout (``final.def`` with SHA-256 ``952dd9d7fe68...``), which was built at
-commit a6b9c82. Figures marked as sign-off figures come from the whole sign-off run of that layout, ``make
-signoff`` at commit 348fd20, with the same layout inputs. Every sign-off check of the layout passed in that run.
-Its verdict was ``SIGNOFF FAIL`` because the mutant score was still open and the recorded figures were those of
-an earlier layout. The views were written by ``make views`` with the layout at commit a6b9c82, and the figures of
-the views come from ``make check-views`` in the same ``make signoff`` run.
+The notes describe release 1.1, which supersedes release 1.0. The figures describe its final layout (``final.def``
+with SHA-256 ``18b56e47cc95...``), built from the layout inputs of commit 6d240c9. Figures marked as sign-off
+figures come from the release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 6d240c9,
+which built the layout from an empty build folder. Its verdict was
+``SIGNOFF PASS peacock: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The worst clock pin slew at
+the typical corner was 144.5 ps, against the 150 ps limit. The own checks that ``make signoff`` runs afterwards
+passed, except the correlation of the net delay estimates (18.4 % and 20.4 % of the judged nets within their
+bounds, where 95 % are required). The views were written by ``make views`` in the same run, and the figures of the
+views come from its ``make check-views``. A second build from the same layout inputs gave a byte-identical
+``final.def`` and the same views, apart from the dates in the GDS and SPEF headers, and its own
+``make check-views`` gave the same figures.
+
+A first release run, of commit 4becb31, failed sign-off's clock check. Three clock pins of egress read address
+registers exceeded 150 ps of slew at the typical corner (276.6 ps at worst, on the clock pin of
+``u_mapper.u_buffer.g_macro[0].read_address[1]``), because the flow had checked clock slew only against the slow
+corner's limits. The ECO stage now checks every register clock pin at the typical corner and gives each clock
+buffer that drives a slow pin the next larger size (design review, case L8). On this layout two rounds resized
+``clkbuf_leaf_541_clk_eth`` to ``clkbuf_16`` and ``clkbuf_leaf_294_clk_eth`` to ``clkbuf_8`` and rerouted the
+clock nets around them. The larger buffers shorten the late insertion delay of ``clk_eth`` by 87 to 260 ps.
 
 Views
 -----
@@ -42,7 +56,7 @@ file                      content                                            cor
 ========================= ================================================== ========== ========
 
 The SPEF files are extracted with OpenRCX and the kit's calibre rules, as sign-off extracts them. The slow SPEF
-carries 890.19 pF of wire capacitance on 67,664 nets, the same total as sign-off's slow extraction (890.19 pF).
+carries 913.30 pF of wire capacitance on 69,548 nets, the same total as sign-off's slow extraction (913.30 pF).
 
 The constraint files are the block's constraints as applied to the routed block, with every value resolved. They
 need neither the sign-off installation nor any script of the project. Each port budget refers to the clock arrival
@@ -53,10 +67,10 @@ three corners. The driving cells name no library, so that a session at any corne
 ======== ============ ============ ============ ======================================
 mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
 ======== ============ ============ ============ ======================================
-func     +3.340 ns    +3.030 ns    +8.567 ns    setup +3.028 ns, hold +0.326 ns
-         hold +0.326  hold +0.334  hold +0.427
-shift    +17.622 ns   +17.856 ns   +18.722 ns   setup +17.621 ns, hold +0.326 ns
-         hold +0.326  hold +0.334  hold +0.427
+func     +3.722 ns    +2.663 ns    +9.063 ns    setup +2.663 ns, hold +0.292 ns
+         hold +0.301  hold +0.292  hold +0.354
+shift    +17.267 ns   +17.566 ns   +18.509 ns   setup +17.265 ns, hold +0.292 ns
+         hold +0.301  hold +0.292  hold +0.420
 ======== ============ ============ ============ ======================================
 
 Timing models
@@ -65,14 +79,15 @@ Timing models
 Each model is written in the functional mode from the block on its corner's SPEF, from the constraints without
 their driving cells, so that no arc includes the slow library's clock driver. A model holds the setup and hold of
 every input against its clock, recovery of the three resets against every clock, the clock-to-output of every
-output as a table over load, and the insertion delay of each clock tree.
+output as a table over load, and the insertion delay of each clock tree. The figures below are read from the
+models of the release run.
 
 ============ ================= ================= ================= ================================
 corner       ``clk_core``      ``clk_eth``       ``clk_reg``       minimum period (core, eth, reg)
 ============ ================= ================= ================= ================================
-slow         4.675 to 5.193 ns 4.266 to 4.819 ns 0.986 to 1.018 ns 9.68, 9.12, 10.28 ns
-typical      2.606 to 2.901 ns 2.352 to 2.695 ns 0.561 to 0.580 ns 5.26, 5.06, 5.66 ns
-fast         1.722 to 1.920 ns 1.545 to 1.793 ns 0.381 to 0.394 ns 3.50, 3.40, 3.76 ns
+slow         4.670 to 5.364 ns 4.267 to 4.955 ns 1.264 to 1.313 ns 9.30, 9.01, 10.23 ns
+typical      2.566 to 2.969 ns 2.370 to 2.794 ns 0.721 to 0.749 ns 5.25, 4.74, 5.76 ns
+fast         1.683 to 1.956 ns 1.568 to 1.862 ns 0.485 to 0.500 ns 3.69, 3.42, 3.87 ns
 ============ ================= ================= ================= ================================
 
 The insertion delays are the model's early and late clock tree paths for the rising clock edge at zero input
@@ -91,14 +106,15 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 ============ ====== =============== ============== ======================================================
 clock        edge   period, func    period, shift  mean arrival at the registers (slow, typical, fast)
 ============ ====== =============== ============== ======================================================
-``clk_core`` west   13.02 ns        40 ns          5.251, 2.916, 1.924 ns
-``clk_eth``  east   12.8 ns         40 ns          4.865, 2.715, 1.799 ns
-``clk_reg``  north  40 ns           40 ns          1.306, 0.736, 0.496 ns
+``clk_core`` west   13.02 ns        40 ns          5.292, 2.924, 1.927 ns
+``clk_eth``  east   12.8 ns         40 ns          4.764, 2.659, 1.764 ns
+``clk_reg``  north  40 ns           40 ns          1.578, 0.897, 0.603 ns
 ============ ====== =============== ============== ======================================================
 
-The mean arrivals are sign-off figures. Each clock is expected from a ``clkbuf_8`` or an equivalent driver, and the
-block builds its own clock trees. The port registers of each domain are clocked within 0.20 ns of the mean arrival
-at the slow corner (sign-off's port skew, 0.194 ns on ``clk_eth``).
+The mean arrivals are sign-off figures of the release run. Each clock is expected from a ``clkbuf_8`` or an
+equivalent driver, and the block builds its own clock trees. The port registers of each domain are clocked within
+0.36 ns of the mean arrival at the slow corner (sign-off's port skew, 0.358 ns on ``clk_core``, 0.205 ns on
+``clk_eth`` and 0.026 ns on ``clk_reg``).
 
 Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
 assertion, and is released through a two-stage synchronizer in its own domain. Each other domain sees the reset
@@ -136,9 +152,9 @@ The reference registers are the same in both modes.
 ============ ==========================================================
 clock        reference register
 ============ ==========================================================
-``clk_core`` ``u_core_registers.offset[33]$_DFFE_PP0P_``
-``clk_eth``  ``u_demapper.u_parser.payload_data[109]$_DFF_P_``
-``clk_reg``  ``u_reg_port.u_eth_request.held[17]$_DFFE_PP_``
+``clk_core`` ``u_mapper.g_slot[1].held[31]$_DFF_P_``
+``clk_eth``  ``u_mapper.u_stream.fifo_count[2]$_DFF_PP0_``
+``clk_reg``  ``u_reg_port.u_eth_response.dst_data[17]$_DFFE_PP0P_``
 ============ ==========================================================
 
 Inputs are timed against a ``buf_4`` driver and outputs against a 20 fF load. ``eth_tx_ready`` enables the output
@@ -163,19 +179,19 @@ The block has eight scan chains, each within one clock domain. Chain n runs from
 ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
 open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
-flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the final layout, and the scan shift
-test of the same ``make signoff`` run shifted a pattern through every chain intact.
+flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.1 layout, and the scan
+shift test of the release run shifted 320 bits through every chain intact.
 
 ====== ============ ===========
 chain  clock        flip-flops
 ====== ============ ===========
-0      clk_core     2,298
-1      clk_core     2,298
-2      clk_core     2,298
-3      clk_core     2,299
-4      clk_eth      1,547
-5      clk_eth      1,547
-6      clk_eth      1,548
+0      clk_core     2,325
+1      clk_core     2,325
+2      clk_core     2,325
+3      clk_core     2,326
+4      clk_eth      1,581
+5      clk_eth      1,581
+6      clk_eth      1,582
 7      clk_reg      283
 ====== ============ ===========
 
@@ -200,14 +216,14 @@ Each met5 strap is a pin of the abstract along its whole length, so the chip gri
 ends lie on the west and east edges. Sign-off fed the grid with ideal supplies at the 92 strap ends of each net.
 
 The static IR drop limit of 2 % per rail is the block's own share of the chip's budget. The block used the part
-below (sign-off figures, the workload at the typical corner, 161.1 mW). The chip grid above the block may use the
-rest of the chip's budget, less the block's 2 %.
+below (sign-off figures of the release run, the workload at the typical corner, 162.3 mW). The chip grid above the
+block may use the rest of the chip's budget, less the block's 2 %.
 
 ====== ==================== ======= ===================================================================
 rail   drop                 limit   worst point
 ====== ==================== ======= ===================================================================
-VGND   0.368 % (6.63 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1244.99, 523.93) um
-VPWR   0.362 % (6.52 mV)    2 %     the same point
+VGND   0.372 % (6.69 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 523.93) um
+VPWR   0.374 % (6.74 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[3].u_sram``, at (1284.55, 1347.57) um
 ====== ==================== ======= ===================================================================
 
 Estimates
@@ -216,14 +232,15 @@ Estimates
 The SRAM macros have typical-only views. Every corner times them with the typical view and a derate of 0.90 early
 and 1.10 late, so the following figures are estimates until the macros have views at the slow and fast corners:
 
-- the slack of every path into or out of a macro, among them sign-off's worst hold at the slow and typical
-  corners (+0.326 and +0.160 ns, into an SRAM write data pin) and its worst setup in the shift mode at the slow,
-  typical and fast corners (+17.621, +18.277 and +18.533 ns, from an SRAM read data pin);
-- the power (161.1 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst point is at a macro.
+- the slack of every path into or out of a macro, among them sign-off's worst hold at the slow, typical and fast
+  corners (+0.292, +0.143 and +0.091 ns, each into an SRAM read address pin) and its worst setup in the shift mode
+  at the same corners (+17.265, +18.089 and +18.438 ns, from an SRAM read data pin);
+- the power (162.3 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
 
-The worst setup and hold path of every port neither starts nor ends at a macro (``peacock.v`` on the slow SPEF
-with ``peacock_func.sdc``, 1,322 paths of the final layout), so the port arcs of the timing models do not rest on
-the macros' views. The worst functional setup at every corner starts at ``eth_tx_ready`` and ends at a register.
+The worst setup and hold path of every port neither starts nor ends at a macro (``peacock.v`` on the slow SPEF with
+``peacock_func.sdc``, 1,319 paths of the release run's views, a setup and a hold path for each of the 661 timed
+ports except the resets, which have no hold path), so the port arcs of the timing models do not rest on the macros'
+views. Sign-off's worst functional setup at every corner starts at ``eth_rx_data[99]`` and ends at a register.
 
 Checks of the views
 -------------------
@@ -248,12 +265,12 @@ for each corner                    ports and functional constraints, against the
                                    rise and fall
 ================================== =========================================================== =========
 
-The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 12.2 ps at the slow corner,
-8.1 ps at the typical and 3.6 ps at the fast one, because the model interpolates its load table between 1.1 and 33.5 fF,
-and the 20 fF load falls between them. The tolerance is 20 ps, under half of the 50 ps hold uncertainty of every
-clock. The check fails on a LEF with one pin moved, on a Liberty with one arc changed by 0.1 ns, and on models written
-without the wires (2,612 differences of up to 5.0 ns at the slow corner, seen on an earlier layout). Small cases of
-each kind are run by ``tests/test_views.py``.
+The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 11.2 ps at the slow corner,
+8.1 ps at the typical and 3.2 ps at the fast one, because the model interpolates each arc's load table linearly and
+the 20 fF load falls between two of its points (11.7 and 96.0 fF on the worst arc at the slow corner). The tolerance
+is 20 ps, under half of the 50 ps hold uncertainty of every clock. The check fails on a LEF with one pin moved, on a
+Liberty with one arc changed by 0.1 ns, and on models written without the wires (2,612 differences of up to 5.0 ns
+at the slow corner, seen on an earlier layout). Small cases of each kind are run by ``tests/test_views.py``.
 
-For the final layout, ``make views`` took 3 minutes 55 s after the GDS merge, of which extraction took 44 to 50 s
-a corner, and ``make check-views`` about 9 s (from the times of the files they wrote).
+In the release run, ``make views`` took 4 minutes 21 s after the GDS merge, of which extraction took 48 to 54 s a
+corner, and ``make check-views`` about 8 s (from the times of the files they wrote).
