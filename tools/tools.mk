@@ -17,6 +17,9 @@ export REPAIR_HOOK := tools/repair.tcl
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v --top
 
+# a simulation log's errors, failed assertions in the design included
+SIM_ERRORS = grep -E "^(ERROR|FATAL):"
+
 # lint, with the kit's cells and the macros' models read as trusted declarations
 LINT = gatesyn lint --rules chip --ours $(KIT_VERILOG)/sky130_fd_sc_hd__blackbox.v --empty-blackboxes \
   $(foreach model,$(MACRO_MODELS),--ours $(model)) --top
