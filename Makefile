@@ -226,6 +226,27 @@ bench:
 	  tail -1 $(LOGS)/bench_$${run#+test=}.log; \
 	done
 
+# unit benches, each from its own file list. a bench passes on exit 0 with its pass line and no error in the log,
+# since a failed assertion in the RTL lets the run go on to the bench's own verdict. UNIT_RTL runs them on another
+# copy of the RTL.
+UNIT_BENCHES ?= $(notdir $(basename $(wildcard tb/units/*_tb.f)))
+UNIT_RTL ?= rtl
+UNITS := $(BUILD)/units
+.PHONY: units
+units:
+	@mkdir -p $(UNITS)
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	  sed "s#^rtl/#$(UNIT_RTL)/#" tb/units/$$bench.f > $(UNITS)/$$bench.f; \
+	  timeout 600 $(SIM) $$bench -f $(UNITS)/$$bench.f > $(UNITS)/$$bench.log 2>&1; code=$$?; \
+	  errors=$$($(SIM_ERRORS) $(UNITS)/$$bench.log | wc -l); \
+	  if [ $$code -eq 0 ] && [ $$errors -eq 0 ] && grep -q "^$$bench PASS" $(UNITS)/$$bench.log; then \
+	    grep "^$$bench PASS" $(UNITS)/$$bench.log; \
+	  else \
+	    echo "$$bench FAIL: exit $$code, $$errors errors in $(UNITS)/$$bench.log"; $(SIM_ERRORS) $(UNITS)/$$bench.log | head -5; \
+	    status=1; \
+	  fi; \
+	done; exit $$status
+
 -include model/Makefile.model
 
 # the project's own checks beside sign-off
@@ -320,6 +341,7 @@ test-margins:
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/margins
+	$(MAKE) units
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan

@@ -193,6 +193,29 @@ The spread of the commit times that the specification's figure also counts needs
 
 Before the change, at the RTL of commit 799d6b0, the same run absorbed 5,947.2 ns on link 0 (played 269.7 to 6,216.9 ns ahead), 0.30 us below the 6.25 us that was then specified. The slot of sequence number s was s mod 4, so a packet waited until the payload four earlier had been read to its end, and each link used four of its eight slots. The release now returns a queue entry at its commit and keeps only the data slot until the last read, which moves the early edge by about 2 us (Peacock-RoE specification, section Memories and slot rules).
 
+Unit benches
+------------
+
+Each unit bench in ``tb/units`` checks a few units on their own, with a file list beside it that names the RTL and
+the models it reads. ``make units`` runs them all in the simulator, and ``make ci`` runs that target.
+
+=================== ===================================================================
+bench               units
+=================== ===================================================================
+``demapper_tb``     ``demapper``, ``demapper_link``, ``demapper_parser``
+``line_code_tb``    ``encoder_8b10b``, ``decoder_8b10b``
+``mapper_tb``       ``mapper``, ``mapper_link``, ``egress_buffer``, ``egress_stream``
+``release_link_tb`` ``release_link``, ``release_dpll``, ``jitter_reader``, ``jitter_buffer``
+``rx_front_tb``     ``rx_front``, ``decoder_8b10b``
+``tx_back_tb``      ``tx_back``, ``encoder_8b10b``
+=================== ===================================================================
+
+A bench passes when the simulator exits 0, its log holds no error line, and it ends with its own name and ``PASS``.
+The log is read because an assertion in the RTL that fails lets the run go on, and the bench's verdict counts only
+its own checks. With the late-flag assertion of ``release_link.sv`` narrowed to ``!sweep_distance[31]`` in a copy of
+the RTL, ``release_link_tb`` still printed its pass line, and ``make units`` failed it on the assertion's error line.
+``UNIT_RTL`` runs the benches on such a copy, and ``UNIT_BENCHES`` picks some of them.
+
 Figures
 -------
 

@@ -661,9 +661,9 @@ module demapper_tb
     check(filled_changes > 20 && filled_early == 0, "every filled toggle after the macro write of the last word");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
-      $display("DEMAPPER PASS");
+      $display("demapper_tb PASS");
     end else begin
-      $error("DEMAPPER FAIL");
+      $error("demapper_tb FAIL");
     end
     $finish;
   end

@@ -118,9 +118,9 @@ module line_code_tb;
     check(legal_count == 514, $sformatf("%0d legal symbols, expected 514", legal_count));
 
     if (failures == 0) begin
-      $display("line code: %0d checks passed", checks);
+      $display("line_code_tb PASS, %0d checks", checks);
     end else begin
-      $fatal(1, "line code: %0d of %0d checks failed", failures, checks);
+      $fatal(1, "line_code_tb FAIL, %0d of %0d checks", failures, checks);
     end
     $finish;
   end

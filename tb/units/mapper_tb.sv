@@ -460,16 +460,16 @@ module mapper_tb;
     check(packets > 300, "too few packets");
     $display("%0d packets, %0d payload pulses, %0d errors", packets, payload_pulses, errors);
     if (errors == 0) begin
-      $display("PASS mapper_tb");
+      $display("mapper_tb PASS");
     end else begin
-      $fatal(1, "FAIL mapper_tb");
+      $fatal(1, "mapper_tb FAIL");
     end
     $finish;
   end
 
   initial begin
     #10ms;
-    $fatal(1, "FAIL mapper_tb: watchdog");
+    $fatal(1, "mapper_tb FAIL, watchdog");
   end
 
 endmodule

@@ -320,9 +320,9 @@ module rx_front_tb;
     $display("bit slip: sync lost at pair %0d, reacquired at pair %0d", last_loss_pair, 9 * HYPERFRAME);
 
     if (failures == 0) begin
-      $display("rx_front: pass after %0d cycles, stamp latency %0d cycles", cycle, latency);
+      $display("rx_front_tb PASS after %0d cycles, stamp latency %0d cycles", cycle, latency);
     end else begin
-      $fatal(1, "rx_front: %0d failures", failures);
+      $fatal(1, "rx_front_tb FAIL, %0d failures", failures);
     end
     $finish;
   end

@@ -132,9 +132,9 @@ module tx_back_tb;
     repeat (4) @(negedge clk);
     check(symbols_checked > 2 * (strobes - 10) && commas > 900, $sformatf("%0d symbols for %0d strobes, %0d commas", symbols_checked, strobes, commas));
     if (failures == 0) begin
-      $display("tx_back: pass, %0d symbols and %0d K28.5 checked", symbols_checked, commas);
+      $display("tx_back_tb PASS, %0d symbols and %0d K28.5 checked", symbols_checked, commas);
     end else begin
-      $fatal(1, "tx_back: %0d failures", failures);
+      $fatal(1, "tx_back_tb FAIL, %0d failures", failures);
     end
     $finish;
   end
