@@ -331,6 +331,44 @@ check-margins:
 	  --signoff-slow $(MARGIN_TIMING)/ss_100C_1v60/sta.tsv --signoff-fast $(MARGIN_TIMING)/ff_n40C_1v95/sta.tsv \
 	  --propose $(BUILD)/margins/proposed.tsv
 
+# clock trees of the routed layout, each corner in a session of its own on its extracted parasitics
+CLOCK_SPEF_DIR ?= $(VIEWS)
+CLOCK_CORNERS := slow typical
+.PHONY: clock-report area-report power-report
+clock-report: $(TECH_DIR)/tech.tcl
+	@test -f $(ROUTED_DB) || (echo "clock-report: no routed database $(ROUTED_DB)"; exit 1)
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@rm -f $(BUILD)/reports/clock_tree*
+	@set -e; for corner in $(CLOCK_CORNERS); do \
+	  spef=$(CLOCK_SPEF_DIR)/$(DESIGN)_$$corner.spef; \
+	  test -f $$spef || { echo "clock-report: no $$spef"; exit 1; }; \
+	  INPUT_DB=$(ROUTED_DB) SPEF_FILE=$$spef CLOCK_CORNER=$$corner CLOCK_FIGURES=$(BUILD)/reports/clock_tree_$$corner.tsv \
+	    timeout 900 $(PNR) $(FLOW_LIB)/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
+	done
+	python3 $(FLOW_LIB)/clock_table.py --slow $(BUILD)/reports/clock_tree_slow.tsv --typical $(BUILD)/reports/clock_tree_typical.tsv \
+	  --title "clock trees of $(ROUTED_DB) on $(CLOCK_SPEF_DIR)/$(DESIGN)_{slow,typical}.spef, rising edge, derates off" \
+	  --out $(BUILD)/reports/clock_tree.txt
+	@cat $(BUILD)/reports/clock_tree.txt
+
+# cell area by kind on the routed layout
+area-report: $(TECH_DIR)/tech.tcl
+	@test -f $(ROUTED_DB) || (echo "area-report: no routed database $(ROUTED_DB)"; exit 1)
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@rm -f $(BUILD)/reports/area_by_kind.txt
+	INPUT_DB=$(ROUTED_DB) AREA_REPORT=$(BUILD)/reports/area_by_kind.txt timeout 600 $(PNR) $(FLOW_LIB)/area_report.tcl \
+	  > $(LOGS)/area_report.log 2>&1 || (tail -20 $(LOGS)/area_report.log; exit 1)
+	@cat $(BUILD)/reports/area_by_kind.txt
+
+# power in the workload by group, from sign-off's power results
+POWER_DIR ?= build/signoff/$(DESIGN)/power
+power-report:
+	@test -f $(POWER_DIR)/instances.tsv && test -f $(POWER_DIR)/clocks.log \
+	  || (echo "power-report: no instances.tsv and clocks.log in $(POWER_DIR)"; exit 1)
+	@mkdir -p $(BUILD)/reports
+	python3 $(FLOW_LIB)/power_groups.py $(POWER_DIR) --limits $(SIGNOFF_CONFIG:.toml=.limits.toml) \
+	  --out $(BUILD)/reports/power_groups.txt
+
 # the margin check on its own small cases, good and bad
 test-margins:
 	python3 -m pytest -q tests/margins

@@ -34,6 +34,11 @@ file                                content
 ``flow/lib/report.tcl``             timing reports of a stage and its slack summary
 ``flow/lib/timing.tcl``             reports of a database in another mode
 ``flow/lib/picture.tcl``            a picture of a DEF
+``flow/lib/clock_network.tcl``      the cells, nets and sinks of one clock, traced from its port
+``flow/lib/clock_report.tcl``       clock tree figures of a routed database at one corner
+``flow/lib/clock_table.py``         the clock tree table from the figures of both corners
+``flow/lib/area_report.tcl``        cell count and area by kind
+``flow/lib/power_groups.py``        power in the workload by group, from sign-off's power results
 ``flow/lib/tech_setup.py``          technology set-up
 ``flow/lib/stamp.py``               input digest of a stage
 ``flow/lib/stream_gds.py``          the routed DEF merged with the layouts of the cells and macros
@@ -128,9 +133,44 @@ make target             function
 ``check-floorplan``     the block's floorplan and scan check, ``flow/<block>/check_floorplan.py``
 ``check-correlation``   net delay estimates against extraction, for the correlation record
 ``power-sources``       supply feed points for the sign-off settings, from the floorplan DEF
+``clock-report``        clock tree table of the routed block, ``build/<block>/reports/clock_tree.txt``
+``area-report``         cell area by kind of the routed block, ``build/<block>/reports/area_by_kind.txt``
+``power-report``        power by group from sign-off's results, ``build/<block>/reports/power_groups.txt``
 ``picture``             picture of the placed block
 ``picture-final``       small picture of the routed block
 ======================= ==============================================================================================
+
+Reports
+-------
+
+The three reports describe a routed layout and judge nothing. ``ROUTED_DB`` names the database of the clock and area
+reports (``build/<block>/final.odb`` by default), ``CLOCK_SPEF_DIR`` the folder of the views' SPEF files that the
+clock report reads, and ``POWER_DIR`` the power folder of a sign-off run (``build/signoff/<block>/power``). Each target
+fails when an input is missing or a figure can't be computed.
+
+A clock network holds every cell reached from the clock's port through buffers, inverters, other gates and clock
+gates (``CLK`` to ``GCLK``). Registers and macros end it, and antenna diodes on its nets are left out. The clock
+report times each corner in a session of its own, on that corner's library and SPEF, with propagated clocks and the
+derates taken off, so that an insertion delay is the plain arrival of the rising edge at the pin. Skew is the latest
+arrival less the earliest over the same pins. Clock-pin slews are counted against sign-off's 150 ps at the typical
+corner. A level is one cell between the port and a register clock pin, clock gates included. Wire length is the
+routed length of every net of the network, the port's net included.
+
+============== ===================================================================================================
+kind           cells
+============== ===================================================================================================
+registers      flip-flops
+clock cells    the clock network, clock gates included
+data buffers   buffers and inverters off the clock network (``buf``, ``inv``, ``clkbuf``, ``clkinv`` and the like)
+hold delays    ``dlygate`` cells
+logic          every other standard cell that is not physical
+physical       taps, fill, decaps and antenna diodes, outside the cell area
+============== ===================================================================================================
+
+Sign-off's cell area counts every standard cell but fill and taps, so it holds the antenna diodes, and the area
+report gives the sum with them as well. The power report takes sign-off's register and clock groups from
+``clocks.log`` and every instance's power from ``instances.tsv``. The macros carry their own Liberty power, and
+sign-off's total adds ``power.macro_mw`` for each of them on top, as the report's last lines do.
 
 Block variables
 ---------------
