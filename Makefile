@@ -43,7 +43,7 @@ $(TECH_DIR)/tech.tcl: $(STAMPS)/tech
 # synthesis
 synth: $(BUILD)/synth.v
 $(STAMPS)/synth: $(TECH_DIR)/tech.tcl FORCE
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(SDC) $(TECH_OUT)
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(SDC) $(TECH_OUT)
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTH) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
@@ -65,7 +65,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.def $(SETUP_FILES) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_swap.tcl \
-	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl \
+	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) $(FLOW_LIB)/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
@@ -75,7 +75,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 # clock trees and repair at both corners
 cts: $(BUILD)/cts.odb
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.def $(SETUP_FILES) $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv \
+	@$(STAMP) $@ $(BUILD)/place.def $(SETUP_FILES) $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv \
 	  $(FLOW_LIB)/report.tcl FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD)/place.odb $(PNR) $(FLOW_LIB)/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
@@ -85,7 +85,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # global routing, antennas and repair
 global-route: $(BUILD)/global_route.odb
 $(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl \
+	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) $(FLOW_LIB)/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
@@ -294,21 +294,24 @@ check-views:
 	  --timing $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_CHECKS)/block_$(corner).tsv:$(VIEW_CHECKS)/model_$(corner).tsv)
 
 MARGIN_TIMING ?= build/signoff/$(DESIGN)/timing/func
+MARGIN_INPUT ?= $(BUILD)
+MARGINS ?= $(BUILD)/margins
 .PHONY: check-margins test-margins
 
 # every endpoint's slack at synthesis, placement and clock tree against its sign-off slack
+# MARGIN_INPUT and MARGIN_TIMING can name another layout's build and sign-off timing, which are only read.
 check-margins:
-	@mkdir -p $(BUILD)/margins $(LOGS)
-	@rm -f $(BUILD)/margins/*.tsv
-	MARGIN_STAGE=synthesis NETLIST=$(BUILD)/synth.v SLACK_FILE=$(BUILD)/margins/synthesis.tsv \
+	@mkdir -p $(MARGINS) $(LOGS)
+	@rm -f $(MARGINS)/*.tsv
+	MARGIN_STAGE=synthesis NETLIST=$(MARGIN_INPUT)/synth.v SLACK_FILE=$(MARGINS)/synthesis.tsv \
 	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_synthesis.log 2>&1 || (tail -20 $(LOGS)/margins_synthesis.log; exit 1)
-	MARGIN_STAGE=placement INPUT_DB=$(BUILD)/place.odb SLACK_FILE=$(BUILD)/margins/placement.tsv \
+	MARGIN_STAGE=placement INPUT_DB=$(MARGIN_INPUT)/place.odb SLACK_FILE=$(MARGINS)/placement.tsv \
 	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_placement.log 2>&1 || (tail -20 $(LOGS)/margins_placement.log; exit 1)
-	MARGIN_STAGE=clock_tree INPUT_DB=$(BUILD)/cts.odb SLACK_FILE=$(BUILD)/margins/clock_tree.tsv \
+	MARGIN_STAGE=clock_tree INPUT_DB=$(MARGIN_INPUT)/cts.odb SLACK_FILE=$(MARGINS)/clock_tree.tsv \
 	  timeout 600 $(PNR) tests/margins/endpoint_slacks.tcl > $(LOGS)/margins_clock_tree.log 2>&1 || (tail -20 $(LOGS)/margins_clock_tree.log; exit 1)
-	python3 tests/margins/check_margins.py --margins $(BLOCK_DIR)/stage_margins.tsv --stage-dir $(BUILD)/margins \
-	  --signoff-slow $(MARGIN_TIMING)/ss_100C_1v60/sta.tsv --signoff-fast $(MARGIN_TIMING)/ff_n40C_1v95/sta.tsv \
-	  --propose $(BUILD)/margins/proposed.tsv
+	python3 tests/margins/check_margins.py --margins $(BLOCK_DIR)/stage_margins.tsv --sides $(BLOCK_DIR)/unit_sides.tsv \
+	  --stage-dir $(MARGINS) --signoff-slow $(MARGIN_TIMING)/ss_100C_1v60/sta.tsv \
+	  --signoff-fast $(MARGIN_TIMING)/ff_n40C_1v95/sta.tsv --propose $(MARGINS)/proposed.tsv
 
 # the margin check on its own small cases, good and bad
 test-margins:

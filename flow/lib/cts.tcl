@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # repair at both corners against the clock tree margin
 apply_stage_margin clock_tree
-apply_sram_margin clock_tree
+apply_class_margins clock_tree
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

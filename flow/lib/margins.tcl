@@ -1,7 +1,7 @@
 # stage margins
-# while a stage optimizes, each clock's setup uncertainty grows by the stage's margin, and the registers beside the
-# macros and the clock gates get their own margins on their clock pins. the plain values are put back before the
-# stage reports. the block's margins file is the one that the margin check reads.
+# while a stage optimizes, each clock's setup uncertainty grows by the stage's margin for local data, and the
+# registers of the classes with larger margins get theirs on their own clock pins. the plain values are put back
+# before the stage reports. the block's margins file is the one that the margin check reads.
 set margin_file [open [file join $::env(BLOCK_DIR) stage_margins.tsv]]
 gets $margin_file
 while {[gets $margin_file line] >= 0} {
@@ -9,6 +9,15 @@ while {[gets $margin_file line] >= 0} {
   set stage_margin($margin_stage,$margin_class,$margin_check) $value
 }
 close $margin_file
+
+# side of the macro field and role of each unit and port
+set sides_file [open [file join $::env(BLOCK_DIR) unit_sides.tsv]]
+gets $sides_file
+while {[gets $sides_file line] >= 0} {
+  lassign [split $line "\t"] unit side role
+  set unit_place($unit) [list $side $role]
+}
+close $sides_file
 
 # synthesis reads the constraints in a scope of its own, so the plain uncertainties are taken from their text
 set sdc_file [open $::env(SDC)]
@@ -44,6 +53,8 @@ proc remove_stage_margin {} {
 }
 
 # the register behind a net, straight or through buffers and hold delays, or nothing
+# hold repair builds its delays from clock buffers too, and a register behind one of them was classed as data from
+# the clock tree on.
 proc register_behind {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -59,7 +70,7 @@ proc register_behind {net} {
     if {[$master isSequential]} {
       return [string map {\\ {}} [$driver getName]]
     }
-    if {![string match *__buf_* [$master getName]] && ![string match *__dlygate* [$master getName]]} {
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -90,27 +101,110 @@ proc sram_registers {} {
   return [list [dict keys $read_endpoints] [dict keys $write_registers]]
 }
 
-# margins on register clock pins
-# the SRAM read and write registers and the clock gates each get their class's margin on their own clock pin, where
-# it is larger than the stage's. synthesis has no logic to build on the macro paths, so only the layout stages set
-# these.
-proc apply_sram_margin {stage} {
-  global stage_margin setup_uncertainty margin_pins
+# side and role of a pin or port
+# the longest unit that holds the name decides, with indices dropped. top-level cells such as the scan-mode reset
+# muxes are on neither side, and any other name outside the table stops the stage.
+proc unit_place {name} {
+  global unit_place
+  set parts [split [regsub -all {\[[0-9]+\]} [lindex [split $name /] 0] {}] .]
+  if {[string first / $name] >= 0 && [llength $parts] == 1} {
+    return {any logic}
+  }
+  for {set last [expr {[llength $parts] - 1}]} {$last >= 0} {incr last -1} {
+    set unit [join [lrange $parts 0 $last] .]
+    if {[info exists unit_place($unit)]} {
+      return $unit_place($unit)
+    }
+  }
+  error "margins: $name is in no unit of unit_sides.tsv"
+}
+
+# data endpoint class
+# a port at either end comes first, then a startpoint across the macro field, then a peer view among the startpoints.
+proc data_class {endpoint} {
+  lassign [unit_place $endpoint] end_side end_role
+  if {$end_role eq "port"} {
+    return port
+  }
+  set class data
+  foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
+    lassign [unit_place [get_full_name $start]] start_side start_role
+    if {$start_role eq "clock"} continue
+    if {$start_role eq "port"} {
+      return port
+    }
+    if {$start_side ne "any" && $end_side ne "any" && $start_side ne $end_side} {
+      set class crossing
+    } elseif {$start_role eq "view" && $class eq "data"} {
+      set class view
+    }
+  }
+  return $class
+}
+
+# endpoint class
+proc endpoint_class {path endpoint sram_read sram_write} {
+  set role [$path check_role]
+  if {$role in {recovery removal}} {
+    return reset
+  }
+  if {$role in {setup hold}} {
+    if {[string match */GATE $endpoint]} {
+      return clock_gate
+    }
+    if {[dict exists $sram_read $endpoint]} {
+      return sram_read
+    }
+    if {[dict exists $sram_write [string range $endpoint 0 [string last / $endpoint]-1]]} {
+      return sram_write
+    }
+  }
+  return [data_class $endpoint]
+}
+
+# classes of all setup endpoints
+proc setup_endpoint_classes {} {
   lassign [sram_registers] read_endpoints write_registers
-  set pin_margins {}
-  foreach register $write_registers {
-    dict set pin_margins $register/CLK $stage_margin($stage,sram_write,setup)
-  }
+  set sram_read {}
   foreach endpoint $read_endpoints {
-    dict set pin_margins [string range $endpoint 0 [string last / $endpoint]-1]/CLK $stage_margin($stage,sram_read,setup)
+    dict set sram_read $endpoint 1
   }
-  foreach gate [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] {
-    dict set pin_margins [get_full_name $gate]/CLK $stage_margin($stage,clock_gate,setup)
+  set sram_write {}
+  foreach register $write_registers {
+    dict set sram_write $register 1
+  }
+  set classes {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![dict exists $classes $endpoint]} {
+      dict set classes $endpoint [endpoint_class $path $endpoint $sram_read $sram_write]
+    }
+  }
+  return $classes
+}
+
+# margins on register clock pins
+# a register takes the largest class margin of its endpoints where that passes the local data margin. output ports
+# have no clock pin and keep the local margin. the reset margin is not set, because a recovery check shares the
+# uncertainty of its clock pin with the data checks.
+proc apply_class_margins {stage} {
+  global stage_margin setup_uncertainty margin_pins
+  set local_margin $stage_margin($stage,data,setup)
+  set pin_margins {}
+  set counts {}
+  dict for {endpoint class} [setup_endpoint_classes] {
+    dict incr counts $class
+    if {$class eq "reset"} continue
+    set margin $stage_margin($stage,$class,setup)
+    if {$margin <= $local_margin || [string first / $endpoint] < 0} continue
+    set clock_pin [string range $endpoint 0 [string last / $endpoint]-1]/CLK
+    if {![dict exists $pin_margins $clock_pin] || [dict get $pin_margins $clock_pin] < $margin} {
+      dict set pin_margins $clock_pin $margin
+    }
   }
 
   set count 0
   dict for {name margin} $pin_margins {
-    if {$margin <= $stage_margin($stage,data,setup)} continue
     set clock_pin [get_pins -quiet $name]
     if {$clock_pin eq ""} continue
     set clocks [get_property $clock_pin clocks]
@@ -119,5 +213,6 @@ proc apply_sram_margin {stage} {
     lappend margin_pins $clock_pin
     incr count
   }
-  puts "margins: $stage, [dict size $pin_margins] clock pins beside the macros and on clock gates, $count above the stage margin"
+  puts "margins: $stage, setup endpoints by class: $counts"
+  puts "margins: $stage, $count clock pins above the local data margin of $local_margin ns"
 }

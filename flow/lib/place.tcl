@@ -87,7 +87,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # setup repair against the placement margin
 source [file join [file dirname [info script]] margins.tcl]
 apply_stage_margin placement
-apply_sram_margin placement
+apply_class_margins placement
 repair_timing -setup
 remove_stage_margin
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1

@@ -26,7 +26,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   apply_stage_margin clock_tree
-  apply_sram_margin clock_tree
+  apply_class_margins clock_tree
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin

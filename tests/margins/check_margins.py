@@ -3,14 +3,18 @@
 
 import argparse
 import math
+import re
 import sys
 from pathlib import Path
 
 STAGES = ["synthesis", "placement", "clock_tree"]
-CLASSES = ["data", "sram_read", "sram_write", "clock_gate", "reset"]
+CLASSES = ["data", "crossing", "view", "port", "sram_read", "sram_write", "clock_gate", "reset"]
+# classes that the flow gives from the sides of an endpoint and its startpoints
+PLACED_CLASSES = ("data", "crossing", "view", "port")
 CHECKS = {("slow", "max"): "setup", ("slow", "min"): "hold_slow", ("fast", "min"): "hold_fast"}
 STAGE_HEADER = ["corner", "side", "class", "endpoint", "slack_ns"]
 MARGIN_HEADER = ["stage", "class", "check", "margin_ns"]
+SIDES_HEADER = ["unit", "side", "role"]
 # the median change of a row's worst loss between two layouts of the same RTL, rounded up
 HEADROOM_NS = 0.4
 
@@ -44,14 +48,15 @@ def read_stage(path):
 
 
 def read_signoff(path, corner):
-    """Worst slack of each endpoint from the sign-off timing facts, over its path groups."""
+    """Worst slack of each endpoint from the sign-off timing facts, over its path groups, with that path's
+    startpoint."""
     slacks = {}
     for number, line in enumerate(read_lines(path), 1):
         if not line.startswith("slack\t"):
             continue
         fields = line.split("\t")
         try:
-            _, side, _, _, slack, endpoint, _ = fields
+            _, side, _, _, slack, endpoint, startpoint = fields
             slack = float(slack)
         except ValueError:
             raise InputError(f"{path} line {number} not understood: {line!r}") from None
@@ -62,10 +67,49 @@ def read_signoff(path, corner):
             continue
         check = CHECKS[(corner, side)]
         worst = slacks.setdefault(check, {})
-        worst[endpoint] = min(slack, worst.get(endpoint, slack))
+        if endpoint not in worst or slack < worst[endpoint][0]:
+            worst[endpoint] = (slack, startpoint)
     if not slacks:
         raise InputError(f"{path} holds no endpoint slack")
     return slacks
+
+
+def read_sides(path):
+    lines = read_lines(path)
+    if lines[0].split("\t") != SIDES_HEADER:
+        raise InputError(f"{path} does not start with the header {' '.join(SIDES_HEADER)}")
+    places = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("west", "east", "any") \
+                or fields[2] not in ("logic", "view", "port", "clock") or fields[0] in places:
+            raise InputError(f"{path} line {number} not understood: {line!r}")
+        places[fields[0]] = (fields[1], fields[2])
+    return places
+
+
+def unit_place(places, name):
+    """Side and role of a pin or port, from the longest unit that holds it, indices dropped. Cells outside every
+    unit are on neither side."""
+    parts = re.sub(r"\[[0-9]+\]", "", name.split("/")[0]).split(".")
+    if "/" in name and len(parts) == 1:
+        return "any", "logic"
+    for last in range(len(parts), 0, -1):
+        unit = ".".join(parts[:last])
+        if unit in places:
+            return places[unit]
+    raise InputError(f"{name} is in no unit of the sides table")
+
+
+def least_class(places, startpoint, endpoint):
+    """The class that one path from startpoint to endpoint already demands of a data endpoint."""
+    start_side, start_role = unit_place(places, startpoint)
+    end_side, end_role = unit_place(places, endpoint)
+    if "port" in (start_role, end_role):
+        return "port"
+    if start_role != "clock" and "any" not in (start_side, end_side) and start_side != end_side:
+        return "crossing"
+    return None
 
 
 def read_margins(path):
@@ -122,6 +166,28 @@ def match(stage, check, stage_slacks, signoff_slacks):
     return sorted(set(stage_slacks) & set(signoff_slacks)), len(left_out)
 
 
+def classes_disagree(stages, places, signoff):
+    """Endpoints classed differently at two stages or checks, and data endpoints whose worst sign-off path alone
+    demands a larger class than the stage gave them."""
+    found = []
+    classes = {}
+    for stage in STAGES:
+        for check, slacks in stages[stage].items():
+            for endpoint, (kind, _) in slacks.items():
+                first = classes.setdefault(endpoint, (kind, stage, check))
+                if first[0] != kind:
+                    found.append(f"{endpoint} is {first[0]} at {first[1]} {first[2]} but {kind} at {stage} {check}")
+                    continue
+                if kind not in PLACED_CLASSES or endpoint not in signoff.get(check, {}):
+                    continue
+                startpoint = signoff[check][endpoint][1]
+                least = least_class(places, startpoint, endpoint)
+                if least == "port" and kind != "port" or least == "crossing" and kind in ("data", "view"):
+                    found.append(f"{endpoint} is {kind} at {stage} {check} but its sign-off path from {startpoint} "
+                                 f"makes it {least}")
+    return found
+
+
 def percentile(values, share):
     return values[min(len(values) - 1, int(share * len(values)))]
 
@@ -129,6 +195,8 @@ def percentile(values, share):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--margins", required=True, help="stage margins, as the flow reads them")
+    parser.add_argument("--sides", required=True, help="side of the macro field and role of each unit, as the flow "
+                        "reads them")
     parser.add_argument("--stage-dir", required=True, help="folder of synthesis.tsv, placement.tsv, clock_tree.tsv")
     parser.add_argument("--signoff-slow", required=True, help="sign-off timing facts at the slow corner")
     parser.add_argument("--signoff-fast", required=True, help="sign-off timing facts at the fast corner")
@@ -137,6 +205,7 @@ def main():
 
     try:
         margins = read_margins(args.margins)
+        places = read_sides(args.sides)
         signoff = read_signoff(args.signoff_slow, "slow")
         fast = read_signoff(args.signoff_fast, "fast")
         signoff["hold_fast"] = fast.get("hold_fast", {})
@@ -148,6 +217,10 @@ def main():
               f"{'worst':>7} {'margin':>7}  result")
         failures = 0
         proposed = []
+        misclassed = classes_disagree(stages, places, signoff)
+        failures += len(misclassed)
+        for line in misclassed[:10]:
+            print(f"class FAIL, {line}")
         for stage in STAGES:
             for check in CHECKS.values():
                 if check not in stages[stage]:
@@ -157,7 +230,7 @@ def main():
                 losses = {}
                 for endpoint in endpoints:
                     kind, slack = stage_slacks[endpoint]
-                    losses.setdefault(kind, []).append((slack - signoff[check][endpoint], endpoint))
+                    losses.setdefault(kind, []).append((slack - signoff[check][endpoint][0], endpoint))
                 for kind in CLASSES:
                     if kind not in losses:
                         continue
@@ -189,7 +262,8 @@ def main():
                                              for stage, kind, check, margin in proposed + reserves]
         Path(args.propose).write_text("\n".join(rows) + "\n")
     if failures:
-        print(f"check_margins: FAIL, {failures} endpoints lose more than their stage margin")
+        print(f"check_margins: FAIL, {failures} endpoints lose more than their stage margin or are classed apart "
+              f"from the rule")
         return 1
     print("check_margins: PASS, no endpoint loses more than its stage margin")
     return 0

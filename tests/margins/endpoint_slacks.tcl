@@ -15,7 +15,7 @@ if {$stage ne "synthesis"} {
   estimate_parasitics -placement
 }
 
-# endpoint classes, as the flow applies the margins
+# endpoint classes, by the rule with which the flow applies the margins
 source [file join [file dirname [info script]] .. .. flow lib margins.tcl]
 lassign [sram_registers] read_endpoints write_registers
 set sram_read {}
@@ -28,25 +28,6 @@ foreach register $write_registers {
 }
 puts "endpoint slacks: [dict size $sram_read] SRAM read endpoints, [dict size $sram_write] registers driving macro inputs"
 
-proc endpoint_class {path endpoint} {
-  set role [$path check_role]
-  if {$role in {recovery removal}} {
-    return reset
-  }
-  if {$role eq "setup" || $role eq "hold"} {
-    if {[string match */GATE $endpoint]} {
-      return clock_gate
-    }
-    if {[dict exists $::sram_read $endpoint]} {
-      return sram_read
-    }
-    if {[dict exists $::sram_write [string range $endpoint 0 [string last / $endpoint]-1]]} {
-      return sram_write
-    }
-  }
-  return data
-}
-
 # worst slack of every endpoint, over its path groups
 proc write_slacks {channel side corner} {
   set worst [dict create]
@@ -58,7 +39,7 @@ proc write_slacks {channel side corner} {
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
     if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 1]} {
-      dict set worst $endpoint [list [endpoint_class $path $endpoint] $slack]
+      dict set worst $endpoint [list [endpoint_class $path $endpoint $::sram_read $::sram_write] $slack]
     }
   }
   dict for {endpoint value} $worst {

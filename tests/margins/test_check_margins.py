@@ -17,7 +17,8 @@ def case(tmp_path):
 
 
 def run(case, margins="margins.tsv", propose=None):
-    command = [sys.executable, str(SCRIPT), "--margins", str(case / margins), "--stage-dir", str(case / "stages"),
+    command = [sys.executable, str(SCRIPT), "--margins", str(case / margins), "--sides", str(case / "unit_sides.tsv"),
+               "--stage-dir", str(case / "stages"),
                "--signoff-slow", str(case / "signoff_slow.tsv"), "--signoff-fast", str(case / "signoff_fast.tsv")]
     if propose:
         command += ["--propose", str(propose)]
@@ -36,6 +37,7 @@ def test_too_small_margins_fail(case):
     assert result.returncode == 1
     assert "FAIL, 1 endpoints lose more, worst core.count[0]$_DFF_P_/D" in result.stdout
     assert "FAIL, 1 endpoints lose more, worst core.read_data[0]$_DFF_P_/D" in result.stdout
+    assert "FAIL, 1 endpoints lose more, worst far.sum[0]$_DFF_P_/D" in result.stdout
 
 
 def test_proposed_margins_add_headroom_and_never_fall(case, tmp_path):
@@ -97,3 +99,57 @@ def test_missing_margin_fails(case):
     result = run(case)
     assert result.returncode == 1
     assert "no setup margin for reset at placement" in result.stderr
+
+
+def reclass(case, stage, endpoint, kind):
+    path = case / "stages" / f"{stage}.tsv"
+    lines = []
+    for line in path.read_text().splitlines(keepends=True):
+        fields = line.split("\t")
+        if fields[3] == endpoint:
+            fields[2] = kind
+        lines.append("\t".join(fields))
+    path.write_text("".join(lines))
+
+
+def test_crossing_endpoint_classed_local_fails(case):
+    for stage in ("synthesis", "placement", "clock_tree"):
+        reclass(case, stage, "far.sum[0]$_DFF_P_/D", "data")
+    result = run(case)
+    assert result.returncode == 1
+    assert "far.sum[0]$_DFF_P_/D is data at synthesis setup but its sign-off path from core.start$_DFF_P_/Q makes " \
+           "it crossing" in result.stdout
+
+
+def test_port_endpoint_classed_local_fails(case):
+    for stage in ("synthesis", "placement", "clock_tree"):
+        reclass(case, stage, "data_out[0]", "data")
+    result = run(case)
+    assert result.returncode == 1
+    assert "data_out[0] is data at synthesis setup but its sign-off path from core.start$_DFF_P_/Q makes it port" \
+        in result.stdout
+
+
+def test_endpoint_classed_apart_between_stages_fails(case):
+    reclass(case, "placement", "core.held[0]$_DFFE_PP_/DE", "data")
+    result = run(case)
+    assert result.returncode == 1
+    assert "core.held[0]$_DFFE_PP_/DE is view at synthesis setup but data at placement setup" in result.stdout
+
+
+def test_endpoint_outside_every_unit_fails(case):
+    sides = case / "unit_sides.tsv"
+    sides.write_text("".join(line for line in sides.read_text().splitlines(keepends=True)
+                             if not line.startswith("far\t")))
+    result = run(case)
+    assert result.returncode == 1
+    assert "far.sum[0]$_DFF_P_/D is in no unit of the sides table" in result.stderr
+
+
+def test_missing_crossing_margin_fails(case):
+    margins = case / "margins.tsv"
+    margins.write_text("".join(line for line in margins.read_text().splitlines(keepends=True)
+                               if not line.startswith("placement\tcrossing")))
+    result = run(case)
+    assert result.returncode == 1
+    assert "no setup margin for crossing at placement" in result.stderr
