@@ -45,6 +45,7 @@ file                                content
 ``flow/peacock/pdn.tcl``            supply connections, taps and the power grid
 ``flow/peacock/clock.tcl``          clock tree settings, macro clock pins and gated clock buffers
 ``flow/peacock/stage_margins.tsv``  the block's stage margins, by stage, endpoint class and check
+``flow/peacock/unit_sides.tsv``     side of the macro field and role of each unit and port
 ``flow/peacock/eco.tcl``            the block's ECO stage: checks and repair on extracted wires, one round a session
 ``flow/peacock/check_floorplan.py`` floorplan and scan check of the placed block (``make check-floorplan``)
 ``flow/peacock/cell_counts.py``     cells of the synthesized netlist by unit
@@ -239,14 +240,18 @@ Stage margins
 -------------
 
 The block's margins stand in ``flow/<block>/stage_margins.tsv``, by stage (synthesis, placement, clock tree), by
-endpoint class (data, SRAM read, SRAM write, clock gate, reset) and by check (setup, hold). They are derived in the
-specification (Peacock-RoE specification, Stage margins) from the loss of every endpoint between each stage and
-sign-off. While a stage optimizes, ``apply_stage_margin`` raises each clock's setup uncertainty by the stage's data
-margin and ``apply_sram_margin`` puts the class margins on the clock pins of the registers beside the macros and of
-the clock gates. ``remove_stage_margin`` puts the plain values back before the stage reports. Synthesis aims at
-15 % of each period instead of its margin, and hold repair keeps its own margins, for the reasons that the
-specification gives. ``make check-margins`` reads the same file and fails when any endpoint loses more between a
-stage and sign-off than the stage's margin.
+endpoint class (data, crossing, view, port, SRAM read, SRAM write, clock gate, reset) and by check (setup, hold).
+They are derived in the specification (Peacock-RoE specification, Stage margins) from the loss of every endpoint
+between each stage and sign-off. The crossing, view and port classes follow from the side of the macro field and
+the role of each unit and port, which ``flow/<block>/unit_sides.tsv`` gives. While a stage optimizes,
+``apply_stage_margin`` raises each clock's setup uncertainty by the stage's data margin and
+``apply_class_margins`` puts the larger class margins on the clock pins of the registers of those classes.
+``remove_stage_margin`` puts the plain values back before the stage reports. Synthesis aims at 15 % of each period
+instead of its margin, and hold repair keeps its own margins, for the reasons that the specification gives.
+``make check-margins`` reads the same files and fails when any endpoint loses more between a stage and sign-off
+than its class's margin, or when its class differs between stages or from the one that its sign-off path demands.
+``MARGIN_INPUT`` and ``MARGIN_TIMING`` point it at another layout's build and sign-off timing, which it only reads,
+and ``MARGINS`` names the folder of its output.
 
 ================ ================= ============================================================
 stage            margin applied    to
@@ -275,8 +280,9 @@ and ``final``, with a stamp like the other stages, and the final stage reads the
 Adding a block
 --------------
 
-#. Create ``flow/<block>/`` with ``block.mk``, ``setup.tcl``, ``floorplan.tcl``, ``pdn.tcl`` and ``clock.tcl``,
-   following peacock's files.
+#. Create ``flow/<block>/`` with ``block.mk``, ``setup.tcl``, ``floorplan.tcl``, ``pdn.tcl``, ``clock.tcl``,
+   ``stage_margins.tsv`` and ``unit_sides.tsv``, following peacock's files. Every unit and port must have a row in
+   ``unit_sides.tsv``, because a stage stops at an endpoint that it cannot class.
 #. Write the block's constraints to the conventions above, and its sign-off settings.
 #. Run ``make BLOCK=<block> final gds``. The results go to ``build/<block>/``.
 

@@ -347,33 +347,74 @@ clock tree   database after the tree's repair    propagated   estimated from pla
 sign-off     routed layout                       propagated   extracted
 ============ =================================== ============ ============================
 
-The loss of an endpoint is its worst slack at the stage less its worst slack at sign-off, in the same check. Endpoints are paired by pin name, which scan swap, repair and the clock tree keep. The scan data inputs and the scan outputs are added after the floorplan, so they are not timed at synthesis. Endpoints fall into five classes, because their losses arise in different steps of the flow.
+The loss of an endpoint is its worst slack at the stage less its worst slack at sign-off, in the same check. Endpoints are paired by pin name, which scan swap, repair and the clock tree keep. The scan data inputs and the scan outputs are added after the floorplan, so they are not timed at synthesis. Endpoints fall into eight classes, because their losses arise in different places. Each endpoint takes the first class of the table that fits it.
 
 =========== ====================================================================================
 class       endpoints
 =========== ====================================================================================
-data        register data, enable and scan inputs, output ports and macro inputs
+reset       asynchronous reset and set inputs (recovery and removal)
+clock gate  enable inputs of the clock gates
 SRAM read   registers that take a macro's read data
 SRAM write  registers that drive a macro input, straight or through buffers and hold delays
-clock gate  enable inputs of the clock gates
-reset       asynchronous reset and set inputs (recovery and removal)
+port        output ports, and inputs with an input port among their startpoints
+crossing    inputs with a startpoint on the other side of the macro field
+view        inputs with a peer view among their startpoints
+data        all other register data, enable and scan inputs and macro inputs (local data)
 =========== ====================================================================================
+
+The startpoints of an endpoint are all the registers, macros and ports in its fan-in, and the side of each is that of its unit in the table below, which follows the floorplan (section Floorplan and clocking). Every register of a unit is on the unit's side, and cells at the top level, outside every unit, are on neither side. A class therefore follows from the netlist alone, and synthesis, every layout stage and the margin check give an endpoint the same class. A register that takes a single configuration bit from the east is a crossing endpoint although its other paths are local.
+
+==== ==========================================================================================================
+side units and ports
+==== ==========================================================================================================
+west ``rx_front``, ``tx_back``, ``release`` with its DPLL, the link clock gates, ``jitter_reader``, the jitter
+     buffer, the demapper without its parser, ``time_base``, the three reset synchronizers, the views
+     ``core_eth_up``, ``eth_core_up`` and ``reg_core_up``, the PHY ports, ``ptp_time`` and ``rst_core_n``
+east ``link_control``, the mapper with the egress stream and the egress buffer, the demapper's parser, the core and
+     Ethernet registers, ``reg_port``, the views ``core_reg_up``, ``eth_reg_up`` and ``reg_eth_up``, the Ethernet
+     and register ports, ``rst_eth_n`` and ``rst_reg_n``
+==== ==========================================================================================================
+
+The scan ports are on neither side. In the release 1.1 layout at least 89 % of the registers of each unit lie on its side, except in two units that the placer split. ``rx_front`` has 38 % of its registers in the east half, beside the mapper, and the parser 71 % in the west half, between its relay registers, so some paths inside them cross the field while the rule counts them as local.
 
 ========== =========== =========== ============ ============== ==============
 class      synthesis   placement   clock tree   clock tree     clock tree
            setup (ns)  setup (ns)  setup (ns)   hold, slow     hold, fast
                                                 corner (ns)    corner (ns)
 ========== =========== =========== ============ ============== ==============
-data       7.1         5.4         2.6          1.4            0.9
-SRAM read  3.9         3.1         2.7          0.8            0.5
-SRAM write 7.0         3.9         1.7          0.9            0.7
-clock gate 6.2         6.2         1.0          0.5            0.5
-reset      5.5         6.9         1.7          2.3            1.1
+data       5.0         3.0         1.5          1.0            0.7
+crossing   5.8         3.7         1.7          0.9            0.7
+view       3.8         3.5         0.9          0.8            0.6
+port       5.3         2.9         2.3          0.8            0.6
+SRAM read  3.1         2.6         2.0          0.7            0.5
+SRAM write 4.9         3.1         1.2          1.0            0.8
+clock gate 5.8         5.8         0.9          0.6            0.6
+reset      5.6         3.5         0.9          0.9            0.7
 ========== =========== =========== ============ ============== ==============
 
 A margin holds when no endpoint of its class loses more than the margin less the class's sign-off reserve. Every class but SRAM read has no reserve. The SRAM read registers must keep 1.0 ns of setup slack at sign-off, because the macros' Liberty is typical only. At the slow corner a read may take three times the typical 0.53 ns, which is 1.0 ns more than the derated 0.58 ns that timing uses.
 
-Each margin is the largest loss of its row over two layouts of the frozen RTL, rounded up to 0.1 ns, plus 0.4 ns of headroom and the class's reserve. The first layout was built with the earlier estimates of 15, 8 and 3 % of the period and signed off at commit c961a40, the second with the flow settings below. The headroom is the median change of a row's largest loss between these two layouts (0.34 ns), rounded up. The losses of the first layout, in ns, are made of three steps.
+Each margin is the largest loss of its row over the layouts at hand, rounded up to 0.1 ns, plus 0.4 ns of headroom and the class's reserve. The headroom is the median change of a row's largest loss between two layouts of the frozen RTL (0.34 ns), rounded up. The layout at hand is that of release 1.1 (commit 6d240c9), which was built with the single data margin of release 1.1 (5.4 ns at placement, 2.6 ns after the tree) and signed off. Its largest losses, in ns, are given below with the number of setup endpoints of each class at placement (``make check-margins`` on that layout at commit 2763145, stage margin classes record).
+
+========== ======== =========== =========== ============ ========== ==========
+class      setup    synthesis   placement   clock tree   hold,      hold,
+           ends     setup       setup       setup        slow       fast
+========== ======== =========== =========== ============ ========== ==========
+data       21,109   4.570       2.584       1.060        0.503      0.284
+crossing   7,633    5.375       3.264       1.256        0.463      0.237
+view       1,737    3.351       3.053       0.454        0.356      0.149
+port       803      4.848       2.421       1.808        0.344      0.200
+SRAM read  256      1.655       1.115       0.544        0.212      0.082
+SRAM write 816      4.462       2.684       0.787        0.534      0.370
+clock gate 38       5.301       5.301       0.496        0.169      0.175
+reset      7,153    5.108       3.057       0.427        0.464      0.275
+========== ======== =========== =========== ============ ========== ==========
+
+Apart from the clock gates, the crossing endpoints lose most at synthesis and placement. The views lose up to 3.05 ns on the wide enables that a single view register drives, and the port endpoints up to 1.81 ns after the tree, on the parser's input registers (``u_demapper.u_parser.in_data``). The SRAM write and reset inputs lose no more when they cross the field (at placement 1.23 ns crossing against 2.32 ns local for the SRAM write data inputs, and 3.06 against 3.01 ns for the resets), so these classes are not split. Of the 38 clock gates 36 take a crossing enable, and the other two are too few to set a margin of their own.
+
+These margins hold only once a signed-off layout built with them passes ``make check-margins``. The release 1.1 layout optimized every endpoint at 5.4 ns after placement, and a layout whose local endpoints are optimized at 3.0 ns can lose more. The first layout of the frozen RTL, whose placement aimed at 1.04 ns, lost up to 4.98 ns there. The reset, view and port margins keep the losses of release 1.1, although the reset buffer tree and the port registers beside their pins of release 1.2 are expected to lower them. The clock gates added in release 1.2, with local enables, are held to the clock gate margin, which assumes the same clock insertion behind each gate as in release 1.1.
+
+The losses of the first layout of the frozen RTL (commit c961a40), in ns, are made of three steps.
 
 ========== ========================= ======== ======== ======== ==================================================
 class      step                      median   99 %     worst    what changes
@@ -388,13 +429,11 @@ reset      placement to clock tree   0.73     4.74     6.31     reset buffering 
 
 The synthesis margins are large because the synthesized netlist has neither wires nor clock trees. Most of the synthesis loss appears at placement on long nets across the macro field. The egress buffer's write data registers (``u_mapper.u_buffer.g_macro[*].write_word``) are placed beside their macros, far from the logic that feeds them, and lose up to 6.5 ns from synthesis. A clock gate takes its clock near the root of the tree, about 2 ns after the clock port at the slow corner, while the register that drives its enable is clocked from a leaf at up to 5.3 ns, so the enable check loses up to 4.5 ns when the tree is built. The reset of ``u_core_reset`` reaches the farthest registers through its scan-mode mux and 38 buffers after the clock tree stage, and their recovery slack falls by up to 6.3 ns. From the clock tree on, the loss comes from the placement wire estimate, which the first correlation record puts at a median 44 % from the extracted delay on nets over 100 um, and from repair on global routes. The scan flip-flops are not separated from the wires in the first step.
 
-While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. The clock pins of the SRAM read and SRAM write registers and of the clock gates get their class's margin where it is larger than the data margin, which is the case for the SRAM read registers at the clock tree (2.7 against 2.6 ns). The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check.
+While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. Each register whose endpoints include a class with a larger margin gets the largest such margin on its own clock pin. The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check, and an output port keeps the data margin, because it has no clock pin. On the release 1.1 layout 22,168 setup endpoints are optimized at 3.0 ns at placement and 10,224 endpoints on 9,563 registers at a larger margin. After the tree 23,700 endpoints take 1.5 ns and 8,692 on 8,116 registers more.
 
 Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
 
-The final layout, with the late RTL changes and the wire values from the extraction rules, lost up to 6.64 ns from synthesis on two data endpoints of the demapper's parser (``u_demapper.u_parser.payload_data``), more than the synthesis data margin of 5.9 ns, and after the clock tree up to 0.50 ns on the clock gate enables and 1.21 ns on the reset inputs, within their margins but not their headroom. These three margins were raised by the same rule to cover that layout as well (``make check-margins`` writes them). None of them is aimed at by the flow (synthesis aims at 15 %, the clock gate margin is below the data margin, and the reset margin is not applied), so the layout did not change with them. The loss on the parser came from the placement of its payload registers beside the jitter buffer's write registers, which left the whole 2.8 mm crossing to one cycle. Those registers are now held halfway, which brought their loss to 2.71 ns. The release 1.1 layout, built after the margins were last changed, was held to them unchanged and passed: its worst losses are 5.38 ns for synthesis data, 0.50 ns for the clock gate enables and 0.43 ns for the reset inputs after the clock tree (release run of release 1.1).
-
-The flow and the margin check read the margins from ``flow/peacock/stage_margins.tsv``, which holds the table above. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
+The flow and the margin check read the margins from ``flow/peacock/stage_margins.tsv`` and the sides from ``flow/peacock/unit_sides.tsv``. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. It also fails when an endpoint is classed apart at two stages, or when its worst sign-off path alone makes it a port or crossing endpoint and a stage classed it lower. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
 
 Unit boundaries
 ---------------
