@@ -10,6 +10,9 @@ ROUTER = laypnr -exit -no_init -threads 8
 # estimate settings of the layout tool, sourced by flow/lib/setup.tcl in every layout session
 export ESTIMATE_HOOK := tools/estimates.tcl
 
+# the layout tool's own area recovery and net layer ranges, sourced by flow/lib/setup.tcl in every layout session
+export OPTIMIZE_HOOK := tools/optimize.tcl
+
 # the layout tool's own options of the ECO stage's hold repair
 export REPAIR_HOOK := tools/repair.tcl
 

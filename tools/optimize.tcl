@@ -1,0 +1,14 @@
+# area and power recovery
+# after setup repair, with the stage's margins still raised, every path that keeps slack beyond them gives it up
+# for smaller cells and fewer buffers.
+proc recover_area {} {
+  repair_timing -recover_power 100
+}
+
+# layer range of long nets
+# set_net_routing holds both routers and the repairs to the range; buffers put on such a net later take it over.
+proc keep_nets_on_layers {nets layers} {
+  if {[llength $nets]} {
+    set_net_routing -layers $layers [get_nets $nets]
+  }
+}
