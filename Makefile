@@ -28,7 +28,7 @@ KIT_FILES += $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane
 TECH_OUT := $(TECH_DIR)/tech.tcl $(TECH_DIR)/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
 STAMP := python3 $(FLOW_LIB)/stamp.py
-SETUP_FILES := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(TECH_OUT) $(ESTIMATE_HOOK)
+SETUP_FILES := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(TECH_OUT) $(ESTIMATE_HOOK) $(OPTIMIZE_HOOK)
 
 .PHONY: all tech synth floorplan place cts global-route route eco final gds views signoff timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
 all: place
@@ -65,7 +65,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.def $(SETUP_FILES) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_swap.tcl \
-	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl \
+	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/port_registers.tcl $(FLOW_LIB)/cell_tally.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) $(FLOW_LIB)/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
@@ -75,7 +75,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 # clock trees and repair at both corners
 cts: $(BUILD)/cts.odb
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.def $(SETUP_FILES) $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv \
+	@$(STAMP) $@ $(BUILD)/place.def $(SETUP_FILES) $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/cell_tally.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv \
 	  $(FLOW_LIB)/report.tcl FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD)/place.odb $(PNR) $(FLOW_LIB)/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
@@ -85,7 +85,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # global routing, antennas and repair
 global-route: $(BUILD)/global_route.odb
 $(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl \
+	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/long_nets.tcl $(FLOW_LIB)/cell_tally.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) $(FLOW_LIB)/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
@@ -95,7 +95,7 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route
 # detailed routing
 route: $(BUILD)/route.odb
 $(STAMPS)/route: $(BUILD)/global_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/global_route.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/global_route.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/long_nets.tcl FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/route.odb: $(STAMPS)/route
 	INPUT_DB=$(BUILD)/global_route.odb ROUTE_STEP=detailed $(ROUTER) $(FLOW_LIB)/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	@grep "Number of violations" $(LOGS)/route.log | tail -1
@@ -105,7 +105,7 @@ ECO_INPUT ?= $(BUILD)/route.odb
 ECO_ROUNDS ?= 3
 eco: $(BUILD)/eco.odb
 $(STAMPS)/eco: $(ECO_INPUT) FORCE
-	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) $(SETUP_FILES) $(BLOCK_DIR)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/report.tcl $(REPAIR_HOOK) \
+	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) $(SETUP_FILES) $(BLOCK_DIR)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/long_nets.tcl $(REPAIR_HOOK) \
 	  FLOW_MODE=$(FLOW_MODE) ECO_ROUNDS=$(ECO_ROUNDS)
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@rm -f $(BUILD)/reports/eco_rounds.txt $(BUILD)/reports/eco_changes.txt $(LOGS)/eco_*.log

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
 global_placement -density $place_density -skip_routability
 source [file join [file dirname [info script]] macro_registers.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # registers halfway along long write paths
 # a register that passes a word straight from another register to a register beside a macro pin adds no logic, so
@@ -77,7 +78,11 @@ write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 
 # repair and legalize
-foreach inst [concat $macro_registers $relay_registers] {
+source [file join [file dirname [info script]] cell_tally.tcl]
+file mkdir $out_dir/reports
+file delete -force $out_dir/reports/cell_tally.txt
+tally_cells "placement start"
+foreach inst [concat $macro_registers $relay_registers $port_registers] {
   $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
@@ -88,7 +93,11 @@ repair_design -slew_margin 10 -cap_margin 10
 source [file join [file dirname [info script]] margins.tcl]
 apply_stage_margin placement
 apply_class_margins placement
+tally_cells "placement design repair"
 repair_timing -setup
+tally_cells "placement setup repair"
+recover_area
+tally_cells "placement recovery"
 remove_stage_margin
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
 detailed_placement

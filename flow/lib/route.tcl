@@ -13,6 +13,9 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set_routing_layers -signal $signal_layers -clock $signal_layers
+  source [file join [file dirname [info script]] long_nets.tcl]
+  source [file join [file dirname [info script]] cell_tally.tcl]
+  tally_cells "global route start"
 
   global_route -congestion_report_file $out_dir/reports/global_route_congestion.rpt -verbose
 
@@ -29,7 +32,11 @@ if {$step eq "global"} {
   apply_class_margins clock_tree
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup
+  tally_cells "global route setup repair"
+  recover_area
+  tally_cells "global route recovery"
   repair_timing -hold -hold_margin $hold_margin
+  tally_cells "global route hold repair"
   remove_stage_margin
   set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
   detailed_placement
@@ -46,6 +53,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -hold -hold_margin $hold_margin
+  tally_cells "global route second repair"
   set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
   detailed_placement
   global_route -end_incremental
@@ -59,6 +67,7 @@ if {$step eq "global"} {
   source [file join [file dirname [info script]] report.tcl]
 } else {
   # detailed routing
+  source [file join [file dirname [info script]] long_nets.tcl]
   detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
   write_db $out_dir/route.odb
   write_def $out_dir/route.def

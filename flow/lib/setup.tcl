@@ -1,7 +1,8 @@
 source $::env(TECH_DIR)/tech.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 foreach name {block_clocks block_resets place_density hold_margin routed_hold_margin
-  layer_adjustments} {
+  layer_adjustments port_register_inset port_register_skip clock_tree_buffers clock_leaf_pins clock_leaf_span
+  clock_slew_aim clock_skew_limit long_net_length} {
   if {![info exists $name]} {
     error "setup: $::env(BLOCK_DIR)/setup.tcl sets no $name"
   }
@@ -66,6 +67,12 @@ foreach {corner values} $rc_corners {
 if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
   source $::env(ESTIMATE_HOOK)
 }
+
+# the layout tool's own repair and routing settings
+if {![info exists ::env(OPTIMIZE_HOOK)] || ![file exists $::env(OPTIMIZE_HOOK)]} {
+  error "setup: no optimization hook (OPTIMIZE_HOOK)"
+}
+source $::env(OPTIMIZE_HOOK)
 
 # cells
 set_dont_use $tech(dont_use)

@@ -28,11 +28,9 @@ foreach macro [$block getInsts] {
 }
 
 # clock trees
-# the slew aim at the slow corner keeps the register clock pins well inside sign-off's 150 ps at the typical one,
-# which the first tree met by less than 1 ps.
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
-clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $tech(clock_buffers) -max_skew 0.2 -max_slew 0.16 \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 60
+clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $clock_tree_buffers -max_skew $clock_skew_limit \
+  -max_slew $clock_slew_aim -sink_clustering_size $clock_leaf_pins -sink_clustering_max_diameter $clock_leaf_span
 
 # macro clock buffers
 # each macro clock pin gets a buffer of its own on its register's leaf, since its load on the shared leaf gave that

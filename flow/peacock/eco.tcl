@@ -36,6 +36,7 @@ proc read_constraints {} {
   }
 }
 read_constraints
+source [file join [file dirname [info script]] .. lib long_nets.tcl]
 set stage eco
 source [file join [file dirname [info script]] .. lib report.tcl]
 
@@ -81,12 +82,13 @@ foreach limit {slew capacitance fanout} {
   incr failing_kind(electrical) $count
 }
 
-# clock pin slew at the typical corner
+# clock pin slew at the typical corner, registers and clock gates
 # the tree builder can hang a macro's clock buffer and a register some hundred micrometres apart on one leaf, whose
 # slew then misses sign-off's 150 ps at the typical corner while every limit of the slow corner holds.
 set clock_slew_limit 0.150
 set slow_clock_drivers {}
-foreach pin [all_registers -clock_pins] {
+set gate_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] -filter "name == CLK"]
+foreach pin [concat [all_registers -clock_pins] $gate_clock_pins] {
   sta::redirect_string_begin
   report_slews -corner typical -digits 4 $pin
   set line [sta::redirect_string_end]

@@ -13,3 +13,23 @@ set routed_hold_margin 0.01
 # global routing capacity
 # capacity is cut most on met1, where the cells' pins and rails crowd the tracks, and least on met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.10}
+
+# port registers
+# every register that takes an input port or drives an output port straight stands this far inside the core edge,
+# across from its pin. clocks, resets and scan ports have no port register.
+set port_register_inset 4.0
+set port_register_skip {clk_* rst_* scan_*}
+
+# clock trees
+# leaves of up to 24 clock pins within 150 um, driven by clkbuf_8 or clkbuf_16. the slew aim at the slow corner,
+# 180 ps, comes to about 120 ps at the typical corner, which leaves 30 ps of sign-off's 150 ps for routed leaves
+# that come out longer than their estimate. clkbuf_4 is left out, since its stages only add levels.
+set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_pins 24
+set clock_leaf_span 150
+set clock_slew_aim 0.18
+set clock_skew_limit 0.30
+
+# long nets
+# nets longer than this keep off met1, whose resistance is seven times that of met3.
+set long_net_length 100
