@@ -65,7 +65,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.def $(SETUP_FILES) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_swap.tcl \
-	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl \
+	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/reset_tree.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) $(FLOW_LIB)/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
@@ -76,7 +76,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 cts: $(BUILD)/cts.odb
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place.def $(SETUP_FILES) $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv \
-	  $(FLOW_LIB)/report.tcl FLOW_MODE=$(FLOW_MODE)
+	  $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD)/place.odb $(PNR) $(FLOW_LIB)/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/cts.log || (rm -f $@; exit 1)
@@ -85,7 +85,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # global routing, antennas and repair
 global-route: $(BUILD)/global_route.odb
 $(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl \
+	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) $(FLOW_LIB)/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
@@ -105,7 +105,7 @@ ECO_INPUT ?= $(BUILD)/route.odb
 ECO_ROUNDS ?= 3
 eco: $(BUILD)/eco.odb
 $(STAMPS)/eco: $(ECO_INPUT) FORCE
-	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) $(SETUP_FILES) $(BLOCK_DIR)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/report.tcl $(REPAIR_HOOK) \
+	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) $(SETUP_FILES) $(BLOCK_DIR)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl $(REPAIR_HOOK) \
 	  FLOW_MODE=$(FLOW_MODE) ECO_ROUNDS=$(ECO_ROUNDS)
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@rm -f $(BUILD)/reports/eco_rounds.txt $(BUILD)/reports/eco_changes.txt $(LOGS)/eco_*.log
@@ -127,7 +127,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 # fill, supplies and the final database
 final: $(BUILD)/final.odb
 $(STAMPS)/final: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco.def $(SETUP_FILES) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl FLOW_MODE=$(FLOW_MODE)
+	@$(STAMP) $@ $(BUILD)/eco.def $(SETUP_FILES) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/final.odb: $(STAMPS)/final
 	INPUT_DB=$(BUILD)/eco.odb $(PNR) $(FLOW_LIB)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 	@cat $(BUILD)/reports/final_$(FLOW_MODE)_slack.txt

@@ -76,6 +76,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 
+# reset trees
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # repair and legalize
 foreach inst [concat $macro_registers $relay_registers] {
   $inst setPlacementStatus PLACED

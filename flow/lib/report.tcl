@@ -10,6 +10,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -digits 3 > $report_dir/${stage}_${mode}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_${mode}_electrical.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report_dir/${stage}_${mode}_unconstrained.txt
+source [file join [file dirname [info script]] reset_chains.tcl]
 
 # inputs that nothing reads, such as the ignored address bits, have no path to constrain once repair has taken
 # their port buffers off
