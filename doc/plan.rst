@@ -276,6 +276,34 @@ Full scan uses eight chains, each within one clock domain, balanced by flop coun
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate each link's units when the link is disabled and every wide register bank that loads rarely (entry metadata, queues, register file).
 
+Reset distribution
+------------------
+
+Each domain's reset leaves its synchronizer through the scan-mode multiplexer and reaches the asynchronous reset and set pins of the domain through a buffer tree. The trees are built during placement by ``flow/lib/reset_tree.tcl``, after the timing-driven global placement and before the port buffers and repair, from where the loads were placed.
+
+======== ================= ===================== ======== =======
+domain   synchronizer      reset and set pins    buffers  levels
+======== ================= ===================== ======== =======
+core     ``u_core_reset``  5,173                 490      6
+Ethernet ``u_eth_reset``   1,779                 152      6
+register ``u_reg_reset``   189                   11       3
+======== ================= ===================== ======== =======
+
+A net gets a tree when 64 or more reset and set pins hang on it, directly or through buffers. The buffers that placement put on it are removed first. The loads are then split at the median of the longer side of their bounding box until every cluster holds at most 32 loads in a box whose width plus height is at most 300 um, and a buffer is placed at the centroid of each cluster. The inputs of these buffers are clustered in the same way, four to a cluster within 1,600 um, level by level until one buffer remains, which the multiplexer drives. A load that is alone in its cluster moves up a level instead of getting a buffer of its own. Where no two loads of a level lie within its span, as near the root, the span of that level is doubled. No tree buffer but the root therefore drives a single load. The buffers and nets of the trees are marked don't-touch, so that the repairs of the later stages keep them and legalization only moves them.
+
+========= ===================== ========= ============================= ======================
+level     loads per cluster     span      cell                          load at the slow corner
+========= ===================== ========= ============================= ======================
+leaf      32 reset or set pins  300 um    ``sky130_fd_sc_hd__buf_12``   0.20 to 0.27 pF
+above     4 tree buffers        1,600 um  ``sky130_fd_sc_hd__buf_16``   up to 0.46 pF
+========= ===================== ========= ============================= ======================
+
+The sizes are chosen at the slow corner for a slew well inside the design limit of 1.0 ns, less the 10 % that repair keeps in hand. A reset or set pin loads 3.1 to 3.3 fF, and the wire estimate is 0.15 to 0.18 fF and 0.95 ohm per um. A leaf cluster of 32 pins (105 fF) in a box of 150 by 150 um takes about 600 um of wire and rarely more than 900 um, which gives 0.20 to 0.27 pF. The ``buf_12`` drives that with an output slew of 0.37 to 0.45 ns. Four ``buf_16`` inputs (53 fF) within 1,600 um take at most about 2,400 um of wire, which gives up to 0.46 pF and a slew of 0.70 ns. The ``buf_16`` is used above the leaves because it has the least slew per load of the ``buf`` cells (1.44 ns/pF against 1.66 for ``buf_12`` and 2.36 for ``buf_8``). At the leaves the ``buf_12`` is enough, and its input (9.0 fF against 13.3 fF) keeps the level above lighter. With eight loads within 800 um above the leaves, the core tree needed 10 levels on the release placement.
+
+The arrival at the farthest reset pin of the core domain is expected at about 4.9 ns with ideal clocks at the slow corner. It is made of the second stage's clock to output (0.67 ns), the multiplexer, which repair sizes to drive the wire to the root (about 0.7 ns), and six levels of 0.35 to 0.8 ns. The period of 13.02 ns less the 0.40 ns uncertainty, with the 0.26 to 0.33 ns that the registers' recovery check allows after the clock edge at the slow corner, leaves about 8.0 ns of recovery slack at placement. The clock tree then adds the difference between the clock arrival at the synchronizer and at each register.
+
+Every stage report runs ``flow/lib/reset_chains.tcl``. It walks back from each reset and set pin through buffers, lists for each driving net its pins, its depth in buffers and its longest run of buffers that each drive one load, and stops the stage when such a run on a net of 64 or more pins is longer than two buffers. The nets of the reset ports reach only the synchronizers and the peer views, and their repeaters are listed but not checked.
+
 Sizes and margins
 -----------------
 

@@ -36,6 +36,7 @@ cells_back_rows     global     -0.985 / +2.010  -42.017 / 0.000  +0.000     11,2
 channel_100         sign-off   +2.663 all       0.000 / 0.000    +0.074     162 tracks    0 / - 0.803 mm2
 release_11_first    sign-off   +2.663 all       0.000 / 0.000    +0.074     162 tracks    0 / 0 0.803 mm2
 release_11          sign-off   +2.663 all       0.000 / 0.000    +0.091     162 tracks    0 / 0 0.803 mm2
+reset_tree          clock tree +3.355 / +2.974  0.000 / 0.000    +0.100     not routed    - / - -
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -65,4 +66,5 @@ are the layouts of the RTL with queue entries and data slots, the first three ti
 extractor and the next three only to global route (``release_layout.rst``); channel_100 was timed by sign-off's
 slack and electrical checks. release_11_first is the first release run, which failed the clock check on three
 clock pins at the typical corner, and release_11 the release run of the layout repaired by the ECO stage
-(``release_signoff.rst``).
+(``release_signoff.rst``). reset_tree is the RTL of release 1.1 placed with the reset trees and taken through the clock tree
+stage, whose slack and fast-corner hold it shows (``reset_tree.rst``).
