@@ -77,11 +77,16 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 
-# repair and legalize
 source [file join [file dirname [info script]] cell_tally.tcl]
 file mkdir $out_dir/reports
 file delete -force $out_dir/reports/cell_tally.txt
 tally_cells "placement start"
+
+# reset trees
+source [file join [file dirname [info script]] reset_tree.tcl]
+tally_cells "placement reset trees"
+
+# repair and legalize
 foreach inst [concat $macro_registers $relay_registers $port_registers] {
   $inst setPlacementStatus PLACED
 }
