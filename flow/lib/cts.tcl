@@ -12,22 +12,23 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # clock gate clock pins
-# the tree builder aims its slew at the register clock pins only. a clock gate sits higher in the tree, on a net
-# that can be long, so each gate whose clock pin misses the aim gets a larger driver.
-set resized 0
+# the tree builder aims its slew at the register clock pins only. a clock gate sits higher in the tree, where its
+# clock pin can hang on a long net, so each gate whose clock pin misses the aim gets a clock buffer of its own beside
+# it.
+set gate_buffers 0
 foreach gate_pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] -filter "name == CLK"] {
   set slew [get_property $gate_pin slew_max_rise]
   if {$slew eq "" || $slew <= $clock_slew_aim} continue
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gate_pin] -filter "direction == output"]]
-  set master [get_property [get_lib_cells -of_objects $driver] name]
-  if {![regexp {^(.*clkbuf_)(\d+)$} $master -> stem size] || $size >= 16} {
-    puts "cts: clock gate pin [get_full_name $gate_pin] at [format %.3f $slew] ns behind $master"
-    continue
-  }
-  replace_cell [get_full_name $driver] $stem[expr {$size * 2}]
-  incr resized
+  set gate [sta::sta_to_db_inst [get_cells -of_objects $gate_pin]]
+  lassign [$gate getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -load_pins [list [get_full_name $gate_pin]] -buffer_cell [lindex $clock_tree_buffers 0] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_gate_buffer_$gate_buffers -net_name clock_gate_clock_$gate_buffers
+  incr gate_buffers
 }
-puts "cts: $resized clock gate drivers resized"
+puts "cts: $gate_buffers clock gates given a clock buffer of their own"
+detailed_placement
 estimate_parasitics -placement
 
 # repair at both corners against the clock tree margin
@@ -39,7 +40,7 @@ repair_timing -setup
 tally_cells "clock tree setup repair"
 recover_area
 tally_cells "clock tree recovery"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 tally_cells "clock tree hold repair" 
 remove_stage_margin
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1

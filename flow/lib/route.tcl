@@ -35,7 +35,7 @@ if {$step eq "global"} {
   tally_cells "global route setup repair"
   recover_area
   tally_cells "global route recovery"
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   tally_cells "global route hold repair"
   remove_stage_margin
   set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
@@ -52,7 +52,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 30
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   tally_cells "global route second repair"
   set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
   detailed_placement
