@@ -1,3 +1,9 @@
+# slack beyond the aims
+# timing-driven placement and setup repair give the slack that paths keep beyond their aim to area and power. on
+# the placement of release 1.1 with the margins by class, setup repair added 15,000 um2 of cells with it and
+# 34,000 um2 without.
+set_opt_config -spend_slack 1
+
 # area and power recovery
 # after setup repair, with the stage's margins still raised, every path that keeps slack beyond them gives it up
 # for smaller cells and fewer buffers.
