@@ -72,8 +72,11 @@ puts "relay registers: [llength $relay_registers] moved halfway to their macro r
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # timing-driven placement
+# the placer's own buffering and sizing passes are left out, since the repair below does that work against the
+# margins by class. with them, the release 1.1 netlist entered repair with 11,500 more cells (66,000 um2), and left
+# the clock tree stage 7,000 um2 larger.
 estimate_parasitics -placement
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 

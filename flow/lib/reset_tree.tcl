@@ -6,7 +6,7 @@ set dbu [$block getDefUnits]
 # the leaves that drive the reset pins, the second every level above them.
 set reset_tree_min_loads 64
 set reset_tree_levels {
-  {32 300 sky130_fd_sc_hd__buf_12}
+  {40 400 sky130_fd_sc_hd__buf_12}
   {4 1600 sky130_fd_sc_hd__buf_16}
 }
 

@@ -3,7 +3,7 @@ set block_clocks {clk_core clk_eth clk_reg}
 set block_resets {rst_core_n rst_eth_n rst_reg_n}
 
 # placement
-set place_density 0.4
+set place_density 0.6
 
 # hold repair
 # before routing every end is aimed at the margin. on extracted wires only the failing ends are mended, just past 0.
@@ -21,15 +21,15 @@ set port_register_inset 4.0
 set port_register_skip {clk_* rst_* scan_*}
 
 # clock trees
-# leaves of up to 24 clock pins within 150 um, driven by clkbuf_8 or clkbuf_16. the slew aim at the slow corner,
-# 180 ps, comes to about 120 ps at the typical corner, which leaves 30 ps of sign-off's 150 ps for routed leaves
-# that come out longer than their estimate. clkbuf_4 is left out, since its stages only add levels.
-set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_leaf_pins 24
-set clock_leaf_span 150
+# leaves of up to 32 clock pins within 200 um. the slew aim at the slow corner, 180 ps, comes to about 120 ps at the
+# typical corner, which leaves 30 ps of sign-off's 150 ps for routed leaves that come out longer than their estimate.
+set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_pins 32
+set clock_leaf_span 200
 set clock_slew_aim 0.18
 set clock_skew_limit 0.30
 
 # long nets
-# nets longer than this keep off met1, whose resistance is seven times that of met3.
-set long_net_length 100
+# nets whose pins span more than this keep off met1. at 250 um a met1 wire's own delay, 0.5 r c l^2 with the slow
+# corner's 1.66 ohm and 0.17 fF per um, passes 9 ps, against 1.3 ps on met3.
+set long_net_length 250
