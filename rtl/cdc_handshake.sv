@@ -7,6 +7,7 @@ module cdc_handshake #(
   input  logic src_send,
   input  logic [WIDTH-1:0] src_data,
   output logic src_busy,
+  input  logic scan_en,
 
   input  logic dst_clk,
   input  logic dst_rst_n,
@@ -32,10 +33,17 @@ module cdc_handshake #(
   end
 
   // the held word has no reset, because the destination may still take it for two cycles after the source's reset
-  always_ff @(posedge src_clk) begin
-    if (src_send && !src_busy) begin
-      held <= src_data;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk(src_clk),
+    .enable(src_send && !src_busy),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= src_data;
   end
 
   assign src_busy = !src_peer_up || (request != acknowledge_sync);
@@ -54,7 +62,6 @@ module cdc_handshake #(
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
-      dst_data <= '0;
       dst_valid <= 1'b0;
     end else if (!dst_peer_up) begin
       acknowledge <= 1'b0;
@@ -63,8 +70,24 @@ module cdc_handshake #(
       dst_valid <= request_sync != acknowledge;
       if (request_sync != acknowledge) begin
         acknowledge <= request_sync;
-        dst_data <= held;
       end
+    end
+  end
+
+  logic dst_data_clk;
+
+  clock_gate u_dst_data_gate (
+    .clk(dst_clk),
+    .enable(dst_peer_up && request_sync != acknowledge),
+    .scan_en(scan_en),
+    .gated_clk(dst_data_clk)
+  );
+
+  always_ff @(posedge dst_data_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_data <= '0;
+    end else begin
+      dst_data <= held;
     end
   end
 

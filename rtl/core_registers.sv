@@ -98,21 +98,41 @@ module core_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counters <= '0;
-      time_loads <= '0;
-    end else begin
-      for (int index = 0; index < LINKS; index++) begin
-        for (int kind = 0; kind < COUNTERS; kind++) begin
-          if (events[index][kind]) begin
-            counters[index][kind] <= counters[index][kind] + 32'd1;
-          end
+  for (genvar index = 0; index < LINKS; index++) begin : g_link_counters
+    for (genvar kind = 0; kind < COUNTERS; kind++) begin : g_kind
+      logic counter_clk;
+
+      clock_gate u_counter_gate (
+        .clk(clk),
+        .enable(events[index][kind]),
+        .scan_en(scan_en),
+        .gated_clk(counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counters[index][kind] <= '0;
+        end else begin
+          counters[index][kind] <= counters[index][kind] + 32'd1;
         end
       end
-      if (time_load) begin
-        time_loads <= time_loads + 32'd1;
-      end
+    end
+  end
+
+  logic time_loads_clk;
+
+  clock_gate u_time_loads_gate (
+    .clk(clk),
+    .enable(time_load),
+    .scan_en(scan_en),
+    .gated_clk(time_loads_clk)
+  );
+
+  always_ff @(posedge time_loads_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_loads <= '0;
+    end else begin
+      time_loads <= time_loads + 32'd1;
     end
   end
 

@@ -65,6 +65,7 @@ module demapper_link
     .src_send(position_send),
     .src_data(position_data),
     .src_busy(position_busy),
+    .scan_en(scan_en),
     .dst_clk(clk),
     .dst_rst_n(rst_n),
     .dst_peer_up(core_up),

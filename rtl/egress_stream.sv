@@ -4,6 +4,7 @@ module egress_stream
   input  logic clk_eth,
   input  logic eth_rst_n,
   input  logic eth_core_up,
+  input  logic scan_en,
   input  logic [47:0] dst_mac,
   input  logic [47:0] src_mac,
   input  logic [7:0] subtype,
@@ -181,11 +182,18 @@ module egress_stream
   end
 
   // header fields, held from capture to the packet's end
-  always_ff @(posedge clk_eth) begin
-    if (state == CAPTURE) begin
-      header <= slot_meta[packet_slot];
-      header_link <= packet_slot[3:2];
-    end
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk(clk_eth),
+    .enable(state == CAPTURE),
+    .scan_en(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= slot_meta[packet_slot];
+    header_link <= packet_slot[3:2];
   end
 
   always_comb begin
@@ -225,12 +233,21 @@ module egress_stream
   assign fifo_pop = out_load && fifo_count != '0;
 
   // an arrival is written at the write pointer even when it bypasses, since that entry is free then
-  always_ff @(posedge clk_eth) begin
-    if (stage[READ_LATENCY-1].valid) begin
-      fifo_data[fifo_write_pointer] <= arrival_data;
-      fifo_tag[fifo_write_pointer].sop <= stage[READ_LATENCY-1].sop;
-      fifo_tag[fifo_write_pointer].eop <= stage[READ_LATENCY-1].eop;
-      fifo_tag[fifo_write_pointer].slot <= stage[READ_LATENCY-1].slot;
+  for (genvar entry = 0; entry < FIFO_ENTRIES; entry++) begin : g_fifo
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk(clk_eth),
+      .enable(stage[READ_LATENCY-1].valid && fifo_write_pointer == POINTER_BITS'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[entry] <= arrival_data;
+      fifo_tag[entry].sop <= stage[READ_LATENCY-1].sop;
+      fifo_tag[entry].eop <= stage[READ_LATENCY-1].eop;
+      fifo_tag[entry].slot <= stage[READ_LATENCY-1].slot;
     end
   end
 

@@ -79,29 +79,75 @@ module eth_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counters <= '0;
-      tx_packets <= '0;
-      rx_packets <= '0;
-      header_drops <= '0;
-    end else begin
-      for (int index = 0; index < LINKS; index++) begin
-        for (int kind = 0; kind < COUNTERS; kind++) begin
-          if (events[index][kind]) begin
-            counters[index][kind] <= counters[index][kind] + 32'd1;
-          end
+  for (genvar index = 0; index < LINKS; index++) begin : g_link_counters
+    for (genvar kind = 0; kind < COUNTERS; kind++) begin : g_kind
+      logic counter_clk;
+
+      clock_gate u_counter_gate (
+        .clk(clk),
+        .enable(events[index][kind]),
+        .scan_en(scan_en),
+        .gated_clk(counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counters[index][kind] <= '0;
+        end else begin
+          counters[index][kind] <= counters[index][kind] + 32'd1;
         end
       end
-      if (tx_packet) begin
-        tx_packets <= tx_packets + 32'd1;
-      end
-      if (rx_packet) begin
-        rx_packets <= rx_packets + 32'd1;
-      end
-      if (drop_header) begin
-        header_drops <= header_drops + 32'd1;
-      end
+    end
+  end
+
+  logic tx_packets_clk;
+
+  clock_gate u_tx_packets_gate (
+    .clk(clk),
+    .enable(tx_packet),
+    .scan_en(scan_en),
+    .gated_clk(tx_packets_clk)
+  );
+
+  always_ff @(posedge tx_packets_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_packets <= '0;
+    end else begin
+      tx_packets <= tx_packets + 32'd1;
+    end
+  end
+
+  logic rx_packets_clk;
+
+  clock_gate u_rx_packets_gate (
+    .clk(clk),
+    .enable(rx_packet),
+    .scan_en(scan_en),
+    .gated_clk(rx_packets_clk)
+  );
+
+  always_ff @(posedge rx_packets_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_packets <= '0;
+    end else begin
+      rx_packets <= rx_packets + 32'd1;
+    end
+  end
+
+  logic header_drops_clk;
+
+  clock_gate u_header_drops_gate (
+    .clk(clk),
+    .enable(drop_header),
+    .scan_en(scan_en),
+    .gated_clk(header_drops_clk)
+  );
+
+  always_ff @(posedge header_drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_drops <= '0;
+    end else begin
+      header_drops <= header_drops + 32'd1;
     end
   end
 

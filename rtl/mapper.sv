@@ -96,6 +96,7 @@ module mapper
     mapper_link u_link (
       .clk(clk_core),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .run(link_run[n]),
       .egress_up(egress_up),
       .rx_valid(rx_valid[n]),
@@ -207,6 +208,7 @@ module mapper
     .clk_eth(clk_eth),
     .eth_rst_n(eth_rst_n),
     .eth_core_up(eth_core_up),
+    .scan_en(scan_en),
     .dst_mac(dst_mac),
     .src_mac(src_mac),
     .subtype(subtype),

@@ -3,6 +3,7 @@ module mapper_link
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic run,
   input  logic egress_up,
 
@@ -103,16 +104,29 @@ module mapper_link
   assign meta_resync = rx_resync;
 
   // word assembly, first pair in the top bits
-  always_ff @(posedge clk) begin
-    if (rx_valid) begin
-      accumulator <= {accumulator[95:0], rx_pair};
-    end
+  logic accumulator_clk;
+  logic write_data_clk;
+
+  clock_gate u_accumulator_gate (
+    .clk(clk),
+    .enable(rx_valid),
+    .scan_en(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator <= {accumulator[95:0], rx_pair};
   end
 
-  always_ff @(posedge clk) begin
-    if (word_done) begin
-      write_data <= {accumulator, rx_pair};
-    end
+  clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(word_done),
+    .scan_en(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= {accumulator, rx_pair};
   end
 
   // the slot pointer survives a link disable so that it stays in step with the egress side

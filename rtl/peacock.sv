@@ -126,6 +126,7 @@ module peacock
   time_base u_time_base (
     .clk_eth(clk_eth),
     .eth_rst_n(eth_rst_n),
+    .scan_en(scan_en),
     .eth_core_up(eth_core_up),
     .ptp_time(ptp_time),
     .clk_core(clk_core),
@@ -153,6 +154,7 @@ module peacock
   reg_port u_reg_port (
     .clk_reg(clk_reg),
     .reg_rst_n(reg_rst_n),
+    .scan_en(scan_en),
     .reg_core_up(reg_core_up),
     .reg_eth_up(reg_eth_up),
     .reg_req(reg_req),
@@ -312,6 +314,7 @@ module peacock
     rx_front u_rx_front (
       .clk(link_clk[link]),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .run(link_run[link]),
       .phy_rx_data(phy_rx_data[20*link +: 20]),
       .phy_rx_valid(phy_rx_valid[link]),
@@ -332,6 +335,7 @@ module peacock
     release_link u_release (
       .clk(link_clk[link]),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .run(link_run[link]),
       .core_time(core_time),
       .time_valid(time_valid),

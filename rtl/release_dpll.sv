@@ -7,6 +7,7 @@ module release_dpll
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic run,
 
   input  logic active,
@@ -83,20 +84,30 @@ module release_dpll
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_error <= '0;
-      measured <= 1'b0;
-    end else if (!run) begin
-      phase_error <= '0;
       measured <= 1'b0;
     end else begin
-      measured <= measure;
-      if (measure) begin
-        if (error_in_range) begin
-          phase_error <= time_error[ERROR_SHIFT+15:ERROR_SHIFT];
-        end else begin
-          phase_error <= {time_error[ERROR_BITS-1], {15{!time_error[ERROR_BITS-1]}}};
-        end
-      end
+      measured <= run && measure;
+    end
+  end
+
+  logic phase_error_clk;
+
+  clock_gate u_phase_error_gate (
+    .clk(clk),
+    .enable(!run || measure),
+    .scan_en(scan_en),
+    .gated_clk(phase_error_clk)
+  );
+
+  always_ff @(posedge phase_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_error <= '0;
+    end else if (!run) begin
+      phase_error <= '0;
+    end else if (error_in_range) begin
+      phase_error <= time_error[ERROR_SHIFT+15:ERROR_SHIFT];
+    end else begin
+      phase_error <= {time_error[ERROR_BITS-1], {15{!time_error[ERROR_BITS-1]}}};
     end
   end
 
@@ -131,11 +142,20 @@ module release_dpll
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic loop_error_clk;
+
+  clock_gate u_loop_error_gate (
+    .clk(clk),
+    .enable(measured),
+    .scan_en(scan_en),
+    .gated_clk(loop_error_clk)
+  );
+
+  always_ff @(posedge loop_error_clk or negedge rst_n) begin
     if (!rst_n) begin
       reference <= '0;
       loop_error <= '0;
-    end else if (measured) begin
+    end else begin
       if (reference_pending) begin
         reference <= phase_error;
         loop_error <= '0;
@@ -164,10 +184,19 @@ module release_dpll
   // one adder serves both sums, the integral term first and the proportional term next
   assign sum = saturate_offset(widen(integral) + widen(term));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic term_clk;
+
+  clock_gate u_term_gate (
+    .clk(clk),
+    .enable(update_step[0] || update_step[1]),
+    .scan_en(scan_en),
+    .gated_clk(term_clk)
+  );
+
+  always_ff @(posedge term_clk or negedge rst_n) begin
     if (!rst_n) begin
       term <= '0;
-    end else if (update_step[0] || update_step[1]) begin
+    end else begin
       term <= saturate_offset(shifted);
     end
   end

@@ -3,6 +3,7 @@ module release_link
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic run,
 
   input  logic [TIME_BITS-1:0] core_time,
@@ -168,12 +169,21 @@ module release_link
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(meta_phase),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_time <= '0;
       head_index <= '0;
       head_data_slot <= '0;
-    end else if (meta_phase) begin
+    end else begin
       head_time <= meta_time;
       head_index <= meta_index;
       head_data_slot <= meta_sequence[2:0];
@@ -333,10 +343,19 @@ module release_link
   assign mode = !run ? MODE_DISABLED : state == PLAYING ? MODE_RUNNING : MODE_ACQUIRE;
 
   // measurement target, presentation time plus the release latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic target_clk;
+
+  clock_gate u_target_gate (
+    .clk(clk),
+    .enable(start || (commit && head_present)),
+    .scan_en(scan_en),
+    .gated_clk(target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
       target <= '0;
-    end else if (start || (commit && head_present)) begin
+    end else begin
       target <= head_time[TARGET_BITS-1:0] + LATENCY_WHOLE;
     end
   end
@@ -578,9 +597,18 @@ module release_link
   end
 
   // queue data, no reset; a fill word keeps whatever it loads and is zeroed at the select
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_word[load_pointer] <= read_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && load_pointer == 1'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word[entry] <= read_data;
     end
   end
 
@@ -632,6 +660,7 @@ module release_link
   release_dpll u_dpll (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .run(run),
     .active(state == PLAYING),
     .start(start),

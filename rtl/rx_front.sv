@@ -3,6 +3,7 @@ module rx_front
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic run,
   input  logic [19:0] phy_rx_data,
   input  logic phy_rx_valid,
@@ -254,11 +255,20 @@ module rx_front
   end
 
   // c2 stamp capture, enabled by the trigger flop alone
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stamp_clk;
+
+  clock_gate u_stamp_gate (
+    .clk(clk),
+    .enable(trigger),
+    .scan_en(scan_en),
+    .gated_clk(stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_stamp <= '0;
       rx_stamp_valid <= 1'b0;
-    end else if (trigger) begin
+    end else begin
       rx_stamp <= core_time[TIME_BITS-1:TIME_FRACTION_BITS];
       rx_stamp_valid <= time_valid;
     end

@@ -3,6 +3,7 @@ module time_base
 (
   input  logic clk_eth,
   input  logic eth_rst_n,
+  input  logic scan_en,
   input  logic eth_core_up,
   input  logic [63:0] ptp_time,
 
@@ -91,6 +92,7 @@ module time_base
     .src_send(snapshot_due),
     .src_data(ptp_register),
     .src_busy(snapshot_busy),
+    .scan_en(scan_en),
     .dst_clk(clk_core),
     .dst_rst_n(core_rst_n),
     .dst_peer_up(core_eth_up),
@@ -156,14 +158,27 @@ module time_base
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       decide <= 1'b0;
+    end else begin
+      decide <= compare;
+    end
+  end
+
+  logic error_clk;
+
+  clock_gate u_error_gate (
+    .clk(clk_core),
+    .enable(compare),
+    .scan_en(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       error_large <= 1'b0;
       error_step <= '0;
     end else begin
-      decide <= compare;
-      if (compare) begin
-        error_large <= difference_large;
-        error_step <= 32'($signed(difference) >>> 8);
-      end
+      error_large <= difference_large;
+      error_step <= 32'($signed(difference) >>> 8);
     end
   end
 
@@ -172,12 +187,21 @@ module time_base
   // a small error is removed a quarter at a time, spread over the next snapshot interval
   logic [31:0] slew_step;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic slew_clk;
+
+  clock_gate u_slew_gate (
+    .clk(clk_core),
+    .enable(time_load || !time_valid || decide),
+    .scan_en(scan_en),
+    .gated_clk(slew_clk)
+  );
+
+  always_ff @(posedge slew_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slew_step <= '0;
     end else if (time_load || !time_valid) begin
       slew_step <= '0;
-    end else if (decide) begin
+    end else begin
       slew_step <= error_step;
     end
   end

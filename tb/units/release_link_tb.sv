@@ -94,6 +94,7 @@ module release_link_tb;
   release_link u_release (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .run(run),
     .core_time(core_time),
     .time_valid(time_valid),

@@ -27,6 +27,7 @@ module rx_front_tb;
   rx_front u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .run(run),
     .phy_rx_data(phy_rx_data),
     .phy_rx_valid(phy_rx_valid),
