@@ -234,6 +234,31 @@ def check_layers(check, design, tech_text):
                  f"layers: the grid is on {sorted(design.special_layers)}")
 
 
+# repair and port buffers and inverter pairs sit on chain links and in the scan_en tree, so each net is traced back to
+# its source
+def sources(design):
+    pin_of = {}
+    stages = {}
+    for net, data in design.nets.items():
+        for instance, pin in data["pins"]:
+            pin_of[(instance, pin)] = net
+            master = design.components.get(instance, {}).get("master", "")
+            if re.search(r"__(buf|bufbuf|bufinv|clkbuf|dlygate\w*|inv|clkinv|clkinvlp)_\d+$", master) and pin in ("X", "Y"):
+                stages[net] = (instance, pin == "Y")
+
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            if net not in stages:
+                break
+            instance, inverting = stages[net]
+            inverted ^= inverting
+            net = pin_of.get((instance, "A"))
+        return (net, inverted)
+
+    return {key: source(net) for key, net in pin_of.items()}
+
+
 def check_chains(check, design, chains_text, sdc_text):
     clocks = re.search(r"set ::scan_chain_clocks \{([^}]*)\}", sdc_text)
     clocks = clocks.group(1).split() if clocks else []
@@ -258,27 +283,7 @@ def check_chains(check, design, chains_text, sdc_text):
         sizes[items[0][0]].append(len(items))
     for clock, lengths in sizes.items():
         check.expect(max(lengths) - min(lengths) <= 1, f"chains: the {clock} chains are unbalanced, {lengths}")
-    # repair and port buffers and inverter pairs sit on chain links, so each net is traced back to its source
-    pin_of = {}
-    stages = {}
-    for net, data in design.nets.items():
-        for instance, pin in data["pins"]:
-            pin_of[(instance, pin)] = net
-            master = design.components.get(instance, {}).get("master", "")
-            if re.search(r"__(buf|bufbuf|bufinv|clkbuf|dlygate\w*|inv|clkinv|clkinvlp)_\d+$", master) and pin in ("X", "Y"):
-                stages[net] = (instance, pin == "Y")
-
-    def source(net):
-        inverted = False
-        for _ in range(64):
-            if net not in stages:
-                break
-            instance, inverting = stages[net]
-            inverted ^= inverting
-            net = pin_of.get((instance, "A"))
-        return (net, inverted)
-
-    pin_of = {key: source(net) for key, net in pin_of.items()}
+    pin_of = sources(design)
     for chain, items in members.items():
         names = [name for _, name in items]
         previous = pin_of.get(("PIN", f"scan_in[{chain}]"))
@@ -294,6 +299,16 @@ def check_chains(check, design, chains_text, sdc_text):
         last = names[-1] if names else ""
         check.expect(not re.search(r"(^|[./])stage1\b", last.replace("\\", "")),
                      f"chains: chain {chain} ends on the synchronizer stage {last}")
+
+
+def check_clock_gates(check, design):
+    pin_of = sources(design)
+    scan_enable = pin_of.get(("PIN", "scan_en"))
+    gates = [name for name, component in design.components.items() if "__sdlclkp_" in component["master"]]
+    check.expect(gates, "clock gates: the layout has none")
+    off = [name for name in gates if pin_of.get((name, "SCE")) != scan_enable]
+    check.expect(not off, f"clock gates: {len(off)} of {len(gates)} take their test enable from elsewhere than scan_en, "
+                          f"first {off[:1]}")
 
 
 def main():
@@ -325,6 +340,7 @@ def main():
     check_pins(check, design)
     check_layers(check, design, Path(args.tech).read_text())
     check_chains(check, design, Path(args.chains).read_text(), Path(args.sdc).read_text())
+    check_clock_gates(check, design)
 
     for failure in check.failures:
         print(f"FAIL {failure}")
