@@ -274,7 +274,32 @@ Scan and clock gating
 
 Full scan uses eight chains, each within one clock domain, balanced by flop count and stitched by placement. The planned split is five chains in the core domain, two in the Ethernet domain and one in the register domain, and it is set from the flop counts at scan insertion. No chain ends on a synchronizer's first stage, so lockup latches are not needed. ``scan_en`` has its own buffer tree. In ``scan_mode`` each reset synchronizer passes its reset port straight through.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate each link's units when the link is disabled and every wide register bank that loads rarely (entry metadata, queues, register file).
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_1`` cells behind the ``clock_gate`` wrapper in the RTL. Each takes ``scan_en`` on its test enable, so every gated register shifts in scan mode, and the floorplan check fails on a placed gate whose test enable comes from anywhere else. A register behind a gate loads on every gated edge and has no enable multiplexer of its own. The block has 143 gates, and 11,674 of its 14,328 registers are behind one. The gates are written in the RTL because synthesis infers none on the whole block (tools notes).
+
+A group of registers that shares one enable gets a gate when it has at least 16 bits and its enable is low in more than 10 % of the workload's cycles. A gate takes 18.8 um2 and removes an enable multiplexer of about 10 um2 per bit, so its area pays from two bits. Its own clock power in the workload is less than that of one flip-flop's clock pin, so it pays at any group size at the enable shares below. The minimum of 16 bits keeps down the number of branches that the clock tree stage has to balance.
+
+============================================== ====== ============ ==================
+registers                                      gates  bits a gate  enable high
+============================================== ====== ============ ==================
+link units, while the link is enabled          4      1,055        96.7 %
+egress slot metadata (mapper)                  16     102          0.09 %
+jitter entry metadata (demapper)               16     102          0.08 to 0.09 %
+configuration, core and Ethernet               2      432, 104     0.05 %, 0.02 %
+egress FIFO entries                            4      134          4.4 to 10.7 %
+egress header                                  1      105          1.4 %
+mapper word accumulator                        4      112          45.5 to 45.8 %
+mapper write word                              4      128          5.7 %
+release prefetch words                         8      128          2.8 %
+release head metadata                          4      72           50.0 %
+release measurement target                     4      44           0.36 %
+DPLL phase error, loop error, term             12     16, 32, 24   0.4, 0.4, 0.7 %
+receive time stamps                            4      65           0.5 %
+time base error and slew steps                 2      33, 32       1.6 %, 1.9 %
+handshake held and received words              18     32 to 64     0.06 to 1.6 %
+event counters                                 40     32           0 to 1.4 %
+============================================== ====== ============ ==================
+
+The enable shares were measured at the gates in the simulator on the workload run at commit 6d23482, per cycle of the gate's own clock. The link gates and the gates of the release and receive front end nest, so the prefetch words, head, target, DPLL words and time stamps are behind two gates, and the link row counts them too. The link gates stop a disabled link (section Link enable), so they stay although the workload keeps every link enabled. The DPLL's integral, offset and frequency words stay ungated, because the workload runs the loop off and these words are cleared in every cycle (enable high in 100 % of the cycles). The egress output register ``eth_tx_data`` stays ungated too, because it loads whenever the MAC is ready (98.8 %) and its enable comes from the unregistered ``eth_tx_ready``. Groups below 16 bits keep their multiplexers, and so do the demapper's window and miss words, the mapper's next sequence numbers, the parser's header fields and the register read words, whose enables have not been measured. These come to 1,049 bits outside any gate that still load through a multiplexer.
 
 Sizes and margins
 -----------------
