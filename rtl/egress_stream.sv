@@ -76,8 +76,8 @@ module egress_stream
   tag_t stage [READ_LATENCY];
   logic [127:0] arrival_data;
 
-  word_tag_t fifo_tag [FIFO_ENTRIES];
-  logic [127:0] fifo_data [FIFO_ENTRIES];
+  word_tag_t [FIFO_ENTRIES-1:0] fifo_tag;
+  logic [FIFO_ENTRIES-1:0][127:0] fifo_data;
   logic [POINTER_BITS-1:0] fifo_write_pointer;
   logic [POINTER_BITS-1:0] fifo_read_pointer;
   logic [COUNT_BITS-1:0] fifo_count;
