@@ -34,13 +34,21 @@ clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $clock_tree_buffers -
 
 # macro clock buffers
 # each macro clock pin gets a buffer of its own on its register's leaf, since its load on the shared leaf gave that
-# leaf the slowest clock edges of the block.
+# leaf the slowest clock edges of the block. that leaf runs along the macro's edge in a channel, and its routed wire
+# came out longer than its estimate, so that its registers missed 150 ps at the typical corner on two layouts while
+# the estimate met the aim. its driver is therefore taken at the largest size.
 set index 0
+set largest [lindex $tech(clock_buffers) end]
 foreach {clock_term register} $macro_clocks {
-  $clock_term connect [[$register findITerm CLK] getNet]
+  set leaf [[$register findITerm CLK] getNet]
+  $clock_term connect $leaf
   set pin [[$clock_term getInst] getName]/[[$clock_term getMTerm] getName]
   insert_buffer -load_pins [list $pin] -buffer_cell [lindex $tech(clock_buffers) 1] \
     -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+  set driver [[$leaf getFirstOutput] getInst]
+  if {[string match *clkbuf* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne $largest} {
+    replace_cell [$driver getName] $largest
+  }
   incr index
 }
 

@@ -6,8 +6,10 @@ set block_resets {rst_core_n rst_eth_n rst_reg_n}
 set place_density 0.6
 
 # hold repair
-# before routing every end is aimed at the margin. on extracted wires only the failing ends are mended, just past 0.
-set hold_margin 0.1
+# before routing every end under the margin is mended to it, and on extracted wires only the failing ends are mended,
+# just past 0. with 0.1 ns before routing, the clock tree stage of a trial put in 491 hold delays and 790 buffers,
+# and with 0.05 ns 104 delays, 16,000 um2 less.
+set hold_margin 0.05
 set routed_hold_margin 0.01
 
 # global routing capacity
