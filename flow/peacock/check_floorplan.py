@@ -18,6 +18,9 @@ HALO_UM = 4.0
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 POWER_LAYERS = {"met1", "met4", "met5"}
 CHAINS = 8
+PORT_REGISTER_UM = 50.0
+PORT_REGISTER_SKIP = r"(clk|rst|scan)_.*"
+REGISTER = r"sky130_fd_sc_hd__s?e?df\w+"
 JITTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 EGRESS = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SIDES = {
@@ -311,6 +314,45 @@ def check_clock_gates(check, design):
                           f"first {off[:1]}")
 
 
+# a port register takes an input port through nothing but port buffers, or drives an output port the same way
+def check_port_registers(check, design):
+    pin_of = sources(design)
+    raw = {}
+    for net, data in design.nets.items():
+        for instance, pin in data["pins"]:
+            raw[(instance, pin)] = net
+    drivers = {}
+    for name, component in design.components.items():
+        if re.fullmatch(REGISTER, component["master"]):
+            for pin in ("Q", "Q_N"):
+                if (name, pin) in raw:
+                    drivers[raw[(name, pin)]] = name
+    loads = defaultdict(list)
+    for name, component in design.components.items():
+        if re.fullmatch(REGISTER, component["master"]) and (name, "D") in pin_of:
+            loads[pin_of[(name, "D")][0]].append(name)
+    distances = []
+    for port, pin in design.pins.items():
+        if pin["special"] or re.fullmatch(PORT_REGISTER_SKIP, port) or ("PIN", port) not in raw:
+            continue
+        net = raw[("PIN", port)]
+        registers = loads.get(net, []) if net not in drivers and pin_of[("PIN", port)][0] == net else []
+        source = pin_of[("PIN", port)][0]
+        if source in drivers:
+            registers = [drivers[source]]
+        for name in registers:
+            component = design.components[name]
+            distances.append((abs(component["x"] - pin["x"]) + abs(component["y"] - pin["y"]), port, name))
+    check.expect(distances, "port registers: none found")
+    far = sorted(item for item in distances if item[0] > PORT_REGISTER_UM)
+    if distances:
+        ordered = sorted(item[0] for item in distances)
+        print(f"port registers: {len(distances)}, distance to the pin median {ordered[len(ordered) // 2]:.0f} um, "
+              f"largest {ordered[-1]:.0f} um")
+    check.expect(not far, f"port registers: {len(far)} stand more than {PORT_REGISTER_UM:.0f} um from their pins, "
+                          f"the farthest {far[-1][2] if far else ''} at {far[-1][0] if far else 0:.0f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
@@ -341,6 +383,7 @@ def main():
     check_layers(check, design, Path(args.tech).read_text())
     check_chains(check, design, Path(args.chains).read_text(), Path(args.sdc).read_text())
     check_clock_gates(check, design)
+    check_port_registers(check, design)
 
     for failure in check.failures:
         print(f"FAIL {failure}")
