@@ -337,7 +337,15 @@ check-margins:
 # clock trees of the routed layout, each corner in a session of its own on its extracted parasitics
 CLOCK_SPEF_DIR ?= $(VIEWS)
 CLOCK_CORNERS := slow typical
-.PHONY: clock-report area-report power-report
+.PHONY: clock-plan clock-report area-report power-report
+# the placement figures behind the clock tree plan
+clock-plan: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@rm -f $(BUILD)/reports/clock_plan.tsv
+	INPUT_DB=$(BUILD)/place.odb CLOCK_PLAN=$(BUILD)/reports/clock_plan.tsv timeout 600 $(PNR) $(FLOW_LIB)/clock_plan.tcl \
+	  > $(LOGS)/clock_plan.log 2>&1 || (tail -20 $(LOGS)/clock_plan.log; exit 1)
+	@column -t $(BUILD)/reports/clock_plan.tsv
+
 clock-report: $(TECH_DIR)/tech.tcl
 	@test -f $(ROUTED_DB) || (echo "clock-report: no routed database $(ROUTED_DB)"; exit 1)
 	@mkdir -p $(BUILD)/reports $(LOGS)

@@ -89,3 +89,13 @@ reason = "egress slot metadata is written before the slot's filled toggle and he
 scheme = "qualified"
 from = ["u_demapper.g_link[*].u_link.g_slot[*].g_used.meta_bank"]
 reason = "jitter slot metadata is held stable while the release owns the slot, and the release reads it only after the slot's synchronized filled flag"
+
+# power in the workload, 10 % below release 1.1's 162.3 mW
+[[goal]]
+figure = "power_mw"
+max = 146.0
+
+# cell area, 10 % below release 1.1's 802,654 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 722000
