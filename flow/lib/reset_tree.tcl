@@ -129,15 +129,14 @@ dict for {root count} $reset_counts {
   }
 
   # the top of the tree stands at the middle of its loads, far from the synchronizer's multiplexer, so the long
-  # wire between them gets a buffer of the upper size beside the multiplexer. the multiplexer's own net stays open
-  # to repair.
+  # wire between them gets a buffer of the upper size beside the multiplexer. the multiplexer's net and this wire
+  # stay open to repair, which may put repeaters on it.
   lassign [reset_place [get_pins -of_objects [sta::db_to_sta_net $root] -filter "direction == input"]] top_pin
   set box [[$driver getInst] getBBox]
   set buffer [insert_buffer -load_pins [list $top_pin] -buffer_cell [lindex $reset_tree_levels 1 2] \
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name reset${tree_count}_top_ -net_name reset${tree_count}_top_]
   lappend tree_buffers $buffer
-  lappend tree_nets [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
   set_dont_touch $tree_buffers
   set_dont_touch [lmap net [lrange $tree_nets 1 end] {sta::db_to_sta_net $net}]
   puts [format "reset tree %d: net %s from %s, %d reset pins, %d loads, %d buffers in %d levels, %d placement buffers removed" \
