@@ -9,6 +9,9 @@ set reset_tree_levels {
   {40 400 sky130_fd_sc_hd__buf_8}
   {4 1600 sky130_fd_sc_hd__buf_16}
 }
+# a buf_16 that drives 1,250 um of wire at the estimate's 0.95 ohm and 0.17 fF per um gives about 0.6 ns of slew at
+# the far end at the slow corner, inside the limit of 1.0 ns less the 10 % that repair keeps in hand
+set reset_trunk_step 1250
 
 proc reset_driver {net} {
   foreach iterm [$net getITerms] {
@@ -128,18 +131,30 @@ dict for {root count} $reset_counts {
     set loads $next_loads
   }
 
-  # the top of the tree stands at the middle of its loads, far from the synchronizer's multiplexer, so the long
-  # wire between them gets a buffer of the upper size beside the multiplexer. the multiplexer's net and this wire
-  # stay open to repair, which may put repeaters on it.
-  lassign [reset_place [get_pins -of_objects [sta::db_to_sta_net $root] -filter "direction == input"]] top_pin
+  # the top of the tree stands at the middle of its loads, far from the synchronizer's multiplexer. the wire between
+  # them is a trunk of upper-size buffers, one beside the multiplexer and the others evenly along the way, no more
+  # than the trunk step apart, so that no stretch of it is left to repair, which had strung six buffers along it.
+  lassign [reset_place [lindex [get_pins -of_objects [sta::db_to_sta_net $root] -filter "direction == input"] 0]] top_pin top_x top_y
   set box [[$driver getInst] getBBox]
-  set buffer [insert_buffer -load_pins [list $top_pin] -buffer_cell [lindex $reset_tree_levels 1 2] \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name reset${tree_count}_top_ -net_name reset${tree_count}_top_]
-  lappend tree_buffers $buffer
+  set from_x [$box xMin]
+  set from_y [$box yMin]
+  set distance [expr {abs($top_x - $from_x) + abs($top_y - $from_y)}]
+  set steps [expr {max(1, int(ceil(double($distance) / ($reset_trunk_step * $dbu))))}]
+  set load $top_pin
+  for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+    set x [expr {($from_x + ($top_x - $from_x) * $step / double($steps)) / $dbu}]
+    set y [expr {($from_y + ($top_y - $from_y) * $step / double($steps)) / $dbu}]
+    set buffer [insert_buffer -load_pins [list $load] -buffer_cell [lindex $reset_tree_levels 1 2] -location [list $x $y] \
+      -buffer_name reset${tree_count}_trunk_ -net_name reset${tree_count}_trunk_]
+    set inst [sta::sta_to_db_inst $buffer]
+    lappend tree_buffers $buffer
+    lappend tree_nets [[$inst findITerm X] getNet]
+    set load [sta::db_to_sta_pin [$inst findITerm A]]
+  }
   set_dont_touch $tree_buffers
   set_dont_touch [lmap net [lrange $tree_nets 1 end] {sta::db_to_sta_net $net}]
-  puts [format "reset tree %d: net %s from %s, %d reset pins, %d loads, %d buffers in %d levels, %d placement buffers removed" \
-    $tree_count [$root getName] [[$driver getInst] getName] $count $load_count [llength $tree_buffers] $level [llength $old_buffers]]
+  puts [format "reset tree %d: net %s from %s, %d reset pins, %d loads, %d buffers in %d levels and a trunk of %d over %.0f um, %d placement buffers removed" \
+    $tree_count [$root getName] [[$driver getInst] getName] $count $load_count [llength $tree_buffers] $level $steps \
+    [expr {double($distance) / $dbu}] [llength $old_buffers]]
   incr tree_count
 }
