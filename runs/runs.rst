@@ -36,11 +36,8 @@ cells_back_rows     global     -0.985 / +2.010  -42.017 / 0.000  +0.000     11,2
 channel_100         sign-off   +2.663 all       0.000 / 0.000    +0.074     162 tracks    0 / - 0.803 mm2
 release_11_first    sign-off   +2.663 all       0.000 / 0.000    +0.074     162 tracks    0 / 0 0.803 mm2
 release_11          sign-off   +2.663 all       0.000 / 0.000    +0.091     162 tracks    0 / 0 0.803 mm2
-<<<<<<< HEAD
 margin_classes      placement  +3.485 / +3.264  0.000 / 0.000    +0.346     -             n/a   -
-=======
 reset_tree          clock tree +3.355 / +2.974  0.000 / 0.000    +0.100     not routed    - / - -
->>>>>>> reset
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -70,14 +67,10 @@ are the layouts of the RTL with queue entries and data slots, the first three ti
 extractor and the next three only to global route (``release_layout.rst``); channel_100 was timed by sign-off's
 slack and electrical checks. release_11_first is the first release run, which failed the clock check on three
 clock pins at the typical corner, and release_11 the release run of the layout repaired by the ECO stage
-<<<<<<< HEAD
 (``release_signoff.rst``).
 
 margin_classes belongs to release 1.2. It is the RTL of release 1.1 placed with the stage margins split by endpoint
 class, where placement's setup repair aims at 3.0 ns on local endpoints and larger margins only on the registers of
 the crossing, view, SRAM write and clock gate classes (``margin_classes.rst``). Its cell area is counted apart in
-that record, and its routing figure was not kept.
-=======
-(``release_signoff.rst``). reset_tree is the RTL of release 1.1 placed with the reset trees and taken through the clock tree
-stage, whose slack and fast-corner hold it shows (``reset_tree.rst``).
->>>>>>> reset
+that record, and its routing figure was not kept. reset_tree is the RTL of release 1.1 placed with the reset trees
+and taken through the clock tree stage, whose slack and fast-corner hold it shows (``reset_tree.rst``).
