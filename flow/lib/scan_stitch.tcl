@@ -89,26 +89,27 @@ proc first_stage {inst domain resets} {
   return 0
 }
 
-# tie cells left with no load
+# the port buffers and ties that drove a scan output before the stitch
+# a net left with no load loses its driver, and the driver's inputs are followed in turn, so that no dangling net
+# keeps the port's name for a repair to take up later.
 proc remove_idle_ties {net} {
+  if {[llength [$net getBTerms]] != 0} return
   foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    if {[llength [signal_inputs $tie]] != 0} continue
-    set loads 0
-    foreach output [$tie getITerms] {
-      set tied [$output getNet]
-      if {![$output isOutputSignal] || $tied eq "NULL"} continue
-      incr loads [llength [$tied getBTerms]]
-      foreach pin [$tied getITerms] {
-        incr loads [$pin isInputSignal]
+    if {[$iterm isInputSignal]} return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
       }
     }
-    if {$loads == 0} {
-      odb::dbInst_destroy $tie
-    }
+    odb::dbInst_destroy $driver
   }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_idle_ties $input
   }
 }
 
