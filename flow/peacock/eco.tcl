@@ -70,9 +70,10 @@ foreach corner {slow fast} {
 }
 
 # slew, capacitance and fanout
-# case analysis holds scan_en constant in both modes, which hides its tree from slew repair, while sign-off checks
-# the tree's slew. the case is lifted for the check and for repair_design, and put back with the constraints.
-unset_case_analysis [get_ports scan_en]
+# case analysis holds scan_en and scan_mode constant in both modes, which hides their trees from slew repair, while
+# sign-off checks the trees' slew. the case is lifted for the check and for repair_design, and put back with the
+# constraints. a trial layout passed this stage with three scan_mode buffer inputs at 1.009 ns.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 foreach limit {slew capacitance fanout} {
   set count [sta::max_${limit}_violation_count]
   set line [format "round %d %s violations %d" $round $limit $count]
