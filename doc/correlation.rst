@@ -132,6 +132,8 @@ final layout, forecast from the maximum rules     18.6 %       21.3 %       31 %
 relaid with the forecast in every stage           19.4 %       25.5 %       30 %, -7.3 %     30 %, -16.3 %
 the same layout, values from rules                19.4 %       16.3 %       29 %, -6.8 %     40 %, -30.6 %
 release 1.1 layout, forecast in every stage       18.4 %       20.4 %       31 %, -13.6 %    36 %, -25.6 %
+release 1.2 trial, long nets free on met1         18.8 %       19.7 %       34 %, -8.5 %     37 %, -23.4 %
+release 1.2 trial, long nets held off met1        22.2 %       18.2 %       27 %, -2.4 %     37 %, -28.8 %
 ================================================ ============ ============ ================ ================
 
 The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160 changed
@@ -145,6 +147,14 @@ global routing), whose last row times the same database with the generated value
 is the layout of the RTL with queue entries and data slots and the 100 um channel between the jitter macros, built
 with the forecast in every stage (commit b11edea, 10,181 judged nets, 45 changed after global routing), measured by
 ``make check-correlation`` on its routed database.
+
+The two release 1.2 trials are one placement and clock tree of the release 1.2 netlist (commit d9c3279), routed
+once with every signal net longer than 250 um held to met2 to met4 and once without, and measured on their own
+final databases against the flow's slow SPEF (8,539 and 8,540 judged nets; long nets run record). Holding the long
+nets off met1 is the fifth attempt: it takes 642 nets off met1 and brings the global route's share within 10 % up by
+3.4 points and its median error down from 34 % to 27 %, while the placement estimate, which knows no layers, loses
+1.5 points. The release 1.2 layout itself is measured by the release run, whose figures are in the README and in
+``signoff/pending``.
 
 Both bounds are missed. The causes, from the split of the error and the worst nets:
 

@@ -308,3 +308,83 @@ Release 1.0 passed every sign-off check but the whole mutant draw, and missed tw
      - minor
      - The message model is split into a restart copy and a stop copy (218 s and 49 s), the sentence is corrected, and link disable is listed among what the models leave out.
      - ``make model`` (5 min 33 s in all), ``make model-breaks`` (11 breaks, each with a trace)
+
+Findings of the review for release 1.2
+--------------------------------------
+
+Release 1.1 met every clock with room to spare and paid for it in power and area. A later review worked the eight cases P1 to P8 below through the design and the flow as they stood at commit 5bb1e78 and the release 1.1 layout (commit 6d240c9). The release 1.2 goals are 146.0 mW in the workload and 722,000 um2 of cells, each 10 % below release 1.1, and every target of the requirements stays as it was. P9 to P13 were found while the release layout was built. The figures of the release 1.2 layout come from the build that preceded the release run, with the same flow and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The clock trees had 12 to 15 cell levels, 5.0 to 5.7 ns of insertion at the slow corner and 4,313 clock cells with a median of four pins a leaf, and took 32.7 mW of the workload's 162.3 mW. The tree builder had to keep a reserve for routing within a skew limit of 200 ps, which its own reserve (391 ps) already passed, so it built small leaves and many levels. Clock gate clock pins reached 204 ps at the typical corner, which the builder never aimed at.
+     - moderate
+     - The specification derives each tree from the placed sinks of its domain: leaves of up to 32 pins within 200 um (27 pins on a ``clkbuf_16`` at the median density of ``clk_core``), three to four levels, a short trunk on met3 and met4, and a slew aim of 180 ps at the slow corner for about 120 ps at the typical one. The builder gets these settings and a skew limit of 300 ps. A clock gate whose pin misses the aim gets a clock buffer of its own, and each leaf that carries a macro clock buffer gets the largest driver (P11). The release layout has 2,509 clock buffers, CLOCK_MW mW in its clock network and no clock pin over 150 ps at the typical corner before the ECO.
+     - ``make clock-report``, the ECO's clock round (``eco_rounds.txt``), sign-off clocks
+   * - P2
+     - 6,308 registers had no clock gate and 2,979 held their value by an enable multiplexer on a free clock, while the workload loads most wide words in a few percent of the cycles. Register clock pins took 40.2 mW.
+     - moderate
+     - 105 more gates behind the ``clock_gate`` wrapper, by the rule of the specification (16 bits or more, enable low in more than 10 % of the workload's cycles), each with its test enable on ``scan_en``. Synthesis infers no gate on the whole block (tools notes), so the gates are in the RTL. 11,674 of 14,328 registers are behind a gate, the enable multiplexers are gone (42,620 um2 of synthesized cells), and the registers take REG_MW mW.
+     - ``make equiv``, ``make check-scan``, the floorplan check of every gate's test enable, sign-off equiv, rtl, crossings, power
+   * - P3
+     - The worst recovery path ran from ``u_core_reset.stage2`` through its scan multiplexer and about 40 buffers of fanout one or two (arrival 13.97 ns), which the repairs had built, and the reset class needed margins of 5.5 to 6.9 ns.
+     - moderate
+     - Each domain's reset gets a buffer tree from its placed loads (specification, section Reset distribution) under don't-touch, and every stage report fails on a run of more than two single-load buffers on a reset net of 64 pins or more. The reset class margins are derived anew in P4.
+     - ``flow/lib/reset_chains.tcl`` in every stage report, sign-off slack (recovery and removal), ``make check-margins``
+   * - P4
+     - Each stage raised every endpoint's setup uncertainty by the margin that the worst long crossing set (5.4 ns for placement data), and placement added about 11,000 cells to a netlist of 45,606.
+     - moderate
+     - The margin classes are split by where the loss comes from: local data, crossing (startpoint on the other side of the macro field), view, port, SRAM read and write, clock gate and reset, each classed the same way at every stage from the units' sides. Only each class's registers get its margin on their clock pins, and the clock's own uncertainty takes the local margin (3.0 ns at placement). The margins were committed before the release layout was built and derived from the release 1.1 layout.
+     - ``make check-margins`` on the release layout, ``make test-margins``
+   * - P5
+     - The 128 input registers of the Ethernet receive stream stood a median 1,047 um from their pins (``in_data[0]`` 2.17 mm), so their port paths carried repeaters and some a hold delay.
+     - moderate
+     - Every register that takes an input port or drives an output port straight is moved beside its pin before the timing-driven placement and held there. The floorplan check holds each within 50 um of its pin, and fails on the placed release 1.1 layout (604 registers out, the farthest at 2,173 um). On the release layout the median is 22 um and the largest 35 um.
+     - ``make check-floorplan``, sign-off port skew
+   * - P6
+     - Setup repair at placement resized about 30,000 cells upward, and no stage gave back slack beyond its margin.
+     - minor
+     - Setup repair spends the slack beyond its aim on area and power, and each stage then recovers area on the paths with slack, both with the layout tool's own commands (``OPTIMIZE_HOOK``). Each stage writes its cells, area, buffers and hold delays after every step.
+     - ``reports/cell_tally.txt`` of every layout, release 1.2 layout record
+   * - P7
+     - 2,733 of the 10,181 nets over 100 um were routed mostly on met1, and the worst global-route estimates were nets that the router moved from met1 or met2 to met3.
+     - minor
+     - Nets longer than 250 um are held to met2 to met4 in both routers and the ECO, a length derived from the layers' resistance. On one placement, routed with and without the rule, it raised the global-route share within 10 % from 18.8 to 22.2 % and lowered the median error from 34.2 to 26.8 %. The correlation bounds are still missed and stay listed.
+     - long nets run record, ``make check-correlation``
+   * - P8
+     - Two questions of release 1.1: whether ``release_link_tb`` fails when an assertion in the RTL fires, and why the global route's resources read 2.20 M tracks on one layout and 2.44 M on another of the same die.
+     - minor
+     - The simulator exits 1 on a failed assertion but the bench still printed PASS, and no target ran the unit benches. ``make units`` runs every unit bench, also in CI, and passes a bench only on exit 0, no error line in its log and its own PASS line; it fails with the assertion made to fire in a copy of the RTL. The resources differ because the global router, when its first routes keep overflowing, routes met3 and met4 off their tracks at the least pitch that their rules allow and counts that capacity (release 1.2 layout record).
+     - ``make units``, release 1.2 layout record
+   * - P9
+     - Hold repair before routing also padded endpoints that met its margin: on global routes it put 1,355 buffers on endpoints whose worst slack was +0.028 ns against a margin of 0.1 ns.
+     - minor
+     - Hold repair before routing mends only the endpoints under its margin, now 0.05 ns; the ECO stage mends what extraction shows.
+     - ``eco_rounds.txt`` of the release layout (no hold miss in its first round)
+   * - P10
+     - The first reset trees left the wire from the synchronizer's multiplexer to the top of each tree, up to 1.9 mm long, either under don't-touch, where its slew stayed at 1.08 to 1.19 ns past the ECO, or open to repair, which strung six buffers along it.
+     - minor
+     - A trunk of ``buf_16`` cells, one beside the multiplexer and one every 1,250 um at most, is part of each tree.
+     - the reset chain check, sign-off electrical
+   * - P11
+     - With the new tree, a trial layout's ECO found seven egress read address registers at 152.9 ps at the typical corner, on the leaf that also drives the macro's clock buffer along the macro's edge.
+     - minor
+     - Each leaf that carries a macro clock buffer gets the largest clock buffer.
+     - the ECO's clock round on the release layout (no pin over 150 ps)
+   * - P12
+     - The search for SRAM write registers did not follow hold delays built from clock buffers, so at the clock tree stage it found 345 of the 408 registers, and 63 of them took the data margin.
+     - minor
+     - The search follows every buffer and delay cell, and the margin check fails when an endpoint's class differs between stages.
+     - ``make test-margins``, ``make check-margins``
+   * - P13
+     - With one gated clock for each egress FIFO entry, the unpacked FIFO arrays read as a memory with four write clocks, which sign-off's mutant prover cannot model, and the whole draw caught 24 of 30.
+     - minor
+     - The FIFO words and tags are packed arrays, with the same netlist; the draw catches 27 of 30 and 17 of 20 in control logic.
+     - sign-off mutants

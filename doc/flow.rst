@@ -88,12 +88,28 @@ placer would leave such a register at either end, and one cycle would then carry
 the parser's 128 ``payload_data`` registers, whose word goes from the Ethernet edge to the jitter buffer's write
 registers in the west half (run record Parser path: the write word across the die).
 
+Placement also moves every register that takes an input port or drives an output port straight to the core edge
+across from its pin (``flow/lib/port_registers.tcl``), and after the timing-driven placement it builds each domain's
+reset tree (``flow/lib/reset_tree.tcl``). The timing-driven placement itself inserts and sizes no cell: placement's
+repair does that work against the stage margins by class.
+
+Each stage that repairs setup then gives back the slack that paths keep beyond their margins (``recover_area``, and
+the layout tool's setting that setup repair spend slack on area, both in ``OPTIMIZE_HOOK``). Before routing, hold
+repair mends only the endpoints under ``hold_margin`` (0.05 ns) and keeps nothing in hand at the others. Every stage
+writes its cell count, cell area, buffers, inverters and hold delays after each step to ``reports/cell_tally.txt``.
+
+The clock tree stage builds the trees with the block's settings (``clock_tree_buffers``, ``clock_leaf_pins``,
+``clock_leaf_span``, ``clock_slew_aim``, ``clock_skew_limit``), joins the macro clock pins as described in the
+specification, and gives each clock gate whose clock pin misses the slew aim a clock buffer of its own. Global and
+detailed routing, and the ECO stage's rerouting, hold every signal net longer than ``long_net_length`` (250 um) to
+met2 to met4 (``flow/lib/long_nets.tcl``).
+
 Placement times the slow corner alone. From the clock tree on, the stages time the slow and the fast corner together,
 and the ECO stage repairs once more on extracted wires after detailed routing, because some nets take detours
 through the channels between macros that no earlier estimate sees. It works in rounds, at most ``ECO_ROUNDS`` (3):
 each round extracts the slow, fast and typical corners with sign-off's extractor and rules
 (``flow/lib/extract.tcl``), checks setup and hold at the slow and fast corners, slew, capacitance and fanout, and
-the slew at every register clock pin at the typical corner against sign-off's 150 ps, and stops with no change when
+the slew at every register and clock gate clock pin at the typical corner against sign-off's 150 ps, and stops with no change when
 nothing fails. Otherwise it
 repairs only the kinds of check that fail, legalizes the new and resized cells with every other cell locked, routes
 the touched nets again, and logs every added, removed, resized or moved cell and every rerouted net. Each round lists
@@ -134,6 +150,7 @@ make target             function
 ``check-floorplan``     the block's floorplan and scan check, ``flow/<block>/check_floorplan.py``
 ``check-correlation``   net delay estimates against extraction, for the correlation record
 ``power-sources``       supply feed points for the sign-off settings, from the floorplan DEF
+``clock-plan``          placement figures of each clock domain, ``build/<block>/reports/clock_plan.tsv``
 ``clock-report``        clock tree table of the routed block, ``build/<block>/reports/clock_tree.txt``
 ``area-report``         cell area by kind of the routed block, ``build/<block>/reports/area_by_kind.txt``
 ``power-report``        power by group from sign-off's results, ``build/<block>/reports/power_groups.txt``
@@ -191,16 +208,24 @@ variable           meaning
 
 It sets these Tcl variables in ``flow/<block>/setup.tcl``, which the stages and the synthesis script source:
 
-====================== ========================================================================================
-variable               meaning
-====================== ========================================================================================
-``block_clocks``       clock ports, each with a clock of the same name
-``block_resets``       reset ports, whose synchronizer first stages end no scan chain
-``place_density``      target density of global placement
-``hold_margin``        hold repair margin after the clock tree and on global routes
-``routed_hold_margin`` hold slack to which the ECO stage mends the failing endpoints on extracted wires
-``layer_adjustments``  capacity reduction of each routing layer in global routing, by layer name
-====================== ========================================================================================
+======================== ======================================================================================
+variable                 meaning
+======================== ======================================================================================
+``block_clocks``         clock ports, each with a clock of the same name
+``block_resets``         reset ports, whose synchronizer first stages end no scan chain
+``place_density``        target density of global placement
+``hold_margin``          hold repair margin after the clock tree and on global routes
+``routed_hold_margin``   hold slack to which the ECO stage mends the failing endpoints on extracted wires
+``layer_adjustments``    capacity reduction of each routing layer in global routing, by layer name
+``port_register_inset``  distance of a port register from the core edge, um
+``port_register_skip``   port name patterns without a port register
+``clock_tree_buffers``   cells of the clock trees
+``clock_leaf_pins``      most clock pins on a leaf
+``clock_leaf_span``      largest width plus height of a leaf, um
+``clock_slew_aim``       slew aim at register and clock gate clock pins at the slow corner, ns
+``clock_skew_limit``     skew limit of the tree builder, ns
+``long_net_length``      span above which a signal net keeps off met1, um
+======================== ======================================================================================
 
 Its floorplan file starts from the linked netlist and must leave the outline, the tracks, the macros, the keep-outs
 and every signal pin placed. The power grid file follows it in the same session. The clock file builds the trees on

@@ -262,6 +262,39 @@ Every macro input pin is driven straight from a register of its wrapper, with on
 
 Signals route on met1 to met4. Pins are placed by side: PHY west in link order, Ethernet east, PTP and register north, scan south. ``clk_core`` and ``rst_core_n`` enter west, ``clk_eth`` and ``rst_eth_n`` east, ``clk_reg`` and ``rst_reg_n`` north. Each clock has its own tree, balanced to its mean arrival, and the port registers sit near that mean. The SRAM clock pins are leaves of the tree of the domain of each port. The per-link gated clocks are branches of the ``clk_core`` tree behind their clock gates.
 
+Clock trees
+-----------
+
+Each clock has one tree from its port, built by the layout tool's tree builder from the placed registers, clock gates and macro clock pins of its domain. The tree is planned from the placement of the release 1.2 netlist (``make clock-plan`` on the placed database), the cells' slow-corner Liberty tables at an input slew of 28 ps, and the wire values of the slow extraction rules (0.17 fF per um on average, 0.23 ohm per um on met3 and met4, 1.66 on met1 and met2).
+
+======== ========= ===== ====== ====================== ================ ================================
+clock    registers gates macros spread (um)            port             sinks per 100 um bin, median/p90
+======== ========= ===== ====== ====================== ================ ================================
+clk_core 9,301     95    8      2,935 x 1,844          west, y 1,390     41 / 123
+clk_eth  4,744     44    8      2,938 x 1,844          east, y 644       12 / 99
+clk_reg  283       4     0      2,930 x 1,208          north, x 1,388    8 / 30
+======== ========= ===== ====== ====================== ================ ================================
+
+The domains overlap over the whole die, so each tree must reach every logic band, and the farthest sink of ``clk_core`` and ``clk_eth`` lies 3.7 mm from its port.
+
+**Leaf slew.** Sign-off holds every register clock pin to 150 ps at the typical corner. The tree builder aims at the slow corner, where a clock buffer's output slew for the same load is about 1.55 times that at the typical corner (``clkbuf_8`` at 32 fF: 114 ps slow, 74 ps typical). The aim of 180 ps at the slow corner therefore comes to about 120 ps at the typical corner, and the remaining 30 ps cover routed leaves that come out longer than their estimate. The clock gates' clock pins are held to the same aim, since the builder aims at register pins only: a gate whose pin misses it after the tree gets a clock buffer of its own beside it.
+
+**Leaf clusters.** At 180 ps the slow-corner tables allow a load of 33 fF on ``clkbuf_4``, 59 fF on ``clkbuf_8`` and 100 fF on ``clkbuf_16``. A clock pin loads about 1.8 fF. A leaf of N pins at a density of ρ pins per um² takes about 0.7 N / √ρ um of wire, so each pin brings 1.8 fF plus 0.12 fF/√ρ of wire. At the median density of ``clk_core`` (41 pins per 100 x 100 um) that is 3.7 fF per pin, so a ``clkbuf_16`` drives 27 pins and a ``clkbuf_8`` 16. At the median of ``clk_eth`` (12 pins) it is 5.3 fF per pin, 19 and 11 pins. The builder is given leaves of at most 32 pins within a span (width plus height) of 200 um, so that the dense bins fill a leaf and the sparse ones are held by the slew aim. This gives about 450 leaves for ``clk_core``, 330 for ``clk_eth`` and 20 for ``clk_reg``.
+
+**Levels and trunk.** Above the leaves a ``clkbuf_16`` drives four to eight buffer inputs (4 to 7.5 fF each) over the spacing of its children, so ``clk_core`` needs three to four levels above the leaves and ``clk_eth`` three. From the port to the middle of the domain the trunk runs about 1.5 mm. On met3 and met4 a ``clkbuf_16`` stage drives 1 mm of wire (170 fF, about 290 ps of slew and 0.39 ns of delay) with only 20 ps of wire delay, so the trunk needs one or two buffers after the root. The clock gates add one stage (``sdlclkp``, about 0.32 ns) to their registers, and the builder balances the gated branches against the free ones. ``clkbuf_4`` is allowed for leaves with a light load.
+
+**Insertion delay.** At the slow corner a stage takes 0.30 to 0.45 ns. ``clk_core`` then has the port's driver (0.23 ns), the root and one or two trunk stages (0.9 ns), three or four levels (1.2 to 1.6 ns), a gate (0.32 ns) and the leaf (0.35 ns), about 3.0 to 3.5 ns, and ``clk_eth`` about the same. At the typical corner cell delays are about 0.6 times as long, about 2 ns.
+
+Port registers
+--------------
+
+Every register that takes an input port straight, or drives an output port straight, stands beside its pin. The placement script moves each such register to the core edge across from its pin, 4 um inside the core, before the scan stitch, and holds it there through the timing-driven placement. Legalization then moves it by a few rows at most. Clock, reset and scan ports have no port register. The rule, which the floorplan check holds on the placed layout, is that each of these registers stands within 50 um of its pin (the Manhattan distance from the pin's centre to the register's origin). A port path then carries only the port buffer and the pin's own wire, and needs neither repeaters nor hold delays ahead of its register. Release 1.1 left these registers a median 321 um from their pins on the placed layout, up to 2,173 um (``u_demapper.u_parser.in_data[0]``), and 604 of 636 stood more than 50 um away.
+
+Long nets
+---------
+
+Signal nets whose pins span more than 250 um (width plus height of their bounding box, as placed) are held to met2 to met4 in global and detailed routing, and the buffers that repair later puts on them take the same range. met1 then carries local wiring only. The length follows from the layers' resistance in the slow extraction rules, 1.66 ohm per um on met1 and met2 against 0.23 on met3 and met4, with about 0.17 fF per um on each. The wire's own delay, 0.5 r c l², passes 9 ps at 250 um on met1 (1.3 ps on met3) and grows with the square of the length, to 140 ps at 1 mm. met2 has the resistance of met1, but as the vertical layer it is needed for any net that turns, and a long net on met2 to met4 is free to take met3 and met4 for its long runs. The rule holds about 3,800 of the 57,000 nets of the release layout.
+
 Power grid
 ----------
 
@@ -306,26 +339,27 @@ Reset distribution
 
 Each domain's reset leaves its synchronizer through the scan-mode multiplexer and reaches the asynchronous reset and set pins of the domain through a buffer tree. The trees are built during placement by ``flow/lib/reset_tree.tcl``, after the timing-driven global placement and before the port buffers and repair, from where the loads were placed.
 
-======== ================= ===================== ======== =======
-domain   synchronizer      reset and set pins    buffers  levels
-======== ================= ===================== ======== =======
-core     ``u_core_reset``  5,173                 490      6
-Ethernet ``u_eth_reset``   1,779                 152      6
-register ``u_reg_reset``   189                   11       3
-======== ================= ===================== ======== =======
+======== ================= ===================== ======== ======= =============================
+domain   synchronizer      reset and set pins    buffers  levels  trunk
+======== ================= ===================== ======== ======= =============================
+core     ``u_core_reset``  5,173                 290      6       2 buffers over 1,796 um
+Ethernet ``u_eth_reset``   1,779                 140      6       2 buffers over 1,909 um
+register ``u_reg_reset``   189                   25       4       2 buffers over 1,251 um
+======== ================= ===================== ======== ======= =============================
 
-A net gets a tree when 64 or more reset and set pins hang on it, directly or through buffers. The buffers that placement put on it are removed first. The loads are then split at the median of the longer side of their bounding box until every cluster holds at most 32 loads in a box whose width plus height is at most 300 um, and a buffer is placed at the centroid of each cluster. The inputs of these buffers are clustered in the same way, four to a cluster within 1,600 um, level by level until one buffer remains, which the multiplexer drives. A load that is alone in its cluster moves up a level instead of getting a buffer of its own. Where no two loads of a level lie within its span, as near the root, the span of that level is doubled. No tree buffer but the root therefore drives a single load. The buffers and nets of the trees are marked don't-touch, so that the repairs of the later stages keep them and legalization only moves them.
+A net gets a tree when 64 or more reset and set pins hang on it, directly or through buffers. The buffers that placement put on it are removed first. The loads are then split at the median of the longer side of their bounding box until every cluster holds at most 40 loads in a box whose width plus height is at most 400 um, and a buffer is placed at the centroid of each cluster. The inputs of these buffers are clustered in the same way, four to a cluster within 1,600 um, level by level until one buffer remains. A load that is alone in its cluster moves up a level instead of getting a buffer of its own. Where no two loads of a level lie within its span, as near the root, the span of that level is doubled. The top of the tree stands at the middle of its loads, up to 1.9 mm from the synchronizer, and is reached by a trunk of ``buf_16`` cells, one beside the multiplexer and the others evenly along the way at most 1,250 um apart. No tree buffer but those of the trunk therefore drives a single load. The buffers of the trees and every net below the first trunk buffer are marked don't-touch, so that the repairs of the later stages keep them and legalization only moves them.
 
 ========= ===================== ========= ============================= ======================
 level     loads per cluster     span      cell                          load at the slow corner
 ========= ===================== ========= ============================= ======================
-leaf      32 reset or set pins  300 um    ``sky130_fd_sc_hd__buf_12``   0.20 to 0.27 pF
+leaf      40 reset or set pins  400 um    ``sky130_fd_sc_hd__buf_8``    0.25 to 0.33 pF
 above     4 tree buffers        1,600 um  ``sky130_fd_sc_hd__buf_16``   up to 0.46 pF
+trunk     1 tree buffer         1,250 um  ``sky130_fd_sc_hd__buf_16``   up to 0.23 pF
 ========= ===================== ========= ============================= ======================
 
-The sizes are chosen at the slow corner for a slew well inside the design limit of 1.0 ns, less the 10 % that repair keeps in hand. A reset or set pin loads 3.1 to 3.3 fF, and the wire estimate is 0.15 to 0.18 fF and 0.95 ohm per um. A leaf cluster of 32 pins (105 fF) in a box of 150 by 150 um takes about 600 um of wire and rarely more than 900 um, which gives 0.20 to 0.27 pF. The ``buf_12`` drives that with an output slew of 0.37 to 0.45 ns. Four ``buf_16`` inputs (53 fF) within 1,600 um take at most about 2,400 um of wire, which gives up to 0.46 pF and a slew of 0.70 ns. The ``buf_16`` is used above the leaves because it has the least slew per load of the ``buf`` cells (1.44 ns/pF against 1.66 for ``buf_12`` and 2.36 for ``buf_8``). At the leaves the ``buf_12`` is enough, and its input (9.0 fF against 13.3 fF) keeps the level above lighter. With eight loads within 800 um above the leaves, the core tree needed 10 levels on the release placement.
+The sizes are chosen at the slow corner for a slew inside the design limit of 1.0 ns, less the 10 % that repair keeps in hand. A reset or set pin loads 3.1 to 3.3 fF, and the wire estimate is 0.15 to 0.18 fF and 0.95 ohm per um. A leaf cluster of 40 pins (128 fF) in a box of 200 by 200 um takes about 900 um of wire, which gives 0.25 to 0.33 pF, and the ``buf_8`` drives that with an output slew of 0.6 to 0.8 ns (2.36 ns/pF). Four ``buf_16`` inputs (53 fF) within 1,600 um take at most about 2,400 um of wire, which gives up to 0.46 pF and a slew of 0.70 ns. The ``buf_16`` is used above the leaves because it has the least slew per load of the ``buf`` cells (1.44 ns/pF against 1.66 for ``buf_12`` and 2.36 for ``buf_8``). A trunk buffer drives 1,250 um of wire, whose resistance adds about 0.3 ns to the slew at its far end, about 0.6 ns in all. The first trees of this release had 32 loads within 300 um on ``buf_12`` cells and no trunk, which took 10,100 um2 of cells against 8,700 um2 now, and left the wire from the multiplexer to the top of the tree to repair: under don't-touch it missed the slew limit (1.08 to 1.19 ns) past the ECO, and left open, repair strung six buffers along it on the register domain.
 
-The arrival at the farthest reset pin of the core domain is expected at about 4.9 ns with ideal clocks at the slow corner. It is made of the second stage's clock to output (0.67 ns), the multiplexer, which repair sizes to drive the wire to the root (about 0.7 ns), and six levels of 0.35 to 0.8 ns. The period of 13.02 ns less the 0.40 ns uncertainty, with the 0.26 to 0.33 ns that the registers' recovery check allows after the clock edge at the slow corner, leaves about 8.0 ns of recovery slack at placement. The clock tree then adds the difference between the clock arrival at the synchronizer and at each register.
+The arrival at the farthest reset pin of the core domain is expected at about 5 ns with ideal clocks at the slow corner. It is made of the second stage's clock to output (0.67 ns), the multiplexer (about 0.3 ns), the trunk (two stages of about 0.5 ns) and six levels of 0.35 to 0.8 ns. The period of 13.02 ns less the 0.40 ns uncertainty, with the 0.26 to 0.33 ns that the registers' recovery check allows after the clock edge at the slow corner, leaves about 8 ns of recovery slack at placement. The clock tree then adds the difference between the clock arrival at the synchronizer and at each register.
 
 Every stage report runs ``flow/lib/reset_chains.tcl``. It walks back from each reset and set pin through buffers, lists for each driving net its pins, its depth in buffers and its longest run of buffers that each drive one load, and stops the stage when such a run on a net of 64 or more pins is longer than two buffers. The nets of the reset ports reach only the synchronizers and the peer views, and their repeaters are listed but not checked.
 
