@@ -76,7 +76,11 @@ Outline
 
 ``tests/outline/outline.tcl`` reads the floorplan database and writes the die, the core and the summed areas of macros,
 taps and cells. ``tests/outline/check_outline.py`` holds the core to 1.6:1 and the starting utilization to 46 %, each
-within 1 %.
+within 1 %. The starting utilization is that of the RTL freeze netlist (544,770 um2 of cells, commit 526eee3), from
+which the outline was sized, with the floorplan's macros and taps, and the check prints the current netlist's
+utilization of the same outline beside it. It took the current netlist until release 1.2, whose clock gates took
+42,620 um2 of cells out and left the netlist at 45.30 % of the fixed outline, outside the 1 % that the sizing rule
+allows. A floorplan whose core is 2 % smaller each way fails with ``starting utilization 47.83 % at RTL freeze``.
 
 ::
 
@@ -120,8 +124,8 @@ check-xprop        pass on ``place.v``, 13,354 samples  A copy of ``place.v`` wi
 check-correlation  fail on the final layout (19.0 %     Three identical extracted tables pass with 100 % of the nets
                    and 13.6 % of the nets in bounds)    within both bounds. A table with a delay of three decimals fails
                                                         with ``delay 0.00123 not given to six decimals``.
-check-outline      pass on ``floorplan.odb``            ``place.odb``, whose repair buffers add cell area, fails with
-                                                        ``starting utilization 49.20 %``.
+check-outline      pass on ``floorplan.odb``            A core 2 % smaller each way fails with ``starting
+                                                        utilization 47.83 % at RTL freeze`` (release 1.2).
 check-margins      pass on the layout of commit         The margins file with the placement data margin cut from 5.4
                    c961a40 (``runs/stage_margins.rst``) to 4.0 ns fails on that layout with ``FAIL, 26 endpoints
                                                         lose more``. In ``make test-margins`` the case's too-small

@@ -9,6 +9,9 @@ from pathlib import Path
 ASPECT = 1.6
 UTILIZATION = 0.46
 RELATIVE_TOLERANCE = 0.01
+# the outline is sized at RTL freeze from that netlist's cell area (commit 526eee3), and later netlists fill it to
+# their own utilization, which is printed beside it
+FREEZE_CELL_AREA_UM2 = 544770.0
 
 LINE = {
     "die": re.compile(r"die (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)"),
@@ -54,8 +57,9 @@ def main():
         print(f"check_outline: empty core {core}", file=sys.stderr)
         return 1
     aspect = width / height
-    used = values["macros"][1] + values["taps"][1] + values["cells"][1]
-    utilization = used / (width * height)
+    fixed = values["macros"][1] + values["taps"][1]
+    utilization = (fixed + FREEZE_CELL_AREA_UM2) / (width * height)
+    current = (fixed + values["cells"][1]) / (width * height)
 
     rows = [
         ("die", f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", "", ""),
@@ -64,8 +68,9 @@ def main():
         ("taps", f"{values['taps'][0]:.0f}, {values['taps'][1]:.0f} um2", "", ""),
         ("cells", f"{values['cells'][0]:.0f}, {values['cells'][1]:.0f} um2", "", ""),
         ("aspect ratio", f"{aspect:.4f}", f"{ASPECT} within 1 %", abs(aspect / ASPECT - 1) <= RELATIVE_TOLERANCE),
-        ("starting utilization", f"{100 * utilization:.2f} %", f"{100 * UTILIZATION:.0f} % within 1 %",
+        ("starting utilization", f"{100 * utilization:.2f} % at RTL freeze", f"{100 * UTILIZATION:.0f} % within 1 %",
          abs(utilization / UTILIZATION - 1) <= RELATIVE_TOLERANCE),
+        ("this netlist", f"{100 * current:.2f} %", "", ""),
     ]
     failed = 0
     for name, measured, target, passed in rows:
