@@ -469,19 +469,19 @@ class      synthesis   placement   clock tree   clock tree     clock tree
            setup (ns)  setup (ns)  setup (ns)   hold, slow     hold, fast
                                                 corner (ns)    corner (ns)
 ========== =========== =========== ============ ============== ==============
-data       5.0         3.0         1.5          1.0            0.7
-crossing   5.8         3.7         1.7          0.9            0.7
-view       3.8         3.5         0.9          0.8            0.6
-port       5.3         2.9         2.3          0.8            0.6
-SRAM read  3.1         2.6         2.0          0.7            0.5
-SRAM write 4.9         3.1         1.2          1.0            0.8
-clock gate 5.8         5.8         0.9          0.6            0.6
-reset      5.6         3.5         0.9          0.9            0.7
+data       6.7         3.5         1.5          1.8            1.1
+crossing   7.2         3.7         1.7          0.9            0.8
+view       5.6         3.5         1.0          0.8            0.7
+port       5.3         2.9         2.3          1.8            1.1
+SRAM read  4.0         2.6         2.1          1.4            0.8
+SRAM write 6.1         3.1         1.3          1.0            0.8
+clock gate 7.1         5.8         1.2          0.8            0.7
+reset      5.6         3.5         1.4          0.9            0.7
 ========== =========== =========== ============ ============== ==============
 
 A margin holds when no endpoint of its class loses more than the margin less the class's sign-off reserve. Every class but SRAM read has no reserve. The SRAM read registers must keep 1.0 ns of setup slack at sign-off, because the macros' Liberty is typical only. At the slow corner a read may take three times the typical 0.53 ns, which is 1.0 ns more than the derated 0.58 ns that timing uses.
 
-Each margin is the largest loss of its row over the layouts at hand, rounded up to 0.1 ns, plus 0.4 ns of headroom and the class's reserve. The headroom is the median change of a row's largest loss between two layouts of the frozen RTL (0.34 ns), rounded up. The layout at hand is that of release 1.1 (commit 6d240c9), which was built with the single data margin of release 1.1 (5.4 ns at placement, 2.6 ns after the tree) and signed off. Its largest losses, in ns, are given below with the number of setup endpoints of each class at placement (``make check-margins`` on that layout at commit 2763145, stage margin classes record).
+Each margin is the largest loss of its row over the layouts at hand, rounded up to 0.1 ns, plus 0.4 ns of headroom and the class's reserve. The headroom is the median change of a row's largest loss between two layouts of the frozen RTL (0.34 ns), rounded up. The layouts at hand are that of release 1.1 (commit 6d240c9) and three trial layouts of the release 1.2 flow, whose largest losses follow the release 1.1 table below. The layout of release 1.1 was built with the single data margin of release 1.1 (5.4 ns at placement, 2.6 ns after the tree) and signed off. Its largest losses, in ns, are given below with the number of setup endpoints of each class at placement (``make check-margins`` on that layout at commit 2763145, stage margin classes record).
 
 ========== ======== =========== =========== ============ ========== ==========
 class      setup    synthesis   placement   clock tree   hold,      hold,
@@ -497,9 +497,27 @@ clock gate 38       5.301       5.301       0.496        0.169      0.175
 reset      7,153    5.108       3.057       0.427        0.464      0.275
 ========== ======== =========== =========== ============ ========== ==========
 
+The trial layouts of release 1.2 are the release 1.2 netlist laid out by the flow at commit d9c3279, routed once with the long nets held off met1 (A) and once without (B), and laid out again at commit c226ccb with the reset trunks (C). Each was timed by sign-off's slack check and measured by ``make check-margins``. A and B share their placement and clock tree. They were built with the margins of the first table of this release (3.0 ns for local data at placement), which they broke: at placement the data endpoints lost up to 3.06 ns on five parser registers, and after the tree the reset inputs lost up to 0.98 ns against 0.9, and several synthesis and hold rows more than their margins. The largest losses over A, B and C, in ns:
+
+========== =========== =========== ============ ========== ==========
+class      synthesis   placement   clock tree   hold,      hold,
+           setup       setup       setup        slow       fast
+========== =========== =========== ============ ========== ==========
+data       6.243       3.064       0.933        1.373      0.630
+crossing   6.764       3.015       0.787        0.460      0.309
+view       5.105       1.494       0.596        0.226      0.229
+port       2.341       2.455       0.706        1.305      0.700
+SRAM read  2.343       0.992       0.614        0.983      0.345
+SRAM write 5.668       2.226       0.843        0.509      0.267
+clock gate 6.607       4.843       0.728        0.316      0.269
+reset      0.505       1.251       0.984        0.153      0.261
+========== =========== =========== ============ ========== ==========
+
+The synthesis losses grew because the port registers now stand at the pins and the parser and the write registers far from them, and the clock gate enables of the slot metadata lose more behind the new gates. The data hold losses after the tree come from scan shift paths that the ECO stage mends on extracted wires. The release layout is built with the margins above, after they were committed, and is none of the layouts they were derived from.
+
 Apart from the clock gates, the crossing endpoints lose most at synthesis and placement. The views lose up to 3.05 ns on the wide enables that a single view register drives, and the port endpoints up to 1.81 ns after the tree, on the parser's input registers (``u_demapper.u_parser.in_data``). The SRAM write and reset inputs lose no more when they cross the field (at placement 1.23 ns crossing against 2.32 ns local for the SRAM write data inputs, and 3.06 against 3.01 ns for the resets), so these classes are not split. Of the 38 clock gates 36 take a crossing enable, and the other two are too few to set a margin of their own.
 
-These margins hold only once a signed-off layout built with them passes ``make check-margins``. The release 1.1 layout optimized every endpoint at 5.4 ns after placement, and a layout whose local endpoints are optimized at 3.0 ns can lose more. The first layout of the frozen RTL, whose placement aimed at 1.04 ns, lost up to 4.98 ns there. The reset, view and port margins keep the losses of release 1.1, although the reset buffer tree and the port registers beside their pins of release 1.2 are expected to lower them. The clock gates added in release 1.2, with local enables, are held to the clock gate margin, which assumes the same clock insertion behind each gate as in release 1.1.
+These margins hold only once a signed-off layout built with them passes ``make check-margins``, which the release run of release 1.2 gives.
 
 The losses of the first layout of the frozen RTL (commit c961a40), in ns, are made of three steps.
 
@@ -516,9 +534,9 @@ reset      placement to clock tree   0.73     4.74     6.31     reset buffering 
 
 The synthesis margins are large because the synthesized netlist has neither wires nor clock trees. Most of the synthesis loss appears at placement on long nets across the macro field. The egress buffer's write data registers (``u_mapper.u_buffer.g_macro[*].write_word``) are placed beside their macros, far from the logic that feeds them, and lose up to 6.5 ns from synthesis. A clock gate takes its clock near the root of the tree, about 2 ns after the clock port at the slow corner, while the register that drives its enable is clocked from a leaf at up to 5.3 ns, so the enable check loses up to 4.5 ns when the tree is built. The reset of ``u_core_reset`` reaches the farthest registers through its scan-mode mux and 38 buffers after the clock tree stage, and their recovery slack falls by up to 6.3 ns. From the clock tree on, the loss comes from the placement wire estimate, which the first correlation record puts at a median 44 % from the extracted delay on nets over 100 um, and from repair on global routes. The scan flip-flops are not separated from the wires in the first step.
 
-While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. Each register whose endpoints include a class with a larger margin gets the largest such margin on its own clock pin. The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check, and an output port keeps the data margin, because it has no clock pin. On the release 1.1 layout 22,168 setup endpoints are optimized at 3.0 ns at placement and 10,224 endpoints on 9,563 registers at a larger margin. After the tree 23,700 endpoints take 1.5 ns and 8,692 on 8,116 registers more.
+While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. Each register whose endpoints include a class with a larger margin gets the largest such margin on its own clock pin. The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check, and an output port keeps the data margin, because it has no clock pin. On the release 1.1 layout 22,168 setup endpoints are optimized at 3.0 ns at placement and 10,224 endpoints on 9,563 registers at a larger margin. After the tree 23,700 endpoints take 1.5 ns and 8,692 on 8,116 registers more. These counts are those of the first margins of this release, 3.0 ns for local data at placement.
 
-Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes keeps its aim of 0.1 ns rather than the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
+Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes mends the endpoints under 0.05 ns rather than aiming at the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
 
 The flow and the margin check read the margins from ``flow/peacock/stage_margins.tsv`` and the sides from ``flow/peacock/unit_sides.tsv``. ``make check-margins`` compares every endpoint of a signed-off layout with its margin and writes the margins that would cover that layout, never lower than those in force. It also fails when an endpoint is classed apart at two stages, or when its worst sign-off path alone makes it a port or crossing endpoint and a stage classed it lower. The placement and global-route wire estimates are still to be calibrated to the extraction rules, which will change the losses, so the margins are remeasured on the final layout. A change of margins changes the layout, which must then be checked again.
 
