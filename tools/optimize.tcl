@@ -11,6 +11,14 @@ proc recover_area {} {
   repair_timing -recover_power 100
 }
 
+# slack kept after the clock tree
+# the clock tree margins are measured from each end's slack after the tree, so later repair mends only what fails.
+# with slack given up on global routes as well, 44 crossing ends lost up to 2.65 ns from the tree to sign-off, on a
+# high-fanout enable whose inverters were sized down from 12 to 2 while its end kept 5.2 ns.
+proc keep_slack {} {
+  set_opt_config -spend_slack 0
+}
+
 # layer range of long nets
 # set_net_routing holds both routers and the repairs to the range; buffers put on such a net later take it over.
 proc keep_nets_on_layers {nets layers} {
