@@ -337,7 +337,7 @@ check-margins:
 # clock trees of the routed layout, each corner in a session of its own on its extracted parasitics
 CLOCK_SPEF_DIR ?= $(VIEWS)
 CLOCK_CORNERS := slow typical
-.PHONY: clock-plan clock-report area-report power-report
+.PHONY: clock-plan clock-report area-report power-report stage-tally
 # the placement figures behind the clock tree plan
 clock-plan: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/reports $(LOGS)
@@ -370,6 +370,19 @@ area-report: $(TECH_DIR)/tech.tcl
 	INPUT_DB=$(ROUTED_DB) AREA_REPORT=$(BUILD)/reports/area_by_kind.txt timeout 600 $(PNR) $(FLOW_LIB)/area_report.tcl \
 	  > $(LOGS)/area_report.log 2>&1 || (tail -20 $(LOGS)/area_report.log; exit 1)
 	@cat $(BUILD)/reports/area_by_kind.txt
+
+# cells, area, buffers and hold delays in each stage's database, in stage order
+STAGE_TALLY_DBS := floorplan place cts global_route route eco final
+.PHONY: stage-tally
+stage-tally:
+	@mkdir -p $(BUILD)/stage_tally/reports $(BUILD)/reports $(LOGS)
+	@rm -f $(BUILD)/stage_tally/reports/cell_tally.txt
+	@set -e; for stage in $(STAGE_TALLY_DBS); do \
+	  OUT_DIR=$(BUILD)/stage_tally STAGE_DB=$(BUILD)/$$stage.odb timeout 600 $(PNR) $(FLOW_LIB)/stage_tally.tcl \
+	    > $(LOGS)/stage_tally_$$stage.log 2>&1 || { tail -5 $(LOGS)/stage_tally_$$stage.log; exit 1; }; \
+	done
+	@mv $(BUILD)/stage_tally/reports/cell_tally.txt $(BUILD)/reports/stage_tally.txt
+	@cat $(BUILD)/reports/stage_tally.txt
 
 # power in the workload by group, from sign-off's power results
 POWER_DIR ?= build/signoff/$(DESIGN)/power

@@ -93,10 +93,13 @@ across from its pin (``flow/lib/port_registers.tcl``), and after the timing-driv
 reset tree (``flow/lib/reset_tree.tcl``). The timing-driven placement itself inserts and sizes no cell: placement's
 repair does that work against the stage margins by class.
 
-Each stage that repairs setup then gives back the slack that paths keep beyond their margins (``recover_area``, and
-the layout tool's setting that setup repair spend slack on area, both in ``OPTIMIZE_HOOK``). Before routing, hold
-repair mends only the endpoints under ``hold_margin`` (0.05 ns) and keeps nothing in hand at the others. Every stage
-writes its cell count, cell area, buffers, inverters and hold delays after each step to ``reports/cell_tally.txt``.
+Placement and the clock tree stage then give back the slack that paths keep beyond their margins (``recover_area``,
+and the layout tool's setting that setup repair spend slack on area, both in ``OPTIMIZE_HOOK``). The repair on
+global routes mends only what fails and gives no slack back (``keep_slack``), because the clock tree margins are
+measured from each endpoint's slack after the tree. Before routing, hold repair mends only the endpoints under
+``hold_margin`` (0.05 ns) and keeps nothing in hand at the others. Every stage writes its cell count, cell area,
+buffers, inverters and hold delays after each step to ``reports/cell_tally.txt``, and ``make stage-tally`` counts
+the same figures in each stage's database into ``reports/stage_tally.txt``.
 
 The clock tree stage builds the trees with the block's settings (``clock_tree_buffers``, ``clock_leaf_pins``,
 ``clock_leaf_span``, ``clock_slew_aim``, ``clock_skew_limit``), joins the macro clock pins as described in the

@@ -26,15 +26,16 @@ if {$step eq "global"} {
   check_placement -verbose
 
   # repair on global routes against the clock tree margin
+  # only what fails is mended here, and no slack is recovered, since the clock tree margins are measured from the
+  # slack after the tree.
   estimate_parasitics -global_routing
   global_route -start_incremental
   apply_stage_margin clock_tree
   apply_class_margins clock_tree
   repair_design -slew_margin 30 -cap_margin 30
+  keep_slack
   repair_timing -setup
   tally_cells "global route setup repair"
-  recover_area
-  tally_cells "global route recovery"
   repair_hold $hold_margin
   tally_cells "global route hold repair"
   remove_stage_margin
