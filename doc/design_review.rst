@@ -312,7 +312,7 @@ Release 1.0 passed every sign-off check but the whole mutant draw, and missed tw
 Findings of the review for release 1.2
 --------------------------------------
 
-Release 1.1 met every clock with room to spare and paid for it in power and area. A later review worked the eight cases P1 to P8 below through the design and the flow as they stood at commit 5bb1e78 and the release 1.1 layout (commit 6d240c9). The release 1.2 goals are 146.0 mW in the workload and 722,000 um2 of cells, each 10 % below release 1.1, and every target of the requirements stays as it was. P9 to P13 were found while the release layout was built. The figures of the release 1.2 layout come from the build that preceded the release run, with the same flow and RTL.
+Release 1.1 met every clock with room to spare and paid for it in power and area. A later review worked the eight cases P1 to P8 below through the design and the flow as they stood at commit 5bb1e78 and the release 1.1 layout (commit 6d240c9). The release 1.2 goals are 146.0 mW in the workload and 722,000 um2 of cells, each 10 % below release 1.1, and every target of the requirements stays as it was. P9 to P14 were found while the release layout was built. The figures of the release 1.2 layout come from the build that preceded the release run, with the same flow and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -326,12 +326,12 @@ Release 1.1 met every clock with room to spare and paid for it in power and area
    * - P1
      - The clock trees had 12 to 15 cell levels, 5.0 to 5.7 ns of insertion at the slow corner and 4,313 clock cells with a median of four pins a leaf, and took 32.7 mW of the workload's 162.3 mW. The tree builder had to keep a reserve for routing within a skew limit of 200 ps, which its own reserve (391 ps) already passed, so it built small leaves and many levels. Clock gate clock pins reached 204 ps at the typical corner, which the builder never aimed at.
      - moderate
-     - The specification derives each tree from the placed sinks of its domain: leaves of up to 32 pins within 200 um (27 pins on a ``clkbuf_16`` at the median density of ``clk_core``), three to four levels, a short trunk on met3 and met4, and a slew aim of 180 ps at the slow corner for about 120 ps at the typical one. The builder gets these settings and a skew limit of 300 ps. A clock gate whose pin misses the aim gets a clock buffer of its own, and each leaf that carries a macro clock buffer gets the largest driver (P11). The release layout has 2,509 clock buffers, CLOCK_MW mW in its clock network and no clock pin over 150 ps at the typical corner before the ECO.
+     - The specification derives each tree from the placed sinks of its domain: leaves of up to 32 pins within 200 um (27 pins on a ``clkbuf_16`` at the median density of ``clk_core``), three to four levels, a short trunk on met3 and met4, and a slew aim of 180 ps at the slow corner for about 120 ps at the typical one. The builder gets these settings and a skew limit of 300 ps. A clock gate whose pin misses the aim gets a clock buffer of its own, and each leaf that carries a macro clock buffer gets the largest driver (P11). The release layout has 2,498 clock buffers, 19.4 mW in its clock network (32.7 mW before) and no clock pin over 150 ps at the typical corner before the ECO.
      - ``make clock-report``, the ECO's clock round (``eco_rounds.txt``), sign-off clocks
    * - P2
      - 6,308 registers had no clock gate and 2,979 held their value by an enable multiplexer on a free clock, while the workload loads most wide words in a few percent of the cycles. Register clock pins took 40.2 mW.
      - moderate
-     - 105 more gates behind the ``clock_gate`` wrapper, by the rule of the specification (16 bits or more, enable low in more than 10 % of the workload's cycles), each with its test enable on ``scan_en``. Synthesis infers no gate on the whole block (tools notes), so the gates are in the RTL. 11,674 of 14,328 registers are behind a gate, the enable multiplexers are gone (42,620 um2 of synthesized cells), and the registers take REG_MW mW.
+     - 105 more gates behind the ``clock_gate`` wrapper, by the rule of the specification (16 bits or more, enable low in more than 10 % of the workload's cycles), each with its test enable on ``scan_en``. Synthesis infers no gate on the whole block (tools notes), so the gates are in the RTL. 11,674 of 14,328 registers are behind a gate, the enable multiplexers are gone (42,620 um2 of synthesized cells), and the register clock pins take 20.8 mW in the workload (40.2 mW before).
      - ``make equiv``, ``make check-scan``, the floorplan check of every gate's test enable, sign-off equiv, rtl, crossings, power
    * - P3
      - The worst recovery path ran from ``u_core_reset.stage2`` through its scan multiplexer and about 40 buffers of fanout one or two (arrival 13.97 ns), which the repairs had built, and the reset class needed margins of 5.5 to 6.9 ns.
@@ -346,12 +346,12 @@ Release 1.1 met every clock with room to spare and paid for it in power and area
    * - P5
      - The 128 input registers of the Ethernet receive stream stood a median 1,047 um from their pins (``in_data[0]`` 2.17 mm), so their port paths carried repeaters and some a hold delay.
      - moderate
-     - Every register that takes an input port or drives an output port straight is moved beside its pin before the timing-driven placement and held there. The floorplan check holds each within 50 um of its pin, and fails on the placed release 1.1 layout (604 registers out, the farthest at 2,173 um). On the release layout the median is 22 um and the largest 35 um.
+     - Every register that takes an input port or drives an output port straight is moved beside its pin before the timing-driven placement and held there. The floorplan check holds each within 50 um of its pin, and fails on the placed release 1.1 layout (604 registers out, the farthest at 2,173 um). On the release layout the median is 22 um and the largest 36 um.
      - ``make check-floorplan``, sign-off port skew
    * - P6
      - Setup repair at placement resized about 30,000 cells upward, and no stage gave back slack beyond its margin.
      - minor
-     - Setup repair spends the slack beyond its aim on area and power, and each stage then recovers area on the paths with slack, both with the layout tool's own commands (``OPTIMIZE_HOOK``). Each stage writes its cells, area, buffers and hold delays after every step.
+     - Setup repair spends the slack beyond its aim on area and power, and placement and the clock tree stage then recover area on the paths with slack, both with the layout tool's own commands (``OPTIMIZE_HOOK``). The repair on global routes gives no slack back (P14). Each stage writes its cells, area, buffers and hold delays after every step.
      - ``reports/cell_tally.txt`` of every layout, release 1.2 layout record
    * - P7
      - 2,733 of the 10,181 nets over 100 um were routed mostly on met1, and the worst global-route estimates were nets that the router moved from met1 or met2 to met3.
@@ -388,3 +388,8 @@ Release 1.1 met every clock with room to spare and paid for it in power and area
      - minor
      - The FIFO words and tags are packed arrays, with the same netlist; the draw catches 27 of 30 and 17 of 20 in control logic.
      - sign-off mutants
+   * - P14
+     - On the first release 1.2 layout, which passed the sign-off command, 85 endpoints lost more than their margins from the clock tree stage to sign-off, though every one kept positive slack: 44 crossing endpoints up to 2.65 ns against 1.7, 21 clock gate enables up to 2.56 ns against 1.2, 12 SRAM write inputs up to 1.70 ns against 1.3, five SRAM write hold checks up to 1.31 ns against 1.0, and one SRAM read and one data endpoint. The worst crossing endpoint, ``u_mapper.handover_slot[1][3]``, kept 5.2 ns. The repair on global routes had given its slack to area: the inverters of a high-fanout enable on its path went from ``inv_12`` to ``inv_2`` and their loads were buffered anew, which added 2.6 ns to the data path.
+     - moderate
+     - The repair on global routes mends only what fails and gives no slack back, since the clock tree margins are measured from each endpoint's slack after the tree. Placement and the clock tree stage still recover area. The margins are unchanged. On the same placement and tree the largest loss after the tree fell to 0.87 ns (crossing), 0.65 ns (clock gate) and 0.84 ns (SRAM write hold), for 3,300 um2 more cells.
+     - ``make check-margins`` on the release layout

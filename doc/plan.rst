@@ -285,6 +285,22 @@ The domains overlap over the whole die, so each tree must reach every logic band
 
 **Insertion delay.** At the slow corner a stage takes 0.30 to 0.45 ns. ``clk_core`` then has the port's driver (0.23 ns), the root and one or two trunk stages (0.9 ns), three or four levels (1.2 to 1.6 ns), a gate (0.32 ns) and the leaf (0.35 ns), about 3.0 to 3.5 ns, and ``clk_eth`` about the same. At the typical corner cell delays are about 0.6 times as long, about 2 ns.
 
+**The built tree against the derived one.** On the release 1.2 layout (``make clock-report`` on its slow and typical SPEF, release 1.2 layout record) the builder's trees are deeper and slower than derived:
+
+=================================== ======================= ======================= =====================
+figure                              derived                 built, ``clk_core``     built, ``clk_eth``
+=================================== ======================= ======================= =====================
+leaf buffers                        about 450 / 330         1,071                   624
+pins per leaf, median               27 / 19                 8 (1 to 24)             7 (1 to 23)
+cell levels, port to register       7 to 8                  10 to 12                10 to 13
+insertion at registers, slow        3.0 to 3.5 ns           4.59 to 5.34 ns         4.56 to 5.02 ns
+insertion at registers, typical     about 2 ns              2.48 to 2.91 ns         2.53 to 2.82 ns
+clock slew at registers, typical    about 120 ps            117 ps at most          109 ps at most
+skew at registers, slow / typical   300 ps (limit)          750 / 430 ps            467 / 284 ps
+=================================== ======================= ======================= =====================
+
+The leaf slew is met, with no clock pin over 150 ps at the typical corner before the ECO stage, but the leaves hold a third of the pins derived. The builder states the cause in its log: its leaves are bounded by the slew aim and not by the 32-pin cluster size (LPN-0154), so for the same aim it lets a leaf drive about a third of the pins that the derivation allows. Its estimate of a leaf's wire and load was not read out, so which of its terms differs from the derivation is not known. The builder sizes each leaf's driver to its load, mostly ``clkbuf_8`` and ``clkbuf_4`` (1,091 and 904 of 2,498 clock buffers) where the derivation took ``clkbuf_16``. Twice the leaves need one or two more levels above them. The builder also keeps back 380 ps of its skew limit for routing, more than the limit of 300 ps (CTS-0911, which names about 465 ps as a limit that leaves room), so it balances with no skew of its own to spend. The skew at the registers after routing, 750 ps at the slow corner, is that of gated against free branches, which the builder balances coarsely. The derivation's leaf wire of 0.7 N / √ρ is thus not what the builder assumes, and a tree nearer the derived one needs the leaves built by hand or a larger aim, which is not tried in this release. The clock network's power in the workload is given in the release 1.2 layout record.
+
 Port registers
 --------------
 
