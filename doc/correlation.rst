@@ -134,6 +134,7 @@ the same layout, values from rules                19.4 %       16.3 %       29 %
 release 1.1 layout, forecast in every stage       18.4 %       20.4 %       31 %, -13.6 %    36 %, -25.6 %
 release 1.2 trial, long nets free on met1         18.8 %       19.7 %       34 %, -8.5 %     37 %, -23.4 %
 release 1.2 trial, long nets held off met1        22.2 %       18.2 %       27 %, -2.4 %     37 %, -28.8 %
+release 1.2 layout                                19.3 %       15.6 %       29 %, -11.3 %    41 %, -35.3 %
 ================================================ ============ ============ ================ ================
 
 The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160 changed
@@ -153,8 +154,17 @@ once with every signal net longer than 250 um held to met2 to met4 and once with
 final databases against the flow's slow SPEF (8,539 and 8,540 judged nets; long nets run record). Holding the long
 nets off met1 is the fifth attempt: it takes 642 nets off met1 and brings the global route's share within 10 % up by
 3.4 points and its median error down from 34 % to 27 %, while the placement estimate, which knows no layers, loses
-1.5 points. The release 1.2 layout itself is measured by the release run, whose figures are in the README and in
-``signoff/pending``.
+1.5 points.
+
+The release 1.2 layout is measured by ``make check-correlation`` in its release run (8,129 judged nets, 32 changed
+after global routing), on its routed database and the slow SPEF of its views. Its placement and clock tree differ
+from the trials', since the stage margins were derived anew and the repair on global routes no longer recovers
+area. 1,072 of its judged nets are routed mostly on met1 (13 %, against 27 % on the release 1.1 layout), and on these
+the global route comes within 10 % for 33.9 % of the nets. Its worst global-route estimates are now long nets that
+the router put almost wholly on met4, estimated up to 4.6 times their extracted delay (``net61129``:
+307 um on met4, estimated 17.0 ps, extracted 3.7 ps), and nets routed 800 um and more are estimated a median 41 %
+low. The placement estimate lost 2.6 points against the trial, and nets routed mostly on met1 are estimated 53 % low
+there.
 
 Both bounds are missed. The causes, from the split of the error and the worst nets:
 

@@ -237,7 +237,12 @@ Release 1.0 passed every sign-off check but the whole mutant draw, and missed tw
      - The final layout of release 1.0 broke the synthesis data margin on the parser's payload register (a loss of 6.64 ns against 5.9), and three margins were then raised to cover that same layout, where the check could no longer fail.
      - moderate
      - The payload register passes each word from the input register by the Ethernet pins to the jitter buffer's write register beside the macros, 2.8 mm away, and the placer had put it beside the write register, so one cycle carried the whole crossing. A register that passes a word straight from one register to another beside a macro pin is now held halfway between them through the timing-driven placement. The loss fell to 2.71 ns. The margins committed before the release layout were held on it unchanged.
-     - ``make check-margins`` on the release layout, the parser path record
+     - ``make check-margins`` on the release layout
+   * - P15
+     - With the event counters behind clock gates, the mutant draw of release 1.2 took bit 27 of a link's event counter stuck at 0 into its control draw, and it survived: a counter is cleared only by reset and counts at most one event a cycle, so the top-level bench would need 2^27 events to see the bit.
+     - minor
+     - A unit bench of the register block counts every event input for 134,217,731 cycles and reads all 15 counters back. It fails with 12 errors on a copy of the RTL with bit 27 of the link counters held at 0. The top-level bench is locked, so the survivor stays in the sign-off draw (17 of 20, bar 70 %).
+     - ``eth_registers_tb`` in ``make units``, the parser path record
    * - L5
      - The ECO's first round on release 1.0 added 1,362 hold delays, resized 213 cells and rerouted 3,242 nets to mend hold at 10 port registers at the fast corner.
      - moderate
@@ -312,7 +317,7 @@ Release 1.0 passed every sign-off check but the whole mutant draw, and missed tw
 Findings of the review for release 1.2
 --------------------------------------
 
-Release 1.1 met every clock with room to spare and paid for it in power and area. A later review worked the eight cases P1 to P8 below through the design and the flow as they stood at commit 5bb1e78 and the release 1.1 layout (commit 6d240c9). The release 1.2 goals are 146.0 mW in the workload and 722,000 um2 of cells, each 10 % below release 1.1, and every target of the requirements stays as it was. P9 to P14 were found while the release layout was built. The figures of the release 1.2 layout come from the build that preceded the release run, with the same flow and RTL.
+Release 1.1 met every clock with room to spare and paid for it in power and area. A later review worked the eight cases P1 to P8 below through the design and the flow as they stood at commit 5bb1e78 and the release 1.1 layout (commit 6d240c9). The release 1.2 goals are 146.0 mW in the workload and 722,000 um2 of cells, each 10 % below release 1.1, and every target of the requirements stays as it was. P9 to P15 were found while the release layout was built. The figures of the release 1.2 layout come from the build that preceded the release run, with the same flow and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -336,12 +341,12 @@ Release 1.1 met every clock with room to spare and paid for it in power and area
    * - P3
      - The worst recovery path ran from ``u_core_reset.stage2`` through its scan multiplexer and about 40 buffers of fanout one or two (arrival 13.97 ns), which the repairs had built, and the reset class needed margins of 5.5 to 6.9 ns.
      - moderate
-     - Each domain's reset gets a buffer tree from its placed loads (specification, section Reset distribution) under don't-touch, and every stage report fails on a run of more than two single-load buffers on a reset net of 64 pins or more. The reset class margins are derived anew in P4.
+     - Each domain's reset gets a buffer tree from its placed loads (specification, section Reset distribution) under don't-touch, and every stage report fails on a run of more than two single-load buffers on a reset net of 64 pins or more. On the release layout the trees are at most 8 buffers deep, the worst recovery slack is +6.623 ns (+4.309 ns before) and the worst removal slack +0.536 ns at the fast corner (+0.109 ns). The reset margins after the tree (1.4, 0.9 and 0.7 ns) follow from the trial layouts with the trees, while the synthesis and placement rows still carry the losses of release 1.1 (specification, Stage margins).
      - ``flow/lib/reset_chains.tcl`` in every stage report, sign-off slack (recovery and removal), ``make check-margins``
    * - P4
      - Each stage raised every endpoint's setup uncertainty by the margin that the worst long crossing set (5.4 ns for placement data), and placement added about 11,000 cells to a netlist of 45,606.
      - moderate
-     - The margin classes are split by where the loss comes from: local data, crossing (startpoint on the other side of the macro field), view, port, SRAM read and write, clock gate and reset, each classed the same way at every stage from the units' sides. Only each class's registers get its margin on their clock pins, and the clock's own uncertainty takes the local margin (3.0 ns at placement). The margins were committed before the release layout was built and derived from the release 1.1 layout.
+     - The margin classes are split by where the loss comes from: local data, crossing (startpoint on the other side of the macro field), view, port, SRAM read and write, clock gate and reset, each classed the same way at every stage from the units' sides. Only each class's registers get its margin on their clock pins, and the clock's own uncertainty takes the local margin (3.0 ns at placement). The margins were derived from the release 1.1 layout and three trial layouts of release 1.2 and committed before the release layout was built, which passes the margin check with them (worst clock tree loss 0.87 ns on a crossing endpoint against 1.7 ns).
      - ``make check-margins`` on the release layout, ``make test-margins``
    * - P5
      - The 128 input registers of the Ethernet receive stream stood a median 1,047 um from their pins (``in_data[0]`` 2.17 mm), so their port paths carried repeaters and some a hold delay.

@@ -6,25 +6,20 @@ edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um, with 
 (sign-off figures of the release run). This note gives what chip integration needs beyond the interface
 specification: the views, the clocks and resets, the port timing, scan, and the supply.
 
-The notes describe release 1.1, which supersedes release 1.0. The figures describe its final layout (``final.def``
-with SHA-256 ``18b56e47cc95...``), built from the layout inputs of commit 6d240c9. Figures marked as sign-off
-figures come from the release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 6d240c9,
-which built the layout from an empty build folder. Its verdict was
-``SIGNOFF PASS peacock: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The worst clock pin slew at
-the typical corner was 144.5 ps, against the 150 ps limit. The own checks that ``make signoff`` runs afterwards
-passed, except the correlation of the net delay estimates (18.4 % and 20.4 % of the judged nets within their
-bounds, where 95 % are required). The views were written by ``make views`` in the same run, and the figures of the
-views come from its ``make check-views``. A second build from the same layout inputs gave a byte-identical
-``final.def`` and the same views, apart from the dates in the GDS and SPEF headers, and its own
-``make check-views`` gave the same figures.
+The notes describe release 1.2, which supersedes releases 1.0 and 1.1. The figures describe its final layout
+(``final.def`` with SHA-256 ``b608a546f9eb...``), built from the layout inputs of commit 586c74c. Figures marked as
+sign-off figures come from the release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+586c74c, which built the layout from an empty build folder. Its verdict was ``SIGNOFF PASS peacock: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The worst clock pin
+slew at the typical corner was 117.2 ps, against the 150 ps limit. The own checks that ``make signoff`` runs
+afterwards passed, except the correlation of the net delay estimates (19.3 % and 15.6 % of the judged nets within
+their bounds, where 95 % are required). The views were written by ``make views`` in the same run, and the figures of
+the views come from its ``make check-views``. The working tree's build from the same layout inputs, on which the sign-off
+figures were recorded, gave a byte-identical ``final.def`` and the same views, apart from the dates in the SPEF
+headers and in 560 library and structure records of the GDS.
 
-A first release run, of commit 4becb31, failed sign-off's clock check. Three clock pins of egress read address
-registers exceeded 150 ps of slew at the typical corner (276.6 ps at worst, on the clock pin of
-``u_mapper.u_buffer.g_macro[0].read_address[1]``), because the flow had checked clock slew only against the slow
-corner's limits. The ECO stage now checks every register clock pin at the typical corner and gives each clock
-buffer that drives a slow pin the next larger size (design review, case L8). On this layout two rounds resized
-``clkbuf_leaf_541_clk_eth`` to ``clkbuf_16`` and ``clkbuf_leaf_294_clk_eth`` to ``clkbuf_8`` and rerouted the
-clock nets around them. The larger buffers shorten the late insertion delay of ``clk_eth`` by 87 to 260 ps.
+Release 1.2 changes the block's clock gating, clock trees, reset trees and port register placement, so the clock
+insertion delays, the reference registers of the port budgets and the timing models differ from those of release
+1.1. The ports, pins, budgets, scan chains and supply grid are unchanged.
 
 Views
 -----
@@ -56,21 +51,21 @@ file                      content                                            cor
 ========================= ================================================== ========== ========
 
 The SPEF files are extracted with OpenRCX and the kit's calibre rules, as sign-off extracts them. The slow SPEF
-carries 913.30 pF of wire capacitance on 69,548 nets, the same total as sign-off's slow extraction (913.30 pF).
+carries 821.84 pF of wire capacitance on 58,938 nets, the same total as sign-off's slow extraction (821.84 pF).
 
 The constraint files are the block's constraints as applied to the routed block, with every value resolved. They
 need neither the sign-off installation nor any script of the project. Each port budget refers to the clock arrival
 at one register of its domain (``-reference_pin``), chosen as the register nearest the mean clock arrival at all
 three corners. The driving cells name no library, so that a session at any corner takes its own. Read alone on
-``peacock.v`` and the slow SPEF, the files give the worst slack below, within 2 ps of sign-off.
+``peacock.v`` and the slow SPEF, the files give the worst slack below, equal to sign-off's to 1 ps.
 
 ======== ============ ============ ============ ======================================
 mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
 ======== ============ ============ ============ ======================================
-func     +3.722 ns    +2.663 ns    +9.063 ns    setup +2.663 ns, hold +0.292 ns
-         hold +0.301  hold +0.292  hold +0.354
-shift    +17.267 ns   +17.566 ns   +18.509 ns   setup +17.265 ns, hold +0.292 ns
-         hold +0.301  hold +0.292  hold +0.420
+func     +2.256 ns    +2.573 ns    +11.222 ns   setup +2.256 ns, hold +0.179 ns
+         hold +0.179  hold +0.183  hold +0.287
+shift    +16.648 ns   +17.641 ns   +19.018 ns   setup +16.648 ns, hold +0.179 ns
+         hold +0.179  hold +0.183  hold +0.287
 ======== ============ ============ ============ ======================================
 
 Timing models
@@ -85,9 +80,9 @@ models of the release run.
 ============ ================= ================= ================= ================================
 corner       ``clk_core``      ``clk_eth``       ``clk_reg``       minimum period (core, eth, reg)
 ============ ================= ================= ================= ================================
-slow         4.670 to 5.364 ns 4.267 to 4.955 ns 1.264 to 1.313 ns 9.30, 9.01, 10.23 ns
-typical      2.566 to 2.969 ns 2.370 to 2.794 ns 0.721 to 0.749 ns 5.25, 4.74, 5.76 ns
-fast         1.683 to 1.956 ns 1.568 to 1.862 ns 0.485 to 0.500 ns 3.69, 3.42, 3.87 ns
+slow         3.759 to 4.509 ns 4.090 to 4.679 ns 2.018 to 2.131 ns 10.76, 10.04, 13.38 ns
+typical      2.049 to 2.483 ns 2.277 to 2.623 ns 1.118 to 1.207 ns 5.69, 5.25, 7.21 ns
+fast         1.345 to 1.616 ns 1.494 to 1.720 ns 0.741 to 0.802 ns 3.98, 3.35, 4.70 ns
 ============ ================= ================= ================= ================================
 
 The insertion delays are the model's early and late clock tree paths for the rising clock edge at zero input
@@ -106,15 +101,15 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 ============ ====== =============== ============== ======================================================
 clock        edge   period, func    period, shift  mean arrival at the registers (slow, typical, fast)
 ============ ====== =============== ============== ======================================================
-``clk_core`` west   13.02 ns        40 ns          5.292, 2.924, 1.927 ns
-``clk_eth``  east   12.8 ns         40 ns          4.764, 2.659, 1.764 ns
-``clk_reg``  north  40 ns           40 ns          1.578, 0.897, 0.603 ns
+``clk_core`` west   13.02 ns        40 ns          4.899, 2.672, 1.731 ns
+``clk_eth``  east   12.8 ns         40 ns          4.741, 2.633, 1.723 ns
+``clk_reg``  north  40 ns           40 ns          2.346, 1.301, 0.863 ns
 ============ ====== =============== ============== ======================================================
 
 The mean arrivals are sign-off figures of the release run. Each clock is expected from a ``clkbuf_8`` or an
 equivalent driver, and the block builds its own clock trees. The port registers of each domain are clocked within
-0.36 ns of the mean arrival at the slow corner (sign-off's port skew, 0.358 ns on ``clk_core``, 0.205 ns on
-``clk_eth`` and 0.026 ns on ``clk_reg``).
+0.25 ns of the mean arrival at the slow corner (sign-off's port skew, 0.248 ns on ``clk_core``, 0.171 ns on
+``clk_eth`` and 0.066 ns on ``clk_reg``).
 
 Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
 assertion, and is released through a two-stage synchronizer in its own domain. Each other domain sees the reset
@@ -152,9 +147,9 @@ The reference registers are the same in both modes.
 ============ ==========================================================
 clock        reference register
 ============ ==========================================================
-``clk_core`` ``u_mapper.g_slot[1].held[31]$_DFF_P_``
-``clk_eth``  ``u_mapper.u_stream.fifo_count[2]$_DFF_PP0_``
-``clk_reg``  ``u_reg_port.u_eth_response.dst_data[17]$_DFFE_PP0P_``
+``clk_core`` ``u_mapper.g_slot[2].held[60]$_DFF_P_``
+``clk_eth``  ``u_demapper.g_link[0].u_link.g_slot[0].g_used.meta_bank[53]$_DFF_P_``
+``clk_reg``  ``u_reg_port.write_data[29]$_DFF_PP0_``
 ============ ==========================================================
 
 Inputs are timed against a ``buf_4`` driver and outputs against a 20 fF load. ``eth_tx_ready`` enables the output
@@ -179,7 +174,7 @@ The block has eight scan chains, each within one clock domain. Chain n runs from
 ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
 open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
-flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.1 layout, and the scan
+flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.2 layout, and the scan
 shift test of the release run shifted 320 bits through every chain intact.
 
 ====== ============ ===========
@@ -216,14 +211,14 @@ Each met5 strap is a pin of the abstract along its whole length, so the chip gri
 ends lie on the west and east edges. Sign-off fed the grid with ideal supplies at the 92 strap ends of each net.
 
 The static IR drop limit of 2 % per rail is the block's own share of the chip's budget. The block used the part
-below (sign-off figures of the release run, the workload at the typical corner, 162.3 mW). The chip grid above the
+below (sign-off figures of the release run, the workload at the typical corner, 128.8 mW). The chip grid above the
 block may use the rest of the chip's budget, less the block's 2 %.
 
 ====== ==================== ======= ===================================================================
 rail   drop                 limit   worst point
 ====== ==================== ======= ===================================================================
-VGND   0.372 % (6.69 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 523.93) um
-VPWR   0.374 % (6.74 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[3].u_sram``, at (1284.55, 1347.57) um
+VGND   0.339 % (6.11 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 523.93) um
+VPWR   0.354 % (6.36 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[3].u_sram``, at (1284.55, 1347.57) um
 ====== ==================== ======= ===================================================================
 
 Estimates
@@ -232,15 +227,17 @@ Estimates
 The SRAM macros have typical-only views. Every corner times them with the typical view and a derate of 0.90 early
 and 1.10 late, so the following figures are estimates until the macros have views at the slow and fast corners:
 
-- the slack of every path into or out of a macro, among them sign-off's worst hold at the slow, typical and fast
-  corners (+0.292, +0.143 and +0.091 ns, each into an SRAM read address pin) and its worst setup in the shift mode
-  at the same corners (+17.265, +18.089 and +18.438 ns, from an SRAM read data pin);
-- the power (162.3 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
+- the slack of every path into or out of a macro, among them sign-off's worst hold into a macro at the slow,
+  typical and fast corners (+0.179, +0.045 and +0.039 ns, into an egress address pin and a jitter data pin), its
+  worst setup at the fast corner (+4.829 ns) and its worst setup in the shift mode at every corner (+16.648,
+  +17.815 and +18.319 ns), each from an SRAM read data pin;
+- the power (128.8 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
 
-The worst setup and hold path of every port neither starts nor ends at a macro (``peacock.v`` on the slow SPEF with
-``peacock_func.sdc``, 1,319 paths of the release run's views, a setup and a hold path for each of the 661 timed
-ports except the resets, which have no hold path), so the port arcs of the timing models do not rest on the macros'
-views. Sign-off's worst functional setup at every corner starts at ``eth_rx_data[99]`` and ends at a register.
+The worst setup and hold path of every port passes no macro (``peacock.v`` on the slow SPEF with
+``peacock_func.sdc`` in a timing session of its own, 1,316 paths of the release 1.2 views, the worst setup and hold
+path of each timed port but the clocks, resets and scan controls), so the port arcs of the timing models do not
+rest on the macros' views. Sign-off's worst functional setup at the slow corner runs between two registers of a
+release link, and at the typical corner from ``eth_tx_ready`` to the egress output registers.
 
 Checks of the views
 -------------------
@@ -265,12 +262,12 @@ for each corner                    ports and functional constraints, against the
                                    rise and fall
 ================================== =========================================================== =========
 
-The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 11.2 ps at the slow corner,
-8.1 ps at the typical and 3.2 ps at the fast one, because the model interpolates each arc's load table linearly and
-the 20 fF load falls between two of its points (11.7 and 96.0 fF on the worst arc at the slow corner). The tolerance
+The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 14.3 ps at the slow corner,
+7.5 ps at the typical and 4.7 ps at the fast one, each on a ``scan_out`` arc, because the model interpolates each
+arc's load table linearly and the 20 fF load falls between two of its points. The tolerance
 is 20 ps, under half of the 50 ps hold uncertainty of every clock. The check fails on a LEF with one pin moved, on a
 Liberty with one arc changed by 0.1 ns, and on models written without the wires (2,612 differences of up to 5.0 ns
 at the slow corner, seen on an earlier layout). Small cases of each kind are run by ``tests/test_views.py``.
 
-In the release run, ``make views`` took 4 minutes 21 s after the GDS merge, of which extraction took 48 to 54 s a
-corner, and ``make check-views`` about 8 s (from the times of the files they wrote).
+In the release run, ``make views`` took 5 minutes 43 s after the GDS merge, of which extraction took 69 to 72 s a
+corner, and ``make check-views`` about 12 s (from the times of the files they wrote).

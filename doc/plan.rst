@@ -409,8 +409,10 @@ edc02dc). Most of the area comes from the registers that lost their reset. The p
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
-This specification is that of release 1.1, commit 6d240c9, which passed the sign-off command under the release bars
-and misses only the correlation of its wire estimates. Release 1.0,
+This specification is that of release 1.2, commit 586c74c, which passed the sign-off command under the release bars,
+met its goals of power and area, and misses only the correlation of its wire estimates. Release 1.1, commit 6d240c9,
+had 38 clock gates, resets buffered by the repairs, port registers placed by timing and one data margin for every
+endpoint, and also passed the release bars. Release 1.0,
 commit 3e6d3e5, had one queue entry per slot and four of the eight slots of each link in use, and was not signed off.
 
 Across the core, the west column (150 um), two jitter macros (1,366 um), two egress macros (960 um), the channel between the jitter macros (100 um) and the channel between the egress macros (60 um) take 2,636 um. The east column takes 150 um, and the gap between the jitter and egress halves takes the remaining 166 um. Vertically, two rows of jitter macros take 833 um and leave 957 um for the three bands. The cells fill only 14 % of the area outside the macros, so the bands and columns leave ample room for routing.
@@ -528,6 +530,8 @@ SRAM write 5.668       2.226       0.843        0.509      0.267
 clock gate 6.607       4.843       0.728        0.316      0.269
 reset      0.505       1.251       0.984        0.153      0.261
 ========== =========== =========== ============ ========== ==========
+
+The reset rows at synthesis and placement (5.6 and 3.5 ns) are still set by the buffer chains of the release 1.1 layout, since every layout at hand counts. The trial layouts, which have the reset trees, would give 1.0 and 1.7 ns. The reset margin is only checked and never applied in optimization, but the rows stay as they were committed before the release layout was built, and the next derivation can lower them.
 
 The synthesis losses grew because the port registers now stand at the pins and the parser and the write registers far from them, and the clock gate enables of the slot metadata lose more behind the new gates. The data hold losses after the tree come from scan shift paths that the ECO stage mends on extracted wires. The release layout is built with the margins above, after they were committed, and is none of the layouts they were derived from.
 

@@ -238,7 +238,7 @@ Results
 -------
 
 All twelve runs pass on the RTL of release 1.2 and the locked bench in its release run (``make signoff
-SIGNOFF_ARGS=--release`` in a fresh clone of commit @@RELEASE@@, ``runs/release_12.rst``), and take 43.8 s of
+SIGNOFF_ARGS=--release`` in a fresh clone of commit 586c74c, ``runs/release_12.rst``), and take 44.5 s of
 simulation together in the sign-off build. The depth run absorbs 7,974.2 ns at depth 4 on its worst link in that build, against the 7,830.8 ns
 that it requires. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054,
 3,074 and 5,398 against a limit of 8,208 (commit 3ab1547). Every run also passes on the synthesized and the final

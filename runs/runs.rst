@@ -38,6 +38,10 @@ release_11_first    sign-off   +2.663 all       0.000 / 0.000    +0.074     162 
 release_11          sign-off   +2.663 all       0.000 / 0.000    +0.091     162 tracks    0 / 0 0.803 mm2
 margin_classes      placement  +3.485 / +3.264  0.000 / 0.000    +0.346     -             n/a   -
 reset_tree          clock tree +3.355 / +2.974  0.000 / 0.000    +0.100     not routed    - / - -
+long_nets_off       ECO        +1.821 all       0.000 / 0.000    +0.032     3,023 tracks  0 / - 0.711 mm2
+long_nets_on        ECO        +1.947 all       0.000 / 0.000    +0.013     3,135 tracks  0 / - 0.714 mm2
+release_12_first    sign-off   +1.936 all       0.000 / 0.000    +0.013     2,831 tracks  0 / 0 0.712 mm2
+release_12          sign-off   +2.256 all       0.000 / 0.000    +0.011     2,831 tracks  0 / 0 0.715 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -74,3 +78,11 @@ class, where placement's setup repair aims at 3.0 ns on local endpoints and larg
 the crossing, view, SRAM write and clock gate classes (``margin_classes.rst``). Its cell area is counted apart in
 that record, and its routing figure was not kept. reset_tree is the RTL of release 1.1 placed with the reset trees
 and taken through the clock tree stage, whose slack and fast-corner hold it shows (``reset_tree.rst``).
+
+long_nets_off and long_nets_on are one placement and clock tree of the release 1.2 netlist (commit d9c3279) routed
+without and with the rule that holds nets over 250 um to met2 to met4, timed by the ECO stage's first round on the
+flow's extraction (``long_nets.rst``). release_12_first is the first layout of the release 1.2 flow with the
+committed margins, whose whole sign-off passed while 85 endpoints lost more than their clock tree margins (design
+review, case P14), and release_12 the release run of the layout whose repair on global routes recovers no slack
+(``release_12.rst``). Their routing figure is the first global route's overflow over the adjusted capacity, counted
+after the global router had added met3 and met4 capacity off the tracks (``release_12.rst``).
