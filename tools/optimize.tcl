@@ -33,3 +33,17 @@ proc keep_nets_on_layers {nets layers} {
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# global route on the tracks alone
+# without -keep_to_tracks the router adds closer tracks on met3 and met4 once its rounds leave overflow, so the first
+# route would hide a floorplan that the tracks cannot carry. congestion is accepted here and judged from the report.
+proc route_on_tracks {args} {
+  global_route -keep_to_tracks -allow_congestion {*}$args
+}
+
+# clock tree limits
+# -max_sink_slew holds the register pins to the slew limit, and the builder aims at 9/10 of it with extraction rules
+# read. -max_skew includes its reserve for routing, which CTS-0911 reports.
+proc clock_tree_limits {slew skew} {
+  list -max_slew $slew -max_sink_slew $slew -max_skew $skew
+}
