@@ -30,7 +30,7 @@ LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:
 STAMP := python3 $(FLOW_LIB)/stamp.py
 SETUP_FILES := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(TECH_OUT) $(ESTIMATE_HOOK) $(OPTIMIZE_HOOK)
 
-.PHONY: all tech synth floorplan place cts global-route route eco final gds views signoff timing-shift early check-floorplan equiv power-sources lint bench model picture FORCE
+.PHONY: all tech synth floorplan place cts global-route route eco final gds views signoff timing-shift early band-plan check-floorplan equiv power-sources lint bench model picture FORCE
 all: place
 
 # technology set-up
@@ -65,7 +65,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.def $(SETUP_FILES) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan_swap.tcl \
-	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/port_registers.tcl $(FLOW_LIB)/reset_tree.tcl $(FLOW_LIB)/cell_tally.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl \
+	  $(FLOW_LIB)/scan_stitch.tcl $(FLOW_LIB)/spare_cells.tcl $(FLOW_LIB)/macro_registers.tcl $(FLOW_LIB)/port_registers.tcl $(FLOW_LIB)/reset_tree.tcl $(FLOW_LIB)/cell_tally.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/floorplan.odb $(PNR) $(FLOW_LIB)/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
@@ -85,11 +85,14 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # global routing, antennas and repair
 global-route: $(BUILD)/global_route.odb
 $(STAMPS)/global_route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/long_nets.tcl $(FLOW_LIB)/cell_tally.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl \
+	@$(STAMP) $@ $(BUILD)/cts.def $(SETUP_FILES) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/route_check.py $(FLOW_LIB)/long_nets.tcl $(FLOW_LIB)/cell_tally.tcl $(FLOW_LIB)/margins.tcl $(BLOCK_DIR)/stage_margins.tsv $(BLOCK_DIR)/unit_sides.tsv $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl \
 	  FLOW_MODE=$(FLOW_MODE)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) $(FLOW_LIB)/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/global_route.log || (rm -f $@; exit 1)
+	@python3 $(FLOW_LIB)/route_check.py --log $(LOGS)/global_route.log --report $(BUILD)/reports/global_route_first.rpt \
+	  --out $(BUILD)/reports/global_route_first.txt || grep -q "^first_route " signoff/pending \
+	  || (echo "global route: detailed routing waits for a first route without overflow"; rm -f $@; exit 1)
 	@cat $(BUILD)/reports/global_route_$(FLOW_MODE)_slack.txt
 
 # detailed routing
@@ -182,7 +185,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(SDC) $(F
 signoff: gds views
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) -k check-scan check-xprop check-correlation check-outline check-views check-margins CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
+	$(MAKE) -k check-route check-scan check-xprop check-correlation check-outline check-views check-margins CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef || status=1; exit $$status
 
 # the placed design timed in scan shift
@@ -193,6 +196,11 @@ timing-shift: $(BUILD)/place.odb
 # checks on the placed design
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+
+# each unit's area and nets to the macros' ports, the edges and the other units, from the floorplan's netlist
+band-plan: $(BUILD)/floorplan.odb
+	python3 $(BLOCK_DIR)/band_plan.py --def $(BUILD)/floorplan.def \
+	  --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef)
 
 check-floorplan: $(BUILD)/place.odb
 	python3 $(BLOCK_DIR)/check_floorplan.py --def $(BUILD)/place.def --floorplan $(BUILD)/floorplan.def \
@@ -255,7 +263,12 @@ CHECK_NETLIST ?= $(BUILD)/final.v
 ROUTED_DB ?= $(BUILD)/final.odb
 ROUTED_SPEF ?= $(BUILD)/final.spef
 OUTLINE_DB ?= $(BUILD)/floorplan.odb
-.PHONY: check-scan check-xprop check-correlation check-outline check-views check-margins
+.PHONY: check-scan check-xprop check-correlation check-outline check-views check-margins check-route
+
+# the first global route of the layout, held to the tracks: no overflow and no gcell edge over its tracks
+check-route:
+	python3 $(FLOW_LIB)/route_check.py --log $(LOGS)/global_route.log --report $(BUILD)/reports/global_route_first.rpt \
+	  --out $(BUILD)/reports/global_route_first.txt
 
 check-scan:
 	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)
@@ -402,7 +415,7 @@ test-margins:
 # floorplan check
 .PHONY: ci
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/margins
+	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/test_spares.py tests/margins tests/route
 	$(MAKE) units
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place

@@ -77,6 +77,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # the clock tree stage 7,000 um2 larger.
 estimate_parasitics -placement
 global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+# spare cells, after the stitch so that no spare flip-flop joins a chain
+source [file join [file dirname [info script]] spare_cells.tcl]
 write_db $out_dir/global_place.odb
 write_def $out_dir/global_place.def
 

@@ -23,6 +23,10 @@ foreach line [split [exec cat $report_dir/${stage}_${mode}_unconstrained.txt] "\
     set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
     if {[llength $loads] == 0} continue
   }
+  # a register clock pin that a tie cell holds, as on the spare flip-flops (specification, section Spare cells), is
+  # idle rather than unclocked, and sign-off's audit leaves such pins out too
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} continue
   lappend unconstrained $line
 }
 if {[llength $unconstrained]} {

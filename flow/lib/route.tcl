@@ -17,7 +17,8 @@ if {$step eq "global"} {
   source [file join [file dirname [info script]] cell_tally.tcl]
   tally_cells "global route start"
 
-  global_route -congestion_report_file $out_dir/reports/global_route_congestion.rpt -verbose
+  # the first route is held to the tracks at the adjustments above, and its congestion is judged before any repair
+  route_on_tracks -congestion_report_file $out_dir/reports/global_route_first.rpt -verbose
 
   # antennas, including the macro inputs of the run-time views
   repair_antennas $tech(diode_cell) -ratio_margin 30

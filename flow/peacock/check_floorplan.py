@@ -19,10 +19,31 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 POWER_LAYERS = {"met1", "met4", "met5"}
 CHAINS = 8
 PORT_REGISTER_UM = 50.0
+SOUTH_BAND_UM = 100.0
+NORTH_BAND_UM = 120.0
+BAND_TOLERANCE_UM = 7.0
+BAND_FILL = 0.35
 PORT_REGISTER_SKIP = r"(clk|rst|scan)_.*"
 REGISTER = r"sky130_fd_sc_hd__s?e?df\w+"
 JITTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 EGRESS = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# spare cells for a change by metal only (specification, section Spare cells): each group holds this mix and a tie
+# cell, and every placed logic cell lies within the rule of a group
+SPARE_MIX = {
+    "flop": ("sky130_fd_sc_hd__dfrtp_1", 2),
+    "mux": ("sky130_fd_sc_hd__mux2_1", 1),
+    "xor": ("sky130_fd_sc_hd__xor2_1", 1),
+    "aoi": ("sky130_fd_sc_hd__a21oi_1", 1),
+    "oai": ("sky130_fd_sc_hd__o21ai_1", 1),
+    "nand": ("sky130_fd_sc_hd__nand2_1", 1),
+    "nor": ("sky130_fd_sc_hd__nor2_1", 1),
+    "inv": ("sky130_fd_sc_hd__inv_2", 1),
+    "tie": ("sky130_fd_sc_hd__conb_1", 1),
+}
+SPARE_GROUPS = 58
+SPARE_RULE_UM = 360.0
+SPARE_NAME = r"spare_(\d+)_([a-z]+)(?:_(\d+))?"
+NOT_LOGIC = r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)_\d+|sky130_sram_\w+"
 SIDES = {
     "west": [r"phy_.*", r"clk_core", r"rst_core_n"],
     "east": [r"eth_.*", r"clk_eth", r"rst_eth_n"],
@@ -176,6 +197,31 @@ def check_macros(check, design, sizes, core):
     return macros
 
 
+def check_bands(check, design, sizes, macros, core):
+    row_a = [macros[(kind, index)][2] for kind in ("jitter", "egress") for index in (0, 1)]
+    row_b = [macros[(kind, index)][2] for kind in ("jitter", "egress") for index in (2, 3)]
+    south_top, middle_bottom = min(box[1] for box in row_a), max(box[3] for box in row_a)
+    middle_top, north_bottom = min(box[1] for box in row_b), max(box[3] for box in row_b)
+    bands = {"south": (core[1], south_top), "middle": (middle_bottom, middle_top), "north": (north_bottom, core[3])}
+    for name, planned in (("south", SOUTH_BAND_UM), ("north", NORTH_BAND_UM)):
+        height = bands[name][1] - bands[name][0]
+        check.expect(abs(height - planned) <= BAND_TOLERANCE_UM,
+                     f"bands: the {name} band is {height:.1f} um tall, not {planned:.0f} um")
+    area = dict.fromkeys(bands, 0.0)
+    for component in design.components.values():
+        if component["x"] is None or component["master"] not in sizes or component["master"] in (JITTER, EGRESS):
+            continue
+        width, height = sizes[component["master"]]
+        centre = component["y"] + height / 2
+        for name, (low, high) in bands.items():
+            if low <= centre < high:
+                area[name] += width * height
+    for name, (low, high) in bands.items():
+        fill = area[name] / ((core[2] - core[0]) * (high - low))
+        print(f"bands: {name} {high - low:.1f} um tall, {area[name]:.0f} um2 of cells, {100 * fill:.1f} % full")
+        check.expect(fill <= BAND_FILL, f"bands: the {name} band is {100 * fill:.1f} % full, over {100 * BAND_FILL:.0f} %")
+
+
 def check_keepouts(check, design, sizes, macros):
     hard = [rect for soft, rect in design.blockages if not soft]
     soft = [rect for soft, rect in design.blockages if soft]
@@ -314,6 +360,84 @@ def check_clock_gates(check, design):
                           f"first {off[:1]}")
 
 
+def check_spares(check, design, sizes, chains_text, groups_planned=SPARE_GROUPS, rule=SPARE_RULE_UM):
+    groups = defaultdict(lambda: defaultdict(list))
+    for name, component in design.components.items():
+        match = re.fullmatch(SPARE_NAME, name)
+        if match:
+            groups[int(match.group(1))][match.group(2)].append((name, component))
+    kinds = Counter()
+    wrong = []
+    for group, members in sorted(groups.items()):
+        for kind, cells in members.items():
+            kinds[kind] += len(cells)
+        for kind, (master, count) in SPARE_MIX.items():
+            cells = members.get(kind, [])
+            if len(cells) != count or any(component["master"] != master for _, component in cells):
+                wrong.append(f"spare_{group}_{kind}")
+        wrong += [f"spare_{group}_{kind}" for kind in members if kind not in SPARE_MIX]
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for m in groups.values() for cells in m.values()
+               for _, c in cells if c["master"] in sizes)
+    print(f"spares: {len(groups)} groups, " + ", ".join(f"{kinds[kind]} {kind}" for kind in SPARE_MIX)
+          + f", {area:.0f} um2")
+    check.expect(len(groups) == groups_planned, f"spares: {len(groups)} groups, the plan has {groups_planned}")
+    check.expect(not wrong, f"spares: {len(wrong)} kinds of a group off the mix, first {wrong[:3]}")
+
+    # every input on the group's tie net, every output open, and no spare in a chain
+    names = {name for members in groups.values() for cells in members.values() for name, _ in cells}
+    driven_by = {}
+    for net, data in design.nets.items():
+        for instance, pin in data["pins"]:
+            driven_by.setdefault(instance, []).append((pin, net))
+    loose = []
+    for group, members in groups.items():
+        tie = f"spare_{group}_tie"
+        tie_nets = {net for pin, net in driven_by.get(tie, []) if pin == "LO"}
+        for kind, cells in members.items():
+            if kind == "tie":
+                continue
+            for name, _ in cells:
+                for pin, net in driven_by.get(name, []):
+                    output = pin in ("Q", "Q_N", "X", "Y")
+                    if output or net not in tie_nets:
+                        loose.append(f"{name}/{pin}")
+    check.expect(not loose, f"spares: {len(loose)} pins neither tied nor open, first {loose[:3]}")
+    chained = [line.split()[-1] for line in chains_text.splitlines() if line.split() and line.split()[-1] in names]
+    check.expect(not chained, f"spares: {len(chained)} spare flip-flops in scan chains, first {chained[:1]}")
+
+    # distance from each placed logic cell to the nearest group, centre to centre along the axes
+    def centre(component):
+        edges = box(component, sizes)
+        return ((edges[0] + edges[2]) / 2, (edges[1] + edges[3]) / 2)
+    centres = []
+    for members in groups.values():
+        points = [centre(c) for cells in members.values() for _, c in cells if c["x"] is not None and c["master"] in sizes]
+        if points:
+            centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    if not centres:
+        check.expect(False, "spares: the layout has no spare group, so no logic cell lies within the rule of one")
+        return
+    far = []
+    largest = (0.0, "")
+    count = 0
+    for name, component in design.components.items():
+        if (component["x"] is None or component["master"] not in sizes or name in names
+                or re.fullmatch(NOT_LOGIC, component["master"])):
+            continue
+        count += 1
+        x, y = centre(component)
+        distance = min(abs(x - gx) + abs(y - gy) for gx, gy in centres)
+        if distance > largest[0]:
+            largest = (distance, name)
+        if distance > rule:
+            far.append((distance, name))
+    print(f"spares: {count} placed logic cells, the farthest {largest[0]:.0f} um from a group ({largest[1]}), "
+          f"rule {rule:.0f} um")
+    far.sort(reverse=True)
+    check.expect(not far, f"spares: {len(far)} placed logic cells lie more than {rule:.0f} um from a spare group, "
+                          f"the farthest {far[0][1] if far else ''} at {far[0][0] if far else 0:.0f} um")
+
+
 # a port register takes an input port through nothing but port buffers, or drives an output port the same way
 def check_port_registers(check, design):
     pin_of = sources(design)
@@ -379,11 +503,13 @@ def main():
     macros = check_macros(check, design, sizes, core)
     if len(macros) == 8:
         check_keepouts(check, design, sizes, macros)
+        check_bands(check, design, sizes, macros, core)
     check_pins(check, design)
     check_layers(check, design, Path(args.tech).read_text())
     check_chains(check, design, Path(args.chains).read_text(), Path(args.sdc).read_text())
     check_clock_gates(check, design)
     check_port_registers(check, design)
+    check_spares(check, design, sizes, Path(args.chains).read_text())
 
     for failure in check.failures:
         print(f"FAIL {failure}")

@@ -29,8 +29,8 @@ foreach macro [$block getInsts] {
 
 # clock trees
 set_placement_padding -masters $tech(tie_cell) -left 1 -right 1
-clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $clock_tree_buffers -max_skew $clock_skew_limit \
-  -max_slew $clock_slew_aim -sink_clustering_size $clock_leaf_pins -sink_clustering_max_diameter $clock_leaf_span
+clock_tree_synthesis -root_buf $tech(clock_root) -buf_list $clock_tree_buffers -sink_clustering_size $clock_leaf_pins \
+  -sink_clustering_max_diameter $clock_leaf_span {*}[clock_tree_limits $clock_slew_limit $clock_skew_limit]
 
 # macro clock buffers
 # each macro clock pin gets a buffer of its own on its register's leaf, since its load on the shared leaf gave that

@@ -86,7 +86,7 @@ foreach limit {slew capacitance fanout} {
 # clock pin slew at the typical corner, registers and clock gates
 # the tree builder can hang a macro's clock buffer and a register some hundred micrometres apart on one leaf, whose
 # slew then misses sign-off's 150 ps at the typical corner while every limit of the slow corner holds.
-set clock_slew_limit 0.150
+set typical_clock_slew_limit 0.150
 set slow_clock_drivers {}
 set gate_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] -filter "name == CLK"]
 foreach pin [concat [all_registers -clock_pins] $gate_clock_pins] {
@@ -96,7 +96,7 @@ foreach pin [concat [all_registers -clock_pins] $gate_clock_pins] {
   if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $line -> rise fall]} {
     error "eco: no slew read for [get_full_name $pin]: $line"
   }
-  if {max($rise, $fall) <= $clock_slew_limit} continue
+  if {max($rise, $fall) <= $typical_clock_slew_limit} continue
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   puts $rounds [format "round %d typical clock_slew pin %s %.4f driver %s" $round [get_full_name $pin] \
     [expr {max($rise, $fall)}] [get_full_name $driver]]

@@ -35,15 +35,19 @@ set egress [[ord::get_db] findMaster $egress_master]
 set jitter_width [expr {double([$jitter getWidth]) / $dbu}]
 set jitter_height [expr {double([$jitter getHeight]) / $dbu}]
 set egress_width [expr {double([$egress getWidth]) / $dbu}]
-set column 150.0
-set channel 60.0
-# the channel between the jitter macros also carries the releases' nets between the middle band and the north band,
-# and at 60 um it was the most congested place of the die. it takes 40 um of the gap between the jitter and egress
-# halves.
-set jitter_channel 100.0
-set least_band 150.0
-set least_width [expr {2 * $column + 2 * $jitter_width + 2 * $egress_width + 2 * $channel + $jitter_channel}]
-set least_height [expr {2 * $jitter_height + 3 * $least_band}]
+# columns, channels and bands
+# a channel holds the read address registers of the macro to its west and the write address registers of the one to
+# its east, and carries the wiring between the middle band and the outer bands. at 60 um the channels' mouths were
+# the most congested places of the die. the channel between the jitter macros also takes the time from the north
+# edge. the outer bands hold the write port registers of their row and the north ports' registers.
+set column 130.0
+set channel 100.0
+set jitter_channel 120.0
+set south_band 100.0
+set north_band 120.0
+set least_middle_band 400.0
+set least_width [expr {2 * $column + 2 * $jitter_width + 2 * $egress_width + $channel + $jitter_channel}]
+set least_height [expr {2 * $jitter_height + $south_band + $north_band + $least_middle_band}]
 set core_width [expr {max($core_width, $least_width, $least_height * $aspect)}]
 set core_height [expr {$core_width / $aspect}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -94,11 +98,8 @@ set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
-set free_height [expr {$core_height - 2 * $jitter_height}]
-set south_band [expr {0.3 * $free_height}]
-set middle_band [expr {0.4 * $free_height}]
 set row_a_top [expr {$core_bottom + $south_band + $jitter_height}]
-set row_b_bottom [expr {$row_a_top + $middle_band}]
+set row_b_bottom [expr {$core_top - $north_band - $jitter_height}]
 
 set x(jitter,0) [flush_low [expr {$core_left + $column}] $core_left]
 set x(jitter,1) [expr {$x(jitter,0) + $jitter_width + $jitter_channel}]
@@ -199,8 +200,16 @@ set names [concat eth_tx_valid eth_tx_sop eth_tx_eop eth_tx_ready clk_eth rst_et
 place_edge_pins east $names $third [expr {2 * $third}]
 place_edge_pins east [bus eth_rx_data 63 0] 0 $third
 
-set names [concat [bus ptp_time 63 0] clk_reg rst_reg_n reg_req reg_write [bus reg_addr 11 0] [bus reg_wdata 31 0] [bus reg_rdata 31 0] reg_ack]
-place_edge_pins north $names [expr {0.2 * $die_width}] [expr {0.8 * $die_width}]
+# the north ports stand around the channels that take their wiring down to the middle band: the time around the
+# channel between the jitter macros, toward the releases, and the register port around the gap between the two
+# halves. each stretch reaches past its channel, so that the port registers stand in two rows at most.
+set time_reach 100.0
+set register_reach 80.0
+place_edge_pins north [bus ptp_time 63 0] [expr {[lindex $box(jitter,2) 2] - $time_reach}] \
+  [expr {[lindex $box(jitter,3) 0] + $time_reach}]
+set names [concat clk_reg rst_reg_n reg_req reg_write [bus reg_addr 11 0] [bus reg_wdata 31 0] [bus reg_rdata 31 0] reg_ack]
+place_edge_pins north $names [expr {[lindex $box(jitter,3) 2] - $register_reach}] \
+  [expr {[lindex $box(egress,2) 0] + $register_reach}]
 
 set names {scan_en scan_mode}
 for {set chain 0} {$chain < 8} {incr chain} {

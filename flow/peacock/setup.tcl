@@ -3,7 +3,7 @@ set block_clocks {clk_core clk_eth clk_reg}
 set block_resets {rst_core_n rst_eth_n rst_reg_n}
 
 # placement
-set place_density 0.6
+set place_density 0.45
 
 # hold repair
 # before routing every end under the margin is mended to it, and on extracted wires only the failing ends are mended,
@@ -23,15 +23,40 @@ set port_register_inset 4.0
 set port_register_skip {clk_* rst_* scan_*}
 
 # clock trees
-# leaves of up to 32 clock pins within 200 um. the slew aim at the slow corner, 180 ps, comes to about 120 ps at the
-# typical corner, which leaves 30 ps of sign-off's 150 ps for routed leaves that come out longer than their estimate.
+# leaves of up to 32 clock pins within 200 um. sign-off's 150 ps at the typical corner comes to 232 ps at the slow
+# corner (1.55 times), which the builder takes as its limit at the register pins and keeps its own reserve for routing
+# under, so it aims at about 206 ps. on the release 1.2 layout the routed leaves came out at 0.98 of their estimated
+# slew at the median and 1.15 at the 99th percentile, so the 52 ps that an aim of 180 ps kept back was twice what
+# routing took. clock gate pins are held to the same aim.
 set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_leaf_pins 32
 set clock_leaf_span 200
-set clock_slew_aim 0.18
-set clock_skew_limit 0.30
+set clock_slew_limit 0.232
+set clock_slew_aim 0.206
+
+# the skew limit takes in the builder's reserve for cells, legalizing and routing, 360 to 415 ps on the release 1.2
+# placement. at 0.30 ns that reserve took the whole limit and the tree was balanced with no skew of its own to spend.
+set clock_skew_limit 0.50
 
 # long nets
 # nets whose pins span more than this keep off met1. at 250 um a met1 wire's own delay, 0.5 r c l^2 with the slow
 # corner's 1.66 ohm and 0.17 fF per um, passes 9 ps, against 1.3 ps on met3.
 set long_net_length 250
+
+# spare cells
+# a group holds a quarter of the largest change that a release by metal only must take, 20 gates and 8 registers
+# (specification, section Spare cells): two flip-flops with asynchronous reset and one gate of each kind, 95.1 um2
+# with its tie cell. groups stand at most the band pitch apart along a band, in rows close enough to keep every
+# placed logic cell within the reach of a group, with one at each column piece and channel mouth: 58 groups, 5,515 um2.
+set spare_group_cells {
+  flop sky130_fd_sc_hd__dfrtp_1 2
+  mux sky130_fd_sc_hd__mux2_1 1
+  xor sky130_fd_sc_hd__xor2_1 1
+  aoi sky130_fd_sc_hd__a21oi_1 1
+  oai sky130_fd_sc_hd__o21ai_1 1
+  nand sky130_fd_sc_hd__nand2_1 1
+  nor sky130_fd_sc_hd__nor2_1 1
+  inv sky130_fd_sc_hd__inv_2 1
+}
+set spare_band_pitch 300
+set spare_reach 360
