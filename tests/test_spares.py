@@ -29,7 +29,7 @@ def test_groups_of_the_mix_within_the_rule_pass(capsys):
     checker = run(case())
     assert checker.failures == []
     output = capsys.readouterr().out
-    assert "spares: 2 groups, 4 flop, 2 mux, 2 xor, 2 aoi, 2 oai, 2 nand, 2 nor, 2 inv, 2 tie, 190 um2" in output
+    assert "spares: 2 groups, 4 flop, 2 mux, 2 xor, 2 aoi, 2 oai, 2 nand, 2 nor, 4 inv, 2 tie, 223 um2" in output
     assert "spares: 3 placed logic cells" in output
 
 

@@ -85,17 +85,25 @@ proc spare_box_clear {block box} {
 # group points, in database units
 set spare_points {}
 set spare_least_side [expr {round(40 * $dbu)}]
-set pitch [expr {round($spare_band_pitch * $dbu)}]
-# rows of groups stand close enough that half a row's spacing and half the pitch stay within the reach
-set row_pitch [expr {round((2 * $spare_reach - $spare_band_pitch) * $dbu)}]
+# each rectangle takes the rows and columns of groups that keep every point within the grid reach of one with the
+# fewest groups: half the row spacing and half the column spacing together stay within the reach
+set reach [expr {$spare_grid_reach * $dbu}]
 foreach rectangle [spare_logic_rectangles $block] {
   lassign $rectangle x1 y1 x2 y2
   set width [expr {$x2 - $x1}]
   set height [expr {$y2 - $y1}]
   # slivers beside the macros' halos are left to the groups of the band or column beside them
   if {$width < $spare_least_side || $height < $spare_least_side} continue
-  set count [expr {$width > $pitch ? int(ceil(double($width) / $pitch)) : 1}]
-  set rows [expr {$height > $row_pitch ? int(ceil(double($height) / $row_pitch)) : 1}]
+  set best {}
+  for {set rows 1} {$rows <= 8} {incr rows} {
+    set across [expr {$reach - $height / (2.0 * $rows)}]
+    if {$across <= 0} continue
+    set count [expr {max(1, int(ceil($width / (2.0 * $across))))}]
+    if {$best eq "" || $rows * $count < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $rows $count]
+    }
+  }
+  lassign $best rows count
   for {set row 0} {$row < $rows} {incr row} {
     for {set i 0} {$i < $count} {incr i} {
       lappend spare_points [list [expr {$x1 + round(($i + 0.5) * $width / $count)}] \

@@ -30,14 +30,14 @@ EGRESS = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # spare cells for a change by metal only (specification, section Spare cells): each group holds this mix and a tie
 # cell, and every placed logic cell lies within the rule of a group
 SPARE_MIX = {
-    "flop": ("sky130_fd_sc_hd__dfrtp_1", 2),
+    "flop": ("sky130_fd_sc_hd__sdfrtp_1", 2),
     "mux": ("sky130_fd_sc_hd__mux2_1", 1),
     "xor": ("sky130_fd_sc_hd__xor2_1", 1),
     "aoi": ("sky130_fd_sc_hd__a21oi_1", 1),
     "oai": ("sky130_fd_sc_hd__o21ai_1", 1),
     "nand": ("sky130_fd_sc_hd__nand2_1", 1),
     "nor": ("sky130_fd_sc_hd__nor2_1", 1),
-    "inv": ("sky130_fd_sc_hd__inv_2", 1),
+    "inv": ("sky130_fd_sc_hd__inv_2", 2),
     "tie": ("sky130_fd_sc_hd__conb_1", 1),
 }
 SPARE_GROUPS = 58
@@ -318,7 +318,7 @@ def check_chains(check, design, chains_text, sdc_text):
         members[int(chain)].append((clock, name.replace("\\", "")))
     check.expect(sorted(members) == list(range(CHAINS)), f"chains: found chains {sorted(members)}")
     scan_cells = {name for name, component in design.components.items()
-                  if re.match(r"sky130_fd_sc_hd__s(e)?df", component["master"])}
+                  if re.match(r"sky130_fd_sc_hd__s(e)?df", component["master"]) and not re.fullmatch(SPARE_NAME, name)}
     listed = Counter(name for chain in members.values() for _, name in chain)
     check.expect(set(listed) == scan_cells and max(listed.values(), default=1) == 1,
                  f"chains: {len(scan_cells - set(listed))} scan flip-flops are in no chain, "

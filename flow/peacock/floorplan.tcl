@@ -203,8 +203,8 @@ place_edge_pins east [bus eth_rx_data 63 0] 0 $third
 # the north ports stand around the channels that take their wiring down to the middle band: the time around the
 # channel between the jitter macros, toward the releases, and the register port around the gap between the two
 # halves. each stretch reaches past its channel, so that the port registers stand in two rows at most.
-set time_reach 100.0
-set register_reach 80.0
+set time_reach 40.0
+set register_reach 30.0
 place_edge_pins north [bus ptp_time 63 0] [expr {[lindex $box(jitter,2) 2] - $time_reach}] \
   [expr {[lindex $box(jitter,3) 0] + $time_reach}]
 set names [concat clk_reg rst_reg_n reg_req reg_write [bus reg_addr 11 0] [bus reg_wdata 31 0] [bus reg_rdata 31 0] reg_ack]

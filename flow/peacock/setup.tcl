@@ -45,18 +45,18 @@ set long_net_length 250
 
 # spare cells
 # a group holds a quarter of the largest change that a release by metal only must take, 20 gates and 8 registers
-# (specification, section Spare cells): two flip-flops with asynchronous reset and one gate of each kind, 95.1 um2
-# with its tie cell. groups stand at most the band pitch apart along a band, in rows close enough to keep every
-# placed logic cell within the reach of a group, with one at each column piece and channel mouth: 58 groups, 5,515 um2.
+# (specification, section Spare cells): two scan flip-flops with asynchronous reset, two inverters and one gate of
+# each other kind. the grid keeps every point of the logic area within the grid reach of a group, which leaves 20 um
+# of the rule's 360 um for the cells' own size and legalization.
 set spare_group_cells {
-  flop sky130_fd_sc_hd__dfrtp_1 2
+  flop sky130_fd_sc_hd__sdfrtp_1 2
   mux sky130_fd_sc_hd__mux2_1 1
   xor sky130_fd_sc_hd__xor2_1 1
   aoi sky130_fd_sc_hd__a21oi_1 1
   oai sky130_fd_sc_hd__o21ai_1 1
   nand sky130_fd_sc_hd__nand2_1 1
   nor sky130_fd_sc_hd__nor2_1 1
-  inv sky130_fd_sc_hd__inv_2 1
+  inv sky130_fd_sc_hd__inv_2 2
 }
-set spare_band_pitch 300
 set spare_reach 360
+set spare_grid_reach 340

@@ -1,8 +1,8 @@
 VERSION 5.7 ;
-MACRO sky130_fd_sc_hd__dfrtp_1
+MACRO sky130_fd_sc_hd__sdfrtp_1
   CLASS CORE ;
-  SIZE 9.20 BY 2.72 ;
-END sky130_fd_sc_hd__dfrtp_1
+  SIZE 11.50 BY 2.72 ;
+END sky130_fd_sc_hd__sdfrtp_1
 
 MACRO sky130_fd_sc_hd__mux2_1
   CLASS CORE ;
