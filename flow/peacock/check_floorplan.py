@@ -40,7 +40,7 @@ SPARE_MIX = {
     "inv": ("sky130_fd_sc_hd__inv_2", 2),
     "tie": ("sky130_fd_sc_hd__conb_1", 1),
 }
-SPARE_GROUPS = 58
+SPARE_GROUPS = 50
 SPARE_RULE_UM = 360.0
 SPARE_NAME = r"spare_(\d+)_([a-z]+)(?:_(\d+))?"
 NOT_LOGIC = r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)_\d+|sky130_sram_\w+"
