@@ -52,10 +52,11 @@ proc remove_stage_margin {} {
   set margin_pins {}
 }
 
-# the register behind a net, straight or through buffers and hold delays, or nothing
+# the register behind a net, straight or through buffers, hold delays and inverter pairs, or nothing
 # hold repair builds its delays from clock buffers too, and a register behind one of them was classed as data from
-# the clock tree on.
+# the clock tree on. setup repair at placement can put an inverter pair between a write register and its macro pin.
 proc register_behind {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -68,9 +69,11 @@ proc register_behind {net} {
     }
     set master [$driver getMaster]
     if {[$master isSequential]} {
-      return [string map {\\ {}} [$driver getName]]
+      return [expr {$inverted ? "" : [string map {\\ {}} [$driver getName]]}]
     }
-    if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
+    if {[regexp {__(clk)?inv_} [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
