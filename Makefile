@@ -188,6 +188,35 @@ signoff: gds views
 	$(MAKE) -k check-route check-scan check-xprop check-correlation check-outline check-views check-margins CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef || status=1; exit $$status
 
+# a change by metal only on a routed layout: two spare inverters wired in series into one net, then sign-off's frozen
+# and equivalence checks of the result against the layout that it started from
+TRIAL_DB ?= $(BUILD)/final.odb
+TRIAL_DIR ?= $(BUILD)/spare_trial
+TRIAL_START ?= $(TRIAL_DB:.odb=.def)
+.PHONY: spare-trial spare-trial-check
+spare-trial:
+	@test -f $(TRIAL_DB) || (echo "spare-trial: no routed database $(TRIAL_DB)"; exit 1)
+	@mkdir -p $(TRIAL_DIR)
+	@rm -rf $(TRIAL_DIR)/spare_trial* $(TRIAL_DIR)/signoff
+	INPUT_DB=$(TRIAL_DB) OUT_DIR=$(TRIAL_DIR) $(ROUTER) $(BLOCK_DIR)/spare_trial.tcl > $(TRIAL_DIR)/spare_trial.log 2>&1 \
+	  || (tail -20 $(TRIAL_DIR)/spare_trial.log; exit 1)
+	@grep "^spare trial:" $(TRIAL_DIR)/spare_trial.log
+	@$(MAKE) --no-print-directory spare-trial-check TRIAL_DIR=$(TRIAL_DIR) TRIAL_START=$(TRIAL_START)
+
+# the trial's sign-off configuration is the block's own with the trial's layout and a [frozen] table. a config that
+# still names the release layout would pass by comparing that layout with itself, so the rewrite is checked.
+spare-trial-check:
+	@test -f $(TRIAL_DIR)/spare_trial.def || (echo "spare-trial-check: no $(TRIAL_DIR)/spare_trial.def"; exit 1)
+	@test -f $(TRIAL_START) || (echo "spare-trial-check: no start layout $(TRIAL_START)"; exit 1)
+	sed -e 's#^def = "$$build/final.def"$$#def = "$(TRIAL_DIR)/spare_trial.def"#' signoff/$(DESIGN).toml > $(TRIAL_DIR)/$(DESIGN).toml
+	@grep -qx 'def = "$(TRIAL_DIR)/spare_trial.def"' $(TRIAL_DIR)/$(DESIGN).toml \
+	  || (echo "spare-trial-check: signoff/$(DESIGN).toml names no final.def to replace"; exit 1)
+	printf '\n[frozen]\nstart = "%s"\nkeep = ["base_layers"]\nreason = "%s"\n' $(TRIAL_START) \
+	  "a change by metal only: the cells and their places stay, spares are wired in" >> $(TRIAL_DIR)/$(DESIGN).toml
+	signoff validate $(TRIAL_DIR)/$(DESIGN).toml
+	signoff run $(TRIAL_DIR)/$(DESIGN).toml -D build=$(BUILD) --only frozen,equiv --out $(TRIAL_DIR)/signoff \
+	  > $(TRIAL_DIR)/signoff.log 2>&1; status=$$?; tail -3 $(TRIAL_DIR)/signoff.log; exit $$status
+
 # the placed design timed in scan shift
 timing-shift: $(BUILD)/place.odb
 	INPUT_DB=$(BUILD)/place.odb FLOW_MODE=shift $(PNR) $(FLOW_LIB)/timing.tcl > $(LOGS)/timing_shift.log 2>&1 || (tail -20 $(LOGS)/timing_shift.log; exit 1)
