@@ -17,11 +17,12 @@ file                                content
                                     block's setup and checks that it sets every block variable
 ``flow/lib/floorplan.tcl``          floorplan stage: the block's floorplan and power grid files, then the database
 ``flow/lib/place.tcl``              placement stage: scan swap, first placement, registers beside the macro pins,
-                                    relay registers halfway to them, scan stitch, timing-driven placement, repair,
-                                    legalization
+                                    relay registers halfway to them, scan stitch, timing-driven placement, spare
+                                    cells, repair, legalization
 ``flow/lib/scan_swap.tcl``          every flip-flop to its scan twin, with ``SCE`` on ``scan_en``
 ``flow/lib/macro_registers.tcl``    registers that drive a macro input held just outside the macro's halo
 ``flow/lib/scan_stitch.tcl``        chains by location, one run of each clock domain per chain
+``flow/lib/spare_cells.tcl``        groups of spare cells on a grid over the logic area, inputs tied, outputs open
 ``flow/lib/cts.tcl``                clock tree stage: the block's clock file, then propagated clocks and repair at
                                     both corners
 ``flow/lib/route.tcl``              global routing with antenna repair and repair on global routes, and detailed
@@ -90,7 +91,9 @@ registers in the west half (run record Parser path: the write word across the di
 
 Placement also moves every register that takes an input port or drives an output port straight to the core edge
 across from its pin (``flow/lib/port_registers.tcl``), and after the timing-driven placement it builds each domain's
-reset tree (``flow/lib/reset_tree.tcl``). The timing-driven placement itself inserts and sizes no cell: placement's
+reset tree (``flow/lib/reset_tree.tcl``). Between the two it makes the spare cell groups for a change by metal only
+(``flow/lib/spare_cells.tcl``, specification section Spare cells), after the stitch so that no spare flip-flop joins
+a chain. The timing-driven placement itself inserts and sizes no cell: placement's
 repair does that work against the stage margins by class.
 
 Placement and the clock tree stage then give back the slack that paths keep beyond their margins (``recover_area``,
@@ -130,6 +133,11 @@ larger size in each round. The tree builder can put a macro's clock buffer and a
 apart on one leaf, and the slow corner's limits do not show that. On the release 1.1 layout two rounds resized two
 leaf buffers (run record Release 1.1 layout record, section Clock slew at the typical corner).
 
+The first global route is held to the tracks at the layer adjustments and judged before any repair by
+``flow/lib/route_check.py`` (``make check-route``), which fails on any overflow in the route's final congestion
+table and on any gcell edge in its congestion report. Detailed routing starts only when the check passes, or while
+``signoff/pending`` lists it under ``first_route``.
+
 The global-route stage repairs twice: once on the first global routes, and once more on the new routes that the
 nets touched by the first repair get at its end, hold delays among them. The second repair is for slew and load, and
 it is followed by hold repair to ``hold_margin``, because the slew repair sizes some delay cells on the short port
@@ -150,7 +158,12 @@ make target             function
 ``timing-shift``        timing of the placed block in scan shift
 ``equiv``               equivalence of the placed netlist with the RTL
 ``early``               sign-off's early checks of the placed DEF
-``check-floorplan``     the block's floorplan and scan check, ``flow/<block>/check_floorplan.py``
+``band-plan``           each unit's area and nets to the macros' ports, the edges and the other units, from the
+                        floorplan database
+``check-floorplan``     the block's floorplan, band, spare cell and scan check, ``flow/<block>/check_floorplan.py``
+``check-route``         the first global route held to the tracks, ``build/<block>/reports/global_route_first.txt``
+``spare-trial``         two spare inverters wired into a net by metal only, then sign-off's frozen and equivalence
+                        checks of the result (``TRIAL_DB`` names the routed database)
 ``check-correlation``   net delay estimates against extraction, for the correlation record
 ``power-sources``       supply feed points for the sign-off settings, from the floorplan DEF
 ``clock-plan``          placement figures of each clock domain, ``build/<block>/reports/clock_plan.tsv``
@@ -225,9 +238,13 @@ variable                 meaning
 ``clock_tree_buffers``   cells of the clock trees
 ``clock_leaf_pins``      most clock pins on a leaf
 ``clock_leaf_span``      largest width plus height of a leaf, um
-``clock_slew_aim``       slew aim at register and clock gate clock pins at the slow corner, ns
-``clock_skew_limit``     skew limit of the tree builder, ns
+``clock_slew_limit``     slew limit that the tree builder holds the register clock pins to at the slow corner, ns
+``clock_slew_aim``       slew aim at the clock gate clock pins at the slow corner, ns
+``clock_skew_limit``     skew limit of the tree builder, its reserve for routing included, ns
 ``long_net_length``      span above which a signal net keeps off met1, um
+``spare_group_cells``    kind, cell and count of each spare cell in a group
+``spare_reach``          largest distance from a placed logic cell to a spare group, um
+``spare_grid_reach``     distance within which the spare grid keeps every point of the logic area, um
 ======================== ======================================================================================
 
 Its floorplan file starts from the linked netlist and must leave the outline, the tracks, the macros, the keep-outs

@@ -182,7 +182,7 @@ Global route resources
 ----------------------
 
 The global router reports its resources before each full route (``GRT-0053``). On this layout the first route, on
-the tracks, still overflowed by 8,207 tracks after eight extra rounds. The router then warned ``GRT-9013``, counted
+the tracks, still overflowed by 8,207 tracks after eight extra rounds. The router then warned that the tracks could not carry the wires, counted
 met3 and met4 off their tracks at the least pitch that their rules allow (met3 from 711,122 to 793,109 tracks, met4
 from 520,916 to 778,179) and routed again, so the second analysis and the final congestion report total 2.45 M
 tracks where the first gave 2.20 M. The release 1.1 layout overflowed by 162 tracks after its extra rounds, gave no

@@ -42,6 +42,11 @@ long_nets_off       ECO        +1.821 all       0.000 / 0.000    +0.032     3,02
 long_nets_on        ECO        +1.947 all       0.000 / 0.000    +0.013     3,135 tracks  0 / - 0.714 mm2
 release_12_first    sign-off   +1.936 all       0.000 / 0.000    +0.013     2,831 tracks  0 / 0 0.712 mm2
 release_12          sign-off   +2.256 all       0.000 / 0.000    +0.011     2,831 tracks  0 / 0 0.715 mm2
+bands_outer         clock tree +1.630 / +2.258  0.000 / 0.000    +0.051     245 tracks    - / - -
+channels_pins       clock tree +1.832 / +2.436  0.000 / 0.000    -          22 tracks     - / - 0.711 mm2
+density_035         clock tree +1.824 / +2.287  0.000 / 0.000    +0.050     5 tracks      - / - 0.714 mm2
+release_13_first    sign-off   +2.286 all       0.000 / 0.000    +0.024     24 tracks     0 / - -
+release_13_second   sign-off   +2.322 all       0.000 / 0.000    +0.028     180 tracks    0 / - -
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -86,3 +91,15 @@ committed margins, whose whole sign-off passed while 85 endpoints lost more than
 review, case P14), and release_12 the release run of the layout whose repair on global routes recovers no slack
 (``release_12.rst``). Their routing figure is the first global route's overflow over the adjusted capacity, counted
 after the global router had added met3 and met4 capacity off the tracks (``release_12.rst``).
+
+bands_outer to density_035 belong to release 1.3. They are the release 1.2 netlist laid out through global routing on
+the new floorplan: bands_outer with the macro rows 100 and 120 um from the core edges and the release 1.2 channels
+and density (0.6), channels_pins with channels of 120 and 100 um, the north ports over the channels and a density of
+0.45, and density_035 the same at 0.35. Their WNS and hold figures are the clock tree stage's, the hold at the fast
+corner, and their cell area that after the clock tree stage. Their routing figure, and that of every release 1.3
+row, is the first global route held to the tracks, in tracks over the adjusted capacity after its rounds
+(``make check-route``). release_13_first is the first full layout of the new floorplan, with 46 spare groups of the
+first mix and the release 1.2 margins and sides, and release_13_second the second, with the release mix of spares and
+the new sides; both were timed by sign-off's slack check and gave the stage margins of release 1.3
+(``release_13.rst``).
+
