@@ -400,7 +400,7 @@ clock-report: $(TECH_DIR)/tech.tcl
 	    || { tail -20 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
 	done
 	python3 $(FLOW_LIB)/clock_table.py --slow $(BUILD)/reports/clock_tree_slow.tsv --typical $(BUILD)/reports/clock_tree_typical.tsv \
-	  --title "clock trees of $(ROUTED_DB) on $(CLOCK_SPEF_DIR)/$(DESIGN)_{slow,typical}.spef, rising edge, derates off" \
+	  --title "clock trees of $(ROUTED_DB) on $(CLOCK_SPEF_DIR)/$(DESIGN)_{slow,typical}.spef, rising edge, derates off but where named" \
 	  --out $(BUILD)/reports/clock_tree.txt
 	@cat $(BUILD)/reports/clock_tree.txt
 

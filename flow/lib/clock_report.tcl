@@ -4,17 +4,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_network.tcl]
 
 # extracted parasitics and propagated clocks
-# the derates are taken off, so that each arrival is the plain delay of the tree at this corner
 set ::clock_tree_built 1
 read_spef -corner $corner $::env(SPEF_FILE)
 read_sdc $::env(SDC)
-unset_timing_derate
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set slew_limit 0.150
-set figures [open $::env(CLOCK_FIGURES) w]
-puts $figures "clock\tfigure\tvalue"
 
 proc sta_pin {iterm} {
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -23,6 +18,37 @@ proc sta_pin {iterm} {
   }
   return $pin
 }
+
+# register skew as the timer sees it with the constraints' derates (early and late OCV): the latest late arrival
+# less the earliest early arrival at the registers of each clock
+set networks [dict create]
+set derated_skew [dict create]
+foreach clock $block_clocks {
+  set network [trace_clock_network $block $clock]
+  dict set networks $clock $network
+  set late {}
+  set early {}
+  foreach {iterm level} [dict get $network registers] {
+    set pin [sta_pin $iterm]
+    set max_arrival [get_property $pin arrival_max_rise]
+    set min_arrival [get_property $pin arrival_min_rise]
+    if {![string is double -strict $max_arrival] || ![string is double -strict $min_arrival]} {
+      error "clock report: $clock has no derated arrival at [get_full_name $pin]"
+    }
+    lappend late $max_arrival
+    lappend early $min_arrival
+  }
+  if {[llength $late] == 0} {
+    error "clock report: $clock reaches no register"
+  }
+  dict set derated_skew $clock [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+}
+
+# the derates are then taken off, so that each arrival is the plain delay of the tree at this corner
+unset_timing_derate
+set slew_limit 0.150
+set figures [open $::env(CLOCK_FIGURES) w]
+puts $figures "clock\tfigure\tvalue"
 
 proc median {values} {
   set sorted [lsort -real $values]
@@ -35,7 +61,8 @@ proc median {values} {
 }
 
 foreach clock $block_clocks {
-  set network [trace_clock_network $block $clock]
+  set network [dict get $networks $clock]
+  puts $figures "$clock\tregister_skew_derated\t[format %.4f [dict get $derated_skew $clock]]"
   foreach {kind label} {registers register gates gate} {
     set arrivals {}
     set slews {}

@@ -48,6 +48,8 @@ def main():
             lambda clock: spread(figures, clock, "register"))
         add(f"skew at registers, {corner} (ps)",
             lambda clock: f"{float(figures[clock, 'register_skew']) * 1000:.0f}")
+        add(f"skew at registers with the derates, {corner} (ps)",
+            lambda clock: f"{float(figures[clock, 'register_skew_derated']) * 1000:.0f}")
         add(f"insertion at clock gates, {corner} (ps, min / median / max)",
             lambda clock: spread(figures, clock, "gate") if int(figures[clock, "gate_pins"]) else "no gate")
         add(f"skew at clock gates, {corner} (ps)",
