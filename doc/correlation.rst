@@ -135,6 +135,7 @@ release 1.1 layout, forecast in every stage       18.4 %       20.4 %       31 %
 release 1.2 trial, long nets free on met1         18.8 %       19.7 %       34 %, -8.5 %     37 %, -23.4 %
 release 1.2 trial, long nets held off met1        22.2 %       18.2 %       27 %, -2.4 %     37 %, -28.8 %
 release 1.2 layout                                19.3 %       15.6 %       29 %, -11.3 %    41 %, -35.3 %
+release 1.3 layout                                22.4 %       19.0 %       26 %, -6.5 %     36 %, -29.9 %
 ================================================ ============ ============ ================ ================
 
 The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160 changed
@@ -165,6 +166,16 @@ the router put almost wholly on met4, estimated up to 4.6 times their extracted 
 307 um on met4, estimated 17.0 ps, extracted 3.7 ps), and nets routed 800 um and more are estimated a median 41 %
 low. The placement estimate lost 2.6 points against the trial, and nets routed mostly on met1 are estimated 53 % low
 there.
+
+The release 1.3 layout is measured by ``make check-correlation`` on the layout of its release commit, 91be615 (8,929
+judged nets, 33 changed after global routing), on its routed database and the slow SPEF of its views. Its logic is
+spread over a middle band twice as tall, and its first global route is held to the tracks and ends 34 tracks over
+the adjusted capacity, where release 1.2's ended 2,831 over a capacity that the router had raised off the tracks.
+The global route's share within 10 % rose by 3.1 points and its median error fell from 29 to 26 %, and the
+placement's share rose by 3.4 points. By layer, the global route comes within 10 % on 30.7 % of the nets routed
+mostly on met1 and on 12.7 % of those mostly on met4, which it still estimates a median 16 % high. At placement the
+nets mostly on met1 are estimated a median 56 % low and come within 15 % for 5.5 % of them. Both bounds stay far off,
+for the causes below, which the floorplan does not touch.
 
 Both bounds are missed. The causes, from the split of the error and the worst nets:
 

@@ -402,7 +402,7 @@ Release 1.1 met every clock with room to spare and paid for it in power and area
 Findings of the review for release 1.3
 --------------------------------------
 
-Release 1.2 packed 90 % of its logic into the band between the macro rows, which it filled to 53 %, and its first global route overflowed the tracks. A later review worked the six cases R1 to R6 below through the design and the flow as they stood at commit 1b78715 and the release 1.2 layout (commit 586c74c). The changed floorplan was then given, with the requirements, to a reviewer who had no part in it, whose findings follow as F1 to F8. R7 to R11 were found while the release layout was built. Every target of the requirements stays as it was, and the goals of release 1.2 stay as ceilings. The figures of the release 1.3 layout are those of its release run (release 1.3 record).
+Release 1.2 packed 90 % of its logic into the band between the macro rows, which it filled to 53 %, and its first global route overflowed the tracks. A later review worked the six cases R1 to R6 below through the design and the flow as they stood at commit 1b78715 and the release 1.2 layout (commit 586c74c). The changed floorplan then had an independent review, with no part in the change, from the requirements and the changed specification alone; its findings follow as F1 to F8. R7 to R11 were found while the release layout was built. Every target of the requirements stays as it was, and the goals of release 1.2 stay as ceilings. The figures of the release 1.3 layout are those of its release run (release 1.3 record).
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +441,7 @@ Release 1.2 packed 90 % of its logic into the band between the macro rows, which
    * - R6
      - The floorplan change had not been reviewed by anyone outside it.
      - moderate
-     - The requirements and the changed specification were given to a reviewer who had no part in the floorplan; the findings follow as F1 to F8.
+     - An independent review, with no part in the floorplan, worked concrete cases from the requirements and the changed specification alone; its findings follow as F1 to F8.
      - this table
    * - F1
      - On the middle band, now 786 um tall between the halos, the spare grid put one row of groups along the band's middle, so a cell at the band's edge lay 393 um from it in height alone: 2,285 of 55,438 cells of a trial placement lay beyond the 360 um rule, the farthest at 491 um.

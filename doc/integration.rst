@@ -6,20 +6,20 @@ edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um, with 
 (sign-off figures of the release run). This note gives what chip integration needs beyond the interface
 specification: the views, the clocks and resets, the port timing, scan, and the supply.
 
-The notes describe release 1.2, which supersedes releases 1.0 and 1.1. The figures describe its final layout
-(``final.def`` with SHA-256 ``b608a546f9eb...``), built from the layout inputs of commit 586c74c. Figures marked as
+The notes describe release 1.3, which supersedes releases 1.0 to 1.2. The figures describe its final layout
+(``final.def`` with SHA-256 ``24880e6c4753...``), built from the layout inputs of commit 91be615. Figures marked as
 sign-off figures come from the release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
-586c74c, which built the layout from an empty build folder. Its verdict was ``SIGNOFF PASS peacock: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The worst clock pin
-slew at the typical corner was 117.2 ps, against the 150 ps limit. The own checks that ``make signoff`` runs
-afterwards passed, except the correlation of the net delay estimates (19.3 % and 15.6 % of the judged nets within
-their bounds, where 95 % are required). The views were written by ``make views`` in the same run, and the figures of
-the views come from its ``make check-views``. The working tree's build from the same layout inputs, on which the sign-off
-figures were recorded, gave a byte-identical ``final.def`` and the same views, apart from the dates in the SPEF
-headers and in 560 library and structure records of the GDS.
+91be615, which built the layout from an empty build folder. Its verdict was ``SIGNOFF PASS peacock: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The own checks that
+``make signoff`` runs afterwards passed, except the first global route (34 tracks over on the tracks) and the
+correlation of the net delay estimates (22.4 % and 19.0 % of the judged nets within their bounds, where 95 % are
+required), both listed. The views were written by ``make views`` in the same run, and the figures of the views come
+from its ``make check-views``.
 
-Release 1.2 changes the block's clock gating, clock trees, reset trees and port register placement, so the clock
-insertion delays, the reference registers of the port budgets and the timing models differ from those of release
-1.1. The ports, pins, budgets, scan chains and supply grid are unchanged.
+Release 1.3 moves the macro rows toward the north and south core edges, places the north ports around the channels
+that take their wiring down, adds 50 groups of spare cells and builds the clock trees to sign-off's slew limit, so
+the pin positions on the north edge, the clock insertion delays, the reference registers of the port budgets and
+the timing models differ from those of release 1.2. The ports, budgets, scan chains and supply grid are unchanged.
+The spare cells have their inputs tied and their outputs open, and a later change by metal only can wire them in.
 
 Views
 -----
@@ -51,21 +51,22 @@ file                      content                                            cor
 ========================= ================================================== ========== ========
 
 The SPEF files are extracted with OpenRCX and the kit's calibre rules, as sign-off extracts them. The slow SPEF
-carries 821.84 pF of wire capacitance on 58,938 nets, the same total as sign-off's slow extraction (821.84 pF).
+carries 772.51 pF of wire capacitance on 57,609 nets, within 1 fF of sign-off's own extraction of the same layout in
+the recording run of its figures.
 
 The constraint files are the block's constraints as applied to the routed block, with every value resolved. They
 need neither the sign-off installation nor any script of the project. Each port budget refers to the clock arrival
 at one register of its domain (``-reference_pin``), chosen as the register nearest the mean clock arrival at all
 three corners. The driving cells name no library, so that a session at any corner takes its own. Read alone on
-``peacock.v`` and the slow SPEF, the files give the worst slack below, equal to sign-off's to 1 ps.
+``peacock.v`` and the slow SPEF, the files give the worst slack below, within 3 ps of sign-off's.
 
 ======== ============ ============ ============ ======================================
 mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
 ======== ============ ============ ============ ======================================
-func     +2.256 ns    +2.573 ns    +11.222 ns   setup +2.256 ns, hold +0.179 ns
-         hold +0.179  hold +0.183  hold +0.287
-shift    +16.648 ns   +17.641 ns   +19.018 ns   setup +16.648 ns, hold +0.179 ns
-         hold +0.179  hold +0.183  hold +0.287
+func     +2.198 ns    +1.998 ns    +11.227 ns   setup +1.995 ns, hold +0.128 ns
+         hold +0.129  hold +0.158  hold +0.328
+shift    +17.577 ns   +17.436 ns   +18.676 ns   setup +17.435 ns, hold +0.128 ns
+         hold +0.129  hold +0.158  hold +0.328
 ======== ============ ============ ============ ======================================
 
 Timing models
@@ -80,9 +81,9 @@ models of the release run.
 ============ ================= ================= ================= ================================
 corner       ``clk_core``      ``clk_eth``       ``clk_reg``       minimum period (core, eth, reg)
 ============ ================= ================= ================= ================================
-slow         3.759 to 4.509 ns 4.090 to 4.679 ns 2.018 to 2.131 ns 10.76, 10.04, 13.38 ns
-typical      2.049 to 2.483 ns 2.277 to 2.623 ns 1.118 to 1.207 ns 5.69, 5.25, 7.21 ns
-fast         1.345 to 1.616 ns 1.494 to 1.720 ns 0.741 to 0.802 ns 3.98, 3.35, 4.70 ns
+slow         3.207 to 4.026 ns 3.731 to 4.550 ns 1.883 to 1.950 ns 10.82, 10.29, 12.08 ns
+typical      1.767 to 2.183 ns 2.085 to 2.575 ns 1.041 to 1.088 ns 5.82, 5.57, 6.48 ns
+fast         1.167 to 1.427 ns 1.388 to 1.704 ns 0.690 to 0.731 ns 3.72, 3.63, 4.24 ns
 ============ ================= ================= ================= ================================
 
 The insertion delays are the model's early and late clock tree paths for the rising clock edge at zero input
@@ -99,17 +100,18 @@ Clocks and resets
 The three clocks are mutually asynchronous, and each enters on its own pin.
 
 ============ ====== =============== ============== ======================================================
-clock        edge   period, func    period, shift  mean arrival at the registers (slow, typical, fast)
+clock        edge   period, func    period, shift  mean arrival at the port registers (slow, typical, fast)
 ============ ====== =============== ============== ======================================================
-``clk_core`` west   13.02 ns        40 ns          4.899, 2.672, 1.731 ns
-``clk_eth``  east   12.8 ns         40 ns          4.741, 2.633, 1.723 ns
-``clk_reg``  north  40 ns           40 ns          2.346, 1.301, 0.863 ns
+``clk_core`` west   13.02 ns        40 ns          4.212, 2.303, 1.509 ns
+``clk_eth``  east   12.8 ns         40 ns          4.032, 2.241, 1.489 ns
+``clk_reg``  north  40 ns           40 ns          2.319, 1.278, 0.849 ns
 ============ ====== =============== ============== ======================================================
 
-The mean arrivals are sign-off figures of the release run. Each clock is expected from a ``clkbuf_8`` or an
-equivalent driver, and the block builds its own clock trees. The port registers of each domain are clocked within
-0.25 ns of the mean arrival at the slow corner (sign-off's port skew, 0.248 ns on ``clk_core``, 0.171 ns on
-``clk_eth`` and 0.066 ns on ``clk_reg``).
+The mean arrivals are sign-off figures of the release run, over the port registers of each domain (237, 348 and 78
+registers). Each clock is expected from a ``clkbuf_8`` or an equivalent driver, and the block builds its own clock
+trees. The port registers of each domain are clocked within 0.36 ns of their mean arrival at the slow corner
+(sign-off's port skew, 0.356 ns on ``clk_core``, 0.205 ns on ``clk_eth`` and 0.020 ns on ``clk_reg``, against limits
+of 0.5, 0.5 and 1.2 ns).
 
 Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
 assertion, and is released through a two-stage synchronizer in its own domain. Each other domain sees the reset
@@ -147,9 +149,9 @@ The reference registers are the same in both modes.
 ============ ==========================================================
 clock        reference register
 ============ ==========================================================
-``clk_core`` ``u_mapper.g_slot[2].held[60]$_DFF_P_``
-``clk_eth``  ``u_demapper.g_link[0].u_link.g_slot[0].g_used.meta_bank[53]$_DFF_P_``
-``clk_reg``  ``u_reg_port.write_data[29]$_DFF_PP0_``
+``clk_core`` ``g_link[0].u_release.u_dpll.integral[7]$_DFFE_PP0P_``
+``clk_eth``  ``u_time_base.u_snapshot.held[17]$_DFF_P_``
+``clk_reg``  ``u_reg_port.write_data[12]$_DFF_PP0_``
 ============ ==========================================================
 
 Inputs are timed against a ``buf_4`` driver and outputs against a 20 fF load. ``eth_tx_ready`` enables the output
@@ -174,7 +176,7 @@ The block has eight scan chains, each within one clock domain. Chain n runs from
 ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
 open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
-flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.2 layout, and the scan
+flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.3 layout, and the scan
 shift test of the release run shifted 320 bits through every chain intact.
 
 ====== ============ ===========
@@ -211,14 +213,14 @@ Each met5 strap is a pin of the abstract along its whole length, so the chip gri
 ends lie on the west and east edges. Sign-off fed the grid with ideal supplies at the 92 strap ends of each net.
 
 The static IR drop limit of 2 % per rail is the block's own share of the chip's budget. The block used the part
-below (sign-off figures of the release run, the workload at the typical corner, 128.8 mW). The chip grid above the
+below (sign-off figures of the release run, the workload at the typical corner, 126.5 mW). The chip grid above the
 block may use the rest of the chip's budget, less the block's 2 %.
 
 ====== ==================== ======= ===================================================================
 rail   drop                 limit   worst point
 ====== ==================== ======= ===================================================================
-VGND   0.339 % (6.11 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 523.93) um
-VPWR   0.354 % (6.36 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[3].u_sram``, at (1284.55, 1347.57) um
+VGND   0.329 % (5.92 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[3].u_sram``, at (1284.55, 1526.97) um
+VPWR   0.345 % (6.20 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 316.93) um
 ====== ==================== ======= ===================================================================
 
 Estimates
@@ -227,17 +229,18 @@ Estimates
 The SRAM macros have typical-only views. Every corner times them with the typical view and a derate of 0.90 early
 and 1.10 late, so the following figures are estimates until the macros have views at the slow and fast corners:
 
-- the slack of every path into or out of a macro, among them sign-off's worst hold into a macro at the slow,
-  typical and fast corners (+0.179, +0.045 and +0.039 ns, into an egress address pin and a jitter data pin), its
-  worst setup at the fast corner (+4.829 ns) and its worst setup in the shift mode at every corner (+16.648,
-  +17.815 and +18.319 ns), each from an SRAM read data pin;
-- the power (128.8 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
+- the slack of every path into or out of a macro, among them sign-off's worst hold at the slow, typical and fast
+  corners (+0.128, +0.025 and +0.020 ns, into an egress buffer address pin and a jitter buffer chip select pin) and
+  its worst setup in the shift mode at every corner (+17.435, +18.282 and +18.603 ns), each from an SRAM read data
+  pin;
+- the power (126.5 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
 
-The worst setup and hold path of every port passes no macro (``peacock.v`` on the slow SPEF with
-``peacock_func.sdc`` in a timing session of its own, 1,316 paths of the release 1.2 views, the worst setup and hold
-path of each timed port but the clocks, resets and scan controls), so the port arcs of the timing models do not
-rest on the macros' views. Sign-off's worst functional setup at the slow corner runs between two registers of a
-release link, and at the typical corner from ``eth_tx_ready`` to the egress output registers.
+On the release 1.2 views the worst setup and hold path of every port passed no macro (``peacock.v`` on the slow
+SPEF with ``peacock_func.sdc`` in a timing session of its own, 1,316 paths, the worst setup and hold path of each
+timed port but the clocks, resets and scan controls), so the port arcs of the timing models did not rest on the
+macros' views. This was not measured again on the release 1.3 views, whose port registers stand beside their pins as
+before. Sign-off's worst functional setup runs from ``eth_tx_ready`` to the egress stream's output registers at
+all three corners (+1.995, +3.944 and +4.735 ns), and passes no macro.
 
 Checks of the views
 -------------------
@@ -262,8 +265,8 @@ for each corner                    ports and functional constraints, against the
                                    rise and fall
 ================================== =========================================================== =========
 
-The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 14.3 ps at the slow corner,
-7.5 ps at the typical and 4.7 ps at the fast one, each on a ``scan_out`` arc, because the model interpolates each
+The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 10.1 ps at the slow corner,
+7.2 ps at the typical and 2.0 ps at the fast one, on ``eth_tx_data`` and ``scan_out`` arcs, because the model interpolates each
 arc's load table linearly and the 20 fF load falls between two of its points. The tolerance
 is 20 ps, under half of the 50 ps hold uncertainty of every clock. The check fails on a LEF with one pin moved, on a
 Liberty with one arc changed by 0.1 ns, and on models written without the wires (2,612 differences of up to 5.0 ns

@@ -47,6 +47,7 @@ channels_pins       clock tree +1.832 / +2.436  0.000 / 0.000    -          22 t
 density_035         clock tree +1.824 / +2.287  0.000 / 0.000    +0.050     5 tracks      - / - 0.714 mm2
 release_13_first    sign-off   +2.286 all       0.000 / 0.000    +0.024     24 tracks     0 / - -
 release_13_second   sign-off   +2.322 all       0.000 / 0.000    +0.028     180 tracks    0 / - -
+release_13          sign-off   +1.995 all       0.000 / 0.000    +0.020     34 tracks     0 / 0 0.709 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -101,5 +102,5 @@ row, is the first global route held to the tracks, in tracks over the adjusted c
 (``make check-route``). release_13_first is the first full layout of the new floorplan, with 46 spare groups of the
 first mix and the release 1.2 margins and sides, and release_13_second the second, with the release mix of spares and
 the new sides; both were timed by sign-off's slack check and gave the stage margins of release 1.3
-(``release_13.rst``).
+(``release_13.rst``). release_13 is the release run of commit 91be615 under the release bars (``release_13.rst``).
 
