@@ -47,3 +47,10 @@ proc route_on_tracks {args} {
 proc clock_tree_limits {slew skew} {
   list -max_slew $slew -max_sink_slew $slew -max_skew $skew
 }
+
+# violations of the routed design
+# the detailed router counts the violations of every wire in the design against the rules and routes nothing, so
+# wires drawn by a script are judged by the same rules as its own.
+proc route_violations {report} {
+  detailed_route -output_drc $report -check_only
+}
