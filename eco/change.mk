@@ -39,7 +39,7 @@ change-layout: $(CHANGE_LAYOUT)/final.odb
 $(CHANGE)/stamps/layout: $(BUILD)/final.odb FORCE
 	@mkdir -p $(CHANGE)/stamps
 	@$(STAMP) $@ $(BUILD)/final.def $(BUILD)/scan_chains.txt $(SETUP_FILES) $(BLOCK_DIR)/sync_lost_eco.tcl $(FLOW_LIB)/long_nets.tcl \
-	  $(FLOW_LIB)/splice_def.py $(FLOW_LIB)/def_database.tcl
+	  $(FLOW_LIB)/splice_def.py $(FLOW_LIB)/def_database.tcl $(FLOW_LIB)/quiet_route.py
 # the change is wired and its nets routed on the release database, then spliced into the release DEF, from which
 # the changed database is read
 $(CHANGE_LAYOUT)/final.odb: $(CHANGE)/stamps/layout

@@ -411,15 +411,8 @@ foreach group $used_groups {
 }
 
 # long leg of the write decode
-# the leg from group 24 to group 26 runs 535 um past group 25 with one load, beyond what an inverter drives within the
-# slew limit through the crowded band around the register bank. it takes the clock trees' rule of wide spacing and
-# keeps to met3 and met4, which brought it from 1.12 to 1.10 ns at the slow corner, still over the limit of 1.0 ns.
-set wide_rule [$block findNonDefaultRule CTS_NDR_0]
-if {$wide_rule eq "NULL"} {
-  error "sync lost change: no non-default rule CTS_NDR_0"
-}
-$write_24 setNonDefaultRule $wide_rule
-
+# the leg from group 24 to group 26 runs 535 um past group 25 with one load, through the crowded band around the
+# register bank. it keeps to met3 and met4 here, and is drawn anew after the first route (below).
 source [file join [file dirname [info script]] .. lib long_nets.tcl]
 keep_nets_on_layers [list [$write_24 getName]] met3-met4
 
@@ -468,20 +461,170 @@ puts "sync lost change: [llength $held] routed nets held as special wires"
 set drc_report $out_dir/sync_lost_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-if {![file exists $drc_report]} {
-  error "sync lost change: the router wrote no violation report"
-}
-set report [open $drc_report]
-set text [read $report]
-close $report
 # an empty report means no violation, so a report with text but no violation read is taken as a failure
-set violations [regexp -all -nocase {violation type} $text]
-if {$violations == 0 && [string trim $text] ne ""} {
-  error "sync lost change: no violation read from the text of $drc_report"
+proc count_violations {path} {
+  if {![file exists $path]} {
+    error "sync lost change: the router wrote no violation report $path"
+  }
+  set report [open $path]
+  set text [read $report]
+  close $report
+  set violations [regexp -all -nocase {violation type} $text]
+  if {$violations == 0 && [string trim $text] ne ""} {
+    error "sync lost change: no violation read from the text of $path"
+  }
+  return $violations
 }
+set violations [count_violations $drc_report]
 puts "sync lost change: detailed routing, $violations violations"
 if {$violations > 0} {
   error "sync lost change: $violations routing violations, see $drc_report"
+}
+
+# quiet route of the write decode's long leg
+# an inv_2 keeps its output within the slew limit of 1.0 ns at the slow corner up to about 134 fF, and the router's
+# route of the leg carried 148 fF with the clock trees' wide spacing and 155 fF without it, running beside other
+# wires for most of its length. the leg is therefore drawn on the route of least capacitance over the free met3 and
+# met4 tracks (flow/lib/quiet_route.py), priced at 0.172 fF per um of wire and 0.045 fF per um of a wire on the next
+# track, the fit to the change's trial routes (release 1.4 record). the pins' via stacks of the first route are kept.
+# the other touched nets are then routed again with the tracks beside the leg blocked and the leg held as special
+# wiring, and the router's check must find no violation once the leg is drawn back.
+set quiet_dir $out_dir/quiet
+file mkdir $quiet_dir
+set tech_db [[$block getDataBase] getTech]
+proc via_stack {net point} {
+  # the via of each kind nearest the pin in the net's wire
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set stack [dict create]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] || [$shape getTechVia] eq "NULL"} continue
+    lassign [$shape getViaXY] x y
+    set name [[$shape getTechVia] getName]
+    set kind [lindex [split $name _] 0]
+    set length [distance $point [list $x $y]]
+    if {![dict exists $stack $kind] || $length < [lindex [dict get $stack $kind] 0]} {
+      dict set stack $kind [list $length $name $x $y]
+    }
+  }
+  foreach kind {L1M1 M1M2 M2M3} {
+    if {![dict exists $stack $kind] || [lindex [dict get $stack $kind] 0] > 3 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      error "sync lost change: no $kind via within 3 um of the pin of [$net getName]"
+    }
+  }
+  return $stack
+}
+set source_stack [via_stack $write_24 [pin_point [[spare 24 inv_1] findITerm Y]]]
+set target_stack [via_stack $write_24 [pin_point [[spare 26 inv_1] findITerm A]]]
+set rerouted_file [open $quiet_dir/rerouted.txt w]
+puts $rerouted_file [join [dict keys $touched] "\n"]
+close $rerouted_file
+set quiet_log [exec python3 [file join [file dirname [info script]] .. lib quiet_route.py] \
+  --def [file rootname $::env(INPUT_DB)].def --lef $tech(tech_lef) --rerouted $quiet_dir/rerouted.txt \
+  --source {*}[lrange [dict get $source_stack M2M3] 2 3] --target {*}[lrange [dict get $target_stack M2M3] 2 3] \
+  --base 0.172 --side 0.045 --path $quiet_dir/route.txt --guard $quiet_dir/guards.txt 2>@1]
+puts "sync lost change: $quiet_log"
+
+proc read_boxes {path} {
+  set file [open $path]
+  set boxes [lmap line [split [string trim [read $file]] "\n"] {string trim $line}]
+  close $file
+  return $boxes
+}
+# the leg: up the driver's stack, along the route and down the load's stack
+proc draw_leg {net source_stack target_stack route} {
+  set tech [[[ord::get_db_block] getDataBase] getTech]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  lassign [dict get $source_stack L1M1] length via x y
+  $encoder newPath [$tech findLayer li1] ROUTED
+  $encoder addPoint $x $y
+  foreach kind {L1M1 M1M2 M2M3} {
+    lassign [dict get $source_stack $kind] length via via_x via_y
+    if {$via_x != $x || $via_y != $y} {
+      $encoder addPoint $via_x $via_y
+      lassign [list $via_x $via_y] x y
+    }
+    $encoder addTechVia [$tech findVia $via]
+  }
+  set layer met3
+  foreach segment $route {
+    lassign $segment segment_layer x0 y0 x1 y1
+    if {$x0 != $x || $y0 != $y} {
+      error "sync lost change: the quiet route breaks at $x0 $y0"
+    }
+    if {$segment_layer ne $layer} {
+      $encoder addTechVia [$tech findVia M3M4_PR]
+      set layer $segment_layer
+    }
+    $encoder addPoint $x1 $y1
+    lassign [list $x1 $y1] x y
+  }
+  foreach kind {M2M3 M1M2 L1M1} {
+    lassign [dict get $target_stack $kind] length via via_x via_y
+    if {$via_x != $x || $via_y != $y} {
+      $encoder addPoint $via_x $via_y
+      lassign [list $via_x $via_y] x y
+    }
+    $encoder addTechVia [$tech findVia $via]
+  }
+  $encoder end
+}
+set route [read_boxes $quiet_dir/route.txt]
+draw_leg $write_24 $source_stack $target_stack $route
+
+# the leg held as special wiring while the other touched nets are routed again beside blocked tracks
+set special [odb::dbSWire_create $write_24 ROUTED]
+$shapes begin [$write_24 getWire]
+while {[$shapes next $shape]} {
+  if {[$shape isVia]} {
+    lassign [$shape getViaXY] x y
+    odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+  } else {
+    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+  }
+}
+odb::dbWire_destroy [$write_24 getWire]
+$write_24 setSpecial
+foreach name [dict keys $touched] {
+  set wire [[dict get $touched $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set guards {}
+foreach guard [read_boxes $quiet_dir/guards.txt] {
+  lassign $guard layer x0 y0 x1 y1
+  lappend guards [odb::dbObstruction_create $block [$tech_db findLayer $layer] $x0 $y0 $x1 $y1]
+}
+set drc_report $quiet_dir/route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set violations [count_violations $drc_report]
+puts "sync lost change: touched nets routed again beside the quiet leg, [llength $guards] tracks blocked, $violations violations"
+if {$violations > 0} {
+  error "sync lost change: $violations routing violations beside the quiet leg, see $drc_report"
+}
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
+foreach special [$write_24 getSWires] {
+  odb::dbSWire_destroy $special
+}
+$write_24 clearSpecial
+draw_leg $write_24 $source_stack $target_stack $route
+set check_report $quiet_dir/check_drc.rpt
+file delete -force $check_report
+route_violations $check_report
+set violations [count_violations $check_report]
+puts [format "sync lost change: quiet leg drawn, %.1f um of wire, %d violations in the routed design" \
+  [expr {double([[$write_24 getWire] getLength]) / $dbu}] $violations]
+if {$violations > 0} {
+  error "sync lost change: $violations violations with the quiet leg, see $check_report"
 }
 
 # records
