@@ -36,4 +36,4 @@ peacock_eco,setup_slack_ns,1.98906
 peacock_eco,synth_cells,43437
 peacock_eco,timed_endpoints,73363
 peacock_eco,timestamp_latency_spread,0
-peacock_eco,wire_length_um,4.2707e+06
+peacock_eco,wire_length_um,4.27056e+06
