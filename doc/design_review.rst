@@ -562,7 +562,7 @@ Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by met
    * - H2
      - The write decode's leg from group 24 to group 26 is over the slew limit (1.10 to 1.19 ns on the layouts reviewed), and the change script's reach check, on the pin-to-pin distance (535 um against 560 um), passed it.
      - moderate
-     - Listed with its figure and cause in ``signoff/pending`` (C3). The reach check stays a guard on the distance, and sign-off's electrical check on the extracted layout is the judge.
+     - The change script draws the leg on the met3 and met4 path of least capacitance over the free tracks, blocks the tracks beside it while the other touched nets are routed, and stops unless the router's check finds no violation: 0.987 ns at the slow corner, 13 ps under the limit (release 1.4 record, section The write decode's long leg). The reach check stays a guard on the distance, and sign-off's electrical check on the extracted layout is the judge.
      - sign-off's ``electrical``, ``signoff/pending``
    * - H3
      - A change layout whose register of group 26 took the leaf of its successor, 136 um away on a buffer of drive 4, had 155 ps at that clock pin at the typical corner, over the limit of 150 ps.

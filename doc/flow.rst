@@ -371,7 +371,11 @@ change-synth``), and runs the change script on the released routed database (``m
 The change script finds every cell, pin and net by query, stops on a missing object or a spare in use, and wires
 spare cells by metal only. Its touched nets are routed with every other routed net held as special wiring and with
 the diode cells barred, since the detailed router otherwise repairs its own violations by moving the nets beside
-them and the global router's antenna repair adds diodes. The touched nets' routes are then spliced into the released
+them and the global router's antenna repair adds diodes. A long leg that the router cannot keep within the slew limit may be
+drawn by the script on the route of least capacitance over the free met3 and met4 tracks (``flow/lib/quiet_route.py``,
+priced per um of wire and per um of a neighbour on the next track), held as special wiring while the other touched
+nets are routed again with the tracks beside it blocked, and then checked with the router's check of the routed
+design, which must find no violation. The touched nets' routes are then spliced into the released
 DEF by ``flow/lib/splice_def.py``, which stops on any difference outside the nets, and the changed database is read
 from that DEF (``flow/lib/def_database.tcl``). ``make change-views`` writes the views of the changed layout with the
 block's own rules, ``make change-paths`` the slack and slew through every touched net before and after, ``make

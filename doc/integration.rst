@@ -22,8 +22,8 @@ Release 1.4 changes for integration:
 - Scan chain 2 holds 2,326 registers and chain 3 holds 2,329, against 2,325 and 2,326 before (section Scan).
 - The timing models and SPEF are written anew from the changed database. The ports, their budgets and the reference
   registers are unchanged, and the port skew and clock insertion figures below are release 1.3's.
-- The change left 1 net over the slew limit of 1.0 ns at the slow corner (1.10 ns), inside the block and listed; it
-  does not reach a port.
+- Every net of the change is within the slew limit of 1.0 ns at the slow corner; the largest, 0.987 ns, is on a
+  leg inside the block and does not reach a port.
 
 Release 1.3 moves the macro rows toward the north and south core edges, places the north ports around the channels
 that take their wiring down, adds 50 groups of spare cells and builds the clock trees to sign-off's slew limit, so

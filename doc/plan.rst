@@ -438,7 +438,7 @@ The netlist of the release 1.3 layout already holds the address decode (``u_core
 Drive
 ~~~~~
 
-The drive figures of section Spare cells come from a wire model and were not met on the layout. On sign-off's extraction at the slow corner a leg reaches the slew limit of 1.0 ns at about 560 um for an ``inv_2`` on one branch, 240 um for a ``sdfrtp_1``, 230 um for a ``mux2_1`` and 120 um for a ``nand2_1`` (first trials of the change, ``make change-paths``). An ``inv_2`` that drives two branches of about 260 um each reaches 1.13 ns. The weaker gates serve only inside their group, and the response registers' own next-state gates drive about 150 um. Every leg between groups is therefore driven by an inverter on one branch, and every gate that loads a response register stands within 160 um of it.
+The drive figures of section Spare cells come from a wire model and were not met on the layout. On sign-off's extraction at the slow corner a leg reaches the slew limit of 1.0 ns at about 560 um for an ``inv_2`` on one branch, 240 um for a ``sdfrtp_1``, 230 um for a ``mux2_1`` and 120 um for a ``nand2_1`` (first trials of the change, ``make change-paths``). An ``inv_2`` that drives two branches of about 260 um each reaches 1.13 ns. The weaker gates serve only inside their group, and the response registers' own next-state gates drive about 150 um. Every leg between groups is therefore driven by an inverter on one branch, and every gate that loads a response register stands within 160 um of it. By the slow corner's Liberty tables, with 0.6 ns at the input, an ``inv_2`` reaches 1.0 ns of output slew at about 139 fF, a ``mux2_1`` at about 72 fF, a ``nand2_1`` at about 63 fF and the ``a21oi_1``, ``o21ai_1``, ``nor2_1`` and ``xor2_1`` at about 30 fF, all but the ``nand2_1`` bound by the rising edge. On the change's extracted legs without the clock trees' wide spacing the capacitance fits 0.172 fF per um of wire and 0.045 fF per um of another wire on the next track (release 1.4 record, section The slew miss), so an inverter leg between groups (about 134 fF for 1.0 ns on the trials, 5 fF of it pins) holds within the limit up to about 740 um of wire with no neighbours and about 490 um with neighbours on both sides all along, and a multiplexer leg about 350 and 230 um.
 
 Groups and gates
 ~~~~~~~~~~~~~~~~
@@ -476,7 +476,7 @@ link               response register         read of ``STATUS``
 3 (group 25)       ``response_data[15]``     ``mux2_1`` of group 25, selected by the complement of the read
 ================== ========================= =================================================================
 
-The change takes 4 registers, 31 gates and the high output of group 46's tie cell. Each decode leaves group 25 on one branch: the write decode goes west to group 24, from there east to group 26 and from there to group 46, and the read decode north to group 46 and from there west to group 24. The leg from group 24 to group 26 runs 535 um past group 25 with one load and reaches 1.10 ns at the slow corner, over the limit. No arrangement of the four groups was found without such a leg, because group 25 has two inverters and the decodes need three branches out of it.
+The change takes 4 registers, 31 gates and the high output of group 46's tie cell. Each decode leaves group 25 on one branch: the write decode goes west to group 24, from there east to group 26 and from there to group 46, and the read decode north to group 46 and from there west to group 24. The leg from group 24 to group 26 runs 535 um past group 25 with one load. No arrangement of the four groups was found without such a leg, because group 25 has two inverters and the decodes need three branches out of it. Routed by the detailed router it reached 1.10 ns at the slow corner, over the limit, so the change script draws it on the met3 and met4 path of least capacitance between the pins' via stacks, found over the free tracks by the fit of section Drive, blocks the tracks beside it while the other touched nets are routed, and stops unless the router's check of the routed design finds no violation: 625.6 um, 133.4 fF and 0.987 ns at the slow corner (release 1.4 record, section The write decode's long leg).
 
 Budget for the next layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
