@@ -513,7 +513,7 @@ Release 1.2 packed 90 % of its logic into the band between the macro rows, which
 Findings of the review for release 1.4
 --------------------------------------
 
-Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by metal only on the routed release 1.3 layout (commit 91be615, ``final.def`` SHA-256 ``24880e6c4753...``). The change was worked through the six cases C1 to C6 below on the design as it stood. The change's plan and the change layouts then had an independent review, with no part in the change, from the requirements, the specification and the plan; its findings follow as H1 to H4. S1 to S5 were found while the change was built. The figures of the changed layout are those of its recording run on commit 1626ab9 (release 1.4 record).
+Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by metal only on the routed release 1.3 layout (commit 91be615, ``final.def`` SHA-256 ``24880e6c4753...``). The change was worked through the six cases C1 to C6 below on the design as it stood. The change's plan and the change layouts then had an independent review, with no part in the change, from the requirements, the specification and the plan; its findings follow as H1 to H4. S1 to S5 were found while the change was built. The figures of the changed layout are those of its recording runs on commit 1626ab9 and, with the write decode's long leg drawn, on commit 56e0a4f, whose layout the release run of commit fb2e80c rebuilt and passed under the release bars (release 1.4 record).
 
 .. list-table::
    :header-rows: 1
@@ -542,12 +542,12 @@ Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by met
    * - C4
      - The change had to be proven equal to the patched RTL, and release 1.3 to stay equal to the released RTL.
      - major
-     - ``files.synth`` of the change's configuration is the patched RTL synthesized on its own (``make change-synth``). Sign-off's equivalence and RTL checks passed on the changed layout against it and against the patched RTL in the recording run. The base layout is built byte-identical to release 1.3's (``make change-base``), whose sign-off passed both checks against the released RTL.
+     - ``files.synth`` of the change's configuration is the patched RTL synthesized on its own (``make change-synth``). Sign-off's equivalence and RTL checks passed on the changed layout against it and against the patched RTL in the recording run and in the release run. The base layout is built byte-identical to release 1.3's (``make change-base``), whose sign-off passed both checks against the released RTL.
      - sign-off's ``equiv`` and ``rtl`` on ``signoff/peacock_eco.toml``, ``make change-base``
    * - C5
      - The new paths and every path through a touched net had to meet setup and hold at every corner and in both modes, the clock leaves their slew limit and the ports their skew.
      - major
-     - Sign-off's slack check passed at every corner in both modes in the recording run (setup +1.989 ns at the slow corner, hold +0.020 ns at the fast corner, as on release 1.3). The slack and slew through every touched net before and after the change are tabulated (``make change-paths``, release 1.4 record), the new registers' clock pins are at most 126 ps at the typical corner, and the port skew is 0.346 ns against 0.356 ns (limit 0.5 ns).
+     - Sign-off's slack check passed at every corner in both modes in the recording run and in the release run (setup +1.989 ns at the slow corner, hold +0.020 ns at the fast corner, as on release 1.3). The slack and slew through every touched net before and after the change are tabulated (``make change-paths``, release 1.4 record), the new registers' clock pins are at most 126 ps at the typical corner, and the port skew is 0.346 ns against 0.356 ns (limit 0.5 ns).
      - sign-off's ``slack`` and ``clocks``, ``make change-paths``
    * - C6
      - The change had no review from outside.

@@ -10,7 +10,7 @@ configuration, ``signoff/peacock_eco.toml``. ``make eco-signoff`` builds the rel
 its views, and runs the sign-off and the own checks that apply to a change by metal only.
 
 The figures below come from the recording run (``make eco-signoff SIGNOFF_ARGS=--record`` in the working tree, on
-the layout of commit 77c7069) unless they name the release run.
+the layout of commit 77c7069) unless they name the release run, whose layout is the same (section Release run).
 
 The change
 ----------
@@ -315,11 +315,51 @@ The own checks after it, on the changed layout (``make change-checks``)::
 Release run
 ~~~~~~~~~~~
 
-The release run of this layout (``make eco-signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 56e0a4f with
-``build/`` empty) was started but had not ended when this record was written, so the release bars have not been
-applied to it: release 1.4 is not signed off. The earlier release run, of commit 8fe37dc with the routed leg at
-1.095 ns, ended ``SIGNOFF FAIL peacock_eco (not signed off): 30 passed; failed: electrical``, that leg being its
-only failure.
+The release run was ``make eco-signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit fb2e80c with ``build/``
+empty, on 2026-12-22 from 18:34 to 19:51 UTC (77 minutes). Commit fb2e80c differs from commit 56e0a4f only in
+``README.rst``, ``doc/`` and ``runs/``, so it builds the layout of the recording run. The clone's base
+``final.def`` is release 1.3's (SHA-256 ``24880e6c4753...``, checked by ``make change-base``), and its changed
+``final.def`` has the SHA-256 ``03426039f924...`` of the recording run's. Sign-off's figures equal the recording
+run's (its ``record`` item, 21 of 21). The run went in two make calls in the same clone: ``make change-base
+change-synth change-views change-ceiling`` built the base layout, the patched synthesis, the change and its views
+(20 minutes), then ``make eco-signoff SIGNOFF_ARGS=--release`` found them up to date and ran the sign-off and the
+own checks (58 minutes, of which ``drc`` 3,402 s)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 331 s
+   PASS  electrical   19 of 19 items passed, 475 s
+   PASS  slack        45 of 45 items passed, 490 s
+   PASS  frozen       3 of 3 items passed, 530 s
+   PASS  gatesim      24 of 24 items passed, 548 s
+   PASS  rtl          6 of 6 items passed, 597 s
+   PASS  mutants      2 of 2 items passed, 845 s
+   PASS  clocks       22 of 22 items passed, 910 s
+   PASS  lvs          11 of 11 items passed, 1994 s
+   PASS  drc          3 of 3 items passed, 3402 s
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS peacock_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks after it on the changed layout::
+
+   scan shift: PASS, 8 chains
+   func clk_core setup 2.198 hold 0.129
+   shift clk_core setup 17.511 hold 0.129
+   xprop: PASS, 13924 samples of 9 control outputs, none unknown
+   check_outline: PASS
+   check-views: pass
+
+A first release run of the same commit, from a clone in a folder where the locked limits were not at hand, ended ``SIGNOFF PASS
+peacock_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`` with the same own checks passing; there the
+locked limits could not be compared, so the run above, which compares them, is the release run.
+
+The own checks that do not apply to a change by metal only are the first global route, the correlation of wire
+estimates and the stage margins, which judge the flow's own stages (placement, global route, clock tree) that the
+change does not run, and the floorplan check, which judges the placed base layout; they stand for the base layout as
+in release 1.3. The earlier release run, of commit 8fe37dc with the routed leg at 1.095 ns, ended ``SIGNOFF FAIL
+peacock_eco (not signed off): 30 passed; failed: electrical``, that leg being its only failure.
 
 The write decode's long leg
 ---------------------------
@@ -390,7 +430,7 @@ write decode's long leg):
 
 The drawn leg is 625.6 um long and carries 133.4 fF at the slow corner, against the fit's 131 fF for the path, and
 its slew is 0.987 ns at the input of group 26's inverter, 13 ps under the limit. Sign-off's electrical check passes
-with no pin over the limit at any corner and mode (recording and release runs below). No other touched net exceeds
+with no pin over the limit at any corner and mode (recording and release runs, section Release run above). No other touched net exceeds
 0.844 ns, and the worst setup slack through the change's nets is +3.124 ns, against +3.077 ns on commit 8fe37dc's
 layout.
 
@@ -410,13 +450,11 @@ the next layout: three inverters and two each of ``a21oi_1`` and ``mux2_1`` a gr
 Failed or unchecked
 -------------------
 
-- The recording run of the change passed sign-off (``SIGNOFF PASS peacock_eco``), but no release run of this layout
-  has ended, so release 1.4 is not signed off.
 - The slew of the drawn write decode leg, 0.987 ns, is 13 ps under the limit (section The write decode's long leg).
 - The recording run failed the gate-level line-errors run from one random start (11 code errors on link 0 against
   5 to 10), because the bench patch's own reads before the line errors moved the injected errors against the stream.
-  The reads were taken out of the patch (commit ff1494f) and the check rides on the loop's reads; the release run
-  below ran the mended patch.
+  The reads were taken out of the patch (commit ff1494f) and the check rides on the loop's reads; the recording
+  run of commit 56e0a4f and the release run (section Release run) ran the mended patch, and their ``gatesim`` passed.
 - The released bench's range of 5 to 10 code errors for five injected ones is therefore tight against the stream's
   alignment; the bench is locked and was not changed.
 - The first global route, the correlation and the stage margins judge the flow's own stages, which a change by metal

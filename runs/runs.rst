@@ -50,6 +50,8 @@ release_13_second   sign-off   +2.322 all       0.000 / 0.000    +0.028     180 
 release_13          sign-off   +1.995 all       0.000 / 0.000    +0.020     34 tracks     0 / 0 0.709 mm2
 change_14_first     sign-off   +1.906 all       0.000 / 0.000    +0.020     not routed    - / - -
 change_14           sign-off   +1.989 all       0.000 / 0.000    +0.020     not routed    0 / 0 0.709 mm2
+change_14_drawn     sign-off   +1.989 all       0.000 / 0.000    +0.020     not routed    0 / 0 0.709 mm2
+release_14          sign-off   +1.989 all       0.000 / 0.000    +0.020     not routed    0 / 0 0.709 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -107,5 +109,7 @@ the new sides; both were timed by sign-off's slack check and gave the stage marg
 (``release_13.rst``). release_13 is the release run of commit 91be615 under the release bars (``release_13.rst``). change_14_first is the first change
 layout of release 1.4, timed by sign-off's slack and electrical checks alone (16 pins over the slew limit), and
 change_14 the recording run of the release 1.4 change on commit 1626ab9, whose routing is the change's incremental
-route of its 71 nets (``release_14.rst``).
+route of its 71 nets (``release_14.rst``). change_14_drawn is the recording run of commit 56e0a4f, with the write
+decode's long leg drawn by the change script, and release_14 the release run of commit fb2e80c in a fresh clone under
+the release bars, which rebuilt the same changed ``final.def`` (``release_14.rst``, section Release run).
 
