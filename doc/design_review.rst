@@ -537,8 +537,8 @@ Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by met
    * - C3
      - The specification's drive figures for the spare cells (a multiplexer 365 um, a register 390 um, a ``nand2_1`` 318 um) were not met: on the first change layout legs of 262 to 341 um reached 1.0 to 1.6 ns of slew at the slow corner, over the limit of 1.0 ns (16 pins over).
      - major
-     - The drive figures are measured on sign-off's extraction and replace the wire model (specification, Release 1.4 change). The change takes 4 registers and 31 gates from groups 24, 25, 26 and 46 against the budget of 8 registers and 20 gates, every leg between groups is driven by an inverter on one branch, and the reads stand within 160 um of the response registers. One leg, the write decode from group 24 to group 26, still reaches 1.10 ns; no arrangement of the four groups was found without it, because group 25 holds two inverters and the decodes need three branches out of it. The budget for the next layout is corrected to three inverters and two each of ``a21oi_1`` and ``mux2_1`` a group. The spares used, their places, loads and reach are in the release 1.4 record.
-     - the change script's reach check, sign-off's electrical check, ``signoff/pending``
+     - The drive figures are measured on sign-off's extraction and replace the wire model (specification, Release 1.4 change). The change takes 4 registers and 31 gates from groups 24, 25, 26 and 46 against the budget of 8 registers and 20 gates, every leg between groups is driven by an inverter on one branch, and the reads stand within 160 um of the response registers. One leg, the write decode from group 24 to group 26, reached 1.10 ns as routed by the router; no arrangement of the four groups was found without it, because group 25 holds two inverters and the decodes need three branches out of it. Drawn by the change script (H2) it reaches 0.987 ns. The budget for the next layout is corrected to three inverters and two each of ``a21oi_1`` and ``mux2_1`` a group. The spares used, their places, loads and reach are in the release 1.4 record.
+     - the change script's reach check, sign-off's electrical check
    * - C4
      - The change had to be proven equal to the patched RTL, and release 1.3 to stay equal to the released RTL.
      - major
@@ -563,7 +563,7 @@ Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by met
      - The write decode's leg from group 24 to group 26 is over the slew limit (1.10 to 1.19 ns on the layouts reviewed), and the change script's reach check, on the pin-to-pin distance (535 um against 560 um), passed it.
      - moderate
      - The change script draws the leg on the met3 and met4 path of least capacitance over the free tracks, blocks the tracks beside it while the other touched nets are routed, and stops unless the router's check finds no violation: 0.987 ns at the slow corner, 13 ps under the limit (release 1.4 record, section The write decode's long leg). The reach check stays a guard on the distance, and sign-off's electrical check on the extracted layout is the judge.
-     - sign-off's ``electrical``, ``signoff/pending``
+     - sign-off's ``electrical`` (release run of release 1.4)
    * - H3
      - A change layout whose register of group 26 took the leaf of its successor, 136 um away on a buffer of drive 4, had 155 ps at that clock pin at the typical corner, over the limit of 150 ps.
      - moderate
