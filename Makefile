@@ -182,7 +182,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(SDC) $(F
 	  $(PNR) $(FLOW_LIB)/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
 
 # whole sign-off on the routed layout, one run at a time (SIGNOFF_ARGS=--record renews runs/signoff.csv)
-signoff: gds views
+signoff: gds views $(BENCH_DESIGN)
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
 	$(MAKE) -k check-route check-scan check-xprop check-correlation check-outline check-views check-margins CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
@@ -223,7 +223,7 @@ timing-shift: $(BUILD)/place.odb
 	@cat $(BUILD)/reports/place_shift_slack.txt
 
 # checks on the placed design
-early: $(BUILD)/place.odb
+early: $(BUILD)/place.odb $(BENCH_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # each unit's area and nets to the macros' ports, the edges and the other units, from the floorplan's netlist
@@ -255,11 +255,29 @@ picture-final: $(BUILD)/final.odb
 lint:
 	$(LINT) $(DESIGN) $(RTL_FILES)
 
-bench:
+# the released top-level bench stays as it is in tb/, and its later checks are patches in tb/patches that make applies
+# to a copy. a patch that no longer applies exactly stops the build.
+BENCH_COPY := $(BUILD)/bench
+BENCH_PATCHES := $(sort $(wildcard tb/patches/*.patch))
+BENCH_DESIGN := $(BENCH_COPY)/design.json
+.PHONY: bench-sources
+bench-sources: $(BENCH_DESIGN)
+$(BENCH_DESIGN): $(wildcard tb/*.sv tb/models/*.sv) $(BENCH_PATCHES) design.json
+	rm -rf $(BENCH_COPY)
+	mkdir -p $(BENCH_COPY)
+	cp -r tb $(BENCH_COPY)/
+	set -e; for patch in $(BENCH_PATCHES); do \
+	  patch -d $(BENCH_COPY) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch; \
+	done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["bench"]["files"] = [f.replace("tb/", sys.argv[1] + "/tb/", 1) for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(BENCH_COPY) $@
+
+bench: $(BENCH_DESIGN)
 	@mkdir -p $(LOGS)
 	@set -e; python3 $(FLOW_LIB)/design_files.py plusargs | while read -r run; do \
 	  echo "bench $$run"; \
-	  $(SIM) peacock_tb $(RTL_FILES) $(shell python3 $(FLOW_LIB)/design_files.py bench) $$run > $(LOGS)/bench_$${run#+test=}.log 2>&1 || { tail -20 $(LOGS)/bench_$${run#+test=}.log; exit 1; }; \
+	  $(SIM) peacock_tb $(RTL_FILES) $(shell python3 $(FLOW_LIB)/design_files.py bench $(BENCH_DESIGN)) $$run > $(LOGS)/bench_$${run#+test=}.log 2>&1 || { tail -20 $(LOGS)/bench_$${run#+test=}.log; exit 1; }; \
 	  tail -1 $(LOGS)/bench_$${run#+test=}.log; \
 	done
 
@@ -288,8 +306,6 @@ units:
 
 # the project's own checks beside sign-off
 include tools/checks.mk
-include eco/change.mk
-include eco/bench.mk
 CHECK_NETLIST ?= $(BUILD)/final.v
 ROUTED_DB ?= $(BUILD)/final.odb
 ROUTED_SPEF ?= $(BUILD)/final.spef
@@ -448,7 +464,7 @@ test-margins:
 ci:
 	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/test_spares.py tests/margins tests/route
 	$(MAKE) units
-	$(MAKE) change-ci
+	$(MAKE) bench-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan

@@ -1,5 +1,5 @@
 include = ["signoff/peacock.limits.toml", "signoff/peacock_power.toml"]
-design = "design.json"
+design = "$build/bench/design.json"
 patience = 3
 
 # the build folder, which make passes on

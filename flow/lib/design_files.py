@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Print one list from design.json for make: rtl, bench, models or plusargs."""
+"""Print one list from design.json, or the design file named second, for make: rtl, bench, models or plusargs."""
 
 import json
 import sys
 
-design = json.load(open("design.json"))
 kind = sys.argv[1]
+design = json.load(open(sys.argv[2] if len(sys.argv) > 2 else "design.json"))
 if kind == "rtl":
     print(" ".join(design["files"]))
 elif kind == "bench":
