@@ -25,8 +25,8 @@ KIT_FILES := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 KIT_FILES += $(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef) $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
 KIT_FILES += $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(corner).calibre)
-TECH_OUT := $(TECH_DIR)/tech.tcl $(TECH_DIR)/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef) $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
-LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(TECH_DIR)/sram/%_TT_1p8V_25C.lib)
+TECH_OUT := $(TECH_DIR)/tech.tcl $(TECH_DIR)/sky130_fd_sc_hd.lef $(SRAMS:%=$(TECH_DIR)/sram/%.lef)
+LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
 STAMP := python3 $(FLOW_LIB)/stamp.py
 SETUP_FILES := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(TECH_OUT) $(ESTIMATE_HOOK) $(OPTIMIZE_HOOK)
 
@@ -421,6 +421,23 @@ clock-report: $(TECH_DIR)/tech.tcl
 	  --title "clock trees of $(ROUTED_DB) on $(CLOCK_SPEF_DIR)/$(DESIGN)_{slow,typical}.spef, rising edge, derates off but where named" \
 	  --out $(BUILD)/reports/clock_tree.txt
 	@cat $(BUILD)/reports/clock_tree.txt
+
+# the worst slew on the macros' address and mask buses at each corner, against the macros' own limit
+MACRO_PIN_CORNERS := slow typical fast
+.PHONY: macro-pin-report
+macro-pin-report: $(TECH_DIR)/tech.tcl
+	@test -f $(ROUTED_DB) || (echo "macro-pin-report: no routed database $(ROUTED_DB)"; exit 1)
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@rm -f $(BUILD)/reports/macro_pins_*.tsv $(BUILD)/reports/macro_pins.txt
+	@set -e; for corner in $(MACRO_PIN_CORNERS); do \
+	  spef=$(CLOCK_SPEF_DIR)/$(DESIGN)_$$corner.spef; \
+	  test -f $$spef || { echo "macro-pin-report: no $$spef"; exit 1; }; \
+	  INPUT_DB=$(ROUTED_DB) SPEF_FILE=$$spef SLEW_CORNER=$$corner SLEW_FILE=$(BUILD)/reports/macro_pins_$$corner.tsv \
+	    timeout 900 $(PNR) $(FLOW_LIB)/macro_pin_slew.tcl > $(LOGS)/macro_pins_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/macro_pins_$$corner.log; exit 1; }; \
+	done
+	python3 $(FLOW_LIB)/macro_pin_table.py $(MACRO_PIN_CORNERS:%=$(BUILD)/reports/macro_pins_%.tsv) > $(BUILD)/reports/macro_pins.txt
+	@cat $(BUILD)/reports/macro_pins.txt
 
 # cell area by kind on the routed layout
 area-report: $(TECH_DIR)/tech.tcl

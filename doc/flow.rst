@@ -306,12 +306,15 @@ entry of tech.tcl                           content
                                             the slow, typical and fast corners
 ``cell_lef``                                a copy of the cell LEF without the gate area on the diode pin
 ``sram_lef``                                copies of the SRAM LEFs with an input gate area on every input pin
-``sram_lib``                                copies of the SRAM Liberty without the 0.04 ns transition limit on the
-                                            address and mask pins
+``sram_lib``                                the kit's SRAM Liberty as it stands, with its 0.04 ns transition limit on
+                                            the address and mask pins
 =========================================== ==========================================================================
 
 The gate area on the diode pin is taken off because with it the layout tool counts each diode as a gate, which
-sign-off's antenna check does not. Before extraction, wires are estimated with values that the set-up derives
+sign-off's antenna check does not. Every stage repairs the SRAM address and mask pins against the kit's 0.04 ns,
+which no cell meets, so their slew comes out near the smallest that a driver beside the pin gives. Sign-off holds
+them to the constraints' 1.0 ns as listed macro pins, and ``make macro-pin-report`` gives the worst slew of each
+bus at each corner of the routed layout. Before extraction, wires are estimated with values that the set-up derives
 from the extraction rules that sign-off uses at each corner. The session setup sets them for each corner that a
 stage times, and the slow values where it times one corner.
 

@@ -45,7 +45,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "the SRAM views limit the address and mask pins to 0.04 ns, which no cell meets; each pin is driven by a register or buffer beside it and held to the SDC's transition limit"
+reason = "the SRAM views limit the address and mask pins to 0.04 ns, which no cell meets; the layout repairs them against that limit from a register or buffer beside each pin, they are held here to the SDC's transition limit, and the miss is listed with the worst slew of each bus"
 
 [[allow]]
 what = "unread_input"

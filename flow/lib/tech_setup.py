@@ -17,8 +17,6 @@ STANDARD_SUPPLIES = {"VPWR", "VGND", "VPB", "VNB"}
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 POWER_LAYERS = ["met1", "met4", "met5"]
 
-# pins whose 0.04 ns transition limit no cell meets; the SDC bounds them instead
-SRAM_FAST_PINS = ("addr0", "addr1", "wmask0")
 SRAM_INPUT_ANTENNA = "ANTENNAGATEAREA 0.06 ;"
 RC_RULES = {"max": "rules.openrcx.sky130A.max.calibre", "nom": "rules.openrcx.sky130A.nom.calibre",
             "min": "rules.openrcx.sky130A.min.calibre"}
@@ -96,22 +94,6 @@ def strength(name):
 def usable(cells, dont_use, pattern):
     found = [name for name in cells if name not in dont_use and re.fullmatch(PREFIX + pattern, name)]
     return sorted(found, key=lambda name: (name.rsplit("_", 1)[0], strength(name)))
-
-
-def strip_sram_limits(text, name):
-    removed = 0
-
-    def drop(match):
-        nonlocal removed
-        removed += 1
-        return match.group(1)
-
-    for pin in SRAM_FAST_PINS:
-        pattern = r"(bus\s*\(\s*" + pin + r"\s*\)\s*\{[^{}]*?)^\s*max_transition\s*:\s*0\.04\s*;\s*\n"
-        text = re.sub(pattern, drop, text, flags=re.M)
-    if removed != len(SRAM_FAST_PINS):
-        raise SetupError(f"{name}: expected {len(SRAM_FAST_PINS)} pin limits of 0.04 ns, found {removed}")
-    return text
 
 
 def add_sram_antenna(text, name):
@@ -309,11 +291,9 @@ def main():
     for sram in SRAMS:
         lib_in = need(sram_dir / "lib" / f"{sram}_{SRAM_CORNER}.lib")
         lef_in = need(sram_dir / "lef" / f"{sram}.lef")
-        lib_out = out / "sram" / lib_in.name
         lef_out = out / "sram" / lef_in.name
-        lib_out.write_text(strip_sram_limits(lib_in.read_text(), lib_in.name))
         lef_out.write_text(add_sram_antenna(lef_in.read_text(), lef_in.name))
-        sram_libs.append(str(lib_out.resolve()))
+        sram_libs.append(str(lib_in.resolve()))
         sram_lefs.append(str(lef_out.resolve()))
 
     cell_lef = out / kit_cell_lef.name
