@@ -90,11 +90,11 @@ Register port
 The register port uses a four-phase handshake on ``clk_reg``.
 
 1. The master sets ``reg_addr``, ``reg_write`` and, for a write, ``reg_wdata``, then raises ``reg_req``. These inputs must stay stable while ``reg_req`` is high.
-2. The block raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it is 0.
+2. The block raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it is 0. ``reg_rdata`` may carry the read data from one ``clk_reg`` cycle before ``reg_ack`` rises, and is 0 at every other time that ``reg_ack`` is low.
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack`` and sets ``reg_rdata`` to 0. The next request may be raised after ``reg_ack`` is seen low.
 
-An access to a register of the reg domain completes within 4 ``clk_reg`` cycles. An access to the core or Ethernet domain is carried across by a handshake and completes within 16 ``clk_reg`` cycles while the target domain is out of reset. Every access is acknowledged, including an unmapped one.
+An access to a register of the reg domain completes within 4 ``clk_reg`` cycles. An access to the core or Ethernet domain is carried across by a handshake and completes within 16 ``clk_reg`` cycles while the target domain is out of reset. Both are counted from the first ``clk_reg`` edge that samples ``reg_req`` high to the edge at which ``reg_ack`` rises. Every access is acknowledged, including an unmapped one.
 
 Register map
 ------------
@@ -230,7 +230,7 @@ bytes  field        value on the transmit stream
 
 Payload byte 2k is the first byte of the k-th pair received on the link and byte 2k+1 its second. Payload index 0 starts with the byte of the hyperframe's K28.5 (0xBC). The fill flag is always 0 on the transmit stream. On the receive stream the flags are carried with the payload and do not change how it is played.
 
-The sequence number of a link starts at 0 after a core reset and after the link is enabled. It advances by one for each payload received in hyperframe sync, whether or not a packet is sent for it, and by one for every 160 core cycles while the link is out of sync. No packets are sent while the link is out of hyperframe sync, while the Ethernet domain is in reset, or for a payload that finds no free egress slot.
+The sequence number of a link starts at 0 after a core reset and after the link is enabled. It advances by one for each payload received in hyperframe sync, whether or not a packet is sent for it. Out of sync the number advances every 160 core cycles, counted from the loss or the enable, and a partial payload discarded at a loss keeps the number it took. No packets are sent while the link is out of hyperframe sync, while the Ethernet domain is in reset, or for a payload that finds no free egress slot.
 
 The presentation time is the core time (integer ns) captured with the payload's first pair plus the link's presentation offset, modulo 2^64. A payload whose first pair arrives while the core time is not yet valid is not sent.
 
@@ -241,7 +241,7 @@ Link n uses bits 20n+19:20n of ``phy_rx_data`` and ``phy_tx_data``, bit n of ``p
 
 The PHY raises ``phy_rx_valid`` in about four of five cycles (1228.8 Mb/s at 76.8 MHz). The block does not depend on where the idle cycle falls. The first symbol of a field decodes to the first byte of a pair.
 
-``phy_tx_valid`` is the word strobe of the link's NCO. It is high in four of five cycles at nominal rate, so a payload of 128 pairs takes 160 cycles, and it is low while the link's release is stopped or acquiring and while the link is disabled. ``phy_tx_trim`` is the frequency correction for the link's PHY synthesizer as a signed two's complement word. One step is 2^20 / (0.8 x 2^48) of the nominal rate, about 0.0047 ppm, so +100 ppm reads about +21,475. The correction saturates at about ±152 ppm, which the 16 bits cover.
+``phy_tx_valid`` is the word strobe of the link's NCO. It is high in four of five cycles at nominal rate, so a payload of 128 pairs takes 160 cycles, and it is low while the link's release is stopped or acquiring and while the link is disabled. ``phy_tx_trim`` is the frequency correction for the link's PHY synthesizer as a signed two's complement word. One step is 2^20 / (0.8 x 2^48) of the nominal rate, about 0.0047 ppm, so +100 ppm reads about +21,475. The trim word saturates at -32,768 and +32,767 (about ±152 ppm).
 
 The time stamp of a received K28.5 is the integer part of the core time of the cycle that ends at the second rising edge after the K28.5 is loaded into the ``phy_rx_data`` input register. Every other payload is stamped in the same way from the word that holds the last bit of its first symbol. When a link starts, the K28.5 of its first payload is loaded into the ``phy_tx_data`` output register at the fourth rising edge after the end of the first cycle in which the core time is at or above the payload's presentation time (T >= p x 2^16 in the units of section PTP time), and stands on the port from the cycle after. For a link looped back through the Ethernet streams, the output register is therefore loaded 6 core cycles plus the presentation offset, to within one core cycle, after the input register. While the link runs, the difference from that time is the phase error reported in ``DPLL_STATUS``.
 
@@ -268,7 +268,8 @@ compare   In cycle a+1 the error is e = S x 2^16 + 59 x 2^16 + P - T(a+1), the s
 load      If S is the first snapshot used after a core reset or after the core domain's view of the
           Ethernet domain was down, or if e > 100 x 2^16 or e < -100 x 2^16, then T(a+3) =
           S x 2^16 + 59 x 2^16 + 3P and s(n) = 0 from n = a+3 on. The load is counted in ``TIME_LOADS`` and
-          the core time is valid from cycle a+3.
+          the core time is valid from cycle a+3. If the view falls between the third edge after the take
+          and cycle a+2, S may be dropped, loaded or slewed.
 slew      Otherwise s(n) = floor(e / 256) from n = a+3 on, which removes about a quarter of e before the
           next snapshot. The slew holds until the next snapshot replaces it, also through an Ethernet
           reset.

@@ -46,7 +46,7 @@ C3    8b/10b decode, running disparity checked across the pair, outputs
 
 The stamp register is enabled by the trigger flop alone. The trigger is set at C1 for the word at each payload boundary of the hyperframe count (every 128 pairs from the K28.5) while the link verifies or holds sync. Every payload is therefore stamped at C2 of its first pair, and payloads 1 to 31 of a hyperframe carry the core time at the same stage as payload 0. A pair leaves C3 one valid word after the word that completes its first symbol.
 
-Hyperframe sync is declared on a K28.5 found 4096 pairs after a first one at the same alignment. A comma at another place during that wait restarts the wait from it, and a missing K28.5 at the expected place returns the link to the search. The K28.5 that completes the sync becomes byte 0 of payload index 0 and is marked as the first payload after sync (``rx_resync``). Sync is lost after four consecutive hyperframes without a K28.5 at the expected place, or at the 16th code error within one hyperframe, counted from the expected place of the K28.5. After a loss, the comma search takes the next comma at any offset.
+Hyperframe sync is declared on a K28.5 found 4096 pairs after a first one at the same alignment. A comma at another place during that wait restarts the wait from it, and a missing K28.5 at the expected place returns the link to the search. The K28.5 that completes the sync becomes byte 0 of payload index 0 and is marked as the first payload after sync (``rx_resync``). Sync is lost after four consecutive hyperframes without a K28.5 at the expected place, or at the 16th code error within one hyperframe, counted from the expected place of the K28.5. The pair that holds the 16th code error is counted and passed to the mapper, and the loss takes effect after it. After a loss, the comma search takes the next comma at any offset.
 
 While in sync the alignment is held. A comma at another bit offset is treated as a line error. It does not realign the link or trigger a stamp, and the pair it touches is counted as a code error. A pair is counted at most once in ``RX_CODE_ERRORS``, whether its fault is a code, disparity or comma error. Pairs are passed to the mapper, and code errors are counted, only while the link is in sync.
 
@@ -160,7 +160,7 @@ The encoder emits K28.5 for the flagged byte inside its own disparity chain, so 
 
 A release is stopped, acquiring or running. While stopped or acquiring, ``phy_tx_valid`` is low. To start, it discards and returns every head payload whose presentation time has already passed. A match is made only in the cycle in which the core time crosses the head's presentation time (previous cycle below it, this cycle at or above it). A residual above one core cycle, which a hard load of the core time can cause, is rejected and the payload is discarded. Discarded payloads are counted in ``LATE_PAYLOADS``.
 
-Once running, the release walks the sequence numbers in order at the NCO's rate, one payload per 128 strobes (160 core cycles at nominal rate). A payload whose entry is empty at its turn is replaced by a fill payload of the same length, in which every pair is 0x00 0x00 except the K28.5 on byte 0 of payload index 0. Neither the time nor the hyperframe position moves. When an entry's filled flag arrives and its sequence number is behind the position, the entry and its data slot are returned at once and counted as late. This keeps a packet that was finished after its turn from holding the entry of a later one. At the commit to a payload the release takes its sequence number, presentation time, payload index and flags into its own registers and returns the entry, and it keeps the data slot until the last read.
+Once running, the release walks the sequence numbers in order at the NCO's rate, one payload per 128 strobes (160 core cycles at nominal rate). A payload whose entry is empty at its turn is replaced by a fill payload of the same length, in which every pair is 0x00 0x00 except the K28.5 on byte 0 of payload index 0. Neither the time nor the hyperframe position moves. A played payload takes its packet's payload index, and a fill takes the index after the payload before it. When an entry's filled flag arrives and its sequence number is behind the position, the entry and its data slot are returned at once and counted as late. This keeps a packet that was finished after its turn from holding the entry of a later one. At the commit to a payload the release takes its sequence number, presentation time, payload index and flags into its own registers and returns the entry, and it keeps the data slot until the last read.
 
 The release stops and acquires again when a phase error exceeds the limit of the DPLL section in either sign, when the reacquire flag toggles while it runs, and when the Ethernet domain is reset. ``RESTARTS`` counts every stop taken while the release runs, so a reset of the Ethernet domain counts only for a running release. A release that is held by a link disable clears its state without a stop and is not counted, and after the enable it starts with acquisition and a match.
 
@@ -171,9 +171,9 @@ The phase error of a payload is the core time in the cycle its first pair is loa
 
 An error beyond 16,672 units (1,042 ns, half a payload) in either sign stops a running release, and that measurement does not update the loop. At a start the residual of the match (0 to 13 ns) becomes the reference. The loop error e of every later measurement is the phase error minus that reference, saturated to 16 bits, and the first measurement after a start updates the loop with e = 0.
 
-The loop filter updates the 48-bit frequency word once per payload in a pipeline of registered stages. The proportional term P is e x 2^(32 - kp), and the integral I is increased by e x 2^(32 - ki), both in units of the word, where kp and ki are the shift fields of ``DPLL_CONTROL``. The offset from nominal is I plus P, held in units of 2^12 of the word, and both I and the offset are saturated at ±2^35 of the word. The word is ``NCO_NOMINAL`` (0.8 x 2^48) plus the offset. The integral is kept across a stop and a new start. With the loop disabled or the link held, I and the offset are 0 and the word is nominal. The per-cycle loop is only the 48-bit NCO accumulator, the held word and the phase-reset mux. The NCO's carry is the transmit strobe. A start loads the accumulator with half the nominal word, so each strobe falls on the cycle nearest its ideal time and a payload's first pair moves by a cycle only after half a cycle of real drift.
+The loop filter updates the 48-bit frequency word once per payload in a pipeline of registered stages. The proportional term P is e x 2^(32 - kp), and the integral I is increased by e x 2^(32 - ki), both in units of the word, where kp and ki are the shift fields of ``DPLL_CONTROL``. Each term is rounded down to a unit of 2^12 of the word and saturated before it is added. The offset from nominal is I plus P, held in units of 2^12 of the word. I, each term and the offset are saturated at -2^35 and +2^35 - 2^12 of the word. The word is ``NCO_NOMINAL`` (0.8 x 2^48) plus the offset. The integral is kept across a stop and a new start. With the loop disabled or the link held, I and the offset are 0 and the word is nominal. The per-cycle loop is only the 48-bit NCO accumulator, the held word and the phase-reset mux. The NCO's carry is the transmit strobe. A start loads the accumulator with half the nominal word, so each strobe falls on the cycle nearest its ideal time and a payload's first pair moves by a cycle only after half a cycle of real drift.
 
-The trim word is the offset shifted right by 20 bits of the word, and its scale is given in the Peacock-RoE interface, section PHY ports. The trim word keeps its value while the release is stopped or acquiring.
+The trim word is the offset shifted right by 20 bits of the word, and its scale is given in the Peacock-RoE interface, section PHY ports. The trim word keeps its value while the release is stopped or acquiring. A first pair selected in the cycle of a stop still leaves, and its payload is measured and updates the loop.
 
 The reset gains are a proportional shift of 8 and an integral shift of 18. A proportional shift of kp gives a loop gain of about 0.64 x 2^-kp per payload, which is about 1/400 at the reset value.
 
@@ -237,7 +237,7 @@ enable      The clock enable rises. ``link_run`` rises 3 cycles later, so the li
             units see three gated edges with ``link_run`` low.
 =========== ===============================================================================
 
-During the 15 clocked cycles of a disable, the link's units return their slots and entries and clear their state, and ``phy_tx_valid`` goes low. Packets already handed to the egress stream are still sent. The demapper drops packets of a disabled link. After an enable, the sequence number starts at 0 and the release starts with acquisition and a match.
+During the 15 clocked cycles of a disable, the link's units return their slots and entries and clear their state, and ``phy_tx_valid`` goes low. Packets already handed to the egress stream are still sent. The demapper drops packets of a disabled link. After an enable, the sequence number starts at 0 and the release starts with acquisition and a match. A disable ends sync without a loss, so it counts nothing in ``RX_SYNC_LOSSES`` and sets no ``SYNC_LOST`` bit.
 
 Floorplan and clocking
 ----------------------
@@ -260,7 +260,7 @@ The placer is given no regions. The units beyond their port registers stand wher
 
 Each macro has its write port (data on the bottom edge, address and control on the left) and its read port (data on the top edge, address and control on the right) on opposite sides. Flipping row B turns every read port toward the middle band. The jitter buffer sits west because its read side feeds the latency-bound release and the PHY pins, and the egress buffer sits east because its read side feeds the MAC. Only write traffic, which has a whole cycle and no latency bound, crosses the die.
 
-Every macro input pin is driven straight from a register of its wrapper, with one register copy per macro, placed beside the pin. The read address pins are not all on the read side: of the nine ``addr1`` pins of a jitter macro two are on the write edge and five on the right edge 68 to 97 um from it, and of the eight of an egress macro four are on the write edge and three on the right edge 68 to 83 um from it. Their registers therefore stand in the channels and outer bands near the write edge, and each read address runs 320 to 420 um from the middle band, a whole cycle from register to pin. ``dout1`` is registered at the next rising edge with no logic between. The macro address and mask pins have a 0.04 ns transition limit that no cell meets, so they are listed as a timing exception with that reason and are timed against a run-time copy of the Liberty without the limit.
+Every macro input pin is driven straight from a register of its wrapper, with one register copy per macro, placed beside the pin. The read address pins are not all on the read side: of the nine ``addr1`` pins of a jitter macro two are on the write edge and five on the right edge 68 to 97 um from it, and of the eight of an egress macro four are on the write edge and three on the right edge 68 to 83 um from it. Their registers therefore stand in the channels and outer bands near the write edge, and each read address runs 320 to 420 um from the middle band, a whole cycle from register to pin. ``dout1`` is registered at the next rising edge with no logic between. The macro address and mask pins have a 0.04 ns transition limit that no cell meets. The layout repairs them against it, and they are listed as macro pins held to the constraints' 1.0 ns with that reason. The limit stays a miss.
 
 Signals route on met1 to met4. Pins are placed by side: PHY west in link order, Ethernet east, PTP and register north, scan south. ``clk_core`` and ``rst_core_n`` enter west, ``clk_eth`` and ``rst_eth_n`` east, ``clk_reg`` and ``rst_reg_n`` north. Each clock has its own tree, balanced to its mean arrival, and the port registers sit near that mean. The SRAM clock pins are leaves of the tree of the domain of each port. The per-link gated clocks are branches of the ``clk_core`` tree behind their clock gates.
 
@@ -331,7 +331,7 @@ Power grid
 
 Power is a met1 rail grid, vertical met4 straps and horizontal met5 straps. The met5 straps cross every macro and are joined to its met4 supply pins (``vccd1``, ``vssd1``). The block's supply pins are its met5 straps, fed at their ends on the west and east edges. Static drop is held to 2 % of 1.8 V (36 mV) per rail.
 
-The load is estimated at 6 mW for each of the eight macros and about 30 mW of logic, about 80 mW or 45 mA per rail. With met5 straps of 3.2 um at a pitch of 120 um, each net has about 14 straps of 2,860 um. A strap fed from both ends and loaded evenly drops I x R / 8, with R = 2,860 / 3.2 x 0.0358 ohm = 32 ohm and I = 3.2 mA, so about 13 mV. The remaining 23 mV is left for met4, the rails and the vias. The activity and the logic power are replaced by the workload run's figures once it exists.
+The met1 rails follow the rows, the met4 straps are 1.6 um wide at a pitch of 56 um, and the met5 straps are 3.2 um wide at a pitch of 40 um, so each net has 46 met5 straps of 2,972 um. The load in the workload, as sign-off measures it, is 126.5 mW, 77.1 mW of it in the macros, or 70.3 mA per rail. Spread evenly, each strap carries 1.5 mA. A strap fed from both ends and loaded evenly drops I x R / 8, with R = 2,972 / 3.2 x 0.0358 ohm = 33 ohm, so about 6.4 mV. A strap over a macro row carries more. Each macro draws about 5.4 mA per rail through the 10 straps of a net that cross it, so a strap that crosses a row of four macros carries about 2.2 mA for them and 0.6 mA for the logic, which drops at most 12 mV if spread evenly along it. The remaining 24 mV is left for met4, the rails and the vias.
 
 Scan and clock gating
 ---------------------
