@@ -226,7 +226,7 @@ A register reset clears ``ID`` and ``SCRATCH`` logic and the register port. The 
 Link enable
 -----------
 
-``link_control`` drives a synchronous hold (``link_run``) and a clock enable per link from ``LINK_ENABLE``. The first change of each sequence comes at the first edge after the register is written.
+``link_control`` drives a synchronous hold (``link_run``) and a clock enable per link from ``LINK_ENABLE``. The first change of each sequence comes at the first edge after the register is written. A ``LINK_ENABLE`` write raises the clock enable or lowers ``link_run`` at the fifth ``clk_core`` edge after the second ``clk_reg`` edge that samples ``reg_req`` high, counted as in the Peacock-RoE interface, section PTP time.
 
 =========== ===============================================================================
 change      sequence
