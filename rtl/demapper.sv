@@ -102,14 +102,11 @@ module demapper
   logic [LINKS-1:0] link_base_valid;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] link_entry_free;
   logic [LINKS-1:0][JITTER_SLOTS-1:0] link_data_free;
-  logic [31:0] sequence_next;
   slot_meta_t load_meta;
   logic accept_generation;
   logic [1:0] written_link;
   logic [2:0] written_entry;
   logic [2:0] written_data_slot;
-
-  assign sequence_next = header_meta.sequence_number + 32'd1;
 
   always_comb begin
     load_meta = header_meta;
@@ -137,7 +134,6 @@ module demapper
       .slot_meta(slot_meta[link]),
       .header_entry(header_entry),
       .header_meta(load_meta),
-      .sequence_next(sequence_next),
       .load(link_load[link]),
       .fill(link_fill[link]),
       .written(link_written[link]),

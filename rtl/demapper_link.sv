@@ -23,7 +23,6 @@ module demapper_link
 
   input  logic [2:0] header_entry,
   input  slot_meta_t header_meta,
-  input  logic [31:0] sequence_next,
   input  logic load,
   input  logic fill,
   input  logic written,
@@ -44,6 +43,7 @@ module demapper_link
   localparam logic [1:0] MODE_ACQUIRE = 2'd1;
   localparam logic [1:0] MODE_RUNNING = 2'd2;
   localparam int REACQUIRE_COUNT = 4;
+  localparam int MISS_BITS = 8;
 
   // position from the release
   logic update_valid;
@@ -76,12 +76,20 @@ module demapper_link
   // mode, window and reacquire
   logic [2:0] miss_count;
   logic [2:0] miss_next;
-  logic [31:0] miss_expected;
+  logic [MISS_BITS-1:0] miss_last;
+  logic [MISS_BITS-1:0] miss_step;
   logic reacquire_pending;
 
+  // the step is taken on the low byte alone. it decides rightly for misses less than 256 - DEPTH apart, and a far miss
+  // that aliases onto a near one can only advance a count that the next packet inside the window clears
+  assign miss_step = header_meta.sequence_number[MISS_BITS-1:0] - miss_last;
+
+  // a duplicate holds the count, a step of up to DEPTH either way advances it
   always_comb begin
     miss_next = 3'd1;
-    if (miss_count != 3'd0 && header_meta.sequence_number == miss_expected) begin
+    if (miss_count != 3'd0 && miss_step == '0) begin
+      miss_next = miss_count;
+    end else if (miss_count != 3'd0 && (miss_step <= MISS_BITS'(DEPTH) || miss_step >= MISS_BITS'(-DEPTH))) begin
       miss_next = miss_count + 3'd1;
     end
   end
@@ -93,7 +101,7 @@ module demapper_link
       window_start <= '0;
       base_valid <= 1'b0;
       miss_count <= '0;
-      miss_expected <= '0;
+      miss_last <= '0;
       reacquire_pending <= 1'b0;
       reacquire_toggle <= 1'b0;
     end else if (!core_up) begin
@@ -123,7 +131,7 @@ module demapper_link
       end else if (window_hit) begin
         miss_count <= '0;
       end else if (window_miss && mode == MODE_RUNNING && !reacquire_pending) begin
-        miss_expected <= sequence_next;
+        miss_last <= header_meta.sequence_number[MISS_BITS-1:0];
         if (miss_next == 3'(REACQUIRE_COUNT)) begin
           miss_count <= '0;
           reacquire_pending <= 1'b1;
