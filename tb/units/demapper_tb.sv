@@ -10,6 +10,7 @@ module demapper_tb
   localparam logic [1:0] MODE_ACQUIRE = 2'd1;
   localparam logic [1:0] MODE_RUNNING = 2'd2;
   localparam logic [7:0] SUBTYPE = 8'h02;
+  localparam int REACQUIRE_COUNT = 4;
 
   // clocks and resets
   logic clk_eth = 1'b0;
@@ -104,6 +105,7 @@ module demapper_tb
   int count_payload [LINKS];
   int count_window [LINKS];
   int count_slot [LINKS];
+  int count_reacquire [LINKS];
   int writes = 0;
   int writes_outside = 0;
   int writes_owned = 0;
@@ -116,6 +118,7 @@ module demapper_tb
       count_payload[link] = 0;
       count_window[link] = 0;
       count_slot[link] = 0;
+      count_reacquire[link] = 0;
     end
   end
 
@@ -157,6 +160,16 @@ module demapper_tb
     if (write_enable && write_row[3:0] == 4'd15) begin
       last_word_cycle[write_row[8:7]][write_row[6:4]] = eth_cycle;
     end
+  end
+
+  // reacquire edges, so that two toggles never pass for none
+  logic [LINKS-1:0] reacquire_seen = '0;
+
+  always @(posedge clk_eth) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (eth_core_up && reacquire_toggle[link] != reacquire_seen[link]) count_reacquire[link]++;
+    end
+    reacquire_seen = reacquire_toggle;
   end
 
   always @(posedge clk_eth) begin
@@ -378,6 +391,23 @@ module demapper_tb
     repeat (4) @(posedge clk_eth);
   endtask
 
+  // misses on a running link, each checked for the number of reacquires it has caused so far
+  task automatic expect_misses(input int link, input logic [31:0] numbers [$], input int stop_after, input string what);
+    int edges_before;
+    edges_before = count_reacquire[link];
+    for (int miss = 0; miss < numbers.size(); miss++) begin
+      expect_packet(link, numbers[miss], WINDOW, what);
+      check(count_reacquire[link] - edges_before == (stop_after > 0 && miss + 1 >= stop_after ? 1 : 0),
+            $sformatf("%s: reacquires after miss %0d", what, miss + 1));
+    end
+  endtask
+
+  // an acquire report clears the count and a pending reacquire
+  task automatic rearm(input int link, input logic [31:0] position);
+    send_position(link, MODE_ACQUIRE, 32'd0);
+    send_position(link, MODE_RUNNING, position);
+  endtask
+
   // watchdog
   initial begin
     #2ms;
@@ -392,6 +422,14 @@ module demapper_tb
   int packet_before;
   int header_before;
   shape_t shape;
+  logic [31:0] position;
+  logic [31:0] restart;
+  logic [31:0] ahead;
+  logic [31:0] behind;
+  int edges_before;
+  int stop_packet;
+  bit reacquired;
+  int packet_number;
 
   initial begin
     $display("queue depth %0d", DEPTH);
@@ -655,6 +693,88 @@ module demapper_tb
     join
     check(slot_filled_toggle == '0 && data_filled_toggle == '0, "core down mid-packet: nothing handed over");
     core_up();
+
+    // misses within DEPTH of the previous one advance the count either way, and a repeated number holds it
+    rearm(1, 32'd100);
+    expect_misses(1, '{32'd5000, 32'(5000 + (DEPTH + 1)), 32'(5000 + 2 * (DEPTH + 1)), 32'(5000 + 3 * (DEPTH + 1)),
+                       32'(5000 + 4 * (DEPTH + 1))}, 0, "steps of DEPTH + 1");
+    expect_misses(1, '{32'd5100, 32'(5100 + DEPTH), 32'(5100 + 2 * DEPTH), 32'(5100 + 3 * DEPTH)}, REACQUIRE_COUNT, "steps of DEPTH ahead");
+    rearm(1, 32'd100);
+    expect_misses(1, '{32'd5200, 32'(5200 - DEPTH), 32'(5200 - 2 * DEPTH), 32'(5200 - 3 * DEPTH)}, REACQUIRE_COUNT, "steps of DEPTH back");
+    rearm(1, 32'd100);
+    expect_misses(1, '{32'd5300, 32'd5300, 32'd5300, 32'd5300, 32'd5300}, 0, "one number repeated");
+    expect_misses(1, '{32'd5301, 32'd5301, 32'd5302}, 0, "repeated numbers in a run");
+    expect_misses(1, '{32'd5303}, 1, "repeated numbers in a run, fourth step");
+    rearm(1, 32'd100);
+    expect_misses(1, '{32'd5400, 32'd5401, 32'd5402}, 0, "three misses before a hit");
+    expect_packet(1, 32'd100, ACCEPT, "hit clears the count");
+    expect_misses(1, '{32'd5403, 32'd5404, 32'd5405, 32'd5406}, REACQUIRE_COUNT, "four misses after a hit");
+
+    // far end in step with swapped pairs, strays and duplicates
+    position = 32'd300;
+    send_position(3, MODE_ACQUIRE, 32'd0);
+    expect_packet(3, position, ACCEPT, "in step: base");
+    send_position(3, MODE_RUNNING, position);
+    edges_before = count_reacquire[3];
+    for (int pair = 0; pair < 10; pair++) begin
+      ahead = position + 32'd2;
+      behind = position + 32'd1;
+      expect_packet(3, ahead, ACCEPT, "in step: second number first");
+      expect_packet(3, behind, ACCEPT, "in step: first number second");
+      if (pair % 3 == 0) expect_packet(3, position - 32'd1, WINDOW, "in step: late duplicate");
+      if (pair % 3 == 1) expect_packet(3, position + 32'd2000, WINDOW, "in step: stray number");
+      if (pair % 3 == 2) expect_packet(3, ahead, SLOT, "in step: duplicate of an owned payload");
+      free_payload(3, position);
+      free_payload(3, behind);
+      position = position + 32'd2;
+      send_position(3, MODE_RUNNING, position);
+    end
+    check(count_reacquire[3] == edges_before, "in step: no reacquire");
+
+    // far end restarts 1,000,000 higher and sends the second number of every pair first
+    free_payload(3, position);
+    position = position + 32'd1;
+    send_position(3, MODE_RUNNING, position);
+    restart = position + 32'd1000000;
+    edges_before = count_reacquire[3];
+    stop_packet = 0;
+    packet_number = 0;
+    reacquired = 1'b0;
+    for (int pair = 0; pair < 20; pair++) begin
+      ahead = restart + 32'(2 * pair + 1);
+      behind = restart + 32'(2 * pair);
+      if (stop_packet == 0) begin
+        // fills are played meanwhile, one running report each
+        for (int half = 0; half < 2; half++) begin
+          packet_number++;
+          expect_packet(3, half == 0 ? ahead : behind, WINDOW, "restart: dropped before the stop");
+          send_position(3, MODE_RUNNING, position);
+          position = position + 32'd1;
+          if (stop_packet == 0 && count_reacquire[3] != edges_before) stop_packet = packet_number;
+        end
+        if (stop_packet != 0) begin
+          generation[3] = !generation[3];
+          send_position(3, MODE_ACQUIRE, 32'd0);
+        end
+      end else if (!reacquired) begin
+        reacquired = 1'b1;
+        expect_packet(3, ahead, ACCEPT, "restart: base of the new acquisition");
+        expect_packet(3, behind, WINDOW, "restart: first number behind the base");
+        send_position(3, MODE_RUNNING, ahead);
+        free_payload(3, ahead);
+        position = ahead + 32'd1;
+        send_position(3, MODE_RUNNING, position);
+      end else begin
+        expect_packet(3, ahead, ACCEPT, "restart: running, second number first");
+        expect_packet(3, behind, ACCEPT, "restart: running, first number second");
+        free_payload(3, behind);
+        free_payload(3, ahead);
+        position = position + 32'd2;
+        send_position(3, MODE_RUNNING, position);
+      end
+    end
+    check(stop_packet == REACQUIRE_COUNT, $sformatf("restart with swapped pairs: reacquire at packet %0d", stop_packet));
+    check(count_reacquire[3] - edges_before == 1, "restart with swapped pairs: one reacquire in 40 payloads");
 
     check(writes_outside == 0, "every write inside the slot chosen");
     check(writes_owned == 0, "no write into a slot owned by the release");
