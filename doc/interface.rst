@@ -205,7 +205,7 @@ early  payload five before it a fill             8,233.8 to 8,285.9 ns
 
 The last word must come later than the early edge and earlier than the late edge. A packet whose last word arrives more than 337.9 ns and at most 8,142.7 ns ahead of its presentation time meets both edges in every case.
 
-While a link runs, four consecutive packets of that link that fail rule 3, with sequence numbers that each follow the one before by 1, make its release stop and acquire again. That stop is counted in ``RESTARTS``.
+While a link runs, its release stops and acquires again when four packets of that link fail rule 3 in a row, each with a sequence number 1 to ``QUEUE_DEPTH`` from that of the one before it, in either direction and modulo 256. A packet that repeats the number before it is left out of the row without breaking it, and a packet that passes rule 3 ends the row. That stop is counted in ``RESTARTS``.
 
 Packet format
 -------------

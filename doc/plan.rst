@@ -97,7 +97,7 @@ Each release holds a generation bit, which it toggles at every stop and when its
 
 While a release acquires, the demapper accepts the first valid packet whose entry and data slot are free and takes its sequence number as the base of its window. Only a packet accepted in the current generation sets the base, and only an update of a new generation drops it. Later acquire updates of the same generation move the window to the release's position, which the release takes from the first flag of its own generation and advances past each payload it discards. Flags behind that position are returned as late.
 
-While a link runs, four consecutive packets outside the window whose sequence numbers each follow the one before by 1 toggle the link's reacquire flag. A packet inside the window or an acquire update starts the count again, and the running updates, which come once per payload, do not. The demapper then sends no other reacquire until it receives an acquire update. The release stops on a reacquire only while it runs and ignores one that arrives while it acquires, so a far end that restarts its numbering causes exactly one stop.
+While a link runs, the demapper counts the packets that fall outside the window. Such a packet advances the count when its sequence number lies 1 to ``QUEUE_DEPTH`` from that of the previous one in either direction, and keeps the count when it repeats that number. Any other packet outside the window starts a new count at 1. A packet inside the window or an acquire update clears the count, and the running updates, which come once per payload, do not. Only the low eight bits of the two numbers are subtracted, which is exact for numbers less than 256 - ``QUEUE_DEPTH`` apart, and a far number taken for a near one can only advance a count that the next packet inside the window clears. The fourth counted packet toggles the link's reacquire flag, so a far end that restarts its numbering is reacquired also when its packets arrive reordered. The demapper then sends no other reacquire until it receives an acquire update. The release stops on a reacquire only while it runs and ignores one that arrives while it acquires, so a far end that restarts its numbering causes exactly one stop.
 
 A stop for a phase error is taken only when the first pair of a payload is measured, in the fourth cycle after that pair is selected at T2. Apart from an Ethernet reset, which clears every flag in flight, a stop therefore follows a start, and a start needs a flag of the new generation, which the demapper completes only after every flag of the old one. Every filled, freed and reacquire toggle and every position update must arrive within one payload time (160 core cycles), which the synchronizers and the handshake meet by a wide margin. A flag of the current generation outside the window can then only be late, by at most ``QUEUE_DEPTH``, and the release carries an assertion for it.
 
