@@ -96,8 +96,8 @@ Findings of a second review of the plan
    * - S1
      - The far end restarts its sequence numbers, every packet falls outside the window, and a re-enabled link takes no position from the stream, so it never recovers.
      - serious
-     - An acquiring link takes its window from the first valid packet. A running link reacquires after four consecutive, mutually sequential packets outside the window.
-     - ``+test=packets`` (a jump in the far end's numbering), ``+test=link_enable``
+     - An acquiring link takes its window from the first valid packet. A running link reacquires after four consecutive packets outside the window, each within ``QUEUE_DEPTH`` of the one before in either direction, so a restart with reordered packets is caught too.
+     - ``+test=packets`` (a jump in the far end's numbering), ``+test=link_enable``, the demapper unit bench (a restart with each pair of packets swapped)
    * - S2
      - A registered ``eth_tx_ready`` loses a word when ready falls and sends one twice when it rises, which no skid buffer behind the output register corrects.
      - serious

@@ -43,8 +43,9 @@ The model contains:
   the return of an entry at its commit and of its data slot after the last
   read, and the return of a late or old entry with its data slot as soon as
   its flag arrives;
-* reacquisition after ``REACQUIRE_COUNT`` consecutive, mutually sequential
-  packets outside the window;
+* reacquisition after ``REACQUIRE_COUNT`` consecutive packets outside the
+  window, each within ``DEPTH`` of the one before in either direction, with a
+  repeat of the one before holding the count;
 * the entry filled and freed toggles, the reacquire toggle and the position
   handshake as messages, each with a latency below one payload time. An entry
   returned without being played and its data slot travel as one message,

@@ -192,6 +192,8 @@ def fill_payload(index):
 # jitter buffer acceptance
 SEQUENCE_MOD = 2**32
 REACQUIRE_COUNT = 4
+# misses are compared on the low byte of the sequence number
+MISS_MOD = 2**8
 DATA_SLOTS = 8
 
 
@@ -261,7 +263,10 @@ class Demapper:
             if self._busy(sequence):
                 return "drop_slot", None, False
             return self._accept(sequence)
-        if self.out_count and sequence == (self.out_last + 1) % SEQUENCE_MOD:
+        step = (sequence - self.out_last) % MISS_MOD if self.out_count else None
+        if step == 0:
+            pass
+        elif step is not None and (step <= self.depth or step >= MISS_MOD - self.depth):
             self.out_count += 1
         else:
             self.out_count = 1

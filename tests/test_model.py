@@ -208,10 +208,26 @@ def test_reacquire_after_far_end_restart():
     assert demapper.receive(6) == ("accept", 2, False)
 
 
-def test_reacquire_needs_sequential_packets():
+def test_reacquire_needs_near_packets():
     demapper = pm.Demapper(4)
     demapper.position_update("running", 1000, 0)
     assert not any(demapper.receive(s)[2] for s in (50, 51, 52, 60, 61, 62, 70))
+
+
+def test_reacquire_after_reordered_restart():
+    demapper = pm.Demapper(4)
+    demapper.position_update("running", 1000, 0)
+    verdicts = [demapper.receive(s) for s in (1000001, 1000000, 1000003, 1000002, 1000005)]
+    assert [v[2] for v in verdicts] == [False, False, False, True, False]
+
+
+def test_repeated_miss_holds_the_count():
+    demapper = pm.Demapper(4)
+    demapper.position_update("running", 1000, 0)
+    assert not any(demapper.receive(s)[2] for s in (5301, 5301, 5301, 5301, 5301))
+    assert demapper.receive(5302)[2] is False
+    assert demapper.receive(5303)[2] is False
+    assert demapper.receive(5304)[2] is True
 
 
 def test_release_walk_with_fill_and_late():

@@ -207,7 +207,9 @@ begin
         accept(s);
       end;
     else
-      if out_count > 0 & s = (out_last + 1) % SEQ_MOD then
+      if out_count > 0 & s = out_last then
+        -- a repeat holds the count
+      elsif out_count > 0 & (distance(s, out_last) <= DEPTH | distance(out_last, s) <= DEPTH) then
         if out_count < 3 then
           out_count := out_count + 1;
         end;
