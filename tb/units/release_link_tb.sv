@@ -90,6 +90,7 @@ module release_link_tb;
   logic restart_pulse;
   logic running;
   logic [15:0] phase_error;
+  logic eth_up = 1'b1;
 
   release_link u_release (
     .clk(clk),
@@ -98,7 +99,7 @@ module release_link_tb;
     .run(run),
     .core_time(core_time),
     .time_valid(time_valid),
-    .core_eth_up(1'b1),
+    .core_eth_up(eth_up),
     .slot_filled_toggle(slot_filled_toggle),
     .data_filled_toggle(data_filled_toggle),
     .slot_meta(slot_meta),
@@ -326,8 +327,10 @@ module release_link_tb;
       end
     end
     entry_seen = slot_freed_toggle;
+
+    // no slot has an owner while the Ethernet side is in reset, so its clearing and a read still on its way are not judged
     for (int slot = 0; slot < JITTER_SLOTS; slot++) begin
-      if (rst_n && data_freed_toggle[slot] !== freed_seen[slot]) begin
+      if (rst_n && eth_up && data_freed_toggle[slot] !== freed_seen[slot]) begin
         freed_changes++;
         if (cycle - last_read_cycle[slot] < 3) begin
           freed_early++;
@@ -342,7 +345,7 @@ module release_link_tb;
     freed_seen = data_freed_toggle;
     if (buffer_read_enable && buffer_read_row[8:7] == 2'd0) begin
       last_read_cycle[buffer_read_row[6:4]] = cycle;
-      if (data_filled_toggle[buffer_read_row[6:4]] == data_freed_toggle[buffer_read_row[6:4]]) begin
+      if (eth_up && data_filled_toggle[buffer_read_row[6:4]] == data_freed_toggle[buffer_read_row[6:4]]) begin
         unowned_reads++;
         $error("data slot %0d read while the release does not own it", buffer_read_row[6:4]);
         errors++;
@@ -533,6 +536,126 @@ module release_link_tb;
     residual_due = stepped_start ? -1 : strobe_cycle + 3;
     stepped_start = 1'b0;
     $display("start %0d on payload %0d, first pair at t2 three cycles after the crossing", starts, number);
+  endtask
+
+  // late first payloads, each lead taken from the filled toggles to the presentation time
+  localparam real DELIVERY_NS = 19 * 13.0208333;
+  localparam int LEAD_LEAST = -100;
+  localparam int LEAD_MOST = 500;
+  localparam int LEAD_STEP = 10;
+
+  typedef enum int {
+    AFTER_ENABLE,
+    AFTER_ETH_RESET,
+    AFTER_CORE_RESET
+  } acquire_from_t;
+
+  task automatic deliver_ahead(input longint unsigned number, input real ahead_ns);
+    while (real'(now_ns()) + ahead_ns + DELIVERY_NS < real'(presentation(number))) begin
+      @(posedge clk);
+    end
+    deliver(number);
+  endtask
+
+  // first arrives lead_ns ahead of its time and the later payloads 1.5 to 3 us ahead. A late first payload must be
+  // discarded and returned, and the next payload that arrives must start at its own time with its own data.
+  task automatic late_head_trial(input longint unsigned first, input int lead_ns, input int phase, input acquire_from_t from,
+                                 input bit lose_next, output bit discarded, output bit failed);
+    int lates_before;
+    int errors_before;
+    int starts_before;
+    int played_before;
+    int fills_before;
+    int entry;
+    int slot;
+    longint unsigned due;
+
+    run <= 1'b0;
+    repeat (20) @(posedge clk);
+    if (from == AFTER_CORE_RESET) begin
+      rst_n <= 1'b0;
+      slot_filled_toggle <= '0;
+      data_filled_toggle <= '0;
+      repeat (4) @(posedge clk);
+      rst_n <= 1'b1;
+      repeat (10) @(posedge clk);
+    end
+    run <= 1'b1;
+    repeat (20 + phase) @(posedge clk);
+    stream_first = first - 3;
+    stream_payload_ns = PAYLOAD_NS;
+    stream_time = real'(now_ns()) + (from == AFTER_ETH_RESET ? 3000.0 : 1500.0 - 3.0 * PAYLOAD_NS);
+
+    // play the three payloads before first, then lose first + 1 in an Ethernet reset
+    if (from == AFTER_ETH_RESET) begin
+      for (longint unsigned number = first - 3; number < first; number++) begin
+        deliver_ahead(number, 3000.0);
+      end
+      deliver_ahead(first + 1, real'(lead_ns) + PAYLOAD_NS + 1000.0);
+      eth_up <= 1'b0;
+      slot_filled_toggle <= '0;
+      data_filled_toggle <= '0;
+      repeat (10 + 2 * phase) @(posedge clk);
+      eth_up <= 1'b1;
+    end
+
+    lates_before = lates_seen;
+    errors_before = errors;
+    starts_before = starts;
+    played_before = played;
+    fills_before = fills_seen;
+    deliver_ahead(first, real'(lead_ns));
+    if (!lose_next) begin
+      deliver_ahead(first + 1, 1500.0);
+    end
+    deliver_ahead(first + 2, 3000.0);
+    deliver_ahead(first + 3, 3000.0);
+    while (now_ns() < presentation(first + 3) + 100) begin
+      @(posedge clk);
+    end
+
+    // a first payload played in time leaves the lost one to a fill
+    discarded = lates_seen != lates_before;
+    due = !discarded ? first : lose_next ? first + 2 : first + 1;
+    entry = int'(first % QUEUE_DEPTH);
+    slot = int'(first % JITTER_SLOTS);
+    failed = lates_seen - lates_before > 1 || starts != starts_before + 1 || last_start_number != int'(due)
+             || played != played_before + int'(first + 4 - due) || fills_seen != fills_before + int'(lose_next && !discarded)
+             || errors != errors_before || slot_freed_toggle[entry] != slot_filled_toggle[entry]
+             || data_freed_toggle[slot] != data_filled_toggle[slot];
+    if (failed) begin
+      $error("%0d ns ahead: %0d late, %0d starts, %0s where %0d was due, %0d payloads, %0d fills, %0d errors, entry %0s, data slot %0s",
+             lead_ns, lates_seen - lates_before, starts - starts_before,
+             starts == starts_before ? "no start" : $sformatf("first on %0d", last_start_number), due, played - played_before,
+             fills_seen - fills_before, errors - errors_before,
+             slot_freed_toggle[entry] == slot_filled_toggle[entry] ? "returned" : "held",
+             data_freed_toggle[slot] == data_filled_toggle[slot] ? "returned" : "held");
+      errors++;
+    end
+  endtask
+
+  // a sweep of leads across the edge between a first payload played and one discarded
+  task automatic late_head_sweep(input string name, input longint unsigned base, input acquire_from_t from, input bit lose_next);
+    int trials = 0;
+    int discards = 0;
+    int failures = 0;
+    bit discarded;
+    bit failed;
+    for (int lead = LEAD_LEAST; lead <= LEAD_MOST; lead += LEAD_STEP) begin
+      late_head_trial(base + 16 * longint'(trials), lead, trials % 8, from, lose_next, discarded, failed);
+      trials++;
+      discards += discarded;
+      failures += failed;
+    end
+    run <= 1'b0;
+    repeat (20) @(posedge clk);
+    if (failures != 0 || discards == 0 || discards == trials) begin
+      $error("%s: %0d of %0d trials failed, %0d discarded the first payload", name, failures, trials, discards);
+      errors++;
+    end else begin
+      $display("%s: %0d trials from %0d to %0d ns ahead, %0d discarded the first payload and started on the next", name, trials,
+               LEAD_LEAST, LEAD_MOST, discards);
+    end
   endtask
 
   // scenario
@@ -781,6 +904,13 @@ module release_link_tb;
       errors++;
     end
     $display("%0d entries returned a payload ahead of their data slot, %0d deliveries waited for an entry", entries_ahead, entry_waits);
+
+    // a late first payload after an enable, and with the next payload lost after an enable, a core reset and an Ethernet reset
+    repeat (50) @(posedge clk);
+    late_head_sweep("late first payload", 20_000, AFTER_ENABLE, 1'b0);
+    late_head_sweep("late first payload, next lost", 30_000, AFTER_ENABLE, 1'b1);
+    late_head_sweep("late first payload after a core reset, next lost", 40_000, AFTER_CORE_RESET, 1'b1);
+    late_head_sweep("late first payload after an Ethernet reset, next lost", 50_000, AFTER_ETH_RESET, 1'b1);
 
     if (errors == 0) begin
       $display("release_link_tb PASS, %0d payloads, %0d starts", played, starts);
