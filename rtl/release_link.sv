@@ -377,8 +377,9 @@ module release_link
     end else begin
       reacquire_seen <= reacquire_sync;
       case (state)
+        // a discard empties the prefetch, so the search goes on with the next position
         SEARCH: begin
-          if (fetch_active && !fetch_held && current_valid && next_valid && !stop) begin
+          if (fetch_active && !fetch_held && current_valid && next_valid && !stop && !discard) begin
             state <= ARMED;
           end
         end
