@@ -198,12 +198,14 @@ module release_link_tb;
   longint unsigned data_number [JITTER_SLOTS];
   int data_deliveries = 0;
   int entry_waits = 0;
+  int delivering = 0;
 
   // label -1 takes the generation that the demapper knows at acceptance, and a late payload was accepted before its turn
   task automatic deliver(input longint unsigned number, input int label = -1, input bit late = 1'b0);
     int entry = int'(number % QUEUE_DEPTH);
     int slot = int'(number % JITTER_SLOTS);
     logic generation;
+    delivering++;
     if (slot_filled_toggle[entry] != slot_freed_toggle[entry]) begin
       entry_waits++;
     end
@@ -234,6 +236,7 @@ module release_link_tb;
     data_filled_toggle[slot] <= ~data_filled_toggle[slot];
     delivered++;
     @(posedge clk);
+    delivering--;
   endtask
 
   initial begin
@@ -658,6 +661,85 @@ module release_link_tb;
     end
   endtask
 
+  // a reacquire in every cycle around a commit: the stop must hand back each entry and data slot exactly once
+  localparam int REACQUIRE_FIRST = 140;
+  localparam int REACQUIRE_LAST = 180;
+
+  task automatic reacquire_sweep(input longint unsigned base);
+    int trials = 0;
+    int failures = 0;
+    int hits = 0;
+    int restarts_before;
+    int played_before;
+    int waited;
+    int commit_at;
+    int spacing;
+    int stop_at;
+    logic [31:0] committed;
+    for (int delay = REACQUIRE_FIRST; delay <= REACQUIRE_LAST; delay++) begin
+      run <= 1'b0;
+      repeat (20) @(posedge clk);
+      stream_first = base + 16 * longint'(trials);
+      stream_payload_ns = PAYLOAD_NS;
+      stream_time = real'(now_ns()) + 4000.0;
+      next_sequence = stream_first;
+      producing = 1;
+      run <= 1'b1;
+      wait (running);
+      played_before = played;
+      wait (played >= played_before + 3);
+
+      // two commits give the spacing, and the far end stops after the first
+      committed = position;
+      while (position == committed) begin
+        @(posedge clk);
+      end
+      producing = 0;
+      commit_at = cycle;
+      committed = position;
+      while (position == committed) begin
+        @(posedge clk);
+      end
+      spacing = cycle - commit_at;
+      commit_at = cycle;
+
+      restarts_before = restarts_seen;
+      repeat (delay) @(posedge clk);
+      if (delivering != 0) begin
+        $error("reacquire %0d cycles after a commit: a delivery is still on its way", delay);
+        errors++;
+      end
+      reacquire_toggle <= !reacquire_toggle;
+      stop_at = -1;
+      for (waited = 0; waited < 20; waited++) begin
+        @(posedge clk);
+        if (restart_pulse && stop_at < 0) begin
+          stop_at = cycle;
+        end
+      end
+      hits += stop_at == commit_at + spacing;
+      if (restarts_seen != restarts_before + 1 || slot_freed_toggle !== slot_filled_toggle || data_freed_toggle !== data_filled_toggle) begin
+        $error("reacquire %0d cycles after a commit, stop %0d cycles after it: %0d restarts, entries %b/%b, data slots %b/%b", delay,
+               stop_at - commit_at, restarts_seen - restarts_before, slot_freed_toggle, slot_filled_toggle, data_freed_toggle,
+               data_filled_toggle);
+        errors++;
+        failures++;
+      end
+      trials++;
+    end
+    run <= 1'b0;
+    repeat (20) @(posedge clk);
+
+    // at least one stop must fall in the cycle of the next commit
+    if (failures != 0 || hits == 0) begin
+      $error("reacquire around a commit: %0d of %0d trials failed, %0d stops in a commit cycle", failures, trials, hits);
+      errors++;
+    end else begin
+      $display("reacquire around a commit: %0d trials from %0d to %0d cycles after a commit, %0d stops in a commit cycle", trials,
+               REACQUIRE_FIRST, REACQUIRE_LAST, hits);
+    end
+  endtask
+
   // scenario
   int slot_count;
   int changes_before;
@@ -911,6 +993,7 @@ module release_link_tb;
     late_head_sweep("late first payload, next lost", 30_000, AFTER_ENABLE, 1'b1);
     late_head_sweep("late first payload after a core reset, next lost", 40_000, AFTER_CORE_RESET, 1'b1);
     late_head_sweep("late first payload after an Ethernet reset, next lost", 50_000, AFTER_ETH_RESET, 1'b1);
+    reacquire_sweep(60_000);
 
     if (errors == 0) begin
       $display("release_link_tb PASS, %0d payloads, %0d starts", played, starts);
