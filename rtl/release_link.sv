@@ -332,7 +332,8 @@ module release_link
   // a discard waits for the read port, so that a slot is never returned with a read on its way
   assign discard = (state == SEARCH || state == ARMED) && match_check && match_passed && !read_request && !read_in_flight && !sweep_return;
   assign start = state == ARMED && match_check && match_hit;
-  assign commit = state == PLAYING && !fetch_active && !fetch_held && !read_in_flight && !read_request && head_check;
+  // a stop leaves the head to the drain, which returns its entry with the data slot that a commit would hold
+  assign commit = state == PLAYING && !stop && !fetch_active && !fetch_held && !read_in_flight && !read_request && head_check;
   // a phase error is measured at the first pair of a payload, and a reacquire while acquiring is ignored
   // an Ethernet reset takes every slot away, so it stops the release in any state that holds a position
   assign stop = (state == PLAYING && (reacquire_event || limit_exceeded)) || (!core_eth_up && state != DRAIN && (state != SEARCH || position_valid));
