@@ -12,6 +12,8 @@ module decoder_8b10b (
   logic [3:0] four;
   logic [4:0] low_value;
   logic [2:0] high_value;
+  logic [2:0] six_ones;
+  logic [2:0] four_ones;
   logic six_valid;
   logic six_positive;
   logic six_negative;
@@ -95,23 +97,20 @@ module decoder_8b10b (
     endcase
   end
 
-  // sub-block disparity
+  // sub-block disparity from the ones count, for invalid sub-blocks as well
+  assign six_ones = 3'(six[0]) + 3'(six[1]) + 3'(six[2]) + 3'(six[3]) + 3'(six[4]) + 3'(six[5]);
+  assign four_ones = 3'(four[0]) + 3'(four[1]) + 3'(four[2]) + 3'(four[3]);
   assign comma_six = (six == 6'b001111) || (six == 6'b110000);
-  assign six_positive = (six == 6'b100111) || (six == 6'b011101) || (six == 6'b101101) || (six == 6'b110101)
-                     || (six == 6'b111001) || (six == 6'b010111) || (six == 6'b011011) || (six == 6'b111010)
-                     || (six == 6'b110011) || (six == 6'b110110) || (six == 6'b101110) || (six == 6'b011110)
-                     || (six == 6'b101011) || (six == 6'b001111);
-  assign six_negative = (six == 6'b011000) || (six == 6'b100010) || (six == 6'b010010) || (six == 6'b001010)
-                     || (six == 6'b000110) || (six == 6'b101000) || (six == 6'b100100) || (six == 6'b000101)
-                     || (six == 6'b001100) || (six == 6'b001001) || (six == 6'b010001) || (six == 6'b100001)
-                     || (six == 6'b010100) || (six == 6'b110000);
-  assign six_needs_minus = six_positive || (six == 6'b111000);
-  assign six_needs_plus = six_negative || (six == 6'b000111);
 
-  assign four_positive = (four == 4'b1011) || (four == 4'b1101) || (four == 4'b1110) || (four == 4'b0111);
-  assign four_negative = (four == 4'b0100) || (four == 4'b0010) || (four == 4'b0001) || (four == 4'b1000);
-  assign four_needs_minus = four_positive || (four == 4'b1100);
-  assign four_needs_plus = four_negative || (four == 4'b0011);
+  assign six_positive = (six_ones > 3'd3) || (six == 6'b000111);
+  assign six_negative = (six_ones < 3'd3) || (six == 6'b111000);
+  assign six_needs_minus = (six_ones > 3'd3) || (six == 6'b111000);
+  assign six_needs_plus = (six_ones < 3'd3) || (six == 6'b000111);
+
+  assign four_positive = (four_ones > 3'd2) || (four == 4'b0011);
+  assign four_negative = (four_ones < 3'd2) || (four == 4'b1100);
+  assign four_needs_minus = (four_ones > 3'd2) || (four == 4'b1100);
+  assign four_needs_plus = (four_ones < 3'd2) || (four == 4'b0011);
 
   assign disparity_six = six_positive ? 1'b1 : (six_negative ? 1'b0 : disparity_in);
   assign disparity_out = four_positive ? 1'b1 : (four_negative ? 1'b0 : disparity_six);

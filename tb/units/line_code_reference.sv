@@ -48,4 +48,14 @@ package line_code_reference;
     encode = {after_four, line_order({six, four})};
   endfunction
 
+  // running disparity after a received sub-block, valid or not, written with its first bit on the left
+  function automatic logic block_disparity(input logic [5:0] block, input int width, input logic disparity);
+    int ones;
+    ones = $countones(block);
+    if (2 * ones > width) return 1'b1;
+    if (2 * ones < width) return 1'b0;
+    if (width == 6) return (block == 6'b000111) ? 1'b1 : ((block == 6'b111000) ? 1'b0 : disparity);
+    return (block == 6'b000011) ? 1'b1 : ((block == 6'b001100) ? 1'b0 : disparity);
+  endfunction
+
 endpackage

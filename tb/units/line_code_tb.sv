@@ -15,6 +15,7 @@ module line_code_tb;
   int failures = 0;
   int checks = 0;
   int legal_count = 0;
+  int disparity_faults = 0;
 
   encoder_8b10b u_encoder (
     .pair(pair),
@@ -52,6 +53,8 @@ module line_code_tb;
   initial begin
     logic [10:0] first;
     logic [10:0] second;
+    logic [9:0] written;
+    logic after;
 
     // reference against published symbols
     check(encode(8'hBC, 1'b1, 1'b0) == {1'b1, line_order(10'b0011111010)}, "reference K28.5 at negative disparity");
@@ -105,6 +108,13 @@ module line_code_tb;
         symbol = 10'(code);
         decode_disparity = 1'(disparity);
         #1;
+        written = line_order(symbol);
+        after = block_disparity(6'(written[3:0]), 4, block_disparity(written[9:4], 6, 1'(disparity)));
+        check(decode_disparity_out == after,
+              $sformatf("decode %03x at disparity %0d: disparity after %0d, expected %0d", code, disparity, decode_disparity_out, after));
+        if (decode_disparity_out != after) begin
+          disparity_faults++;
+        end
         check(symbol_error == !legal[disparity][code],
               $sformatf("decode %03x at disparity %0d: error %0d, legal %0d", code, disparity, symbol_error, legal[disparity][code]));
         if (legal[disparity][code]) begin
@@ -116,6 +126,7 @@ module line_code_tb;
       end
     end
     check(legal_count == 514, $sformatf("%0d legal symbols, expected 514", legal_count));
+    $display("disparity after each of 2048 patterns: %0d against the sub-block rule", disparity_faults);
 
     if (failures == 0) begin
       $display("line_code_tb PASS, %0d checks", checks);
