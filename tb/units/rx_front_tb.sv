@@ -5,6 +5,9 @@ module rx_front_tb;
   localparam longint HYPERFRAME = longint'(PAYLOAD_PAIRS * PAYLOADS_PER_HYPERFRAME);
   localparam longint PAYLOAD = longint'(PAYLOAD_PAIRS);
   localparam longint NONE = -1;
+  localparam int INVALID_SIX = 0;
+  localparam int INVALID_FOUR = 1;
+  localparam int STRAY_COMMA = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -87,6 +90,108 @@ module rx_front_tb;
   longint slip_at;
   longint missing_from;
   longint missing_to;
+  int damage_kind [longint];
+  int damage_place [longint];
+  logic expect_error [longint];
+  logic [19:0] history;
+  logic [9:0] comma [2];
+
+  initial begin
+    logic [10:0] symbol;
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      symbol = encode(8'hBC, 1'b1, 1'(polarity));
+      comma[polarity] = symbol[9:0];
+    end
+  end
+
+  // true when a K28.5 other than one placed at bit allowed ends in the pair, or can end in the next one
+  function automatic logic stray_comma(input logic [19:0] bits, input int allowed);
+    logic [39:0] recent;
+    logic match;
+    recent = {bits, history};
+    for (int start = 11; start <= 30; start++) begin
+      if ((allowed == NONE || start != allowed + 20) && (recent[start +: 10] == comma[0] || recent[start +: 10] == comma[1])) begin
+        return 1'b1;
+      end
+    end
+
+    // a data symbol starts with at most three equal bits, so only a tail of four or more comma bits can be completed
+    for (int start = 31; start <= 36; start++) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        match = 1'b1;
+        for (int position = start; position < 40; position++) begin
+          if (recent[position] != comma[polarity][position - start]) begin
+            match = 1'b0;
+          end
+        end
+        if (match) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // disparity after one received symbol by the sub-block rule
+  function automatic logic symbol_disparity(input logic [9:0] symbol, input logic incoming);
+    logic [9:0] written;
+    written = line_order(symbol);
+    return block_disparity(6'(written[3:0]), 4, block_disparity(written[9:4], 6, incoming));
+  endfunction
+
+  // one damaged pair, after which the line is back at the disparity of the transmitter
+  function automatic logic [19:0] damaged_pair(input int kind, input int place);
+    logic [10:0] first;
+    logic [10:0] second;
+    logic [19:0] bits;
+    logic [9:0] symbol;
+    logic [9:0] written;
+    logic incoming;
+    logic after;
+    int ones;
+    for (int tries = 0; tries < 10000; tries++) begin
+      if (kind == STRAY_COMMA) begin
+        // a K28.5 at bit place, the other bits random with each symbol leaving the disparity as it was
+        bits = 20'($urandom);
+        bits[place +: 10] = comma[$urandom % 2];
+        after = disparity;
+        if (symbol_disparity(bits[9:0], disparity) != disparity || symbol_disparity(bits[19:10], disparity) != disparity) begin
+          continue;
+        end
+      end else begin
+        first = encode(8'($urandom), 1'b0, disparity);
+        second = encode(8'($urandom), 1'b0, first[10]);
+        bits = {second[9:0], first[9:0]};
+        after = second[10];
+        symbol = (place == 0) ? first[9:0] : second[9:0];
+        incoming = (place == 0) ? disparity : first[10];
+        if (kind == INVALID_SIX) begin
+          // written 111100 for a 5b/6b block with more ones and 000011 for one with more zeros, here in line order
+          ones = $countones(symbol[5:0]);
+          if (ones == 4) begin
+            symbol[5:0] = 6'b001111;
+          end else if (ones == 2) begin
+            symbol[5:0] = 6'b110000;
+          end else begin
+            continue;
+          end
+        end else begin
+          // a balanced 3b/4b block becomes 0000 or 1111 at the disparity that the 5b/6b block left
+          if ($countones(symbol[9:6]) != 2) begin
+            continue;
+          end
+          written = line_order(symbol);
+          symbol[9:6] = {4{block_disparity(written[9:4], 6, incoming)}};
+        end
+        bits[10 * place +: 10] = symbol;
+      end
+      if (!stray_comma(bits, (kind == STRAY_COMMA) ? place : int'(NONE))) begin
+        disparity = after;
+        return bits;
+      end
+    end
+    $fatal(1, "no damaged pair of kind %0d at %0d", kind, place);
+  endfunction
 
   task automatic push_pair();
     longint number;
@@ -99,34 +204,41 @@ module rx_front_tb;
     logic corrupt;
     number = next_push;
     head = (number % HYPERFRAME == 0);
-    first_byte = head ? 8'hBC : 8'($urandom);
-    second_byte = 8'($urandom);
+    if (damage_kind.exists(number)) begin
+      bits = damaged_pair(damage_kind[number], damage_place[number]);
+      expect_error[number] = 1'b1;
+    end else begin
+      first_byte = head ? 8'hBC : 8'($urandom);
+      second_byte = 8'($urandom);
 
-    // D3.3 then D12.0 at negative disparity, where one bit error forms a K28.5 six bits in
-    corrupt = (misplace_at != NONE) && (number >= misplace_at) && !head && !disparity && (misplaced_pair == NONE);
-    if (corrupt) begin
-      first_byte = 8'h63;
-      second_byte = 8'h0C;
-      misplaced_pair = number;
-    end
-    first = encode(first_byte, head && !(number >= missing_from && number <= missing_to), disparity);
-    second = encode(second_byte, 1'b0, first[10]);
-    disparity = second[10];
-    bits = {second[9:0], first[9:0]};
-    if (corrupt) begin
-      bits[12] = !bits[12];
+      // D3.3 then D12.0 at negative disparity, where one bit error forms a K28.5 six bits in
+      corrupt = (misplace_at != NONE) && (number >= misplace_at) && !head && !disparity && (misplaced_pair == NONE);
+      if (corrupt) begin
+        first_byte = 8'h63;
+        second_byte = 8'h0C;
+        misplaced_pair = number;
+      end
+      first = encode(first_byte, head && !(number >= missing_from && number <= missing_to), disparity);
+      second = encode(second_byte, 1'b0, first[10]);
+      disparity = second[10];
+      bits = {second[9:0], first[9:0]};
+      if (corrupt) begin
+        bits[12] = !bits[12];
+      end
+      sent[number] = {first_byte, second_byte};
     end
     if (number % PAYLOAD == 0) begin
       start_pair.push_back(number);
       start_last_bit.push_back(bits_pushed + 9);
     end
-    sent[number] = {first_byte, second_byte};
     for (int position = 0; position < 20; position++) begin
       line.push_back(bits[position]);
     end
+    history = bits;
     bits_pushed += 20;
     if (number == slip_at) begin
       line.push_back(1'b0);
+      history = {1'b0, history[19:1]};
       bits_pushed += 1;
     end
     next_push++;
@@ -192,7 +304,9 @@ module rx_front_tb;
         check(rx_sync, "pair while rx_sync low");
         number = next_pair;
         next_pair++;
-        if (!damaged(number)) begin
+        if (expect_error.exists(number)) begin
+          check(code_error, $sformatf("no code error on damaged pair %0d", number));
+        end else if (!damaged(number)) begin
           check(rx_pair == sent[number], $sformatf("pair %0d: got %04x, sent %04x", number, rx_pair, sent[number]));
           check(!code_error, $sformatf("code error on clean pair %0d", number));
         end
@@ -243,8 +357,12 @@ module rx_front_tb;
     slip_at = NONE;
     missing_from = NONE;
     missing_to = NONE;
+    damage_kind.delete();
+    damage_place.delete();
+    expect_error.delete();
     for (int position = 0; position < offset; position++) begin
       line.push_back(1'(position % 2));
+      history = {1'(position % 2), history[19:1]};
       bits_pushed++;
     end
     in_stream = 1'b0;
@@ -264,11 +382,21 @@ module rx_front_tb;
     streaming = 1'b1;
   endtask
 
+  task automatic verdict();
+    if (failures == 0) begin
+      $display("rx_front_tb PASS after %0d cycles, stamp latency %0d cycles", cycle, latency);
+    end else begin
+      $fatal(1, "rx_front_tb FAIL, %0d failures", failures);
+    end
+    $finish;
+  endtask
+
   task automatic wait_for_pair(input longint number);
     while (!(in_stream && next_pair > number)) begin
       @(posedge clk);
       if (cycle - case_start > 2 * (number + HYPERFRAME)) begin
-        $fatal(1, "timeout waiting for pair %0d, next %0d", number, next_pair);
+        check(1'b0, $sformatf("timeout waiting for pair %0d, next %0d", number, next_pair));
+        verdict();
       end
     end
   endtask
@@ -320,12 +448,17 @@ module rx_front_tb;
           $sformatf("slip: %0d losses, last at pair %0d, %0d resyncs", losses, last_loss_pair, resyncs));
     $display("bit slip: sync lost at pair %0d, reacquired at pair %0d", last_loss_pair, 9 * HYPERFRAME);
 
-    if (failures == 0) begin
-      $display("rx_front_tb PASS after %0d cycles, stamp latency %0d cycles", cycle, latency);
-    end else begin
-      $fatal(1, "rx_front_tb FAIL, %0d failures", failures);
+    // an invalid 5b/6b block of the sign it replaces is one code error, in its own pair
+    start_case(7, 2, 1'b1);
+    for (int n = 0; n < 16; n++) begin
+      damage_kind[HYPERFRAME + 300 + 1500 * n + 37 * n] = INVALID_SIX;
+      damage_place[HYPERFRAME + 300 + 1500 * n + 37 * n] = n % 2;
     end
-    $finish;
+    wait_for_pair(HYPERFRAME + 300 + 1537 * 16);
+    check(errors == 16 && losses == 0 && rx_sync, $sformatf("invalid 5b/6b blocks: %0d errors for 16, %0d losses", errors, losses));
+    $display("invalid 5b/6b blocks: %0d code errors for 16 damaged pairs", errors);
+
+    verdict();
   end
 
 endmodule
