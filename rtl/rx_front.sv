@@ -111,7 +111,10 @@ module rx_front
   logic miss_loss;
   logic error_loss;
   logic word_sync;
-  logic misplaced;
+  logic stray;
+  logic [19:0] starts_in_cut;
+  logic misplaced_now;
+  logic misplaced_next;
 
   assign expected = (count == '0);
   assign hit = comma_padded[alignment];
@@ -119,8 +122,18 @@ module rx_front
   assign error_loss = (state == SYNC) && (errors == 4'd15) && code_error;
   assign word_sync = ((state == SYNC) && !miss_loss && !error_loss) || ((state == VERIFY) && expected && hit);
 
-  // while in sync a comma off the expected place is a line error and never realigns
-  assign misplaced = (state == SYNC) && comma_found && !(expected && hit);
+  // while in sync a comma off the expected place is a line error and never realigns. one below the alignment
+  // starts in the pair cut from this word, any other in the pair cut from the next valid word
+  assign stray = (state == SYNC) && !(expected && hit);
+
+  always_comb begin
+    for (int offset = 0; offset < 20; offset++) begin
+      starts_in_cut[offset] = 5'(offset) < alignment;
+    end
+  end
+
+  assign misplaced_now = stray && |(comma_at & starts_in_cut);
+  assign misplaced_next = stray && |(comma_at & ~starts_in_cut);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,6 +201,7 @@ module rx_front
   logic pending_first;
   logic [4:0] pending_index;
   logic pending_resync;
+  logic pending_misplaced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,16 +209,19 @@ module rx_front
       pending_first <= 1'b0;
       pending_index <= '0;
       pending_resync <= 1'b0;
+      pending_misplaced <= 1'b0;
     end else if (!run) begin
       pending_sync <= 1'b0;
       pending_first <= 1'b0;
       pending_index <= '0;
       pending_resync <= 1'b0;
+      pending_misplaced <= 1'b0;
     end else if (word_valid) begin
       pending_sync <= word_sync;
       pending_first <= (count[PAIR_BITS-1:0] == '0);
       pending_index <= count[COUNT_BITS-1:PAIR_BITS];
       pending_resync <= (state == VERIFY);
+      pending_misplaced <= misplaced_next;
     end
   end
 
@@ -241,7 +258,7 @@ module rx_front
       window_first <= pending_first;
       window_index <= pending_index;
       window_resync <= pending_resync;
-      window_misplaced <= word_valid && misplaced;
+      window_misplaced <= word_valid && (misplaced_now || pending_misplaced);
       trigger <= word_valid && (state != HUNT) && (count[PAIR_BITS-1:0] == '0);
     end
   end

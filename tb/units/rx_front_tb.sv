@@ -382,6 +382,16 @@ module rx_front_tb;
     streaming = 1'b1;
   endtask
 
+  // the words held for the comma search survive a stop, so a reset keeps the last word of the case before from
+  // forming a false comma with the first word of this one
+  task automatic reset_case(input int offset, input int phase, input logic start_disparity);
+    streaming = 1'b0;
+    rst_n = 1'b0;
+    @(posedge clk);
+    rst_n = 1'b1;
+    start_case(offset, phase, start_disparity);
+  endtask
+
   task automatic verdict();
     if (failures == 0) begin
       $display("rx_front_tb PASS after %0d cycles, stamp latency %0d cycles", cycle, latency);
@@ -402,6 +412,7 @@ module rx_front_tb;
   endtask
 
   initial begin
+    int stray_errors = 0;
     repeat (2) @(posedge clk);
     rst_n = 1'b1;
 
@@ -457,6 +468,19 @@ module rx_front_tb;
     wait_for_pair(HYPERFRAME + 300 + 1537 * 16);
     check(errors == 16 && losses == 0 && rx_sync, $sformatf("invalid 5b/6b blocks: %0d errors for 16, %0d losses", errors, losses));
     $display("invalid 5b/6b blocks: %0d code errors for 16 damaged pairs", errors);
+
+    // a K28.5 inside one pair at every bit offset from 1 to 9 of that pair, at every alignment
+    for (int offset = 0; offset < 20; offset++) begin
+      reset_case(offset, offset % 5, 1'(offset % 2));
+      for (int place = 1; place < 10; place++) begin
+        damage_kind[HYPERFRAME + 700 * place] = STRAY_COMMA;
+        damage_place[HYPERFRAME + 700 * place] = place;
+      end
+      wait_for_pair(HYPERFRAME + 700 * 9 + 10);
+      check(errors == 9 && losses == 0 && rx_sync, $sformatf("offset %0d: %0d errors for 9 stray commas, %0d losses", offset, errors, losses));
+      stray_errors += errors;
+    end
+    $display("stray commas: %0d code errors for 180 damaged pairs", stray_errors);
 
     verdict();
   end
