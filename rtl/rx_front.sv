@@ -119,6 +119,8 @@ module rx_front
   assign expected = (count == '0);
   assign hit = comma_padded[alignment];
   assign miss_loss = (state == SYNC) && expected && !hit && (misses == 2'd3);
+  // the 16th code error is seen in the output register, when younger words already carry the sync tag, so the
+  // loss also clears the tag in every stage behind it
   assign error_loss = (state == SYNC) && (errors == 4'd15) && code_error;
   assign word_sync = ((state == SYNC) && !miss_loss && !error_loss) || ((state == VERIFY) && expected && hit);
 
@@ -216,12 +218,16 @@ module rx_front
       pending_index <= '0;
       pending_resync <= 1'b0;
       pending_misplaced <= 1'b0;
-    end else if (word_valid) begin
-      pending_sync <= word_sync;
-      pending_first <= (count[PAIR_BITS-1:0] == '0);
-      pending_index <= count[COUNT_BITS-1:PAIR_BITS];
-      pending_resync <= (state == VERIFY);
-      pending_misplaced <= misplaced_next;
+    end else begin
+      if (word_valid || error_loss) begin
+        pending_sync <= word_sync;
+      end
+      if (word_valid) begin
+        pending_first <= (count[PAIR_BITS-1:0] == '0);
+        pending_index <= count[COUNT_BITS-1:PAIR_BITS];
+        pending_resync <= (state == VERIFY);
+        pending_misplaced <= misplaced_next;
+      end
     end
   end
 
@@ -254,7 +260,7 @@ module rx_front
       trigger <= 1'b0;
     end else begin
       window_valid <= word_valid;
-      window_sync <= pending_sync;
+      window_sync <= pending_sync && !error_loss;
       window_first <= pending_first;
       window_index <= pending_index;
       window_resync <= pending_resync;
@@ -317,7 +323,7 @@ module rx_front
       aligned_misplaced <= 1'b0;
     end else begin
       aligned_valid <= window_valid;
-      aligned_sync <= window_sync;
+      aligned_sync <= window_sync && !error_loss;
       aligned_first <= window_first;
       aligned_index <= window_index;
       aligned_resync <= window_resync;
@@ -345,6 +351,7 @@ module rx_front
   logic second_error;
   logic head;
   logic pair_error;
+  logic pair_sync;
 
   decoder_8b10b u_first (
     .symbol(aligned[9:0]),
@@ -368,6 +375,8 @@ module rx_front
   assign head = aligned_first && (aligned_index == '0);
   assign pair_error = first_error || second_error || second_control || (first_control && !head) || aligned_misplaced;
 
+  assign pair_sync = aligned_sync && !error_loss;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disparity <= 1'b0;
@@ -386,14 +395,14 @@ module rx_front
       code_error <= 1'b0;
       sync_loss <= 1'b0;
     end else begin
-      rx_valid <= aligned_valid && aligned_sync;
-      rx_first <= aligned_valid && aligned_sync && aligned_first;
-      rx_resync <= aligned_valid && aligned_sync && aligned_first && aligned_resync;
-      code_error <= aligned_valid && aligned_sync && pair_error;
-      sync_loss <= aligned_valid && rx_sync && !aligned_sync;
+      rx_valid <= aligned_valid && pair_sync;
+      rx_first <= aligned_valid && pair_sync && aligned_first;
+      rx_resync <= aligned_valid && pair_sync && aligned_first && aligned_resync;
+      code_error <= aligned_valid && pair_sync && pair_error;
+      sync_loss <= aligned_valid && rx_sync && !pair_sync;
       if (aligned_valid) begin
         disparity <= disparity_next;
-        rx_sync <= aligned_sync;
+        rx_sync <= pair_sync;
       end
     end
   end

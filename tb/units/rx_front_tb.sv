@@ -281,6 +281,8 @@ module rx_front_tb;
   int firsts;
   longint latency = NONE;
   longint last_loss_pair;
+  longint taken;
+  logic complete [longint];
 
   function automatic logic damaged(input longint number);
     return number >= damaged_from && number <= damaged_to;
@@ -327,7 +329,16 @@ module rx_front_tb;
         if (code_error) begin
           errors++;
         end
+
+        // payloads as the mapper takes them, 128 pairs from rx_first while rx_sync holds
+        taken = rx_first ? 1 : ((taken > 0) ? taken + 1 : 0);
+        if (taken == PAYLOAD) begin
+          complete[number / PAYLOAD] = 1'b1;
+        end
         sent.delete(number);
+      end
+      if (!rx_sync) begin
+        taken = 0;
       end
       if (sync_loss) begin
         losses++;
@@ -371,10 +382,13 @@ module rx_front_tb;
     damaged_from = NONE;
     damaged_to = NONE;
     loss_before = NONE;
+    last_loss_pair = NONE;
     resyncs = 0;
     losses = 0;
     errors = 0;
     firsts = 0;
+    taken = 0;
+    complete.delete();
     gap_phase = longint'(phase);
     @(posedge clk);
     case_start = cycle;
@@ -412,7 +426,9 @@ module rx_front_tb;
   endtask
 
   initial begin
-    int stray_errors = 0;
+    int stray_errors;
+    int loss_errors;
+    longint last_error;
     repeat (2) @(posedge clk);
     rst_n = 1'b1;
 
@@ -470,6 +486,7 @@ module rx_front_tb;
     $display("invalid 5b/6b blocks: %0d code errors for 16 damaged pairs", errors);
 
     // a K28.5 inside one pair at every bit offset from 1 to 9 of that pair, at every alignment
+    stray_errors = 0;
     for (int offset = 0; offset < 20; offset++) begin
       reset_case(offset, offset % 5, 1'(offset % 2));
       for (int place = 1; place < 10; place++) begin
@@ -481,6 +498,34 @@ module rx_front_tb;
       stray_errors += errors;
     end
     $display("stray commas: %0d code errors for 180 damaged pairs", stray_errors);
+
+    // the 16th code error of a hyperframe at the end of a payload, alone and with errored pairs behind it
+    loss_errors = 0;
+    for (int place = 124; place < 128; place++) begin
+      for (int extra = 0; extra < 4; extra++) begin
+        reset_case((place + 5 * extra) % 20, (place + extra) % 5, 1'(extra % 2));
+        last_error = HYPERFRAME + 20 * PAYLOAD + place;
+        for (int n = 0; n < 15; n++) begin
+          damage_kind[HYPERFRAME + (2 + n) * PAYLOAD + 50 + n] = INVALID_FOUR;
+          damage_place[HYPERFRAME + (2 + n) * PAYLOAD + 50 + n] = n % 2;
+        end
+        for (int n = 0; n <= extra; n++) begin
+          damage_kind[last_error + n] = INVALID_FOUR;
+          damage_place[last_error + n] = (place + n) % 2;
+        end
+        wait_for_pair(HYPERFRAME);
+        loss_before = last_error + 2;
+        expect_resync = 3 * HYPERFRAME;
+        wait_for_pair(3 * HYPERFRAME + PAYLOAD);
+        check(errors == 16 && losses == 1 && last_loss_pair == last_error + 1 && resyncs == 2,
+              $sformatf("16th error at pair %0d with %0d behind: %0d errors, %0d losses, last at pair %0d, %0d resyncs",
+                        place, extra, errors, losses, last_loss_pair, resyncs));
+        check(complete.exists(last_error / PAYLOAD) == (place == PAYLOAD - 1),
+              $sformatf("16th error at pair %0d with %0d behind: payload taken %0d", place, extra, complete.exists(last_error / PAYLOAD)));
+        loss_errors += errors;
+      end
+    end
+    $display("16th code error: %0d code errors counted in 16 cases of 16", loss_errors);
 
     verdict();
   end
