@@ -525,7 +525,7 @@ module rx_front_tb;
         loss_errors += errors;
       end
     end
-    $display("16th code error: %0d code errors counted in 16 cases of 16", loss_errors);
+    $display("16th code error: %0d code errors counted over 16 cases of 16 errors each", loss_errors);
 
     verdict();
   end
