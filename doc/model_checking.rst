@@ -139,28 +139,28 @@ Results
    * - messages, restart alone
      - 2 entries, 4 data slots, sequence modulo 8, 2 packets in the network,
        liveness left out
-     - 37,261,264
-     - 221,362,880
-     - 218 s
+     - 32,687,472
+     - 192,709,424
+     - 324 s
      - no error
    * - messages, stop alone
      - as above
-     - 9,413,408
-     - 50,133,424
-     - 49 s
+     - 8,049,440
+     - 42,639,552
+     - 75 s
      - no error
    * - messages, liveness copy
      - 1 entry, 2 data slots, sequence modulo 6, 2 packets in the network,
        restart and stop
-     - 3,167,568
-     - 16,431,300
-     - 36 s
+     - 2,876,904
+     - 14,789,952
+     - 55 s
      - no error
    * - pipeline
      - 1 entry, 2 data slots, 4 words, sequence modulo 4
      - 2,421,940
      - 14,302,093
-     - 17 s
+     - 29 s
      - no error
    * - pipeline
      - 2 entries, 4 data slots, 4 words, sequence modulo 4
@@ -170,8 +170,9 @@ Results
      - stopped in the liveness proof (two threads), with 52 million states
        still to prove
 
-Run times are wall time of ``make model`` with four threads (5 min 33 s in
-all, builds included), liveness and cover properties included. With the
+Run times are wall time of ``make model`` with four threads (8 min 30 s in
+all, builds included, on a machine that was also running a layout), liveness and
+cover properties included, with the reacquire rule of release 1.5. With the
 restart and the stop in one run, the message model of commit a8a6da8 had
 102,537,888 states and took 623 s on four threads. The message model at its
 full size would need hours for its liveness proof, which proves about 10,000
