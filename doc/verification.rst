@@ -199,17 +199,42 @@ Unit benches
 Each unit bench in ``tb/units`` checks a few units on their own, with a file list beside it that names the RTL and
 the models it reads. ``make units`` runs them all in the simulator, and ``make ci`` runs that target.
 
-==================== ==================================================================
-bench                units
-==================== ==================================================================
-``demapper_tb``      ``demapper``, ``demapper_link``, ``demapper_parser``
-``eth_registers_tb`` ``eth_registers``
-``line_code_tb``     ``encoder_8b10b``, ``decoder_8b10b``
-``mapper_tb``        ``mapper``, ``mapper_link``, ``egress_buffer``, ``egress_stream``
-``release_link_tb``  ``release_link``, ``release_dpll``, ``jitter_reader``, ``jitter_buffer``
-``rx_front_tb``      ``rx_front``, ``decoder_8b10b``
-``tx_back_tb``       ``tx_back``, ``encoder_8b10b``
-==================== ==================================================================
+===================== ==================================================================
+bench                 units
+===================== ==================================================================
+``core_registers_tb`` ``core_registers``
+``demapper_tb``       ``demapper``, ``demapper_link``, ``demapper_parser``
+``eth_registers_tb``  ``eth_registers``
+``line_code_tb``      ``encoder_8b10b``, ``decoder_8b10b``
+``mapper_tb``         ``mapper``, ``mapper_link``, ``egress_buffer``, ``egress_stream``
+``release_link_tb``   ``release_link``, ``release_dpll``, ``jitter_reader``, ``jitter_buffer``
+``rx_front_tb``       ``rx_front``, ``decoder_8b10b``
+``tx_back_tb``        ``tx_back``, ``encoder_8b10b``
+===================== ==================================================================
+
+Among their checks are those of the collisions and counts below, each of which fails on the RTL of release 1.4.
+
+===================== =================================================================================================
+bench                 check
+===================== =================================================================================================
+``release_link_tb``   a first payload whose flags arrive from 100 ns after to 500 ns before its presentation time, after
+                      an enable, a core reset and an Ethernet reset, with the next payload present or lost: the late
+                      payload is counted and returned once, and the next one starts at its crossing with its own data;
+                      a reacquire in every cycle from 140 to 180 cycles after a commit returns every entry and data
+                      slot exactly once
+``line_code_tb``      the disparity after every 6-bit and 4-bit pattern at both disparities, valid or not, against
+                      clause 36
+``rx_front_tb``       16 invalid 5b/6b blocks of the sign they replace count 16; a K28.5 at bits 1 to 9 of one pair at
+                      all 20 alignments counts once per pair; the 16th error at pairs 124 to 127 of a payload with 0 to
+                      3 errored pairs behind it counts 16, sync falls after the 16th pair, and only a payload whose
+                      last pair is the 16th's completes
+``demapper_tb``       steps of ``QUEUE_DEPTH`` ahead and back stop at the fourth miss and steps of ``QUEUE_DEPTH`` + 1
+                      never; repeats hold the count; a far end in step with swapped pairs, strays and duplicates never
+                      stops; a restart 1,000,000 higher with each pair swapped stops once, at its fourth packet
+``core_registers_tb`` ``SYNC_LOST``: a loss and the clearing write in one cycle (the bit stays set), loss then clear,
+                      writes of 0, of 1 to another bit and to other addresses with bit 12 set, each link alone, the
+                      read positions, the reset and the first read after it, and 20,000 random cycles against a model
+===================== =================================================================================================
 
 A bench passes when the simulator exits 0, its log holds no error line, and it ends with its own name and ``PASS``.
 The log is read because an assertion in the RTL that fails lets the run go on, and the bench's verdict counts only
@@ -331,15 +356,27 @@ The five that survive cannot be seen at the ports, for the reasons below.
 - ``word_valid`` keeps its value through a core reset in the same way and is cleared in the first cycle after the enable. In that cycle the only register that it enables without ``link_run`` loads the input register, which holds its reset value 0, into registers that hold 0.
 - ``state != SEARCH`` decides a stop only while the release is armed or playing without a position. Since the corrected stop, a release arms only while it holds a position and drains at every stop, so that case no longer occurs.
 
-Release 1.4 benches
--------------------
+Bench patches
+-------------
 
-The testbench in ``tb/`` is locked as released. Release 1.4's checks of the ``SYNC_LOST`` bits are a patch of it,
-``eco/peacock_tb.patch``, which make applies to a copy (``make change-sources``), and a unit bench of the core
-registers, ``eco/core_registers_tb.sv``. Their checks:
+The testbench in ``tb/`` is locked as released. Later checks of it are patches in ``tb/patches``, which make applies
+in order to a copy (``make bench-sources``). Sign-off, ``make bench`` and CI run that copy.
+
+================================= ====================================================================================
+patch                             change
+================================= ====================================================================================
+``sync_lost.patch``               the ``SYNC_LOST`` bits of ``STATUS`` in two runs (table below)
+``invalid_four_disparity.patch``  the invalid 3b/4b block of the line_errors run is 0000 after a negative 5b/6b
+                                  block and 1111 after a positive one, so that the line's disparity after it is the
+                                  transmitter's and only its own pair is in error
+================================= ====================================================================================
+
+The released injection took 0000 first whatever the disparity. After a positive 5b/6b block the decoder then sets
+the disparity negative, as IEEE 802.3 clause 36 does for every sub-block, while the transmitter stays positive, so a
+later pair is in error too and the run's count of exactly one error per block fails (11 against 10 on link 0).
 
 =================== ==========================================================================================
-bench               checks
+bench               ``SYNC_LOST`` checks
 =================== ==========================================================================================
 line_errors         the bits read 0 before link 2's slip; after it exactly link 2's bit, as its
                     ``RX_SYNC_LOSSES`` counts, on every read and through the resync; held over three reads and
@@ -348,21 +385,10 @@ line_errors         the bits read 0 before link 2's slip; after it exactly link 
 resets              a slip on link 3 sets its bit, which holds through the register and Ethernet resets and is
                     cleared by the core reset alone in traffic; 0 in every read after the core reset until the
                     core time is valid, and after the links are enabled again
-core_registers_tb   a loss and the clearing write in one cycle (the bit stays set), loss then clear, writes of 0,
-                    of 1 to another bit and to other addresses with bit 12 set, each link alone, the read
-                    positions, the reset and the first read after it, and 20,000 random cycles against a model
 =================== ==========================================================================================
 
-All twelve runs of the patched testbench pass on the patched RTL, on the synthesized patched netlist and on the
-changed layout's netlist (``make change-bench``, with ``CHANGE_BENCH_DESIGN`` naming the netlist; the netlists run
-at zero delay, as the bench's time base model takes each synchronizer stage at the first edge). ``make
-change-unpatched`` runs the unit bench and the line_errors and resets runs on the released RTL and passes only if
-each fails, which they do on their first new check. ``make change-mutants`` applies 17 hand-made mutants of the new
-lines (set ignored or from the wrong link or any link, clear on any address, any data, no clear, the wrong bits or a
-read, the clear winning over a loss, bits read at 11:8, at 19:16, reversed or not at all, and the reset kept, missing
-or to ones) and passes only if every mutant fails a bench; every one is killed, the clear winning over a loss only by
-the unit bench. ``make change-ci`` runs these in CI. A core reset alone cannot be told apart from a register or
-Ethernet reset inside the core registers, so the checks that those resets keep the bits rest on the top-level run.
+A core reset alone cannot be told apart from a register or Ethernet reset inside the core registers, so the checks
+that those resets keep the bits rest on the top-level run.
 
 Known gaps
 ----------
