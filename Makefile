@@ -185,7 +185,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(SDC) $(F
 signoff: gds views $(BENCH_DESIGN)
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) -k check-route check-scan check-xprop check-correlation check-outline check-views check-margins CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
+	$(MAKE) -k check-route check-scan check-xprop check-correlation check-outline check-views check-margins check-reset-order CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef || status=1; exit $$status
 
 # a change by metal only on a routed layout: two spare inverters wired in series into one net, then sign-off's frozen
@@ -374,6 +374,25 @@ check-views:
 	  --netlist $(VIEWS)/$(DESIGN).v --pg-netlist $(VIEWS)/$(DESIGN)_pg.v --constraints $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
 	  --timing $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_CHECKS)/block_$(corner).tsv:$(VIEW_CHECKS)/model_$(corner).tsv)
 
+# the fall of every peer view ahead of the toggles that the same reset clears, each corner in a session of its own
+# RESET_ORDER_STAGE=placed times a placed ROUTED_DB on estimated wires and ideal clocks, for a trial before routing.
+RESET_ORDER := $(BUILD)/reset_order
+RESET_ORDER_STAGE ?= routed
+RESET_ORDER_PARASITICS := $(if $(filter placed,$(RESET_ORDER_STAGE)),placement,extracted)
+.PHONY: check-reset-order
+check-reset-order: $(TECH_DIR)/tech.tcl
+	@test -f $(ROUTED_DB) || (echo "check-reset-order: no database $(ROUTED_DB)"; exit 1)
+	@mkdir -p $(RESET_ORDER) $(LOGS)
+	@rm -f $(RESET_ORDER)/*.tsv
+	@set -e; for corner in $(VIEW_CORNERS); do \
+	  INPUT_DB=$(ROUTED_DB) SPEF_FILE=$(VIEWS)/$(DESIGN)_$$corner.spef RESET_ORDER_STAGE=$(RESET_ORDER_STAGE) \
+	    RESET_ORDER_CORNER=$$corner RESET_ORDER_FILE=$(RESET_ORDER)/$$corner.tsv timeout 900 $(PNR) tests/reset_order/reset_order.tcl \
+	    > $(LOGS)/reset_order_$$corner.log 2>&1 || { tail -20 $(LOGS)/reset_order_$$corner.log; exit 1; }; \
+	  tail -1 $(LOGS)/reset_order_$$corner.log; \
+	done
+	python3 tests/reset_order/check_reset_order.py --crossings $(SIGNOFF_CONFIG) --parasitics $(RESET_ORDER_PARASITICS) \
+	  --rows $(foreach corner,$(VIEW_CORNERS),$(corner):$(RESET_ORDER)/$(corner).tsv)
+
 MARGIN_TIMING ?= build/signoff/$(DESIGN)/timing/func
 MARGIN_INPUT ?= $(BUILD)
 MARGINS ?= $(BUILD)/margins
@@ -462,7 +481,7 @@ test-margins:
 # floorplan check
 .PHONY: ci
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/test_spares.py tests/margins tests/route
+	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/test_spares.py tests/margins tests/route tests/reset_order
 	$(MAKE) units
 	$(MAKE) bench-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
