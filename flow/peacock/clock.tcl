@@ -3,6 +3,29 @@ set block [ord::get_db_block]
 # macro clock pins
 # the tree builder would clock the macros well ahead of the registers beside them. their clock pins are taken off
 # before the tree is built and joined after it to the leaf net of the register that drives the same port's address.
+# repair against the macros' pin slew limit can put buffers between that register and the pin.
+proc macro_port_register {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![string match *__buf_* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 set macro_clocks {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -12,11 +35,7 @@ foreach macro [$block getInsts] {
       if {$driver ne "" || [$iterm getNet] eq "NULL"} continue
       set name [[$iterm getMTerm] getName]
       if {![string match [lindex $port_pins 0] $name] && $name ne [lindex $port_pins 1]} continue
-      foreach source [[$iterm getNet] getITerms] {
-        if {[$source isOutputSignal] && [[[$source getInst] getMaster] isSequential]} {
-          set driver [$source getInst]
-        }
-      }
+      set driver [macro_port_register $iterm]
     }
     if {$driver eq ""} {
       error "cts: no register beside the $clock_pin port of [$macro getName]"
