@@ -210,7 +210,7 @@ peer views                      any             synchronizer ``reset_view`` in t
 
 The six peer views are ``core_eth_up`` and ``core_reg_up`` in the core domain, ``eth_core_up`` and ``eth_reg_up`` in the Ethernet domain, and ``reg_core_up`` and ``reg_eth_up`` in the register domain. A crossing side whose peer view is low returns to idle, with its toggles at 0 and nothing in flight, and accepts nothing. A view falls at the second edge of its clock after the port falls, or at the third when its second flop resolves late, and rises at the third edge after the port rises, or at the fourth when the first flop's release resolves late. The viewing domain's own reset does not change it. Mode 0 of the position is disabled, 1 acquiring and 2 running.
 
-The views are a change after the RTL freeze, made on a review of the changed egress stream. They were ``reset_sync`` instances, cleared at once by the other domain's port, and every unit used them as data. When a port fell close to an edge, the flops that sample a view at that edge could disagree. In the egress stream a slot could be marked outstanding while the scheduler stayed idle, so its freed flag was set during the core reset and the mapper held that slot for good, and the link sent nothing until an Ethernet reset. Each view is now a first flop that the port clears at once and the viewing clock releases, followed by two flops without reset that take its fall at the viewing clock, and no unit uses a view as a reset. The port reaches no flop's data input, because an asynchronous port has no clock against which such an endpoint could be constrained. The fall comes two cycles later than before and the rise one cycle later, which moves the rule for the first register access after a reset by one edge (Peacock-RoE interface, section Concurrent requests). A view has as many flops as the synchronizers of the toggles that the same reset returns to 0, and its path from the port is shorter than theirs, which pass the domain's reset synchronizer and reset tree. Every unit tests the view before those toggles, so the far side never acts on such a toggle before it sees the view fall. The later fall raised the minimum reset width from 80 ns to 120 ns. Data that the far side can still take in those two cycles keeps its value through the reset of its own domain, so the held word of each handshake and the metadata bank of each jitter entry have no reset.
+The views are a change after the RTL freeze, made on a review of the changed egress stream. They were ``reset_sync`` instances, cleared at once by the other domain's port, and every unit used them as data. When a port fell close to an edge, the flops that sample a view at that edge could disagree. In the egress stream a slot could be marked outstanding while the scheduler stayed idle, so its freed flag was set during the core reset and the mapper held that slot for good, and the link sent nothing until an Ethernet reset. Each view is now a first flop that the port clears at once and the viewing clock releases, followed by two flops without reset that take its fall at the viewing clock, and no unit uses a view as a reset. The port reaches no flop's data input, because an asynchronous port has no clock against which such an endpoint could be constrained. The fall comes two cycles later than before and the rise one cycle later, which moves the rule for the first register access after a reset by one edge (Peacock-RoE interface, section Concurrent requests). A view has as many flops as the synchronizers of the toggles that the same reset returns to 0, and its path from the port is shorter than theirs, which pass the domain's reset synchronizer and reset tree. Every unit tests the view before those toggles, so the far side never acts on such a toggle before it sees the view fall. Only path delay orders the two, so the routed layout must meet it at the slow, typical and fast corners with the sign-off derates: the late arrival of a port's fall at the view's second flop, less that flop's early clock arrival and plus its setup time, must come no later than the early arrival of the fall at each first stage of a toggle that the same reset clears, less that flop's late clock arrival and its hold time. ``make check-reset-order`` measures this lead for every view and first stage, and ``make signoff`` fails when one is negative. The later fall raised the minimum reset width from 80 ns to 120 ns. Data that the far side can still take in those two cycles keeps its value through the reset of its own domain, so the held word of each handshake and the metadata bank of each jitter entry have no reset.
 
 Reset of one domain
 -------------------
