@@ -599,3 +599,61 @@ Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by met
      - moderate
      - The check rides on the reads of the slip loop, which the released bench already makes, so the errors meet the stream as before. The bench's range is locked and stays; its tightness is listed in the release record.
      - sign-off's ``gatesim`` in the release run
+
+
+Faults of release 1.4
+---------------------
+
+The cases below were seen at the ports of the release 1.4 RTL, or found in its constraints and flow, and are fixed in
+release 1.5, which is laid out anew. Each RTL case has a test that fails on the release 1.4 RTL and passes on release
+1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A first payload whose flags arrive 150 to 320 ns ahead of its time (the unit bench's failing trials) is found late in the cycle in which the prefetch fills, so the release is armed on the next payload with nothing fetched and plays word 0 of the late payload through the whole next payload.
+     - serious
+     - The move from search to armed excludes a discard in the same cycle, so the search goes on with the next position. A commit excludes a stop, which left a reacquire in the commit cycle returning the played payload's data slot twice and the head's never.
+     - ``release_link_tb``, late first payload sweeps and the reacquire around a commit
+   * - D2
+     - After an Ethernet reset, or a core reset and the enable, a late first packet left the release armed on a payload that the reset had cleared, and the link stayed silent until it was disabled and enabled.
+     - serious
+     - As D1.
+     - ``release_link_tb``, sweeps after an enable with the next payload lost, after a core reset and after an Ethernet reset
+   * - D3
+     - An invalid 6-bit sub-block of the right sign kept the old running disparity, so the valid groups behind it failed the disparity check and one error counted up to four times; six of them could reach 16 and lose sync.
+     - moderate
+     - The decoder sets the disparity after every sub-block from its ones and zeros, as IEEE 802.3 clause 36 does.
+     - ``line_code_tb``, ``rx_front_tb``
+   * - D4
+     - A K28.5 at bits 1 to 9 of one pair was counted on that pair and on the pair before it.
+     - minor
+     - The misplaced comma is marked on the pair in which it starts.
+     - ``rx_front_tb``, all 20 alignments
+   * - D5
+     - The loss at the 16th code error took effect up to three pairs late, so a payload was completed with pairs received after the loss and errored pairs behind the 16th were counted.
+     - moderate
+     - The loss clears the sync tag of every younger word in the receive pipeline.
+     - ``rx_front_tb``, 16th error at pairs 124 to 127 with 0 to 3 errored pairs behind it
+   * - D6
+     - A far end that restarts its numbering and sends each pair of packets swapped was never reacquired, since a miss advanced the count only at exactly one above the one before.
+     - serious
+     - A miss within ``QUEUE_DEPTH`` of the one before in either direction advances the count, and a repeat holds it.
+     - ``demapper_tb``, the reference model's tests and the slot model (``make model``)
+   * - D7
+     - The order of each peer view's fall against the toggles that the same reset clears rested on path delay alone, and nothing constrained or measured it.
+     - serious
+     - The specification states the lead that the routed layout must meet at every corner, and ``make check-reset-order`` measures it for every view and first stage.
+     - ``make check-reset-order`` in ``make signoff``, with its good and bad cases in CI
+   * - D8
+     - The technology set-up removed the SRAM views' 0.04 ns transition limit from the address and mask pins, so every stage drove them at up to the constraints' 1.0 ns.
+     - moderate
+     - The set-up keeps the kit's Liberty as it stands, every stage repairs the pins against 0.04 ns, and the miss that remains at the slow and typical corners is listed with its worst slew.
+     - ``make macro-pin-report``, ``signoff/pending`` row ``sram_pin_slew``
