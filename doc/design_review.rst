@@ -537,7 +537,7 @@ Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` by met
    * - C3
      - The specification's drive figures for the spare cells (a multiplexer 365 um, a register 390 um, a ``nand2_1`` 318 um) were not met: on the first change layout legs of 262 to 341 um reached 1.0 to 1.6 ns of slew at the slow corner, over the limit of 1.0 ns (16 pins over).
      - major
-     - The drive figures are measured on sign-off's extraction and replace the wire model (specification, Release 1.4 change). The change takes 4 registers and 31 gates from groups 24, 25, 26 and 46 against the budget of 8 registers and 20 gates, every leg between groups is driven by an inverter on one branch, and the reads stand within 160 um of the response registers. One leg, the write decode from group 24 to group 26, reached 1.10 ns as routed by the router; no arrangement of the four groups was found without it, because group 25 holds two inverters and the decodes need three branches out of it. Drawn by the change script (H2) it reaches 0.987 ns. The budget for the next layout is corrected to three inverters and two each of ``a21oi_1`` and ``mux2_1`` a group. The spares used, their places, loads and reach are in the release 1.4 record.
+     - The drive figures are measured on sign-off's extraction and replace the wire model (specification, section Spare cells). The change takes 4 registers and 31 gates from groups 24, 25, 26 and 46 against the budget of 8 registers and 20 gates, every leg between groups is driven by an inverter on one branch, and the reads stand within 160 um of the response registers. One leg, the write decode from group 24 to group 26, reached 1.10 ns as routed by the router; no arrangement of the four groups was found without it, because group 25 holds two inverters and the decodes need three branches out of it. Drawn by the change script (H2) it reaches 0.987 ns. The budget for the next layout is corrected to three inverters and two each of ``a21oi_1`` and ``mux2_1`` a group. The spares used, their places, loads and reach are in the release 1.4 record.
      - the change script's reach check, sign-off's electrical check
    * - C4
      - The change had to be proven equal to the patched RTL, and release 1.3 to stay equal to the released RTL.

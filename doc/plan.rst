@@ -397,7 +397,7 @@ Every stage report runs ``flow/lib/reset_chains.tcl``. It walks back from each r
 Spare cells
 -----------
 
-The next release makes a functional change by metal only, so this layout carries spare cells that such a change can be wired from. The change it must be able to take is up to about 20 gates and 8 registers of new logic anywhere in the logic bands. Its gates are taken in the shares of the block's own logic, the 28,996 gates of the synthesized netlist of the release 1.2 layout without registers, clock gates, ties and buffers.
+The layout carries spare cells, so that a functional change can be made by metal only. The change it must be able to take is up to about 20 gates and 8 registers of new logic anywhere in the logic bands. Its gates are taken in the shares of the block's own logic, the 28,996 gates of the synthesized netlist of the release 1.2 layout without registers, clock gates, ties and buffers.
 
 ===================== ======= ========== ==========================================================
 kind in the netlist   share   of 20      spare cells for one change
@@ -414,86 +414,22 @@ register                                 8 ``sdfrtp_1``
 
 The registers are ``sdfrtp_1`` scan flip-flops, because half of the block's 14,328 registers have an asynchronous reset, and one whose reset is wired high serves as a plain flip-flop. The block has full scan, so a register that the change adds must join a chain of its domain, and a scan flip-flop lets the change wire its ``SCD`` and ``SCE`` into the nearest chain by metal. The spares are made after the scan stitch and join no chain while unused, and the floorplan check leaves them out of its chain rule by name. The inverter is ``inv_2``, which takes the area of an ``inv_1`` (3.75 um2) with twice its drive. There is no spare clock gate. A group of registers gets a gate only from 16 bits (section Scan and clock gating), so 8 new registers load through enable multiplexers or join the clock of a gated group that they extend. A spare ``sdlclkp`` would also have to take its test enable from ``scan_en``, as the floorplan check holds every clock gate to, and so load the ``scan_en`` tree for a cell that may never be used.
 
-A group holds a quarter of the change: 2 ``sdfrtp_1``, 2 ``inv_2`` and one each of ``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``, ``nand2_1`` and ``nor2_1``, with one ``conb_1`` whose low output ties every input of the group, the flip-flops' clock, reset and scan pins too. Outputs are left open. That is 11 cells and 111.4 um2, and four groups hold 8 registers and 32 gates: the change's count of each kind and four inverters more, which drive the legs to the farther groups. The flip-flops hold 0 and join no clock tree. Sign-off's audit takes a clock pin that a tie cell holds as idle rather than unclocked, and the flow's stage report does the same.
+A group holds a quarter of the change: 2 ``sdfrtp_1``, 3 ``inv_2``, 2 ``mux2_1``, 2 ``a21oi_1`` and one each of ``xor2_1``, ``o21ai_1``, ``nand2_1`` and ``nor2_1``, with one ``conb_1`` whose low output ties every input of the group, the flip-flops' clock, reset and scan pins too. Outputs are left open. That is 14 cells and 131.4 um2, and four groups hold 8 registers and 44 gates: the change's count of each kind, and more inverters, multiplexers and AND-OR-invert gates, because the release 1.4 change by metal only needed 31 gates, with more of those kinds than four groups near one place then held. The flip-flops hold 0 and join no clock tree. Sign-off's audit takes a clock pin that a tie cell holds as idle rather than unclocked, and the flow's stage report does the same.
 
 The rule is that every placed logic cell lies within 360 um of a spare group, counted along the axes from the cell's centre to the group's. At the slow corner, with 0.17 fF per um of wire, one load pin and the slew limit of 1.0 ns less the 10 % that repair keeps, a ``sdfrtp_1`` drives 390 um of wire, a ``mux2_1`` 365 um and a ``nand2_1`` 318 um, but an ``a21oi_1``, ``o21ai_1``, ``xor2_1`` or ``nor2_1`` only 139 to 164 um. The ``inv_2`` drives 724 um and adds about 0.09 ns per 100 um. A leg of the change from the nearest group to its loads is therefore driven by a flip-flop or a multiplexer, or by an ``inv_2`` behind a weaker gate.
 
-The logic area, the core less the macros' halos and the channels' soft blockages, is cut into rectangles: the three bands, 2,951 um long and 94, 786 and 119 um tall between the halos, and the pieces of the side columns beside the macro rows. Each rectangle takes the rows and columns of groups that keep every point of it within 340 um of a group with the fewest groups, so that half the row spacing and half the column spacing together stay within 340 um. That leaves 20 um of the rule for the cells' own size and legalization. The middle band takes two rows of 11 groups, each outer band one row of 6 and each column piece one group. A channel between two macros holds register copies and repair buffers up to half a macro row (208 um) from its mouths, so each of the 12 mouths takes a group in the band beside it. That is 38 + 12 = 50 groups, 550 cells and 5,568 um2 of cell area, 0.8 % of the cells. On the placement of the release 1.3 floorplan every logic cell lies within 329 um of a group. The four groups of a whole change lie within about two pitches along a band, about 540 um, and the legs from the farther ones need an ``inv_2`` and cost up to about 0.6 ns at the slow corner.
+The logic area, the core less the macros' halos and the channels' soft blockages, is cut into rectangles: the three bands, 2,951 um long and 94, 786 and 119 um tall between the halos, and the pieces of the side columns beside the macro rows. Each rectangle takes the rows and columns of groups that keep every point of it within 340 um of a group with the fewest groups, so that half the row spacing and half the column spacing together stay within 340 um. That leaves 20 um of the rule for the cells' own size and legalization. The middle band takes two rows of 11 groups, each outer band one row of 6 and each column piece one group. A channel between two macros holds register copies and repair buffers up to half a macro row (208 um) from its mouths, so each of the 12 mouths takes a group in the band beside it. That is 38 + 12 = 50 groups, 700 cells and 6,570 um2 of cell area, 1.0 % of the cells. On the placement of the release 1.3 floorplan every logic cell lies within 329 um of a group. The four groups of a whole change lie within about two pitches along a band, about 540 um, and the legs from the farther ones need an ``inv_2`` and cost up to about 0.6 ns at the slow corner.
 
 The spares count in the cell area that sign-off holds to the goal of 722,000 um2.
 
 ``flow/lib/spare_cells.tcl`` makes the groups in placement, after the timing-driven global placement and before the reset trees and repair. The gates and tie cells are don't-touch, so that no repair sizes or removes them. The flip-flops are left free, because a don't-touch flip-flop stops the tree builder. A cell is named ``spare_<group>_<kind>``, with ``_1`` and ``_2`` for the two flip-flops, the tie cell ``spare_<group>_tie`` and its net ``spare_<group>_tie_low``, so that a change can name them, and sign-off's ``[frozen]`` check of the change release can leave out the spares it uses. The floorplan check counts each group against the mix and fails when a placed logic cell lies farther than the rule from every group.
 
-Release 1.4 change
-------------------
+Drive on the layout
+~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the sticky loss-of-sync bits ``SYNC_LOST`` to ``STATUS`` (bits 15:12, Peacock-RoE interface, section Register map) by metal only on the routed release 1.3 layout. The RTL change touches the core registers alone: four registers of the core domain, their set and clear logic and their place in the read data. For link n, with ``status_write`` a write to address 3 (``writing`` and the address decode), ``data`` request bit 12 + n and ``loss`` the link's loss of hyperframe sync (the enable of its ``RX_SYNC_LOSSES`` counter), the bit's next state is
+The drive figures above come from a wire model and were not met on the release 1.3 layout. On sign-off's extraction at the slow corner a leg reaches the slew limit of 1.0 ns at about 560 um for an ``inv_2`` on one branch, 240 um for a ``sdfrtp_1``, 230 um for a ``mux2_1`` and 120 um for a ``nand2_1`` (trials of the release 1.4 change on the release 1.3 layout). An ``inv_2`` that drives two branches of about 260 um each reaches 1.13 ns. The weaker gates serve only inside their group, so every leg between groups is driven by an inverter on one branch. By the slow corner's Liberty tables, with 0.6 ns at the input, an ``inv_2`` reaches 1.0 ns of output slew at about 139 fF, a ``mux2_1`` at about 72 fF, a ``nand2_1`` at about 63 fF and the ``a21oi_1``, ``o21ai_1``, ``nor2_1`` and ``xor2_1`` at about 30 fF, all but the ``nand2_1`` bound by the rising edge. On that change's extracted legs without the clock trees' wide spacing the capacitance fits 0.172 fF per um of wire and 0.045 fF per um of another wire on the next track (release 1.4 record, section The slew miss), so an inverter leg between groups (about 134 fF for 1.0 ns on the trials, 5 fF of it pins) holds within the limit up to about 740 um of wire with no neighbours and about 490 um with neighbours on both sides all along, and a multiplexer leg about 350 and 230 um.
 
-    next = loss | (bit & !(status_write & data))
-
-A read of ``STATUS`` loads the bit into bit 12 + n of the response register. In every other cycle the response register keeps its own next state, and that next state is 0 in bits 15:12 whenever ``STATUS`` is read, so the bit can be added by a multiplexer selected by the read, by an OR or by an exclusive OR.
-
-The netlist of the release 1.3 layout already holds the address decode (``u_core_registers._0201_``, address 3) and the read of ``STATUS`` (``u_core_registers._0299_``, valid and not write and address 3) as inner nets of the read multiplexer. They were found by evaluating every net in the fan-out of the request registers over all 4,096 combinations of the address, write and valid bits. ``writing`` is the enable of the configuration clock gate, ``loss`` the enable of the link's ``RX_SYNC_LOSSES`` clock gate and ``data`` the output of the request register.
-
-Drive
-~~~~~
-
-The drive figures of section Spare cells come from a wire model and were not met on the layout. On sign-off's extraction at the slow corner a leg reaches the slew limit of 1.0 ns at about 560 um for an ``inv_2`` on one branch, 240 um for a ``sdfrtp_1``, 230 um for a ``mux2_1`` and 120 um for a ``nand2_1`` (first trials of the change, ``make change-paths``). An ``inv_2`` that drives two branches of about 260 um each reaches 1.13 ns. The weaker gates serve only inside their group, and the response registers' own next-state gates drive about 150 um. Every leg between groups is therefore driven by an inverter on one branch, and every gate that loads a response register stands within 160 um of it. By the slow corner's Liberty tables, with 0.6 ns at the input, an ``inv_2`` reaches 1.0 ns of output slew at about 139 fF, a ``mux2_1`` at about 72 fF, a ``nand2_1`` at about 63 fF and the ``a21oi_1``, ``o21ai_1``, ``nor2_1`` and ``xor2_1`` at about 30 fF, all but the ``nand2_1`` bound by the rising edge. On the change's extracted legs without the clock trees' wide spacing the capacitance fits 0.172 fF per um of wire and 0.045 fF per um of another wire on the next track (release 1.4 record, section The slew miss), so an inverter leg between groups (about 134 fF for 1.0 ns on the trials, 5 fF of it pins) holds within the limit up to about 740 um of wire with no neighbours and about 490 um with neighbours on both sides all along, and a multiplexer leg about 350 and 230 um.
-
-Groups and gates
-~~~~~~~~~~~~~~~~
-
-Each link needs an ``a21oi_1`` of its own and a group holds one, so the change takes four groups: 25 and 46 beside the response registers (1,673 to 1,733 um east, 1,156 to 1,205 um north), and 24 and 26, 270 um west and east of group 25. Groups 23 and 13, the next nearest, lie 460 um and more from the response registers. Group 25 stands at the request decode and at the request data, and takes link 3, whose data register is a ``sdfrtp_1``. Link 1 takes group 24 beside its loss enable, link 2 group 26 beside its data register, and link 0 group 46.
-
-=============================== ======================================= ================================== =======
-net                             function                                cell                               group
-=============================== ======================================= ================================== =======
-``sync_lost_status_write_n``    !(address 3 & ``writing``)              ``nand2_1``                        25
-``sync_lost_status_write``      ``status_write``, to groups 25 and 24   ``inv_2``                          25
-``sync_lost_status_write_24_n`` !``status_write``, to group 26          ``inv_2``                          24
-``sync_lost_status_write_26``   ``status_write``, to groups 26 and 46   ``inv_2``                          26
-``sync_lost_status_read_n``     !(read of ``STATUS``), to group 46      ``inv_2``                          25
-``sync_lost_status_read``       read of ``STATUS``, to group 24         ``inv_2``                          46
-``sync_lost_<n>_clear_n``       !(``status_write`` & ``data``)          ``nand2_1``, ``o21ai_1`` (A2 low)  each
-                                                                        in group 25
-``sync_lost_<n>_next_n``        !(``loss`` | (bit & ``clear_n``))       ``a21oi_1``                        each
-``sync_lost_<n>_next``          next                                    ``nor2_1`` (B low), ``xor2_1``     each
-                                                                        (B high) in group 46
-``sync_lost_<n>``               the bit                                 ``sdfrtp_1``                       each
-``sync_lost_<n>_scan_*``        the bit, two stages later, to the       ``xor2_1`` (B low), ``mux2_1``     24, 26
-                                successor's scan input                  (S and A1 low)
-=============================== ======================================= ================================== =======
-
-================== ========================= =================================================================
-link               response register         read of ``STATUS``
-================== ========================= =================================================================
-0 (group 46)       ``response_data[12]``     ``mux2_1`` of group 46, selected by the read
-1 (group 24)       ``response_data[13]``     (read & bit) from an ``o21ai_1`` (A2 low) and an ``inv_2`` of group
-                                             24, added by an ``xor2_1`` of group 25, 73 um from the register
-2 (group 26)       ``response_data[14]``     the bit's complement from an ``inv_2`` of group 26, a ``nor2_1``
-                                             and an ``o21ai_1`` (B1 high) as a NOR pair in group 46 and an
-                                             ``inv_2`` of group 46 to the register
-3 (group 25)       ``response_data[15]``     ``mux2_1`` of group 25, selected by the complement of the read
-================== ========================= =================================================================
-
-The change takes 4 registers, 31 gates and the high output of group 46's tie cell. Each decode leaves group 25 on one branch: the write decode goes west to group 24, from there east to group 26 and from there to group 46, and the read decode north to group 46 and from there west to group 24. The leg from group 24 to group 26 runs 535 um past group 25 with one load. No arrangement of the four groups was found without such a leg, because group 25 has two inverters and the decodes need three branches out of it. Routed by the detailed router it reached 1.10 ns at the slow corner, over the limit, so the change script draws it on the met3 and met4 path of least capacitance between the pins' via stacks, found over the free tracks by the fit of section Drive, blocks the tracks beside it while the other touched nets are routed, and stops unless the router's check of the routed design finds no violation: 625.6 um, 133.4 fF and 0.987 ns at the slow corner (release 1.4 record, section The write decode's long leg).
-
-Budget for the next layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The change needed 31 gates against the budget of 20, and more inverters and AND-OR-invert gates than four groups hold near one place. For the next layout the budget is corrected: each group holds three ``inv_2`` and two each of ``a21oi_1`` and ``mux2_1``, 21.3 um2 more a group and 1,065 um2 over the 50 groups, and the drive figures above replace those of section Spare cells. Left within reach of the core registers after the change are the second flip-flop of each of the four groups and the ``o21ai_1`` of group 26, and groups 14, 23 and 13 whole.
-
-Scan, clock and reset
-~~~~~~~~~~~~~~~~~~~~~
-
-Each new register is a scan flip-flop. It joins a ``clk_core`` chain ahead of the nearest register of chains 0 to 3 that sits on an ungated ``clk_core`` leaf, outside any synchronizer, and takes that register's scan enable and the nearest leaf of the core reset tree. Its clock is the ungated ``clk_core`` leaf whose nearest register clock pin is closest for the drive of the leaf buffer, within 250 um, since a 136 um branch on a buffer of drive 4 passed the clock pin slew limit of 150 ps at the typical corner. A leaf chosen so can drive clock gates and be balanced about 0.5 ns ahead of the register leaves, and the register of group 26 then reached its successor's scan input 0.13 ns early at the fast corner. Where the successor sits on another leaf, the registers of groups 24 and 26 drive it through their group's ``xor2_1`` and ``mux2_1``, each with its other inputs held low, as two stages of delay.
-
-The ungated leaves near groups 25 and 46 carry registers of chain 3 only, and those near groups 24 and 26 of chains 2 and 3, so chain 2 grows from 2,325 to 2,326 registers and chain 3 from 2,326 to 2,329. The chains of ``clk_core`` are then no longer balanced to one register (section Scan and clock gating). Shift time follows the longest chain, which grows by 3 of 2,326 registers.
-
-Routing
-~~~~~~~
-
-The change cuts or joins 35 existing nets and makes 36 new ones, so sign-off's ceiling on rerouted nets is 71. The existing nets are the four request data bits, the four loss enables, the address decode, the read decode and ``writing``, the four response registers' old next-state nets, the outputs of the four chain predecessors, four ``clk_core`` leaves, four reset nets, four scan enable nets and the tie nets of the four groups. The new nets include the high output of group 46's tie cell. Every other net is held as special wiring during the route, so the router can neither move nor repair it, and the routes of the touched nets are spliced into the release 1.3 DEF. The router's diode cells are barred, since a diode is a cell.
+The sticky loss-of-sync bits of ``STATUS`` were added in release 1.4 by metal only, from four spare groups of the release 1.3 layout (release 1.4 record). From release 1.5 they are part of the RTL and synthesized with it. The change's scripts and patches stay in ``eco/`` and run at commit db5e9ad.
 
 Sizes and margins
 -----------------

@@ -29,7 +29,7 @@ def test_groups_of_the_mix_within_the_rule_pass(capsys):
     checker = run(case())
     assert checker.failures == []
     output = capsys.readouterr().out
-    assert "spares: 2 groups, 4 flop, 2 mux, 2 xor, 2 aoi, 2 oai, 2 nand, 2 nor, 4 inv, 2 tie, 223 um2" in output
+    assert "spares: 2 groups, 4 flop, 4 mux, 2 xor, 4 aoi, 2 oai, 2 nand, 2 nor, 6 inv, 2 tie, 263 um2" in output
     assert "spares: 3 placed logic cells" in output
 
 
@@ -38,7 +38,7 @@ def test_deleted_group_fails():
     failures = run(text).failures
     assert "spares: 1 groups, the plan has 2" in failures
     assert any(failure.startswith("spares: 1 placed logic cells lie more than 360 um from a spare group, the farthest "
-                                  "u_far.flag at 1092 um") for failure in failures), failures
+                                  "u_far.flag at 1090 um") for failure in failures), failures
 
 
 def test_layout_without_spares_fails():

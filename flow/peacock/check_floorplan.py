@@ -31,13 +31,13 @@ EGRESS = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # cell, and every placed logic cell lies within the rule of a group
 SPARE_MIX = {
     "flop": ("sky130_fd_sc_hd__sdfrtp_1", 2),
-    "mux": ("sky130_fd_sc_hd__mux2_1", 1),
+    "mux": ("sky130_fd_sc_hd__mux2_1", 2),
     "xor": ("sky130_fd_sc_hd__xor2_1", 1),
-    "aoi": ("sky130_fd_sc_hd__a21oi_1", 1),
+    "aoi": ("sky130_fd_sc_hd__a21oi_1", 2),
     "oai": ("sky130_fd_sc_hd__o21ai_1", 1),
     "nand": ("sky130_fd_sc_hd__nand2_1", 1),
     "nor": ("sky130_fd_sc_hd__nor2_1", 1),
-    "inv": ("sky130_fd_sc_hd__inv_2", 2),
+    "inv": ("sky130_fd_sc_hd__inv_2", 3),
     "tie": ("sky130_fd_sc_hd__conb_1", 1),
 }
 SPARE_GROUPS = 50

@@ -44,19 +44,19 @@ set clock_skew_limit 0.50
 set long_net_length 250
 
 # spare cells
-# a group holds a quarter of the largest change that a release by metal only must take, 20 gates and 8 registers
-# (specification, section Spare cells): two scan flip-flops with asynchronous reset, two inverters and one gate of
-# each other kind. the grid keeps every point of the logic area within the grid reach of a group, which leaves 20 um
-# of the rule's 360 um for the cells' own size and legalization.
+# a group holds a quarter of the largest change that a release by metal only must take (specification, section Spare
+# cells): two scan flip-flops with asynchronous reset, three inverters, two each of the multiplexer and the and-or-
+# invert gate, and one gate of each other kind. the grid keeps every point of the logic area within the grid reach
+# of a group, which leaves 20 um of the rule's 360 um for the cells' own size and legalization.
 set spare_group_cells {
   flop sky130_fd_sc_hd__sdfrtp_1 2
-  mux sky130_fd_sc_hd__mux2_1 1
+  mux sky130_fd_sc_hd__mux2_1 2
   xor sky130_fd_sc_hd__xor2_1 1
-  aoi sky130_fd_sc_hd__a21oi_1 1
+  aoi sky130_fd_sc_hd__a21oi_1 2
   oai sky130_fd_sc_hd__o21ai_1 1
   nand sky130_fd_sc_hd__nand2_1 1
   nor sky130_fd_sc_hd__nor2_1 1
-  inv sky130_fd_sc_hd__inv_2 2
+  inv sky130_fd_sc_hd__inv_2 3
 }
 set spare_reach 360
 set spare_grid_reach 340
