@@ -39,6 +39,9 @@ file                                content
 ``flow/lib/clock_report.tcl``       clock tree figures of a routed database at one corner
 ``flow/lib/clock_table.py``         the clock tree table from the figures of both corners
 ``flow/lib/area_report.tcl``        cell count and area by kind
+``flow/lib/macro_pin_slew.tcl``     worst slew of each macro's address and mask buses at one corner, against the
+                                    macro's own limit
+``flow/lib/macro_pin_table.py``     the table of those slews over the corners (``make macro-pin-report``)
 ``flow/lib/power_groups.py``        power in the workload by group, from sign-off's power results
 ``flow/lib/tech_setup.py``          technology set-up
 ``flow/lib/stamp.py``               input digest of a stage
@@ -365,11 +368,14 @@ An ECO of a block is a file in the block's folder, ``flow/<block>/eco.tcl``. Its
 and ``final``, with a stamp like the other stages, and the final stage reads the ECO stage's database.
 ``ECO_INPUT`` names another routed database to start from.
 
-A functional change by metal only on a released layout is kept apart from the flow, in ``eco/`` and
-``eco/change.mk``, so that ``rtl/``, ``tb/``, the constraints and the flow stay as released and still build the
-released layout. Make copies ``rtl/`` and ``tb/`` to ``build/<block>/change/`` and applies the change's patches
-(``make change-sources``), synthesizes the patched RTL as the reference of the equivalence check (``make
-change-synth``), and runs the change script on the released routed database (``make change-layout``).
+A functional change by metal only on a released layout is kept apart from the flow, in ``eco/`` and its make
+includes, so that ``rtl/``, ``tb/``, the constraints and the flow stay as released and still build the released
+layout. The one such change, release 1.4's ``SYNC_LOST`` bits on the release 1.3 layout, runs at commit db5e9ad,
+whose Makefile includes ``eco/change.mk`` and ``eco/bench.mk`` (``make eco-signoff``). From release 1.5 the bits
+are part of the RTL, the block is laid out anew, and the Makefile no longer includes ``eco/``. At that commit make
+copies ``rtl/`` and ``tb/`` to ``build/<block>/change/`` and applies the change's patches (``make
+change-sources``), synthesizes the patched RTL as the reference of the equivalence check (``make change-synth``),
+and runs the change script on the released routed database (``make change-layout``).
 
 The change script finds every cell, pin and net by query, stops on a missing object or a spare in use, and wires
 spare cells by metal only. Its touched nets are routed with every other routed net held as special wiring and with
