@@ -366,14 +366,16 @@ in order to a copy (``make bench-sources``). Sign-off, ``make bench`` and CI run
 patch                             change
 ================================= ====================================================================================
 ``sync_lost.patch``               the ``SYNC_LOST`` bits of ``STATUS`` in two runs (table below)
-``invalid_four_disparity.patch``  the invalid 3b/4b block of the line_errors run is 0000 after a negative 5b/6b
-                                  block and 1111 after a positive one, so that the line's disparity after it is the
-                                  transmitter's and only its own pair is in error
+``invalid_four_disparity.patch``  the invalid 3b/4b block of the line_errors run replaces an unbalanced block by
+                                  1111 or 0000 of its own sign, so that the line's disparity after it is the
+                                  transmitter's and only the invalid code marks its pair
 ================================= ====================================================================================
 
-The released injection took 0000 first whatever the disparity. After a positive 5b/6b block the decoder then sets
+The released injection replaced a balanced block by 0000 first. After a positive 5b/6b block the decoder then sets
 the disparity negative, as IEEE 802.3 clause 36 does for every sub-block, while the transmitter stays positive, so a
-later pair is in error too and the run's count of exactly one error per block fails (11 against 10 on link 0).
+later pair is in error too and the run's count of exactly one error per block fails (11 against 10 on link 0). An
+invalid block of the wrong sign for the running disparity is also a disparity error, which would leave the decoder's
+check of invalid 3b/4b codes untested at the ports.
 
 =================== ==========================================================================================
 bench               ``SYNC_LOST`` checks
