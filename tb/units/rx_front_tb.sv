@@ -8,6 +8,8 @@ module rx_front_tb;
   localparam int INVALID_SIX = 0;
   localparam int INVALID_FOUR = 1;
   localparam int STRAY_COMMA = 2;
+  localparam int SPLIT_COMMA = 3;
+  localparam int SPLIT_TAIL = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -92,8 +94,11 @@ module rx_front_tb;
   longint missing_to;
   int damage_kind [longint];
   int damage_place [longint];
+  int damage_polarity [longint];
   logic expect_error [longint];
   logic [19:0] history;
+  logic [19:0] tail_bits;
+  logic [15:0] split_bytes;
   logic [9:0] comma [2];
 
   initial begin
@@ -104,22 +109,22 @@ module rx_front_tb;
     end
   end
 
-  // true when a K28.5 other than one placed at bit allowed ends in the pair, or can end in the next one
-  function automatic logic stray_comma(input logic [19:0] bits, input int allowed);
-    logic [39:0] recent;
+  // true when a K28.5 other than one placed at bit allowed ends in the width new bits, or can end in the pair after them
+  function automatic logic stray_comma(input logic [39:0] bits, input int width, input int allowed);
+    logic [59:0] recent;
     logic match;
     recent = {bits, history};
-    for (int start = 11; start <= 30; start++) begin
+    for (int start = 11; start <= width + 10; start++) begin
       if ((allowed == NONE || start != allowed + 20) && (recent[start +: 10] == comma[0] || recent[start +: 10] == comma[1])) begin
         return 1'b1;
       end
     end
 
     // a data symbol starts with at most three equal bits, so only a tail of four or more comma bits can be completed
-    for (int start = 31; start <= 36; start++) begin
+    for (int start = width + 11; start <= width + 16; start++) begin
       for (int polarity = 0; polarity < 2; polarity++) begin
         match = 1'b1;
-        for (int position = start; position < 40; position++) begin
+        for (int position = start; position < width + 20; position++) begin
           if (recent[position] != comma[polarity][position - start]) begin
             match = 1'b0;
           end
@@ -185,12 +190,43 @@ module rx_front_tb;
         end
         bits[10 * place +: 10] = symbol;
       end
-      if (!stray_comma(bits, (kind == STRAY_COMMA) ? place : int'(NONE))) begin
+      if (!stray_comma(40'(bits), 20, (kind == STRAY_COMMA) ? place : int'(NONE))) begin
         disparity = after;
         return bits;
       end
     end
     $fatal(1, "no damaged pair of kind %0d at %0d", kind, place);
+  endfunction
+
+  // a K28.5 from bit place of one pair into the next. the first pair is valid data at the running disparity,
+  // so that only the comma mark can count it, and the comma leaves the next pair a code or disparity error
+  function automatic logic [39:0] split_comma(input int place, input int polarity);
+    logic [10:0] first;
+    logic [10:0] second;
+    logic [10:0] third;
+    logic [39:0] bits;
+    logic [39:0] marked;
+    logic [15:0] values;
+    for (int tries = 0; tries < 10000; tries++) begin
+      values = 16'($urandom);
+      first = encode(values[15:8], 1'b0, disparity);
+      second = encode(values[7:0], 1'b0, first[10]);
+      bits = {20'($urandom), second[9:0], first[9:0]};
+      marked = bits;
+      marked[place +: 10] = comma[polarity];
+      if (marked[19:0] != bits[19:0]) begin
+        continue;
+      end
+
+      third = encode(8'($urandom), 1'b0, symbol_disparity(marked[29:20], second[10]));
+      marked[39:30] = third[9:0];
+      if (!stray_comma(marked, 40, place)) begin
+        disparity = third[10];
+        split_bytes = values;
+        return marked;
+      end
+    end
+    $fatal(1, "no comma split at %0d", place);
   endfunction
 
   task automatic push_pair();
@@ -205,7 +241,15 @@ module rx_front_tb;
     number = next_push;
     head = (number % HYPERFRAME == 0);
     if (damage_kind.exists(number)) begin
-      bits = damaged_pair(damage_kind[number], damage_place[number]);
+      if (damage_kind[number] == SPLIT_COMMA) begin
+        {tail_bits, bits} = split_comma(damage_place[number], damage_polarity[number]);
+        sent[number] = split_bytes;
+        damage_kind[number + 1] = SPLIT_TAIL;
+      end else if (damage_kind[number] == SPLIT_TAIL) begin
+        bits = tail_bits;
+      end else begin
+        bits = damaged_pair(damage_kind[number], damage_place[number]);
+      end
       expect_error[number] = 1'b1;
     end else begin
       first_byte = head ? 8'hBC : 8'($urandom);
@@ -308,6 +352,9 @@ module rx_front_tb;
         next_pair++;
         if (expect_error.exists(number)) begin
           check(code_error, $sformatf("no code error on damaged pair %0d", number));
+          if (sent.exists(number)) begin
+            check(rx_pair == sent[number], $sformatf("damaged pair %0d: got %04x, sent %04x", number, rx_pair, sent[number]));
+          end
         end else if (!damaged(number)) begin
           check(rx_pair == sent[number], $sformatf("pair %0d: got %04x, sent %04x", number, rx_pair, sent[number]));
           check(!code_error, $sformatf("code error on clean pair %0d", number));
@@ -370,6 +417,7 @@ module rx_front_tb;
     missing_to = NONE;
     damage_kind.delete();
     damage_place.delete();
+    damage_polarity.delete();
     expect_error.delete();
     for (int position = 0; position < offset; position++) begin
       line.push_back(1'(position % 2));
@@ -427,6 +475,7 @@ module rx_front_tb;
 
   initial begin
     int stray_errors;
+    int split_errors;
     int loss_errors;
     longint last_error;
     repeat (2) @(posedge clk);
@@ -498,6 +547,21 @@ module rx_front_tb;
       stray_errors += errors;
     end
     $display("stray commas: %0d code errors for 180 damaged pairs", stray_errors);
+
+    // a K28.5 from bits 16 to 19 of a valid pair into the next, both polarities, at every alignment
+    split_errors = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      reset_case(offset, offset % 5, 1'(offset % 2));
+      for (int n = 0; n < 8; n++) begin
+        damage_kind[HYPERFRAME + 300 + 1001 * n] = SPLIT_COMMA;
+        damage_place[HYPERFRAME + 300 + 1001 * n] = 16 + n % 4;
+        damage_polarity[HYPERFRAME + 300 + 1001 * n] = n / 4;
+      end
+      wait_for_pair(HYPERFRAME + 300 + 1001 * 7 + 10);
+      check(errors == 16 && losses == 0 && rx_sync, $sformatf("offset %0d: %0d errors for 8 split commas, %0d losses", offset, errors, losses));
+      split_errors += errors;
+    end
+    $display("split commas: %0d code errors for 160 commas over 320 pairs", split_errors);
 
     // the 16th code error of a hyperframe at the end of a payload, alone and with errored pairs behind it
     loss_errors = 0;
