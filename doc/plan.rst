@@ -48,7 +48,7 @@ The stamp register is enabled by the trigger flop alone. The trigger is set at C
 
 Hyperframe sync is declared on a K28.5 found 4096 pairs after a first one at the same alignment. A comma at another place during that wait restarts the wait from it, and a missing K28.5 at the expected place returns the link to the search. The K28.5 that completes the sync becomes byte 0 of payload index 0 and is marked as the first payload after sync (``rx_resync``). Sync is lost after four consecutive hyperframes without a K28.5 at the expected place, or at the 16th code error within one hyperframe, counted from the expected place of the K28.5. The pair that holds the 16th code error is counted and passed to the mapper, and the loss takes effect after it. After a loss, the comma search takes the next comma at any offset.
 
-While in sync the alignment is held. A comma at another bit offset is treated as a line error. It does not realign the link or trigger a stamp, and the pair it touches is counted as a code error. A pair is counted at most once in ``RX_CODE_ERRORS``, whether its fault is a code, disparity or comma error. Pairs are passed to the mapper, and code errors are counted, only while the link is in sync.
+While in sync the alignment is held. A comma at another bit offset is treated as a line error. It does not realign the link or trigger a stamp. The pair in which it starts is counted as a code error, and so is any other pair that it leaves with a code or disparity error. A comma that ends in the word of the expected K28.5 is not marked, so its pairs count only through their own code or disparity errors. A pair is counted at most once in ``RX_CODE_ERRORS``, whether its fault is a code, disparity or comma error. Pairs are passed to the mapper, and code errors are counted, only while the link is in sync.
 
 Mapper and egress stream
 ------------------------
@@ -260,7 +260,7 @@ The placer is given no regions. The units beyond their port registers stand wher
 
 Each macro has its write port (data on the bottom edge, address and control on the left) and its read port (data on the top edge, address and control on the right) on opposite sides. Flipping row B turns every read port toward the middle band. The jitter buffer sits west because its read side feeds the latency-bound release and the PHY pins, and the egress buffer sits east because its read side feeds the MAC. Only write traffic, which has a whole cycle and no latency bound, crosses the die.
 
-Every macro input pin is driven straight from a register of its wrapper, with one register copy per macro, placed beside the pin. The read address pins are not all on the read side: of the nine ``addr1`` pins of a jitter macro two are on the write edge and five on the right edge 68 to 97 um from it, and of the eight of an egress macro four are on the write edge and three on the right edge 68 to 83 um from it. Their registers therefore stand in the channels and outer bands near the write edge, and each read address runs 320 to 420 um from the middle band, a whole cycle from register to pin. ``dout1`` is registered at the next rising edge with no logic between. The macro address and mask pins have a 0.04 ns transition limit that no cell meets. The layout repairs them against it, and they are listed as macro pins held to the constraints' 1.0 ns with that reason. The limit stays a miss.
+Every macro input pin is driven straight from a register of its wrapper, with one register copy per macro, placed beside the pin. The read address pins are not all on the read side: of the nine ``addr1`` pins of a jitter macro two are on the write edge and five on the right edge 68 to 97 um from it, and of the eight of an egress macro four are on the write edge and three on the right edge 68 to 83 um from it. Their registers therefore stand in the channels and outer bands near the write edge, and each read address runs 320 to 420 um from the middle band, a whole cycle from register to pin. ``dout1`` is registered at the next rising edge with no logic between. The macro address and mask pins have a 0.04 ns transition limit. At the slow corner only the largest inverter (``clkinv_16``) comes under it, on the pin's own 6.9 fF and a few um of wire and from an input under 0.1 ns, and no buffer does. The layout repairs the pins against the limit, which leaves them at about 0.07 ns at the slow corner and 0.043 ns at the typical one, and sign-off holds them to the constraints' 1.0 ns as listed macro pins. The limit stays a miss.
 
 Signals route on met1 to met4. Pins are placed by side: PHY west in link order, Ethernet east, PTP and register north, scan south. ``clk_core`` and ``rst_core_n`` enter west, ``clk_eth`` and ``rst_eth_n`` east, ``clk_reg`` and ``rst_reg_n`` north. Each clock has its own tree, balanced to its mean arrival, and the port registers sit near that mean. The SRAM clock pins are leaves of the tree of the domain of each port. The per-link gated clocks are branches of the ``clk_core`` tree behind their clock gates.
 
