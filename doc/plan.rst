@@ -575,11 +575,11 @@ view       5.0         3.2         0.8          0.8            0.7
 port       3.1         2.6         1.3          1.7            1.0
 SRAM read  3.0         2.3         1.9          0.6            0.5
 SRAM write 5.7         3.1         1.1          1.0            0.8
-clock gate 5.3         4.7         0.8          0.7            0.7
+clock gate 5.3         5.3         0.8          0.7            0.7
 reset      0.9         1.2         0.8          0.8            0.7
 ========== =========== =========== ============ ============== ==============
 
-The margins are derived from three layouts of the release 1.3 floorplan, each timed by sign-off's slack check on its routed layout: the first (46 spare groups of the first mix, the release 1.2 margin sides), the second (the release mix and sides) and the first layout of the release commit built with margins from the first two, on which a crossing endpoint lost more than them. For each row the margin is the largest loss over the three layouts, rounded up to 0.1 ns, plus 0.4 ns and the class's sign-off reserve (``tests/margins/check_margins.py --propose`` against margins of zero). The rows that are only checked and never applied in optimization, the synthesis rows and every hold row, take the largest loss over a fourth layout as well, the first whole layout of the final flow, which lost 1.005 ns of hold at the slow corner on a data endpoint against 1.0 ns. The release run rebuilt that same layout. The reset rows therefore come from the reset trees alone. The synthesis reset row is small because synthesis sees each reset net unbuffered and its slack there is far below that at sign-off.
+The margins are derived from three layouts of the release 1.3 floorplan, each timed by sign-off's slack check on its routed layout: the first (46 spare groups of the first mix, the release 1.2 margin sides), the second (the release mix and sides) and the first layout of the release commit built with margins from the first two, on which a crossing endpoint lost more than them. For each row the margin is the largest loss over the three layouts, rounded up to 0.1 ns, plus 0.4 ns and the class's sign-off reserve (``tests/margins/check_margins.py --propose`` against margins of zero). The rows that are only checked and never applied in optimization, the synthesis rows and every hold row, take the largest loss over a fourth layout as well, the first whole layout of the final flow, which lost 1.005 ns of hold at the slow corner on a data endpoint against 1.0 ns. The release run rebuilt that same layout. The placement row of the clock gates was raised from 4.7 to 5.3 ns by the same rule on the first layout of release 1.5, where link 3's gate lost 4.832 ns. The reset rows therefore come from the reset trees alone. The synthesis reset row is small because synthesis sees each reset net unbuffered and its slack there is far below that at sign-off.
 
 A margin holds when no endpoint of its class loses more than the margin less the class's sign-off reserve. Every class but SRAM read has no reserve. The SRAM read registers must keep 1.0 ns of setup slack at sign-off, because the macros' Liberty is typical only. At the slow corner a read may take three times the typical 0.53 ns, which is 1.0 ns more than the derated 0.58 ns that timing uses.
 

@@ -71,7 +71,7 @@ proc register_behind {net} {
     if {[$master isSequential]} {
       return [expr {$inverted ? "" : [string map {\\ {}} [$driver getName]]}]
     }
-    if {[regexp {__(clk)?inv_} [$master getName]]} {
+    if {[regexp {__(clk|buf)?inv_} [$master getName]]} {
       set inverted [expr {!$inverted}]
     } elseif {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
       return ""
