@@ -262,24 +262,29 @@ The expected stream rate is 4 x 18 x 128 bits every 2.083 us, 4424 Mb/s. The rel
 Results
 -------
 
-All twelve runs pass on the RTL of release 1.3, which is that of release 1.2, and the locked bench in its release
-run (``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 91be615, ``runs/release_13.rst``), and take
-46.9 s of simulation together in the sign-off build. The depth run absorbs 7,974.2 ns at depth 4 on its worst link in that build, against the 7,830.8 ns
-that it requires. In the DPLL run the largest trim steps in the first payloads after the start are 2,054, 2,054,
-3,074 and 5,398 against a limit of 8,208 (commit 3ab1547). Every run also passes on the synthesized and the final
-netlist from three random starts and from all ones (sign-off's gate-level check, 24 of 24).
+All twelve runs pass on the RTL of release 1.5 with the patched bench (section Bench patches) in the recording run
+of release 1.5 (``make signoff SIGNOFF_ARGS=--record``, release 1.5 record), and take 46.8 s of simulation together
+in the sign-off build. Every run also passes on the synthesized and the final netlist from three random starts and
+from all ones (sign-off's gate-level check, 24 of 24).
 
 =========================== =============================
-measure                     result, release run
+measure                     result, release 1.5
 =========================== =============================
-lines reached               98.8 % (1,516 of 1,535)
-branches reached            98.2 % (662 of 674)
-mutants caught, all         27 of 30 (90 %), bar 85 %
+lines reached               98.8 %
+branches reached            98.2 %
+mutants caught, all         26 of 30 (86.7 %), bar 85 %
 mutants caught, control     17 of 20 (85 %), bar 70 %
 =========================== =============================
 
-The figures are those of that run, and equal those of the release run of release 1.2 (commit 586c74c), whose
-survivors were the same six changes. The release run of release 1.1 (commit 6d240c9) reached 98.8 % of the lines
+On the RTL of release 1.3, which is that of release 1.2, the locked bench passed all twelve runs in its release run
+(``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 91be615, ``runs/release_13.rst``) in 46.9 s of
+simulation, reached 98.8 % of the lines (1,516 of 1,535) and 98.2 % of the branches (662 of 674), and caught 27 of 30
+and 17 of 20 mutants. The depth run absorbed 7,974.2 ns at depth 4 on its worst link in that build, against the
+7,830.8 ns that it requires. In the DPLL run the largest trim steps in the first payloads after the start are 2,054,
+2,054, 3,074 and 5,398 against a limit of 8,208 (commit 3ab1547).
+
+The release 1.3 figures equal those of the release run of release 1.2 (commit 586c74c), whose survivors were
+the same six changes. The release run of release 1.1 (commit 6d240c9) reached 98.8 % of the lines
 (1,509 of 1,528) and 98.3 % of the branches, and caught 27 of 30 and 18 of 20. Release 1.0 (commit 348fd20) caught
 25 of 30 of its whole draw, which the RTL of release 1.1 moved.
 
@@ -309,7 +314,7 @@ Earlier faults seen by this bench and since corrected in the RTL were ``reg_rdat
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On the RTL of release 1.2, which release 1.3 keeps, the release runs of both releases catch 27 of the whole draw and 17 of the control draw. Its survivors are the five changes below, at the lines that the RTL of release 1.2 gives them (``link_control.sv:34``, ``cdc_handshake.sv:66``, ``release_link.sv:215``, ``rx_front.sv:39`` and ``release_link.sv:338``), and in the control draw bit 27 of an event counter of ``u_eth_registers`` stuck at 0 (``eth_registers.sv:93``). An event counter has no write and is cleared only by reset, and it counts at most one event a cycle, so the top-level bench would need 2^27 events (1.7 s of traffic) to see that bit. ``eth_registers_tb`` holds every event input high for 134,217,731 cycles and reads all 15 counters back, which takes 7 s, and it fails with 12 errors on a copy of the RTL whose link counters keep bit 27 at 0. The top-level bench is locked, so the draw's survivor stands there.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On the RTL of release 1.5 the recording run catches 26 of the whole draw and 17 of the control draw, against bars of 85 % and 70 %. Its survivors are the five changes below, at the lines that the RTL of release 1.5 gives them (``link_control.sv:34``, ``cdc_handshake.sv:66``, ``release_link.sv:215``, ``rx_front.sv:39`` and ``release_link.sv:339``), bit 27 of an event counter of ``u_eth_registers`` stuck at 0 (``eth_registers.sv:93``) in the control draw, and the misplaced-comma mark of link 2 held at 0 while the link runs (``rx_front.sv:317``). An event counter has no write and is cleared only by reset, and it counts at most one event a cycle, so the top-level bench would need 2^27 events (1.7 s of traffic) to see that bit. ``eth_registers_tb`` holds every event input high for 134,217,731 cycles and reads all 15 counters back, which takes 7 s, and it fails with 12 errors on a copy of the RTL whose link counters keep bit 27 at 0. The mark counts only a pair that a comma at another offset leaves without a decode error, which happens when the comma starts in the last four bits of a valid pair. The top-level bench passes with the mark held at 0, so none of the line_errors run's false commas is counted by the mark alone. ``rx_front_tb`` places such split commas at all 20 alignments and fails with 180 errors on a copy of the RTL with the mark held at 0. The top-level bench is locked, so these two survivors stand in the draw.
 
 On the RTL of release 1.1 the release run caught 27 of the whole draw and 18 of the control draw. Its survivors are the link_control count (``link_control.sv:34``), the position hand-off acknowledge (``cdc_handshake.sv:59``) and ``match_check`` without reset (``release_link.sv:205``) in the whole draw, and ``word_valid`` without reset (``rx_front.sv:38``) and ``state != SEARCH`` in the stop (``release_link.sv:328``) in the control draw. They are the same changes as the survivors in the table below, at the lines that the RTL of release 1.1 gives them, and the reasons given for them below hold for that RTL. The time base and slot return mutants of the table were not drawn on it.
 
@@ -407,3 +412,5 @@ Known gaps
 - The depth run sends every packet without a valid gap, as the specification's figure assumes. A packet with gaps meets less variation at the early edge, and no run measures how much.
 - The depth run measures the window at the ports with the loop off only. The shorter commit spacing with the loop on and after a fill is checked on the release alone in ``release_link_tb``, and no run sends a probe after a lost packet.
 - The slot models leave out link disable, so the copy of the filled flags while a link is held is checked only by ``release_link_tb`` and the ``link_enable`` run.
+- A comma that ends in the word of the expected K28.5, and a comma from bits 11 to 15 of a pair that leaves the next pair valid, count as the specification says in a probe bench that is not kept, and ``rx_front_tb`` has no case of either. The comma search looks for the whole K28.5, so a K28.1 or K28.7 at another offset gets no mark and counts through its decode errors alone.
+- The receive front end keeps the two words held for the comma search through a stop of ``link_run``, so a stale word can form a false comma with the first word after an enable. In one ``rx_front_tb`` case this delayed sync by three hyperframes, and the bench resets between its cases. No run of the top-level bench was seen to meet it.
