@@ -461,10 +461,13 @@ edc02dc). Most of the area comes from the registers that lost their reset. The p
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
-This specification is that of release 1.4, which keeps every base layer of release 1.3 and adds the sticky loss-of-sync bits by metal only (section Release 1.4 change); one net of the change is over the slew limit and listed. Release 1.3, commit 91be615, has its logic bands sized from the data flow, spare cells
-for a change by metal only and the clock tree builder working to sign-off's slew limit. Its first global route, held
-to the tracks, still ends with some overflow, and its clock trees miss the aim of section Clock trees; both are
-listed with the correlation. Release 1.2, commit 586c74c, passed the sign-off command under the release bars, met
+This specification is that of release 1.5, a new layout of the RTL that holds the sticky loss-of-sync bits and the
+fixes of the faults of release 1.4 (Peacock-RoE design review, section Faults of release 1.4). Its first global
+route, held to the tracks, still ends with some overflow, its clock trees miss the aim of section Clock trees and its
+SRAM address pins miss their views' 0.04 ns, all listed with the correlation. Release 1.4, commit fb2e80c, added
+the sticky loss-of-sync bits to the release 1.3 layout by metal only. Release 1.3, commit 91be615, has its logic
+bands sized from the data flow, spare cells for a change by metal only and the clock tree builder working to
+sign-off's slew limit. Release 1.2, commit 586c74c, passed the sign-off command under the release bars, met
 its goals of power and area, and missed only the correlation of its wire estimates. Release 1.1, commit 6d240c9,
 had 38 clock gates, resets buffered by the repairs, port registers placed by timing and one data margin for every
 endpoint, and also passed the release bars. Release 1.0,
