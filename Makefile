@@ -10,6 +10,11 @@ BUILD ?= build/$(BLOCK)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
+# the top-level bench with its patches, which sign-off and the bench targets run
+BENCH_COPY := $(BUILD)/bench
+BENCH_PATCHES := $(sort $(wildcard tb/patches/*.patch))
+BENCH_DESIGN := $(BENCH_COPY)/design.json
+
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TECH_DIR := build/tech
@@ -257,9 +262,6 @@ lint:
 
 # the released top-level bench stays as it is in tb/, and its later checks are patches in tb/patches that make applies
 # to a copy. a patch that no longer applies exactly stops the build.
-BENCH_COPY := $(BUILD)/bench
-BENCH_PATCHES := $(sort $(wildcard tb/patches/*.patch))
-BENCH_DESIGN := $(BENCH_COPY)/design.json
 .PHONY: bench-sources
 bench-sources: $(BENCH_DESIGN)
 $(BENCH_DESIGN): $(wildcard tb/*.sv tb/models/*.sv) $(BENCH_PATCHES) design.json
