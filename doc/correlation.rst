@@ -136,6 +136,7 @@ release 1.2 trial, long nets free on met1         18.8 %       19.7 %       34 %
 release 1.2 trial, long nets held off met1        22.2 %       18.2 %       27 %, -2.4 %     37 %, -28.8 %
 release 1.2 layout                                19.3 %       15.6 %       29 %, -11.3 %    41 %, -35.3 %
 release 1.3 layout                                22.4 %       19.0 %       26 %, -6.5 %     36 %, -29.9 %
+release 1.5 layout                                21.7 %       21.0 %       26 %, -6.0 %     35 %, -27.8 %
 ================================================ ============ ============ ================ ================
 
 The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160 changed
