@@ -6,32 +6,20 @@ edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um, with 
 (sign-off figures of the release run). This note gives what chip integration needs beyond the interface
 specification: the views, the clocks and resets, the port timing, scan, and the supply.
 
-The notes describe release 1.4, which supersedes releases 1.0 to 1.3. Release 1.4 is the release 1.3 layout
-(``final.def`` with SHA-256 ``24880e6c4753...``, built from the layout inputs of commit 91be615) changed by metal
-only: ``STATUS`` gains the sticky loss-of-sync bits ``SYNC_LOST`` in bits 15:12 (Peacock-RoE interface, section
-Register map). Every cell, its place, the pins, the outline and the supply grid are those of release 1.3, and only 71
-signal nets are routed again. The views of release 1.4 are written from the changed database by ``make
-change-views`` into ``build/peacock/change/layout/views/``, with the same files and rules as below, and ``make
-eco-signoff`` builds them from a clean checkout. Figures marked as sign-off figures are those of release 1.3's
-release run unless they name release 1.4; the release 1.4 record gives the change's own figures.
+The notes describe release 1.5, which supersedes releases 1.0 to 1.4. Release 1.5 is a new layout, so the pin
+positions, the clock insertion delays, the reference registers of the port budgets, the timing models and the scan
+chain lengths differ from those of release 1.4. The ports, their budgets, the outline and the supply grid are
+unchanged. Figures marked as sign-off figures are those of the release run of release 1.5 (release 1.5 record).
 
-Release 1.4 changes for integration:
+Release 1.5 changes for integration:
 
-- Software sees ``STATUS`` bits 15:12 set by each loss of hyperframe sync and clears them by writing ones. A core
-  reset clears them; an Ethernet or register reset alone does not.
-- Scan chain 2 holds 2,326 registers and chain 3 holds 2,329, against 2,325 and 2,326 before (section Scan).
-- The timing models and SPEF are written anew from the changed database. The ports, their budgets and the reference
-  registers are unchanged, and the port skew and clock insertion figures below are release 1.3's.
-- Every net of the change is within the slew limit of 1.0 ns at the slow corner; the largest, 0.987 ns, is on a
-  leg inside the block and does not reach a port.
-
-Release 1.3 moves the macro rows toward the north and south core edges, places the north ports around the channels
-that take their wiring down, adds 50 groups of spare cells and builds the clock trees to sign-off's slew limit, so
-the pin positions on the north edge, the clock insertion delays, the reference registers of the port budgets and
-the timing models differ from those of release 1.2. The ports, budgets and supply grid are unchanged since then.
-The release run of release 1.3, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 91be615, ended
-``SIGNOFF PASS peacock: 30 passed; not applicable: frozen, rebuilt, levels, faults``, and its own checks passed
-except the first global route and the correlation, both listed.
+- ``STATUS`` bits 15:12 (``SYNC_LOST``) are part of the RTL, set by each loss of hyperframe sync and cleared by
+  writing ones. A core reset clears them; an Ethernet or register reset alone does not.
+- The release, the receive front end and the demapper behave as the Peacock-RoE interface now gives for a late first
+  packet, line errors and a far end that restarts its numbering (Peacock-RoE design review, section Faults of release
+  1.4). The ports and registers are unchanged.
+- The SRAM address pins inside the block are driven at up to 0.070 ns at the slow corner against the macros' 0.04 ns,
+  which is listed as a miss. It does not reach a port.
 
 Views
 -----
@@ -63,22 +51,22 @@ file                      content                                            cor
 ========================= ================================================== ========== ========
 
 The SPEF files are extracted with OpenRCX and the kit's calibre rules, as sign-off extracts them. The slow SPEF
-carries 772.51 pF of wire capacitance on 57,609 nets, within 1 fF of sign-off's own extraction of the same layout in
-the recording run of its figures.
+carries 771.84 pF of wire capacitance on 58,421 nets, within 1 fF of sign-off's own extraction of the same layout in
+the release run.
 
 The constraint files are the block's constraints as applied to the routed block, with every value resolved. They
 need neither the sign-off installation nor any script of the project. Each port budget refers to the clock arrival
 at one register of its domain (``-reference_pin``), chosen as the register nearest the mean clock arrival at all
 three corners. The driving cells name no library, so that a session at any corner takes its own. Read alone on
-``peacock.v`` and the slow SPEF, the files give the worst slack below, within 3 ps of sign-off's.
+``peacock.v`` and the slow SPEF, the files give the worst slack below, within 13 ps of sign-off's.
 
 ======== ============ ============ ============ ======================================
 mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
 ======== ============ ============ ============ ======================================
-func     +2.198 ns    +1.998 ns    +11.227 ns   setup +1.995 ns, hold +0.128 ns
-         hold +0.129  hold +0.158  hold +0.328
-shift    +17.577 ns   +17.436 ns   +18.676 ns   setup +17.435 ns, hold +0.128 ns
-         hold +0.129  hold +0.158  hold +0.328
+func     +2.071 ns    +2.060 ns    +11.216 ns   setup +2.058 ns, hold +0.206 ns
+         hold +0.206  hold +0.227  hold +0.587
+shift    +17.674 ns   +17.905 ns   +18.598 ns   setup +17.673 ns, hold +0.206 ns
+         hold +0.206  hold +0.227  hold +0.587
 ======== ============ ============ ============ ======================================
 
 Timing models
@@ -93,9 +81,9 @@ models of the release run.
 ============ ================= ================= ================= ================================
 corner       ``clk_core``      ``clk_eth``       ``clk_reg``       minimum period (core, eth, reg)
 ============ ================= ================= ================= ================================
-slow         3.207 to 4.026 ns 3.731 to 4.550 ns 1.883 to 1.950 ns 10.82, 10.29, 12.08 ns
-typical      1.767 to 2.183 ns 2.085 to 2.575 ns 1.041 to 1.088 ns 5.82, 5.57, 6.48 ns
-fast         1.167 to 1.427 ns 1.388 to 1.704 ns 0.690 to 0.731 ns 3.72, 3.63, 4.24 ns
+slow         3.771 to 4.439 ns 3.253 to 3.774 ns 1.806 to 1.989 ns 10.95, 9.95, 10.86 ns
+typical      2.086 to 2.461 ns 1.809 to 2.116 ns 0.995 to 1.142 ns 5.66, 5.30, 6.05 ns
+fast         1.365 to 1.615 ns 1.193 to 1.396 ns 0.663 to 0.760 ns 3.74, 3.44, 3.98 ns
 ============ ================= ================= ================= ================================
 
 The insertion delays are the model's early and late clock tree paths for the rising clock edge at zero input
@@ -114,16 +102,15 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 ============ ====== =============== ============== ======================================================
 clock        edge   period, func    period, shift  mean arrival at the port registers (slow, typical, fast)
 ============ ====== =============== ============== ======================================================
-``clk_core`` west   13.02 ns        40 ns          4.212, 2.303, 1.509 ns
-``clk_eth``  east   12.8 ns         40 ns          4.032, 2.241, 1.489 ns
-``clk_reg``  north  40 ns           40 ns          2.319, 1.278, 0.849 ns
+``clk_core`` west   13.02 ns        40 ns          4.808, 2.636, 1.719 ns
+``clk_eth``  east   12.8 ns         40 ns          4.166, 2.288, 1.501 ns
+``clk_reg``  north  40 ns           40 ns          2.190, 1.222, 0.815 ns
 ============ ====== =============== ============== ======================================================
 
-The mean arrivals are sign-off figures of the release run, over the port registers of each domain (237, 348 and 78
-registers). Each clock is expected from a ``clkbuf_8`` or an equivalent driver, and the block builds its own clock
-trees. The port registers of each domain are clocked within 0.36 ns of their mean arrival at the slow corner
-(sign-off's port skew, 0.356 ns on ``clk_core``, 0.205 ns on ``clk_eth`` and 0.020 ns on ``clk_reg``, against limits
-of 0.5, 0.5 and 1.2 ns).
+The mean arrivals are sign-off figures of the release run, over the port registers of each domain. Each clock is
+expected from a ``clkbuf_8`` or an equivalent driver, and the block builds its own clock trees. The port registers of
+each domain are clocked within 0.23 ns of their mean arrival at the slow corner (sign-off's port skew, 0.224 ns at
+worst, against limits of 0.5, 0.5 and 1.2 ns).
 
 Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
 assertion, and is released through a two-stage synchronizer in its own domain. Each other domain sees the reset
@@ -188,20 +175,19 @@ The block has eight scan chains, each within one clock domain. Chain n runs from
 ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
 open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
-flow into ``build/peacock/scan_chains.txt``, and the change's into ``build/peacock/change/layout/scan_chains.txt``.
-The lengths below are those of the release 1.4 layout, and the scan shift test shifted 320 bits through every chain
-of it intact.
+flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.5 layout, and the scan
+shift test shifted 320 bits through every chain of it intact.
 
 ====== ============ ===========
 chain  clock        flip-flops
 ====== ============ ===========
-0      clk_core     2,325
-1      clk_core     2,325
-2      clk_core     2,326
-3      clk_core     2,329
-4      clk_eth      1,581
-5      clk_eth      1,581
-6      clk_eth      1,582
+0      clk_core     2,327
+1      clk_core     2,327
+2      clk_core     2,327
+3      clk_core     2,328
+4      clk_eth      1,549
+5      clk_eth      1,549
+6      clk_eth      1,550
 7      clk_reg      283
 ====== ============ ===========
 
@@ -243,17 +229,14 @@ The SRAM macros have typical-only views. Every corner times them with the typica
 and 1.10 late, so the following figures are estimates until the macros have views at the slow and fast corners:
 
 - the slack of every path into or out of a macro, among them sign-off's worst hold at the slow, typical and fast
-  corners (+0.128, +0.025 and +0.020 ns, into an egress buffer address pin and a jitter buffer chip select pin) and
-  its worst setup in the shift mode at every corner (+17.435, +18.282 and +18.603 ns), each from an SRAM read data
-  pin;
+  corners (+0.206, +0.086 and +0.014 ns) and its worst setup in the shift mode (+17.673, +18.302 and +18.589 ns);
 - the power (126.5 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
 
 On the release 1.2 views the worst setup and hold path of every port passed no macro (``peacock.v`` on the slow
 SPEF with ``peacock_func.sdc`` in a timing session of its own, 1,316 paths, the worst setup and hold path of each
 timed port but the clocks, resets and scan controls), so the port arcs of the timing models did not rest on the
-macros' views. This was not measured again on the release 1.3 views, whose port registers stand beside their pins as
-before. Sign-off's worst functional setup runs from ``eth_tx_ready`` to the egress stream's output registers at
-all three corners (+1.995, +3.944 and +4.735 ns), and passes no macro.
+macros' views. This was not measured again on the release 1.3 and 1.5 views, whose port registers stand beside
+their pins as before. Sign-off's worst functional setup is +2.058, +4.005 and +4.765 ns at the three corners.
 
 Checks of the views
 -------------------

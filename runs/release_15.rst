@@ -153,3 +153,39 @@ The clock trees (``make clock-report``) have 9 to 13 cell levels and 4.60 to 5.2
 on ``clk_core`` and 7 to 10 levels and 3.94 to 4.42 ns on ``clk_eth``, with 668 ps of register skew on ``clk_core`` at
 the slow corner and no clock pin over 150 ps at the typical corner (128 ps worst on ``clk_core`` registers). The
 trees miss the specification's aim as in release 1.3 (``signoff/pending``, row ``clock_tree``).
+
+Release run
+-----------
+
+The first release run, of commit 7473e4f in a fresh clone, built the layout and then stopped at once in sign-off:
+``build/peacock/bench/design.json`` was missing, because the Makefile named the bench copy as a prerequisite of
+``signoff`` before it defined it, so the prerequisite was empty. The working tree had made the copy by hand. With the
+variables moved ahead of the rules (commit 860bcd1, no layout input changed), the release run was repeated:
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 860bcd1 with ``build/`` empty, 82 minutes. It
+rebuilt the same ``final.def`` (SHA-256 ``98941c068761...``) as the working tree. In short::
+
+   PASS  bench        17 of 17 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 182 s
+   PASS  coverage     3 of 3 items passed, 259 s
+   PASS  mutants      2 of 2 items passed, 898 s
+   PASS  lvs          11 of 11 items passed, 1666 s
+   PASS  drc          3 of 3 items passed, 2986 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS peacock: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as well. Its figures: setup +2.058 ns, hold +0.014 ns at the fast corner, scan shift
++17.673 ns, port skew 0.224 ns, clock pin slew 128.4 ps at the typical corner, 126.5 mW in the workload (77.1 mW in the
+macros), 713,761 um2 of cells, static drop 0.348 % (6.3 mV), 98.8 % of lines and 98.2 % of branches, 26 of 30 and 17
+of 20 mutants, 43.7 s of simulation. The own checks after it::
+
+   first global route: FAIL (83 tracks over, listed)
+   scan shift: PASS, 8 chains
+   xprop: PASS, 13924 samples of 9 control outputs, none unknown
+   check_correlation: FAIL (21.7 % and 21.0 %, listed)
+   check_outline: PASS
+   check-views: pass
+   check_margins: FAIL, 2 endpoints lose more than their stage margin (listed)
+   reset order: PASS, 453 rows at 3 corners, worst lead 0.035 ns at the typical corner
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone) passed on commit 10ee687 in 676 s.

@@ -52,6 +52,9 @@ change_14_first     sign-off   +1.906 all       0.000 / 0.000    +0.020     not 
 change_14           sign-off   +1.989 all       0.000 / 0.000    +0.020     not routed    0 / 0 0.709 mm2
 change_14_drawn     sign-off   +1.989 all       0.000 / 0.000    +0.020     not routed    0 / 0 0.709 mm2
 release_14          sign-off   +1.989 all       0.000 / 0.000    +0.020     not routed    0 / 0 0.709 mm2
+sram_limit          ECO        +1.868 all       0.000 / 0.000    +0.030     16 tracks     0 / - 0.716 mm2
+release_15_first    sign-off   +2.022 all       0.000 / 0.000    +0.030     84 tracks     0 / 0 0.717 mm2
+release_15          sign-off   +2.058 all       0.000 / 0.000    +0.014     83 tracks     0 / 0 0.714 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -112,4 +115,10 @@ change_14 the recording run of the release 1.4 change on commit 1626ab9, whose r
 route of its 71 nets (``release_14.rst``). change_14_drawn is the recording run of commit 56e0a4f, with the write
 decode's long leg drawn by the change script, and release_14 the release run of commit fb2e80c in a fresh clone under
 the release bars, which rebuilt the same changed ``final.def`` (``release_14.rst``, section Release run).
+
+sram_limit to release_15 belong to release 1.5. sram_limit is the release 1.4 RTL laid out anew through the ECO stage
+with the kit's SRAM pin limit kept in the technology set-up, timed by the ECO stage on sign-off's extractor, and its
+area that after the repair on global routes. release_15_first is the recording run of the release 1.5 RTL (layout
+inputs of commit e482522), and release_15 the release run of commit 860bcd1 in a fresh clone, whose stage margins
+differ from the first (``release_15.rst``).
 
