@@ -81,12 +81,14 @@ proc register_behind {net} {
   return ""
 }
 
-# registers that take a macro's read data, and registers that drive a macro input
+# registers that take a macro's read data, registers that drive a macro input, and the macros
 proc sram_registers {} {
   set read_endpoints {}
   set write_registers {}
+  set macros {}
   foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
+    dict set macros [string map {\\ {}} [$macro getName]] 1
     foreach endpoint [get_fanout -from [get_pins -quiet [$macro getName]/dout*] -endpoints_only] {
       dict set read_endpoints [get_full_name $endpoint] 1
     }
@@ -101,7 +103,7 @@ proc sram_registers {} {
   if {[dict size $read_endpoints] == 0 || [dict size $write_registers] == 0} {
     error "margins: no register beside the macros"
   }
-  return [list [dict keys $read_endpoints] [dict keys $write_registers]]
+  return [list [dict keys $read_endpoints] [dict keys $write_registers] [dict keys $macros]]
 }
 
 # side and role of a pin or port
@@ -146,7 +148,9 @@ proc data_class {endpoint} {
 }
 
 # endpoint class
-proc endpoint_class {path endpoint sram_read sram_write} {
+# a macro's own input pins form a class of their own: the repairs after the clock tree stage put buffers in front of
+# them against the macros' pin slew limit, which adds delay that the data class's margin does not cover.
+proc endpoint_class {path endpoint sram_read sram_write sram_macros} {
   set role [$path check_role]
   if {$role in {recovery removal}} {
     return reset
@@ -161,13 +165,20 @@ proc endpoint_class {path endpoint sram_read sram_write} {
     if {[dict exists $sram_write [string range $endpoint 0 [string last / $endpoint]-1]]} {
       return sram_write
     }
+    if {[dict exists $sram_macros [string range $endpoint 0 [string last / $endpoint]-1]]} {
+      return sram_input
+    }
   }
   return [data_class $endpoint]
 }
 
 # classes of all setup endpoints
 proc setup_endpoint_classes {} {
-  lassign [sram_registers] read_endpoints write_registers
+  lassign [sram_registers] read_endpoints write_registers macros
+  set sram_macros {}
+  foreach macro $macros {
+    dict set sram_macros $macro 1
+  }
   set sram_read {}
   foreach endpoint $read_endpoints {
     dict set sram_read $endpoint 1
@@ -180,15 +191,16 @@ proc setup_endpoint_classes {} {
   foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {![dict exists $classes $endpoint]} {
-      dict set classes $endpoint [endpoint_class $path $endpoint $sram_read $sram_write]
+      dict set classes $endpoint [endpoint_class $path $endpoint $sram_read $sram_write $sram_macros]
     }
   }
   return $classes
 }
 
-# margins on register clock pins
-# a register takes the largest class margin of its endpoints where that passes the local data margin. output ports
-# have no clock pin and keep the local margin. the reset margin is not set, because a recovery check shares the
+# margins on register and macro clock pins
+# a register takes the largest class margin of its endpoints where that passes the local data margin, and so does a
+# macro port's clock pin (clk0 or clk1, by the digit of the input pin's name) for the inputs of that port. output
+# ports have no clock pin and keep the local margin. the reset margin is not set, because a recovery check shares the
 # uncertainty of its clock pin with the data checks.
 proc apply_class_margins {stage} {
   global stage_margin setup_uncertainty margin_pins
@@ -201,6 +213,12 @@ proc apply_class_margins {stage} {
     set margin $stage_margin($stage,$class,setup)
     if {$margin <= $local_margin || [string first / $endpoint] < 0} continue
     set clock_pin [string range $endpoint 0 [string last / $endpoint]-1]/CLK
+    if {$class eq "sram_input"} {
+      if {![regexp {/[a-z]+([0-9])(\[[0-9]+\])?$} $endpoint -> port]} {
+        error "margins: no port number in the macro input $endpoint"
+      }
+      set clock_pin [string range $endpoint 0 [string last / $endpoint]-1]/clk$port
+    }
     if {![dict exists $pin_margins $clock_pin] || [dict get $pin_margins $clock_pin] < $margin} {
       dict set pin_margins $clock_pin $margin
     }

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["synthesis", "placement", "clock_tree"]
-CLASSES = ["data", "crossing", "view", "port", "sram_read", "sram_write", "clock_gate", "reset"]
+CLASSES = ["data", "crossing", "view", "port", "sram_read", "sram_write", "sram_input", "clock_gate", "reset"]
 # classes that the flow gives from the sides of an endpoint and its startpoints
 PLACED_CLASSES = ("data", "crossing", "view", "port")
 CHECKS = {("slow", "max"): "setup", ("slow", "min"): "hold_slow", ("fast", "min"): "hold_fast"}

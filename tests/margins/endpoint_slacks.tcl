@@ -17,7 +17,11 @@ if {$stage ne "synthesis"} {
 
 # endpoint classes, by the rule with which the flow applies the margins
 source [file join [file dirname [info script]] .. .. flow lib margins.tcl]
-lassign [sram_registers] read_endpoints write_registers
+lassign [sram_registers] read_endpoints write_registers macros
+set sram_macros {}
+foreach macro $macros {
+  dict set sram_macros $macro 1
+}
 set sram_read {}
 foreach endpoint $read_endpoints {
   dict set sram_read $endpoint 1
@@ -26,7 +30,7 @@ set sram_write {}
 foreach register $write_registers {
   dict set sram_write $register 1
 }
-puts "endpoint slacks: [dict size $sram_read] SRAM read endpoints, [dict size $sram_write] registers driving macro inputs"
+puts "endpoint slacks: [dict size $sram_read] SRAM read endpoints, [dict size $sram_write] registers driving macro inputs, [dict size $sram_macros] macros"
 
 # worst slack of every endpoint, over its path groups
 proc write_slacks {channel side corner} {
@@ -39,7 +43,7 @@ proc write_slacks {channel side corner} {
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
     if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 1]} {
-      dict set worst $endpoint [list [endpoint_class $path $endpoint $::sram_read $::sram_write] $slack]
+      dict set worst $endpoint [list [endpoint_class $path $endpoint $::sram_read $::sram_write $::sram_macros] $slack]
     }
   }
   dict for {endpoint value} $worst {

@@ -38,6 +38,7 @@ def test_too_small_margins_fail(case):
     assert "FAIL, 1 endpoints lose more, worst core.count[0]$_DFF_P_/D" in result.stdout
     assert "FAIL, 1 endpoints lose more, worst core.read_data[0]$_DFF_P_/D" in result.stdout
     assert "FAIL, 1 endpoints lose more, worst far.sum[0]$_DFF_P_/D" in result.stdout
+    assert "FAIL, 1 endpoints lose more, worst core.u_macro/addr1[4]" in result.stdout
 
 
 def test_proposed_margins_add_headroom_and_never_fall(case, tmp_path):
