@@ -96,8 +96,9 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD)/cts.odb ROUTE_STEP=global $(PNR) $(FLOW_LIB)/route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/global_route.log || (rm -f $@; exit 1)
 	@python3 $(FLOW_LIB)/route_check.py --log $(LOGS)/global_route.log --report $(BUILD)/reports/global_route_first.rpt \
-	  --out $(BUILD)/reports/global_route_first.txt || grep -q "^first_route " signoff/pending \
-	  || (echo "global route: detailed routing waits for a first route without overflow"; rm -f $@; exit 1)
+	  --out $(BUILD)/reports/global_route_first.txt --ceiling $(FIRST_ROUTE_CEILING); status=$$?; \
+	  if [ $$status -eq 2 ] && grep -q "^first_route " signoff/pending; then true; \
+	  elif [ $$status -ne 0 ]; then echo "global route: detailed routing waits for a first route without overflow, or one within the listed ceiling"; rm -f $@; exit 1; fi
 	@cat $(BUILD)/reports/global_route_$(FLOW_MODE)_slack.txt
 
 # detailed routing
@@ -314,10 +315,11 @@ ROUTED_SPEF ?= $(BUILD)/final.spef
 OUTLINE_DB ?= $(BUILD)/floorplan.odb
 .PHONY: check-scan check-xprop check-correlation check-outline check-views check-margins check-route
 
-# the first global route of the layout, held to the tracks: no overflow and no gcell edge over its tracks
+# the first global route of the layout, held to the tracks: no overflow and no gcell edge over its tracks, and the
+# tracks over against the listed ceiling
 check-route:
 	python3 $(FLOW_LIB)/route_check.py --log $(LOGS)/global_route.log --report $(BUILD)/reports/global_route_first.rpt \
-	  --out $(BUILD)/reports/global_route_first.txt
+	  --out $(BUILD)/reports/global_route_first.txt --ceiling $(FIRST_ROUTE_CEILING)
 
 check-scan:
 	@test -f $(CHECK_NETLIST) || (echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1)

@@ -41,14 +41,19 @@ def main():
     parser.add_argument("--log", required=True, help="the global route stage's log")
     parser.add_argument("--report", required=True, help="the first route's congestion report")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--ceiling", type=int, help="tracks over that a listed first route may reach at most; exit "
+                        "status 2 where it ends over the tracks within this figure, 1 where it ends above it")
     args = parser.parse_args()
 
     lines = []
     failures = []
+    above = None
+    unread = False
     log_path = Path(args.log)
     table = first_table(log_path.read_text()) if log_path.is_file() else None
     if table is None:
         failures.append(f"no congestion table of the first route in {args.log}")
+        unread = True
     else:
         layers, total = table
         lines.append(f"{'layer':8} {'resource':>10} {'demand':>10} {'usage':>8} {'overflow':>9}")
@@ -59,16 +64,20 @@ def main():
         lines.append(f"{'total':8} {total['resource']:>10} {total['demand']:>10} {total['usage']:>7.2f}% {total['overflow']:>9}")
         if total["overflow"]:
             failures.append(f"the first route overflows by {total['overflow']} tracks")
+        if args.ceiling is not None and total["overflow"] > args.ceiling:
+            above = f"the first route ends {total['overflow']} tracks over, above the listed {args.ceiling}"
 
     report_path = Path(args.report)
     if not report_path.is_file():
         failures.append(f"no congestion report {args.report}")
+        unread = True
     else:
         try:
             gcells = crowded_gcells(report_path.read_text())
         except ValueError as error:
             gcells = []
             failures.append(str(error))
+            unread = True
         lines.append(f"gcell edges over their capacity: {len(gcells)}")
         for share, usage, capacity, box in gcells[:5]:
             lines.append(f"  {100 * share:.0f} % ({usage} of {capacity} tracks) at ({box[0]:.1f}, {box[1]:.1f}) "
@@ -78,11 +87,20 @@ def main():
                             f"{100 * gcells[0][0]:.0f} %")
 
     lines.extend(f"FAIL {failure}" for failure in failures)
+    if args.ceiling is not None:
+        if above or unread:
+            lines.append(f"ABOVE CEILING {above or 'the first route could not be read'}")
+        else:
+            lines.append(f"within the listed ceiling of {args.ceiling} tracks")
     lines.append(f"first global route: {'FAIL' if failures else 'PASS'}")
     text = "\n".join(lines) + "\n"
     Path(args.out).write_text(text)
     print(text, end="")
-    return 1 if failures else 0
+    if not failures:
+        return 0
+    if args.ceiling is not None and not any(line.startswith("ABOVE CEILING") for line in lines):
+        return 2
+    return 1
 
 
 if __name__ == "__main__":

@@ -4,3 +4,7 @@ MACRO_MODELS := $(shell python3 $(FLOW_LIB)/design_files.py models)
 SDC := constraints/peacock.sdc
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SIGNOFF_CONFIG := signoff/peacock.toml
+# the first global route held to the tracks may end at most this many tracks over while its miss is listed
+# (signoff/pending, row first_route): the global route stage stops above it, so that no new layout ends worse than
+# the listed figure unseen
+FIRST_ROUTE_CEILING := 34
