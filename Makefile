@@ -85,6 +85,10 @@ $(STAMPS)/cts: $(BUILD)/place.odb FORCE
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD)/place.odb $(PNR) $(FLOW_LIB)/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@! $(UNMATCHED) $(LOGS)/cts.log || (rm -f $@; exit 1)
+	@INPUT_DB=$@ TREE_LEVELS=$(BUILD)/reports/cts_tree_levels.tsv $(PNR) $(FLOW_LIB)/tree_levels.tcl > $(LOGS)/cts_tree_levels.log 2>&1 \
+	  || (tail -20 $(LOGS)/cts_tree_levels.log; rm -f $@; exit 1)
+	@python3 $(FLOW_LIB)/tree_check.py --levels $(BUILD)/reports/cts_tree_levels.tsv $(CLOCK_LEVEL_CEILING:%=--ceiling %) \
+	  || (echo "clock tree: a tree is deeper than its listed ceiling"; rm -f $@; exit 1)
 	@cat $(BUILD)/reports/cts_$(FLOW_MODE)_slack.txt
 
 # global routing, antennas and repair
@@ -502,7 +506,7 @@ test-margins:
 # floorplan check
 .PHONY: ci
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/test_spares.py tests/margins tests/route tests/reset_order
+	python3 -m pytest -q tests/test_model.py tests/test_views.py tests/test_spares.py tests/margins tests/route tests/reset_order tests/clock_tree
 	$(MAKE) units
 	$(MAKE) bench-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

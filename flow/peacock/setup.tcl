@@ -3,7 +3,12 @@ set block_clocks {clk_core clk_eth clk_reg}
 set block_resets {rst_core_n rst_eth_n rst_reg_n}
 
 # placement
-set place_density 0.45
+# the first global route held to the tracks spreads widely between layouts of this flow at 0.45: 22 to 180 tracks
+# over on release 1.3, 83 on release 1.5 and 760 on a trial of its netlist with another clock tree, and 214 at 0.40.
+# at 0.35 it ended 5 to 12 tracks over on the release 1.3 trials and 20 on the release 1.5 netlist, for about
+# 4,600 um2 more cells at global route, and the clock tree built on that placement came out at 8 to 11 cell levels
+# on clk_core.
+set place_density 0.35
 
 # hold repair
 # before routing every end under the margin is mended to it, and on extracted wires only the failing ends are mended,
