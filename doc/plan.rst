@@ -301,20 +301,20 @@ The builder's model agrees with the extraction within 3 %, and the release 1.2 p
 
 **Insertion delay.** At the slow corner a stage takes 0.30 to 0.45 ns. ``clk_core`` then has the port's driver (0.23 ns), the root and one or two trunk stages (0.9 ns), three or four levels (1.2 to 1.6 ns), a gate (0.32 ns) and the leaf (0.35 ns), about 3.0 to 3.5 ns, and ``clk_eth`` about the same. At the typical corner cell delays are about 0.6 times as long, about 2 ns. The aim for the built tree is the derived number of levels plus one (9 for ``clk_core`` and ``clk_eth``) and 15 % over the derived insertion at the slow corner (4.0 ns).
 
-**The built tree against the derived one.** On the release 1.3 layout (``make clock-report`` on its slow and typical SPEF with the derates off, release 1.3 record) the builder's trees are still deeper and slower than derived:
+**The built tree against the derived one.** On the release 1.6 layout (``make clock-report`` on its slow and typical SPEF with the derates off, release 1.6 record) the builder's trees are still deeper and slower than derived:
 
 =================================== ======================= ======================= =====================
 figure                              derived (aim)           built, ``clk_core``     built, ``clk_eth``
 =================================== ======================= ======================= =====================
-clock buffers                       -                       1,447                   845
-cell levels, port to register       7 to 8 (9)              8 to 11                 8 to 11
-insertion at registers, slow        3.0 to 3.5 ns (4.0 ns)  3.96 to 4.78 ns         3.79 to 4.33 ns
-insertion at registers, typical     about 2 ns              2.16 to 2.58 ns         2.12 to 2.45 ns
-clock slew at registers, typical    150 ps (limit)          146 ps at most          141 ps at most
-skew at registers, slow / typical   300 ps (limit)          819 / 416 ps            539 / 336 ps
+clock buffers                       -                       1,307                   700
+cell levels, port to register       7 to 8 (9)              8 to 11                 7 to 10
+insertion at registers, slow        3.0 to 3.5 ns (4.0 ns)  4.15 to 4.73 ns         3.85 to 4.35 ns
+insertion at registers, typical     about 2 ns              2.28 to 2.60 ns         2.14 to 2.43 ns
+clock slew at registers, typical    150 ps (limit)          124 ps at most          140 ps at most
+skew at registers, slow / typical   300 ps (limit)          581 / 318 ps            498 / 297 ps
 =================================== ======================= ======================= =====================
 
-The leaf slew is met, with no clock pin over 150 ps at the typical corner before the ECO stage. The trees are one or two levels and 0.6 to 0.8 ns shorter than on release 1.2 (10 to 13 levels, up to 5.34 ns), but the link gates hold them above the aim, and the register skew at the slow corner is that of gated against free branches, which the builder balances coarsely. With 5 % OCV the skew grows with the insertion: the builder's own figure with the derates is 704 ps on ``clk_core`` and 603 ps on ``clk_eth``, and the timer on the extracted layout, with the block's derates, puts the latest late and the earliest early register arrival of ``clk_core`` 1,257 ps apart at the slow corner (945 ps on ``clk_eth``, 298 ps on ``clk_reg``; 1,246, 946 and 349 ps on release 1.2). The miss is listed, and the clock network's power in the workload is given in the release 1.3 record.
+The leaf slew is met, with no clock pin over 150 ps at the typical corner. The link gates hold the trees above the aim, and the register skew at the slow corner is that of gated against free branches, which the builder balances coarsely. With the block's derates the timer puts the latest late and the earliest early register arrival of ``clk_core`` 1,025 ps apart at the slow corner (909 ps on ``clk_eth``, 529 ps on ``clk_reg``). ``clk_reg``, with 283 registers behind 4 gates, has 5 to 7 levels and 2.68 to 2.93 ns. The miss is listed. The trees' depth and insertion spread widely between placements of the same netlist: the release 1.5 placement at a density of 0.45 gave ``clk_core`` 9 to 13 levels and up to 5.27 ns, and trials on the 0.35 placement with other leaf spans or gate sizes gave 10 to 14 levels (release 1.6 record, section Clock trees). The clock tree stage therefore stops where a tree is deeper than the listed 11 levels on ``clk_core`` or 10 on ``clk_eth``.
 
 Port registers
 --------------
@@ -461,10 +461,12 @@ edc02dc). Most of the area comes from the registers that lost their reset. The p
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
-This specification is that of release 1.5, a new layout of the RTL that holds the sticky loss-of-sync bits and the
-fixes of the faults of release 1.4 (Peacock-RoE design review, section Faults of release 1.4). Its first global
-route, held to the tracks, still ends with some overflow, its clock trees miss the aim of section Clock trees and its
-SRAM address pins miss their views' 0.04 ns, all listed with the correlation. Release 1.4, commit fb2e80c, added
+This specification is that of release 1.6, a new layout of the release 1.5 RTL at a placement density of 0.35, with
+the SRAM input class of the stage margins and ceilings on the first global route and the clock trees' depth. Its
+first global route, held to the tracks, still ends with some overflow, its clock trees miss the aim of section Clock
+trees and its SRAM address pins miss their views' 0.04 ns, all listed with the correlation. Release 1.5, commit
+860bcd1, laid out anew the RTL that holds the sticky loss-of-sync bits and the fixes of the faults of release 1.4
+(Peacock-RoE design review, section Faults of release 1.4). Release 1.4, commit fb2e80c, added
 the sticky loss-of-sync bits to the release 1.3 layout by metal only. Release 1.3, commit 91be615, has its logic
 bands sized from the data flow, spare cells for a change by metal only and the clock tree builder working to
 sign-off's slew limit. Release 1.2, commit 586c74c, passed the sign-off command under the release bars, met
@@ -501,7 +503,7 @@ The outer bands are therefore sized for their registers and their wiring. A row'
 
 Across the core, the west and east columns are 130 um wide, the channel between the jitter macros 120 um, the channel between the egress macros 100 um and the gap between the jitter and egress halves the remaining 146 um. A channel holds the read address registers of the macro to its west and the write address registers of the one to its east, and carries the wiring between the middle band and the outer bands. The channels' mouths were the most congested places of the release 1.2 layout, at 60 um between the egress macros. The time port (64 pins) stands over the channel between the jitter macros, on the way to the releases, and the register port (81 pins) over the gap between the two halves, so that their wiring goes straight down a channel instead of running along the north band.
 
-The placer spreads the cells at a target density of 0.45. At 0.6 it packed the demapper against the mouth of the jitter channel at up to 74 % and left 128 tracks of overflow there. The floorplan check holds the band heights to 7 um, every band to 35 % of its area in cells at placement, and every port register to 50 um from its pin.
+The placer spreads the cells at a target density of 0.35. At 0.6 it packed the demapper against the mouth of the jitter channel at up to 74 % and left 128 tracks of overflow there. At 0.45 the first global route held to the tracks ended from 22 to 180 tracks over on the layouts of release 1.3, 83 on release 1.5 and 760 on a trial of the release 1.5 netlist with another clock tree, and at 0.35 it ends 20 tracks over on the release 1.6 layout (5 to 12 on the release 1.3 trials), for about 4,600 um2 more cells at global route. The floorplan check holds the band heights to 7 um, every band to 35 % of its area in cells at placement, and every port register to 50 um from its pin.
 
 ================================= =========================================================
 item                              value
@@ -536,7 +538,7 @@ clock tree   database after the tree's repair    propagated   estimated from pla
 sign-off     routed layout                       propagated   extracted
 ============ =================================== ============ ============================
 
-The loss of an endpoint is its worst slack at the stage less its worst slack at sign-off, in the same check. Endpoints are paired by pin name, which scan swap, repair and the clock tree keep. The scan data inputs and the scan outputs are added after the floorplan, so they are not timed at synthesis. Endpoints fall into eight classes, because their losses arise in different places. Each endpoint takes the first class of the table that fits it.
+The loss of an endpoint is its worst slack at the stage less its worst slack at sign-off, in the same check. Endpoints are paired by pin name, which scan swap, repair and the clock tree keep. The scan data inputs and the scan outputs are added after the floorplan, so they are not timed at synthesis. Endpoints fall into nine classes, because their losses arise in different places. Each endpoint takes the first class of the table that fits it.
 
 =========== ====================================================================================
 class       endpoints
@@ -545,10 +547,11 @@ reset       asynchronous reset and set inputs (recovery and removal)
 clock gate  enable inputs of the clock gates
 SRAM read   registers that take a macro's read data
 SRAM write  registers that drive a macro input, straight or through buffers and hold delays
+SRAM input  a macro's own input pins: address, select, write enable, mask and data
 port        output ports, and inputs with an input port among their startpoints
 crossing    inputs with a startpoint on the other side of the macro field
 view        inputs with a peer view among their startpoints
-data        all other register data, enable and scan inputs and macro inputs (local data)
+data        all other register data, enable and scan inputs (local data)
 =========== ====================================================================================
 
 The startpoints of an endpoint are all the registers, macros and ports in its fan-in, and the side of each is that of its unit in the table below, which follows the floorplan (section Floorplan and clocking). Every register of a unit is on the unit's side, and cells at the top level, outside every unit, are on neither side. A class therefore follows from the netlist alone, and synthesis, every layout stage and the margin check give an endpoint the same class. A register that takes a single configuration bit from the east is a crossing endpoint although its other paths are local.
@@ -572,12 +575,13 @@ class      synthesis   placement   clock tree   clock tree     clock tree
            setup (ns)  setup (ns)  setup (ns)   hold, slow     hold, fast
                                                 corner (ns)    corner (ns)
 ========== =========== =========== ============ ============== ==============
-data       6.3         4.1         1.0          1.5            0.9
+data       6.8         4.1         1.0          1.5            0.9
 crossing   6.4         4.2         1.0          0.9            0.8
 view       5.0         3.2         0.8          0.8            0.7
 port       3.1         2.6         1.3          1.7            1.0
 SRAM read  3.0         2.3         1.9          0.6            0.5
-SRAM write 5.7         3.1         1.1          1.0            0.8
+SRAM write 6.2         3.1         1.1          1.0            0.8
+SRAM input 6.3         4.1         2.0          1.5            0.9
 clock gate 5.3         5.3         0.8          0.7            0.7
 reset      0.9         1.2         0.8          0.8            0.7
 ========== =========== =========== ============ ============== ==============
@@ -606,6 +610,10 @@ The largest crossing loss, 5.97 ns at synthesis and 3.77 ns at placement, is on 
 
 These margins hold only once a signed-off layout built with them passes ``make check-margins``, which the release run of release 1.3 gives.
 
+The SRAM input class holds the macros' own input pins, which were data endpoints until release 1.5. Every stage repairs against the macros' 0.04 ns transition limit on the address pins (section Floorplan and clocking), and on the release 1.5 layout the repairs after the clock tree stage put five pairs of small buffers in front of the worst address pin, which no buffer brings under that limit. On the release 1.5 layout the read address pin ``addr1[4]`` of ``u_mapper.u_buffer.g_macro[1].u_macro`` lost 1.506 ns from the clock tree stage to sign-off, over the data class's 1.0 ns. The class takes the data class's margins of release 1.5 where its losses stayed under them (6.3 ns at synthesis, 4.1 ns at placement, 1.5 and 0.9 ns of hold, against losses of 2.058, 1.557, 0.226 and 0.073 ns on that layout) and 2.0 ns at the clock tree stage by the rule above, from the release 1.5 loss. On the release 1.6 layout its largest losses are 2.179, 1.976 and 1.378 ns of setup at synthesis, placement and the clock tree stage.
+
+Release 1.6 places the cells at a density of 0.35, which spreads them and lengthens the wires that synthesis does not see. On its layout two synthesis rows were passed: a data endpoint (``u_demapper.u_parser.packet_fault``) lost 6.396 ns against 6.3 ns and an SRAM write endpoint (``u_mapper.u_buffer.g_macro[2].write_word[14]``) 5.790 ns against 5.7 ns. By the rule the data row rose to 6.8 ns and the SRAM write row to 6.2 ns. Synthesis aims at 15 % of each period and never at these rows, so the change leaves the netlist and the layout as they were. A macro input has no register clock pin, so the flow sets the class's margin on the macro port's own clock pin, ``clk0`` for the inputs of port 0 and ``clk1`` for those of port 1.
+
 The losses of the first layout of the frozen RTL (commit c961a40), in ns, are made of three steps.
 
 ========== ========================= ======== ======== ======== ==================================================
@@ -621,7 +629,7 @@ reset      placement to clock tree   0.73     4.74     6.31     reset buffering 
 
 The synthesis margins are large because the synthesized netlist has neither wires nor clock trees. Most of the synthesis loss appears at placement on long nets across the macro field. The egress buffer's write data registers (``u_mapper.u_buffer.g_macro[*].write_word``) are placed beside their macros, far from the logic that feeds them, and lose up to 6.5 ns from synthesis. A clock gate takes its clock near the root of the tree, about 2 ns after the clock port at the slow corner, while the register that drives its enable is clocked from a leaf at up to 5.3 ns, so the enable check loses up to 4.5 ns when the tree is built. The reset of ``u_core_reset`` reaches the farthest registers through its scan-mode mux and 38 buffers after the clock tree stage, and their recovery slack falls by up to 6.3 ns. From the clock tree on, the loss comes from the placement wire estimate, which the first correlation record puts at a median 44 % from the extracted delay on nets over 100 um, and from repair on global routes. The scan flip-flops are not separated from the wires in the first step.
 
-While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. Each register whose endpoints include a class with a larger margin gets the largest such margin on its own clock pin. The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check, and an output port keeps the data margin, because it has no clock pin. On the release 1.1 layout 22,168 setup endpoints are optimized at 3.0 ns at placement and 10,224 endpoints on 9,563 registers at a larger margin. After the tree 23,700 endpoints take 1.5 ns and 8,692 on 8,116 registers more. These counts are those of the first margins of this release, 3.0 ns for local data at placement.
+While placement and the clock tree stage optimize, each clock's setup uncertainty is raised by the stage's data margin. Each register whose endpoints include a class with a larger margin gets the largest such margin on its own clock pin, and so does each macro port's clock pin for the SRAM input class. The reset margin is not applied, because a recovery check shares the uncertainty of its register's clock pin with the data setup check, and an output port keeps the data margin, because it has no clock pin. On the release 1.1 layout 22,168 setup endpoints are optimized at 3.0 ns at placement and 10,224 endpoints on 9,563 registers at a larger margin. After the tree 23,700 endpoints take 1.5 ns and 8,692 on 8,116 registers more. These counts are those of the first margins of this release, 3.0 ns for local data at placement.
 
 Synthesis aims at 15 % of each period (1.95 ns on ``clk_core``) rather than at its margin. Its netlist is timed without wires, and in the layouts B and C of the stage margins run record an aim of 5.5 and 6.1 ns put the clocks out of its reach and raised the largest synthesis loss with it, to 5.8 and 7.1 ns. Hold repair after the clock tree and on global routes mends the endpoints under 0.05 ns rather than aiming at the hold margins. An aim of 0.8 ns after the tree (layout D) added about 7,900 hold delays, and the setup losses from the tree to sign-off then passed the clock tree margins in force at the time on 1,325 reset inputs. The hold margins are therefore checked, not aimed at.
 
