@@ -3,21 +3,21 @@ peacock,bench_eth_rx_mbps,4423
 peacock,bench_eth_tx_mbps,4423
 peacock,bench_release_latency_cycles,4
 peacock,bench_timestamp_latency_cycles,2
-peacock,cell_area_um2,716767
+peacock,cell_area_um2,718271
 peacock,core_area_um2,5.45081e+06
 peacock,die_area_um2,5.55285e+06
 peacock,excepted_endpoints,19036
 peacock,exceptions,18
-peacock,hold_slack_ns,0.03005
+peacock,hold_slack_ns,0.013008
 peacock,max_delays_ns,65.82
 peacock,period_ns,13.02
-peacock,power_mw,127.239
+peacock,power_mw,126.92
 peacock,release_latency_spread,0
-peacock,setup_slack_ns,2.0216
+peacock,setup_slack_ns,1.6468
 peacock,synth_cells,43536
 peacock,timed_endpoints,72811
 peacock,timestamp_latency_spread,0
-peacock,wire_length_um,4.26782e+06
+peacock,wire_length_um,4.59894e+06
 peacock_eco,bench_eth_rx_mbps,4423
 peacock_eco,bench_eth_tx_mbps,4423
 peacock_eco,bench_release_latency_cycles,4

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/peacock.toml
 # the first global route held to the tracks may end at most this many tracks over while its miss is listed
 # (signoff/pending, row first_route): the global route stage stops above it, so that no new layout ends worse than
 # the listed figure unseen
-FIRST_ROUTE_CEILING := 34
+FIRST_ROUTE_CEILING := 20
 # the clock trees' cell levels from port to register may reach at most these while their miss of the specification's
 # aim is listed (signoff/pending, row clock_tree): the clock tree stage stops above them
 CLOCK_LEVEL_CEILING := clk_core=11 clk_eth=10
