@@ -139,7 +139,13 @@ leaf buffers (run record Release 1.1 layout record, section Clock slew at the ty
 The first global route is held to the tracks at the layer adjustments and judged before any repair by
 ``flow/lib/route_check.py`` (``make check-route``), which fails on any overflow in the route's final congestion
 table and on any gcell edge in its congestion report. Detailed routing starts only when the check passes, or while
-``signoff/pending`` lists it under ``first_route``.
+``signoff/pending`` lists it under ``first_route`` and the route ends no more tracks over than the block's
+``FIRST_ROUTE_CEILING``, the listed figure. Above it the stage stops, so that a new layout cannot end worse than the
+listed one unseen.
+
+After the clock tree stage, ``flow/lib/tree_levels.tcl`` counts the cell levels from each clock port to its
+registers and ``flow/lib/tree_check.py`` holds the deepest register of each clock named in the block's
+``CLOCK_LEVEL_CEILING`` to its listed figure; above it the stage stops.
 
 The global-route stage repairs twice: once on the first global routes, and once more on the new routes that the
 nets touched by the first repair get at its end, hold delays among them. The second repair is for slew and load, and
@@ -214,16 +220,18 @@ Block variables
 
 A block sets these make variables in ``flow/<block>/block.mk``:
 
-================== ==================================================================================
-variable           meaning
-================== ==================================================================================
-``DESIGN``         top module, and the name of the views and of the GDS top cell
-``RTL_FILES``      RTL files, in compile order
-``MACRO_MODELS``   simulation models of the macros, for the gate-level checks
-``SDC``            constraints of the block
-``SRAMS``          SRAM macros that the block instantiates
-``SIGNOFF_CONFIG`` the sign-off settings of the block
-================== ==================================================================================
+======================= =============================================================
+variable                meaning
+======================= =============================================================
+``DESIGN``              top module, and the name of the views and of the GDS top cell
+``RTL_FILES``           RTL files, in compile order
+``MACRO_MODELS``        simulation models of the macros, for the gate-level checks
+``SDC``                 constraints of the block
+``SRAMS``               SRAM macros that the block instantiates
+``SIGNOFF_CONFIG``      the sign-off settings of the block
+``FIRST_ROUTE_CEILING`` tracks over that a listed first global route may end at
+``CLOCK_LEVEL_CEILING`` ``CLOCK=LEVELS`` for each clock whose tree depth is held
+======================= =============================================================
 
 It sets these Tcl variables in ``flow/<block>/setup.tcl``, which the stages and the synthesis script source:
 
@@ -331,12 +339,14 @@ Stage margins
 -------------
 
 The block's margins stand in ``flow/<block>/stage_margins.tsv``, by stage (synthesis, placement, clock tree), by
-endpoint class (data, crossing, view, port, SRAM read, SRAM write, clock gate, reset) and by check (setup, hold).
+endpoint class (data, crossing, view, port, SRAM read, SRAM write, SRAM input, clock gate, reset) and by check
+(setup, hold).
 They are derived in the specification (Peacock-RoE specification, Stage margins) from the loss of every endpoint
 between each stage and sign-off. The crossing, view and port classes follow from the side of the macro field and
 the role of each unit and port, which ``flow/<block>/unit_sides.tsv`` gives. While a stage optimizes,
 ``apply_stage_margin`` raises each clock's setup uncertainty by the stage's data margin and
-``apply_class_margins`` puts the larger class margins on the clock pins of the registers of those classes.
+``apply_class_margins`` puts the larger class margins on the clock pins of the registers of those classes, and
+the SRAM input class's margin on the clock pin of the macro port whose inputs it holds (``clk0`` or ``clk1``).
 ``remove_stage_margin`` puts the plain values back before the stage reports. Synthesis aims at 15 % of each period
 instead of its margin, and hold repair keeps its own margins, for the reasons that the specification gives.
 ``make check-margins`` reads the same files and fails when any endpoint loses more between a stage and sign-off
