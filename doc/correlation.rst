@@ -137,6 +137,7 @@ release 1.2 trial, long nets held off met1        22.2 %       18.2 %       27 %
 release 1.2 layout                                19.3 %       15.6 %       29 %, -11.3 %    41 %, -35.3 %
 release 1.3 layout                                22.4 %       19.0 %       26 %, -6.5 %     36 %, -29.9 %
 release 1.5 layout                                21.7 %       21.0 %       26 %, -6.0 %     35 %, -27.8 %
+release 1.6 layout                                22.9 %       21.0 %       26 %, -5.3 %     35 %, -28.4 %
 ================================================ ============ ============ ================ ================
 
 The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160 changed
@@ -177,6 +178,13 @@ placement's share rose by 3.4 points. By layer, the global route comes within 10
 mostly on met1 and on 12.7 % of those mostly on met4, which it still estimates a median 16 % high. At placement the
 nets mostly on met1 are estimated a median 56 % low and come within 15 % for 5.5 % of them. Both bounds stay far off,
 for the causes below, which the floorplan does not touch.
+
+The release 1.6 layout is measured by ``make check-correlation`` on its routed database and the slow SPEF of its
+views (9,607 judged nets, 27 changed after global routing). It is the release 1.5 netlist placed at a density of 0.35
+in place of 0.45, and its first global route ends 20 tracks over where release 1.5's ended 83. The global route's
+share within 10 % rose from 21.7 to 22.9 % and the placement's stayed at 21.0 %. The global route comes within 10 %
+on 33.5 % of the nets routed mostly on met1 and on 11.9 % of those mostly on met4, which it estimates a median 21.6 %
+high.
 
 Both bounds are missed. The causes, from the split of the error and the worst nets:
 

@@ -6,19 +6,21 @@ edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um, with 
 (sign-off figures of the release run). This note gives what chip integration needs beyond the interface
 specification: the views, the clocks and resets, the port timing, scan, and the supply.
 
-The notes describe release 1.5, which supersedes releases 1.0 to 1.4. Release 1.5 is a new layout, so the pin
-positions, the clock insertion delays, the reference registers of the port budgets, the timing models and the scan
-chain lengths differ from those of release 1.4. The ports, their budgets, the outline and the supply grid are
-unchanged. Figures marked as sign-off figures are those of the release run of release 1.5 (release 1.5 record).
+The notes describe release 1.6, which supersedes releases 1.0 to 1.5. Release 1.6 is a new layout of the release
+1.5 RTL, so the clock insertion delays, the reference registers of the port budgets, the timing models and the
+antenna figures of the abstract's pins differ from those of release 1.5. The ports, their budgets, the pins, the outline, the scan chain lengths and the supply grid are
+unchanged. Figures marked as sign-off figures are those of the release run of release 1.6 (release 1.6 record).
 
-Release 1.5 changes for integration:
+Release 1.6 changes for integration: the cells are placed at a lower density and the clock trees are shallower, so
+each clock reaches its port registers earlier (table in section Clocks and resets) and the timing models change.
+Release 1.5 changes for integration, which release 1.6 keeps:
 
 - ``STATUS`` bits 15:12 (``SYNC_LOST``) are part of the RTL, set by each loss of hyperframe sync and cleared by
   writing ones. A core reset clears them; an Ethernet or register reset alone does not.
 - The release, the receive front end and the demapper behave as the Peacock-RoE interface now gives for a late first
   packet, line errors and a far end that restarts its numbering (Peacock-RoE design review, section Faults of release
   1.4). The ports and registers are unchanged.
-- The SRAM address pins inside the block are driven at up to 0.070 ns at the slow corner against the macros' 0.04 ns,
+- The SRAM address pins inside the block are driven at up to 0.069 ns at the slow corner against the macros' 0.04 ns,
   which is listed as a miss. It does not reach a port.
 
 Views
@@ -51,22 +53,22 @@ file                      content                                            cor
 ========================= ================================================== ========== ========
 
 The SPEF files are extracted with OpenRCX and the kit's calibre rules, as sign-off extracts them. The slow SPEF
-carries 771.84 pF of wire capacitance on 58,421 nets, within 1 fF of sign-off's own extraction of the same layout in
-the release run.
+carries 829.06 pF of wire capacitance on 58,762 nets, the same as sign-off's own extraction of the same layout to the
+SPEF's last digit.
 
 The constraint files are the block's constraints as applied to the routed block, with every value resolved. They
 need neither the sign-off installation nor any script of the project. Each port budget refers to the clock arrival
 at one register of its domain (``-reference_pin``), chosen as the register nearest the mean clock arrival at all
 three corners. The driving cells name no library, so that a session at any corner takes its own. Read alone on
-``peacock.v`` and the slow SPEF, the files give the worst slack below, within 13 ps of sign-off's.
+``peacock.v`` and the slow SPEF, the files give the worst slack below, within 10 ps of sign-off's.
 
 ======== ============ ============ ============ ======================================
 mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
 ======== ============ ============ ============ ======================================
-func     +2.071 ns    +2.060 ns    +11.216 ns   setup +2.058 ns, hold +0.206 ns
-         hold +0.206  hold +0.227  hold +0.587
-shift    +17.674 ns   +17.905 ns   +18.598 ns   setup +17.673 ns, hold +0.206 ns
-         hold +0.206  hold +0.227  hold +0.587
+func     +1.646 ns    +1.977 ns    +10.922 ns   setup +1.647 ns, hold +0.236 ns
+         hold +0.241  hold +0.226  hold +0.340
+shift    +17.481 ns   +17.749 ns   +18.842 ns   setup +17.481 ns, hold +0.236 ns
+         hold +0.241  hold +0.226  hold +0.340
 ======== ============ ============ ============ ======================================
 
 Timing models
@@ -81,9 +83,9 @@ models of the release run.
 ============ ================= ================= ================= ================================
 corner       ``clk_core``      ``clk_eth``       ``clk_reg``       minimum period (core, eth, reg)
 ============ ================= ================= ================= ================================
-slow         3.771 to 4.439 ns 3.253 to 3.774 ns 1.806 to 1.989 ns 10.95, 9.95, 10.86 ns
-typical      2.086 to 2.461 ns 1.809 to 2.116 ns 0.995 to 1.142 ns 5.66, 5.30, 6.05 ns
-fast         1.365 to 1.615 ns 1.193 to 1.396 ns 0.663 to 0.760 ns 3.74, 3.44, 3.98 ns
+slow         3.413 to 3.995 ns 3.226 to 4.011 ns 2.253 to 2.502 ns 11.37, 10.46, 11.27 ns
+typical      1.903 to 2.221 ns 1.806 to 2.257 ns 1.251 to 1.371 ns 5.80, 5.57, 6.30 ns
+fast         1.247 to 1.464 ns 1.191 to 1.472 ns 0.836 to 0.909 ns 3.76, 3.55, 4.34 ns
 ============ ================= ================= ================= ================================
 
 The insertion delays are the model's early and late clock tree paths for the rising clock edge at zero input
@@ -102,14 +104,14 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 ============ ====== =============== ============== ======================================================
 clock        edge   period, func    period, shift  mean arrival at the port registers (slow, typical, fast)
 ============ ====== =============== ============== ======================================================
-``clk_core`` west   13.02 ns        40 ns          4.808, 2.636, 1.719 ns
-``clk_eth``  east   12.8 ns         40 ns          4.166, 2.288, 1.501 ns
-``clk_reg``  north  40 ns           40 ns          2.190, 1.222, 0.815 ns
+``clk_core`` west   13.02 ns        40 ns          4.311, 2.370, 1.556 ns
+``clk_eth``  east   12.8 ns         40 ns          4.107, 2.265, 1.484 ns
+``clk_reg``  north  40 ns           40 ns          2.744, 1.528, 1.017 ns
 ============ ====== =============== ============== ======================================================
 
 The mean arrivals are sign-off figures of the release run, over the port registers of each domain. Each clock is
 expected from a ``clkbuf_8`` or an equivalent driver, and the block builds its own clock trees. The port registers of
-each domain are clocked within 0.23 ns of their mean arrival at the slow corner (sign-off's port skew, 0.224 ns at
+each domain are clocked within 0.26 ns of their mean arrival at the slow corner (sign-off's port skew, 0.255 ns at
 worst, against limits of 0.5, 0.5 and 1.2 ns).
 
 Each reset (``rst_core_n`` west, ``rst_eth_n`` east, ``rst_reg_n`` north) is active low and asynchronous at
@@ -175,7 +177,7 @@ The block has eight scan chains, each within one clock domain. Chain n runs from
 ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
 open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
-flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.5 layout, and the scan
+flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.6 layout, and the scan
 shift test shifted 320 bits through every chain of it intact.
 
 ====== ============ ===========
@@ -212,14 +214,14 @@ Each met5 strap is a pin of the abstract along its whole length, so the chip gri
 ends lie on the west and east edges. Sign-off fed the grid with ideal supplies at the 92 strap ends of each net.
 
 The static IR drop limit of 2 % per rail is the block's own share of the chip's budget. The block used the part
-below (sign-off figures of the release run, the workload at the typical corner, 126.5 mW). The chip grid above the
+below (sign-off figures of the release run, the workload at the typical corner, 126.9 mW). The chip grid above the
 block may use the rest of the chip's budget, less the block's 2 %.
 
 ====== ==================== ======= ===================================================================
 rail   drop                 limit   worst point
 ====== ==================== ======= ===================================================================
-VGND   0.329 % (5.92 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[3].u_sram``, at (1284.55, 1526.97) um
-VPWR   0.345 % (6.20 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 316.93) um
+VGND   0.327 % (5.88 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 316.93) um
+VPWR   0.346 % (6.23 mV)    2 %     SRAM ``u_jitter_buffer.g_macro[1].u_sram``, at (1284.55, 316.93) um
 ====== ==================== ======= ===================================================================
 
 Estimates
@@ -228,15 +230,17 @@ Estimates
 The SRAM macros have typical-only views. Every corner times them with the typical view and a derate of 0.90 early
 and 1.10 late, so the following figures are estimates until the macros have views at the slow and fast corners:
 
-- the slack of every path into or out of a macro, among them sign-off's worst hold at the slow, typical and fast
-  corners (+0.206, +0.086 and +0.014 ns) and its worst setup in the shift mode (+17.673, +18.302 and +18.589 ns);
-- the power (126.5 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
+- the slack of every path into or out of a macro, among them sign-off's worst setup in the shift mode (+17.481,
+  +18.230 and +18.541 ns at the slow, typical and fast corners, from the read data of
+  ``u_jitter_buffer.g_macro[3].u_sram``); its worst hold (+0.236, +0.052 and +0.013 ns) is on the port path of
+  ``ptp_time[22]`` and passes no macro;
+- the power (126.9 mW, of which the macros take 77.1 mW) and the IR drop above, whose worst points are at macros.
 
 On the release 1.2 views the worst setup and hold path of every port passed no macro (``peacock.v`` on the slow
 SPEF with ``peacock_func.sdc`` in a timing session of its own, 1,316 paths, the worst setup and hold path of each
 timed port but the clocks, resets and scan controls), so the port arcs of the timing models did not rest on the
-macros' views. This was not measured again on the release 1.3 and 1.5 views, whose port registers stand beside
-their pins as before. Sign-off's worst functional setup is +2.058, +4.005 and +4.765 ns at the three corners.
+macros' views. This was not measured again on the release 1.3, 1.5 and 1.6 views, whose port registers stand beside
+their pins as before. Sign-off's worst functional setup is +1.647, +3.942 and +4.746 ns at the three corners.
 
 Checks of the views
 -------------------
@@ -268,5 +272,5 @@ is 20 ps, under half of the 50 ps hold uncertainty of every clock. The check fai
 Liberty with one arc changed by 0.1 ns, and on models written without the wires (2,612 differences of up to 5.0 ns
 at the slow corner, seen on an earlier layout). Small cases of each kind are run by ``tests/test_views.py``.
 
-In the release run, ``make views`` took 5 minutes 43 s after the GDS merge, of which extraction took 69 to 72 s a
-corner, and ``make check-views`` about 12 s (from the times of the files they wrote).
+In the release run of release 1.6, ``make views`` took 4 minutes 56 s after the GDS merge, of which extraction took
+51 to 62 s a corner (from the times of the files it wrote).

@@ -331,7 +331,7 @@ Power grid
 
 Power is a met1 rail grid, vertical met4 straps and horizontal met5 straps. The met5 straps cross every macro and are joined to its met4 supply pins (``vccd1``, ``vssd1``). The block's supply pins are its met5 straps, fed at their ends on the west and east edges. Static drop is held to 2 % of 1.8 V (36 mV) per rail.
 
-The met1 rails follow the rows, the met4 straps are 1.6 um wide at a pitch of 56 um, and the met5 straps are 3.2 um wide at a pitch of 40 um, so each net has 46 met5 straps of 2,972 um. The load in the workload, as sign-off measures it, is 126.5 mW, 77.1 mW of it in the macros, or 70.3 mA per rail. Spread evenly, each strap carries 1.5 mA. A strap fed from both ends and loaded evenly drops I x R / 8, with R = 2,972 / 3.2 x 0.0358 ohm = 33 ohm, so about 6.4 mV. A strap over a macro row carries more. Each macro draws about 5.4 mA per rail through the 10 straps of a net that cross it, so a strap that crosses a row of four macros carries about 2.2 mA for them and 0.6 mA for the logic, which drops at most 12 mV if spread evenly along it. The remaining 24 mV is left for met4, the rails and the vias.
+The met1 rails follow the rows, the met4 straps are 1.6 um wide at a pitch of 56 um, and the met5 straps are 3.2 um wide at a pitch of 40 um, so each net has 46 met5 straps of 2,972 um. The load in the workload, as sign-off measures it, is 126.9 mW, 77.1 mW of it in the macros, or 70.5 mA per rail. Spread evenly, each strap carries 1.5 mA. A strap fed from both ends and loaded evenly drops I x R / 8, with R = 2,972 / 3.2 x 0.0358 ohm = 33 ohm, so about 6.4 mV. A strap over a macro row carries more. Each macro draws about 5.4 mA per rail through the 10 straps of a net that cross it, so a strap that crosses a row of four macros carries about 2.2 mA for them and 0.6 mA for the logic, which drops at most 12 mV if spread evenly along it. The remaining 24 mV is left for met4, the rails and the vias.
 
 Scan and clock gating
 ---------------------

@@ -55,6 +55,9 @@ release_14          sign-off   +1.989 all       0.000 / 0.000    +0.020     not 
 sram_limit          ECO        +1.868 all       0.000 / 0.000    +0.030     16 tracks     0 / - 0.716 mm2
 release_15_first    sign-off   +2.022 all       0.000 / 0.000    +0.030     84 tracks     0 / 0 0.717 mm2
 release_15          sign-off   +2.058 all       0.000 / 0.000    +0.014     83 tracks     0 / 0 0.714 mm2
+release_16_trials   global rt. -                -                -          13 to 760     n/a   0.713 to 0.718
+release_16_first    sign-off   +1.647 all       0.000 / 0.000    +0.013     20 tracks     0 / 0 0.718 mm2
+release_16          sign-off   +1.647 all       0.000 / 0.000    +0.013     20 tracks     0 / 0 0.718 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -121,4 +124,10 @@ with the kit's SRAM pin limit kept in the technology set-up, timed by the ECO st
 area that after the repair on global routes. release_15_first is the recording run of the release 1.5 RTL (layout
 inputs of commit e482522), and release_15 the release run of commit 860bcd1 in a fresh clone, whose stage margins
 differ from the first (``release_15.rst``).
+
+release_16_trials to release_16 belong to release 1.6. release_16_trials are the placement, clock tree and global
+route trials on the release 1.5 netlist with other placement densities and clock tree steps, judged at the clock tree
+stage and the first global route (``release_16.rst``, sections First global route and Clock trees; the area column
+gives the cells at global route where the trial reached it). release_16_first is the recording run of the layout
+inputs of commit 4161066, and release_16 the release run of commit ce6a7b6 in a fresh clone (``release_16.rst``).
 
