@@ -230,3 +230,6 @@ The own checks after it::
 
 ``make clock-report`` and ``make macro-pin-report`` on the release run's layout gave the figures of sections Clock
 trees and SRAM address pins.
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone) passed on commit 969e0ce in 753 s, its 101 cases of the own
+checks among them.
