@@ -11,8 +11,10 @@ The notes describe release 1.6, which supersedes releases 1.0 to 1.5. Release 1.
 antenna figures of the abstract's pins differ from those of release 1.5. The ports, their budgets, the pins, the outline, the scan chain lengths and the supply grid are
 unchanged. Figures marked as sign-off figures are those of the release run of release 1.6 (release 1.6 record).
 
-Release 1.6 changes for integration: the cells are placed at a lower density and the clock trees are shallower, so
-each clock reaches its port registers earlier (table in section Clocks and resets) and the timing models change.
+Release 1.6 changes for integration: the cells are placed at a lower density, the ``clk_core`` and ``clk_eth`` trees
+are shallower and reach their port registers earlier, and the ``clk_reg`` tree is one level deeper (5 to 7 cell
+levels, from 4 to 6) and reaches them later, by 0.554 ns at the slow corner (table in section Clocks and resets); the
+timing models change.
 Release 1.5 changes for integration, which release 1.6 keeps:
 
 - ``STATUS`` bits 15:12 (``SYNC_LOST``) are part of the RTL, set by each loss of hyperframe sync and cleared by
