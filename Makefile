@@ -88,7 +88,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	@INPUT_DB=$@ TREE_LEVELS=$(BUILD)/reports/cts_tree_levels.tsv $(PNR) $(FLOW_LIB)/tree_levels.tcl > $(LOGS)/cts_tree_levels.log 2>&1 \
 	  || (tail -20 $(LOGS)/cts_tree_levels.log; rm -f $@; exit 1)
 	@python3 $(FLOW_LIB)/tree_check.py --levels $(BUILD)/reports/cts_tree_levels.tsv $(CLOCK_LEVEL_CEILING:%=--ceiling %) \
-	  || (echo "clock tree: a tree is deeper than its listed ceiling"; rm -f $@; exit 1)
+	  $(CLOCK_INSERTION_CEILING:%=--insertion %) || (echo "clock tree: a tree is above its listed ceilings"; rm -f $@; exit 1)
 	@cat $(BUILD)/reports/cts_$(FLOW_MODE)_slack.txt
 
 # global routing, antennas and repair
@@ -119,7 +119,7 @@ ECO_ROUNDS ?= 3
 eco: $(BUILD)/eco.odb
 $(STAMPS)/eco: $(ECO_INPUT) FORCE
 	@$(STAMP) $@ $(ECO_INPUT:.odb=.def) $(SETUP_FILES) $(BLOCK_DIR)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/reset_chains.tcl $(FLOW_LIB)/long_nets.tcl $(REPAIR_HOOK) \
-	  FLOW_MODE=$(FLOW_MODE) ECO_ROUNDS=$(ECO_ROUNDS)
+	  $(FLOW_LIB)/clock_network.tcl $(FLOW_LIB)/clock_insertion.tcl FLOW_MODE=$(FLOW_MODE) ECO_ROUNDS=$(ECO_ROUNDS) $(CLOCK_INSERTION_CEILING)
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@rm -f $(BUILD)/reports/eco_rounds.txt $(BUILD)/reports/eco_changes.txt $(LOGS)/eco_*.log
 	@input=$(ECO_INPUT); for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
@@ -127,7 +127,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	    INPUT_DEF=$${input%.odb}.def VIEW_CORNER=$$corner SPEF_FILE=$(BUILD)/eco_$$corner.spef $(EXTRACT) $(FLOW_LIB)/extract.tcl \
 	      > $(LOGS)/eco_extract_$${round}_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_extract_$${round}_$$corner.log; exit 1; }; \
 	  done; \
-	  INPUT_DB=$$input ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ROUTER) $(BLOCK_DIR)/eco.tcl \
+	  INPUT_DB=$$input ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_INSERTION_CEILING="$(CLOCK_INSERTION_CEILING)" $(ROUTER) $(BLOCK_DIR)/eco.tcl \
 	    > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
 	  grep "^eco:" $(LOGS)/eco_$$round.log; \
 	  if grep -q "^eco: .*no change" $(LOGS)/eco_$$round.log; then break; fi; \
@@ -195,7 +195,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(SDC) $(F
 signoff: gds views $(BENCH_DESIGN)
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; \
-	$(MAKE) -k check-route check-scan check-xprop check-correlation check-outline check-views check-margins check-reset-order CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
+	$(MAKE) -k check-route check-scan check-xprop check-correlation check-outline check-views check-margins check-reset-order check-clock-tree CHECK_NETLIST=$(BUILD)/views/$(DESIGN).v \
 	  ROUTED_DB=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef || status=1; exit $$status
 
 # a change by metal only on a routed layout: two spare inverters wired in series into one net, then sign-off's frozen
@@ -448,6 +448,13 @@ clock-report: $(TECH_DIR)/tech.tcl
 	  --title "clock trees of $(ROUTED_DB) on $(CLOCK_SPEF_DIR)/$(DESIGN)_{slow,typical}.spef, rising edge, derates off but where named" \
 	  --out $(BUILD)/reports/clock_tree.txt
 	@cat $(BUILD)/reports/clock_tree.txt
+
+# the routed clock trees against the listed ceilings on cell levels and on the latest register arrival at the slow
+# corner, from the clock report's figures
+.PHONY: check-clock-tree
+check-clock-tree: clock-report
+	python3 $(FLOW_LIB)/tree_check.py --figures $(BUILD)/reports/clock_tree_slow.tsv $(CLOCK_LEVEL_CEILING:%=--ceiling %) \
+	  $(CLOCK_INSERTION_CEILING:%=--insertion %)
 
 # the worst slew on the macros' address and mask buses at each corner, against the macros' own limit
 MACRO_PIN_CORNERS := slow typical fast

@@ -131,6 +131,15 @@ On the routed database of release 1.0, whose first round found 10 port registers
 (worst -0.072 ns), the stage added 6 cells, resized 4 and rerouted 19 nets, where a repair to 0.05 ns at every
 endpoint had added 1,362 cells, resized 213 and rerouted 3,242 nets (run record ECO hold).
 
+Each round also reads the latest register arrival of every clock that the block's ``CLOCK_INSERTION_CEILING``
+holds, at the slow corner with the derates off, and counts the registers clocked later than the ceiling less
+``clock_insertion_margin`` (0.01 ns). Where any is late, the clock buffers on the latest register's path each try
+their next larger size in the timer, and the one that gives the clock's registers the earliest latest arrival is
+kept, move by move, until the clock is within that target or no buffer on the path gains; hold is repaired in the
+same round, as the registers on the resized branches launch earlier. The placement estimates that the tree is built on
+fell short of the routed arrivals by up to 0.29 ns on single branches of the release 1.6 layout, so the routed tree is
+repaired here, on the extractor's parasitics.
+
 A clock buffer that drives a register clock pin with more than 150 ps of slew at the typical corner takes the next
 larger size in each round. The tree builder can put a macro's clock buffer and a register a few hundred micrometres
 apart on one leaf, and the slow corner's limits do not show that. On the release 1.1 layout two rounds resized two
@@ -144,8 +153,11 @@ table and on any gcell edge in its congestion report. Detailed routing starts on
 listed one unseen.
 
 After the clock tree stage, ``flow/lib/tree_levels.tcl`` counts the cell levels from each clock port to its
-registers and ``flow/lib/tree_check.py`` holds the deepest register of each clock named in the block's
-``CLOCK_LEVEL_CEILING`` to its listed figure; above it the stage stops.
+registers and reads the latest register arrival at the slow corner on placement estimates with the derates off, and
+``flow/lib/tree_check.py`` holds the deepest register of each clock named in the block's ``CLOCK_LEVEL_CEILING``
+and the latest one of each clock named in its ``CLOCK_INSERTION_CEILING`` to the listed figures; above either the
+stage stops. ``make check-clock-tree`` holds the routed layout to the same ceilings from the slow corner's figures of
+``make clock-report``, and is one of the own checks that ``make signoff`` runs.
 
 The global-route stage repairs twice: once on the first global routes, and once more on the new routes that the
 nets touched by the first repair get at its end, hold delays among them. The second repair is for slew and load, and
@@ -171,6 +183,7 @@ make target             function
                         floorplan database
 ``check-floorplan``     the block's floorplan, band, spare cell and scan check, ``flow/<block>/check_floorplan.py``
 ``check-route``         the first global route held to the tracks, ``build/<block>/reports/global_route_first.txt``
+``check-clock-tree``    the routed clock trees held to the listed ceilings on cell levels and insertion
 ``spare-trial``         two spare inverters wired into a net by metal only, then sign-off's frozen and equivalence
                         checks of the result (``TRIAL_DB`` names the routed database)
 ``check-correlation``   net delay estimates against extraction, for the correlation record
@@ -220,43 +233,45 @@ Block variables
 
 A block sets these make variables in ``flow/<block>/block.mk``:
 
-======================= =============================================================
-variable                meaning
-======================= =============================================================
-``DESIGN``              top module, and the name of the views and of the GDS top cell
-``RTL_FILES``           RTL files, in compile order
-``MACRO_MODELS``        simulation models of the macros, for the gate-level checks
-``SDC``                 constraints of the block
-``SRAMS``               SRAM macros that the block instantiates
-``SIGNOFF_CONFIG``      the sign-off settings of the block
-``FIRST_ROUTE_CEILING`` tracks over that a listed first global route may end at
-``CLOCK_LEVEL_CEILING`` ``CLOCK=LEVELS`` for each clock whose tree depth is held
-======================= =============================================================
+=========================== ====================================================================================
+variable                    meaning
+=========================== ====================================================================================
+``DESIGN``                  top module, and the name of the views and of the GDS top cell
+``RTL_FILES``               RTL files, in compile order
+``MACRO_MODELS``            simulation models of the macros, for the gate-level checks
+``SDC``                     constraints of the block
+``SRAMS``                   SRAM macros that the block instantiates
+``SIGNOFF_CONFIG``          the sign-off settings of the block
+``FIRST_ROUTE_CEILING``     tracks over that a listed first global route may end at
+``CLOCK_LEVEL_CEILING``     ``CLOCK=LEVELS`` for each clock whose tree depth is held
+``CLOCK_INSERTION_CEILING`` ``CLOCK=NS`` for each clock whose latest register arrival at the slow corner is held
+=========================== ====================================================================================
 
 It sets these Tcl variables in ``flow/<block>/setup.tcl``, which the stages and the synthesis script source:
 
-======================== ======================================================================================
-variable                 meaning
-======================== ======================================================================================
-``block_clocks``         clock ports, each with a clock of the same name
-``block_resets``         reset ports, whose synchronizer first stages end no scan chain
-``place_density``        target density of global placement
-``hold_margin``          hold repair margin after the clock tree and on global routes
-``routed_hold_margin``   hold slack to which the ECO stage mends the failing endpoints on extracted wires
-``layer_adjustments``    capacity reduction of each routing layer in global routing, by layer name
-``port_register_inset``  distance of a port register from the core edge, um
-``port_register_skip``   port name patterns without a port register
-``clock_tree_buffers``   cells of the clock trees
-``clock_leaf_pins``      most clock pins on a leaf
-``clock_leaf_span``      largest width plus height of a leaf, um
-``clock_slew_limit``     slew limit that the tree builder holds the register clock pins to at the slow corner, ns
-``clock_slew_aim``       slew aim at the clock gate clock pins at the slow corner, ns
-``clock_skew_limit``     skew limit of the tree builder, its reserve for routing included, ns
-``long_net_length``      span above which a signal net keeps off met1, um
-``spare_group_cells``    kind, cell and count of each spare cell in a group
-``spare_reach``          largest distance from a placed logic cell to a spare group, um
-``spare_grid_reach``     distance within which the spare grid keeps every point of the logic area, um
-======================== ======================================================================================
+========================== ======================================================================================
+variable                   meaning
+========================== ======================================================================================
+``block_clocks``           clock ports, each with a clock of the same name
+``block_resets``           reset ports, whose synchronizer first stages end no scan chain
+``place_density``          target density of global placement
+``hold_margin``            hold repair margin after the clock tree and on global routes
+``routed_hold_margin``     hold slack to which the ECO stage mends the failing endpoints on extracted wires
+``layer_adjustments``      capacity reduction of each routing layer in global routing, by layer name
+``port_register_inset``    distance of a port register from the core edge, um
+``port_register_skip``     port name patterns without a port register
+``clock_tree_buffers``     cells of the clock trees
+``clock_leaf_pins``        most clock pins on a leaf
+``clock_leaf_span``        largest width plus height of a leaf, um
+``clock_slew_limit``       slew limit that the tree builder holds the register clock pins to at the slow corner, ns
+``clock_slew_aim``         slew aim at the clock gate clock pins at the slow corner, ns
+``clock_skew_limit``       skew limit of the tree builder, its reserve for routing included, ns
+``clock_insertion_margin`` margin below the listed insertion ceiling to which the ECO stage repairs the routed trees, ns
+``long_net_length``        span above which a signal net keeps off met1, um
+``spare_group_cells``      kind, cell and count of each spare cell in a group
+``spare_reach``            largest distance from a placed logic cell to a spare group, um
+``spare_grid_reach``       distance within which the spare grid keeps every point of the logic area, um
+========================== ======================================================================================
 
 Its floorplan file starts from the linked netlist and must leave the outline, the tracks, the macros, the keep-outs
 and every signal pin placed. The power grid file follows it in the same session. The clock file builds the trees on

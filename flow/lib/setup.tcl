@@ -2,7 +2,7 @@ source $::env(TECH_DIR)/tech.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 foreach name {block_clocks block_resets place_density hold_margin routed_hold_margin
   layer_adjustments port_register_inset port_register_skip clock_tree_buffers clock_leaf_pins clock_leaf_span
-  clock_slew_limit clock_slew_aim clock_skew_limit long_net_length
+  clock_slew_limit clock_slew_aim clock_skew_limit clock_insertion_margin long_net_length
   spare_group_cells spare_reach spare_grid_reach} {
   if {![info exists $name]} {
     error "setup: $::env(BLOCK_DIR)/setup.tcl sets no $name"

@@ -69,6 +69,40 @@ foreach corner {slow fast} {
   }
 }
 
+# clock insertion at the slow corner, derates off
+# each held clock's registers are clocked by its listed ceiling less a margin for the routes of the buffers that the
+# repair resizes and for later rounds. the placement estimates that the tree is built on fell short of the routed
+# arrivals by up to 0.29 ns on single branches (release 1.6 layout), so only the routed tree can be held here.
+source [file join [file dirname [info script]] .. lib clock_network.tcl]
+source [file join [file dirname [info script]] .. lib clock_insertion.tcl]
+set insertion_targets {}
+foreach item $::env(CLOCK_INSERTION_CEILING) {
+  if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)=([0-9]+\.?[0-9]*)$} $item -> clock ceiling]} {
+    error "eco: clock insertion ceiling $item is not CLOCK=NS"
+  }
+  lappend insertion_targets $clock [expr {$ceiling - $clock_insertion_margin}]
+}
+if {[llength $insertion_targets] == 0} {
+  error "eco: no clock insertion ceiling (CLOCK_INSERTION_CEILING)"
+}
+unset_timing_derate
+set failing_kind(insertion) 0
+foreach {clock target} $insertion_targets {
+  set pins [clock_register_pins $block $clock]
+  set late [clock_late_registers $pins $target]
+  set line [format "round %d slow insertion %s latest %.4f target %.4f late %d" $round $clock \
+    [lindex [clock_latest $pins] 0] $target [llength $late]]
+  puts $rounds $line
+  puts $line
+  foreach register $late {
+    puts $rounds [format "round %d slow insertion %s register %s %.4f" $round $clock [lindex $register 1] \
+      [lindex $register 0]]
+  }
+  incr failing_kind(insertion) [llength $late]
+}
+incr failures $failing_kind(insertion)
+read_constraints
+
 # slew, capacitance and fanout
 # case analysis holds scan_en and scan_mode constant in both modes, which hides their trees from slew repair, while
 # sign-off checks the trees' slew. the case is lifted for the check and for repair_design, and put back with the
@@ -109,6 +143,7 @@ set line [format "round %d typical clock_slew violations %d" $round $failing_kin
 puts $rounds $line
 puts $line
 incr failures $failing_kind(clock)
+
 close $rounds
 
 if {![file exists $report_dir/eco_changes.txt]} {
@@ -171,11 +206,20 @@ if {$failures == 0 || $round > $::env(ECO_ROUNDS)} {
     }
     replace_cell [get_full_name $cell] $stem[expr {$size * 2}]
   }
+  # the clock buffers on the latest branches of a clock that is clocked later than its target take larger sizes.
+  # the registers that they clock then launch earlier, so hold is repaired in the same round.
+  set insertion_changes 0
+  if {$failing_kind(insertion) > 0} {
+    unset_timing_derate
+    foreach {clock target} $insertion_targets {
+      incr insertion_changes [llength [repair_clock_insertion $block $clock $target 40]]
+    }
+  }
   read_constraints
   if {$failing_kind(setup) > 0} {
     repair_timing -setup
   }
-  if {$failing_kind(hold) > 0} {
+  if {$failing_kind(hold) > 0 || $insertion_changes > 0} {
     repair_failing_hold $routed_hold_margin
   }
 

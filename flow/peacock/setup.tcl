@@ -43,6 +43,10 @@ set clock_slew_aim 0.206
 # placement. at 0.30 ns that reserve took the whole limit and the tree was balanced with no skew of its own to spend.
 set clock_skew_limit 0.50
 
+# the ECO stage repairs each routed tree that clocks a register later than its listed insertion ceiling less this
+# margin (ns), which is kept for the routes of the resized clock buffers and for the later rounds
+set clock_insertion_margin 0.010
+
 # long nets
 # nets whose pins span more than this keep off met1. at 250 um a met1 wire's own delay, 0.5 r c l^2 with the slow
 # corner's 1.66 ohm and 0.17 fF per um, passes 9 ps, against 1.3 ps on met3.
