@@ -3,15 +3,15 @@ peacock,bench_eth_rx_mbps,4423
 peacock,bench_eth_tx_mbps,4423
 peacock,bench_release_latency_cycles,4
 peacock,bench_timestamp_latency_cycles,2
-peacock,cell_area_um2,718271
+peacock,cell_area_um2,718289
 peacock,core_area_um2,5.45081e+06
 peacock,die_area_um2,5.55285e+06
 peacock,excepted_endpoints,19036
 peacock,exceptions,18
-peacock,hold_slack_ns,0.013008
+peacock,hold_slack_ns,0.012798
 peacock,max_delays_ns,65.82
 peacock,period_ns,13.02
-peacock,power_mw,126.92
+peacock,power_mw,126.928
 peacock,release_latency_spread,0
 peacock,setup_slack_ns,1.6468
 peacock,synth_cells,43536
