@@ -58,6 +58,8 @@ release_15          sign-off   +2.058 all       0.000 / 0.000    +0.014     83 t
 release_16_trials   global rt. -                -                -          13 to 760     n/a   0.713 to 0.718
 release_16_first    sign-off   +1.647 all       0.000 / 0.000    +0.013     20 tracks     0 / 0 0.718 mm2
 release_16          sign-off   +1.647 all       0.000 / 0.000    +0.013     20 tracks     0 / 0 0.718 mm2
+release_17_first    sign-off   +1.647 all       0.000 / 0.000    +0.013     20 tracks     0 / 0 0.718 mm2
+release_17          sign-off   +1.647 all       0.000 / 0.000    +0.013     20 tracks     0 / 0 0.718 mm2
 =================== ========== ================ ================ ========== ============= ===== ================
 
 For placed runs the routing column is the placer's ratio of routing demand to capacity in the most crowded 1 % of
@@ -130,4 +132,8 @@ route trials on the release 1.5 netlist with other placement densities and clock
 stage and the first global route (``release_16.rst``, sections First global route and Clock trees; the area column
 gives the cells at global route where the trial reached it). release_16_first is the recording run of the layout
 inputs of commit 4161066, and release_16 the release run of commit ce6a7b6 in a fresh clone (``release_16.rst``).
+
+release_17_first and release_17 belong to release 1.7. release_17_first is the recording run of the layout inputs of
+commit 94670ce, the release 1.6 route with two clock buffers sized up by the ECO stage, and release_17 the release
+run of commit df3873f in a fresh clone (``release_17.rst``).
 
