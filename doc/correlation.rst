@@ -138,6 +138,7 @@ release 1.2 layout                                19.3 %       15.6 %       29 %
 release 1.3 layout                                22.4 %       19.0 %       26 %, -6.5 %     36 %, -29.9 %
 release 1.5 layout                                21.7 %       21.0 %       26 %, -6.0 %     35 %, -27.8 %
 release 1.6 layout                                22.9 %       21.0 %       26 %, -5.3 %     35 %, -28.4 %
+release 1.7 layout                                22.9 %       21.0 %       26 %, -5.3 %     35 %, -28.4 %
 ================================================ ============ ============ ================ ================
 
 The final layout is the one that the whole sign-off run of this release was made on (9,315 judged nets, 160 changed
@@ -185,6 +186,9 @@ in place of 0.45, and its first global route ends 20 tracks over where release 1
 share within 10 % rose from 21.7 to 22.9 % and the placement's stayed at 21.0 %. The global route comes within 10 %
 on 33.5 % of the nets routed mostly on met1 and on 11.9 % of those mostly on met4, which it estimates a median 21.6 %
 high.
+
+The release 1.7 layout is the release 1.6 route with two clock buffers sized up in the ECO stage. It judges the same
+9,607 nets, with 27 changed after global routing, and gives the same figures to the tenth of a point.
 
 Both bounds are missed. The causes, from the split of the error and the worst nets:
 

@@ -6,16 +6,22 @@ edge and the 10GbE MAC on its east edge. The die is 2,971.6 x 1,868.64 um, with 
 (sign-off figures of the release run). This note gives what chip integration needs beyond the interface
 specification: the views, the clocks and resets, the port timing, scan, and the supply.
 
-The notes describe release 1.6, which supersedes releases 1.0 to 1.5. Release 1.6 is a new layout of the release
-1.5 RTL, so the clock insertion delays, the reference registers of the port budgets, the timing models and the
-antenna figures of the abstract's pins differ from those of release 1.5. The ports, their budgets, the pins, the outline, the scan chain lengths and the supply grid are
-unchanged. Figures marked as sign-off figures are those of the release run of release 1.6 (release 1.6 record).
+The notes describe release 1.7, which supersedes releases 1.0 to 1.6. Release 1.7 is the release 1.6 layout with
+two ``clk_eth`` clock buffers one size larger. The ports, their budgets, the pins, the outline, the scan chain
+lengths and the supply grid are unchanged. Figures marked as sign-off figures are those of the release run of release
+1.7 (release 1.7 record).
 
-Release 1.6 changes for integration: the cells are placed at a lower density, the ``clk_core`` and ``clk_eth`` trees
-are shallower and reach their port registers earlier, and the ``clk_reg`` tree is one level deeper (5 to 7 cell
-levels, from 4 to 6) and reaches them later, by 0.554 ns at the slow corner (table in section Clocks and resets); the
-timing models change.
-Release 1.5 changes for integration, which release 1.6 keeps:
+Release 1.7 changes for integration: two ``clk_eth`` branches are clocked earlier, so that the latest ``clk_eth``
+register is clocked at 4.311 ns at the slow corner, from 4.351 ns. The mean ``clk_eth`` arrival at the port
+registers moves from 4.107 to 4.106 ns at the slow corner and stays at 2.265 and 1.484 ns at the typical and fast
+corners, and the other clocks' arrivals are unchanged (table in section Clocks and resets). The views are written
+anew from the changed layout.
+Release 1.6 changes for integration, which release 1.7 keeps: the cells are placed at a lower density, the
+``clk_core`` and ``clk_eth`` trees are shallower and reach their port registers earlier than on release 1.5, and the
+``clk_reg`` tree is one level deeper (5 to 7 cell levels, from 4 to 6) and reaches them later, by 0.554 ns at the
+slow corner; the reference registers of the port budgets, the timing models and the antenna figures of the
+abstract's pins differ from those of release 1.5.
+Release 1.5 changes for integration, which releases 1.6 and 1.7 keep:
 
 - ``STATUS`` bits 15:12 (``SYNC_LOST``) are part of the RTL, set by each loss of hyperframe sync and cleared by
   writing ones. A core reset clears them; an Ethernet or register reset alone does not.
@@ -69,7 +75,7 @@ mode     clk_core     clk_eth      clk_reg      sign-off, slow corner
 ======== ============ ============ ============ ======================================
 func     +1.646 ns    +1.977 ns    +10.922 ns   setup +1.647 ns, hold +0.236 ns
          hold +0.241  hold +0.226  hold +0.340
-shift    +17.481 ns   +17.749 ns   +18.842 ns   setup +17.481 ns, hold +0.236 ns
+shift    +17.481 ns   +17.827 ns   +18.842 ns   setup +17.481 ns, hold +0.236 ns
          hold +0.241  hold +0.226  hold +0.340
 ======== ============ ============ ============ ======================================
 
@@ -107,7 +113,7 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 clock        edge   period, func    period, shift  mean arrival at the port registers (slow, typical, fast)
 ============ ====== =============== ============== ======================================================
 ``clk_core`` west   13.02 ns        40 ns          4.311, 2.370, 1.556 ns
-``clk_eth``  east   12.8 ns         40 ns          4.107, 2.265, 1.484 ns
+``clk_eth``  east   12.8 ns         40 ns          4.106, 2.265, 1.484 ns
 ``clk_reg``  north  40 ns           40 ns          2.744, 1.528, 1.017 ns
 ============ ====== =============== ============== ======================================================
 
@@ -179,7 +185,7 @@ The block has eight scan chains, each within one clock domain. Chain n runs from
 ``scan_out[n]`` on the south edge. Shift runs at 25 MHz on all three clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight through, and the clock gates are forced
 open by ``scan_en``. Capture runs at the functional clocks with ``scan_en`` at 0. The chain order is written by the
-flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.6 layout, and the scan
+flow into ``build/peacock/scan_chains.txt``. The lengths below are those of the release 1.7 layout, and the scan
 shift test shifted 320 bits through every chain of it intact.
 
 ====== ============ ===========
@@ -241,7 +247,7 @@ and 1.10 late, so the following figures are estimates until the macros have view
 On the release 1.2 views the worst setup and hold path of every port passed no macro (``peacock.v`` on the slow
 SPEF with ``peacock_func.sdc`` in a timing session of its own, 1,316 paths, the worst setup and hold path of each
 timed port but the clocks, resets and scan controls), so the port arcs of the timing models did not rest on the
-macros' views. This was not measured again on the release 1.3, 1.5 and 1.6 views, whose port registers stand beside
+macros' views. This was not measured again on the release 1.3, 1.5, 1.6 and 1.7 views, whose port registers stand beside
 their pins as before. Sign-off's worst functional setup is +1.647, +3.942 and +4.746 ns at the three corners.
 
 Checks of the views
@@ -267,12 +273,12 @@ for each corner                    ports and functional constraints, against the
                                    rise and fall
 ================================== =========================================================== =========
 
-The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 10.1 ps at the slow corner,
-7.2 ps at the typical and 2.0 ps at the fast one, on ``eth_tx_data`` and ``scan_out`` arcs, because the model interpolates each
+The input and reset arcs agree to 0.01 ps. The clock-to-output arcs differ by at most 11.5 ps at the slow corner,
+4.9 ps at the typical and 3.7 ps at the fast one, on ``scan_out`` arcs of ``clk_eth``, because the model interpolates each
 arc's load table linearly and the 20 fF load falls between two of its points. The tolerance
 is 20 ps, under half of the 50 ps hold uncertainty of every clock. The check fails on a LEF with one pin moved, on a
 Liberty with one arc changed by 0.1 ns, and on models written without the wires (2,612 differences of up to 5.0 ns
 at the slow corner, seen on an earlier layout). Small cases of each kind are run by ``tests/test_views.py``.
 
-In the release run of release 1.6, ``make views`` took 4 minutes 56 s after the GDS merge, of which extraction took
-51 to 62 s a corner (from the times of the files it wrote).
+In the release run of release 1.7, ``make views`` took 2 minutes 47 s after the GDS merge, of which extraction took
+34 to 35 s a corner (from the times of the files it wrote).

@@ -301,20 +301,20 @@ The builder's model agrees with the extraction within 3 %, and the release 1.2 p
 
 **Insertion delay.** At the slow corner a stage takes 0.30 to 0.45 ns. ``clk_core`` then has the port's driver (0.23 ns), the root and one or two trunk stages (0.9 ns), three or four levels (1.2 to 1.6 ns), a gate (0.32 ns) and the leaf (0.35 ns), about 3.0 to 3.5 ns, and ``clk_eth`` about the same. At the typical corner cell delays are about 0.6 times as long, about 2 ns. The aim for the built tree is the derived number of levels plus one (9 for ``clk_core`` and ``clk_eth``) and 15 % over the derived insertion at the slow corner (4.0 ns).
 
-**The built tree against the derived one.** On the release 1.6 layout (``make clock-report`` on its slow and typical SPEF with the derates off, release 1.6 record) the builder's trees are still deeper and slower than derived:
+**The built tree against the derived one.** On the release 1.7 layout (``make clock-report`` on its slow and typical SPEF with the derates off, release 1.7 record) the builder's trees are still deeper and slower than derived:
 
 =================================== ======================= ======================= =====================
 figure                              derived (aim)           built, ``clk_core``     built, ``clk_eth``
 =================================== ======================= ======================= =====================
 clock buffers                       -                       1,307                   700
 cell levels, port to register       7 to 8 (9)              8 to 11                 7 to 10
-insertion at registers, slow        3.0 to 3.5 ns (4.0 ns)  4.15 to 4.73 ns         3.85 to 4.35 ns
-insertion at registers, typical     about 2 ns              2.28 to 2.60 ns         2.14 to 2.43 ns
+insertion at registers, slow        3.0 to 3.5 ns (4.0 ns)  4.15 to 4.73 ns         3.85 to 4.31 ns
+insertion at registers, typical     about 2 ns              2.28 to 2.60 ns         2.14 to 2.38 ns
 clock slew at registers, typical    150 ps (limit)          124 ps at most          140 ps at most
-skew at registers, slow / typical   300 ps (limit)          581 / 318 ps            498 / 297 ps
+skew at registers, slow / typical   300 ps (limit)          581 / 318 ps            458 / 242 ps
 =================================== ======================= ======================= =====================
 
-The leaf slew is met, with no clock pin over 150 ps at the typical corner. The link gates hold the trees above the aim, and the register skew at the slow corner is that of gated against free branches, which the builder balances coarsely. With the block's derates the timer puts the latest late and the earliest early register arrival of ``clk_core`` 1,025 ps apart at the slow corner (909 ps on ``clk_eth``, 529 ps on ``clk_reg``). ``clk_reg``, with 283 registers behind 4 gates, has 5 to 7 levels and 2.68 to 2.93 ns. The miss is listed. The trees' depth and insertion spread widely between placements of the same netlist: the release 1.5 placement at a density of 0.45 gave ``clk_core`` 9 to 13 levels and up to 5.27 ns, and trials on the 0.35 placement with other leaf spans or gate sizes gave 10 to 14 levels (release 1.6 record, section Clock trees). The clock tree stage therefore stops where a tree is deeper than the listed 11 levels on ``clk_core`` or 10 on ``clk_eth``.
+The leaf slew is met, with no clock pin over 150 ps at the typical corner. The link gates hold the trees above the aim, and the register skew at the slow corner is that of gated against free branches, which the builder balances coarsely. With the block's derates the timer puts the latest late and the earliest early register arrival of ``clk_core`` 1,025 ps apart at the slow corner (866 ps on ``clk_eth``, 529 ps on ``clk_reg``). ``clk_reg``, with 283 registers behind 4 gates, has 5 to 7 levels and 2.68 to 2.93 ns. The miss is listed. The trees' depth and insertion spread widely between placements of the same netlist: the release 1.5 placement at a density of 0.45 gave ``clk_core`` 9 to 13 levels and up to 5.27 ns, and trials on the 0.35 placement with other leaf spans or gate sizes gave 10 to 14 levels (release 1.6 record, section Clock trees). The clock tree stage therefore stops where a tree is deeper than the listed 11 levels on ``clk_core`` or 10 on ``clk_eth``, or clocks a register later than the listed 4.78 ns on ``clk_core`` or 4.33 ns on ``clk_eth`` at the slow corner on its placement estimates. Those estimates put single branches up to 0.29 ns early against the routed layout (0.05 ns on the mean for ``clk_eth``, release 1.7 record), so the ECO stage holds the routed trees to the same figures less 0.01 ns by sizing up clock buffers on the latest path, and ``make check-clock-tree`` holds the routed layout to both figures. On the release 1.7 layout the ECO stage sized up two ``clk_eth`` buffers, which took the latest ``clk_eth`` register from 4.351 to 4.311 ns.
 
 Port registers
 --------------
@@ -461,10 +461,12 @@ edc02dc). Most of the area comes from the registers that lost their reset. The p
 
 The jitter buffer window over all eight data slots (section Memories and slot rules) is a late change for the delay variation, which at depth 4 measured 5.95 us against the 6.25 us then specified. Its queue entries, data slot flags and the release's returns give 45,606 cells with 14,328 registers and 552,759 um2 of cell area (``make synth`` at commit c1b6533), 698 cells, 210 registers and 8,329 um2 more than the netlist of the final layout. That is 0.15 % of the core area, and the outline stays as frozen. The demapper grows by 393 cells and the four releases by 283, and the rest moves with synthesis.
 
-This specification is that of release 1.6, a new layout of the release 1.5 RTL at a placement density of 0.35, with
-the SRAM input class of the stage margins and ceilings on the first global route and the clock trees' depth. Its
-first global route, held to the tracks, still ends with some overflow, its clock trees miss the aim of section Clock
-trees and its SRAM address pins miss their views' 0.04 ns, all listed with the correlation. Release 1.5, commit
+This specification is that of release 1.7, the release 1.6 layout with a ceiling on the clock trees' insertion as
+well as their depth, under which the ECO stage sized up two clock buffers. Its first global route, held to the
+tracks, still ends with some overflow, its clock trees miss the aim of section Clock trees and its SRAM address pins
+miss their views' 0.04 ns, all listed with the correlation. Release 1.6, commit ce6a7b6, laid out the release 1.5
+RTL anew at a placement density of 0.35, with the SRAM input class of the stage margins and ceilings on the first
+global route and the clock trees' depth. Release 1.5, commit
 860bcd1, laid out anew the RTL that holds the sticky loss-of-sync bits and the fixes of the faults of release 1.4
 (Peacock-RoE design review, section Faults of release 1.4). Release 1.4, commit fb2e80c, added
 the sticky loss-of-sync bits to the release 1.3 layout by metal only. Release 1.3, commit 91be615, has its logic

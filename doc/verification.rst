@@ -265,12 +265,13 @@ Results
 All twelve runs pass on the RTL of release 1.5 with the patched bench (section Bench patches) in the recording run
 of release 1.5 (``make signoff SIGNOFF_ARGS=--record``, release 1.5 record), and take 46.8 s of simulation together
 in the sign-off build. Every run also passes on the synthesized and the final netlist from three random starts and
-from all ones (sign-off's gate-level check, 24 of 24). Release 1.6 lays the same RTL and bench out anew, and its
-recording and release runs give the same results: every run passes at RTL and at gate level (24 of 24), with the
-coverage and mutant figures below (release 1.6 record).
+from all ones (sign-off's gate-level check, 24 of 24). Release 1.6 lays the same RTL and bench out anew, and
+release 1.7, its layout with two clock buffers sized up, keeps them too. The recording and release runs of both give
+the same results: every run passes at RTL and at gate level (24 of 24), with the coverage and mutant figures below
+(release 1.6 and 1.7 records).
 
 =========================== =============================
-measure                     result, releases 1.5, 1.6
+measure                     result, releases 1.5 to 1.7
 =========================== =============================
 lines reached               98.8 %
 branches reached            98.2 %
